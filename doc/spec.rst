@@ -1,0 +1,687 @@
+Lanarkite-RA specification
+==========================
+
+Lanarkite-RA is the rate allocator and packet builder of one video channel of a two-channel 1080p60 HTJ2K
+encoder. It takes quantized wavelet coefficients one 32x32 code-block at a time, codes every block with
+the HT cleanup pass at NUM_CODERS neighbouring bit-planes in parallel, keeps the candidate with the most
+coded bit-planes that fits the block's share of the byte budget, and sends it, followed at the end of each
+precinct by that precinct's packet header, to the codestream assembler. The block runs on ``clk`` at
+118 MHz (8.47 ns) in IHP SG13G2 and is built flat as one level, ``lanarkite_ra``. A slow register ring on
+``ring_clk`` (25 MHz, asynchronous) sets budgets and weights and reads status. The chip has two instances,
+one per channel, and they are identical.
+
+This document is the reference for the RTL, the reference model (``model/``) and the testbench
+(``tb/``). What is visible at the ports and registers is restated in ``doc/interface.rst``.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Job
+   * - Input buffer
+     - ``ra_input_buffer``
+     - IB0, IB1 (256x64)
+     - Skid buffer on ``coef_*``, writes the free half, frames the block, builds the exponent histogram
+   * - Rate predictor
+     - ``ra_rate_predictor``
+     - MD (256x32)
+     - Predicted length L(p) and threshold T(p) for all 16 planes, and the block's share S
+   * - Candidate coders
+     - ``ra_ht_coder`` (NUM_CODERS)
+     - SBk_0, SBk_1 (256x64 each)
+     - HT cleanup pass at one plane into MagSgn, MEL and VLC byte streams
+   * - Selector
+     - ``ra_selector``
+     - none
+     - One-cycle selection loop, budget register, start plane of the next block, plane assignment
+   * - Packet builder
+     - ``ra_packet_builder``
+     - PS0, PS1 (256x32), HB (512x32)
+     - Leaves, tag trees, bit-stuffed headers, output sequencer and ``pkt_*`` skid buffer
+   * - Ring node
+     - ``ra_ring_node``
+     - none
+     - Ring protocol on ``ring_clk``, handshakes into the clk domain
+
+NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4, planned 3). The block is coded at the N planes from
+p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1. Throughput does not depend on N.
+
+Code-block input
+----------------
+
+Descriptor
+~~~~~~~~~~
+
+``coef_desc`` is sampled with the first beat of a block and ignored on the other beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - ``width_m1``
+     - block width minus 1 (width W is 1 to 32 samples)
+   * - 9:5
+     - ``height_m1``
+     - block height minus 1 (H is 1 to 32)
+   * - 13:10
+     - ``class``
+     - subband class, 0 to 15, which selects the length model row, weight and Mb
+   * - 15:14
+     - ``band``
+     - band of the block within its precinct, 0 to 2, in packet order (HL, LH, HH, or LL alone)
+   * - 18:16
+     - ``row``
+     - code-block row within the band's part of the precinct, 0 to 7
+   * - 21:19
+     - ``column``
+     - code-block column, 0 to 7
+   * - 22
+     - ``first_of_tile``
+     - first block of a tile
+   * - 23
+     - ``last_of_precinct``
+     - last block of a precinct
+
+A precinct therefore holds at most three bands of 8 by 8 code-blocks, 192 leaves. Upstream sends every
+block of a precinct, band after band and each band in raster order, and marks the last one. The leaf
+address of a block is ``band*64 + row*8 + column``.
+
+Beats
+~~~~~
+
+A block of W by H samples is sent as ``nq = ceil(W/2) * ceil(H/2)`` beats, one 2x2 quad each, in raster
+order of quads. With ``qw = ceil(W/2)``, beat k carries quad row ``qr = k / qw`` and quad column
+``qc = k % qw``. Each sample is 16-bit sign-magnitude (bit 15 sign, bits 14:0 magnitude).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``coef_data`` bits
+     - Lane
+     - Sample (row, column)
+   * - 15:0
+     - 0
+     - (2qr, 2qc)
+   * - 31:16
+     - 1
+     - (2qr + 1, 2qc)
+   * - 47:32
+     - 2
+     - (2qr, 2qc + 1)
+   * - 63:48
+     - 3
+     - (2qr + 1, 2qc + 1)
+
+A lane outside the block (row >= H or column >= W) is written as zero by the input buffer, whatever the
+beat carries. ``coef_last`` is 1 on beat nq - 1 and only there.
+
+Framing
+~~~~~~~
+
+The input counts beats against nq. A framing error is ``coef_last`` on an earlier beat (early), or beat
+nq - 1 without ``coef_last`` (late or missing). On a framing error the block is abandoned, the error counter
+FRAMING_ERRORS increments and the clk domain restarts (see `Resets and restart`_).
+
+After a restart, and after ``rst_n``, the input accepts no beat until the enable bit (CTRL.enable) is set
+by the ring. From then on it accepts beats and discards them up to and including the next beat with
+``coef_last``. The beat after that is a block's first beat. If its descriptor has ``first_of_tile`` set,
+the block is taken, otherwise that block is discarded through its own ``coef_last`` and the rule repeats.
+STATUS.discarding is 1 meanwhile. Beats are discarded this way because the upstream block is not reset with
+this one and its framing is unknown.
+
+Input halves and the histogram
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beat k is written at address k of a free half (IB0 or IB1, the lower-numbered free half first). The half
+is full at the last beat and free again once the coders have read it. ``coef_ready`` is low when no half is
+free (and while disabled or in reset), and is driven from a register through a skid buffer.
+
+While the block arrives, the exponent of each sample inside the block is counted into 16 histogram bins.
+The exponent of a magnitude m is its bit length (0 for m = 0, 15 for m >= 16384).
+
+Rate prediction
+---------------
+
+Registers used here: the length model MD (16 classes by 16 planes, word ``class*16 + p``), the weights
+``weight[class]`` (8 bits, unit 1/16), ``mb[class]`` (number of magnitude bit-planes, 1 to 15, where the
+value 0 reads as 15), TILE_BLOCKS, and the next-tile budget NTB.
+
+Length model
+~~~~~~~~~~~~
+
+While the block arrives, the predictor reads the 16 words ``MD[class*16 + p]``. Bits 15:0 of a word are
+``cost[p]``, the expected cost of one significant sample at plane p in units of 1/256 byte. Bits 31:16 are
+not used.
+
+With ``n[p]``, the number of samples of the block with exponent greater than p (the samples significant at
+plane p), the predicted length is::
+
+    L[p] = min(4095, (n[p] * cost[p]) >> 8)        for p = 0 .. 15
+
+Share and thresholds
+~~~~~~~~~~~~~~~~~~~~
+
+Blocks are counted within a tile, from 0 at a block with ``first_of_tile``. For block i of a tile, the
+blocks remaining are ``r = TILE_BLOCKS - i`` if that is at least 1, else 1. Then::
+
+    D = r * weight[class]                                   (24 bits)
+    S = 4095                         if D = 0
+      = min(4095, floor(16 * B / D)) otherwise              (the block's share, B its start budget)
+    T[p] = (L[p] * D) >> 4                                  (32 bits)
+
+B is the budget in force when the block starts. The predictor computes L[p] and T[p] of a block within 12
+cycles of its last beat, and S once B is known, while the block is coded. The selection loop compares
+budgets with T[p] and never multiplies or divides.
+
+Start plane
+~~~~~~~~~~~
+
+A block's start plane is ``p* = min { p < mb : B >= T[p] }``, or ``mb - 1`` if no plane qualifies. The
+window of planes coded is ``base .. base + N - 1`` with::
+
+    base = max(0, min(p* - floor((N - 1)/2), mb - N))
+
+and planes at or above mb are left out (only when mb < N).
+
+Candidate coding
+----------------
+
+Each coder codes the block at its assigned plane p with the cleanup pass below. The streams are the
+project's own and keep the shape of the HT cleanup pass (ITU-T T.814 clause 7): a MagSgn stream, an
+adaptive run-length MEL stream and a VLC stream of context-coded significance patterns with an exponent
+suffix.
+
+Per quad
+~~~~~~~~
+
+Quads are coded in beat order, k = 0 .. nq - 1. For quad k with lanes i = 0 .. 3 (magnitude m_i, sign s_i):
+
+1. ``v_i = m_i >> p`` and ``rho`` has bit i set when v_i is not 0.
+2. ``U`` is the largest bit length of the v_i (0 when rho is 0).
+3. The context is ``c = 2*a + l``, where a is 1 when the quad above (same qc, previous qr) has rho not 0
+   and l is 1 when the quad to the left (previous qc, same qr) has rho not 0. Missing neighbours count
+   as 0.
+4. If c = 0, the MEL coder codes the event ``rho != 0``. If rho = 0 as well, the quad emits nothing more.
+5. Otherwise (rho not 0, or c not 0) the VLC stream gets the codeword ``VLC[c][rho][u_off]`` with
+   ``u_off = (U >= 2)``, and then, if u_off is 1, the exponent suffix: U - 2 one bits followed by a zero
+   bit.
+6. The MagSgn stream gets, for each lane i in order 0 to 3 with v_i not 0, the U low bits of v_i, least
+   significant first, followed by s_i.
+
+A quad emits at most 64 MagSgn bits, 21 VLC bits and 6 MEL bits.
+
+VLC tables
+~~~~~~~~~~
+
+The codewords are at most 7 bits long and prefix-free within each context. The tables are generated by
+``model/gen_vlc_tables.py``, which writes both ``model/vlc_tables.json`` and ``rtl/ra_vlc_table.sv``, and
+which is part of this specification. It builds, for each context, a length-limited Huffman code over the
+context's symbols with fixed weights, and assigns canonical codewords. A codeword is emitted most
+significant bit first. The contents are not the tables of ITU-T T.814, and conformance with them is an open
+item.
+
+MEL coder
+~~~~~~~~~
+
+The MEL coder keeps a state k (0 to 12) and a run count, both 0 at the start of each block, and uses
+``E = [0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 4, 5]``.
+
+- Event 0: the run count increments. When it reaches ``2**E[k]``, a 1 bit is emitted, the run count is
+  cleared and k increments up to 12.
+- Event 1: a 0 bit is emitted, then the E[k] bits of the run count, most significant first. The run count
+  is cleared and k decrements down to 0.
+- At the end of the block, a non-zero run count emits a single 1 bit.
+
+Byte streams and stuffing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three streams packs its bits into bytes least significant bit first. After a byte of value
+0xFF has been completed, the next byte of that stream carries 7 bits (bits 6:0) and its bit 7 is 0. At the
+end of the block a partly filled byte is completed with zero bits. Lm, Le and Lv are the byte counts of
+the MagSgn, MEL and VLC streams.
+
+Segment
+~~~~~~~
+
+A candidate's segment is the MagSgn bytes, then the MEL bytes, then the VLC bytes in the reverse order of
+their emission (HT's VLC grows backward from the end of the segment), then a two-byte trailer
+``{p[3:0], scup[11:8]}``, ``scup[7:0]`` with ``scup = Le + Lv``. Its length is ``len = Lm + Le + Lv + 2``.
+
+In the segment buffer a candidate takes one 2 KB half. MagSgn grows up from byte 0, VLC grows down from byte
+2047, and MEL is written after MagSgn at the end of the block. A candidate is dropped when
+``Lm + Le + Lv > 2048``, so the three parts never overlap in a kept candidate.
+
+Selection
+---------
+
+Fit and choice
+~~~~~~~~~~~~~~
+
+A candidate fits when it was coded (its coder did not sit out), it was not dropped, ``len <= S`` and
+``len <= B``. The selected candidate is the fitting one with the lowest plane. Its length is charged:
+the budget becomes ``B - len``. If no candidate fits, the block is not included, nothing is charged and
+BLOCKS_EMPTY increments. Otherwise BLOCKS_CODED increments.
+
+The loop
+~~~~~~~~
+
+The selection of block k and the start of block k + 1 happen in one clk cycle, the selection cycle:
+
+1. Fit tests and ``B - len`` for every candidate in parallel, choice of the winner.
+2. The next budget B' is NTB if block k + 1 has ``first_of_tile``, otherwise B - len of the winner (or B).
+   STATUS.ntb_taken is set when NTB is taken.
+3. The start plane of block k + 1 from B' and block k + 1's T[p], and its window.
+
+The selection cycle waits until block k's final lengths are in and block k + 1 is in an input half with
+its T[p] ready. When the coders are idle, a block that becomes ready starts with a selection cycle that
+selects nothing, so a block with ``first_of_tile`` also takes NTB from idle. The ring never writes B.
+
+Halves and plane assignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coder has two segment halves (SBk_0, SBk_1). A half is free, coding, or held. A half that was coding
+becomes free once its write queue has drained, unless its candidate was selected; a selected half is held
+until the last word of its segment has left on ``pkt_*``.
+
+At the selection cycle, K is the number of coders with a free half. The block does not start while
+K < 2. Otherwise the coded planes are the min(K, W) coarsest planes of the window (W planes), so when a
+coder has no free half the finest plane is left out and never the coarsest. Planes go finest first to the
+coders in order of most free halves, then lowest coder index. Each coder takes its lower-numbered free half.
+A coder left without a plane sits out the block, its candidate counts as not coded, and SITOUTS increments
+for each plane of the window that was left out.
+
+Stalls
+~~~~~~
+
+The coders consume one quad per cycle from the input half together. They stall together for a cycle when
+any write queue is nearly full. The output and the write queues continue during every stall.
+
+Packet building
+---------------
+
+Leaves
+~~~~~~
+
+At its selection cycle every block writes a leaf into its precinct's state memory at its leaf address.
+Precincts alternate between PS0 and PS1, starting with PS0 after a reset or restart. The leaf word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - ``len``, segment length in bytes (0 when not included)
+   * - 15:12
+     - ``zbp = mb - 1 - p`` of the selected plane (0 when not included)
+   * - 16
+     - ``included``
+
+The band count and each band's grid (largest row and column plus one) are kept per precinct. At the
+selection of a block with ``last_of_precinct`` the precinct closes and its state memory is busy until its
+header has been encoded. A selection cycle whose block would write a leaf into a busy memory waits.
+
+Header
+~~~~~~
+
+When a precinct closes, its header is encoded into HB. It is a JPEG 2000 packet header (ITU-T T.800 Annex B,
+clause B.10) for one quality layer and one coding pass per included block:
+
+1. A 1 bit if any block of the precinct is included, else a 0 bit, and then only padding.
+2. For each band in order, for each leaf of the band's grid in raster order:
+
+   a. The inclusion tag tree (leaf value 0 when included, 1 when not) coded with threshold 1.
+   b. If included: the zero bit-plane tag tree (leaf value zbp) coded until the leaf's value is known.
+   c. If included: the pass count, a single 0 bit for one pass.
+   d. If included: with ``nb`` the bit length of len, ``max(0, nb - 3)`` one bits and a zero bit (Lblock
+      starts at 3 for every block and every packet), then len in ``max(3, nb)`` bits, most significant
+      first.
+
+3. Zero bits up to the next byte boundary, and a 0x00 byte if the last byte is 0xFF.
+
+Header bits are packed most significant bit first. After a 0xFF byte the next byte carries 7 bits and its
+bit 7 is 0. The tag trees are built over each band's grid separately (levels of ceil(n/2) until 1 by 1, a
+parent holding the minimum of its children) and coded as in clause B.10.2: walking from the root to the
+leaf, a node's lower bound starts at its parent's, and while the bound is below the threshold it emits a 1
+and stops if the bound has reached the node's value (once per node), else it emits a 0 and raises the bound.
+
+Output order
+~~~~~~~~~~~~
+
+``pkt_*`` carries 32-bit words, first byte in bits 31:24. Each segment and each header is a frame that ends
+with ``pkt_last``. On the last word ``pkt_bytes`` gives the valid bytes modulo 4 (0 for 4), unused bytes are
+0, and on other words it is 0. ``pkt_header`` is 1 on every word of a header frame. The segments of a
+precinct leave in block order, then its header, and nothing of the next precinct leaves before that header.
+``pkt_restart`` is 1 on the first word sent after a reset of the clk domain or a restart.
+
+The assembler writes each header ahead of its precinct's bodies, and on ``pkt_restart`` it discards every
+segment received since the last complete header.
+
+Register ring
+-------------
+
+Ring packets
+~~~~~~~~~~~~
+
+The ring carries 16-bit words. A packet is three words on consecutive cycles of ``ring_clk`` with
+``ring_in_valid`` high: a header, data bits 31:16 and data bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:10
+     - ``hop``, hops still to go
+   * - 9:8
+     - ``op``: 0 read request, 1 write request, 2 reply, 3 error reply
+   * - 7
+     - ``seq``, copied into the reply
+   * - 6:0
+     - register address
+
+A request with hop not 0 is forwarded with hop decremented. A request with hop 0 is for this node: it is
+taken off the ring and answered by a reply (op 2, or op 3 for an error) with hop 0, the request's seq and
+address, and the register's value after the access as data. Replies are forwarded unchanged. Forwarded
+packets leave two ``ring_clk`` cycles after they arrive. The ring carries one transaction at a time. A
+request for this node that arrives while its previous access is still open is dropped, and RING_DROPS
+increments. A reply waits while a forwarded packet is passing.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits and, but for RING_DROPS, live in the clk domain and are reset by ``rst_n`` only. An address not in the table
+gets an error reply and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - R
+     - 0x4C52_0n01
+     - n = NUM_CODERS
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ``enable``. Cleared by a restart
+   * - 0x02
+     - STATUS
+     - R
+     - 0
+     - bit 0 ``enable``, bit 1 ``ntb_taken``, bit 2 ``discarding``, bit 3 ``ps0_busy``, bit 4 ``ps1_busy``
+   * - 0x03
+     - NTB
+     - RW
+     - 0
+     - next-tile budget in bytes. A write clears ``ntb_taken``
+   * - 0x04
+     - BUDGET
+     - R
+     - 0
+     - live budget B in bytes
+   * - 0x05
+     - TILE_BLOCKS
+     - RW
+     - 0
+     - code-blocks per tile, bits 15:0
+   * - 0x06
+     - BLOCKS_CODED
+     - R
+     - 0
+     - blocks sent with a segment
+   * - 0x07
+     - BLOCKS_EMPTY
+     - R
+     - 0
+     - blocks with no fitting candidate
+   * - 0x08
+     - FRAMING_ERRORS
+     - R
+     - 0
+     - framing errors
+   * - 0x09
+     - SITOUTS
+     - R
+     - 0
+     - window planes left out for want of a free half
+   * - 0x0A
+     - MD_ADDR
+     - RW
+     - 0
+     - bits 7:0, the length model word that MD_DATA reaches
+   * - 0x0B
+     - MD_DATA
+     - RW
+     - n/a
+     - a write stores MD[MD_ADDR], a read returns it, and both then increment MD_ADDR
+   * - 0x0C
+     - RING_DROPS
+     - R
+     - 0
+     - ring requests dropped (kept in the ring_clk domain, reset by ``ring_rst_n``)
+   * - 0x10 to 0x13
+     - WEIGHT0 to WEIGHT3
+     - RW
+     - 0x1010_1010
+     - weight of class 4j + b in bits 8b + 7 : 8b of WEIGHTj
+   * - 0x14, 0x15
+     - MB0, MB1
+     - RW
+     - 0xFFFF_FFFF
+     - mb of class 8j + b in bits 4b + 3 : 4b of MBj
+
+Counters wrap. A write to a read-only register gets an error reply. An MD access waits for the predictor's
+reads of MD to finish, so its reply may come later, and its order against the predictor's reads is free
+in that the predictor always sees either the old or the new word.
+
+When a ring write to NTB and the loading of NTB by the selection loop fall on one clk cycle, the loop takes
+the old value and ``ntb_taken`` ends cleared.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Drives
+   * - clk
+     - ``clk``
+     - 8.47 ns
+     - 40 ns
+     - everything but the ring node
+   * - ring_clk
+     - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node, asynchronous to clk
+
+The domains meet in two four-phase request/acknowledge handshakes with held data, one each way, each built
+from ``ra_sync`` two-flop synchronizers: a request (write, address, data, seq) from the ring node to the
+clk domain, and a reply (data, error, seq) back. The held data is stable from before its request rises until
+after the acknowledge is seen, so the data paths are bounded by set_max_delay and not synchronized.
+
+Resets and restart
+------------------
+
+``rst_n`` (clk domain) and ``ring_rst_n`` (ring_clk domain) are active low and asynchronous at the pins.
+Each passes through ``ra_reset_sync``, which synchronizes both its edges, so the whole domain is reset
+synchronously and its outputs change only on clock edges. test_mode bypasses the synchronizer. A reset
+must be held for at least 4 cycles of its clock with the clock running. Each reset is also synchronized
+into the other domain to clear that domain's side of the handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - clk domain
+     - ring_clk domain
+   * - ``rst_n`` alone
+     - Everything reset: registers to their reset values, blocks in flight dropped, ``coef_ready`` and
+       ``pkt_valid`` low. After release, ``coef_ready`` stays low until CTRL.enable is set, then the input
+       discards to the first block of a tile
+     - An open access to a clk register completes with an error reply
+   * - ``ring_rst_n`` alone
+     - Coding and registers untouched. An access already handed over completes and its reply is dropped
+     - Ring node reset, ``ring_out_valid`` low, forwarded packets lost
+   * - Framing error (restart)
+     - As ``rst_n`` for the datapath (input, predictor, coders, selector, packet builder) except that
+       registers and counters keep their values and CTRL.enable is cleared. Words already in the ``pkt_*``
+       skid buffer still leave
+     - nothing
+
+No port accepts a transfer while the logic behind it is in reset. The first word after a reset or restart
+carries ``pkt_restart``.
+
+Throughput
+----------
+
+A full block takes 256 quad cycles in the coders plus at most 16 cycles of pipeline, final lengths and
+selection, which is 272 cycles. At 118 MHz that is 1024 samples in 2.305 us, 444 Msamples/s against the
+373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60). The input fills the other half in 256 beats, so
+the predictor has at least 16 cycles after a block's last beat. The output sends 4 bytes a cycle, so a
+1 KB segment takes 256 cycles and leaves 16 cycles a block for header words. With blocks of 1.5 KB and
+0.5 KB alternating, all won by the finest plane, the per-block assignment keeps 272 cycles a block because
+a coder whose halves are both held sits out rather than stalling the others.
+
+The testbench measures the mean cycles per block over the steady part of its workload and prints
+``FIGURE cycles_per_block N`` (rounded up). The limit is 272.
+
+Memories
+--------
+
+All memories are single-port IHP macros behind ``ra_sram_256x64``, ``ra_sram_256x32`` and
+``ra_sram_512x32``. A_BM is tied high, the BIST inputs are tied off and A_DLY is tied to 1. The wrapper
+captures every read in a register bank at the macro's pins. At the slow corner the read data comes 5.2 ns
+after A_CLK (6.4 to 6.7 ns for the 512x32), so the capture registers sit at the pins and a second stage
+carries the data on. A read presented in cycle 0 gives data in the wrapper's register from the end of
+cycle 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Count
+     - Use
+   * - IB0, IB1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - input halves
+   * - MD
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - length model
+   * - SBk_0, SBk_1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2 per coder
+     - segment halves
+   * - PS0, PS1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - precinct state, alternating by precinct
+   * - HB
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - packet headers
+
+Scan and clock gating
+---------------------
+
+Full scan uses mux-D scan flops in 8 chains. Chains 0 to 6 hold the clk domain, balanced to within 5%, and
+chain 7 holds the ring_clk domain, so no chain changes clock. No chain ends on a synchronizer's first
+stage. ``ra_clock_gate`` (sg13g2_slgcp_1, test enable from ``scan_en``) gates the clock at the root of each
+coder, the input buffer, each segment buffer pair and the header buffer. In ``shift`` mode ``test_mode`` is
+1 and both clocks run at 25 MHz.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.47
+   * - Setup uncertainty
+     - 0.25
+   * - 5% derate on the unshared clock path (about 3 ns of insertion)
+     - 0.15
+   * - Scan flop clock-to-output and setup, slow corner
+     - 0.77
+   * - 5% late derate on the remaining data path
+     - 0.37
+   * - Left for logic and wire
+     - 6.9
+
+A read from a 256-word SRAM (5.2 ns) leaves about 2.2 ns for the wire to its register bank, and one from
+HB (6.4 to 6.7 ns) about 0.9 ns, so every capture bank sits at the pins. The SRAM inputs need up to 1.1 ns
+of A_DIN hold at the slow corner (0.45 ns at the fast one) and 1.4 ns on A_ADDR at slow edges. Each SRAM
+clock pin has its own buffer with a sharp edge (0.5 ns limit, the macro's tables end at 0.595 ns) and is
+clocked slightly early against the registers that drive it. Placed timing at the slow corner, with scan
+flops, clock gates, derates and uncertainty in, must reach a worst slack of -0.42 ns or better before the
+clock tree, and 0 after routing.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.3 wide to 1 high, sized so that standard cells plus macros fill 54% of
+the core. The macros take 0.974 mm2 (eight 256x64 at 784.48 x 118.78 um, three 256x32 at 416.64 x 118.78 um
+and one 512x32 at 416.64 x 191.34 um). With about 0.74 mm2 of cells that is 3.17 mm2, near 2030 by
+1560 um. The figure is fixed at RTL freeze from the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width
+     - Contents
+   * - W
+     - 784 um
+     - Input tile at mid-height (IB0 in R0, input logic, IB1 in MX), MD below it with its pins facing up,
+       PS0, PS1 and HB facing the header logic, ring node at the north edge
+   * - C
+     - 784 um
+     - One tile per coder, north to south: SBk_0 in R0, the coder strip, SBk_1 in MX
+   * - E
+     - about 300 um
+     - Second read stages of the segment buffers, segment read mux, output sequencer, ``pkt_*`` skid
+
+Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The channels between the columns
+are 80 um wide and carry all north-south traffic past the macro rows (the quad broadcast, lengths, start
+planes and read data, about 130 signals on about 200 usable tracks of Metal3 and Metal5 in 80 um). Column C
+gets a placement density cap near 65%.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
+SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins.
+TopMetal2 belongs to the chip, whose straps cross the TopMetal1 pins at a 100 um pitch. Those crossings
+are the sources for the static IR analysis, and the drop is held to 3% per rail.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge where columns W and C meet, runs north on a trunk in that channel to the
+middle of the die, and branches to the coder strips, the input tile and column E. Each clock gate sits at
+the root of its branch. The tree must stay within 3.0 ns of insertion delay and 0.6 ns of skew at every
+corner, over all registers and the 12 macro clock pins. Clock nets keep 0.6 ns of transition and 0.5 ns at
+the macro clock pins. IHP's fanout limit of 8 binds the tree. ``ring_clk`` has a small tree of its own in
+the north of column W.
