@@ -48,8 +48,11 @@ Data flow
      - none
      - Ring protocol on ``ring_clk``, handshakes into the clk domain
 
-NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4, planned 3). The block is coded at the N planes from
-p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1. Throughput does not depend on N.
+NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at the N planes from
+p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. Throughput
+does not depend on N as long as a coder whose halves are both held can sit out a block while the others
+go on. The block is built with N = 3. With N = 2 the coders must stall whenever one of them holds both
+halves, and the workload measured 290 cycles a block against 272 (runs/first_synthesis.rst).
 
 Code-block input
 ----------------
@@ -157,7 +160,7 @@ value 0 reads as 15), TILE_BLOCKS, and the next-tile budget NTB.
 Length model
 ~~~~~~~~~~~~
 
-While the block arrives, the predictor reads the 16 words ``MD[class*16 + p]``. Bits 15:0 of a word are
+After the block has arrived, the predictor reads the words ``MD[class*16 + p]``, one a cycle. Bits 15:0 of a word are
 ``cost[p]``, the expected cost of one significant sample at plane p in units of 1/256 byte. Bits 31:16 are
 not used.
 
@@ -177,8 +180,8 @@ blocks remaining are ``r = TILE_BLOCKS - i`` if that is at least 1, else 1. Then
       = min(4095, floor(16 * B / D)) otherwise              (the block's share, B its start budget)
     T[p] = (L[p] * D) >> 4                                  (32 bits)
 
-B is the budget in force when the block starts. The predictor computes L[p] and T[p] of a block within 12
-cycles of its last beat, and S once B is known, while the block is coded. The selection loop compares
+B is the budget in force when the block starts. The predictor computes L[p] and T[p] of a block within 24
+cycles of its last beat, one plane a cycle, and S once B is known, while the block is coded. The selection loop compares
 budgets with T[p] and never multiplies or divides.
 
 Start plane
@@ -273,12 +276,24 @@ BLOCKS_EMPTY increments. Otherwise BLOCKS_CODED increments.
 The loop
 ~~~~~~~~
 
-The selection of block k and the start of block k + 1 happen in one clk cycle, the selection cycle:
+The selection of block k and the start of block k + 1 take three clk cycles from the coders' final
+lengths:
 
-1. Fit tests and ``B - len`` for every candidate in parallel, choice of the winner.
+1. The lengths are captured, and the fit tests and ``B - len`` for every candidate are formed in
+   parallel. The winner and its difference are registered.
 2. The next budget B' is NTB if block k + 1 has ``first_of_tile``, otherwise B - len of the winner (or B).
-   STATUS.ntb_taken is set when NTB is taken.
-3. The start plane of block k + 1 from B' and block k + 1's T[p], and its window.
+   B' and its 16 compares with block k + 1's T[p] are registered.
+3. The selection cycle: the budget register takes B', the selection record goes to the packet builder,
+   and the start plane of block k + 1 and its window are assigned to the coders. STATUS.ntb_taken is set
+   when NTB is taken.
+
+Steps 1 and 2 depend only on values that hold still while block k is coded (B, S, NTB and block k + 1's
+thresholds), and are formed again whenever one of them changes, so the budget register is the only
+state that the loop feeds back and it is written once a block. The plan had the three steps in one cycle.
+We register them because the coders give their lengths 8 to 9 cycles after the last quad, which leaves
+room for two more cycles inside the 16-cycle allowance, and it takes the design's longest path, with a
+millimetre of wire from the coders, out of a single cycle. A ring write to NTB that lands after step 2
+holds a first_of_tile start for one cycle, so the outcome stated below still holds.
 
 The selection cycle waits until block k's final lengths are in and block k + 1 is in an input half with
 its T[p] ready. When the coders are idle, a block that becomes ready starts with a selection cycle that
@@ -556,8 +571,10 @@ Throughput
 
 A full block takes 256 quad cycles in the coders plus at most 16 cycles of pipeline, final lengths and
 selection, which is 272 cycles. At 118 MHz that is 1024 samples in 2.305 us, 444 Msamples/s against the
-373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60). The input fills the other half in 256 beats, so
-the predictor has at least 16 cycles after a block's last beat. The output sends 4 bytes a cycle, so a
+373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60). The input fills the other half in 256 beats while a block
+is coded. The predictor takes up to 24 cycles after a block's last beat, and the selection of the previous
+block comes 8 to 12 cycles after its last quad plus 3 cycles of loop pipeline, so a stream of full blocks
+keeps the coders busy. The output sends 4 bytes a cycle, so a
 1 KB segment takes 256 cycles and leaves 16 cycles a block for header words. With blocks of 1.5 KB and
 0.5 KB alternating, all won by the finest plane, the per-block assignment keeps 272 cycles a block because
 a coder whose halves are both held sits out rather than stalling the others.

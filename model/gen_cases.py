@@ -1,0 +1,541 @@
+"""Writes the testbench vectors in tests/cases/, one folder per bench run."""
+
+import argparse
+import os
+import random
+import sys
+
+import lanarkite_model as lm
+from case_builder import Case, random_samples
+
+CLASS_NORMAL = 0
+CLASS_GENEROUS = 1
+CLASS_FREE = 2
+CLASS_TOP = 3
+CLASS_MB2 = 4
+CLASS_MB1 = 5
+CLASS_MB0 = 6
+CLASS_LOW = 7
+
+
+def length_at(samples, width, height, plane, vlc, klass=0):
+    candidate = lm.code_block(lm.Block(lm.Descriptor(width, height, klass), samples), plane, vlc)
+    return candidate.lm + candidate.le + candidate.lv
+
+
+def tuned_samples(rng, vlc, width, height, plane, target, zero_fraction=0.0, tolerance=0.03):
+    """Laplacian samples whose candidate at plane is within tolerance of target bytes."""
+    low, high = 0.5, 30000.0
+    best = None
+    for _ in range(40):
+        scale = (low * high) ** 0.5
+        state = rng.getstate()
+        samples = random_samples(rng, width, height, scale, zero_fraction)
+        size = length_at(samples, width, height, plane, vlc)
+        if best is None or abs(size - target) < abs(best[1] - target):
+            best = (samples, size)
+        if abs(size - target) <= tolerance * target:
+            return samples
+        rng.setstate(state)
+        rng.random()
+        if size < target:
+            low = scale
+        else:
+            high = scale
+    return best[0]
+
+
+def dense_samples(rng, width, height, dense_quads, exponent=15):
+    """The first dense_quads quads carry four large samples each, the rest is zero."""
+    samples = [[0] * width for _ in range(height)]
+    qw = (width + 1) // 2
+    for k in range(dense_quads):
+        qr, qc = divmod(k, qw)
+        for r, c in ((2 * qr, 2 * qc), (2 * qr + 1, 2 * qc), (2 * qr, 2 * qc + 1), (2 * qr + 1, 2 * qc + 1)):
+            if r < height and c < width:
+                magnitude = rng.randrange(1 << (exponent - 1), 1 << exponent)
+                samples[r][c] = rng.getrandbits(1) << 15 | magnitude
+    return samples
+
+
+def exact_total_samples(rng, vlc, target, plane=0):
+    """A 32x32 block whose candidate at plane has exactly target MagSgn, MEL and VLC bytes together,
+    with a dense upper part and a lower part of isolated significant quads, which all go through MEL."""
+    width = height = 32
+    quad_rows = 16
+    dense_rows = 9
+
+    def put(samples, qr, qc, magnitudes):
+        for i, (dr, dc) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1))):
+            samples[2 * qr + dr][2 * qc + dc] = rng.getrandbits(1) << 15 | magnitudes[i]
+
+    best = None
+    for _ in range(60):
+        samples = [[0] * width for _ in range(height)]
+        significant = set()
+        for qr in range(dense_rows, quad_rows):
+            for qc in range(16):
+                isolated = (qr - 1, qc) not in significant and (qr, qc - 1) not in significant
+                if qr > dense_rows and isolated and rng.random() < 0.4:
+                    significant.add((qr, qc))
+                    put(samples, qr, qc, [rng.randrange(1 << 14, 1 << 15) for _ in range(4)])
+        mel_bytes = lm.code_block(lm.Block(lm.Descriptor(width, height, 0), samples), plane, vlc).le
+        if best is None or mel_bytes > best[0]:
+            best = (mel_bytes, samples)
+    samples = best[1]
+    for qr in range(dense_rows):
+        for qc in range(16):
+            put(samples, qr, qc, [rng.randrange(1 << 13, 1 << 15) for _ in range(4)])
+
+    # fill the quad row above the isolated ones until the block is near the target
+    for qc in range(16):
+        if length_at(samples, width, height, plane, vlc) >= target - 20:
+            break
+        put(samples, dense_rows, qc, [rng.randrange(1 << 13, 1 << 15) for _ in range(4)])
+
+    def total():
+        return length_at(samples, width, height, plane, vlc)
+
+    size = total()
+    for _ in range(20000):
+        if size == target:
+            return samples
+        r = rng.randrange(0, 2 * dense_rows + 2)
+        c = rng.randrange(width)
+        old = samples[r][c]
+        magnitude = old & 0x7FFF
+        if size > target:
+            magnitude = magnitude >> 1 if rng.random() < 0.5 else max(1, magnitude - rng.randrange(1, 64))
+        else:
+            magnitude = min(32767, magnitude << 1 | 1) if rng.random() < 0.3 else min(32767, magnitude + 1)
+        samples[r][c] = (old & 0x8000) | magnitude
+        new_size = total()
+        if abs(new_size - target) <= abs(size - target) or rng.random() < 0.05:
+            size = new_size
+        else:
+            samples[r][c] = old
+    raise RuntimeError(f"no block with exactly {target} bytes")
+
+
+def calibrate(config, klass, blocks, vlc):
+    """Sets the length model row of klass from the mean cost of a significant sample per plane."""
+    totals = [0.0] * 16
+    counts = [0] * 16
+    for candidate_block in blocks:
+        bins = lm.histogram(candidate_block)
+        for p in range(15):
+            significant = sum(bins[e] for e in range(p + 1, 16))
+            if significant == 0:
+                continue
+            candidate = lm.code_block(candidate_block, p, vlc)
+            totals[p] += candidate.length / significant
+            counts[p] += 1
+    for p in range(16):
+        cost = int(round(256 * totals[p] / counts[p])) if counts[p] else 0
+        config.md[klass * 16 + p] = min(0xFFFF, cost) | (0xA5A5 << 16)
+
+
+def new_config(tile_blocks, ntb):
+    config = lm.Config(tile_blocks=tile_blocks, ntb=ntb)
+    config.weights = [16] * 16
+    config.mb = [15] * 16
+    config.md = [0] * 256
+    return config
+
+
+def normal_blocks(rng, vlc, count, targets=(300, 1100), width=32, height=32, plane=4):
+    out = []
+    for _ in range(count):
+        target = rng.randrange(*targets)
+        out.append(tuned_samples(rng, vlc, width, height, plane, target, tolerance=0.08))
+    return out
+
+
+def precinct_layout(band_grids):
+    """(band, row, column) of every block of a precinct, bands in order, raster order in each band."""
+    layout = []
+    for band, (rows, columns) in enumerate(band_grids):
+        for r in range(rows):
+            for c in range(columns):
+                layout.append((band, r, c))
+    return layout
+
+
+def add_precinct(case, layout, payloads, first_of_tile_at=()):
+    items = []
+    for position, ((band, row, column), (width, height, klass, samples)) in enumerate(zip(layout, payloads)):
+        desc = lm.Descriptor(width, height, klass, band, row, column, position in first_of_tile_at,
+                             position == len(layout) - 1)
+        items.append(case.add(lm.Block(desc, samples)))
+    return items
+
+
+def by_item(results):
+    return {result.item: result for result in results}
+
+
+# cases
+
+def case_workload(vlc):
+    config = new_config(16, 17000)
+    config.weights[CLASS_NORMAL] = 20
+    config.weights[CLASS_GENEROUS] = 2
+    case = Case("workload", config, seed=101)
+    rng = case.rng
+    layout = precinct_layout([(2, 2), (2, 2), (2, 4)])
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 12)]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    calibrate(config, CLASS_GENEROUS, training, vlc)
+
+    case.phase()
+    case.dummy()
+    for tile in range(7):
+        payloads = []
+        if tile == 2:
+            for k in range(16):
+                target = 1530 if k % 2 == 0 else 500
+                payloads.append((32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, target, tolerance=0.02)))
+        elif tile == 5:
+            for k in range(16):
+                if k % 2 == 0:
+                    payloads.append((32, 32, CLASS_GENEROUS, dense_samples(rng, 32, 32, 120 + 2 * k)))
+                else:
+                    payloads.append((32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 280, tolerance=0.05)))
+        else:
+            for samples in normal_blocks(rng, vlc, 16):
+                payloads.append((32, 32, CLASS_NORMAL, samples))
+            if tile in (1, 3):
+                for k in (5, 11):
+                    run = dense_samples(rng, 32, 32, 64, 12)
+                    rest = payloads[k][3]
+                    merged = [run[r] if r < 8 else rest[r] for r in range(32)]
+                    payloads[k] = (32, 32, CLASS_NORMAL, merged)
+        if tile == 6:
+            case.phase()
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    steady = [r for r in results if 4 <= r.index < 80]
+    mean = sum(r.charged for r in steady) / len(steady)
+    alternating = [r for r in results if 32 <= r.index <= 47]
+    assert all(r.selected == r.window[0] for r in alternating), "alternating tile not won by the finest plane"
+    sizes = [r.charged for r in alternating]
+    assert all(1450 < s < 1600 for s in sizes[0::2]) and all(450 < s < 560 for s in sizes[1::2]), sizes
+    dense = [r for r in results if 80 <= r.index <= 95 and r.index % 2 == 0]
+    assert all(r.selected == 0 and r.charged > 1250 for r in dense), [(r.selected, r.charged) for r in dense]
+    assert mean < 1024, mean
+    case.parameters[11] = 4          # first block of the measured part
+    case.parameters[12] = 80         # block after it
+    return case
+
+
+def case_edges(vlc):
+    config = new_config(4, 9000)
+    config.weights[CLASS_FREE] = 0
+    config.weights[CLASS_LOW] = 3
+    config.mb[CLASS_TOP] = 9
+    config.mb[CLASS_MB2] = 2
+    config.mb[CLASS_MB1] = 1
+    config.mb[CLASS_MB0] = 0
+    case = Case("edges", config, seed=202, exact=True)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 700))]
+    for klass in (CLASS_NORMAL, CLASS_MB2, CLASS_MB1, CLASS_MB0, CLASS_LOW):
+        calibrate(config, klass, training, vlc)
+    for p in range(16):
+        config.md[CLASS_TOP * 16 + p] = 0xFFFF
+    case.phase()
+    case.dummy()
+
+    def small(width, height, scale, cap=32767):
+        return random_samples(rng, width, height, scale, 0.2, cap)
+
+    # edge widths 7 rows high, one precinct in three bands
+    payloads = [(16, 7, CLASS_NORMAL, small(16, 7, 60)), (24, 7, CLASS_NORMAL, small(24, 7, 40)),
+                (28, 7, CLASS_NORMAL, small(28, 7, 90)), (28, 7, CLASS_NORMAL, small(28, 7, 20)),
+                (16, 7, CLASS_NORMAL, small(16, 7, 5)), (24, 7, CLASS_NORMAL, small(24, 7, 200))]
+    add_precinct(case, precinct_layout([(1, 2), (1, 2), (1, 2)]), payloads, first_of_tile_at=(0, 4))
+
+    # window clamping: p* = 0, p* = mb - 1, mb below the coder count, mb read as 15
+    payloads = [(32, 32, CLASS_FREE, small(32, 32, 3)), (32, 32, CLASS_TOP, small(32, 32, 40, 511)),
+                (8, 8, CLASS_MB2, small(8, 8, 2, 3)), (8, 8, CLASS_MB1, small(8, 8, 1, 1)),
+                (12, 6, CLASS_MB0, small(12, 6, 300)), (31, 31, CLASS_LOW, small(31, 31, 30)),
+                (1, 1, CLASS_NORMAL, [[0x8005]]), (3, 5, CLASS_NORMAL, small(3, 5, 500))]
+    add_precinct(case, precinct_layout([(2, 4)]), payloads, first_of_tile_at=(0, 4))
+
+    # the 2048-byte candidate is kept, the 2049-byte one is dropped
+    kept = exact_total_samples(rng, vlc, 2048)
+    dropped = exact_total_samples(rng, vlc, 2049)
+    payloads = [(32, 32, CLASS_FREE, kept), (32, 32, CLASS_FREE, dropped),
+                (27, 20, CLASS_NORMAL, small(27, 20, 80)), (2, 32, CLASS_NORMAL, small(2, 32, 70))]
+    exact_items = add_precinct(case, precinct_layout([(1, 1), (1, 1), (1, 2)]), payloads, first_of_tile_at=(0,))
+
+    # a tile longer than TILE_BLOCKS, then blocks of one row and one column
+    payloads = [(32, 1, CLASS_NORMAL, small(32, 1, 900)), (1, 32, CLASS_NORMAL, small(1, 32, 900)),
+                (20, 20, CLASS_NORMAL, small(20, 20, 50)), (20, 20, CLASS_NORMAL, small(20, 20, 50)),
+                (20, 20, CLASS_NORMAL, small(20, 20, 50)), (20, 20, CLASS_NORMAL, small(20, 20, 50))]
+    add_precinct(case, precinct_layout([(2, 3)]), payloads, first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    by_class = {r.block.desc.klass: r for r in results}
+    assert by_class[CLASS_FREE].p_star == 0
+    top = by_class[CLASS_TOP]
+    assert top.p_star == 8 and top.window == [6, 7, 8], (top.p_star, top.window)
+    assert by_class[CLASS_MB2].window == [0, 1] and by_class[CLASS_MB1].window == [0]
+    table = by_item(results)
+    kept_result, dropped_result = table[exact_items[0]], table[exact_items[1]]
+    kept_candidate = kept_result.candidates[0]
+    assert kept_candidate.lm + kept_candidate.le + kept_candidate.lv == 2048
+    assert kept_result.selected == 0 and not kept_candidate.dropped
+    dropped_candidate = dropped_result.candidates[0]
+    assert dropped_candidate.lm + dropped_candidate.le + dropped_candidate.lv == 2049
+    assert dropped_candidate.dropped and dropped_result.selected == 1
+    return case
+
+
+def case_order(vlc):
+    config = new_config(64, 400000)
+    config.weights[CLASS_NORMAL] = 16
+    config.weights[CLASS_GENEROUS] = 1
+    case = Case("order", config, seed=303)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    calibrate(config, CLASS_GENEROUS, training, vlc)
+
+    def unfit():
+        # every candidate of the window overflows its half
+        return (32, 32, CLASS_GENEROUS, dense_samples(rng, 32, 32, 256, 15))
+
+    def small(width=16, height=16, target=150):
+        return (width, height, CLASS_NORMAL, tuned_samples(rng, vlc, width, height, 2, target, tolerance=0.1))
+
+    case.phase()
+    case.dummy()
+    # three bands with some blocks not included
+    layout = precinct_layout([(3, 2), (2, 3), (2, 2)])
+    payloads = [small() for _ in layout]
+    for position in (0, 3, 8, 11, 15):
+        payloads[position] = unfit()
+    add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    # a precinct with no block included, then a 1.6 KB last block before a new precinct
+    add_precinct(case, [(0, 0, 0)], [unfit()])
+    large = (32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 1640, tolerance=0.02))
+    add_precinct(case, precinct_layout([(1, 2)]), [small(), large])
+    add_precinct(case, precinct_layout([(1, 3)]), [small(8, 8, 40), small(8, 8, 40), small(8, 8, 40)])
+
+    # sit-outs with the output held: blocks where every window plane fits show a finest plane left out,
+    # blocks where only the coarsest fits show that the coarsest is never left out
+    case.phase()
+    coarsest_only = None
+    for dense in range(200, 232):
+        samples = dense_samples(rng, 32, 32, dense)
+        totals = [length_at(samples, 32, 32, p, vlc) for p in range(3)]
+        if totals[0] > 2048 and totals[1] > 2048 and totals[2] <= 2040:
+            coarsest_only = samples
+            break
+    assert coarsest_only is not None
+
+    def all_fit():
+        return (32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 500, tolerance=0.1))
+
+    payloads = [all_fit(), all_fit(), all_fit(), (32, 32, CLASS_GENEROUS, coarsest_only), all_fit(),
+                (32, 32, CLASS_GENEROUS, coarsest_only), all_fit(), all_fit()]
+    sitout_items = add_precinct(case, precinct_layout([(2, 4)]), payloads)
+
+    # precinct state reuse: a large precinct, then two one-block precincts with the output held
+    case.phase()
+    payloads = [small(32, 32, 300) for _ in range(12)]
+    add_precinct(case, precinct_layout([(2, 2), (2, 2), (2, 2)]), payloads)
+    case.phase()
+    add_precinct(case, [(0, 0, 0)], [small(16, 16, 120)])
+    add_precinct(case, [(0, 0, 0)], [small(16, 16, 120)])
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    table = by_item(results)
+    for position, item in enumerate(sitout_items):
+        r = table[item]
+        fitting = [q for q in r.window
+                   if not r.candidates[q].dropped and r.candidates[q].length <= min(r.share, r.budget)]
+        expected = r.window[2:] if position in (3, 5) else r.window
+        assert len(r.window) == 3 and fitting == expected, (position, r.window, fitting)
+    return case
+
+
+def case_budget(vlc):
+    config = new_config(8, 2600)
+    case = Case("budget", config, seed=404)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 8, (200, 900))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    # an optimistic model, so that tiles run short at their ends
+    for p in range(16):
+        cost = config.md[p] & 0xFFFF
+        config.md[p] = (cost * 5) // 8
+    case.phase()
+    case.dummy()
+    layout8 = precinct_layout([(2, 4)])
+    for tile in range(6):
+        size = 10 if tile == 4 else 8
+        layout = layout8 if size == 8 else precinct_layout([(2, 5)])
+        payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, size, (250, 1000), plane=3)]
+        if tile == 2:
+            payloads[0] = (32, 32, CLASS_NORMAL, [[0] * 32 for _ in range(32)])
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    empty = [r.index for r in results if r.selected is None]
+    tile_ends = [r.index for r in results if r.block.desc.last_of_precinct]
+    assert any(i in tile_ends for i in empty), ("no empty block at a tile end", empty)
+    return case
+
+
+def case_ntb(vlc):
+    config = new_config(1, 0)
+    case = Case("ntb", config, seed=505)
+    rng = case.rng
+    samples = [[0x0123, 0x8456], [0x8009, 0x0300]]
+    for p in range(16):
+        config.md[p] = [20, 10, 5, 3, 2, 1][p] * 256 // 4 if p < 6 else 0
+    probe = lm.Block(lm.Descriptor(2, 2, 0, first_of_tile=True, last_of_precinct=True), samples)
+    candidates = lm.code_candidates(probe, config, vlc)
+    def plane_at(value):
+        config.ntb = value
+        result = lm.BlockResult(0, probe, 0, lm.predict(probe, config, 0), candidates)
+        lm.select([result], config, 3)
+        return result.selected
+
+    high = 1000
+    low = next(v for v in range(1, high) if plane_at(v) not in (None, plane_at(high)))
+    values = (high, low)
+    planes = [plane_at(v) for v in values]
+    assert planes[0] != planes[1] and None not in planes, planes
+    config.ntb = values[0]
+    case.parameters[11] = values[0]
+    case.parameters[12] = values[1]
+    case.parameters[13] = 64
+    case.phase()
+    case.dummy()
+    case.phase()
+    for _ in range(64):
+        case.add(lm.Block(lm.Descriptor(2, 2, 0, first_of_tile=True, last_of_precinct=True), samples))
+    case.phase()
+    case.build(vlc)
+    return case
+
+
+def case_reset_clk(vlc):
+    config = new_config(6, 5000)
+    case = Case("reset_clk", config, seed=606)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    layout = precinct_layout([(2, 3)])
+    case.phase()
+    case.dummy()
+    for tile in range(2):
+        payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    # rst_n in the middle of a block of the third tile
+    case.phase()
+    payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+    start = len(case.items)
+    add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.items[start + 3].reset_at = 99
+    # a block that is not the first of a tile is discarded after the reset
+    case.add(lm.Block(lm.Descriptor(16, 16, CLASS_NORMAL, 0, 1, 1), random_samples(rng, 16, 16, 40)))
+    for tile in range(2):
+        payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.phase()
+    case.build(vlc)
+    return case
+
+
+def case_reset_ring(vlc):
+    config = new_config(4, 4000)
+    case = Case("reset_ring", config, seed=707, exact=True)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 600))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    config.weights[3] = 0x21
+    config.mb[9] = 7
+    case.phase()
+    case.dummy()
+    layout = precinct_layout([(2, 2)])
+    for tile in range(4):
+        payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 4, (150, 500))]
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.phase()
+    case.build(vlc)
+    case.ring_classes.add(9)
+    return case
+
+
+def case_framing(vlc):
+    config = new_config(3, 3000)
+    case = Case("framing", config, seed=808)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 4, (200, 600))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    layout = precinct_layout([(1, 3)])
+
+    def tile(count=3, faulty=None, framing="ok", offset=0):
+        payloads = [(16, 16, CLASS_NORMAL, random_samples(rng, 16, 16, 30, 0.3)) for _ in range(count)]
+        start = len(case.items)
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+        if faulty is not None:
+            case.items[start + faulty].framing = framing
+            case.items[start + faulty].framing_offset = offset
+
+    def discarded():
+        case.add(lm.Block(lm.Descriptor(32, 32, CLASS_NORMAL, 0, 0, 1), random_samples(rng, 32, 32, 30)))
+
+    case.phase()
+    case.dummy()
+    tile()
+    case.phase()
+    tile(faulty=1, framing="early", offset=20)
+    case.phase()
+    discarded()
+    tile()
+    case.phase()
+    tile(faulty=2, framing="late", offset=6)
+    case.phase()
+    discarded()
+    tile()
+    case.phase()
+    tile(faulty=0, framing="missing")
+    case.phase()
+    discarded()
+    tile()
+    tile()
+    case.phase()
+    case.parameters[11] = 3
+    case.build(vlc)
+    return case
+
+
+CASES = {"workload": case_workload, "edges": case_edges, "order": case_order, "budget": case_budget,
+         "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring, "framing": case_framing}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(lm.MODEL_DIR, "..", "tests", "cases"))
+    parser.add_argument("--vlc", default=None)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    vlc = lm.load_vlc_table(args.vlc)
+    for name in args.cases:
+        case = CASES[name](vlc)
+        case.write(os.path.join(args.out, name))
+        print(f"{name}: {len(case.beats)} beats, {len(case.results)} blocks")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,53 @@
+#!/bin/sh
+# Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
+set -eu
+cd "$(dirname "$0")/.."
+
+build=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p $build
+
+# design.json once it carries the bench, else the bench's own fragment
+python3 - > $build/lists.sh <<'PY'
+import glob, json, os, shlex
+design = json.load(open("design.json")) if os.path.exists("design.json") else {}
+bench = design.get("bench") or json.load(open("tb/design_bench.json"))["bench"]
+rtl = design.get("files") or sorted(glob.glob("rtl/*.sv"))
+period = design["clocks"][0]["period_ns"] if design.get("clocks") else 8.47
+print("rtl=" + shlex.quote(" ".join(rtl)))
+print("bench_files=" + shlex.quote(" ".join(bench["files"])))
+print("bench_top=" + shlex.quote(bench["top"]))
+print("period=" + shlex.quote(str(period)))
+print("runs=" + shlex.quote("\n".join(bench["plusargs"])))
+PY
+. $build/lists.sh
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module $bench_top -Mdir $build/obj -o bench \
+  $bench_files $rtl \
+  $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v > $build/verilator.log 2>&1 || { tail -30 $build/verilator.log; exit 1; }
+
+failed=0
+echo "$runs" | while read -r plusargs; do
+  name=$(echo $plusargs | sed 's/^+//; s/ +/,/g')
+  log=$build/$name.log
+  start=$(date +%s.%N)
+  $build/obj/bench $plusargs +period_ns=$period +verilator+quiet > $log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " $log | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $log; then
+    printf "PASS  %-24s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' $log || true)"
+  else
+    printf "FAIL  %-24s %6.2f s\n" "$name" "$seconds"
+    grep -e "^MISS" $log | head -10
+    echo fail >> $build/failed
+  fi
+done
+
+if [ -f $build/failed ]; then
+  rm -f $build/failed
+  exit 1
+fi
