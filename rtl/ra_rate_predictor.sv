@@ -117,7 +117,7 @@ module ra_rate_predictor (
       go_half = slot_valid[1];
     end
     go_arrived = slot_arrived[go_half] || (arrive_done && done_half == go_half);
-    next_free = !next_valid || block_start;
+    next_free = !next_valid;
     compute_go = slot_valid[go_half] && go_arrived && !reading && !computing && next_free;
   end
 

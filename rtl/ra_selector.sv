@@ -155,12 +155,17 @@ module ra_selector #(
   logic [N-1:0] fit_next;
   logic [N-1:0][32:0] difference_next;
 
+  // A length has 14 bits at most, so the budget test needs no 32-bit borrow chain
+  logic budget_large;
+
+  assign budget_large = budget_q[31:14] != '0;
+
   always_comb begin
     results_complete = coding_active && ((result_valid | ~current_assigned) == {N{1'b1}});
     for (int k = 0; k < N; k++) begin
       difference_next[k] = {1'b0, budget_q} - 33'(result_length[k]);
       fit_next[k] = current_assigned[k] && result_valid[k] && !result_dropped[k];
-      fit_next[k] = fit_next[k] && !difference_next[k][32];
+      fit_next[k] = fit_next[k] && (budget_large || result_length[k] <= budget_q[13:0]);
       fit_next[k] = fit_next[k] && (result_length[k] <= 14'(share));
     end
   end
