@@ -98,20 +98,7 @@ module ra_header_encoder (
   logic [1:0] node2;
   logic       issue;
 
-  always_comb begin
-    issue = 1'b0;
-    case (state)
-      ENCODE_MINIMA: begin
-        issue = 1'b1;
-      end
-      ENCODE_LEAF_READ: begin
-        issue = 1'b1;
-      end
-      default: begin
-        issue = 1'b0;
-      end
-    endcase
-  end
+  assign issue = state == ENCODE_MINIMA || state == ENCODE_LEAF_READ;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -315,8 +302,10 @@ module ra_header_encoder (
           end
         end
         ENCODE_PREFIX: begin
-          if (stage_free) begin
-            state <= any_included ? ENCODE_MINIMA : ENCODE_IDLE;
+          if (stage_free && any_included) begin
+            state <= ENCODE_MINIMA;
+          end else if (stage_free) begin
+            state <= ENCODE_IDLE;
           end
         end
         ENCODE_MINIMA: begin

@@ -61,10 +61,7 @@ module ra_output_sequencer #(
   localparam logic [1:0] KIND_HEADER  = 2'd1;
   localparam logic [1:0] KIND_LOCAL   = 2'd2;
 
-  // ---------------------------------------------------------------------------------------------------
   // Record queue
-  // ---------------------------------------------------------------------------------------------------
-
   logic [RECORD_DEPTH-1:0]       queue_included;
   logic [RECORD_DEPTH-1:0]       queue_closes;
   logic [RECORD_DEPTH-1:0][1:0]  queue_coder;
@@ -130,10 +127,7 @@ module ra_output_sequencer #(
   assign head_drained = drained_all[{head_coder, head_half}];
   assign vlc_start = 11'(12'd2048 - head_vlc);
 
-  // ---------------------------------------------------------------------------------------------------
   // Read issue
-  // ---------------------------------------------------------------------------------------------------
-
   typedef enum logic [2:0] {
     ISSUE_IDLE,
     ISSUE_DRAIN,
@@ -204,8 +198,10 @@ module ra_output_sequencer #(
       credits <= credits - 2'(issue) + 2'(chunk_take);
       case (issue_state)
         ISSUE_IDLE: begin
-          if (record_count != 4'd0) begin
-            issue_state <= head_included ? ISSUE_DRAIN : ISSUE_HEADER_WAIT;
+          if (record_count != 4'd0 && head_included) begin
+            issue_state <= ISSUE_DRAIN;
+          end else if (record_count != 4'd0) begin
+            issue_state <= ISSUE_HEADER_WAIT;
           end
         end
         ISSUE_DRAIN: begin
@@ -220,8 +216,10 @@ module ra_output_sequencer #(
           end
         end
         ISSUE_FRONT: begin
-          if (issue_segment && bytes_left <= 12'd8) begin
-            issue_state <= head_vlc != 12'd0 ? ISSUE_VLC : ISSUE_TRAILER;
+          if (issue_segment && bytes_left <= 12'd8 && head_vlc != 12'd0) begin
+            issue_state <= ISSUE_VLC;
+          end else if (issue_segment && bytes_left <= 12'd8) begin
+            issue_state <= ISSUE_TRAILER;
           end
         end
         ISSUE_VLC: begin
@@ -230,8 +228,10 @@ module ra_output_sequencer #(
           end
         end
         ISSUE_TRAILER: begin
-          if (issue_local) begin
-            issue_state <= head_closes ? ISSUE_HEADER_WAIT : ISSUE_IDLE;
+          if (issue_local && head_closes) begin
+            issue_state <= ISSUE_HEADER_WAIT;
+          end else if (issue_local) begin
+            issue_state <= ISSUE_IDLE;
           end
         end
         ISSUE_HEADER_WAIT: begin
@@ -299,11 +299,8 @@ module ra_output_sequencer #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
-  // Read pipeline: the chunk description travels with the read, and the data of the coders and of the
-  // header buffer arrive two cycles after the read reaches them
-  // ---------------------------------------------------------------------------------------------------
-
+  // Read pipeline. The chunk description travels with the read, and the data of the coders and of the
+  // header buffer arrive two cycles after the read reaches them.
   logic [2:0]       stage_valid;
   logic [2:0][1:0]  stage_kind;
   logic [2:0][1:0]  stage_coder;
@@ -373,10 +370,7 @@ module ra_output_sequencer #(
     endcase
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // Chunk queue
-  // ---------------------------------------------------------------------------------------------------
-
   logic [2:0][63:0] chunk_data;
   logic [2:0][2:0]  chunk_offset;
   logic [2:0][3:0]  chunk_count;
@@ -418,10 +412,8 @@ module ra_output_sequencer #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
-  // Byte realigner: up to 12 bytes, first byte in bits 95:88, zero beyond the filled bytes
-  // ---------------------------------------------------------------------------------------------------
-
+  // Byte realigner of up to 12 bytes. The first byte is in bits 95:88, and bytes beyond the filled ones
+  // are zero.
   logic [95:0] realign;
   logic [3:0]  realign_bytes;
   logic        frame_end_held;
@@ -480,11 +472,8 @@ module ra_output_sequencer #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // Skid buffer on pkt_*. Words already here leave after a restart, but their release of a segment half
   // is cancelled because the selector has forgotten the half.
-  // ---------------------------------------------------------------------------------------------------
-
   logic        restart_mark;
   logic        skid_valid;
   logic [31:0] skid_data;

@@ -49,10 +49,7 @@ module ra_packet_builder #(
   localparam int RECORD_DEPTH = 2 * NUM_CODERS + 2;
   localparam int HEADER_DEPTH = 4;
 
-  // ---------------------------------------------------------------------------------------------------
   // Selection record, registered on arrival
-  // ---------------------------------------------------------------------------------------------------
-
   logic        selected;
   logic [1:0]  selected_band;
   logic [2:0]  selected_row;
@@ -92,10 +89,7 @@ module ra_packet_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // Precinct state
-  // ---------------------------------------------------------------------------------------------------
-
   logic                 current_ps;
   logic                 encoder_ps;
   logic [1:0]           busy;
@@ -133,30 +127,35 @@ module ra_packet_builder #(
   assign ps_busy = busy;
 
   // Band count, grid of each band and inclusion of the precinct, started afresh by its first leaf
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 2; x++) begin
-      if (selected && current_ps == 1'(x)) begin
-        if (fresh[x]) begin
-          band_last[x] <= selected_band;
-          any_included[x] <= selected_included;
-          for (int b = 0; b < 3; b++) begin
-            rows_last[x][b] <= selected_band == 2'(b) ? selected_row : 3'd0;
-            columns_last[x][b] <= selected_band == 2'(b) ? selected_column : 3'd0;
+  for (genvar x = 0; x < 2; x++) begin : gen_precinct
+    logic leaf_here;
+
+    assign leaf_here = selected && current_ps == 1'(x);
+
+    always_ff @(posedge clk) begin
+      if (leaf_here && (fresh[x] || selected_band > band_last[x])) begin
+        band_last[x] <= selected_band;
+      end
+      if (leaf_here && (fresh[x] || selected_included)) begin
+        any_included[x] <= selected_included;
+      end
+    end
+
+    for (genvar b = 0; b < 3; b++) begin : gen_band
+      logic in_band;
+
+      assign in_band = selected_band == 2'(b);
+
+      always_ff @(posedge clk) begin
+        if (leaf_here && fresh[x]) begin
+          rows_last[x][b] <= in_band ? selected_row : 3'd0;
+          columns_last[x][b] <= in_band ? selected_column : 3'd0;
+        end else if (leaf_here && in_band) begin
+          if (selected_row > rows_last[x][b]) begin
+            rows_last[x][b] <= selected_row;
           end
-        end else begin
-          if (selected_band > band_last[x]) begin
-            band_last[x] <= selected_band;
-          end
-          if (selected_included) begin
-            any_included[x] <= 1'b1;
-          end
-          for (int b = 0; b < 3; b++) begin
-            if (selected_band == 2'(b) && selected_row > rows_last[x][b]) begin
-              rows_last[x][b] <= selected_row;
-            end
-            if (selected_band == 2'(b) && selected_column > columns_last[x][b]) begin
-              columns_last[x][b] <= selected_column;
-            end
+          if (selected_column > columns_last[x][b]) begin
+            columns_last[x][b] <= selected_column;
           end
         end
       end
@@ -207,10 +206,7 @@ module ra_packet_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // Precinct state memories
-  // ---------------------------------------------------------------------------------------------------
-
   logic        encoder_read;
   logic [7:0]  encoder_address;
   logic [1:0]  ps_enable;
@@ -256,10 +252,7 @@ module ra_packet_builder #(
     .read_data  (ps_read_data[1])
   );
 
-  // ---------------------------------------------------------------------------------------------------
   // Header encoder and packer
-  // ---------------------------------------------------------------------------------------------------
-
   logic        encoding;
   logic        encoder_start;
   logic [2:0]  header_used;
@@ -327,10 +320,7 @@ module ra_packet_builder #(
     .byte_count    (header_length)
   );
 
-  // ---------------------------------------------------------------------------------------------------
-  // Header buffer: written by the packer, read by the output sequencer, one port, writes first
-  // ---------------------------------------------------------------------------------------------------
-
+  // Header buffer, written by the packer and read by the output sequencer, writes first
   logic [9:0]  hb_write_pointer;
   logic [9:0]  hb_read_pointer;
   logic [9:0]  hb_used;
@@ -406,10 +396,7 @@ module ra_packet_builder #(
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // Output sequencer
-  // ---------------------------------------------------------------------------------------------------
-
   ra_output_sequencer #(
     .NUM_CODERS   (NUM_CODERS),
     .RECORD_DEPTH (RECORD_DEPTH)

@@ -46,11 +46,9 @@ module ra_ring_node (
   logic        reset_notice;
   logic        reset_notice_ack;
   logic        clk_in_reset;
+  logic        ring_in_reset;
 
-  // ---------------------------------------------------------------------------------------------------
   // ring_clk domain
-  // ---------------------------------------------------------------------------------------------------
-
   logic request_ack_ring;
   logic reply_valid_ring;
   logic reset_notice_ring;
@@ -65,10 +63,10 @@ module ra_ring_node (
     .q   ({request_ack_ring, reply_valid_ring, reset_notice_ring, clk_in_reset_ring})
   );
 
-  // Input register and packet framing. These run through a ring reset: the reset synchronizer holds
-  // ring_rst for two cycles after ring_rst_n rises, and a request that starts in the first of them must
-  // still be taken. Framing restarts at every idle cycle, and a packet for another node whose header
-  // arrives in reset is not forwarded.
+  // Input register and packet framing. These run through a ring reset, because the reset synchronizer
+  // holds ring_rst for two cycles after ring_rst_n rises and a request that starts in the first of them
+  // must still be taken. Framing restarts at every idle cycle, and a packet for another node whose
+  // header arrives in reset is not forwarded.
   logic        in_valid;
   logic [15:0] in_data;
 
@@ -110,6 +108,10 @@ module ra_ring_node (
     if (is_header && header_request) begin
       forward_data[15:10] = in_data[15:10] - 6'd1;
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_in_reset <= ring_rst;
   end
 
   // Request taken off the ring
@@ -168,12 +170,12 @@ module ra_ring_node (
       reset_notice_ack <= 1'b0;
       ring_drops <= '0;
     end else begin
-      // Request handshake: drop the request once the clk side has taken it
+      // Request released once the clk side has taken it
       if (request_pending && request_ack_ring) begin
         request_pending <= 1'b0;
       end
 
-      // Reply handshake: acknowledge every reply, keep only the one that matches the open access
+      // Every reply is acknowledged, and only the one that matches the open access is kept
       if (reply_arrives) begin
         reply_ack <= 1'b1;
       end else if (!reply_valid_ring && reply_ack) begin
@@ -264,7 +266,7 @@ module ra_ring_node (
     end
   end
 
-  // Output: a reply starts only between forwarded packets, and a packet that arrives while a reply is
+  // Output. A reply starts only between forwarded packets, and a packet that arrives while a reply is
   // leaving waits in a two-word queue. The ring carries one transaction at a time, so the queue is only
   // used when a master breaks that rule.
   logic [1:0][15:0] queue_data;
@@ -321,10 +323,7 @@ module ra_ring_node (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------------
   // clk domain
-  // ---------------------------------------------------------------------------------------------------
-
   logic request_pending_clk;
   logic reply_ack_clk;
   logic reset_notice_ack_clk;
@@ -335,7 +334,7 @@ module ra_ring_node (
   ) u_sync_to_clk (
     .clk (clk),
     .rst (rst),
-    .d   ({request_pending, reply_ack, reset_notice_ack, ring_rst}),
+    .d   ({request_pending, reply_ack, reset_notice_ack, ring_in_reset}),
     .q   ({request_pending_clk, reply_ack_clk, reset_notice_ack_clk, ring_reset_clk})
   );
 
