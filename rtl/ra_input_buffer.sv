@@ -1,10 +1,10 @@
-// Input buffer with framing, two input halves, exponent histograms and the quad broadcast
+// Input buffer with port registers, framing, two input halves, exponent histograms and the quad broadcast
 //
-// Beats are framed at the port against the quad count of the block, so a framing error is seen on the
-// beat that causes it and coef_ready falls right after. Taken blocks are written into a free half (IB0
-// or IB1) with lanes outside the block set to zero, while a 16-bin exponent histogram is kept per half.
-// A read engine fetches the oldest complete half into a short queue ahead of its block start, and the
-// broadcast sends one quad per cycle from that queue once the selector starts the block.
+// Every coef_* pin is captured by a plain register, and the captured beat is framed one cycle later against
+// the quad count of its block. A first beat that finds no free half waits in a one-beat skid register.
+// Taken blocks are written into a free half (IB0 or IB1) with lanes outside the block set to zero, while a
+// 16-bin exponent histogram is kept per half, and the broadcast sends one quad per cycle from a short read
+// queue once the selector starts the block.
 module ra_input_buffer (
   input  logic             clk,
   input  logic             rst,
@@ -45,6 +45,59 @@ module ra_input_buffer (
   logic            older_half;
   logic [1:0][7:0] half_last_beat;
 
+  // Port registers. Nothing sits between the pins and these registers, and port_ready records whether
+  // the beat on the pins was taken.
+  logic        port_valid;
+  logic        port_last;
+  logic        port_ready;
+  logic [63:0] port_data;
+  logic [23:0] port_desc;
+
+  always_ff @(posedge clk) begin
+    port_valid <= coef_valid;
+    port_last <= coef_last;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    port_data <= coef_data;
+    port_desc <= coef_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= coef_ready;
+    end
+  end
+
+  // Skid register and framing stage input
+  logic        port_take;
+  logic        held_valid;
+  logic        held_last;
+  logic [63:0] held_data;
+  logic [23:0] held_desc;
+  logic        stage_valid;
+  logic        stage_last;
+  logic [63:0] stage_data;
+  logic [23:0] stage_desc;
+
+  assign port_take = port_valid && port_ready;
+
+  always_comb begin
+    if (held_valid) begin
+      stage_valid = 1'b1;
+      stage_last = held_last;
+      stage_data = held_data;
+      stage_desc = held_desc;
+    end else begin
+      stage_valid = port_take;
+      stage_last = port_last;
+      stage_data = port_data;
+      stage_desc = port_desc;
+    end
+  end
+
   // Framing state
   logic       discard_mode;
   logic       boundary;
@@ -83,7 +136,9 @@ module ra_input_buffer (
     end
   end
 
-  // Framing at the port
+  // Framing of the captured beat
+  logic       half_free;
+  logic       stall;
   logic       accept;
   logic       first_take;
   logic       width_single;
@@ -98,11 +153,15 @@ module ra_input_buffer (
   logic [3:0] next_column;
   logic [3:0] next_row;
 
-  assign accept = coef_valid && coef_ready;
-  assign first_take = !discard_mode || coef_desc[22];
-  assign width_single = coef_desc[4:1] == 4'd0;
-  assign height_single = coef_desc[9:6] == 4'd0;
+  assign half_free = half_occupied != 2'b11;
+  assign first_take = !discard_mode || stage_desc[22];
+  assign width_single = stage_desc[4:1] == 4'd0;
+  assign height_single = stage_desc[9:6] == 4'd0;
   assign row_end = quad_column == width_m1[4:1];
+
+  // Beats that follow a framing error are dropped here, and the restart flushes the rest
+  assign stall = stage_valid && boundary && first_take && !half_free && !error_seen;
+  assign accept = stage_valid && !stall && !error_seen;
 
   always_comb begin
     if (boundary) begin
@@ -116,7 +175,7 @@ module ra_input_buffer (
       next_column = row_end ? 4'd0 : quad_column + 4'd1;
       next_row = row_end ? quad_row + 4'd1 : quad_row;
     end
-    beat_error = accept && beat_taken && (coef_last != beat_expect_last);
+    beat_error = accept && beat_taken && (stage_last != beat_expect_last);
     beat_write = accept && beat_taken && !beat_error;
     claim = beat_write && boundary;
     claim_half = half_occupied[0];
@@ -133,7 +192,7 @@ module ra_input_buffer (
         discard_mode <= 1'b0;
       end
       if (accept) begin
-        boundary <= coef_last;
+        boundary <= stage_last;
       end
       if (accept && boundary) begin
         taking <= first_take;
@@ -155,14 +214,42 @@ module ra_input_buffer (
     end
   end
 
-  // Ready for the next cycle, low after an error and at a block boundary with no free half
+  // Skid register for a first beat that finds no free half
+  logic held_load;
+
+  assign held_load = port_take && stall;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load || (held_valid && stall);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_load) begin
+      held_last <= port_last;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (held_load) begin
+      held_data <= port_data;
+      held_desc <= port_desc;
+    end
+  end
+
+  // Ready for the next cycle. The stage sees a beat one cycle after the port took it, so ready falls as
+  // soon as the stage reaches a block boundary with no free half, and the one beat that the port may take
+  // in that cycle waits in the skid register.
   logic ready_next;
   logic half_available;
   logic boundary_next;
 
   always_comb begin
     half_available = (!half_occupied[0] && !(claim && !claim_half)) || (!half_occupied[1] && !(claim && claim_half));
-    boundary_next = accept ? coef_last : boundary;
+    boundary_next = accept ? stage_last : boundary;
     ready_next = enable && !error_seen && !beat_error && (!boundary_next || half_available);
   end
 
@@ -190,7 +277,7 @@ module ra_input_buffer (
   always_ff @(posedge clk) begin
     if (accept) begin
       capture_first <= boundary;
-      capture_last <= coef_last;
+      capture_last <= stage_last;
       capture_half <= boundary ? claim_half : current_half;
       capture_beat <= boundary ? 8'd0 : beat;
       capture_column <= boundary ? 4'd0 : quad_column;
@@ -199,8 +286,8 @@ module ra_input_buffer (
   end
 
   always_ff @(posedge gated_clk) begin
-    capture_data <= coef_data;
-    capture_desc <= coef_desc;
+    capture_data <= stage_data;
+    capture_desc <= stage_desc;
   end
 
   always_ff @(posedge clk) begin
@@ -496,7 +583,7 @@ module ra_input_buffer (
   end
 
   // Clock gate for the buffer datapath and both halves
-  assign gate_enable = accept || capture_write || write_enable || read_issue || issue_valid_1 || issue_valid_2 || pop;
+  assign gate_enable = coef_ready || port_ready || held_valid || capture_write || write_enable || read_issue || issue_valid_1 || issue_valid_2 || pop;
 
   ra_clock_gate u_clock_gate (
     .clk         (clk),
@@ -514,6 +601,8 @@ module ra_input_buffer (
       else $error("broadcast queue overflow");
       assert (!(claim && half_occupied == 2'b11))
       else $error("block taken with no free half");
+      assert (!(held_valid && port_take))
+      else $error("beat taken while the skid register is full");
     end
   end
 

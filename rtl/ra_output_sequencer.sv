@@ -463,8 +463,14 @@ module ra_output_sequencer #(
     end
   end
 
+  // The frame flags reach pkt_* while pkt_valid is low, so they are reset to keep those outputs known
   always_ff @(posedge clk) begin
-    if (chunk_take) begin
+    if (rst) begin
+      frame_header <= 1'b0;
+      frame_segment_end <= 1'b0;
+      frame_coder <= 2'd0;
+      frame_half <= 1'b0;
+    end else if (chunk_take) begin
       frame_header <= chunk_header[chunk_read];
       frame_segment_end <= chunk_segment_end[chunk_read];
       frame_coder <= chunk_coder[chunk_read];
@@ -505,6 +511,8 @@ module ra_output_sequencer #(
     end
   end
 
+  // Output bank and skid. pkt_ready comes late from the pin, so it reaches only the load enable of the
+  // bank, the skid flag and the release of a sent segment, and the skid bank loads whenever it is empty.
   always_ff @(posedge clk) begin
     if (rst) begin
       pkt_valid <= 1'b0;
@@ -536,7 +544,11 @@ module ra_output_sequencer #(
         main_coder <= frame_coder;
         main_half <= frame_half;
       end
-    end else if (emit) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
       skid_data <= word_data;
       skid_last <= emit_last;
       skid_header <= frame_header;
@@ -551,10 +563,13 @@ module ra_output_sequencer #(
     if (rst || restart) begin
       main_segment_end <= 1'b0;
       skid_segment_end <= 1'b0;
-    end else if (!pkt_valid || pkt_ready) begin
-      main_segment_end <= skid_valid ? skid_segment_end : emit && word_segment_end;
-    end else if (emit) begin
-      skid_segment_end <= word_segment_end;
+    end else begin
+      if (!pkt_valid || pkt_ready) begin
+        main_segment_end <= skid_valid ? skid_segment_end : emit && word_segment_end;
+      end
+      if (!skid_valid) begin
+        skid_segment_end <= word_segment_end;
+      end
     end
   end
 
