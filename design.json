@@ -75,7 +75,9 @@
       "+test=ntb",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=framing"
+      "+test=framing",
+      "+test=coders",
+      "+test=predictor"
     ]
   },
   "spec": "doc/spec.rst",

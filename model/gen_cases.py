@@ -117,6 +117,153 @@ def exact_total_samples(rng, vlc, target, plane=0):
     raise RuntimeError(f"no block with exactly {target} bytes")
 
 
+def magsgn_bits(block, plane):
+    bits = []
+    for k in range(block.desc.quads):
+        lanes = block.quad_lanes(k)
+        values = [(raw & 0x7FFF) >> plane for raw in lanes]
+        if not any(values):
+            continue
+        exponent = max(values).bit_length()
+        for raw, value in zip(lanes, values):
+            if value:
+                bits += [value >> i & 1 for i in range(exponent)] + [raw >> 15 & 1]
+    return bits
+
+
+def magsgn_flush(block, plane):
+    """True when the last MagSgn byte starts in the last seven bits of its 64-bit word, other than a 7-bit
+    byte on the first of them, so that the stuffer needs a cycle after the final word."""
+    bits = magsgn_bits(block, plane)
+    if not bits:
+        return False
+    position, capacity = 0, 8
+    while position + capacity < len(bits):
+        value = sum(b << i for i, b in enumerate(bits[position:position + capacity]))
+        position += capacity
+        capacity = 7 if value == 0xFF else 8
+    offset = position - 64 * ((len(bits) - 1) // 64)
+    return offset >= 58 or (offset == 57 and capacity == 8)
+
+
+class StateRecorder(lm.MelEncoder):
+    def __init__(self):
+        super().__init__(lm.LsbFirstPacker())
+        self.significant_states = []
+
+    def event(self, bit):
+        if bit:
+            self.significant_states.append(self.state)
+        super().event(bit)
+
+
+def mel_significant_states(block, plane):
+    """MEL states at which the significant quads in context 0 are coded."""
+    qw = block.desc.quad_width
+    recorder = StateRecorder()
+    significant = []
+    for k in range(block.desc.quads):
+        qr, qc = divmod(k, qw)
+        rho = any((raw & 0x7FFF) >> plane for raw in block.quad_lanes(k))
+        above = qr > 0 and significant[k - qw]
+        left = qc > 0 and significant[k - 1]
+        significant.append(rho)
+        if not above and not left:
+            recorder.event(int(rho))
+    return recorder.significant_states
+
+
+def long_vlc_quads(block, plane, vlc, bits=17):
+    """Quads whose VLC codeword and exponent suffix take at least the given number of bits."""
+    qw = block.desc.quad_width
+    significant = []
+    count = 0
+    for k in range(block.desc.quads):
+        qr, qc = divmod(k, qw)
+        values = [(raw & 0x7FFF) >> plane for raw in block.quad_lanes(k)]
+        rho = sum(1 << i for i, value in enumerate(values) if value)
+        above = qr > 0 and significant[k - qw]
+        left = qc > 0 and significant[k - 1]
+        significant.append(rho != 0)
+        context = 2 * int(above) + int(left)
+        if rho == 0 and context == 0:
+            continue
+        exponent = max(values).bit_length()
+        u_off = int(exponent >= 2)
+        length = vlc.lookup(context, rho, u_off)[1] + (exponent - 1 if u_off else 0)
+        count += length >= bits
+    return count
+
+
+def sparse_samples(rng, width, height, density, low=1, high=15):
+    """Isolated significant quads with the given density, lane exponents from low to high."""
+    samples = [[0] * width for _ in range(height)]
+    for qr in range((height + 1) // 2):
+        for qc in range((width + 1) // 2):
+            if rng.random() >= density:
+                continue
+            for r, c in ((2 * qr, 2 * qc), (2 * qr + 1, 2 * qc), (2 * qr, 2 * qc + 1), (2 * qr + 1, 2 * qc + 1)):
+                if r < height and c < width and rng.random() < 0.7:
+                    exponent = rng.randint(low, high)
+                    samples[r][c] = rng.getrandbits(1) << 15 | rng.randrange(1 << (exponent - 1), 1 << exponent)
+    return samples
+
+
+def full_half_samples(rng, vlc, plane, target=2048):
+    """A 32x32 block whose candidate at plane has exactly target MagSgn, MEL and VLC bytes, with a VLC
+    length that is not a multiple of 8, so that the last MagSgn/MEL word and the last VLC word share an
+    address, and with nonzero bytes on both sides of that word. Quads are filled from the end of the
+    block, so the last VLC bytes come from significant quads, and the first filled quad is tuned."""
+    for _ in range(20):
+        content = []
+        for _ in range(256):
+            quad = []
+            for _ in range(4):
+                exponent = rng.randint(min(15, plane + 9), 15) if rng.random() < 0.9 else 0
+                magnitude = rng.randrange(1 << (exponent - 1), 1 << exponent) if exponent else 0
+                quad.append(rng.getrandbits(1) << 15 | magnitude)
+            content.append(quad)
+
+        def build(filled, extra=None):
+            samples = [[0] * 32 for _ in range(32)]
+            quads = {255 - k: content[k] for k in range(filled)}
+            if extra:
+                quads[255 - filled] = extra
+            for k, quad in quads.items():
+                qr, qc = divmod(k, 16)
+                for i, (dr, dc) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1))):
+                    samples[2 * qr + dr][2 * qc + dc] = quad[i]
+            return samples
+
+        def total(samples):
+            return length_at(samples, 32, 32, plane, vlc)
+
+        low, high = 0, 255
+        if total(build(high)) <= target:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if total(build(middle)) <= target:
+                low = middle
+            else:
+                high = middle
+        for _ in range(300):
+            extra = []
+            for _ in range(4):
+                exponent = rng.randint(0, 15)
+                magnitude = rng.randrange(1 << (exponent - 1), 1 << exponent) if exponent else 0
+                extra.append(rng.getrandbits(1) << 15 | magnitude)
+            samples = build(low, extra)
+            candidate = lm.code_block(lm.Block(lm.Descriptor(32, 32, 0), samples), plane, vlc)
+            shared_vlc = candidate.vlc[len(candidate.vlc) - candidate.lv % 8:]
+            front = candidate.magsgn + candidate.mel
+            shared_front = front[len(front) - len(front) % 8:]
+            if (candidate.lm + candidate.le + candidate.lv == target and candidate.lv % 8 and any(shared_vlc)
+                    and any(shared_front)):
+                return samples
+    raise RuntimeError(f"no block of exactly {target} bytes at plane {plane}")
+
+
 def calibrate(config, klass, blocks, vlc):
     """Sets the length model row of klass from the mean cost of a significant sample per plane."""
     totals = [0.0] * 16
@@ -417,11 +564,11 @@ def case_ntb(vlc):
     config.ntb = values[0]
     case.parameters[11] = values[0]
     case.parameters[12] = values[1]
-    case.parameters[13] = 64
+    case.parameters[13] = 200
     case.phase()
     case.dummy()
     case.phase()
-    for _ in range(64):
+    for _ in range(200):
         case.add(lm.Block(lm.Descriptor(2, 2, 0, first_of_tile=True, last_of_precinct=True), samples))
     case.phase()
     case.build(vlc)
@@ -514,14 +661,180 @@ def case_framing(vlc):
     discarded()
     tile()
     tile()
+
+    # one-beat blocks that start a tile but lack coef_last, each after a one-beat block that is discarded
+    case.phase()
+    sweep = 96
+    for _ in range(sweep + 1):
+        case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, first_of_tile=True, last_of_precinct=True),
+                          [[rng.getrandbits(16)]]), framing="missing")
+        case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, 0, 0, 1), [[rng.getrandbits(16)]]))
+    case.phase()
+    tile()
     case.phase()
     case.parameters[11] = 3
+    case.parameters[12] = sweep
     case.build(vlc)
     return case
 
 
+CODER_BUDGET = 4000
+
+
+def case_coders(vlc):
+    """One-block tiles coded after the output has gone quiet, so coder k codes plane k into its half 0.
+    Each block's class has a weight whose share keeps the candidate of one chosen coder and rejects the
+    finer ones, and the blocks reach the streams' corners in every coder."""
+    config = new_config(1, CODER_BUDGET)
+    case = Case("coders", config, seed=909, exact=True)
+    rng = case.rng
+    classes = {}
+
+    def class_of(weight):
+        if weight not in classes:
+            classes[weight] = len(classes)
+            config.weights[classes[weight]] = weight
+        return classes[weight]
+
+    def weight_for(block, plane):
+        candidates = [lm.code_block(block, p, vlc) for p in range(plane + 1)]
+        if candidates[plane].dropped:
+            return None
+        if plane == 0:
+            return 16
+        weight = 16 * CODER_BUDGET // candidates[plane].length
+        if not 1 <= weight <= 255:
+            return None
+        share = min(lm.LENGTH_MAX, 16 * CODER_BUDGET // weight)
+        if all(c.dropped or c.length > share for c in candidates[:plane]):
+            return weight
+        return None
+
+    targets = []
+
+    def keep(plane, width, height, samples):
+        block = lm.Block(lm.Descriptor(width, height, 0), samples)
+        weight = weight_for(block, plane)
+        if weight is None:
+            return False
+        targets.append((plane, width, height, class_of(weight), samples))
+        return True
+
+    def search(plane, make, accept, what):
+        for _ in range(400):
+            width, height, samples = make()
+            block = lm.Block(lm.Descriptor(width, height, 0), samples)
+            if accept(block) and keep(plane, width, height, samples):
+                return
+        raise RuntimeError(f"coders: no {what} block for plane {plane}")
+
+    def sparse_then_dense(density):
+        samples = sparse_samples(rng, 32, 32, density)
+        dense = dense_samples(rng, 32, 32, 256, 14)
+        return 32, 32, [dense[r] if r >= 24 else samples[r] for r in range(32)]
+
+    def long_vlc():
+        width = rng.choice((32, 30, 24))
+        samples = [[0] * width for _ in range(32)]
+        for r in range(32):
+            for c in range(width):
+                if rng.random() < 0.45:
+                    exponent = rng.randint(12, 15)
+                    samples[r][c] = rng.getrandbits(1) << 15 | rng.randrange(1 << (exponent - 1), 1 << exponent)
+        return width, 32, samples
+
+    def laplacian():
+        width = rng.choice((32, 32, 28, 20))
+        height = rng.choice((32, 32, 24, 18))
+        return width, height, random_samples(rng, width, height, rng.choice((30, 80, 200, 500)), 0.3)
+
+    for plane in range(3):
+        # a candidate of exactly 2048 bytes, whose MagSgn/MEL and VLC regions share their last word
+        keep(plane, 32, 32, full_half_samples(rng, vlc, plane))
+
+        # long MEL runs ending in significant quads at MEL states 9 to 12
+        search(plane, lambda: sparse_then_dense(0.04),
+               lambda b: sum(s >= 9 for s in mel_significant_states(b, plane)) >= 4, "MEL")
+        if plane == 0:
+            search(plane, lambda: (32, 32, sparse_samples(rng, 32, 32, 0.02)),
+                   lambda b: max(mel_significant_states(b, plane), default=0) >= 11, "sparse MEL")
+
+        # VLC words of 17 bits and more, so that the packer completes three bytes in a cycle, and 0xFF bytes
+        for _ in range(2):
+            search(plane, long_vlc, lambda b: long_vlc_quads(b, plane, vlc) >= 40
+                   and lm.code_block(b, plane, vlc).vlc.count(0xFF) >= 4, "VLC")
+
+        # a MagSgn stream whose last byte needs the stuffer's extra cycle
+        for _ in range(2):
+            search(plane, laplacian, lambda b: magsgn_flush(b, plane), "MagSgn flush")
+
+    case.phase()
+    case.dummy()
+    for plane, width, height, klass, samples in targets:
+        add_precinct(case, [(0, 0, 0)], [(width, height, klass, samples)], first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    assert [r.selected for r in results] == [t[0] for t in targets], [r.selected for r in results]
+    assert len(classes) <= 16, classes
+    return case
+
+
+def case_predictor(vlc):
+    """One-block tiles whose budget sits right at the threshold of a plane with a large cost, so that any
+    error in n[p] * cost[p] or in L * D moves the start plane. Costs have their top bits set."""
+    config = new_config(1, CODER_BUDGET)
+    case = Case("predictor", config, seed=1010, exact=True)
+    rng = case.rng
+    budget = CODER_BUDGET
+
+    # (n at the plane, cost, threshold just above the budget rather than at or below it)
+    knives = [(3, 0xC000 | rng.getrandbits(13), True), (3, 0xC5A3, True),
+              (11, 0xD000 | rng.getrandbits(12), True), (19, 0xC000 | rng.getrandbits(13), True),
+              (7, 0xC000 | rng.getrandbits(13), True), (15, 0xC000 | rng.getrandbits(12), True),
+              (3, 0xFFFF, True), (5, 0x8001, False)]
+    while len(knives) < 15:
+        count = rng.randint(1, 40)
+        cost = rng.randrange(0x4000, 0x10000)
+        if 300 <= count * cost >> 8 <= 3500:
+            knives.append((count, cost, rng.random() < 0.5))
+
+    case.phase()
+    case.dummy()
+
+    # an ordinary block first, coded at plane 0 with the last class, whose MD row is left at zero
+    lead = 15
+    add_precinct(case, [(0, 0, 0)], [(32, 32, lead, random_samples(rng, 32, 32, 60, 0.2))], first_of_tile_at=(0,))
+    expected = [0]
+    for klass, (count, cost, above) in enumerate(knives):
+        plane = rng.randint(3, 10)
+        length = count * cost >> 8
+        if above:
+            weight = (16 * (budget + 1) + length - 1) // length
+        else:
+            weight = (16 * (budget + 1) - 1) // length
+        assert 1 <= weight <= 255 and ((length * weight >> 4) > budget) == above, (count, cost, weight)
+        config.weights[klass] = weight
+        for p in range(16):
+            config.md[klass * 16 + p] = 0xFFFF if p < plane else (cost if p == plane else 0)
+        samples = [[0] * 8 for _ in range(8)]
+        cells = rng.sample([(r, c) for r in range(8) for c in range(8)], count + 8)
+        for i, (r, c) in enumerate(cells):
+            exponent = rng.randint(plane + 1, plane + 3) if i < count else plane
+            samples[r][c] = rng.getrandbits(1) << 15 | rng.randrange(1 << (exponent - 1), 1 << exponent)
+        add_precinct(case, [(0, 0, 0)], [(8, 8, klass, samples)], first_of_tile_at=(0,))
+        expected.append(plane + 1 if above else plane)
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    assert [r.p_star for r in results] == expected, ([r.p_star for r in results], expected)
+    assert all(r.selected == r.window[0] for r in results)
+    return case
+
+
 CASES = {"workload": case_workload, "edges": case_edges, "order": case_order, "budget": case_budget,
-         "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring, "framing": case_framing}
+         "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring, "framing": case_framing,
+         "coders": case_coders, "predictor": case_predictor}
 
 
 def main():

@@ -9,6 +9,7 @@ module lanarkite_ra_tb;
   localparam int MAX_STREAM = 65536;
   localparam int MAX_FRAME = 8192;
   localparam int MISS_LIMIT = 25;
+  localparam int STALL_LIMIT = 100000;
 
   // register addresses
   localparam logic [6:0] ID = 7'h00;
@@ -119,6 +120,14 @@ module lanarkite_ra_tb;
     misses++;
     if (misses <= MISS_LIMIT) $display("MISS %0d ns: %s", $time, text);
   endfunction
+
+  // ends a run that cannot go on
+  task automatic abandon(input string text);
+    miss(text);
+    $display("BENCH FAIL");
+    $error("%s", text);
+    $finish;
+  endtask
 
   // small random source, deterministic per run
   logic [31:0] lfsr;
@@ -902,6 +911,7 @@ module lanarkite_ra_tb;
   bit reset_marker_taken;
 
   task automatic drive_beats(input int first, input int stop);
+    int waited;
     for (int i = first; i < stop; i++) begin
       if (exact_mode && beats[i][90]) begin
         @(negedge clk);
@@ -922,7 +932,12 @@ module lanarkite_ra_tb;
       coef_data = beats[i][63:0];
       coef_desc = beats[i][87:64];
       coef_last = beats[i][88];
-      do @(posedge clk); while (coef_ready !== 1'b1);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (coef_ready !== 1'b1 && waited < STALL_LIMIT);
+      if (coef_ready !== 1'b1) abandon($sformatf("coef_ready low for %0d cycles at beat %0d", waited, i));
       if (beats[i][90]) first_beat_cycle[i] = cycle;
     end
     @(negedge clk);
@@ -1070,6 +1085,53 @@ module lanarkite_ra_tb;
       miss($sformatf("STATUS %08x after enable following rst_n, expected enabled and discarding", value));
   endtask
 
+  // Short rst_n pulses (4 to 6 cycles) at stepped offsets from a read of MD_DATA, which increments
+  // MD_ADDR. The ring side may hear of a pulse only after it has ended. Every read must still get one
+  // reply, and the access must not be carried out after the reset when that reply was an error, so
+  // MD_ADDR then reads 0 (1 is allowed after a normal reply, when the request came after the pulse).
+  task automatic short_resets(input int trials);
+    logic [15:0] head;
+    logic [31:0] data;
+    logic [31:0] address;
+    longint at;
+    int errors;
+    errors = 0;
+    for (int t = 0; t < trials && misses == 0; t++) begin
+      rx_head.delete();
+      rx_data.delete();
+      rx_cycle.delete();
+      @(negedge ring_clk);
+      fork
+        ring_send({6'd0, 2'd0, ring_seq, MD_DATA}, 32'h0);
+        begin
+          clocks(8 + t);
+          @(negedge clk);
+          rst_n = 1'b0;
+          clocks(4 + t % 3);
+          enable_requested = 1'b0;
+          watch_ready_low = 1'b1;
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      ring_receive(head, data, at, 200);
+      if (at < 0) begin
+        miss($sformatf("short rst_n %0d cycles after a read of MD_DATA: no reply", 8 + t));
+      end else if (head[15:10] != 0 || head[7] != ring_seq || head[6:0] != MD_DATA || head[9:8] < 2) begin
+        miss($sformatf("short rst_n %0d cycles after a read of MD_DATA: reply %04x", 8 + t, head));
+      end else begin
+        reg_read(MD_ADDR, address);
+        if (address[7:0] > ((head[9:8] == 3) ? 8'd0 : 8'd1))
+          miss($sformatf("short rst_n %0d cycles after a read of MD_DATA: op %0d, then MD_ADDR %0d", 8 + t,
+                         head[9:8], address[7:0]));
+        if (head[9:8] == 3) errors++;
+      end
+      ring_seq = ~ring_seq;
+    end
+    $display("NOTE %0d short rst_n pulses, %0d reads answered with an error", trials, errors);
+    if (errors == 0) miss("no short rst_n met an open read");
+  endtask
+
   // final register checks
   task automatic check_counters(input bit exact_counts);
     logic [31:0] value;
@@ -1140,10 +1202,11 @@ module lanarkite_ra_tb;
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
 
-  task automatic run_edges();
+  // exact stream, each block after the output has gone quiet
+  task automatic run_exact();
     gap_percent = 20;
     drive_phase(0);
-    wait_output(block_count, 100000, "edges");
+    wait_output(block_count, 100000, test_name);
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
@@ -1213,6 +1276,9 @@ module lanarkite_ra_tb;
     int taken_old;
     longint start;
     logic [31:0] status;
+    int coarse;
+    int boundary;
+    bit found;
 
     value_a = longint'(meta[11]);
     value_b = longint'(meta[12]);
@@ -1225,13 +1291,20 @@ module lanarkite_ra_tb;
     round_trip = int'(cycle - start);
     taken_new = 0;
     taken_old = 0;
+    coarse = (trials < 64) ? trials : 64;
+    boundary = 0;
+    found = 1'b0;
     for (int t = 0; t < trials; t++) begin
       longint new_value;
       int offset;
       new_value = (t % 2 == 0) ? value_b : value_a;
       ntb_other = new_value;
       ntb_ambiguous = 1'b1;
-      offset = (t * (round_trip + 40)) / trials - 20;
+
+      // a coarse sweep across the selection cycle, then repeated single-cycle steps around where the
+      // outcome changed, so that some write lands between the loop's step 2 and its selection cycle
+      if (t < coarse) offset = (t * (round_trip + 40)) / coarse - 20;
+      else offset = boundary - 8 + (t - coarse) % 17;
       fork
         begin
           if (offset < 0) clocks(-offset);
@@ -1249,6 +1322,10 @@ module lanarkite_ra_tb;
                        ntb_other_taken[t] ? "new" : "old", status[1]));
       if (ntb_other_taken[t]) taken_new++;
       else taken_old++;
+      if (t < coarse && !found && ntb_other_taken[t]) begin
+        boundary = offset;
+        found = 1'b1;
+      end
       ntb_ambiguous = 1'b0;
       ntb_value = new_value;
     end
@@ -1259,6 +1336,11 @@ module lanarkite_ra_tb;
   endtask
 
   task automatic run_reset_clk();
+    short_resets(48);
+    configure();
+    clocks(20);
+    watch_ready_low = 1'b0;
+    enable();
     gap_percent = 5;
     drive_phase(0);
     wait_output(blocks_before(phase_start(1)), 100000, "before rst_n");
@@ -1475,8 +1557,55 @@ module lanarkite_ra_tb;
       drive_phase(2 * e);
       wait_output(blocks_before(phase_start(2 * e + 1)), 100000, "after a framing error");
     end
+    if (meta[12] != 0) begin
+      status_sweep(phase_start(2 * errors + 1), int'(meta[12]));
+      drive_phase(2 * errors + 2);
+      wait_output(block_count, 100000, "after the STATUS sweep");
+      errors += int'(meta[12]) + 1;
+    end
     reg_expect(FRAMING_ERRORS, errors, "FRAMING_ERRORS at the end");
     check_counters(1'b0);
+  endtask
+
+  // The beats from first on are pairs: a one-beat tile start without coef_last, then a one-beat block
+  // with it. The first error comes in normal operation, each later one right after the discarding has
+  // ended, with a read of STATUS swept across it. While the enable bit is set STATUS must show
+  // discarding, until the error clears the enable bit.
+  task automatic status_sweep(input int first, input int trials);
+    logic [31:0] status;
+    logic [31:0] value;
+    int waited;
+    gap_percent = 0;
+    for (int t = 0; t <= trials; t++) begin
+      if (t == 0) begin
+        drive_beats(first, first + 1);
+      end else begin
+        @(negedge ring_clk);
+        fork
+          reg_read(STATUS, status);
+          begin
+            clocks(20 + (t - 1) % 32);
+            drive_beats(first + 2 * t, first + 2 * t + 1);
+          end
+        join
+        if (status[0] && !status[2])
+          miss($sformatf("STATUS %08x around a framing error on a tile's first beat: enabled, not discarding",
+                         status));
+      end
+      waited = 0;
+      value = 32'h1;
+      while (value[0] && waited < 40) begin
+        reg_read(STATUS, value);
+        waited++;
+      end
+      if (value[0]) miss($sformatf("framing error %0d of the STATUS sweep: CTRL.enable still set", t));
+      enable_requested = 1'b0;
+      watch_ready_low = 1'b1;
+      clocks(10);
+      watch_ready_low = 1'b0;
+      enable();
+      drive_beats(first + 2 * t + 1, first + 2 * t + 2);
+    end
   endtask
 
   // pkt_ready
@@ -1598,7 +1727,7 @@ module lanarkite_ra_tb;
 
     case (test_name)
       "workload": run_workload();
-      "edges": run_edges();
+      "edges", "coders", "predictor": run_exact();
       "order": run_order();
       "budget": run_budget();
       "ntb": run_ntb();
