@@ -196,6 +196,8 @@ start with a block that has ``first_of_tile`` set.
    * - framing error
      - FRAMING_ERRORS increments, CTRL.enable clears, ``coef_ready`` drops, the blocks in flight are dropped,
        the next word on ``pkt_*`` carries ``pkt_restart``
+   * - a beat offered in the cycle after a framing error
+     - may be taken, and is discarded with the rest of the abandoned block
    * - a beat in the first cycle after ``rst_n`` ends
      - not taken (``coef_ready`` is 0 until enabled)
 
@@ -260,7 +262,7 @@ time.
    * - NTB write on the cycle the selection loop loads NTB
      - the loop takes the old value, and STATUS.ntb_taken ends 0
    * - ``rst_n`` while a clk register access is open
-     - error reply
+     - error reply, and the access has no effect
    * - ``ring_rst_n`` while an access is open
      - an access already handed to the clk domain completes there, and its reply is dropped. A request in
        the first ring_clk cycle after the reset ends is taken normally
