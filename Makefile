@@ -1,0 +1,137 @@
+# Lanarkite-RA build
+
+DESIGN    := lanarkite_ra
+BUILD_DIR ?= build/$(DESIGN)
+OPENROAD  ?= openroad
+YOSYS     ?= yosys
+KLAYOUT   ?= klayout
+PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export BUILD_DIR RTL_FILES NUM_CODERS FLOW_OVERRIDE
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS   := $(BUILD_DIR)/logs
+
+# Inputs of each stage, compared by content
+settings := $(sort $(wildcard flow/settings/*.tcl)) flow/common.tcl $(FLOW_OVERRIDE)
+sdc      := constraints/func.sdc constraints/implementation.sdc
+synth_inputs       := flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl $(RTL_FILES) NUM_CODERS=$(NUM_CODERS)
+floorplan_inputs   := flow/floorplan.tcl $(settings) $(sdc)
+scan_inputs        := flow/scan_replace.tcl $(settings) $(sdc)
+pdn_inputs         := flow/pdn.tcl $(settings)
+place_inputs       := flow/place.tcl flow/scan_stitch.tcl $(settings) $(sdc)
+cts_inputs         := flow/cts.tcl $(settings) $(sdc)
+global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
+detail_route_inputs := flow/detail_route.tcl $(settings)
+finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
+
+$(STAMPS)/%.hash: FORCE
+	@flow/stamp.sh $@ $($*_inputs)
+
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# An openroad stage fails on a Tcl error and on a constraint that names nothing
+define openroad_stage
+	@mkdir -p $(LOGS)
+	@echo "$(2)"
+	@$(OPENROAD) -no_init -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(LOGS)/$(2).log || { echo "$(2): a constraint matches nothing"; exit 1; }
+endef
+
+# Stages
+.PHONY: synth floorplan place cts route gds floorplan-check early clean-flow model bench
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_3_pdn.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@echo 1_synth
+	@$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl > /dev/null || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS)/floorplan.hash
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_1_floorplan.odb $(STAMPS)/scan.hash
+	$(call openroad_stage,flow/scan_replace.tcl,2_2_scan)
+
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan.odb $(STAMPS)/pdn.hash
+	$(call openroad_stage,flow/pdn.tcl,2_3_pdn)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(STAMPS)/place.hash
+	$(call openroad_stage,flow/place.tcl,3_place)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/cts.hash
+	$(call openroad_stage,flow/cts.tcl,4_cts)
+
+$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/global_route.hash
+	$(call openroad_stage,flow/global_route.tcl,5_global_route)
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_global_route.odb $(STAMPS)/detail_route.hash
+	$(call openroad_stage,flow/detail_route.tcl,6_route)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_route.odb $(STAMPS)/finish.hash
+	$(call openroad_stage,flow/finish.tcl,7_finish)
+	@echo 7_gds
+	@$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR) > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+
+# Floorplan and scan targets on the placed database
+floorplan-check: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed database, ahead of routing
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# Model and testbench
+model:
+	$(MAKE) -C model
+
+bench:
+	scripts/run_bench.sh
+
+# Own checks
+.PHONY: own-checks scan-shift reset-x clock-targets
+
+own-checks: scan-shift reset-x clock-targets
+
+scan-shift:
+	scripts/scan_shift_sim
+
+reset-x:
+	scripts/reset_x_sim
+
+clock-targets:
+	$(OPENROAD) -no_init -exit scripts/clock_targets.tcl
+
+# Continuous integration: function checks beside the flow through global placement
+SIGNOFF ?= signoff
+CONFIG  := signoff/lanarkite_ra.toml
+
+.PHONY: ci ci-function ci-flow signoff
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	scripts/reset_x_sim
+
+ci-flow: place
+	$(MAKE) floorplan-check
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb
+
+# Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
+signoff: gds
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) own-checks

@@ -1,0 +1,23 @@
+# lanarkite_ra, implementation constraints with the test inputs free
+
+source constraints/func.sdc
+
+# Test inputs
+# The flow repairs shift and capture paths at the functional period, so scan_en and test_mode are left free
+# here and timed from clk like the other south inputs.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$clk_outside -max 3.8 $test_inputs
+set_input_delay {*}$clk_outside -min 0.0 $test_inputs
+set_input_delay {*}$ring_outside -max 3.8 -add_delay $test_inputs
+set_input_delay {*}$ring_outside -min 0.0 -add_delay $test_inputs
+# Each domain takes the test inputs on its own shift clock, so the clk timing of these inputs does not
+# apply to ring_clk flops.
+set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks ring_clk]
+# Nor the ring_clk timing to clk flops.
+set_false_path -from [get_clocks ring_clk] -through $test_inputs -to [get_clocks clk]
+# scan_en and test_mode change only while the clocks run at the 40 ns shift period, so their setup is
+# checked four functional cycles later and their hold stays at the launch edge.
+set_multicycle_path 4 -setup -from $test_inputs
+# Hold for the same paths back at the launch edge.
+set_multicycle_path 3 -hold -from $test_inputs

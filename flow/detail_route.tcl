@@ -1,0 +1,30 @@
+# Filler cells and detailed route
+
+source flow/common.tcl
+read_stage 5_global_route
+
+# Fillers go in ahead of the router, where they stay clean on this kit
+filler_placement $filler_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+
+# Antennas that the routed wires still break get diodes, with the fillers moved aside, and another routing pass
+set pass 0
+while {[check_antennas] && $pass < $antenna_passes} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 5
+  detailed_placement
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  incr pass
+}
+if {[check_antennas -report_file $build_dir/reports/6_antenna.rpt]} {
+  puts "antenna violations remain, see $build_dir/reports/6_antenna.rpt"
+}
+
+save_stage 6_route

@@ -1,0 +1,44 @@
+# Global placement, scan stitch, repair and legalization
+
+source flow/common.tcl
+read_stage 2_3_pdn
+read_constraints
+
+# Global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Scan chains on the placed flops, then placement again with the chain nets
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+check_constraints
+
+# Tie cells next to their loads
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# Electrical and setup repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalization, and repair again for the wires that it lengthened
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+set report_file $build_dir/reports/3_place_timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} > $report_file
+report_worst_slack -max >> $report_file
+report_tns -max >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+puts "placed worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+
+global_connect
+check_supplies
+save_stage 3_place

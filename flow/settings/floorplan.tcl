@@ -1,0 +1,56 @@
+# Outline
+# Sized from the first synthesis of the full RTL: 1.25 mm2 of cells after scan replacement and
+# 0.97 mm2 of SRAMs fill 54% of a 2310 by 1780 um core.
+set die_width 2330.0
+set die_height 1800.0
+set core_margin 10.0
+
+# Columns from west to east, with the SRAM width as the column width
+set column_width 784.48
+set channel_width 80.0
+
+# Tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Column W heights: bands between macros that face each other, and gaps between pinless edges
+set input_band 100.0
+set predictor_band 70.0
+set header_band 80.0
+set stack_gap 20.0
+
+# Keep-out around each macro, wider above and below where the pins are
+set macro_halo_x 4.0
+set macro_halo_y 8.0
+
+# Macro roles
+# Each entry is role, instance path, orientation; the floorplan script places them by role.
+set macro_roles {
+  ib0 u_input_buffer.u_ib0.u_macro R0
+  ib1 u_input_buffer.u_ib1.u_macro MX
+  md  u_rate_predictor.u_md.u_macro MX
+  ps0 u_packet_builder.u_ps0.u_macro MX
+  ps1 u_packet_builder.u_ps1.u_macro MX
+  hb  u_packet_builder.u_hb.u_macro R0
+}
+# The database may keep the netlist's escapes on the generate index
+set coder_macro_pattern {gen_coder\\?\[(\d+)\\?\]\.u_coder\.u_sb([01])\.u_macro}
+set coder_orientation(0) R0
+set coder_orientation(1) MX
+
+# Pins by edge
+set pin_edges {
+  west  {coef_valid coef_ready coef_data* coef_desc* coef_last}
+  east  {pkt_valid pkt_ready pkt_data* pkt_last pkt_header pkt_bytes* pkt_restart}
+  north {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+  south {clk rst_n test_mode scan_en scan_in* scan_out*}
+}
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+
+# Power grid
+set rail_width 0.44
+set metal5_strap_width 2.0
+set metal5_strap_pitch 20.0
+set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 50.0
