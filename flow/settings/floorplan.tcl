@@ -14,14 +14,17 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Column W heights: bands between macros that face each other, and gaps between pinless edges
-set input_band 100.0
-set predictor_band 70.0
-set header_band 80.0
+# The input band holds both input halves' pin rows, the capture and broadcast registers and the
+# histograms, and the predictor band holds MD's pins and the threshold pipeline. At 100 and 70 um they
+# overflowed global routing by 4,220 (runs/global_route.rst).
+set input_band 220.0
+set predictor_band 160.0
+set header_band 120.0
 set stack_gap 20.0
 
 # Keep-out around each macro, wider above and below where the pins are
-set macro_halo_x 4.0
-set macro_halo_y 8.0
+set macro_halo_x 10.0
+set macro_halo_y 15.0
 
 # Macro roles
 # Each entry is role, instance path, orientation; the floorplan script places them by role.

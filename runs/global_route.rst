@@ -1,0 +1,70 @@
+Global route congestion in the input tile
+=========================================
+
+The first global route of the full design (from the clock tree of run P3, outline 2330 by 1800 um) kept
+iterating to remove overflow and was stopped. A diagnostic route of the same database with eight
+overflow iterations (G2) ended with this:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          351395        182889           52.05%             1 /  5 / 1790
+   Metal3          661984        316256           47.77%            10 /  1 / 312
+   Metal4          649249        126557           19.49%             1 /  8 / 1946
+   Metal5          893877        137337           15.36%            12 /  1 / 172
+   Total          2556505        763039           29.85%            24 / 15 / 4220
+
+The die as a whole used only 30% of its resources, so the overflow was local. Binned by 100 um squares
+from the congestion report, all of it lay in column W between 700 and 1100 um of height, and in the
+mouth of the channel between columns W and C at the same height:
+
+.. code-block:: text
+
+   y \ x (100 um)    0    1    2    3    4    5    6    7    8    9
+   1100              0    0    0    0    0    0    0    0   29   13
+   1000              9    0   27  126  126  126  117  271  232   36
+    900             89    0   24  112  112  112  104    3    0    0
+    800            149  168  120  109   88   84   18    2    0    0
+    700            321  308  220  209  165  154   33  180  143   12
+
+That is the input band between IB0 and IB1, 100 um high, and the predictor band below IB1, 70 um high.
+The input band holds the pin rows of both input halves (64-bit data in and out, address and controls of
+each), the capture and broadcast registers and the two histograms, and the quad broadcast leaves it
+eastwards through the channel. Metal1 to Metal4 cannot cross the macros, so every wire of the band has
+to leave through the band itself or the channel, and the vertical layers next to the pin rows ran out.
+
+Fix (G3): the input band was widened to 220 um, the predictor band to 160 um and the header band to
+120 um, and the keep-out in front of each macro's pin row to 15 um (10 um at the sides), so that the pin
+rows have free vertical tracks. Column W still fits, with the top of PS0 at 1678 um. The same RTL
+(``2bbb9f0``) then routed globally with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          354399        191624           54.07%             0 /  0 /  0
+   Metal3          662315        326048           49.23%             0 /  0 /  0
+   Metal4          654929        138692           21.18%             0 /  0 /  0
+   Metal5          895327        197814           22.09%             0 /  0 /  0
+   Total          2566970        854178           33.28%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input / predictor band (um)
+     - Pin-row keep-out (um)
+     - Placed WNS (ns)
+     - Overflow
+   * - G2
+     - 100 / 70
+     - 8
+     - +0.057 (P3)
+     - 4,220
+   * - G3
+     - 220 / 160
+     - 15
+     - -0.067
+     - 0
+
+After the clock tree, G3 had a worst setup slack of +0.026 ns and hold of +0.015 ns, with clk insertion
+from 2.205 to 2.569 ns and 0.364 ns of skew at the slow corner.
