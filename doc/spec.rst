@@ -663,8 +663,18 @@ Floorplan
 
 The outline is a rectangle about 1.3 wide to 1 high, sized so that standard cells plus macros fill 54% of
 the core. The macros take 0.974 mm2 (eight 256x64 at 784.48 x 118.78 um, three 256x32 at 416.64 x 118.78 um
-and one 512x32 at 416.64 x 191.34 um). With about 0.74 mm2 of cells that is 3.17 mm2, near 2030 by
-1560 um. The figure is fixed at RTL freeze from the synthesized netlist.
+and one 512x32 at 416.64 x 191.34 um). The plan assumed about 0.74 mm2 of cells, which gave 3.17 mm2, near
+2030 by 1560 um.
+
+The RTL was frozen at commit ``2bbb9f0``. Its netlist after scan replacement has 62,545 standard cells
+with 1.260 mm2 of area, so cells and macros take 2.234 mm2. A die of 2330 by 1800 um (1.29 to 1) with a
+10 um margin gives a core of 4.104 mm2, and a utilization of 54.4%. After that, an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
+
+Column W stacks, from south to north, MD, the predictor band (160 um), IB1, the input band (220 um), IB0,
+PS1, the header band (120 um), HB and PS0. The bands were widened from the plan's 100 and 70 um when global
+routing overflowed there (runs/global_route.rst). Every macro has a keep-out of 15 um in front of its pin
+row and 10 um at its sides.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +690,7 @@ and one 512x32 at 416.64 x 191.34 um). With about 0.74 mm2 of cells that is 3.17
      - 784 um
      - One tile per coder, north to south: SBk_0 in R0, the coder strip, SBk_1 in MX
    * - E
-     - about 300 um
+     - about 580 um
      - Second read stages of the segment buffers, segment read mux, output sequencer, ``pkt_*`` skid
 
 Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The channels between the columns

@@ -8,6 +8,8 @@ to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with
 
 ![Placed layout](runs/layout.png)
 
+The RTL is frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan").
+
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow that reaches placement
 and the clock tree with timing met. It has not yet been routed to a GDS on which the whole sign-off has
 run. Revision B (the hold and transition ECO) has not been started. The open items are listed below and
@@ -26,7 +28,7 @@ in `signoff/pending`.
 | Macro clock pin transition | 0.5 ns | 0.046 ns worst | run P3 |
 | Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | run P3 |
 | Cells | about 32,000 (64,000 ceiling) | 66,300, 62,578 without buffers and ties | runs/first_synthesis.rst |
-| Utilization at RTL freeze | 54% | 58.5% placed, 62.2% after the tree | run P4, P3 |
+| Utilization at RTL freeze | 54% | 54.4% (frozen netlist after scan replacement, 2330 by 1800 um) | run G3 |
 | Global route | no overflow | 4,220 overflows in the input tile | runs/global_route.rst |
 | Routing, DRC, LVS, IR drop, power | clean, 3% drop | not run on the full design | |
 | Revision B targets | 60 ps hold, 0.9 ns transition | not started | |
