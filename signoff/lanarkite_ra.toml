@@ -48,3 +48,19 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+# the ring handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reply_ack", "u_ring_node.reply_valid", "u_ring_node.request_ack", "u_ring_node.request_pending", "u_ring_node.reset_notice", "u_ring_node.reset_notice_ack"]
+reason = "four-phase request and acknowledge levels and the reset notices, each through the two flops of ra_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.clk_in_reset", "u_ring_node.ring_in_reset"]
+reason = "each domain's reset state reaches the other domain only through ra_sync, to clear that side of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_hold_write", "u_ring_node.request_hold_data", "u_ring_node.request_hold_sequence", "u_ring_node.reply_address", "u_ring_node.reply_hold_data", "u_ring_node.reply_hold_error", "u_ring_node.reply_hold_sequence"]
+reason = "held data, stable from before its request level rises until the acknowledge is seen, and read only under the synchronized request"
