@@ -734,9 +734,14 @@ module lanarkite_ra_tb;
   logic previous_ready;
   logic [36:0] previous_word;
 
+  // A netlist's flops start at random, so the outputs are judged only once rst_n has held the block
+  int reset_held = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     reset_age = rst_n ? reset_age + 1 : 0;
+    if (!rst_n && reset_held < 4) reset_held++;
+    if (reset_held >= 4) begin
     if (pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
       take_word(pkt_data, pkt_last, pkt_header, pkt_restart, pkt_bytes);
       output_words++;
@@ -752,6 +757,7 @@ module lanarkite_ra_tb;
     end
     if (reset_age == 0 && low_cycles >= 3 && (pkt_valid !== 1'b0 || coef_ready !== 1'b0))
       miss("pkt_valid or coef_ready not low three cycles into rst_n");
+    end
     low_cycles = rst_n ? 0 : low_cycles + 1;
     previous_valid = pkt_valid;
     previous_ready = pkt_ready;
@@ -770,12 +776,17 @@ module lanarkite_ra_tb;
   longint rx_cycle [$];
   logic ring_seq;
 
+  int ring_reset_held = 0;
+
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     ring_reset_age = ring_rst_n ? ring_reset_age + 1 : 0;
     if (!ring_rst_n && ring_low_cycles >= 4 && ring_out_valid !== 1'b0) miss("ring_out_valid high in ring reset");
     ring_low_cycles = ring_rst_n ? 0 : ring_low_cycles + 1;
-    if (ring_out_valid === 1'b1) begin
+    if (!ring_rst_n && ring_reset_held < 4) ring_reset_held++;
+    if (ring_reset_held < 4) begin
+      ring_words = 0;
+    end else if (ring_out_valid === 1'b1) begin
       if (ring_words == 0) ring_packet_start = ring_cycle;
       ring_word[ring_words] = ring_out_data;
       if (ring_words == 2) begin
