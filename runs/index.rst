@@ -1,0 +1,94 @@
+Runs
+====
+
+Each run of the full design, with the stage it reached and its figures at the slow corner (hold at the
+fast corner). Placement and clock-tree figures use estimated wires. The records beside this file give
+the cause and fix for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - S1
+     - ``0a62a03``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1.11 (66,920 cells)
+     - first_synthesis.rst
+   * - P1
+     - ``0b81ac6``
+     - placement
+     - -1.61
+     - not kept
+     -
+     -
+     -
+     -
+     - placement_timing.rst
+   * - P2
+     - ``0b81ac6``
+     - placement
+     - -0.83
+     - not kept
+     -
+     -
+     -
+     -
+     - placement_timing.rst
+   * - P3
+     - ``0b81ac6`` and predictor fix
+     - clock tree
+     - -0.015
+     - not kept
+     - +0.031
+     -
+     -
+     -
+     - placement_timing.rst
+   * - P4
+     - ``ff88df7``
+     - placement
+     - -0.00
+     - not kept
+     -
+     -
+     -
+     - 58.5% utilization
+     - placement_timing.rst
+   * - G2
+     - as P3
+     - global route
+     -
+     -
+     -
+     - 4,220
+     -
+     -
+     - global_route.rst
+   * - G3
+     - ``2bbb9f0`` (frozen)
+     - global route
+     - -1.056 after repair (placed -0.067, tree +0.026)
+     - -65.8
+     - +0.015 at the tree
+     - 0
+     - not routed
+     - 1.58 after the tree
+     - global_route.rst
+
+G3 is the run of record for revision A so far. From its clock-tree database, ``signoff`` passed bench,
+gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
+placement, grid and macros (commit ``c3ad34f``).

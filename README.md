@@ -10,31 +10,39 @@ to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with
 
 The RTL is frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan").
 
-**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow that reaches placement
-and the clock tree with timing met. It has not yet been routed to a GDS on which the whole sign-off has
-run. Revision B (the hold and transition ECO) has not been started. The open items are listed below and
+**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow that reaches global
+routing with no overflow and the clock tree with timing met. It has not yet been routed in detail to a
+GDS on which the whole sign-off has run. Revision B (the hold and transition ECO) has not been started. The open items are listed below and
 in `signoff/pending`.
 
 ## Targets and results
 
+Run G3 (runs/global_route.rst) is the run of record: frozen RTL `2bbb9f0`, outline 2330 by 1800 um,
+routed globally with no overflow. It has not been routed in detail yet.
+
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `7dd8965` |
+| Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Setup slack at placement, slow corner | -0.42 ns or better | -0.00 ns | run P4, `ff88df7` (runs/placement_timing.rst) |
-| Setup and hold after the clock tree | 0 | -0.015 / +0.031 ns | run P3 (runs/placement_timing.rst) |
-| Clock insertion delay | 3.0 ns | 2.657 ns slow, 1.282 ns fast | run P3, `scripts/clock_targets.tcl` |
-| Clock skew | 0.6 ns | 0.556 ns slow, 0.347 ns fast | run P3 |
-| Macro clock pin transition | 0.5 ns | 0.046 ns worst | run P3 |
-| Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | run P3 |
-| Cells | about 32,000 (64,000 ceiling) | 66,300, 62,578 without buffers and ties | runs/first_synthesis.rst |
-| Utilization at RTL freeze | 54% | 54.4% (frozen netlist after scan replacement, 2330 by 1800 um) | run G3 |
-| Global route | no overflow | 4,220 overflows in the input tile | runs/global_route.rst |
-| Routing, DRC, LVS, IR drop, power | clean, 3% drop | not run on the full design | |
-| Revision B targets | 60 ps hold, 0.9 ns transition | not started | |
+| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G3's clock-tree netlist, `c3ad34f` |
+| Setup slack at placement, slow corner | -0.42 ns or better | -0.067 ns | G3 |
+| Setup and hold after the clock tree | 0 | +0.026 / +0.015 ns | G3 |
+| Setup at global route (estimate) | 0 | -1.056 ns, 32 endpoints, after repair | G3 |
+| Clock insertion delay | 3.0 ns | 2.569 ns slow, 1.237 ns fast | G3, `flow/cts.tcl` report |
+| Clock skew | 0.6 ns | 0.364 ns slow, 0.244 ns fast | G3 |
+| Macro clock pin transition | 0.5 ns | 0.046 ns worst | P3 (runs/placement_timing.rst) |
+| Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | P3, `scripts/clock_targets.tcl` |
+| Cells | about 32,000 (64,000 ceiling) | 66,932, of which 4,375 buffers | G3 synthesis, runs/first_synthesis.rst |
+| Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
+| Global route | no overflow | 0 | G3 |
+| Placement, grid, macros | pass | pass | `signoff` on G3's clock-tree database |
+| Detailed routing, DRC, LVS, antennas | clean | not run on the full design | |
+| Timing with extracted parasitics, both modes and corners | met | not run (needs routed wires) | |
+| Power and static IR drop | 3% per rail | not run | |
+| Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
-Figures from placement or the clock tree use the kit's Liberty for the SRAMs and estimated wires, and are
-estimates until the routed design is extracted.
+Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
+the routed design is extracted.
 
 ## Using the repository
 
@@ -67,8 +75,9 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The full design has not been routed. Global routing overflowed in the input tile of column W, where
-  both input halves, the predictor and the quad broadcast meet (runs/global_route.rst).
+- The full design has not been routed in detail. Global routing is clean since the input and predictor
+  bands were widened (runs/global_route.rst), and its timing estimate misses by 1.056 ns on 32
+  endpoints, led by the SITOUTS counter in the register file.
 - The whole sign-off (timing with extracted parasitics, layout, DRC, LVS, power and IR drop) has not run
   on the full design, and revision B has not started.
 - The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
