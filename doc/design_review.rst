@@ -78,7 +78,8 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - Narrow channels carry about 130 signals past the macro rows on 99 tracks, column C is too dense,
        and MD sits behind a pinless macro edge.
      - Serious
-     - 80 um channels, density cap in column C, MD with its pins facing the predictor.
+     - 80 um channels, density cap in column C, MD with its pins facing the predictor. Global routing
+       later widened the channels to 120 um and the input and predictor bands to 220 and 160 um.
      - floorplan check (``scripts/check_floorplan.tcl``) and the global-route congestion of each run
    * - R11
      - The timing budget left out scan overhead and derates, HB's read leaves 0.9 ns, SRAM input hold is

@@ -690,12 +690,13 @@ row and 10 um at its sides.
      - 784 um
      - One tile per coder, north to south: SBk_0 in R0, the coder strip, SBk_1 in MX
    * - E
-     - about 580 um
+     - about 500 um
      - Second read stages of the segment buffers, segment read mux, output sequencer, ``pkt_*`` skid
 
 Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The channels between the columns
-are 80 um wide and carry all north-south traffic past the macro rows (the quad broadcast, lengths, start
-planes and read data, about 130 signals on about 200 usable tracks of Metal3 and Metal5 in 80 um). Column C
+are 120 um wide and carry all north-south traffic past the macro rows: the quad broadcast (64 bits),
+lengths, start planes, read data, the predictor's 512 threshold bits and the ring node's held data. The
+plan's 80 um overflowed beside IB1 once the repair buffers were in (runs/global_route.rst). Column C
 gets a placement density cap near 65%.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the

@@ -68,3 +68,33 @@ rows have free vertical tracks. Column W still fits, with the top of PS0 at 1678
 
 After the clock tree, G3 had a worst setup slack of +0.026 ns and hold of +0.015 ns, with clk insertion
 from 2.205 to 2.569 ns and 0.364 ns of skew at the slow corner.
+
+After the route, the stage repairs setup and hold on the global-route parasitics and routes the changed
+nets again. In G3 the setup repair started from -6.338 ns (3,283 endpoints, led by the test-mode reset
+bypass from ``rst_n`` to every flop, whose buffers were sized for placement wires) and ended at -1.056 ns
+on 32 endpoints, led by the SITOUTS counter of the register file:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | ... |   WNS  |  StTNS | Viol | Worst
+   0*   |       0 |       0 |        0 | ... | -6.338 | -436.1 | 3283 | coder_plane[10]/D
+   final|      11 |     480 |      198 | ... | -1.056 |  -65.8 |   32 | u_registers.sitouts[30]/D
+
+Hold repair then found 1,006 endpoints, the worst on a scan path (-0.840 ns at
+``u_input_buffer.queue_data[28]/SCD``), and the incremental route that followed stopped with GRT-0232 on
+two overflowed cells, both in the channel between columns W and C beside the south edge of IB1:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+     srcs: ... u_ring_node.request_hold_data[25] ... clknet_7_39__leaf_clk_regs
+     comment: capacity:6 usage:7 overflow:1
+     bbox = (842.4000, 662.4000) - (849.6000, 669.6000)
+   violation type: Vertical congestion
+     srcs: ... next_thresholds[22] ...
+     comment: capacity:9 usage:10 overflow:1
+     bbox = (792.0000, 669.6000) - (799.2000, 676.8000)
+
+The channel carries the quad broadcast, the predictor's 512 threshold bits and the ring node's held data
+north past IB1, and the repair buffers filled its last tracks. Run G4 widens both channels from 80 to
+120 um (column E keeps about 500 um), with everything else as in G3.

@@ -7,7 +7,9 @@ set core_margin 10.0
 
 # Columns from west to east, with the SRAM width as the column width
 set column_width 784.48
-set channel_width 80.0
+# The channel between columns W and C carries the quad broadcast and the predictor's thresholds past
+# IB1, and after repair it overflowed beside IB1's south edge at 80 um (runs/global_route.rst).
+set channel_width 120.0
 
 # Tracks
 set track_pitch_x 0.48
