@@ -696,7 +696,9 @@ row and 10 um at its sides.
 Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The channels between the columns
 are 120 um wide and carry all north-south traffic past the macro rows: the quad broadcast (64 bits),
 lengths, start planes, read data, the predictor's 512 threshold bits and the ring node's held data. The
-plan's 80 um overflowed beside IB1 once the repair buffers were in (runs/global_route.rst). Column C
+plan's 80 um overflowed beside IB1 once the repair buffers were in (runs/global_route.rst). A 120 um
+channel has 250 tracks on each of the vertical layers Metal2 and Metal4 (0.48 um pitch). With the 65% and
+15% that global routing holds back on them, about 300 vertical tracks remain, against 170 in 80 um. Column C
 gets a placement density cap near 65%.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
