@@ -167,6 +167,27 @@ module ra_registers #(
   end
 
   // Counters
+  // The increments are registered first, because count_sitouts comes from the selector's assignment logic
+  // and its path through a 32-bit adder missed setup at global route.
+  logic       coded_step;
+  logic       empty_step;
+  logic       framing_step;
+  logic [2:0] sitouts_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coded_step <= 1'b0;
+      empty_step <= 1'b0;
+      framing_step <= 1'b0;
+      sitouts_step <= 3'd0;
+    end else begin
+      coded_step <= count_coded;
+      empty_step <= count_empty;
+      framing_step <= framing_error;
+      sitouts_step <= count_sitouts;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       blocks_coded <= '0;
@@ -174,10 +195,10 @@ module ra_registers #(
       framing_errors <= '0;
       sitouts <= '0;
     end else begin
-      blocks_coded <= blocks_coded + 32'(count_coded);
-      blocks_empty <= blocks_empty + 32'(count_empty);
-      framing_errors <= framing_errors + 32'(framing_error);
-      sitouts <= sitouts + 32'(count_sitouts);
+      blocks_coded <= blocks_coded + 32'(coded_step);
+      blocks_empty <= blocks_empty + 32'(empty_step);
+      framing_errors <= framing_errors + 32'(framing_step);
+      sitouts <= sitouts + 32'(sitouts_step);
     end
   end
 
