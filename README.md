@@ -8,7 +8,8 @@ to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with
 
 ![Placed layout](runs/layout.png)
 
-The RTL is frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan").
+The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
+reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow that reaches global
 routing with no overflow and the clock tree with timing met. It has not yet been routed in detail to a
