@@ -34,7 +34,7 @@ its own and mapped to the IHP library, are:
      - 1,333
      -
 
-The issue was then which NUM_CODERS (2 to 4) comes nearest 32,000 cells. Two coders give about 54,500
+The question was then which NUM_CODERS (2 to 4) comes nearest 32,000 cells. Two coders give about 54,500
 cells, so we ran the bench's workload with NUM_CODERS = 2.
 
 .. code-block:: text
