@@ -98,3 +98,49 @@ two overflowed cells, both in the channel between columns W and C beside the sou
 The channel carries the quad broadcast, the predictor's 512 threshold bits and the ring node's held data
 north past IB1, and the repair buffers filled its last tracks. Run G4 widens both channels from 80 to
 120 um (column E keeps about 500 um), with everything else as in G3.
+
+G4 (channels at 120 um, RTL ``2bbb9f0``, settings of commit ``4851141``) placed at +0.059 ns and met
+setup and hold after the tree (+0.001 / +0.030 ns, skew 0.514 ns slow). The first global route was again
+clean (0 overflow, 33.8% of the resources). The setup repair on its parasitics started at -9.308 ns and
+ended at -1.340 ns on 15 endpoints, led by the predictor's threshold multiplier
+(``u_rate_predictor.threshold_carry[23]``), and the hold repair started at -0.565 ns on an input port
+register. The incremental route then stopped on GRT-0232 again, now on seven cells with an overflow of
+one each, six of them in the widened channel beside IB1 at 705 to 713 um:
+
+.. code-block:: text
+
+   comment: capacity:20 usage:21 overflow:1
+   bbox = (799.2000, 705.6000) - (806.4000, 712.8000)
+   srcs: ... u_input_buffer.capture_data[11] u_input_buffer.capture_data[41] u_ring_node.request_hold_data[18]
+
+So the wider channel did not take the overflow away; it moved with the channel. The nets are the input
+buffer's capture and broadcast stages and the ring node's held data, and the placer and the repairs
+filled the channel with their cells. The next run keeps cells partly out of the channel mouths beside
+the macros (a partial placement blockage) so that the wires keep their tracks there, and times the
+predictor's threshold multiplier over two cycles. Neither was run in this session, and the design has
+not been routed in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channel (um)
+     - Placed WNS (ns)
+     - After the tree (ns)
+     - First route overflow
+     - After repair: WNS, endpoints
+     - Incremental route
+   * - G3
+     - 80
+     - -0.067
+     - +0.026 / +0.015
+     - 0
+     - -1.056, 32
+     - 2 cells over
+   * - G4
+     - 120
+     - +0.059
+     - +0.001 / +0.030
+     - 0
+     - -1.340, 15
+     - 7 cells over

@@ -80,15 +80,25 @@ the cause and fix for each run that decided something.
      - global_route.rst
    * - G3
      - ``2bbb9f0`` (frozen)
-     - global route
+     - global route, stopped in the incremental route (GRT-0232, 2 cells)
      - -1.056 after repair (placed -0.067, tree +0.026)
      - -65.8
      - +0.015 at the tree
-     - 0
+     - 0, then 2
+     - not routed
+     - 1.58 after the tree
+     - global_route.rst
+   * - G4
+     - ``2bbb9f0`` (frozen)
+     - global route, stopped in the incremental route (GRT-0232, 7 cells)
+     - -1.340 after repair (placed +0.059, tree +0.001)
+     - -15.8
+     - +0.030 at the tree
+     - 0, then 7
      - not routed
      - 1.58 after the tree
      - global_route.rst
 
-G3 is the run of record for revision A so far. From its clock-tree database, ``signoff`` passed bench,
+G3 is the run of record for revision A so far; G4 changed only the channel width. From its clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
 placement, grid and macros (commit ``c3ad34f``).

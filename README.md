@@ -6,7 +6,10 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Layout after the clock tree, run G4](runs/layout.png)
+
+The picture is run G4 after the clock tree: column W on the left (header memories, the input halves
+IB0 and IB1, and MD), the three coder tiles in column C, and the output logic in column E.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
@@ -18,8 +21,9 @@ in `signoff/pending`.
 
 ## Targets and results
 
-Run G3 (runs/global_route.rst) is the run of record: frozen RTL `2bbb9f0`, outline 2330 by 1800 um,
-routed globally with no overflow. It has not been routed in detail yet.
+Run G3 (runs/global_route.rst) is the run of record: frozen RTL `2bbb9f0`, outline 2330 by 1800 um, first
+global route with no overflow. Its incremental route after repair stopped on two overflowed cells, and
+G4, with wider channels, on seven. Neither has been routed in detail.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -28,14 +32,14 @@ routed globally with no overflow. It has not been routed in detail yet.
 | Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G3's clock-tree netlist, `c3ad34f` |
 | Setup slack at placement, slow corner | -0.42 ns or better | -0.067 ns | G3 |
 | Setup and hold after the clock tree | 0 | +0.026 / +0.015 ns | G3 |
-| Setup at global route (estimate) | 0 | -1.056 ns, 32 endpoints, after repair | G3 |
+| Setup at global route (estimate) | 0 | -1.056 ns, 32 endpoints, after repair (G4: -1.340, 15) | G3, G4 |
 | Clock insertion delay | 3.0 ns | 2.569 ns slow, 1.237 ns fast | G3, `flow/cts.tcl` report |
 | Clock skew | 0.6 ns | 0.364 ns slow, 0.244 ns fast | G3 |
 | Macro clock pin transition | 0.5 ns | 0.046 ns worst | P3 (runs/placement_timing.rst) |
 | Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | P3, `scripts/clock_targets.tcl` |
 | Cells | about 32,000 (64,000 ceiling) | 66,932, of which 4,375 buffers | G3 synthesis, runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
-| Global route | no overflow | 0 | G3 |
+| Global route | no overflow | 0 at the first route, 2 cells after repair (G4: 7) | G3, G4 |
 | Placement, grid, macros | pass | pass | `signoff` on G3's clock-tree database |
 | Detailed routing, DRC, LVS, antennas | clean | not run on the full design | |
 | Timing with extracted parasitics, both modes and corners | met | not run (needs routed wires) | |
@@ -76,9 +80,12 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The full design has not been routed in detail. Global routing is clean since the input and predictor
-  bands were widened (runs/global_route.rst), and its timing estimate misses by 1.056 ns on 32
-  endpoints, led by the SITOUTS counter in the register file.
+- The full design has not been routed in detail. The first global route is clean since the input and
+  predictor bands were widened, but after setup and hold repair a few cells overflow by one track in the
+  channel beside IB1, where the placer and the repairs fill the channel with cells (runs/global_route.rst).
+  The next run keeps cells partly out of the channel mouths. Timing on global-route wires misses by
+  1.056 ns (G3, led by the SITOUTS counter, fixed in RTL at `c0b92cd`) and 1.340 ns (G4, led by the
+  predictor's threshold multiplier, not yet fixed).
 - The whole sign-off (timing with extracted parasitics, layout, DRC, LVS, power and IR drop) has not run
   on the full design, and revision B has not started.
 - The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
