@@ -57,7 +57,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 21 minutes from a clean clone with an empty HOME. |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 18 minutes from a clean clone with an empty HOME (commit 40ca156). |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
 | `make place`, `make cts`, `make route`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
