@@ -23,6 +23,7 @@ pdn_inputs         := flow/pdn.tcl $(settings)
 place_inputs       := flow/place.tcl flow/scan_stitch.tcl $(settings) $(sdc)
 cts_inputs         := flow/cts.tcl $(settings) $(sdc)
 global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
+grt_repair_inputs  := flow/grt_repair.tcl $(settings) $(sdc)
 detail_route_inputs := flow/detail_route.tcl $(settings)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
 
@@ -42,12 +43,14 @@ define openroad_stage
 endef
 
 # Stages
-.PHONY: synth floorplan place cts route gds floorplan-check early clean-flow model bench
+.PHONY: synth floorplan place cts grt global-route route gds floorplan-check early clean-flow model bench
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_3_pdn.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+global-route: $(BUILD_DIR)/5_global_route.odb
 route: $(BUILD_DIR)/6_route.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -71,8 +74,11 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(STAMPS)/place.hash
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/cts.hash
 	$(call openroad_stage,flow/cts.tcl,4_cts)
 
-$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/global_route.hash
-	$(call openroad_stage,flow/global_route.tcl,5_global_route)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/global_route.hash
+	$(call openroad_stage,flow/global_route.tcl,5_1_grt)
+
+$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/grt_repair.hash
+	$(call openroad_stage,flow/grt_repair.tcl,5_2_grt_repair)
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_global_route.odb $(STAMPS)/detail_route.hash
 	$(call openroad_stage,flow/detail_route.tcl,6_route)

@@ -697,9 +697,10 @@ Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The chann
 are 120 um wide and carry all north-south traffic past the macro rows: the quad broadcast (64 bits),
 lengths, start planes, read data, the predictor's 512 threshold bits and the ring node's held data. The
 plan's 80 um overflowed beside IB1 once the repair buffers were in (runs/global_route.rst). A 120 um
-channel has 250 tracks on each of the vertical layers Metal2 and Metal4 (0.48 um pitch). With the 65% and
-15% that global routing holds back on them, about 300 vertical tracks remain, against 170 in 80 um. Column C
-gets a placement density cap near 65%.
+channel has 250 tracks on each of the vertical layers Metal2 and Metal4 (0.48 um pitch). With the 50% and
+10% that global routing holds back on them, about 350 vertical tracks remain, against 230 in 80 um. Column C
+gets a placement density cap near 65%. Where macros face each other across the W/C channel, a soft
+placement blockage keeps the placer out of it, while clock and repair buffers can still be legalized there.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
 SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins.

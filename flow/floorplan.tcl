@@ -139,6 +139,36 @@ foreach inst $macro_insts {
   }
 }
 
+# Soft blockages over the W/C channel where a column W macro and a column C macro face each other
+if {$channel_soft_blockage} {
+  set west_spans {}
+  set center_spans {}
+  foreach inst $macro_insts {
+    set box [$inst getBBox]
+    set span [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    if {[$box xMax] / double($dbu) <= $west_channel_x + 0.5 && [$box xMax] / double($dbu) >= $west_channel_x - 1.0} {
+      lappend west_spans $span
+    } elseif {abs([$box xMin] / double($dbu) - $center_x) < 1.0} {
+      lappend center_spans $span
+    }
+  }
+  set soft_count 0
+  foreach west $west_spans {
+    foreach center $center_spans {
+      set low [expr {max([lindex $west 0], [lindex $center 0])}]
+      set high [expr {min([lindex $west 1], [lindex $center 1])}]
+      if {$high > $low} {
+        create_blockage -region [list $west_channel_x $low $center_x $high] -soft
+        puts [format "soft blockage x %.1f to %.1f, y %.1f to %.1f" $west_channel_x $center_x $low $high]
+        incr soft_count
+      }
+    }
+  }
+  if {$soft_count == 0} {
+    error "no macros face each other across the W/C channel, so no soft blockage was made"
+  }
+}
+
 # Rows under the macros and their keep-outs
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 

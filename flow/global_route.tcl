@@ -1,4 +1,4 @@
-# Global route and antenna repair
+# Global route: SRAM antenna diodes, then the first global route on the tree's placement
 
 source flow/common.tcl
 read_stage 4_cts
@@ -6,31 +6,68 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Antenna diodes at the SRAMs
+# The SRAM abstracts give no antenna gate area, so the antenna checker cannot see a net whose only gates
+# are an SRAM's inputs, nor the gates that an SRAM output drives across its edge. Each such pin gets a
+# diode beside it: the SRAM's logic-driven inputs, and every standard-cell input that an SRAM output drives.
+# Tied inputs are left out, since the tie cell's diffusion already protects them, and so are the clock pins.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend diode_pins $iterm
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+          lappend diode_pins $other
+        }
+      }
+    }
+  }
+}
+set diode_count 0
+foreach iterm $diode_pins {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  incr diode_count
+}
+puts "SRAM antenna diodes: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# First global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
-
-# Antennas
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
-check_antennas
-
-# Timing on the routed estimate
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_final.rpt
-
-estimate_parasitics -global_routing
-report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/5_global_route_timing.rpt
-report_worst_slack -max >> $build_dir/reports/5_global_route_timing.rpt
-report_worst_slack -min >> $build_dir/reports/5_global_route_timing.rpt
-puts "global route worst setup slack [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 global_connect
 check_supplies
-save_stage 5_global_route
+save_stage 5_1_grt

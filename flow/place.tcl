@@ -19,13 +19,13 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 # Electrical and setup repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalization, and repair again for the wires that it lengthened
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # Lanarkite-RA revision A, flat block
-include = "signoff/lanarkite_ra.limits.toml"
+include = ["signoff/lanarkite_ra.limits.toml", "signoff/lanarkite_ra.sources.toml"]
 design = "design.json"
 patience = 4
 

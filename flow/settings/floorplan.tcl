@@ -24,6 +24,11 @@ set predictor_band 160.0
 set header_band 120.0
 set stack_gap 20.0
 
+# Soft placement blockage over the W/C channel wherever macros face each other across it: global
+# placement leaves it to the trunk and the wires, while clock and repair buffers may still be legalized
+# there. In runs G3 and G4 the placer filled that channel beside IB1 and the route overflowed there.
+set channel_soft_blockage 1
+
 # Keep-out around each macro, wider above and below where the pins are
 set macro_halo_x 10.0
 set macro_halo_y 15.0

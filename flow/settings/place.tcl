@@ -11,5 +11,12 @@ set scan_chains {
 set scan_band_height 40.0
 
 # Repair margins
-set setup_margin 0.0
+# Setup reads about 0.6 ns worse on global-route wires than on placement estimates, so placement and the
+# tree repair towards a margin, and the repair on global-route wires towards a small one.
+set setup_margin 0.2
+set route_setup_margin 0.05
 set hold_margin 0.03
+# Placement estimates miss the detours round the macros (run G4 read 3.1 ns slews on global-route wires
+# where placement read them in limit), so electrical repair at placement keeps a margin
+set slew_margin 20
+set cap_margin 20

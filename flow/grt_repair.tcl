@@ -1,0 +1,52 @@
+# Repair on global-route wires, incremental route and antenna repair
+
+source flow/common.tcl
+read_stage 5_1_grt
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc timing_line {label} {
+  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Electrical repair first: placement estimates miss the detours that the route takes round the macros
+estimate_parasitics -global_routing
+timing_line "first global route"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_2_drv_before.rpt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_design.rpt
+
+# Setup, then hold
+estimate_parasitics -global_routing
+timing_line "after electrical repair"
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_timing.rpt
+check_placement -verbose
+
+# Antennas on the final global route
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+check_antennas
+
+estimate_parasitics -global_routing
+timing_line "global route"
+set report_file $build_dir/reports/5_global_route_timing.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} > $report_file
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_file
+report_worst_slack -max >> $report_file
+report_worst_slack -min >> $report_file
+report_tns >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+global_connect
+check_supplies
+save_stage 5_global_route
