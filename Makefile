@@ -26,6 +26,7 @@ global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
 grt_repair_inputs  := flow/grt_repair.tcl $(settings) $(sdc)
 detail_route_inputs := flow/detail_route.tcl $(settings)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
+views_inputs       := flow/views.tcl $(settings) $(sdc) constraints/shift.sdc
 
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($*_inputs)
@@ -43,7 +44,7 @@ define openroad_stage
 endef
 
 # Stages
-.PHONY: synth floorplan place cts grt global-route route gds floorplan-check early clean-flow model bench
+.PHONY: synth floorplan place cts grt global-route route gds views floorplan-check early clean-flow model bench
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_3_pdn.odb
@@ -53,6 +54,7 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 global-route: $(BUILD_DIR)/5_global_route.odb
 route: $(BUILD_DIR)/6_route.odb
 gds: $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/views/lanarkite_ra.shift.sdc
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.hash
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
@@ -87,6 +89,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_route.odb $(STAMPS)/finish.hash
 	$(call openroad_stage,flow/finish.tcl,7_finish)
 	@echo 7_gds
 	@$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR) > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+
+# Hand-off views, a session for each corner with the typical one first
+$(BUILD_DIR)/views/lanarkite_ra.shift.sdc: $(BUILD_DIR)/final.gds $(STAMPS)/views.hash
+	@mkdir -p $(LOGS)
+	@for corner in typ slow fast func shift; do \
+	  echo 8_views_$$corner; \
+	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/8_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/8_views_$$corner.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets on the placed database
 floorplan-check: $(BUILD_DIR)/3_place.odb
@@ -138,6 +148,6 @@ ci-flow: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb
 
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
-signoff: gds
+signoff: views
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) own-checks

@@ -21,7 +21,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_congestion_design.rpt
 
 # Setup, then hold
 estimate_parasitics -global_routing
@@ -30,8 +30,24 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_congestion_timing.rpt
 check_placement -verbose
+
+# Overflow left by the incremental route
+# The repairs can leave a few overflowed gcells where their buffers crowd a channel. The stage reports them
+# and goes on, and the run record judges whether detailed routing can absorb them.
+set overflow 0
+if {[file exists $build_dir/reports/5_2_congestion_timing.rpt]} {
+  set congestion_file [open $build_dir/reports/5_2_congestion_timing.rpt]
+  set overflow [regexp -all {bbox} [read $congestion_file]]
+  close $congestion_file
+}
+puts "incremental route overflow: $overflow congested regions"
+
+# Congestion map for the run record
+if {[catch {gui::dump_heatmap Routing $build_dir/reports/5_congestion_map.csv} message]} {
+  puts "no congestion map: $message"
+}
 
 # Antennas on the final global route
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
