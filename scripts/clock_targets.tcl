@@ -164,7 +164,7 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   # The extraction reaches the timer only through a SPEF.
   write_spef $out_dir/design.spef
   read_spef $out_dir/design.spef
