@@ -132,6 +132,7 @@ clock-targets:
 
 # Continuous integration: function checks beside the flow through global placement
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 CONFIG  := signoff/lanarkite_ra.toml
 
 .PHONY: ci ci-function ci-flow signoff
@@ -149,5 +150,7 @@ ci-flow: place
 
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 signoff: views
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -99,6 +99,27 @@ the cause and fix for each run that decided something.
      - 1.58 after the tree
      - global_route.rst
 
+   * - G5
+     - ``c0b92cd``
+     - detailed route (see the record)
+     - -0.416 at global route after repair (placed +0.107, tree +0.193)
+     - -4.77
+     - -0.294 at global route (tree +0.010)
+     - 0, and 0 after repair
+     - 43,876 after the first router pass, 16,427 after the third
+     - see the record
+     - first_full_pass.rst
+   * - GX3
+     - ``c0b92cd``, channel 200 um
+     - first global route (study)
+     - placed +0.162, tree +0.203
+     -
+     - -0.434 on global-route wires
+     - 0
+     -
+     -
+     - first_full_pass.rst
+
 G3 is the run of record for revision A so far; G4 changed only the channel width. From its clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
 placement, grid and macros (commit ``c3ad34f``).

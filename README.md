@@ -14,40 +14,39 @@ IB0 and IB1, and MD), the three coder tiles in column C, and the output logic in
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
-**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow that reaches global
-routing with no overflow and the clock tree with timing met. It has not yet been routed in detail to a
-GDS on which the whole sign-off has run. Revision B (the hold and transition ECO) has not been started. The open items are listed below and
-in `signoff/pending`.
+**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS.
+Run G5 (runs/first_full_pass.rst) reached detailed routing with no global-route overflow, but its clock
+nets detour round the coder macros on the route's wires, so the clock insertion and skew targets are
+missed, and the detailed router had not converged when the record was written. The whole sign-off has not
+yet run on a routed database. Revision B (the hold and transition ECO) has not been started.
 
 ## Targets and results
 
-Run G3 (runs/global_route.rst) is the run of record: frozen RTL `2bbb9f0`, outline 2330 by 1800 um, first
-global route with no overflow. Its incremental route after repair stopped on two overflowed cells, and
-G4, with wider channels, on seven. Neither has been routed in detail.
+Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800 um.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
 | Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G3's clock-tree netlist, `c3ad34f` |
-| Setup slack at placement, slow corner | -0.42 ns or better | -0.067 ns | G3 |
-| Setup and hold after the clock tree | 0 | +0.026 / +0.015 ns | G3 |
-| Setup at global route (estimate) | 0 | -1.056 ns, 32 endpoints, after repair (G4: -1.340, 15) | G3, G4 |
-| Clock insertion delay | 3.0 ns | 2.569 ns slow, 1.237 ns fast | G3, `flow/cts.tcl` report |
-| Clock skew | 0.6 ns | 0.364 ns slow, 0.244 ns fast | G3 |
+| Setup slack at placement, slow corner | -0.42 ns or better | +0.107 ns | G5 |
+| Setup and hold after the clock tree | 0 | +0.193 / +0.010 ns | G5 |
+| Setup and hold at global route (estimate) | 0 | -0.416 ns (TNS -4.77) / -0.294 ns | G5 |
+| Clock insertion delay | 3.0 ns | 2.633 ns slow on estimated wires; 4.046 ns slow on global-route wires | G5 |
+| Clock skew | 0.6 ns | 0.434 ns slow on estimated wires; 1.47 ns slow on global-route wires | G5 |
 | Macro clock pin transition | 0.5 ns | 0.046 ns worst | P3 (runs/placement_timing.rst) |
 | Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | P3, `scripts/clock_targets.tcl` |
 | Cells | about 32,000 (64,000 ceiling) | 66,932, of which 4,375 buffers | G3 synthesis, runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
-| Global route | no overflow | 0 at the first route, 2 cells after repair (G4: 7) | G3, G4 |
+| Global route | no overflow | 0 at the first route, 0 after repair | G5 |
 | Placement, grid, macros | pass | pass | `signoff` on G3's clock-tree database |
-| Detailed routing, DRC, LVS, antennas | clean | not run on the full design | |
-| Timing with extracted parasitics, both modes and corners | met | not run (needs routed wires) | |
+| Detailed routing, DRC, LVS, antennas | clean | G5: 16,427 router violations after its third pass, not converged | G5 |
+| Timing with extracted parasitics, both modes and corners | met | not run (needs a routed database) | |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
-the routed design is extracted.
+the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
 
 ## Using the repository
 
@@ -59,8 +58,9 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 18 minutes from a clean clone with an empty HOME (commit 40ca156). |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
-| `make place`, `make cts`, `make route`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` |
-| `make signoff` | Every stage to GDS, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
+| `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes) |
+| `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF, and the SDC of each mode |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets |
 
 `.ci/run` installs what CI uses and runs `make ci`.
@@ -80,14 +80,18 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The full design has not been routed in detail. The first global route is clean since the input and
-  predictor bands were widened, but after setup and hold repair a few cells overflow by one track in the
-  channel beside IB1, where the placer and the repairs fill the channel with cells (runs/global_route.rst).
-  The next run keeps cells partly out of the channel mouths. Timing on global-route wires misses by
-  1.056 ns (G3, led by the SITOUTS counter, fixed in RTL at `c0b92cd`) and 1.340 ns (G4, led by the
-  predictor's threshold multiplier, not yet fixed).
-- The whole sign-off (timing with extracted parasitics, layout, DRC, LVS, power and IR drop) has not run
-  on the full design, and revision B has not started.
+- The clock tree misses its targets on routed wires. Clock nets may use only Metal4 and Metal5, and next
+  to the two walls of coder SRAMs in column C the vertical tracks are taken by the traffic between
+  column W and the coder tiles, so the router takes clock nets round the walls (up to 2.5 mm for a 200 um
+  net). A 200 um channel halved the effect (GX3) but did not remove it. The walls have to be broken up or
+  the traffic past them cut (runs/first_full_pass.rst).
+- The detailed router left most of its violations on Metal2 (shorts and spacing) in those crowded
+  places. The full design has not been routed clean, and the whole sign-off (timing with extracted
+  parasitics, layout, DRC, LVS, power and IR drop) has not run on it.
+- After repair on global-route wires, hold misses by up to 0.294 ns on scan inputs (SCD) of coder input
+  registers, and slews up to 2.25 ns remain on the input ports' buffers and 1.13 ns (limit 0.6) on PS1's
+  A_WEN. Seven clock buffers drive nine pins, one over the fanout limit, because each SRAM's own clock
+  buffer hangs on a leaf net (flow/cts.tcl).
 - The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
   (runs/first_synthesis.rst).
 - The selection loop takes three registered cycles from the coders' lengths to the next start plane,
