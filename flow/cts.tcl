@@ -69,6 +69,10 @@ dict for {name net} $sram_clock_nets {
     if {![drives_registers $buffer]} {
       continue
     }
+    # The buffer's input net takes the SRAM's buffer as one more load, within the fanout limit of 8
+    if {[llength [[[$buffer findITerm A] getNet] getITerms]] > $cts_cluster_size} {
+      continue
+    }
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best} {

@@ -44,6 +44,14 @@ if {[file exists $build_dir/reports/5_2_congestion_timing.rpt]} {
 }
 puts "incremental route overflow: $overflow congested regions"
 
+# Electrical repair once more, for the nets that hold repair and the incremental routes lengthened
+# Run G5 ended this stage with 2.25 ns slews on input-port buffers after a clean electrical repair.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # Congestion map for the run record
 if {[catch {gui::dump_heatmap Routing $build_dir/reports/5_congestion_map.csv} message]} {
   puts "no congestion map: $message"
