@@ -159,7 +159,66 @@ thresholds over a narrower bus.
 
 .. image:: gx3_congestion.png
 
-Detailed route, GDS and sign-off
---------------------------------
+Detailed route
+--------------
 
-To follow.
+The router (``flow/detail_route.tcl``, fillers placed first, 64 iterations at most, 8 threads) started
+from G5's repaired global route. Its violations by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 0
+     - 43,876
+     - 17.6
+   * - 1
+     - 17,657
+     - 19.0
+   * - 2
+     - 16,427
+     - 16.3
+   * - 3
+     - 1,405
+     - 10.3
+   * - 4
+     - 617
+     - 14.8
+   * - 5
+     - 409
+     - 9.0
+   * - 6
+     - 200
+     - 4.5
+   * - 7
+     - 103
+     - 1.6
+   * - 8
+     - 103
+     - 3.2
+   * - 9
+     - 68
+     - 13.4
+
+After the first pass, most violations were Metal2 shorts and spacing (13,371 and 8,891 of 43,876), where
+the pin rows and the crowded channel meet. The 68 left after pass 9 were shorts on Metal4 and Metal5 (30
+and 17) and a few on Metal2 and Metal3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68.
+   Viol/Layer      Metal2 Metal3   Via3 Metal4 Metal5
+   Metal Spacing        6      0      0      3      1
+   Short                6      4      1     30     17
+
+The later passes run on few workers, so they take a core each for minutes with little gain.
+
+What was not run
+----------------
+
+The routed database, its GDS and the whole sign-off were not reached in this run's time: the router was
+still in its tenth pass when this record was written, and its antenna rounds, the metal fill, the
+GDS, the hand-off views, ``signoff run`` and the own checks on the routed design had not started. No
+figure in this record comes from extracted parasitics.
