@@ -201,6 +201,15 @@ from G5's repaired global route. Its violations by pass:
    * - 9
      - 68
      - 13.4
+   * - 10
+     - 5
+     - 17.8
+   * - 11 to 18
+     - 3 to 6
+     - 1.0 in all
+   * - 19
+     - 0
+     - 0.1
 
 After the first pass, most violations were Metal2 shorts and spacing (13,371 and 8,891 of 43,876), where
 the pin rows and the crowded channel meet. The 68 left after pass 9 were shorts on Metal4 and Metal5 (30
@@ -213,12 +222,26 @@ and 17) and a few on Metal2 and Metal3:
    Metal Spacing        6      0      0      3      1
    Short                6      4      1     30     17
 
-The later passes run on few workers, so they take a core each for minutes with little gain.
+The later passes run on few workers, so they take a core each for minutes with little gain. The route
+converged with no violation after pass 19, 2 hours 9 minutes in all (9.6 CPU hours), with 5.74 m of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 09:33:59, elapsed time = 02:08:37, memory = 5527.16 (MB), peak = 8175.45 (MB)
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 5743530 um.
+   [INFO ANT-0002] Found 121 net violations.
+   [INFO ANT-0001] Found 134 pin violations.
+   [INFO GRT-0015] Inserted 252 diodes.
+
+check_antennas then found 121 nets over the ratio on the routed wires, which took 253 diodes and another
+routing round.
 
 What was not run
 ----------------
 
-The routed database, its GDS and the whole sign-off were not reached in this run's time: the router was
-still in its tenth pass when this record was written, and its antenna rounds, the metal fill, the
-GDS, the hand-off views, ``signoff run`` and the own checks on the routed design had not started. No
+The routed database, its GDS and the whole sign-off were not reached in this run's time: the antenna
+round of the router was still running when this record was written, and the metal fill, the GDS, the
+hand-off views, ``signoff run`` and the own checks on the routed design had not started. No
 figure in this record comes from extracted parasitics.

@@ -106,7 +106,7 @@ the cause and fix for each run that decided something.
      - -4.77
      - -0.294 at global route (tree +0.010)
      - 0, and 0 after repair
-     - 43,876 after the first router pass, 16,427 after the third
+     - 0 router violations after 19 passes (43,876 after the first), then 121 antenna nets
      - see the record
      - first_full_pass.rst
    * - GX3

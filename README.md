@@ -15,9 +15,9 @@ The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change h
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS.
-Run G5 (runs/first_full_pass.rst) reached detailed routing with no global-route overflow, but its clock
-nets detour round the coder macros on the route's wires, so the clock insertion and skew targets are
-missed, and the detailed router had not converged when the record was written. The whole sign-off has not
+Run G5 (runs/first_full_pass.rst) routed with no global-route overflow and no detailed-route violation,
+but its clock nets detour round the coder macros on the route's wires, so the clock insertion and skew
+targets are missed. The whole sign-off has not
 yet run on a routed database. Revision B (the hold and transition ECO) has not been started.
 
 ## Targets and results
@@ -40,7 +40,7 @@ Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
 | Global route | no overflow | 0 at the first route, 0 after repair | G5 |
 | Placement, grid, macros | pass | pass | `signoff` on G3's clock-tree database |
-| Detailed routing, DRC, LVS, antennas | clean | G5: 16,427 router violations after its third pass, not converged | G5 |
+| Detailed routing, DRC, LVS, antennas | clean | G5: no router violation after 19 passes; 121 nets over the antenna ratio, repaired with 253 diodes and routed again; DRC and LVS not run | G5 |
 | Timing with extracted parasitics, both modes and corners | met | not run (needs a routed database) | |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
