@@ -58,7 +58,9 @@ if {[catch {gui::dump_heatmap Routing $build_dir/reports/5_congestion_map.csv} m
 }
 
 # Antennas on the final global route
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+# With a 20% margin here, 121 nets still broke the ratio on G5's detailed wires, and their diodes cost a
+# second convergence of the detailed router, so the margin is 40%.
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 40
 check_antennas
 
 estimate_parasitics -global_routing
