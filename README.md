@@ -6,10 +6,12 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout after the clock tree, run G4](runs/layout.png)
+![Layout after global routing, run G5](runs/layout.png)
 
-The picture is run G4 after the clock tree: column W on the left (header memories, the input halves
-IB0 and IB1, and MD), the three coder tiles in column C, and the output logic in column E.
+The picture is run G5 after global routing, with its cells and supply straps: column W on the left
+(header memories, the input halves IB0 and IB1, and MD), the three coder tiles in column C, whose SRAMs
+meet in two walls, and the output logic in column E. The gaps in the channel between columns W and C
+are its soft placement blockages.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
