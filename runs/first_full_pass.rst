@@ -241,6 +241,24 @@ violations and fell to 1,400, 1,117, 272, 194 and 97 in its next passes. The glo
 repairs antennas with a 40% ratio margin (20% in G5) so that fewer nets reach the detailed router over
 the ratio.
 
+Sign-off checks on the global-route database
+--------------------------------------------
+
+``signoff run --only gatesim,size,equiv,structure,crossings,placement,macros,grid`` with
+``-D stage=5_global_route`` passed all eight checks on G5's repaired global-route database:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 25 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    6 of 6 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  crossings    9 of 9 items passed, 97 s
+   PASS  grid         7 of 7 items passed, 132 s
+   PASS  macros       15 of 15 items passed, 138 s
+   PASS  gatesim      20 of 20 items passed, 310 s
+   figures: synth_cells=66942 die_area_um2=4.194e+06 core_area_um2=4.1035e+06 cell_area_um2=1.6188e+06
+
 What was not run
 ----------------
 

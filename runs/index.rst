@@ -107,7 +107,7 @@ the cause and fix for each run that decided something.
      - -0.294 at global route (tree +0.010)
      - 0, and 0 after repair
      - 0 router violations after 19 passes (43,876 after the first), then 121 antenna nets
-     - see the record
+     - 1.62 at global route
      - first_full_pass.rst
    * - GX3
      - ``c0b92cd``, channel 200 um
@@ -120,6 +120,8 @@ the cause and fix for each run that decided something.
      -
      - first_full_pass.rst
 
-G3 is the run of record for revision A so far; G4 changed only the channel width. From its clock-tree database, ``signoff`` passed bench,
+G5 is the run of record for revision A; on its global-route database ``signoff`` passed gatesim, size,
+equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
+record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
 placement, grid and macros (commit ``c3ad34f``).

@@ -30,7 +30,7 @@ Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G3's clock-tree netlist, `c3ad34f` |
+| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G5's global-route database |
 | Setup slack at placement, slow corner | -0.42 ns or better | +0.107 ns | G5 |
 | Setup and hold after the clock tree | 0 | +0.193 / +0.010 ns | G5 |
 | Setup and hold at global route (estimate) | 0 | -0.416 ns (TNS -4.77) / -0.294 ns | G5 |
@@ -41,7 +41,7 @@ Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800
 | Cells | about 32,000 (64,000 ceiling) | 66,932, of which 4,375 buffers | G3 synthesis, runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
 | Global route | no overflow | 0 at the first route, 0 after repair | G5 |
-| Placement, grid, macros | pass | pass | `signoff` on G3's clock-tree database |
+| Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
 | Detailed routing, DRC, LVS, antennas | clean | G5: no router violation after 19 passes; 121 nets over the antenna ratio, repaired with 253 diodes and routed again; DRC and LVS not run | G5 |
 | Timing with extracted parasitics, both modes and corners | met | not run (needs a routed database) | |
 | Power and static IR drop | 3% per rail | not run | |
