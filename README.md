@@ -38,7 +38,7 @@ Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800
 | Clock skew | 0.6 ns | 0.434 ns slow on estimated wires; 1.47 ns slow on global-route wires | G5 |
 | Macro clock pin transition | 0.5 ns | 0.046 ns worst | P3 (runs/placement_timing.rst) |
 | Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | P3, `scripts/clock_targets.tcl` |
-| Cells | about 32,000 (64,000 ceiling) | 66,932, of which 4,375 buffers | G3 synthesis, runs/first_synthesis.rst |
+| Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
 | Global route | no overflow | 0 at the first route, 0 after repair | G5 |
 | Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
