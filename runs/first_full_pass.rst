@@ -237,7 +237,8 @@ converged with no violation after pass 19, 2 hours 9 minutes in all (9.6 CPU hou
 
 check_antennas then found 121 nets over the ratio on the routed wires, which took 253 diodes and another
 routing round. With the fillers taken out and put back round the diodes, that round started from 8,341
-violations and fell to 1,400, 1,117, 272, 194 and 97 in its next passes. The global-route stage now
+violations and fell to 1,400, 1,117, 272, 194 and 97 in its next passes, then took 26 minutes on one
+core for 94 in its sixth. The global-route stage now
 repairs antennas with a 40% ratio margin (20% in G5) so that fewer nets reach the detailed router over
 the ratio.
 
@@ -263,7 +264,7 @@ What was not run
 ----------------
 
 The routed database, its GDS and the whole sign-off were not reached in this run's time: the antenna
-round of the router was still running (97 violations after its fifth pass) when this record was written,
+round of the router was still running (94 violations after its sixth pass) when this record was written,
 and the metal fill, the GDS, the hand-off views, ``signoff run`` and the own checks on the routed design
 had not started. The flow changes made after G5 (SRAM clock buffers on leaf nets with room, a second
 electrical repair at the end of global-route repair, the 40% antenna margin) have not run. No
