@@ -8,8 +8,12 @@ set core_margin 10.0
 # Columns from west to east, with the SRAM width as the column width
 set column_width 784.48
 # The channel between columns W and C carries the quad broadcast and the predictor's thresholds past
-# IB1, and after repair it overflowed beside IB1's south edge at 80 um (runs/global_route.rst).
-set channel_width 120.0
+# IB1, and after repair it overflowed beside IB1's south edge at 80 um (runs/global_route.rst). At 120 um
+# (run G5) it had no overflow, but the clock nets, held to Metal4 for their vertical runs, found it full
+# beside the coder macro walls and detoured round them: clk insertion 2.581 to 4.046 ns on global-route
+# wires. At 200 um (study GX3, runs/first_full_pass.rst) that fell to 2.152 to 3.225 ns and the worst hold
+# before repair from -0.989 to -0.434 ns; column E gives up the 80 um.
+set channel_width 200.0
 
 # Tracks
 set track_pitch_x 0.48

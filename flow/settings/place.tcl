@@ -20,3 +20,9 @@ set hold_margin 0.03
 # where placement read them in limit), so electrical repair at placement keeps a margin
 set slew_margin 20
 set cap_margin 20
+
+# Hold endpoints left by repair_timing get a delay cell in front of their pin, in rounds, where the pin's
+# setup slack exceeds the floor (the cell takes about 0.5 ns at the slow corner)
+set hold_mend_cell sg13g2_dlygate4sd3_1
+set hold_mend_setup_floor 1.0
+set hold_mend_rounds 8
