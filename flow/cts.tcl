@@ -113,42 +113,24 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Insertion delay and skew over the registers of each clock, one corner at a time
+# Insertion delay and skew of each clock at each corner, as the timer reports them over the clock pins of
+# registers and SRAMs (scripts/clock_targets.tcl judges the targets)
 set report [open $build_dir/reports/4_cts_clock.rpt w]
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-dict for {clock pins} $latencies {
-  set by_corner {}
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      dict lappend by_corner $corner $time
-    }
-  }
-  dict for {corner times} $by_corner {
-    set low [expr {[tcl::mathfunc::min {*}$times] * 1e9}]
-    set high [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
-    set line [format "%-9s %-5s registers %6d  insertion %.3f to %.3f ns  skew %.3f ns" \
-      $clock $corner [llength $times] $low $high [expr {$high - $low}]]
-    if {$high > $max_insertion_delay || $high - $low > $max_skew} {
-      append line "  (target $max_insertion_delay / $max_skew ns missed)"
-    }
-    puts $report $line
-    puts $line
-  }
+foreach corner $corner_names {
+  report_clock_latency -scenes $corner > $build_dir/reports/4_cts_latency_$corner.rpt
+  set latency_file [open $build_dir/reports/4_cts_latency_$corner.rpt]
+  set latency [read $latency_file]
+  close $latency_file
+  puts $report "corner $corner\n$latency"
+  puts "corner $corner\n$latency"
 }
 
-# SRAM clock pins: edge and arrival against the registers
+# SRAM clock pins: edge and latest arrival
 set slow_pins {}
 foreach name [dict keys $sram_clock_nets] {
   set pin [get_pins $name/A_CLK]
   set slew [get_property $pin slew_max]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set times {}
-  dict for {clock corners} $arrival {
-    dict for {corner time} $corners {
-      lappend times [format "%s %.3f ns" $corner [expr {$time * 1e9}]]
-    }
-  }
-  set line [format "%-45s A_CLK slew %.3f ns  arrival %s" $name $slew [join $times ", "]]
+  set line [format "%-45s A_CLK slew %.3f ns  latest arrival %.3f ns" $name $slew [get_property $pin arrival_max_rise]]
   puts $report $line
   puts $line
   if {$slew > $sram_clock_pin_slew} {
