@@ -690,17 +690,21 @@ row and 10 um at its sides.
      - 784 um
      - One tile per coder, north to south: SBk_0 in R0, the coder strip, SBk_1 in MX
    * - E
-     - about 500 um
+     - about 540 um
      - Second read stages of the segment buffers, segment read mux, output sequencer, ``pkt_*`` skid
 
-Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The channels between the columns
-are 120 um wide and carry all north-south traffic past the macro rows: the quad broadcast (64 bits),
-lengths, start planes, read data, the predictor's 512 threshold bits and the ring node's held data. The
-plan's 80 um overflowed beside IB1 once the repair buffers were in (runs/global_route.rst). A 120 um
-channel has 250 tracks on each of the vertical layers Metal2 and Metal4 (0.48 um pitch). With the 50% and
-10% that global routing holds back on them, about 350 vertical tracks remain, against 230 in 80 um. Column C
-gets a placement density cap near 65%. Where macros face each other across the W/C channel, a soft
-placement blockage keeps the placer out of it, while clock and repair buffers can still be legalized there.
+Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The SRAMs block Metal1 to Metal4,
+and each is as wide as its column, so every north-south wire past a macro row runs in a channel between
+columns: the quad broadcast (64 bits), lengths, start planes, read data, the predictor's 480 threshold
+bits, the ring node's held data and the clock. The W/C channel is 200 um wide. The plan's 80 um overflowed
+beside IB1 once the repair buffers were in (runs/global_route.rst); 120 um routed without overflow in run
+G5, but the clock nets, which take Metal4 for their vertical runs, found the channel full beside the
+coder macro walls and detoured round them, to 4.0 ns of insertion on global-route wires
+(runs/first_full_pass.rst). A 200 um channel has 416 tracks on each of the vertical layers Metal2 and
+Metal4 (0.48 um pitch); with the 65% and 15% that global routing holds back on them, about 500 vertical
+tracks remain. Column C gets a placement density cap near 65%. Where macros face each other across the
+W/C channel, a soft placement blockage keeps the placer out of it, while clock and repair buffers can
+still be legalized there.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
 SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins.
