@@ -23,8 +23,9 @@ pdn_inputs         := flow/pdn.tcl $(settings)
 place_inputs       := flow/place.tcl flow/scan_stitch.tcl $(settings) $(sdc)
 cts_inputs         := flow/cts.tcl $(settings) $(sdc)
 global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
-grt_repair_inputs  := flow/grt_repair.tcl $(settings) $(sdc)
+grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl $(settings) $(sdc)
 detail_route_inputs := flow/detail_route.tcl $(settings)
+eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
 views_inputs       := flow/views.tcl $(settings) $(sdc) constraints/shift.sdc
 
@@ -44,7 +45,7 @@ define openroad_stage
 endef
 
 # Stages
-.PHONY: synth floorplan place cts grt global-route route gds views floorplan-check early clean-flow model bench
+.PHONY: synth floorplan place cts grt global-route route eco gds views floorplan-check early clean-flow model bench
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_3_pdn.odb
@@ -53,6 +54,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 global-route: $(BUILD_DIR)/5_global_route.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(BUILD_DIR)/views/lanarkite_ra.shift.sdc
 
@@ -85,7 +87,11 @@ $(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/grt_repair.h
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_global_route.odb $(STAMPS)/detail_route.hash
 	$(call openroad_stage,flow/detail_route.tcl,6_route)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_route.odb $(STAMPS)/finish.hash
+# Repair on the extracted routed wires, and an incremental route of the changed nets
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(STAMPS)/eco.hash
+	$(call openroad_stage,flow/eco.tcl,6_eco)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_eco.odb $(STAMPS)/finish.hash
 	$(call openroad_stage,flow/finish.tcl,7_finish)
 	@echo 7_gds
 	@$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR) > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }

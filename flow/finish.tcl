@@ -1,7 +1,7 @@
 # Metal fill and hand-off views
 
 source flow/common.tcl
-read_stage 6_route
+read_stage 6_eco
 
 density_fill -rules $platform_dir/fill.json
 global_connect

@@ -30,44 +30,14 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold endpoints that repair_timing leaves (RSZ-0064)
-# On G5's global route it left 30 scan inputs of coder input registers at up to -0.294 ns: their drivers
-# also feed setup-critical functional paths, so it would not delay them. A delay cell in front of the one
-# failing load pin delays only that path. Each round puts one cell before every data pin of a register
-# that still misses hold, provided the pin's setup slack can take a cell's slow-corner delay.
-proc mend_hold {margin setup_floor max_rounds} {
-  set total 0
-  set data_pins [get_pins -of_objects [all_registers -cells] -filter "direction == input"]
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    set pins {}
-    foreach pin $data_pins {
-      set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold eq "INF" || $hold >= $margin} {
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if {$setup ne "INF" && $setup < $setup_floor} {
-        puts "hold mend: [get_full_name $pin] kept, hold $hold ns, setup $setup ns"
-        continue
-      }
-      lappend pins [get_full_name $pin]
-    }
-    if {![llength $pins]} {
-      break
-    }
-    foreach name $pins {
-      set index [incr ::hold_mend_count]
-      insert_buffer -buffer_cell $::hold_mend_cell -load_pins [get_pins $name] \
-        -buffer_name hold_mend_$index -net_name hold_mend_net_$index
-      incr total
-    }
-    detailed_placement
-    estimate_parasitics -global_routing
-    puts [format "hold mend round %d: %d delay cells, worst hold %.3f ns" $round [llength $pins] [sta::worst_slack -min]]
-  }
-  return $total
+# On G5's global route it left 30 scan inputs of coder input registers at up to -0.294 ns.
+proc legalize {} {
+  detailed_placement
 }
+source flow/hold_mend.tcl
 set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
+set ::hold_mend_prefix hold_mend_
 # The detailed placer must be set up before insert_buffer legalizes its cells
 detailed_placement
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"

@@ -1,0 +1,148 @@
+# ECO on the routed database: electrical, setup and hold repair on extracted wires, then an incremental route
+# The routed database (6_route) is timed on its own extracted parasitics. Repairs move or add only the cells
+# they need; every net whose pins changed loses its wires, the global router routes those nets again on top of
+# the others, and the detailed router completes them. Unchanged cells are locked during legalization.
+
+source flow/common.tcl
+read_stage 6_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc timing_line {label} {
+  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# Extracted parasitics of the routed wires, from a session of its own (flow/extract.tcl)
+exec env EXTRACT_STAGE=6_route EXTRACT_SPEF=$build_dir/6_route.spef \
+  openroad -no_init -exit flow/extract.tcl > $build_dir/logs/6_eco_extract.log 2>@1
+read_spef $build_dir/6_route.spef
+timing_line "routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_before.rpt
+
+# Cells and their pins before the repair
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Legalization moves only new and resized cells: the others are locked around it
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Repairs: electrical first, then setup, then hold, and a delay cell before each endpoint that
+# repair_timing leaves
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+legalize
+source flow/hold_mend.tcl
+set ::hold_mend_count 0
+set ::hold_mend_cell $hold_mend_cell
+set ::hold_mend_prefix eco_hold_mend_
+puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+timing_line "after repair, estimates on the changed nets"
+
+# Nets whose pins were added, removed, resized or moved lose their wires
+set dirty {}
+set removed $before
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  if {![dict exists $before $name]} {
+    set changed 1
+  } else {
+    lassign [dict get $before $name] old_master old_location old_nets
+    set changed [expr {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_nets ne $nets}]
+    dict unset removed $name
+  }
+  if {$changed} {
+    foreach {pin net} $nets {
+      dict set dirty $net 1
+    }
+  }
+}
+# Removed cells: their nets are dirty too
+dict for {name record} $removed {
+  foreach {pin net} [lindex $record 2] {
+    dict set dirty $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+
+# Routes for the changed nets
+global_route -end_incremental -allow_congestion
+filler_placement $filler_cells
+global_connect
+check_supplies
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+
+# Antennas on the new wires, as in the detailed-route stage
+set pass 0
+while {[check_antennas] && $pass < $antenna_passes} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 5
+  legalize
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  incr pass
+}
+if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
+  puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
+}
+
+save_stage 6_eco
