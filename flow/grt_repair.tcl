@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
+# The incremental routes of this stage keep back less than the first route did. At 0.65, 0.5, 0.15 and
+# 0.15 they ended with congestion in run G6 (GRT-0115) and repair_antennas then stopped (GRT-0232); G5's
+# 0.5, 0.35, 0.1 and 0.1 routed its repairs without overflow. Nets that no repair touches keep the first
+# route's guides.
+foreach {layer adjustment} {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -21,7 +25,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_congestion_design.rpt
+global_route -end_incremental -allow_congestion
 
 # Setup, then hold
 estimate_parasitics -global_routing
@@ -44,32 +48,11 @@ puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_round
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/5_2_congestion_timing.rpt
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# Overflow left by the incremental route
-# The repairs can leave a few overflowed gcells where their buffers crowd a channel. The stage reports them
-# and goes on, and the run record judges whether detailed routing can absorb them.
-set overflow 0
-if {[file exists $build_dir/reports/5_2_congestion_timing.rpt]} {
-  set congestion_file [open $build_dir/reports/5_2_congestion_timing.rpt]
-  set overflow [regexp -all {bbox} [read $congestion_file]]
-  close $congestion_file
-}
-puts "incremental route overflow: $overflow congested regions"
-
-# Electrical repair once more, for the nets that hold repair and the incremental routes lengthened
-# Run G5 ended this stage with 2.25 ns slews on input-port buffers after a clean electrical repair.
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-# Congestion map for the run record
-if {[catch {gui::dump_heatmap Routing $build_dir/reports/5_congestion_map.csv} message]} {
-  puts "no congestion map: $message"
-}
+# Congestion that the incremental routes leave is reported by GRT-0115 in this stage's log, and the run
+# record judges whether detailed routing can absorb it.
 
 # Antennas on the final global route
 # With a 20% margin here, 121 nets still broke the ratio on G5's detailed wires, and their diodes cost a
