@@ -53,12 +53,8 @@ check_placement -verbose
 
 # Congestion that the incremental routes leave is reported by GRT-0115 in this stage's log, and the run
 # record judges whether detailed routing can absorb it.
-
-# Antennas on the final global route
-# With a 20% margin here, 121 nets still broke the ratio on G5's detailed wires, and their diodes cost a
-# second convergence of the detailed router, so the margin is 40%.
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 40
-check_antennas
+# Antenna repair stays with the detailed-route stage. Here it routes again after placing its diodes, and
+# in run G6 that route stopped twice on the repair's congestion (GRT-0232), with either layer reserve.
 
 estimate_parasitics -global_routing
 timing_line "global route"
