@@ -12,6 +12,9 @@ check_placement -verbose
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
+# The converged route is kept before the antenna rounds, which can take as long again
+save_stage 6_1_route
+
 # Antennas that the routed wires still break get diodes, with the fillers moved aside, and another routing pass
 # Every other cell is locked while the diodes are legalized. In run G5 the legalization moved routed cells
 # as well, and the router's next round began at 8,341 violations.
