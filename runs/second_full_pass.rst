@@ -1,0 +1,124 @@
+Second full pass (run G6)
+=========================
+
+Run G6 takes the same RTL as G5 (``c0b92cd``) through the flow with four changes that G5's global route
+and detailed route called for. It ran at 8 threads into ``build/lanarkite_ra/``, from a copy of the
+commit named in each row below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause in G5
+     - Commit
+   * - W/C channel 200 um, column E 80 um narrower
+     - Clock nets detoured round the coder macro walls (clk insertion up to 4.046 ns slow on global-route
+       wires); study GX3 halved that
+     - ``d561d56``
+   * - First-route layer reserve 0.65, 0.5, 0.15, 0.15 on Metal2 to Metal5 (was 0.5, 0.35, 0.1, 0.1)
+     - The detailed router began at 43,876 violations, most on Metal2, and took 2 h 09 min
+     - ``d561d56``
+   * - A delay cell before each register data pin that still misses hold after repair_timing
+     - repair_timing left 30 scan inputs at up to -0.294 ns (RSZ-0064)
+     - ``fcbf256``
+   * - ECO stage on the routed database (``flow/eco.tcl``)
+     - Timing, slews and hold are only known on extracted wires
+     - ``fcbf256``
+
+Study GX5 judged the new reserve on GX3's placement before the run: the first route had no overflow
+with a fifth of Metal2's demand moved up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global route, 200 um channel
+     - Reserve 0.5, 0.35, 0.1, 0.1 (GX3)
+     - Reserve 0.65, 0.5, 0.15, 0.15 (GX5)
+   * - Overflow
+     - 0
+     - 0
+   * - Wire
+     - 7.33 m
+     - 7.93 m
+   * - Metal2 demand
+     - 193,609
+     - 149,930
+   * - Worst setup / hold on the route's wires
+     - -5.13 / -0.434 ns
+     - -6.31 / -0.639 ns
+
+Placement and clock tree
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G5
+     - G6
+   * - Placed WNS, slow corner
+     - +0.107 ns
+     - +0.162 ns
+   * - Tree WNS / hold
+     - +0.193 / +0.010 ns
+     - +0.203 / +0.022 ns
+   * - clk latency and skew, slow, estimated wires (report_clock_latency)
+     - 2.199 to 2.633 ns
+     - 2.08 to 2.67 ns, 0.59 ns
+   * - Hold buffers after the tree
+     - 
+     - 633 (0.7% of the cell area)
+
+The CI parts (``scripts/check_floorplan.tcl`` and ``signoff --early``) pass on G6's placed database.
+
+Global-route repair, three attempts
+-----------------------------------
+
+The first route had no overflow and 7.93 m of wire, as in GX5. Electrical repair on its wires took the
+worst setup slack from -6.313 to -2.017 ns, and setup repair to -0.084 ns (5 endpoints left).
+
+The first attempt of the repair stage put delay cells on clock pins. A register's clock pin reports the
+hold slack of the paths that it launches, and the mend took every register input with a hold miss. Its
+rounds moved the worst hold between -0.10 and -0.30 ns instead of closing it:
+
+.. code-block:: text
+
+   hold mend round 2: 12 delay cells, worst hold -0.260 ns
+   hold mend round 3: 8 delay cells, worst hold -0.147 ns
+   hold mend round 4: 10 delay cells, worst hold -0.098 ns
+   hold mend round 5: 10 delay cells, worst hold -0.303 ns
+
+It was stopped, and the mend now takes data pins only (``all_registers -data_pins``). In the second
+attempt repair_timing inserted 22 hold buffers and the mend four delay cells in one round. One endpoint
+was left because its setup slack could not take a delay cell:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   hold mend: u_selector.qualifies[3]$_DFF_P_/D kept, hold -0.029497 ns, setup 0.391155 ns
+   hold mend round 0: 4 delay cells, worst hold -0.029 ns
+
+That attempt then stopped in antenna repair. Both incremental routes had ended with congestion at the
+first route's reserve, and repair_antennas, which routes again, refused to:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO GRT-0015] Inserted 142 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage's own overflow count had read 0 there, because the incremental router writes no congestion
+report, so that count was removed. The third attempt (``29167af``) gave the incremental routes of the
+repair stage G5's reserve, under which G5's repairs had routed without overflow, and dropped the electrical
+repair after hold repair (5 buffers), since the ECO stage repairs slews on extracted wires. Its incremental
+routes still ended congested, and repair_antennas stopped the same way after inserting 145 diodes.
+
+The fourth attempt (``03ba90b``) leaves antenna repair to the detailed-route stage, whose own antenna
+rounds now lock every routed cell while the diodes are legalized. In G5's antenna round the legalization
+had moved routed cells too, and the router began that round at 8,341 violations. The detailed-route stage
+also saves the converged route (``6_1_route``) before its antenna rounds (``8f86104``).
+
+Where the incremental routes are congested was not measured in this run: the incremental router writes
+no congestion report, and the guides of the saved database are the place to look
+(``scripts/congestion_map.tcl``).

@@ -6,44 +6,45 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout after global routing, run G5](runs/layout.png)
+![Layout after global routing, run G6](runs/layout.png)
 
-The picture is run G5 after global routing, with its cells and supply straps: column W on the left
+The picture is run G6 after global routing, with its cells and supply straps: column W on the left
 (header memories, the input halves IB0 and IB1, and MD), the three coder tiles in column C, whose SRAMs
-meet in two walls, and the output logic in column E. The gaps in the channel between columns W and C
-are its soft placement blockages.
+meet in two walls, and the output logic in column E. The gaps in the 200 um channel between columns W and
+C are its soft placement blockages.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
-**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS.
-Run G5 (runs/first_full_pass.rst) routed with no global-route overflow and no detailed-route violation,
-but its clock nets detour round the coder macros on the route's wires, so the clock insertion and skew
-targets are missed. The whole sign-off has not
-yet run on a routed database. Revision B (the hold and transition ECO) has not been started.
+**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
+with an ECO stage on the routed database. No run has yet reached GDS, so the whole sign-off has not run
+and there is no pending list. Run G5 (runs/first_full_pass.rst) routed with no detailed-route violation
+before its antenna round; run G6 (runs/second_full_pass.rst) moved to a 200 um W/C channel and a larger
+Metal2 reserve, and met setup and hold within 30 ps on its global route. Revision B (the hold and
+transition ECO) has not been started.
 
 ## Targets and results
 
-Run G5 is the run of record: RTL `c0b92cd`, flow `7ed0173`, outline 2330 by 1800 um.
+Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800 um.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
 | Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G5's global-route database |
-| Setup slack at placement, slow corner | -0.42 ns or better | +0.107 ns | G5 |
-| Setup and hold after the clock tree | 0 | +0.193 / +0.010 ns | G5 |
-| Setup and hold at global route (estimate) | 0 | -0.416 ns (TNS -4.77) / -0.294 ns | G5 |
-| Clock insertion delay | 3.0 ns | 2.633 ns slow on estimated wires; 4.046 ns slow on global-route wires | G5 |
-| Clock skew | 0.6 ns | 0.434 ns slow on estimated wires; 1.47 ns slow on global-route wires | G5 |
-| Macro clock pin transition | 0.5 ns | 0.046 ns worst | P3 (runs/placement_timing.rst) |
-| Hold cells (revision B) | under 10% of cell area | 0.89% after the clock tree | P3, `scripts/clock_targets.tcl` |
+| Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
+| Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
+| Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
+| Clock insertion delay | 3.0 ns | 2.67 ns slow on estimated wires (G6); 4.046 ns slow on global-route wires (G5) | G6, G5 |
+| Clock skew | 0.6 ns | 0.59 ns slow on estimated wires (G6); 1.47 ns slow on global-route wires (G5) | G6, G5 |
+| Macro clock pin transition | 0.5 ns | 0.041 ns worst on estimated wires | G6 |
+| Hold cells (revision B) | under 10% of cell area | 0.7% after the clock tree | G6 |
 | Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
-| Global route | no overflow | 0 at the first route, 0 after repair | G5 |
+| Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
 | Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
-| Detailed routing, DRC, LVS, antennas | clean | G5: no router violation after 19 passes; 121 nets over the antenna ratio, repaired with 253 diodes and routed again; DRC and LVS not run | G5 |
-| Timing with extracted parasitics, both modes and corners | met | not run (needs a routed database) | |
+| Detailed routing, DRC, LVS, antennas | clean | G5: no router violation after 19 passes, then 121 nets over the antenna ratio; G6: 33,937 violations after the first pass against G5's 43,876; DRC and LVS not run | G5, G6 |
+| Timing with extracted parasitics, both modes and corners | met | not run (no routed database yet) | |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
@@ -60,7 +61,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 18 minutes from a clean clone with an empty HOME (commit 40ca156). |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
-| `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes) |
+| `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF, and the SDC of each mode |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets |
@@ -82,18 +83,23 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- The clock tree misses its targets on routed wires. Clock nets may use only Metal4 and Metal5, and next
-  to the two walls of coder SRAMs in column C the vertical tracks are taken by the traffic between
-  column W and the coder tiles, so the router takes clock nets round the walls (up to 2.5 mm for a 200 um
-  net). A 200 um channel halved the effect (GX3) but did not remove it. The walls have to be broken up or
-  the traffic past them cut (runs/first_full_pass.rst).
-- The detailed router left most of its violations on Metal2 (shorts and spacing) in those crowded
-  places. The full design has not been routed clean, and the whole sign-off (timing with extracted
-  parasitics, layout, DRC, LVS, power and IR drop) has not run on it.
-- After repair on global-route wires, hold misses by up to 0.294 ns on scan inputs (SCD) of coder input
-  registers, and slews up to 2.25 ns remain on the input ports' buffers and 1.13 ns (limit 0.6) on PS1's
-  A_WEN. Seven clock buffers drive nine pins, one over the fanout limit, because each SRAM's own clock
-  buffer hangs on a leaf net (flow/cts.tcl).
+- No run has reached GDS. G5's antenna round after detailed routing took over an hour without
+  converging, and its database was not saved; G6's flow now saves the converged route (`6_1_route`)
+  before the antenna rounds and locks routed cells while diodes are legalized. The whole sign-off
+  (timing with extracted parasitics, DRC, LVS, power and IR drop) and the own checks on a routed
+  design have not run, so there is no pending list yet.
+- The clock tree misses its targets on routed wires in G5. Clock nets may use only Metal4 and Metal5,
+  and next to the two walls of coder SRAMs in column C the vertical tracks are taken by the traffic
+  between column W and the coder tiles, so the router takes clock nets round the walls (up to 2.5 mm for
+  a 200 um net). G6 runs with the 200 um channel that halved the effect in study GX3; its clock on
+  routed wires is not yet measured.
+- In G6 the incremental global routes after repair end congested (GRT-0115) along the edges of the
+  macro columns (runs/g6_congestion.png), and antenna repair on the global route stopped on it
+  (GRT-0232). How much the overflow is was not measured: the incremental router writes no report.
+- Hold at global route is -0.029 ns on one endpoint (`u_selector.qualifies[3]`), whose setup slack of
+  0.36 ns cannot take a delay cell. Slews on the input ports' buffers (2.25 ns in G5) and PS1's A_WEN
+  (1.13 ns against 0.6 ns in G5) are left to the ECO stage, which has run only on a small trial
+  database so far.
 - The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
   (runs/first_synthesis.rst).
 - The selection loop takes three registered cycles from the coders' lengths to the next start plane,
