@@ -122,3 +122,32 @@ also saves the converged route (``6_1_route``) before its antenna rounds (``8f86
 Where the incremental routes are congested was not measured in this run: the incremental router writes
 no congestion report, and the guides of the saved database are the place to look
 (``scripts/congestion_map.tcl``).
+
+Checks on the global-route database
+-----------------------------------
+
+``signoff run --only gatesim,equiv,structure,crossings,placement,grid,macros -D stage=5_global_route``
+passed all seven on G6's repaired global route (gatesim 20 of 20, cell area 1.625 mm2), so the hold
+buffers and delay cells left the function as it was. No clock net of the tree drives more than 8 pins
+there: the SRAM clock buffers now hang only on leaf nets with room (G5 had seven nets with nine).
+
+Detailed route
+--------------
+
+The router started from the fourth attempt's database at 8 threads, with the fillers in place first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - G5 violations
+     - G6 violations
+   * - 0
+     - 43,876
+     - 33,937
+   * - 1
+     - 17,657
+     - 9,983
+   * - 2
+     - 16,427
+     - 9,388
