@@ -151,3 +151,33 @@ The router started from the fourth attempt's database at 8 threads, with the fil
    * - 2
      - 16,427
      - 9,388
+   * - 3
+     - 1,405
+     - 341
+   * - 4
+     - 617
+     - 7
+   * - 5 to 6
+     - 409, 200
+     - 4, 4
+   * - Last
+     - 0 after pass 19
+     - 0 after pass 7
+   * - Time
+     - 2 h 09 min
+     - 51 min
+
+The first-route reserve did what it was chosen for: with a fifth of Metal2's demand on Metal4 and Metal5,
+the router started with a quarter fewer violations, settled in three passes what G5 settled in nineteen,
+and never reached the single-threaded passes that took up to 26 minutes each in G5. The converged route
+was saved as ``6_1_route``.
+
+``check_antennas`` then found 260 nets over the ratio (G5: 121), most of them on wires that Metal2's
+larger reserve moved up, and repair_antennas inserted 513 diodes:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 260 net violations.
+   [INFO GRT-0015] Inserted 509 diodes.
+   [INFO GRT-0015] Inserted 4 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
