@@ -172,8 +172,7 @@ the router started with a quarter fewer violations, settled in three passes what
 and never reached the single-threaded passes that took up to 26 minutes each in G5. The converged route
 was saved as ``6_1_route``.
 
-``check_antennas`` then found 260 nets over the ratio (G5: 121), most of them on wires that Metal2's
-larger reserve moved up, and repair_antennas inserted 513 diodes:
+``check_antennas`` then found 260 nets over the ratio (G5: 121), and repair_antennas inserted 513 diodes:
 
 .. code-block:: text
 
