@@ -180,3 +180,12 @@ was saved as ``6_1_route``.
    [INFO GRT-0015] Inserted 509 diodes.
    [INFO GRT-0015] Inserted 4 diodes.
    [INFO GRT-0012] Found 0 antenna violations.
+
+Run F5, G5's route at 6 threads
+-------------------------------
+
+While G6 ran, G5's repaired global-route database went through the detailed-route stage of G5's flow
+once more at 6 threads, as a fallback. It followed G5 pass for pass (43,876 violations after the first,
+0 after the nineteenth, 2 h 40 min) and then the same antenna round (121 nets, 252 diodes, 8,341
+violations at its first pass, 42 after its ninth). It was stopped once G6's route had converged, so it
+left no database.
