@@ -120,7 +120,28 @@ the cause and fix for each run that decided something.
      -
      - first_full_pass.rst
 
-G5 is the run of record for revision A; on its global-route database ``signoff`` passed gatesim, size,
+   * - F5
+     - ``c0b92cd``
+     - G5's global route, detailed route and antenna round again at 6 threads; stopped
+     -
+     -
+     -
+     -
+     - 0 router violations after 19 passes (2 h 40 min), as G5
+     -
+     - second_full_pass.rst
+   * - G6
+     - ``c0b92cd``, channel 200 um
+     - detailed route with antenna rounds
+     - -0.014 at global route after repair (placed +0.162, tree +0.203)
+     -
+     - -0.029 at global route (tree +0.022)
+     - 0 at the first route; incremental routes congested (GRT-0115)
+     - 0 router violations after 7 passes (51 min, 33,937 after the first); 260 antenna nets, then 24
+     - 1.625 at global route
+     - second_full_pass.rst
+
+G6 is the run of record for revision A. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
