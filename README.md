@@ -18,10 +18,10 @@ reason from a report: `c0b92cd` registers the counter increments, which led glob
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
 with an ECO stage on the routed database. No run has yet reached GDS, so the whole sign-off has not run
-and there is no pending list. Run G5 (runs/first_full_pass.rst) routed with no detailed-route violation
-before its antenna round; run G6 (runs/second_full_pass.rst) moved to a 200 um W/C channel and a larger
-Metal2 reserve, and met setup and hold within 30 ps on its global route. Revision B (the hold and
-transition ECO) has not been started.
+and there is no pending list. Run G6 (runs/second_full_pass.rst) moved to a 200 um W/C channel and a
+larger Metal2 reserve, met setup and hold within 30 ps on its global route, and routed with no
+detailed-route violation in 51 minutes (G5: 2 h 09 min), followed by antenna rounds. Revision B (the hold
+and transition ECO) has not been started.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
 | Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
 | Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
-| Detailed routing, DRC, LVS, antennas | clean | G5: no router violation after 19 passes, then 121 nets over the antenna ratio; G6: 33,937 violations after the first pass against G5's 43,876; DRC and LVS not run | G5, G6 |
+| Detailed routing, DRC, LVS, antennas | clean | G6: no router violation after 7 passes; 260 nets over the antenna ratio, 513 diodes, routed clean again, then 24 nets and 58 diodes; DRC and LVS not run | G6 |
 | Timing with extracted parasitics, both modes and corners | met | not run (no routed database yet) | |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
@@ -83,11 +83,9 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-- No run has reached GDS. G5's antenna round after detailed routing took over an hour without
-  converging, and its database was not saved; G6's flow now saves the converged route (`6_1_route`)
-  before the antenna rounds and locks routed cells while diodes are legalized. The whole sign-off
-  (timing with extracted parasitics, DRC, LVS, power and IR drop) and the own checks on a routed
-  design have not run, so there is no pending list yet.
+- No run has reached GDS. G6's route was in its second antenna round when this state was recorded;
+  the ECO stage, finish, GDS, views, the whole sign-off and the own checks on a routed design follow
+  it, so there is no pending list yet.
 - The clock tree misses its targets on routed wires in G5. Clock nets may use only Metal4 and Metal5,
   and next to the two walls of coder SRAMs in column C the vertical tracks are taken by the traffic
   between column W and the coder tiles, so the router takes clock nets round the walls (up to 2.5 mm for
