@@ -189,3 +189,69 @@ once more at 6 threads, as a fallback. It followed G5 pass for pass (43,876 viol
 0 after the nineteenth, 2 h 40 min) and then the same antenna round (121 nets, 252 diodes, 8,341
 violations at its first pass, 42 after its ninth). It was stopped once G6's route had converged, so it
 left no database.
+
+Timing and clock targets on the converged route
+-----------------------------------------------
+
+The converged route before its antenna rounds (``6_1_route``) is the first database of the full design
+with routed wires. ``signoff run --only slack,clocks,electrical,parasitics,corners,routing -D
+stage=6_1_route`` extracted it and timed both modes at the three corners; parasitics and corners passed,
+and these failed (first lines of the report):
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.1824 ns (at least 0), gen_coder[0].u_coder.read_select$_DFFE_PP_/Q to
+        u_packet_builder.u_output_sequencer.chunk_data[165]$_DFFE_PP_/D; 209 of 24210 endpoints miss, by 66.95 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.39992 ns (at least 0), u_ring_node.in_valid$_DFF_P_/Q to
+        u_ring_node.request_hold_data[17]$_DFFE_PP_/D; 371 of 24206 endpoints miss, by 24.49 ns in all
+   fail hold/func/slow_1p08V_125C: -0.063854 ns (at least 0), gen_coder[1].u_coder.u_sb0.write_data[6]$_DFF_P_/Q to
+        gen_coder[1].u_coder.u_sb1.u_macro/A_DIN[6]; 19 of 24206 endpoints miss
+   fail output_hold/func/fast_1p32V_m40C: -0.02611 ns (at least 0), ring_out_data[9]$_DFF_P_/Q to ring_out_data[9]
+   fail setup/shift/slow_1p08V_125C: -11.73 ns (at least 0), scan_en to u_ring_node.in_data[15]$_DFF_P_/SCE;
+        11737 of 35945 endpoints miss
+   fail slew/func/slow_1p08V_125C: 591 pins over; worst _095643_/A2 2.488 ns (at most 1.2)
+   fail slew/func/typ_1p20V_25C: 40 pins over; worst clkbuf_leaf_31_ring_clk/A 1.86 ns (at most 1.2)
+   fail capacitance/func/slow_1p08V_125C: 13 pins over; worst _094963_/X 390 fF (at most 300)
+
+``scripts/clock_targets.tcl`` on the same database (its own extraction, derates off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (target 3.0 ns)
+     - Skew (target 0.6 ns)
+   * - clk, slow
+     - 2.155 to 3.911 ns
+     - 1.756 ns
+   * - clk, fast
+     - 0.991 to 2.350 ns
+     - 1.359 ns
+   * - ring_clk, slow
+     - 0.874 to 2.402 ns
+     - 1.528 ns
+   * - ring_clk, fast
+     - 0.389 to 1.628 ns
+     - 1.239 ns
+
+What these show:
+
+- The clock detours were not cured by the 200 um channel. On routed wires the spread of clk arrivals is
+  1.76 ns at the slow corner, and ring_clk, whose small tree sits in the north of column W, has leaf
+  buffers with 1.86 ns input slews. The ring node's hold misses (-0.40 ns fast) come from that tree.
+  The clock tree has to be built for the route it gets: the macro walls and channels have to be known
+  to it, or its nets routed ahead of the signal nets.
+- The worst setup path runs from coder 0's read select across column C to the output sequencer in
+  column E, through an a22oi_1 that drives a long wire (1.33 ns, 0.64 ns slew) and five wire buffers.
+  It is the kind of miss that the ECO stage's repair on extracted wires is there for; it has not run
+  on the full design yet.
+- Every scan-enable endpoint misses setup in shift mode. The worst path is the 8 ns bound that the
+  specification puts on paths between clk and ring_clk: scan_en carries input delays on both clocks in
+  the shift SDC, so it reaches the other clock's flops as a crossing, and its 10 ns input delay alone is
+  over that bound. The shift constraints have to give scan_en one clock per domain that it feeds, or
+  the tester's clocks have to be declared as one; this is a constraint fault, not a routing one.
+- 591 pins over the slew limit at the slow corner, mostly behind the scan-enable and test-mode fanout
+  trees, which repair_design left at the extracted figures.
+
+Not run on this database: the routing check had not finished when this record was written, and
+drc, lvs, antenna, power, ir, gatesim and rtl need the final database and GDS.
