@@ -250,8 +250,9 @@ What these show:
   the shift SDC, so it reaches the other clock's flops as a crossing, and its 10 ns input delay alone is
   over that bound. The shift constraints have to give scan_en one clock per domain that it feeds, or
   the tester's clocks have to be declared as one; this is a constraint fault, not a routing one.
-- 591 pins over the slew limit at the slow corner, mostly behind the scan-enable and test-mode fanout
-  trees, which repair_design left at the extracted figures.
+- 591 pins over the slew limit at the slow corner, on logic nets (the worst, ``_094963_/X``, drives
+  390 fF with a 2.46 ns slew) and on scan inputs of coder registers. Electrical repair ran last on
+  global-route estimates, and the ECO stage repeats it on the extracted wires.
 
 Not run on this database: the routing check had not finished when this record was written, and
 drc, lvs, antenna, power, ir, gatesim and rtl need the final database and GDS.
