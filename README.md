@@ -35,8 +35,8 @@ Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800
 | Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
 | Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
 | Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
-| Clock insertion delay | 3.0 ns | 2.67 ns slow on estimated wires (G6); 4.046 ns slow on global-route wires (G5) | G6, G5 |
-| Clock skew | 0.6 ns | 0.59 ns slow on estimated wires (G6); 1.47 ns slow on global-route wires (G5) | G6, G5 |
+| Clock insertion delay | 3.0 ns | 3.911 ns slow, 2.350 ns fast on routed wires (clk) | G6 `6_1_route`, `scripts/clock_targets.tcl` |
+| Clock skew | 0.6 ns | clk 1.756 ns slow, 1.359 ns fast; ring_clk 1.528 ns slow on routed wires | G6 `6_1_route`, `scripts/clock_targets.tcl` |
 | Macro clock pin transition | 0.5 ns | 0.041 ns worst on estimated wires | G6 |
 | Hold cells (revision B) | under 10% of cell area | 0.7% after the clock tree | G6 |
 | Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
@@ -44,7 +44,7 @@ Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800
 | Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
 | Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
 | Detailed routing, DRC, LVS, antennas | clean | G6: no router violation after 7 passes; 260 nets over the antenna ratio, 513 diodes, routed clean again, then 24 nets and 58 diodes; DRC and LVS not run | G6 |
-| Timing with extracted parasitics, both modes and corners | met | not run (no routed database yet) | |
+| Timing with extracted parasitics, both modes and corners | met | before the ECO stage: func setup -1.182 ns (209 endpoints), hold -0.400 ns fast (371); shift scan_en paths over the 8 ns crossing bound; 591 slew and 13 capacitance misses at slow | G6 `6_1_route`, `signoff --only slack,electrical,...` |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
@@ -86,11 +86,15 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 - No run has reached GDS. G6's route was in its second antenna round when this state was recorded;
   the ECO stage, finish, GDS, views, the whole sign-off and the own checks on a routed design follow
   it, so there is no pending list yet.
-- The clock tree misses its targets on routed wires in G5. Clock nets may use only Metal4 and Metal5,
-  and next to the two walls of coder SRAMs in column C the vertical tracks are taken by the traffic
-  between column W and the coder tiles, so the router takes clock nets round the walls (up to 2.5 mm for
-  a 200 um net). G6 runs with the 200 um channel that halved the effect in study GX3; its clock on
-  routed wires is not yet measured.
+- The clock tree misses its targets on routed wires: clk skew 1.756 ns slow in G6 with the 200 um
+  channel. Clock nets may use only Metal4 and Metal5, and next to the two walls of coder SRAMs in column
+  C the vertical tracks are taken by the traffic between column W and the coder tiles, so the router
+  takes clock nets round the walls (runs/first_full_pass.rst). The tree is built on straight-line wires
+  and never sees those detours. ring_clk's leaf buffers see 1.86 ns input slews, and the ring node's hold
+  misses (-0.40 ns fast) come from that tree.
+- In shift mode every scan-enable endpoint misses: scan_en has input delays on both clocks, so it
+  reaches each clock's flops also as a crossing from the other, and its 10 ns input delay alone exceeds
+  the specification's 8 ns bound on such paths. The shift constraints need mending.
 - In G6 the incremental global routes after repair end congested (GRT-0115) along the edges of the
   macro columns (runs/g6_congestion.png), and antenna repair on the global route stopped on it
   (GRT-0232). How much the overflow is was not measured: the incremental router writes no report.
