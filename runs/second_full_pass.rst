@@ -245,11 +245,13 @@ What these show:
   column E, through an a22oi_1 that drives a long wire (1.33 ns, 0.64 ns slew) and five wire buffers.
   It is the kind of miss that the ECO stage's repair on extracted wires is there for; it has not run
   on the full design yet.
-- Every scan-enable endpoint misses setup in shift mode. The worst path is the 8 ns bound that the
-  specification puts on paths between clk and ring_clk: scan_en carries input delays on both clocks in
-  the shift SDC, so it reaches the other clock's flops as a crossing, and its 10 ns input delay alone is
-  over that bound. The shift constraints have to give scan_en one clock per domain that it feeds, or
-  the tester's clocks have to be declared as one; this is a constraint fault, not a routing one.
+- In shift mode 11,737 endpoints miss setup, about the number of scan flops. The worst path is held to
+  the 8 ns bound that the specification puts on paths between clk and ring_clk: scan_en carries input
+  delays on both clocks in the shift SDC, so it reaches a ring_clk flop as a crossing, and its 10 ns
+  input delay alone is over that bound. The clk flops most likely miss the same way through the input
+  delay on ring_clk, but the reports were not read that far. The shift constraints have to give scan_en
+  one clock for each domain that it feeds, or declare the tester's clocks as one; this is a constraint
+  fault, not a routing one.
 - 591 pins over the slew limit at the slow corner, on logic nets (the worst, ``_094963_/X``, drives
   390 fF with a 2.46 ns slew) and on scan inputs of coder registers. Electrical repair ran last on
   global-route estimates, and the ECO stage repeats it on the extracted wires.

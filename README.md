@@ -92,9 +92,11 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
   takes clock nets round the walls (runs/first_full_pass.rst). The tree is built on straight-line wires
   and never sees those detours. ring_clk's leaf buffers see 1.86 ns input slews, and the ring node's hold
   misses (-0.40 ns fast) come from that tree.
-- In shift mode every scan-enable endpoint misses: scan_en has input delays on both clocks, so it
-  reaches each clock's flops also as a crossing from the other, and its 10 ns input delay alone exceeds
-  the specification's 8 ns bound on such paths. The shift constraints need mending.
+- In shift mode 11,737 endpoints miss setup, about the number of scan flops. The worst runs from scan_en,
+  whose input delay the shift SDC gives on both clocks, to a ring_clk flop's scan enable, where the path
+  counts as a crossing and its 10 ns input delay alone exceeds the specification's 8 ns bound on
+  crossings. The clk flops most likely miss the same way through the input delay on ring_clk; the
+  reports were not read that far. The shift constraints need mending.
 - In G6 the incremental global routes after repair end congested (GRT-0115) along the edges of the
   macro columns (runs/g6_congestion.png), and antenna repair on the global route stopped on it
   (GRT-0232). How much the overflow is was not measured: the incremental router writes no report.
