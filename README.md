@@ -31,7 +31,7 @@ Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G5's global-route database |
+| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G6's global-route database |
 | Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
 | Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
 | Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
@@ -42,8 +42,8 @@ Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800
 | Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
 | Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
-| Placement, grid, macros | pass | pass | `signoff` on G5's global-route database |
-| Detailed routing, DRC, LVS, antennas | clean | G6: no router violation after 7 passes; 260 nets over the antenna ratio, 513 diodes, routed clean again, then 24 nets and 58 diodes; DRC and LVS not run | G6 |
+| Placement, grid, macros | pass | pass | `signoff` on G6's global-route database |
+| Detailed routing, DRC, LVS, antennas | clean | G6: no router violation after 7 passes; 260 nets over the antenna ratio, 513 diodes, routed clean again, then 24 nets (58 diodes) and 2 nets (2 diodes); DRC and LVS not run | G6 |
 | Timing with extracted parasitics, both modes and corners | met | before the ECO stage: func setup -1.182 ns (209 endpoints), hold -0.400 ns fast (371); shift scan_en paths over the 8 ns crossing bound; 591 slew and 13 capacitance misses at slow | G6 `6_1_route`, `signoff --only slack,electrical,...` |
 | Power and static IR drop | 3% per rail | not run | |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
