@@ -258,3 +258,22 @@ What these show:
 
 Not run on this database: the routing check had not finished when this record was written, and
 drc, lvs, antenna, power, ir, gatesim and rtl need the final database and GDS.
+
+A try at the shift constraints
+------------------------------
+
+Two false paths in the shift SDC, from each clock through ``scan_en`` to the other clock, were tried on
+the same database (``signoff --only sdc,exceptions,constrained,slack``). The shift setup misses went,
+but sign-off refused the exceptions: they match no path in its own audit, and the crossings they cut are
+then unbounded:
+
+.. code-block:: text
+
+   fail paths: 2 of 15 exceptions match no path in any mode: set_false_path at constraints/shift.sdc:81, ...
+   fail crossings/shift: clk to ring_clk: no bound on the paths to ring_out_data[0]$_DFF_P_/SCE, ... and 221 more;
+        ring_clk to clk: no bound on the paths to arrive_desc[0]$_DFF_P_/SCE, ... and 11512 more
+
+So the change was not kept. Every path from scan_en to the flops of the other clock is a crossing that
+the specification bounds at 8 ns, and with a 10 ns input budget it cannot meet that bound. The way out
+has to come from the design of the scan enable (for example one scan-enable port for each clock) or from
+the budget, and is open.

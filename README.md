@@ -96,7 +96,8 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
   whose input delay the shift SDC gives on both clocks, to a ring_clk flop's scan enable, where the path
   counts as a crossing and its 10 ns input delay alone exceeds the specification's 8 ns bound on
   crossings. The clk flops most likely miss the same way through the input delay on ring_clk; the
-  reports were not read that far. The shift constraints need mending.
+  reports were not read that far. False paths that split scan_en by clock removed the setup misses but
+  left those crossings unbounded, which sign-off refuses, so the fix is open (runs/second_full_pass.rst).
 - In G6 the incremental global routes after repair end congested (GRT-0115) along the edges of the
   macro columns (runs/g6_congestion.png), and antenna repair on the global route stopped on it
   (GRT-0232). How much the overflow is was not measured: the incremental router writes no report.
