@@ -64,6 +64,48 @@ proc legalize {} {
 # Repairs: electrical first, then setup, then hold, and a delay cell before each endpoint that
 # repair_timing leaves
 repair_design
+
+# Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
+# the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
+# are listed. Typical-corner slew is about 0.75 of the slow corner's, so 0.18 ns here stands for 0.135 ns
+# against sign-off's 150 ps clock slew limit at the typical corner. On G6's routed database every one of
+# the 33 clock nets over the target was already driven by the largest buffer: their slew comes from wires
+# that detour round the macro walls (Metal4 is blocked over the SRAMs), not from the drivers.
+set clock_slew_target 0.18
+set clock_resized 0
+set clock_left {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst <= $clock_slew_target || $driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[lsearch -exact [lrange $cts_buffers 0 end-1] $master] >= 0} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $cts_buffers end]]
+    incr clock_resized
+  } else {
+    lappend clock_left [format "%s (%s, %.3f ns)" [$net getName] $master $worst]
+  }
+}
+puts "clock slew: $clock_resized tree buffers resized; over [format %.2f $clock_slew_target] ns and not resized: [llength $clock_left]"
+foreach line $clock_left {
+  puts "  $line"
+}
+
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 legalize
