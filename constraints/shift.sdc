@@ -73,10 +73,16 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # Crossings between clk and ring_clk
 # Both crossings are request/acknowledge handshakes through two-flop synchronizers with the data held
 # until acknowledged, so each path only needs a bound below one period of clk, the faster clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The bounds name the registers of each clock, not the clocks: scan_en and rst_n are test inputs timed
+# against both shift clocks, which the tester runs from one 25 MHz source, so their paths into either
+# domain keep the ordinary 40 ns shift relation and their hold checks. Bounded by clock, scan_en's
+# 10 ns budget alone broke the 8 ns crossing bound at 11,737 scan flops (run G6).
+set clk_registers [all_registers -clock clk]
+set ring_registers [all_registers -clock ring_clk]
+set_max_delay 8.0 -ignore_clock_latency -from $clk_registers -to $ring_registers
 # Same handshakes in the other direction.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from $ring_registers -to $clk_registers
 # Held data and synchronizer inputs have no hold relation between the asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $clk_registers -to $ring_registers
 # Same in the other direction.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from $ring_registers -to $clk_registers
