@@ -172,19 +172,32 @@ check_supplies
 check_placement -verbose
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
-# Antennas on the new wires, as in the detailed-route stage
-set pass 0
-while {[check_antennas] && $pass < $antenna_passes} {
-  remove_fillers
-  repair_antennas $antenna_cell -iterations 5
-  legalize
-  filler_placement $filler_cells
-  global_connect
-  detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-  incr pass
-}
-if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
-  puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
-}
+# The routed ECO is saved before the antenna rounds, so that a round that stops keeps it
+save_stage 6_eco_1
 
-save_stage 6_eco
+# Antennas on the new wires, as in the detailed-route stage. The ECO's incremental route ends congested,
+# and a repair round that reroutes diode nets on top of it writes guides that the detailed router refuses
+# (DRT-0352 in the first ECO of G6, after 581 diodes and 9 jumpers), so the repair is told to accept the
+# congestion that the incremental route left. A round that still stops leaves 6_eco as saved above (6_eco_1).
+set antenna_error [catch {
+  set pass 0
+  while {[check_antennas] && $pass < $antenna_passes} {
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -allow_congestion
+    legalize
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    incr pass
+  }
+} message]
+if {$antenna_error} {
+  puts "ECO antenna rounds stopped: $message"
+  puts "6_eco keeps the route from before the antenna rounds"
+  file copy -force $build_dir/6_eco_1.odb $build_dir/6_eco.odb
+} else {
+  if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
+    puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
+  }
+  save_stage 6_eco
+}
