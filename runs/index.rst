@@ -140,8 +140,28 @@ the cause and fix for each run that decided something.
      - 0 router violations after 7 passes (51 min, 33,937 after the first); 260 antenna nets, then 24
      - 1.625 at global route
      - second_full_pass.rst
+   * - G6F
+     - ``c0b92cd``, G6's route
+     - GDS and the whole sign-off, no antenna round or ECO
+     - -1.182 extracted (sign-off)
+     - -66.95
+     - -0.400 extracted, fast
+     -
+     - sign-off routing and drc pass; 260 antenna nets
+     - 1.625
+     - third_full_pass.rst
+   * - GX6
+     - ``c0b92cd``, clocks on Metal2 to Metal5
+     - first global route from G6's tree (study)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - third_full_pass.rst
 
-G6 is the run of record for revision A. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+G6F is the run of record for revision A: the only whole sign-off so far. G6 was the run of record before it. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
