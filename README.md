@@ -17,35 +17,40 @@ The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change h
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
-with an ECO stage on the routed database. No run has yet reached GDS, so the whole sign-off has not run
-and there is no pending list. Run G6 (runs/second_full_pass.rst) moved to a 200 um W/C channel and a
-larger Metal2 reserve, met setup and hold within 30 ps on its global route, and routed with no
-detailed-route violation in 51 minutes (G5: 2 h 09 min), followed by antenna rounds. Revision B (the hold
-and transition ECO) has not been started.
+with an ECO stage on the routed database. Run G6F took run G6's converged route to GDS and through the
+whole `signoff run` (runs/third_full_pass.rst): 23 checks pass, among them drc, lvs, routing, ir, power,
+gatesim and equiv; rtl, antenna, slack, clocks, electrical and record fail, and each miss is listed in
+`signoff/pending` with its figure and cause. The main causes are the clock tree's detours round the SRAM
+walls, timing not yet repaired on extracted wires in that run, and the rtl check's unmatched registers.
+Revision B (the hold and transition ECO) has not been started.
 
 ## Targets and results
 
-Run G6 is the run of record: RTL `c0b92cd`, flow `8f86104`, outline 2330 by 1800 um.
+Run G6F is the run of record: RTL `c0b92cd`, flow `32cde41` (G6's stages from flow `8f86104`), outline 2330 by 1800 um (4,194,000 um2).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Gate-level bench, equivalence, crossings, structure | pass | pass | `signoff` on G6's global-route database |
+| Gate-level bench, equivalence, crossings, structure | pass | pass on the final netlist | G6F whole `signoff` |
+| Netlist against RTL (`rtl`) | pass | fail: 1,608 of 11,788 registers unmatched, through 171 without a partner | G6F whole `signoff` |
 | Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
 | Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
 | Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
-| Clock insertion delay | 3.0 ns | 3.911 ns slow, 2.350 ns fast on routed wires (clk) | G6 `6_1_route`, `scripts/clock_targets.tcl` |
-| Clock skew | 0.6 ns | clk 1.756 ns slow, 1.359 ns fast; ring_clk 1.528 ns slow on routed wires | G6 `6_1_route`, `scripts/clock_targets.tcl` |
+| Clock insertion delay | 3.0 ns | 3.911 ns slow, 2.350 ns fast on routed wires (clk) | G6F final database, `scripts/clock_targets.tcl` |
+| Clock skew | 0.6 ns | clk 1.756 ns slow, 1.359 ns fast; ring_clk 1.528 ns slow on routed wires | G6F final database, `scripts/clock_targets.tcl` |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | clk port skew 1.089 ns slow; 12 clock pins up to 573.67 ps at typical | G6F whole `signoff` |
 | Macro clock pin transition | 0.5 ns | 0.041 ns worst on estimated wires | G6 |
-| Hold cells (revision B) | under 10% of cell area | 0.7% after the clock tree | G6 |
+| Hold cells (revision B) | under 10% of cell area | 1.51% of cell area | G6F final database, `scripts/clock_targets.tcl` |
 | Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
+| Utilization of the final layout | | 63.3% | G6F final database, `scripts/clock_targets.tcl` |
 | Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
-| Placement, grid, macros | pass | pass | `signoff` on G6's global-route database |
-| Detailed routing, DRC, LVS, antennas | clean | G6: no router violation after 7 passes; 260 nets over the antenna ratio, 513 diodes, routed clean again, then 24 nets (58 diodes) and 2 nets (2 diodes); DRC and LVS not run | G6 |
-| Timing with extracted parasitics, both modes and corners | met | before the ECO stage: func setup -1.182 ns (209 endpoints), hold -0.400 ns fast (371); shift scan_en paths over the 8 ns crossing bound; 591 slew and 13 capacitance misses at slow | G6 `6_1_route`, `signoff --only slack,electrical,...` |
-| Power and static IR drop | 3% per rail | not run | |
+| Placement, grid, macros | pass | pass | G6F whole `signoff` |
+| Detailed routing, DRC, LVS | clean | routing, drc and lvs pass (the SRAMs' insides left to the kit) | G6F whole `signoff` |
+| Antennas | clean | 260 nets over the ratio; G6F ran no antenna round | G6F whole `signoff` |
+| Timing with extracted parasitics, both modes and corners | met | no repair on extracted wires: func setup -1.182 ns (209 endpoints), hold -0.400 ns fast (371); shift setup -11.73 ns from scan_en (SDC since changed); 591 slew and 13 capacitance misses at slow | G6F whole `signoff` |
+| Power and static IR drop | 3% per rail | 120.5 mW on the workload run (typical); drop 0.054% VDD, 0.063% VSS | G6F whole `signoff` |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
@@ -78,33 +83,30 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `constraints/` | SDC for the `func` and `shift` modes, and the flow's own SDC |
 | `flow/` | Tcl flow: settings by stage, synthesis, floorplan, power grid, scan, placement, clock tree, routing, finishing |
 | `scripts/` | own checks and the bench runner |
-| `signoff/` | sign-off configuration, locked limits, the IR sources (generated by `scripts/power_sources.tcl`); a pending list follows the first whole run |
+| `signoff/` | sign-off configuration, locked limits, the IR sources (generated by `scripts/power_sources.tcl`) and the pending list of open sign-off items |
 | `runs/` | run records and the run table |
 
 ## Open items
 
-- No run has reached GDS. G6's route was in its second antenna round when this state was recorded;
-  the ECO stage, finish, GDS, views, the whole sign-off and the own checks on a routed design follow
-  it, so there is no pending list yet.
-- The clock tree misses its targets on routed wires: clk skew 1.756 ns slow in G6 with the 200 um
-  channel. Clock nets may use only Metal4 and Metal5, and next to the two walls of coder SRAMs in column
-  C the vertical tracks are taken by the traffic between column W and the coder tiles, so the router
-  takes clock nets round the walls (runs/first_full_pass.rst). The tree is built on straight-line wires
-  and never sees those detours. ring_clk's leaf buffers see 1.86 ns input slews, and the ring node's hold
-  misses (-0.40 ns fast) come from that tree.
-- In shift mode 11,737 endpoints miss setup, about the number of scan flops. The worst runs from scan_en,
-  whose input delay the shift SDC gives on both clocks, to a ring_clk flop's scan enable, where the path
-  counts as a crossing and its 10 ns input delay alone exceeds the specification's 8 ns bound on
-  crossings. The clk flops most likely miss the same way through the input delay on ring_clk; the
-  reports were not read that far. False paths that split scan_en by clock removed the setup misses but
-  left those crossings unbounded, which sign-off refuses, so the fix is open (runs/second_full_pass.rst).
-- In G6 the incremental global routes after repair end congested (GRT-0115) along the edges of the
-  macro columns (runs/g6_congestion.png), and antenna repair on the global route stopped on it
-  (GRT-0232). How much the overflow is was not measured: the incremental router writes no report.
-- Hold at global route is -0.029 ns on one endpoint (`u_selector.qualifies[3]`), whose setup slack of
-  0.36 ns cannot take a delay cell. Slews on the input ports' buffers (2.25 ns in G5) and PS1's A_WEN
-  (1.13 ns against 0.6 ns in G5) are left to the ECO stage, which has run only on a small trial
-  database so far.
+Every miss of the run of record stands in `signoff/pending` with its figure and cause. Beyond them:
+
+- The clock tree misses its targets on routed wires (clk skew 1.756 ns slow). The 784 um wide coder and
+  input SRAMs span their columns and block Metal1 to Metal4, so a vertical wire passes only in the
+  200 um W/C channel or at column C's east edge; clock nets detour through them by up to 3.7 mm
+  (runs/third_full_pass.rst). Letting clock nets use Metal2 and Metal3 changed nothing (study GX6). The
+  answer lies in the floorplan: a vertical gap through each macro wall, or tree buffers kept on their
+  sinks' side of a wall.
+- The ECO stage ran on the full design once and stopped in its first antenna round (DRT-0352) after
+  repairing setup and hold on extracted wires to +0.013 / +0.030 ns (estimates on the changed nets);
+  it now saves the route before the rounds and lets them accept the incremental route's congestion.
+- The shift SDC now bounds only the handshake registers between the clocks (commit `ccd8569`). On
+  G6F's route that passes shift setup, and shows scan_en's hold into the clk flops (-0.689 ns slow,
+  1,104 endpoints fast), which the flow's own SDC still declares false, so no repair has seen it.
+- The kit's deck marks M2.b and NW.b1 where coder SRAMs abut in column C's walls; sign-off leaves the
+  SRAMs' insides to the kit and passes. A gap between the coder tiles would remove the question.
+- The rtl check does not match 171 registers (counters of the coders' packers, the header encoder's
+  recoded state, the predictor's divider step, `u_ring_node.request_hold_address`); the synthesis steps
+  behind it are not yet found.
 - The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
   (runs/first_synthesis.rst).
 - The selection loop takes three registered cycles from the coders' lengths to the next start plane,
