@@ -111,6 +111,14 @@ from scan_en into the clk flops instead: -0.689 ns slow (38 endpoints), -0.600 n
 (``constraints/implementation.sdc``) declares these paths false, so no repair has seen them. They need
 delay on scan_en's clk branch, and the implementation SDC needs the same bounds.
 
+The same bounds in ``constraints/func.sdc``, with the two false paths on the test inputs removed from
+``constraints/implementation.sdc``, were tried on G6F's final database and not kept. The flow's SDC runs
+clk at its functional 8.47 ns, and between it and ring_clk's 40 ns OpenSTA finds no common period
+(STA-1010): the scan_en paths into the other domain got a 6,227 ns setup window and, through the
+implementation SDC's multicycle hold of 3 on the test inputs, a hold requirement of 96.23 ns
+(-93.68 ns slack). The flow needs a shift-mode view of its own for these paths before repair can see the
+hold race.
+
 First ECO attempt
 -----------------
 
