@@ -150,6 +150,16 @@ the cause and fix for each run that decided something.
      - sign-off routing and drc pass; 260 antenna nets
      - 1.625
      - third_full_pass.rst
+   * - G6E
+     - ``c0b92cd``, G6's route
+     - ECO on extracted wires, antenna rounds, GDS; sign-off but drc
+     - -0.792 extracted (sign-off)
+     - -19.56
+     - -0.010 func, -0.366 shift, fast
+     -
+     - sign-off routing passes, drc not run; 2 antenna nets
+     - 1.639
+     - third_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
@@ -161,7 +171,7 @@ the cause and fix for each run that decided something.
      -
      - third_full_pass.rst
 
-G6F is the run of record for revision A: the only whole sign-off so far. G6 was the run of record before it. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+G6E is the run of record for revision A, with every sign-off check but drc; G6F, the same route before the ECO, is the only whole sign-off so far and passed drc. G6 was the run of record before it. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,

@@ -213,3 +213,102 @@ a gap between the coder tiles would remove the question.
 
 Pictures: ``runs/g6f_layout.png`` (the final DEF), ``runs/g6f_ir_vdd.png`` and ``runs/g6f_ir_vss.png``
 (node voltages of the static analysis, hottest red).
+
+G6E: the ECO stage on G6's route
+--------------------------------
+
+The second ECO (flow ``544f97e``) repeated the first one's repair exactly (same extraction, 96 resized
+cells, 610 hold buffers, 2,643 nets touched, +0.013 / +0.030 ns on estimated wires) and routed the
+changed nets to 0 violations again. Its antenna rounds, now with ``-allow_congestion``, all completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets over the ratio
+     - Diodes, jumpers
+     - Detailed route (violations after the first pass, passes to 0)
+   * - 1
+     - 327
+     - 589, 9
+     - 13,106, then 0
+   * - 2
+     - 21
+     - 51, 2
+     - 2,016, then 0
+   * - 3
+     - 2
+     - 5, 0
+     - small, 0
+   * - left
+     - 2
+     -
+     -
+
+The stage took 2 h 03 min (10:59 to 13:02), the first 1 h 20 min beside G6F's sign-off on the same
+machine. Finish, GDS and views took 8 minutes; finish's own extracted timing read -0.317 ns setup and
+-0.013 ns hold (G6F: -0.535 / -0.498 ns, one extraction corner for both).
+
+``signoff run signoff/lanarkite_ra.toml --record --only`` with every check but drc then took 28 minutes
+(``runs/g6e_signoff.txt``) and wrote ``runs/signoff.csv``. drc was left out for time: the kit's deck took
+2 h 07 min on G6F, and passed there on the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - G6F (no ECO)
+     - G6E (after the ECO)
+   * - func setup, slow
+     - -1.182 ns, 209 endpoints
+     - -0.792 ns, 113 endpoints
+   * - func hold, fast
+     - -0.400 ns, 371 endpoints
+     - -0.010 ns, 3 endpoints
+   * - shift setup, slow
+     - -11.73 ns, 11,737 endpoints (old shift SDC)
+     - met
+   * - shift hold, fast
+     - -0.400 ns, 368 endpoints
+     - -0.366 ns, 35 endpoints (rst_n into the reset synchronizer)
+   * - Slew misses at slow / worst
+     - 591 / 2.488 ns
+     - 345 / 3.085 ns
+   * - Capacitance misses at slow / worst
+     - 13 / 390 fF
+     - 7 / 468.9 fF
+   * - Antenna nets
+     - 260
+     - 2
+   * - Clock slew at typical (limit 150 ps)
+     - 573.67 ps, 12 pins
+     - 561.6 ps, 12 pins
+   * - clk port skew, slow (limit 0.5 ns)
+     - 1.089 ns
+     - 1.096 ns
+   * - Cell area
+     - 1.625 mm2
+     - 1.639 mm2
+   * - Power, workload run, typical
+     - 120.5 mW
+     - 120.7 mW
+   * - Static IR drop, VDD / VSS
+     - 0.054% / 0.063%
+     - 0.060% / 0.0625%
+
+Own checks on G6E's final database (``make -k own-checks``): scan shift and the four-state reset check
+pass; clock targets fail (clk 2.158 to 3.884 ns slow with 1.726 ns skew, 1.330 ns skew fast; ring_clk
+skew 1.574 ns slow, 1.280 ns fast); utilization 63.7%, hold cells 2.11% of cell area.
+
+What G6E leaves, and the next step for each:
+
+- The worst setup path now ends at coder 0's clock gate: the enable comes from the reset synchronizer
+  across the die, and the gate, at the root of its branch, takes its clock at 0.84 ns against the
+  launching register's 3.60 ns. The enable wants a register beside the gate, or the gate's check a
+  budget that the tree gives it.
+- The ECO placed its hold buffers after its repair_design, and some now drive long wires (hold46347/X
+  at 468.9 fF, hold45581/A at 3.085 ns): repair_design belongs after the hold repair as well.
+- IB1's A_DIN[46] reaches 2.726 ns of slew against the macro pin's 0.595 ns at slow.
+- rst_n into the clk reset synchronizer misses shift hold by 0.366 ns: the flow's SDC declares rst_n
+  asynchronous, so no repair sees the shift relation.
+- The clock figures did not move: the tree's detours are a floorplan question (study GX6 above).

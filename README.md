@@ -17,40 +17,41 @@ The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change h
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
-with an ECO stage on the routed database. Run G6F took run G6's converged route to GDS and through the
-whole `signoff run` (runs/third_full_pass.rst): 23 checks pass, among them drc, lvs, routing, ir, power,
-gatesim and equiv; rtl, antenna, slack, clocks, electrical and record fail, and each miss is listed in
-`signoff/pending` with its figure and cause. The main causes are the clock tree's detours round the SRAM
-walls, timing not yet repaired on extracted wires in that run, and the rtl check's unmatched registers.
-Revision B (the hold and transition ECO) has not been started.
+with an ECO stage on the routed database (runs/third_full_pass.rst). Run G6F took run G6's converged
+route straight to GDS through the whole `signoff run`: drc, lvs, routing, ir, power, gatesim and equiv
+pass among 23 checks. Run G6E is the same route after the ECO stage, with every check but drc (its deck
+takes over two hours): 22 pass, and rtl, antenna (2 nets), slack, clocks and electrical fail. Each miss is
+listed in `signoff/pending` with its figure and cause. The main causes are the clock trees' detours round
+the SRAM walls, the clock gates' enables, the ECO's own hold buffers on long wires, and the rtl check's
+unmatched registers. Revision B (the hold and transition ECO) has not been started.
 
 ## Targets and results
 
-Run G6F is the run of record: RTL `c0b92cd`, flow `32cde41` (G6's stages from flow `8f86104`), outline 2330 by 1800 um (4,194,000 um2).
+Run G6E is the run of record: RTL `c0b92cd`, flow `544f97e` (G6's stages up to the route from flow `8f86104`), outline 2330 by 1800 um (4,194,000 um2). drc comes from G6F, the same route before the ECO.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Gate-level bench, equivalence, crossings, structure | pass | pass on the final netlist | G6F whole `signoff` |
-| Netlist against RTL (`rtl`) | pass | fail: 1,608 of 11,788 registers unmatched, through 171 without a partner | G6F whole `signoff` |
+| Gate-level bench, equivalence, crossings, structure | pass | pass on the final netlist | G6E `signoff` |
+| Netlist against RTL (`rtl`) | pass | fail: 1,608 of 11,788 registers unmatched, through 171 without a partner | G6E `signoff` (G6F alike) |
 | Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
 | Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
 | Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
-| Clock insertion delay | 3.0 ns | 3.911 ns slow, 2.350 ns fast on routed wires (clk) | G6F final database, `scripts/clock_targets.tcl` |
-| Clock skew | 0.6 ns | clk 1.756 ns slow, 1.359 ns fast; ring_clk 1.528 ns slow on routed wires | G6F final database, `scripts/clock_targets.tcl` |
-| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | clk port skew 1.089 ns slow; 12 clock pins up to 573.67 ps at typical | G6F whole `signoff` |
+| Clock insertion delay | 3.0 ns | 3.884 ns slow, 2.323 ns fast on routed wires (clk) | G6E final database, `scripts/clock_targets.tcl` |
+| Clock skew | 0.6 ns | clk 1.726 ns slow, 1.330 ns fast; ring_clk 1.574 ns slow on routed wires | G6E final database, `scripts/clock_targets.tcl` |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | clk port skew 1.096 ns slow; 12 clock pins up to 561.6 ps at typical | G6E `signoff` |
 | Macro clock pin transition | 0.5 ns | 0.041 ns worst on estimated wires | G6 |
-| Hold cells (revision B) | under 10% of cell area | 1.51% of cell area | G6F final database, `scripts/clock_targets.tcl` |
+| Hold cells (revision B) | under 10% of cell area | 2.11% of cell area | G6E final database, `scripts/clock_targets.tcl` |
 | Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
 | Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
-| Utilization of the final layout | | 63.3% | G6F final database, `scripts/clock_targets.tcl` |
+| Utilization of the final layout | | 63.7% | G6E final database, `scripts/clock_targets.tcl` |
 | Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
-| Placement, grid, macros | pass | pass | G6F whole `signoff` |
-| Detailed routing, DRC, LVS | clean | routing, drc and lvs pass (the SRAMs' insides left to the kit) | G6F whole `signoff` |
-| Antennas | clean | 260 nets over the ratio; G6F ran no antenna round | G6F whole `signoff` |
-| Timing with extracted parasitics, both modes and corners | met | no repair on extracted wires: func setup -1.182 ns (209 endpoints), hold -0.400 ns fast (371); shift setup -11.73 ns from scan_en (SDC since changed); 591 slew and 13 capacitance misses at slow | G6F whole `signoff` |
-| Power and static IR drop | 3% per rail | 120.5 mW on the workload run (typical); drop 0.054% VDD, 0.063% VSS | G6F whole `signoff` |
+| Placement, grid, macros | pass | pass | G6E `signoff` |
+| Detailed routing, DRC, LVS | clean | routing and lvs pass on G6E; drc passes on G6F and was not run on G6E (the SRAMs' insides left to the kit) | G6E, G6F `signoff` |
+| Antennas | clean | 2 nets over the ratio after three rounds (G6F, with no round: 260) | G6E `signoff` |
+| Timing with extracted parasitics, both modes and corners | met | func setup -0.792 ns (113 endpoints, clock-gate enables), hold -0.010 ns fast (3); shift setup met, shift hold -0.366 ns (rst_n, 35); 345 slew and 7 capacitance misses at slow | G6E `signoff` |
+| Power and static IR drop | 3% per rail | 120.7 mW on the workload run (typical); drop 0.060% VDD, 0.0625% VSS | G6E `signoff` |
 | Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
@@ -96,12 +97,14 @@ Every miss of the run of record stands in `signoff/pending` with its figure and 
   (runs/third_full_pass.rst). Letting clock nets use Metal2 and Metal3 changed nothing (study GX6). The
   answer lies in the floorplan: a vertical gap through each macro wall, or tree buffers kept on their
   sinks' side of a wall.
-- The ECO stage ran on the full design once and stopped in its first antenna round (DRT-0352) after
-  repairing setup and hold on extracted wires to +0.013 / +0.030 ns (estimates on the changed nets);
-  it now saves the route before the rounds and lets them accept the incremental route's congestion.
-- The shift SDC now bounds only the handshake registers between the clocks (commit `ccd8569`). On
-  G6F's route that passes shift setup, and shows scan_en's hold into the clk flops (-0.689 ns slow,
-  1,104 endpoints fast), which the flow's own SDC still declares false, so no repair has seen it.
+- The ECO stage brought func hold from -0.400 to -0.010 ns and setup from -1.182 to -0.792 ns (G6F to
+  G6E), but its hold buffers went in after its repair_design and some drive long wires; the worst setup
+  is now at the coder clock gates' enables, which the gates at the roots of their branches check 2.7 ns
+  early.
+- The shift SDC now bounds only the handshake registers between the clocks (commit `ccd8569`), and
+  shift setup passes. The flow's own SDC, which runs clk at its functional period, could not take the
+  same bounds (no common period with ring_clk), so shift-only hold paths such as rst_n into the reset
+  synchronizer (-0.366 ns) are not seen by its repair.
 - The kit's deck marks M2.b and NW.b1 where coder SRAMs abut in column C's walls; sign-off leaves the
   SRAMs' insides to the kit and passes. A gap between the coder tiles would remove the question.
 - The rtl check does not match 171 registers (counters of the coders' packers, the header encoder's
