@@ -4,7 +4,9 @@
 # the others, and the detailed router completes them. Unchanged cells are locked during legalization.
 
 source flow/common.tcl
-read_stage 6_route
+# ECO_INPUT names another routed stage for a further round on an ECO's own result (default 6_route)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne "" ? $::env(ECO_INPUT) : "6_route"}]
+read_stage $eco_input
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -19,9 +21,9 @@ proc timing_line {label} {
 }
 
 # Extracted parasitics of the routed wires, from a session of its own (flow/extract.tcl)
-exec env EXTRACT_STAGE=6_route EXTRACT_SPEF=$build_dir/6_route.spef \
+exec env EXTRACT_STAGE=$eco_input EXTRACT_SPEF=$build_dir/$eco_input.spef \
   openroad -no_init -exit flow/extract.tcl > $build_dir/logs/6_eco_extract.log 2>@1
-read_spef $build_dir/6_route.spef
+read_spef $build_dir/$eco_input.spef
 timing_line "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_before.rpt
 
