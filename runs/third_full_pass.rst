@@ -312,3 +312,10 @@ What G6E leaves, and the next step for each:
 - rst_n into the clk reset synchronizer misses shift hold by 0.366 ns: the flow's SDC declares rst_n
   asynchronous, so no repair sees the shift relation.
 - The clock figures did not move: the tree's detours are a floorplan question (study GX6 above).
+
+A second repair_design after the hold repair was tried on G6's route in the ECO's own session (its
+repair steps only, no route): with the hold buffers in, 18 pins broke slew or capacitance on the ECO's
+mix of extracted and estimated wires; a second repair_design found 53 slew violations, left 114 pins
+over the limits and took hold from +0.030 to +0.007 ns. It was not kept. The misses of G6E lie on
+routed wires that the estimates do not see, so the answer is a further ECO round on G6E's own extracted
+database (``ECO_INPUT``, commit ``f5db010``).
