@@ -319,3 +319,14 @@ mix of extracted and estimated wires; a second repair_design found 53 slew viola
 over the limits and took hold from +0.030 to +0.007 ns. It was not kept. The misses of G6E lie on
 routed wires that the estimates do not see, so the answer is a further ECO round on G6E's own extracted
 database (``ECO_INPUT``, commit ``f5db010``).
+
+G6E2: a second ECO round, not finished
+--------------------------------------
+
+A second round of ``flow/eco.tcl`` on G6E's database (``ECO_INPUT``, flow ``f5db010``, 8 threads,
+build folder of its own) started at 13:52. From its log: G6E extracted at -0.317 ns setup and -0.013 ns
+hold (one extraction corner); the repairs gave +0.001 / +0.031 ns on estimated wires and touched 450
+nets (385 wires removed); the detailed route of those nets reached 0 violations in 26 minutes; the first
+antenna round found 3 nets and routed clean again, and the second found 2 nets, the same count that G6E
+ended with. Its route was still converging (455 violations after the first pass) when this record was
+written, and neither its GDS nor its sign-off was reached before the stop.
