@@ -160,6 +160,16 @@ the cause and fix for each run that decided something.
      - sign-off routing passes, drc not run; 2 antenna nets
      - 1.639
      - third_full_pass.rst
+   * - G6E2
+     - ``c0b92cd``, G6E's database
+     - second ECO round; stopped in its antenna rounds
+     - +0.001 estimated after repair (-0.317 extracted before)
+     -
+     - +0.031 estimated after repair
+     -
+     - 0 router violations before the antenna rounds
+     -
+     - third_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
