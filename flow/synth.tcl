@@ -18,15 +18,44 @@ hierarchy -check -top $design_top
 # Assertions stay in simulation
 chformal -remove
 
-# Generic synthesis
-synth -flatten -top $design_top -run :fine
+# Coarse synthesis
+# These are synth's own steps with two changes, so that every RTL register keeps its name and encoding
+# and sign-off can pair it with a flop. The fsm pass is left out, since it recoded the header encoder's
+# state to one-hot. The opt and wreduce passes take -keepdc, so that no flop is merged with an equal one
+# or removed as constant (none of ours has an initial value).
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
 
 # Parallel-prefix adders
 # The generic map gives ripple carries that miss the clock in the predictor and selector, so adders
 # are mapped to Kogge-Stone prefix trees here.
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $design_top -run fine:check
-opt -purge
+
+# Fine synthesis
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
+opt -purge -keepdc
 
 # Keep register names so that equivalence matches flops by name
 splitnets
