@@ -21,9 +21,9 @@ floorplan_inputs   := flow/floorplan.tcl $(settings) $(sdc)
 scan_inputs        := flow/scan_replace.tcl $(settings) $(sdc)
 pdn_inputs         := flow/pdn.tcl $(settings)
 place_inputs       := flow/place.tcl flow/scan_stitch.tcl $(settings) $(sdc)
-cts_inputs         := flow/cts.tcl $(settings) $(sdc)
+cts_inputs         := flow/cts.tcl flow/clock_tree.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
-grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl $(settings) $(sdc)
+grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 detail_route_inputs := flow/detail_route.tcl $(settings)
 eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
@@ -76,13 +76,20 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(STAMPS)/place.hash
 	$(call openroad_stage,flow/place.tcl,3_place)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/cts.hash
-	$(call openroad_stage,flow/cts.tcl,4_cts)
+	$(call openroad_stage,flow/cts.tcl,4_1_cts)
+	@SHIFT_INPUT=4_1_cts SHIFT_OUTPUT=4_cts SHIFT_PARASITICS=placement $(MAKE) --no-print-directory shift-hold STAGE_LOG=4_2_shift_hold
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/global_route.hash
 	$(call openroad_stage,flow/global_route.tcl,5_1_grt)
 
 $(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/grt_repair.hash
 	$(call openroad_stage,flow/grt_repair.tcl,5_2_grt_repair)
+	@SHIFT_INPUT=5_2_grt_repair SHIFT_OUTPUT=5_global_route SHIFT_PARASITICS=global_routing $(MAKE) --no-print-directory shift-hold STAGE_LOG=5_3_shift_hold
+
+# Hold repair under the shift constraints, a session of its own after a functional repair
+.PHONY: shift-hold
+shift-hold:
+	$(call openroad_stage,flow/shift_hold.tcl,$(STAGE_LOG))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_global_route.odb $(STAMPS)/detail_route.hash
 	$(call openroad_stage,flow/detail_route.tcl,6_route)

@@ -693,6 +693,11 @@ row and 10 um at its sides.
      - about 540 um
      - Second read stages of the segment buffers, segment read mux, output sequencer, ``pkt_*`` skid
 
+Neighbouring coders' segment buffers stand 20 um apart in column C. Abutted, as they were up to run G6,
+their pinless edges put the macros' own Metal2 and N-well shapes within the kit's M2.b and NW.b1 spacing
+of each other (2,576 and 516 markers from the kit's deck on G6F). The gap holds no rows, and the coder
+pockets are 10 or 20 um lower for it.
+
 Macros stay in R0 or MX so that their Metal4 supply pins stay upright. The SRAMs block Metal1 to Metal4,
 and each is as wide as its column, so every north-south wire past a macro row runs in a channel between
 columns: the quad broadcast (64 bits), lengths, start planes, read data, the predictor's 480 threshold
@@ -714,9 +719,93 @@ are the sources for the static IR analysis, and the drop is held to 3% per rail.
 Clock tree
 ----------
 
-``clk`` enters on the south edge where columns W and C meet, runs north on a trunk in that channel to the
-middle of the die, and branches to the coder strips, the input tile and column E. Each clock gate sits at
-the root of its branch. The tree must stay within 3.0 ns of insertion delay and 0.6 ns of skew at every
-corner, over all registers and the 12 macro clock pins. Clock nets keep 0.6 ns of transition and 0.5 ns at
-the macro clock pins. IHP's fanout limit of 8 binds the tree. ``ring_clk`` has a small tree of its own in
-the north of column W.
+The SRAMs are as wide as their columns and block Metal1 to Metal4, so a clock buffer on the wrong side
+of a macro wall reaches its loads only through one of the two vertical passages, the W/C channel and
+column E. A stock tree builder clusters sinks without regard to the walls, and in run G6E this gave 2.2
+to 3.9 ns of insertion delay and 1.7 ns of skew. The tree is therefore built in two parts by
+flow/clock_tree.tcl. The die is divided into regions that no wall crosses, every register and clock gate
+belongs to the region that holds it, and a trunk brings each clock to one entry per region. The tree
+builder then sees one region's sinks at a time.
+
+The regions are found from the placed macros. Column W has four: the north (above IB0, holding the header
+band and the ring node), the input band, the predictor band, and the south (around MD). Each coder strip
+is the pocket between its two segment buffers together with the stretch of column E beside it, cut at the
+middle of the gaps between coders. The W/C channel is cut at the same heights. The sink counts below are
+from study CK1 (the G6E netlist placed on the current floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - clk registers
+     - Behind clock gates
+     - ring_clk registers
+   * - West north
+     - 1,103
+     - 42 (header buffer, input buffer)
+     - 175
+   * - Input band
+     - 312
+     - 499 (input buffer)
+     - 0
+   * - Predictor band
+     - 343
+     - 108 (input buffer)
+     - 46
+   * - West south
+     - 313
+     - 602 (input buffer, coder 2)
+     - 0
+   * - Channel, north
+     - 315
+     - 38 (coder 0)
+     - 0
+   * - Channel, middle
+     - 322
+     - 202 (input buffer, coders 0 to 2)
+     - 2
+   * - Channel, south
+     - 84
+     - 245 (coder 2)
+     - 0
+   * - Coder 0 strip
+     - 173
+     - 2,032 (coder 0)
+     - 0
+   * - Coder 1 strip
+     - 647
+     - 1,682 (coders 0 to 2, input buffer)
+     - 0
+   * - Coder 2 strip
+     - 3
+     - 2,441 (coders 1 and 2)
+     - 0
+
+``clk`` enters on the south edge where columns W and C meet. A buffer at the pin drives the trunk north
+through the W/C channel to a root buffer at mid-height, and the root drives one tap buffer in the channel
+for each coder band (north, middle, south), placed at the mean height of that band's entries. Each tap
+drives the entries and clock gates of its band, eight at most, over horizontal Metal5 wires that pass
+above the macros. The trunk's nets route on Metal4 and Metal5 with a double-width, double-spacing rule.
+Each clock gate is placed among most of its registers and drives, through a buffer beside it, one entry
+in every region that holds its registers. ``ring_clk`` enters on the north edge of column W and has the
+same structure, with taps in the channel for the ring node in the north and its held-data registers
+beside the predictor band.
+
+Below each entry the tree builder makes an ordinary tree from that region's registers alone (clusters
+of 8, 60 um across, buffers every 300 um). The script then balances the regions. Each entry and gate
+has a group, the registers below it, and the mean clock arrival of each group is measured at the slow
+corner. A group that arrives early gets a chain of small buffers ahead of its entry, worth 80% of its
+lead, with gates handled before the entries below them, and the measurement is repeated. In CK1 the
+group means of clk before balancing lay between 1.09 and 2.47 ns, and after it between 2.27 and 2.44 ns for
+clk and between 1.06 and 1.19 ns for ring_clk, on placement estimates.
+
+Each SRAM clock pin has its own buffer, fed from the input of the nearest leaf buffer of its clock, so
+that the macro is clocked slightly before its registers. The tree must stay within 3.0 ns of insertion
+delay and 0.6 ns of skew at every corner, over all registers and the 12 macro clock pins. Clock nets keep
+0.6 ns of transition and 0.5 ns at the macro clock pins. IHP's fanout limit of 8 binds the tree.
+
+A clock gate takes its clock at its entry, ahead of the registers that launch its enable by about the
+depth of its region's tree. The enable cones also read the domain's reset, which fans out to every
+register, so before the placement repair each high-fanout net in an enable cone gives the cone's pins a
+driver of their own (flow/place.tcl), and repair_design buffers them apart from the rest.
+

@@ -19,11 +19,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+# Register tree: trunk, region entries and a tree for each region
+source flow/clock_tree.tcl
 
 # Clock buffers below a net
 proc tree_buffers {net} {
@@ -59,6 +56,7 @@ proc drives_registers {buffer} {
 # macro is clocked a little before its registers
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
 dict for {name net} $sram_clock_nets {
   set macro [$block findInst $name]
   set pin [$macro findITerm A_CLK]
@@ -95,6 +93,31 @@ dict for {name net} $sram_clock_nets {
   }
   $buffer setLocation $pin_x $y
   $buffer setPlacementStatus PLACED
+  dict set sram_buffers $name $buffer
+}
+global_connect
+detailed_placement
+
+# SRAM clock pins that the nearest leaf buffer's input clocks too early get pads ahead of their buffer,
+# up to the registers' mean arrival less the lead that the SRAM input hold wants
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [[[$pin instance] cell] name]
+  if {![string match *gcp* $cell] && $cell ni $sram_masters} {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set sram_target [expr {$sum / $count - $sram_clock_lead}]
+dict for {name buffer} $sram_buffers {
+  set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set pads [expr {int(floor(($sram_target - $arrival) / $clock_pad_delay))}]
+  puts [format "SRAM clock %s at %.3f ns against %.3f ns: %d pads" $name $arrival $sram_target [expr {max($pads, 0)}]]
+  if {$pads > 0} {
+    add_pad $buffer [expr {min($pads, $clock_pad_max)}] sram
+  }
 }
 global_connect
 detailed_placement
@@ -169,4 +192,4 @@ if {[llength $slow_pins]} {
 
 global_connect
 check_supplies
-save_stage 4_cts
+save_stage 4_1_cts

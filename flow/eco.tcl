@@ -63,9 +63,10 @@ proc legalize {} {
   }
 }
 
-# Repairs: electrical first, then setup, then hold, and a delay cell before each endpoint that
-# repair_timing leaves
-repair_design
+# Repairs: clock drivers, setup, hold and a delay cell before each endpoint that repair_timing leaves,
+# then electrical repair on the result. In G6E the electrical repair came first, and 345 pins missed
+# the slew limit at sign-off behind hold buffers that drove long wires (hold46347/X at 469 fF, IB1's
+# A_DIN[46] at 2.73 ns against the macro pin's 0.595 ns).
 
 # Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
 # the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
@@ -108,15 +109,20 @@ foreach line $clock_left {
   puts "  $line"
 }
 
+# The extraction here is one corner's, and in G6E three endpoints at the fast corner kept -0.010 ns at
+# sign-off after a repair to the flow's margin, so the ECO repairs hold to 20 ps more
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}]
 legalize
 source flow/hold_mend.tcl
 set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
 set ::hold_mend_prefix eco_hold_mend_
-puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+puts "hold mend: [mend_hold [expr {$hold_margin + 0.02}] $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+repair_design
+legalize
 timing_line "after repair, estimates on the changed nets"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_after.rpt
 
 # Nets whose pins were added, removed, resized or moved lose their wires
 set dirty {}
@@ -185,7 +191,7 @@ set antenna_error [catch {
   set pass 0
   while {[check_antennas] && $pass < $antenna_passes} {
     remove_fillers
-    repair_antennas $antenna_cell -iterations 5 -allow_congestion
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_ratio_margin -allow_congestion
     legalize
     filler_placement $filler_cells
     global_connect

@@ -110,11 +110,18 @@ for {set coder 0} {$coder < $coder_count} {incr coder} {
     error "coder $coder lacks a segment buffer"
   }
   set tile_top [expr {$core_ury - $coder * $tile_height}]
+  set tile_bottom [expr {$tile_top - $tile_height}]
+  if {$coder > 0} {
+    set tile_top [expr {$tile_top - $coder_stack_gap / 2.0}]
+  }
+  if {$coder < $coder_count - 1} {
+    set tile_bottom [expr {$tile_bottom + $coder_stack_gap / 2.0}]
+  }
   set sb0 [dict get $coder_macros $coder 0]
   set sb1 [dict get $coder_macros $coder 1]
   lassign [macro_size $sb0] sb_width sb_height
   put_macro $sb0 $center_x [expr {$tile_top - $sb_height}] $coder_orientation(0)
-  put_macro $sb1 $center_x [expr {$tile_top - $tile_height}] $coder_orientation(1)
+  put_macro $sb1 $center_x $tile_bottom $coder_orientation(1)
 }
 
 # Macro legality: every macro placed, inside the core, upright and clear of the others

@@ -68,4 +68,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_
 
 global_connect
 check_supplies
-save_stage 5_global_route
+save_stage 5_2_grt_repair

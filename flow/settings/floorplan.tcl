@@ -28,6 +28,11 @@ set predictor_band 160.0
 set header_band 120.0
 set stack_gap 20.0
 
+# Column C: gap between the segment buffers of neighbouring coders
+# Abutted, their pinless edges put the macros' own Metal2 and N-well shapes within M2.b and NW.b1 of each
+# other (2,576 and 516 markers from the kit's deck on run G6F). The gap holds no rows.
+set coder_stack_gap 20.0
+
 # Soft placement blockage over the W/C channel wherever macros face each other across it: global
 # placement leaves it to the trunk and the wires, while clock and repair buffers may still be legalized
 # there. In runs G3 and G4 the placer filled that channel beside IB1 and the route overflowed there.

@@ -20,3 +20,5 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_cell sg13g2_antennanp
 set detail_route_iterations 64
 set antenna_passes 3
+# Antenna repair aims this many percent under the ratio: G6E left 2 nets over the limit after three rounds
+set antenna_ratio_margin 10
