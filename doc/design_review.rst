@@ -129,3 +129,76 @@ Each row gives the failing case, its severity, the fix now in the specification,
      - Both edges of each reset are synchronized, and the domain is reset synchronously. A reset lasts at
        least 4 cycles with the clock running.
      - ``test=reset_clk`` and the reset crossing check of sign-off
+
+Clock structure
+---------------
+
+The region clock structure and the 20 um gaps between coder SRAMs changed the architecture after run G6E,
+so the specification's floorplan and clock sections were read again in the same way, against the
+requirements alone, with the sink counts of study CK1. Rows C1 to C9 are that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The block is held to the whole 3% of IR drop at its own supply pins, but the chip's straps and bumps
+       add their drop to it: a block at 34 mV with 8 mV in the chip gives 3.5% at the cells.
+     - Minor
+     - None in the block. Its measured drop is about 0.06% per rail, and the integration notes give the
+       chip the rest of the budget.
+     - sign-off ``ir`` (G6F: 0.054% VDD, 0.063% VSS)
+   * - C2
+     - With two coders the measured block time is 290 cycles against 272, since a coder holding both halves
+       stalls the block.
+     - Serious
+     - None in this revision, which is built with three coders. A two-coder build misses the throughput.
+     - ``test=workload`` with NUM_CODERS = 2 (not run in this pass)
+   * - C3
+     - Four 2 KB blocks followed by six 0.3 KB blocks (mean under 1 KB) build an output backlog, and the
+       eighth block of each group stalls: 314 cycles per block.
+     - Serious
+     - Open. The workload run does not contain such bursts.
+     - a burst workload in the bench (not yet written)
+   * - C4
+     - The requirements fix the selection loop at one cycle, and the specification uses three, leaving one
+       cycle of the 16-cycle allowance when lengths arrive 12 cycles after the last quad.
+     - Moderate
+     - Open. The measured block time (269 cycles on the workload run) includes the three cycles.
+     - ``test=workload``
+   * - C5
+     - The north region of column W held the PS1, HB and PS0 stack, so its tree could put buffers on the
+       macros and reach the north strip round HB (about 1,200 um for 360 um).
+     - Moderate
+     - The header band and the strip above PS0 are regions of their own.
+     - run G7, clock tree
+   * - C6
+     - One buffer after each clock gate drives that gate's entries in up to six regions, about 3.8 mm of
+       wire for the input buffer's gate, beyond the transition limit without repeaters.
+     - Moderate
+     - repair_clock_nets after the tree repeats long clock nets; the stage reports clock slews.
+     - run G7, clock tree and sign-off ``clocks``
+   * - C7
+     - An SRAM clock buffer fed from the input of a leaf buffer whose driver already has 8 loads breaks
+       the fanout limit.
+     - Moderate
+     - The SRAM buffer takes only a leaf buffer whose input net has at most 7 loads.
+     - run G7, sign-off ``electrical`` (fanout)
+   * - C8
+     - The netlist has about twice the 32,000 cells of the requirements, and the die 1.03 mm2 more than
+       the plan's.
+     - Minor
+     - None. The cell count is the planned size corrected at the first synthesis (64,000 for three coders),
+       and the outline was derived from the frozen netlist at 54%.
+     - sign-off ``size``
+   * - C9
+     - PS0 sits in MX at the top of column W, so its pins face the 73 um strip under the north edge and its
+       capture bank's paths to the header logic run round HB, about 800 um.
+     - Minor
+     - None. Those paths met setup in G6E, and the strip above PS0 is a clock region of its own.
+     - sign-off ``slack``

@@ -7,6 +7,7 @@
 # builder sees one region's sinks at a time. Entries that arrive early are then padded with buffers.
 # Sourced by flow/cts.tcl with the SRAM clock pins already taken off their nets.
 
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -94,11 +95,6 @@ proc region_of {x y} {
   return ""
 }
 
-proc center_um {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
 # Band of a height: the coder strip and channel stretch it belongs to
 proc band_of {y} {
   set band 0
@@ -108,12 +104,6 @@ proc band_of {y} {
     }
   }
   return $band
-}
-
-# Sinks
-# A clock gate is recognised by its GCLK output; registers by a CLK input on a cell with an output Q.
-proc is_gate {inst} {
-  return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
 proc clock_loads {net} {
@@ -126,19 +116,6 @@ proc clock_loads {net} {
   return $loads
 }
 
-proc new_buffer {master name x y} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
 proc centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -149,10 +126,6 @@ proc centroid {iterms} {
   }
   set count [llength $iterms]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc clean_name {name} {
-  return [regsub -all {[^A-Za-z0-9]+} $name _]
 }
 
 # Group the register loads of a net by region and move each group but the home one behind an entry buffer
@@ -360,175 +333,9 @@ clock_tree_synthesis -clk_nets [join $region_nets " "] -buf_list $cts_buffers -r
 
 detailed_placement
 
-# Balance
-# Each entry and gate is a pad point. The registers below a point, up to the next point, form its group.
-# A point is padded with buffers ahead of its input by the smallest lateness of the groups below it, so
-# that no group is pushed past the latest one, and the points are measured again after each round.
+# Balance on placement estimates (flow/clock_balance.tcl)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-proc point_of {pin_inst} {
-  # Walk up the clock path from a register to the first pad point
-  set inst $pin_inst
-  set iterm [$inst findITerm CLK]
-  while {1} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[dict exists $::entry_region [$driver getName]]} {
-      return $driver
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-}
-
-proc measure_groups {} {
-  estimate_parasitics -placement
-  sta::find_timing 1
-  set sums {}
-  set counts {}
-  foreach inst [$::block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [is_gate $inst]} {
-      continue
-    }
-    if {[$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    set point [point_of $inst]
-    if {$point eq ""} {
-      continue
-    }
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    set name [$point getName]
-    if {![dict exists $sums $name]} {
-      dict set sums $name 0.0
-    }
-    dict set sums $name [expr {[dict get $sums $name] + $arrival}]
-    dict incr counts $name
-  }
-  set ::point_mean {}
-  set ::clock_latest {}
-  dict for {name sum} $sums {
-    set mean [expr {$sum / [dict get $counts $name]}]
-    dict set ::point_mean $name $mean
-    set clock [dict get $::point_clock $name]
-    if {![dict exists $::clock_latest $clock] || $mean > [dict get $::clock_latest $clock]} {
-      dict set ::clock_latest $clock $mean
-    }
-  }
-  foreach point $::pad_points {
-    set name [$point getName]
-    set input [get_pins $name/[expr {[is_gate $point] ? "CLK" : "A"}]]
-    set mean [expr {[dict exists $::point_mean $name] ? [dict get $::point_mean $name] : -1}]
-    puts [format "clock point %-60s %-15s input %.3f ns, group mean %.3f ns" $name [dict get $::entry_region $name] \
-      [get_property $input arrival_max_rise] $mean]
-  }
-  return [tcl::mathfunc::max {*}[dict values $::clock_latest]]
-}
-
-proc padding_round {round} {
-  set latest [measure_groups]
-
-  # Lateness a point may take: the least of its own group's and every group below it
-  set slack_of {}
-  dict for {name mean} $::point_mean {
-    dict set slack_of $name [expr {[dict get $::clock_latest [dict get $::point_clock $name]] - $mean}]
-  }
-  # Points are taken from the top down, and a point below one padded in this round waits for the next
-  set padded {}
-  foreach point $::pad_points {
-    set name [$point getName]
-    set waits 0
-    foreach upper $padded {
-      if {[below $point $upper]} {
-        set waits 1
-      }
-    }
-    if {$waits} {
-      continue
-    }
-    set allowed [expr {[dict exists $slack_of $name] ? [dict get $slack_of $name] : 1e9}]
-    foreach other $::pad_points {
-      if {$other ne $point && [below $other $point] && [dict exists $slack_of [$other getName]]} {
-        set allowed [expr {min($allowed, [dict get $slack_of [$other getName]])}]
-      }
-    }
-    if {$allowed > 1e8} {
-      continue
-    }
-    set count [expr {int(floor($::clock_pad_share * $allowed / $::clock_pad_delay))}]
-    if {$count < 1} {
-      continue
-    }
-    add_pad $point [expr {min($count, $::clock_pad_max)}] $round
-    lappend padded $point
-  }
-  puts [format "clock balance round %d: latest group mean %.3f ns, %d points padded" $round $latest [llength $padded]]
-  return [llength $padded]
-}
-
-# A point is below another if the other lies on its clock path
-proc below {point other} {
-  set input [expr {[is_gate $point] ? "CLK" : "A"}]
-  set iterm [$point findITerm $input]
-  while {1} {
-    set driver ""
-    foreach item [[$iterm getNet] getITerms] {
-      if {[$item isOutputSignal]} {
-        set driver [$item getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {$driver eq $other} {
-      return 1
-    }
-    set iterm [$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]]
-    if {$iterm eq "NULL"} {
-      return 0
-    }
-  }
-}
-
-proc add_pad {point count round} {
-  set input [$point findITerm [expr {[is_gate $point] ? "CLK" : "A"}]]
-  set source [$input getNet]
-  lassign [center_um $point] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name [clean_name [$point getName]]_pad${round}_$index
-    set pad [new_buffer $::clock_pad_buffer clock_pad_$name $x $y]
-    set net [new_net clock_pad_$name]
-    [$pad findITerm A] connect $source
-    [$pad findITerm X] connect $net
-    set source $net
-  }
-  $input disconnect
-  $input connect $source
-}
-
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  if {[padding_round $round] == 0} {
-    break
-  }
-  global_connect
-  detailed_placement
-}
-
-# Region latencies after balancing
-measure_groups
-dict for {name mean} $point_mean {
-  puts [format "clock group %-50s %-15s mean arrival %.3f ns" $name [dict get $entry_region $name] $mean]
-}
+balance_clocks placement $clock_balance_rounds

@@ -100,27 +100,7 @@ detailed_placement
 
 # SRAM clock pins that the nearest leaf buffer's input clocks too early get pads ahead of their buffer,
 # up to the registers' mean arrival less the lead that the SRAM input hold wants
-estimate_parasitics -placement
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [[[$pin instance] cell] name]
-  if {![string match *gcp* $cell] && $cell ni $sram_masters} {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-}
-set sram_target [expr {$sum / $count - $sram_clock_lead}]
-dict for {name buffer} $sram_buffers {
-  set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  set pads [expr {int(floor(($sram_target - $arrival) / $clock_pad_delay))}]
-  puts [format "SRAM clock %s at %.3f ns against %.3f ns: %d pads" $name $arrival $sram_target [expr {max($pads, 0)}]]
-  if {$pads > 0} {
-    add_pad $buffer [expr {min($pads, $clock_pad_max)}] sram
-  }
-}
-global_connect
-detailed_placement
+pad_sram_clocks placement $sram_buffers sram
 
 # Constraints against the built tree
 set ::clock_tree_built 1

@@ -16,8 +16,8 @@ proc setting {name default} {
 }
 
 # Targets
-set max_insertion_ns 3.0
-set max_skew_ns 0.6
+set max_insertion_ns [expr {3.0 - [setting TARGETS_INSERTION_MARGIN_NS 0.0]}]
+set max_skew_ns [expr {0.6 - [setting TARGETS_SKEW_MARGIN_NS 0.0]}]
 set max_hold_share_pct 10.0
 set max_eco_pct 4.0
 set freeze_utilization_pct 54.0
@@ -168,9 +168,14 @@ if {$routed} {
   # The extraction reaches the timer only through a SPEF.
   write_spef $out_dir/design.spef
   read_spef $out_dir/design.spef
+} elseif {[setting TARGETS_PARASITICS placement] eq "global_routing"} {
+  # A global-route database is judged on its guides, against targets tightened by TARGETS_MARGIN_NS
+  estimate_parasitics -global_routing
+  puts "parasitics from the global route"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
+  puts "parasitics from placement estimates"
 }
 
 # Insertion delay and skew are properties of the tree, so the OCV derates of the timing checks are

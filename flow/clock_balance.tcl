@@ -1,0 +1,284 @@
+# Clock balance: pads ahead of the entries and gates of flow/clock_tree.tcl
+# Each entry and gate is a pad point, and the registers below a point, up to the next point, form its
+# group. A point is padded with buffers ahead of its input by the least lateness of the groups below it,
+# so that no group passes the latest one of its clock; points are taken from the top down, and measured
+# again after each round. Sourced by the clock-tree stage (placement estimates) and again after the
+# first global route, whose wires see the detours that the estimates miss.
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {master name x y} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clean_name {name} {
+  return [regsub -all {[^A-Za-z0-9]+} $name _]
+}
+
+proc center_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Sinks
+# A clock gate is recognised by its GCLK output; registers by a CLK input on a cell with an output Q.
+# A clock gate is recognised by its GCLK output
+proc is_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc point_of {pin_inst} {
+  # Walk up the clock path from a register to the first pad point
+  set inst $pin_inst
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[dict exists $::entry_region [$driver getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+proc measure_groups {parasitics} {
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+  sta::find_timing 1
+  set sums {}
+  set counts {}
+  set earliest {}
+  set latest {}
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [is_gate $inst]} {
+      continue
+    }
+    if {[$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set point [point_of $inst]
+    if {$point eq ""} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set name [$point getName]
+    if {![dict exists $sums $name]} {
+      dict set sums $name 0.0
+      dict set earliest $name $arrival
+      dict set latest $name $arrival
+    }
+    dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+    dict set earliest $name [expr {min([dict get $earliest $name], $arrival)}]
+    dict set latest $name [expr {max([dict get $latest $name], $arrival)}]
+    dict incr counts $name
+  }
+
+  # On placement estimates a group is judged by its mean arrival. On the global route it is judged by
+  # the middle of its range, since the skew target is on the earliest and latest sinks.
+  set ::point_mean {}
+  set ::clock_latest {}
+  dict for {name sum} $sums {
+    if {$parasitics eq "placement"} {
+      set mean [expr {$sum / [dict get $counts $name]}]
+    } else {
+      set mean [expr {([dict get $earliest $name] + [dict get $latest $name]) / 2.0}]
+    }
+    dict set ::point_mean $name $mean
+    set clock [dict get $::point_clock $name]
+    if {![dict exists $::clock_latest $clock] || $mean > [dict get $::clock_latest $clock]} {
+      dict set ::clock_latest $clock $mean
+    }
+  }
+  foreach point $::pad_points {
+    set name [$point getName]
+    set input [get_pins $name/[expr {[is_gate $point] ? "CLK" : "A"}]]
+    set mean [expr {[dict exists $::point_mean $name] ? [dict get $::point_mean $name] : -1}]
+    puts [format "clock point %-60s %-15s input %.3f ns, group mean %.3f ns" $name [dict get $::entry_region $name] \
+      [get_property $input arrival_max_rise] $mean]
+  }
+  return [tcl::mathfunc::max {*}[dict values $::clock_latest]]
+}
+
+proc padding_round {round parasitics} {
+  set latest [measure_groups $parasitics]
+
+  # Lateness a point may take: the least of its own group's and every group below it
+  set slack_of {}
+  dict for {name mean} $::point_mean {
+    dict set slack_of $name [expr {[dict get $::clock_latest [dict get $::point_clock $name]] - $mean}]
+  }
+  # Points are taken from the top down, and a point below one padded in this round waits for the next
+  set padded {}
+  foreach point $::pad_points {
+    set name [$point getName]
+    set waits 0
+    foreach upper $padded {
+      if {[below $point $upper]} {
+        set waits 1
+      }
+    }
+    if {$waits} {
+      continue
+    }
+    set allowed [expr {[dict exists $slack_of $name] ? [dict get $slack_of $name] : 1e9}]
+    foreach other $::pad_points {
+      if {$other ne $point && [below $other $point] && [dict exists $slack_of [$other getName]]} {
+        set allowed [expr {min($allowed, [dict get $slack_of [$other getName]])}]
+      }
+    }
+    if {$allowed > 1e8} {
+      continue
+    }
+    set count [expr {int(floor($::clock_pad_share * $allowed / $::clock_pad_delay))}]
+    if {$count < 1} {
+      continue
+    }
+    add_pad $point [expr {min($count, $::clock_pad_max)}] $round
+    lappend padded $point
+  }
+  puts [format "clock balance round %d: latest group mean %.3f ns, %d points padded" $round $latest [llength $padded]]
+  return [llength $padded]
+}
+
+# A point is below another if the other lies on its clock path
+proc below {point other} {
+  set input [expr {[is_gate $point] ? "CLK" : "A"}]
+  set iterm [$point findITerm $input]
+  while {1} {
+    set driver ""
+    foreach item [[$iterm getNet] getITerms] {
+      if {[$item isOutputSignal]} {
+        set driver [$item getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {$driver eq $other} {
+      return 1
+    }
+    set iterm [$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+proc add_pad {point count round} {
+  set input [$point findITerm [expr {[is_gate $point] ? "CLK" : "A"}]]
+  set source [$input getNet]
+  lassign [center_um $point] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [clean_name [$point getName]]_pad${round}_$index
+    set pad [new_buffer $::clock_pad_buffer clock_pad_$name $x $y]
+    set net [new_net clock_pad_$name]
+    [$pad findITerm A] connect $source
+    [$pad findITerm X] connect $net
+    set source $net
+  }
+  $input disconnect
+  $input connect $source
+}
+
+
+proc balance_clocks {parasitics rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {[padding_round $round $parasitics] == 0} {
+      break
+    }
+    global_connect
+    detailed_placement
+  }
+  measure_groups $parasitics
+  dict for {name mean} $::point_mean {
+    puts [format "clock group %-60s %-15s mean arrival %.3f ns" $name [dict get $::entry_region $name] $mean]
+  }
+}
+
+# Points of a built tree, found again from a database: the entries by name and the clock gates, each
+# with the clock port it traces to
+proc find_points {} {
+  set ::pad_points {}
+  set ::entry_region {}
+  set ::point_clock {}
+  foreach inst [$::block getInsts] {
+    if {![string match clock_entry_* [$inst getName]] && ![is_gate $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+    set port ""
+    while {$port eq ""} {
+      set net [$iterm getNet]
+      set driver ""
+      foreach item [$net getITerms] {
+        if {[$item isOutputSignal]} {
+          set driver [$item getInst]
+        }
+      }
+      if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+          set port [$bterm getName]
+        }
+        break
+      }
+      set iterm [$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]]
+    }
+    lappend ::pad_points $inst
+    dict set ::entry_region [$inst getName] -
+    dict set ::point_clock [$inst getName] $port
+  }
+  # Gates first, so that the rounds go from the top down
+  set ::pad_points [concat [lmap point $::pad_points {expr {[is_gate $point] ? $point : [continue]}}] \
+    [lmap point $::pad_points {expr {[is_gate $point] ? [continue] : $point}}]]
+}
+
+# SRAM clock pins: pads ahead of each SRAM's clock buffer up to the registers' mean arrival less the lead
+proc pad_sram_clocks {parasitics buffers label} {
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {![string match *gcp* $cell] && $cell ni $::sram_masters} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / $count - $::sram_clock_lead}]
+  dict for {name buffer} $buffers {
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set pads [expr {int(floor(($target - $arrival) / $::clock_pad_delay))}]
+    puts [format "SRAM clock %s at %.3f ns against %.3f ns: %d pads" $name $arrival $target [expr {max($pads, 0)}]]
+    if {$pads > 0} {
+      add_pad $buffer [expr {min($pads, $::clock_pad_max)}] $label
+    }
+  }
+  global_connect
+  detailed_placement
+}
