@@ -155,7 +155,7 @@ proc padding_round {round parasitics} {
     if {$count < 1} {
       continue
     }
-    add_pad $point [expr {min($count, $::clock_pad_max)}] $round
+    add_pad $point [expr {min($count, $::clock_pad_max)}] [expr {$parasitics eq "placement" ? $round : "route$round"}]
     lappend padded $point
   }
   puts [format "clock balance round %d: latest group mean %.3f ns, %d points padded" $round $latest [llength $padded]]
