@@ -188,14 +188,18 @@ set point_clock {}
 set trunk_nets {}
 set pad_points {}
 
-# One clock port: each gate is placed among most of its registers, and every region of a gated net gets an
-# entry, so that each group can be padded on its own; the port's own registers get an entry per region
+# One clock port: a gate or a copy of it in every region that holds its registers, and an entry per
+# region for the port's own registers
 proc build_clock {port} {
   set root_net [[$::block findBTerm $port] getNet]
   set leaves {}
   set first_point [llength $::pad_points]
 
-  # Clock gates and their gated nets
+  # Clock gates
+  # A gate whose registers lie in several regions is cloned into each further region, so that no gated
+  # net crosses a macro wall: each copy has the same enable and test enable, sits among its region's
+  # registers, takes its clock from the trunk and drives the region's tree through a buffer beside it,
+  # since the gate cell is weak.
   foreach iterm [clock_loads $root_net] {
     set inst [$iterm getInst]
     if {![is_gate $inst]} {
@@ -203,32 +207,48 @@ proc build_clock {port} {
     }
     set gated [[$inst findITerm GCLK] getNet]
     set home [home_region $gated]
-    set home_loads {}
+    set groups {}
     foreach load [clock_loads $gated] {
       lassign [center_um [$load getInst]] x y
-      if {[region_of $x $y] eq $home} {
-        lappend home_loads $load
+      dict lappend groups [region_of $x $y] $load
+    }
+    dict for {region loads} $groups {
+      if {$region eq $home} {
+        set gate $inst
+        set output $gated
+      } else {
+        set gate [odb::dbInst_create $::block [$inst getMaster] [clean_name [$inst getName]]_$region]
+        foreach pin [$inst getITerms] {
+          set name [[$pin getMTerm] getName]
+          if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+            [$gate findITerm $name] connect [$pin getNet]
+          }
+        }
+        [$gate findITerm CLK] connect $root_net
+        set output [new_net clock_[clean_name [$inst getName]]_$region]
+        foreach load $loads {
+          $load disconnect
+          $load connect $output
+        }
       }
+      lassign [centroid $loads] x y
+      $gate setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      $gate setPlacementStatus PLACED
+      set gate_output [new_net clock_gate_[clean_name [$gate getName]]]
+      set gclk [$gate findITerm GCLK]
+      if {[$gclk getNet] ne "NULL"} {
+        $gclk disconnect
+      }
+      $gclk connect $gate_output
+      set gate_buffer [new_buffer $::clock_entry_buffer clock_gate_buffer_[clean_name [$gate getName]] $x $y]
+      [$gate_buffer findITerm A] connect $gate_output
+      [$gate_buffer findITerm X] connect $output
+      lappend ::region_nets [$output getName]
+      dict set ::entry_region [$gate getName] $region
+      lappend ::pad_points $gate
+      lappend leaves $gate
+      puts [format "clock gate  %-50s %-15s %5d sinks at %7.1f %7.1f" [$gate getName] $region [llength $loads] $x $y]
     }
-    lassign [centroid $home_loads] x y
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-
-    # The gate cell is weak, so a clock buffer beside it drives the gated net
-    set gate_output [new_net clock_gate_[clean_name [$inst getName]]]
-    set gclk [$inst findITerm GCLK]
-    $gclk disconnect
-    $gclk connect $gate_output
-    set gate_buffer [new_buffer $::clock_entry_buffer clock_gate_buffer_[clean_name [$inst getName]] $x $y]
-    [$gate_buffer findITerm A] connect $gate_output
-    [$gate_buffer findITerm X] connect $gated
-    dict set ::entry_region [$inst getName] $home
-    lappend ::pad_points $inst
-    puts [format "clock gate  %-40s %-15s %5d sinks at %7.1f %7.1f" [$inst getName] $home [llength $home_loads] $x $y]
-    foreach entry [split_by_region $gated [$inst getName] ""] {
-      lappend ::pad_points $entry
-    }
-    lappend leaves $inst
   }
 
   # Registers straight on the port's net, an entry for each region
