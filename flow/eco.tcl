@@ -24,6 +24,10 @@ proc timing_line {label} {
 exec env EXTRACT_STAGE=$eco_input EXTRACT_SPEF=$build_dir/$eco_input.spef \
   openroad -no_init -exit flow/extract.tcl > $build_dir/logs/6_eco_extract.log 2>@1
 read_spef $build_dir/$eco_input.spef
+# Nets that a repair changes are estimated from their placement. With the routed source, repair_design
+# after a hold repair buffers along routes taken from the old wires and stops on a net that the hold
+# repair changed (RSZ-0074, seen in the ECO of revision B).
+est::set_parasitics_src placement
 timing_line "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_before.rpt
 
@@ -119,7 +123,9 @@ set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
 set ::hold_mend_prefix eco_hold_mend_
 puts "hold mend: [mend_hold [expr {$hold_margin + 0.02}] $hold_mend_setup_floor $hold_mend_rounds] delay cells"
-repair_design
+if {[catch {repair_design} message]} {
+  puts "electrical repair after the hold repair stopped: $message"
+}
 legalize
 timing_line "after repair, estimates on the changed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_after.rpt
