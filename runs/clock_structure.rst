@@ -1,5 +1,5 @@
-Clock structure studies CK1 to CK3
-==================================
+Clock structure studies CK1 and CK2, and G7's tree
+==================================================
 
 Run G6E met neither clock target: clk insertion ran from 2.16 to 3.88 ns and skew was 1.73 ns at the
 slow corner on its routed wires. Study GX6 had shown that the stock tree builder puts buffers on the
@@ -97,3 +97,86 @@ its tree could otherwise place buffers on HB and PS0.
      - 0.165
      - 0.165
      - 0.147
+
+G7: a copy of each clock gate in every region
+---------------------------------------------
+
+G7 is the full run on the current synthesis (every RTL register kept, commit ``6f5c2aa``). Its first tree
+(flow ``346ec46``) passed on placement estimates, but its first global route read clk up to 3.15 ns at the
+slow corner: the input buffer's gated net ran from its gate in the input band to entries in six regions
+round IB0 and IB1, with 5,357 um of guide for 1,997 um of half perimeter. Padding cannot help a group that
+is late, so the tree now puts a copy of each clock gate, with the same enable and test enable, in every
+region that holds the gate's registers (commit ``70798a6``), and no gated net crosses a wall. The clk
+trunk then has 3 to 4 taps a band and 26 gates and copies among its leaves.
+
+.. code-block:: text
+
+   clock balance round 1: latest group mean 2.348 ns, 36 points padded
+   clock tree worst setup slack 0.188 ns, hold 0.027 ns
+   shift, before: worst hold slack -0.217 ns, setup 4.544 ns
+   shift, after: worst hold slack 0.023 ns, setup 4.544 ns
+
+On the first global route (no overflow, 34.6% of the resources used) the clock targets passed with the
+margins kept for extraction:
+
+.. code-block:: text
+
+   parasitics from the global route
+   PASS clk_insertion_slow_ns 11684 sinks, 1.779 to 2.177 ns (target 2.7 ns)
+   PASS clk_skew_slow_ns (target 0.45 ns)
+   PASS clk_insertion_fast_ns 11684 sinks, 0.814 to 0.967 ns (target 2.7 ns)
+   PASS clk_skew_fast_ns (target 0.45 ns)
+   PASS ring_clk_insertion_slow_ns 231 sinks, 1.034 to 1.108 ns (target 2.7 ns)
+   PASS ring_clk_skew_slow_ns (target 0.45 ns)
+
+The clock guides are 1.19 times their half perimeters over 2,403 nets (G6E's tree: 1.36), and two nets
+run more than 500 um beyond theirs, both trunk taps that fan out to both sides of the channel:
+
+.. code-block:: text
+
+   clock_tap_clk_1_0                                  extra    1058 guide    2902 hpwl    1843
+   clock_tap_clk_2_0                                  extra     777 guide    2974 hpwl    2197
+   clknet_0_clock_u_input_buffer_u_clock_gate_u_cell_channel1 extra     464 guide     886 hpwl     422
+   clknet_0_clock_clk_header_band                     extra     436 guide     850 hpwl     414
+
+The target of at most about 100 um beyond the half perimeter is therefore not met: the 15 worst clock nets,
+which the script lists, all exceed
+it by more than 200 um. For a net with more than two pins the half perimeter is only a lower bound on its
+length, and the worst of them are the taps, whose pins lie on both sides of the channel.
+
+Sign-off's ``clocks`` group could not be run on the global-route database: it extracts routed wires and
+stopped with "extraction found no routed net". It is judged on the routed design only.
+
+.. figure:: g7_clock_tree.png
+
+   G7's clock tree after the first global route (scripts/clock_tree_png.py). Macros are grey, the trunk,
+   clock gates and their buffers red, entries and pads orange, the tree builder's buffers blue. Each line
+   joins a driver to one of its loads, straight, so a line that crosses a macro is not a wire over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless noted)
+     - G6E (stock tree, routed)
+     - G7 first tree, flow ``346ec46`` (placement)
+     - G7 first global route
+   * - clk insertion (ns)
+     - 2.158 to 3.884
+     - 2.037 to 2.613
+     - 1.779 to 2.177
+   * - clk skew (ns)
+     - 1.726
+     - 0.576
+     - 0.398
+   * - clk skew, fast (ns)
+     - 1.330
+     - 0.330
+     - 0.153
+   * - ring_clk skew (ns)
+     - 1.574
+     - 0.081
+     - 0.074
+   * - clock guides over half perimeter
+     - 1.36
+     -
+     - 1.19
