@@ -123,6 +123,10 @@ proc measure_groups {parasitics} {
 
 proc padding_round {round parasitics} {
   set latest [measure_groups $parasitics]
+  # On a global route the pads are routed incrementally, and measured after that route has ended
+  if {$parasitics ne "placement"} {
+    global_route -start_incremental
+  }
 
   # Lateness a point may take: the least of its own group's and every group below it
   set slack_of {}
@@ -205,11 +209,15 @@ proc add_pad {point count round} {
 
 proc balance_clocks {parasitics rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {[padding_round $round $parasitics] == 0} {
-      break
-    }
+    set padded [padding_round $round $parasitics]
     global_connect
     detailed_placement
+    if {$parasitics ne "placement"} {
+      global_route -end_incremental -allow_congestion
+    }
+    if {$padded == 0} {
+      break
+    }
   }
   measure_groups $parasitics
   dict for {name mean} $::point_mean {
@@ -271,6 +279,9 @@ proc pad_sram_clocks {parasitics buffers label} {
     }
   }
   set target [expr {$sum / $count - $::sram_clock_lead}]
+  if {$parasitics ne "placement"} {
+    global_route -start_incremental
+  }
   dict for {name buffer} $buffers {
     set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
     set pads [expr {int(floor(($target - $arrival) / $::clock_pad_delay))}]
@@ -281,4 +292,7 @@ proc pad_sram_clocks {parasitics buffers label} {
   }
   global_connect
   detailed_placement
+  if {$parasitics ne "placement"} {
+    global_route -end_incremental -allow_congestion
+  }
 }

@@ -18,11 +18,21 @@ proc timing_line {label} {
   puts [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# Clock balance again on the first global route
-# The tree stage balances its regions on placement estimates, which miss the detours of the gated nets
-# that reach entries beyond a macro wall: in study CK2 one entry's group arrived 0.37 ns earlier on the
-# global route than estimated, and clk skew rose from 0.39 to 0.81 ns. Pads are added here where the
-# route shows a group early, and so are the SRAM clock pins' pads.
+# Electrical repair first: placement estimates miss the detours that the route takes round the macros
+estimate_parasitics -global_routing
+timing_line "first global route"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_2_drv_before.rpt
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Clock balance again on the global route
+# The tree stage balances its regions on placement estimates, which miss the detours of the nets that
+# reach entries beyond a macro wall: in study CK2 one entry's group arrived 0.37 ns earlier on the global
+# route than estimated, and clk skew rose from 0.39 to 0.81 ns. Pads are added here where the route shows
+# a group early, and so are the SRAM clock pins' pads. This comes after the electrical repair, since
+# repair_design stops (EST-0104) once an incremental route has run in the session.
 source flow/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -37,19 +47,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -start_incremental
 balance_clocks global_routing $clock_balance_rounds
 pad_sram_clocks global_routing $sram_buffers sram_route
-global_route -end_incremental -allow_congestion
-
-# Electrical repair first: placement estimates miss the detours that the route takes round the macros
-estimate_parasitics -global_routing
-timing_line "first global route"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_2_drv_before.rpt
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
 
 # Setup, then hold
 estimate_parasitics -global_routing
