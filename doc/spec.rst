@@ -786,18 +786,27 @@ through the W/C channel to a root buffer at mid-height, and the root drives one 
 for each coder band (north, middle, south), placed at the mean height of that band's entries. Each tap
 drives the entries and clock gates of its band, eight at most, over horizontal Metal5 wires that pass
 above the macros. The trunk's nets route on Metal4 and Metal5 with a double-width, double-spacing rule.
-Each clock gate is placed among most of its registers and drives, through a buffer beside it, one entry
-in every region that holds its registers. ``ring_clk`` enters on the north edge of column W and has the
-same structure, with taps in the channel for the ring node in the north and its held-data registers
-beside the predictor band.
+A clock gate whose registers lie in several regions gets a copy in each of them, with the same enable and
+test enable, so that no gated net crosses a wall. Each gate or copy sits among its region's registers,
+takes its clock from a tap of its band, and drives the region's tree through a buffer beside it, since the
+gate cell is weak. In run G7 the clk trunk has two taps a band, which drive 26 gates and copies and 12
+entries. ``ring_clk`` enters on the north edge of column W and has the same structure, with taps in the
+channel for the ring node in the north and its held-data registers beside the predictor band.
 
-Below each entry the tree builder makes an ordinary tree from that region's registers alone (clusters
-of 8, 60 um across, buffers every 300 um). The script then balances the regions. Each entry and gate
-has a group, the registers below it, and the mean clock arrival of each group is measured at the slow
-corner. A group that arrives early gets a chain of small buffers ahead of its entry, worth 80% of its
-lead, with gates handled before the entries below them, and the measurement is repeated. In CK1 the
-group means of clk before balancing lay between 1.09 and 2.47 ns, and after it between 2.27 and 2.44 ns for
-clk and between 1.06 and 1.19 ns for ring_clk, on placement estimates.
+Below each entry the tree builder makes an ordinary tree from that region's registers alone (clusters of
+8, 60 um across, buffers every 300 um). The script then balances the regions. Each entry and gate has a
+group, the registers below it, and the mean clock arrival of each group is measured at the slow corner. A
+group that arrives early gets a chain of small buffers ahead of its entry, worth 80% of its lead, with
+gates handled before the entries below them, and the measurement is repeated. The tree stage's estimates
+miss the detours of the nets that leave a region, so the balance is repeated on the first global route
+after the electrical repair and before timing repair, with each group judged by the middle of its arrival
+range, since the skew target is on the extremes. On G7's first global route clk arrived between 1.78 and
+2.18 ns at the slow corner and between 0.81 and 0.97 ns at the fast one, and ring_clk within 0.08 ns
+(runs/clock_structure.rst).
+
+Entries from the side of each pocket meet the targets with margin on the global route, so no vertical
+passage through the macro walls was opened. The trunk's vertical runs use the W/C channel, and its
+horizontal runs cross column C on Metal5 above the SRAMs.
 
 Each SRAM clock pin has its own buffer, fed from the input of the nearest leaf buffer of its clock, so
 that the macro is clocked slightly before its registers. The tree must stay within 3.0 ns of insertion

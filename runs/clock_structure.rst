@@ -107,7 +107,7 @@ slow corner: the input buffer's gated net ran from its gate in the input band to
 round IB0 and IB1, with 5,357 um of guide for 1,997 um of half perimeter. Padding cannot help a group that
 is late, so the tree now puts a copy of each clock gate, with the same enable and test enable, in every
 region that holds the gate's registers (commit ``70798a6``), and no gated net crosses a wall. The clk
-trunk then has 3 to 4 taps a band and 26 gates and copies among its leaves.
+trunk then has two taps a band, driving 26 gates and copies and 12 entries.
 
 .. code-block:: text
 
