@@ -22,8 +22,8 @@ scan_inputs        := flow/scan_replace.tcl $(settings) $(sdc)
 pdn_inputs         := flow/pdn.tcl $(settings)
 place_inputs       := flow/place.tcl flow/scan_stitch.tcl $(settings) $(sdc)
 cts_inputs         := flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
-global_route_inputs := flow/global_route.tcl $(settings) $(sdc)
-grt_repair_inputs  := flow/grt_repair.tcl flow/clock_balance.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
+global_route_inputs := flow/global_route.tcl flow/route_balance.tcl flow/clock_balance.tcl $(settings) $(sdc)
+grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 detail_route_inputs := flow/detail_route.tcl $(settings)
 eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
@@ -80,7 +80,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/cts.hash
 	@SHIFT_INPUT=4_1_cts SHIFT_OUTPUT=4_cts SHIFT_PARASITICS=placement $(MAKE) --no-print-directory shift-hold STAGE_LOG=4_2_shift_hold
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/global_route.hash
-	$(call openroad_stage,flow/global_route.tcl,5_1_grt)
+	$(call openroad_stage,flow/global_route.tcl,5_1_0_grt)
+	$(call openroad_stage,flow/route_balance.tcl,5_1_1_route_balance)
 
 $(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/grt_repair.hash
 	$(call openroad_stage,flow/grt_repair.tcl,5_2_grt_repair)

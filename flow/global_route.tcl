@@ -70,4 +70,4 @@ global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verb
 
 global_connect
 check_supplies
-save_stage 5_1_grt
+save_stage 5_1_grt_first

@@ -27,29 +27,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Clock balance again on the global route
-# The tree stage balances its regions on placement estimates, which miss the detours of the nets that
-# reach entries beyond a macro wall: in study CK2 one entry's group arrived 0.37 ns earlier on the global
-# route than estimated, and clk skew rose from 0.39 to 0.81 ns. Pads are added here where the route shows
-# a group early, and so are the SRAM clock pins' pads. This comes after the electrical repair, since
-# repair_design stops (EST-0104) once an incremental route has run in the session.
-source flow/clock_balance.tcl
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-find_points
-set sram_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match sram_clock_buffer_* [$inst getName]]} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict set sram_buffers [[$iterm getInst] getName] $inst
-      }
-    }
-  }
-}
-balance_clocks global_routing $clock_balance_rounds
-pad_sram_clocks global_routing $sram_buffers sram_route
-
 # Setup, then hold
 estimate_parasitics -global_routing
 timing_line "after electrical repair"
