@@ -813,8 +813,8 @@ that the macro is clocked slightly before its registers. The tree must stay with
 delay and 0.6 ns of skew at every corner, over all registers and the 12 macro clock pins. Clock nets keep
 0.6 ns of transition and 0.5 ns at the macro clock pins. IHP's fanout limit of 8 binds the tree.
 
-A clock gate takes its clock at its entry, ahead of the registers that launch its enable by about the
-depth of its region's tree. The enable cones also read the domain's reset, which fans out to every
-register, so before the placement repair each high-fanout net in an enable cone gives the cone's pins a
-driver of their own (flow/place.tcl), and repair_design buffers them apart from the rest.
+A clock gate takes its clock from its band's tap, ahead of the registers that launch its enable by the
+depth of its region's tree, about 1 ns at the slow corner. The enable paths meet setup with this: on
+G7's global route the worst of them, from rst_n through the test-mode bypass, had 1.15 ns of slack, and
+no gate enable was among the five worst paths of clk (0.05 ns).
 

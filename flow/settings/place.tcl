@@ -27,11 +27,5 @@ set hold_mend_cell sg13g2_dlygate4sd3_1
 set hold_mend_setup_floor 1.0
 set hold_mend_rounds 8
 
-# Clock gate enables: nets in the gates' enable cones (this many cells deep) with at least this many pins
-# give the cones their own buffer
-set gate_enable_cone_depth 6
-set gate_enable_fanout 64
-set gate_enable_buffer sg13g2_buf_4
-
 # Setup slack that the shift-mode hold repair keeps (flow/shift_hold.tcl); shift runs at 25 MHz
 set shift_setup_margin 1.0
