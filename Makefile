@@ -130,9 +130,9 @@ bench:
 	scripts/run_bench.sh
 
 # Own checks
-.PHONY: own-checks scan-shift reset-x clock-targets
+.PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc
 
-own-checks: scan-shift reset-x clock-targets
+own-checks: scan-shift reset-x clock-targets macro-edge-drc
 
 scan-shift:
 	scripts/scan_shift_sim
@@ -142,6 +142,10 @@ reset-x:
 
 clock-targets:
 	$(OPENROAD) -no_init -exit scripts/clock_targets.tcl
+
+# The kit's DRC deck on each pair of coder SRAMs that face each other, on 4 cores for about half an hour
+macro-edge-drc:
+	OPENROAD=$(OPENROAD) $(PYTHON) scripts/macro_edge_drc.py $(if $(EDGE_ODB),--odb $(EDGE_ODB)) $(if $(EDGE_CASE),--case $(EDGE_CASE))
 
 # Continuous integration: function checks beside the flow through global placement
 SIGNOFF ?= signoff

@@ -103,6 +103,10 @@ Own checks
      - utilization, column density, pin edges, macro orientation, chains and their balance, routing and
        supply layers of the placed database
      - ``tests/cases/floorplan_packet_pins_west.tcl``
+   * - ``scripts/macro_edge_drc.py``
+     - the kit's DRC deck on each pair of coder SRAMs that face each other in column C, placed as in the
+       floorplan database, with no marker within 5 um of the facing edges that the macro alone does not have
+     - ``tests/cases/macro_edge_abutted.tcl``
 
 Gate-level simulation, equivalence and the layout checks are part of the whole sign-off run, whose
 results are in the run records under ``runs/``.
