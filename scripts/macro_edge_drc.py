@@ -252,16 +252,24 @@ def check(arguments):
         report, seconds = run_kit_drc(run_drc, gds, top_name, out_dir / top_name, arguments.cores)
         drc_seconds += seconds
 
-        found = band_counter(flat_markers(report), band)
-        own = band_counter([(rule, placed_transform(macro) * box)
-                            for macro in pair
-                            for rule, box in lone_markers[macro["master"]]], band)
+        pair_markers = flat_markers(report)
+        placed_lone_markers = [(rule, placed_transform(macro) * box)
+                               for macro in pair
+                               for rule, box in lone_markers[macro["master"]]]
+        found = band_counter(pair_markers, band)
+        own = band_counter(placed_lone_markers, band)
         edge = found - own
+
+        # Beyond the band the pair should repeat the lone macro's markers exactly
+        everywhere = db.DBox(-1e9, -1e9, 1e9, 1e9)
+        elsewhere = sum((band_counter(pair_markers, everywhere) - band_counter(placed_lone_markers, everywhere)
+                         - edge).values())
         band_total += by_rule(found)
         edge_total += by_rule(edge)
 
         print(f"pair {index}: {pair[0]['name']} {pair[0]['orientation']} and {pair[1]['name']} {pair[1]['orientation']}, "
-              f"gap {gap:.3f} um, band {band}, {seconds:.0f} s")
+              f"gap {gap:.3f} um, band {band}, {len(pair_markers)} markers, {elsewhere} new outside the band, "
+              f"{seconds:.0f} s")
         found_rules = by_rule(found)
         own_rules = by_rule(own)
         edge_rules = by_rule(edge)
