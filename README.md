@@ -70,7 +70,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again; `ECO_INPUT=STAGE` starts `flow/eco.tcl` from another routed stage for a further round |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF, and the SDC of each mode |
 | `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, and the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores) |
 
 `.ci/run` installs what CI uses and runs `make ci`.
 
@@ -105,8 +105,10 @@ Every miss of the run of record stands in `signoff/pending` with its figure and 
   shift setup passes. The flow's own SDC, which runs clk at its functional period, could not take the
   same bounds (no common period with ring_clk), so shift-only hold paths such as rst_n into the reset
   synchronizer (-0.366 ns) are not seen by its repair.
-- The kit's deck marks M2.b and NW.b1 where coder SRAMs abut in column C's walls; sign-off leaves the
-  SRAMs' insides to the kit and passes. A gap between the coder tiles would remove the question.
+- The coder SRAMs in column C now stand 20 um apart. `make macro-edge-drc` finds no kit DRC marker
+  within 5 um of their facing edges, where the abutted placement of G6 gives 1,288 M2.b at each edge
+  (runs/coder_sram_edges.rst). Where G6F's 516 NW.b1 markers lay is not found, and that check leaves out
+  the kit's extra rules.
 - The rtl check does not match 171 registers (counters of the coders' packers, the header encoder's
   recoded state, the predictor's divider step, `u_ring_node.request_hold_address`); the synthesis steps
   behind it are not yet found.
