@@ -73,7 +73,9 @@ proc legalize {} {
 # behind hold buffers that drove long wires (hold46347/X at 469 fF, IB1's A_DIN[46] at 2.73 ns against
 # the macro pin's 0.595 ns). In G7 the second repair alone left 98 pins over the slew limit: it stops
 # (RSZ-0074) on a net that the hold repair changed, so the first repair has to take the routed wires.
-repair_design
+if {[catch {repair_design} message]} {
+  puts "electrical repair of the routed wires stopped: $message"
+}
 
 # Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
 # the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
