@@ -197,7 +197,7 @@ proc add_pad {point count round} {
   for {set index 0} {$index < $count} {incr index} {
     set name [clean_name [$point getName]]_pad${round}_$index
     set pad [new_buffer $::clock_pad_buffer clock_pad_$name $x $y]
-    set net [new_net clock_pad_$name]
+    set net [new_net clock_pad_${name}_net]
     [$pad findITerm A] connect $source
     [$pad findITerm X] connect $net
     set source $net

@@ -294,7 +294,7 @@ proc build_trunk {port leaves channel_x} {
       }
       set y [expr {$sum_y / [llength $members]}]
       set tap [new_buffer $::clock_trunk_buffer clock_tap_${port}_${band}_$chunk $channel_x $y]
-      set net [new_net clock_tap_${port}_${band}_$chunk]
+      set net [new_net clock_tap_${port}_${band}_${chunk}_net]
       [$tap findITerm X] connect $net
       foreach leaf $members {
         set input [expr {[is_gate $leaf] ? "CLK" : "A"}]
@@ -311,7 +311,7 @@ proc build_trunk {port leaves channel_x} {
 
   set root_y [expr {([tcl::mathfunc::min {*}$tap_ys] + [tcl::mathfunc::max {*}$tap_ys]) / 2.0}]
   set root [new_buffer $::clock_trunk_buffer clock_root_$port $channel_x $root_y]
-  set root_net [new_net clock_root_$port]
+  set root_net [new_net clock_root_${port}_net]
   [$root findITerm X] connect $root_net
   foreach tap $taps {
     [$tap findITerm A] connect $root_net
@@ -319,7 +319,7 @@ proc build_trunk {port leaves channel_x} {
   lappend ::trunk_nets [$root_net getName]
 
   set pin_buffer [new_buffer $::clock_trunk_buffer clock_pin_$port $pin_x $pin_y]
-  set pin_net [new_net clock_pin_$port]
+  set pin_net [new_net clock_pin_${port}_net]
   [$pin_buffer findITerm A] connect $port_net
   [$pin_buffer findITerm X] connect $pin_net
   [$root findITerm A] connect $pin_net

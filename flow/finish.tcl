@@ -7,6 +7,16 @@ density_fill -rules $platform_dir/fill.json
 global_connect
 check_supplies
 
+# A net named like an instance cannot be written to Verilog, where cells and wires share one name space.
+# The clock tree's taps, root and pads of G7 gave their output nets their own names.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed [$net getName]_net, the name of an instance"
+    $net rename [$net getName]_net
+  }
+}
+
 save_stage 7_final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
