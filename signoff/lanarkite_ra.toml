@@ -62,5 +62,5 @@ reason = "each domain's reset state reaches the other domain only through ra_syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_hold_write", "u_ring_node.request_hold_data", "u_ring_node.request_hold_sequence", "u_ring_node.reply_address", "u_ring_node.reply_hold_data", "u_ring_node.reply_hold_error", "u_ring_node.reply_hold_sequence"]
+from = ["u_ring_node.request_hold_write", "u_ring_node.request_hold_data", "u_ring_node.request_hold_sequence", "u_ring_node.request_hold_address", "u_ring_node.reply_hold_data", "u_ring_node.reply_hold_error", "u_ring_node.reply_hold_sequence"]
 reason = "held data, stable from before its request level rises until the acknowledge is seen, and read only under the synchronized request"
