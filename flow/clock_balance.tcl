@@ -296,3 +296,71 @@ proc pad_sram_clocks {parasitics buffers label} {
     global_route -end_incremental -allow_congestion
   }
 }
+
+# Clock nets over the fanout limit
+# With buffers every 300 um, the tree builder's root buffer in a small region drove all of its branch
+# buffers at once (clkbuf_0_clock_clk_header_band/X with 32 loads in G7R2, against Liberty's 8). The loads
+# of such a net are cut into groups of at most the limit, by halving along the longer side of their box,
+# and each group gets a buffer among its loads.
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach load $loads {
+    lassign [center_um [$load getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $load]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 2}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 2}]
+  return [concat [load_groups $first $limit] [load_groups $second $limit]]
+}
+
+proc split_clock_fanout {limit master} {
+  set split 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set index 0
+    foreach group [load_groups $loads $limit] {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [center_um [$load getInst]] load_x load_y
+        set x [expr {$x + $load_x / [llength $group]}]
+        set y [expr {$y + $load_y / [llength $group]}]
+      }
+      set name clock_split_[clean_name [$net getName]]_$index
+      set buffer [new_buffer $master $name $x $y]
+      set output [new_net ${name}_net]
+      foreach load $group {
+        $load disconnect
+        $load connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr index
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads, now $index buffers"
+    incr split
+  }
+  return $split
+}

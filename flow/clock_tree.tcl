@@ -351,6 +351,8 @@ clock_tree_synthesis -clk_nets [join $region_nets " "] -buf_list $cts_buffers -r
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
+split_clock_fanout $cts_cluster_size $cts_root_buffer
+global_connect
 detailed_placement
 
 # Balance on placement estimates (flow/clock_balance.tcl)

@@ -77,6 +77,11 @@ if {[catch {repair_design} message]} {
   puts "electrical repair of the routed wires stopped: $message"
 }
 
+# Clock nets over the fanout limit (flow/clock_balance.tcl)
+source flow/clock_balance.tcl
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+puts "clock fanout: [split_clock_fanout $cts_cluster_size $cts_root_buffer] nets split"
+
 # Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
 # the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
 # are listed. Typical-corner slew is about 0.75 of the slow corner's, so 0.18 ns here stands for 0.135 ns
