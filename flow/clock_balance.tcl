@@ -262,11 +262,12 @@ proc find_points {} {
     [lmap point $::pad_points {expr {[is_gate $point] ? [continue] : $point}}]]
 }
 
-# SRAM clock pins: pads ahead of each SRAM's clock buffer up to the registers' mean arrival less the lead
+# SRAM clock pins: pads ahead of each SRAM's clock buffer up to the registers' mean arrival less the lead.
+# On extracted wires (in the ECO) the caller legalizes and routes the pads.
 proc pad_sram_clocks {parasitics buffers label} {
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
-  } else {
+  } elseif {$parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
   }
   set sum 0.0
@@ -279,7 +280,7 @@ proc pad_sram_clocks {parasitics buffers label} {
     }
   }
   set target [expr {$sum / $count - $::sram_clock_lead}]
-  if {$parasitics ne "placement"} {
+  if {$parasitics eq "global_routing"} {
     global_route -start_incremental
   }
   dict for {name buffer} $buffers {
@@ -290,9 +291,12 @@ proc pad_sram_clocks {parasitics buffers label} {
       add_pad $buffer [expr {min($pads, $::clock_pad_max)}] $label
     }
   }
+  if {$parasitics eq "extracted"} {
+    return
+  }
   global_connect
   detailed_placement
-  if {$parasitics ne "placement"} {
+  if {$parasitics eq "global_routing"} {
     global_route -end_incremental -allow_congestion
   }
 }

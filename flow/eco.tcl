@@ -82,6 +82,21 @@ source flow/clock_balance.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "clock fanout: [split_clock_fanout $cts_cluster_size $cts_root_buffer] nets split"
 
+# SRAM clock pins on the extracted wires
+# In G7E1 HB's clock pin arrived at 1.640 ns at the slow corner, 0.10 ns before the earliest register, and
+# set clk's skew at 0.641 ns; the global-route estimate had it 0.1 ns later.
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set sram_buffers [[$iterm getInst] getName] $inst
+      }
+    }
+  }
+}
+pad_sram_clocks extracted $sram_buffers sram_eco
+
 # Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
 # the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
 # are listed. Typical-corner slew is about 0.75 of the slow corner's, so 0.18 ns here stands for 0.135 ns
