@@ -104,6 +104,60 @@ $(BUILD_DIR)/views/lanarkite_ra.shift.sdc: $(BUILD_DIR)/final.gds $(STAMPS)/view
 	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(LOGS)/8_views_$$corner.log 2>&1 || { tail -20 $(LOGS)/8_views_$$corner.log; exit 1; }; \
 	done
 
+# Revision B: the hold and transition ECO on A's final database, then B's finish, GDS and views
+B_DESIGN    := $(DESIGN)_b
+B_BUILD_DIR ?= build/$(B_DESIGN)
+B_THREADS   ?= 4
+B_STAMPS    := $(B_BUILD_DIR)/stamps
+B_LOGS      := $(B_BUILD_DIR)/logs
+ECO_B_BASE  ?= $(BUILD_DIR)/7_final.odb
+revb_env    := BUILD_DIR=$(B_BUILD_DIR) FLOW_THREADS=$(B_THREADS)
+
+sdc_b        := constraints/func_b.sdc constraints/shift_b.sdc constraints/implementation_b.sdc
+eco_b_inputs := flow/eco_b.tcl flow/revb.tcl flow/extract_corners.tcl flow/hold_mend.tcl $(settings) $(sdc) $(sdc_b)
+finish_b_inputs := flow/finish.tcl flow/gds.py flow/revb.tcl $(settings) $(sdc) $(sdc_b)
+views_b_inputs  := flow/views.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_b.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
+
+$(B_STAMPS)/%.hash: FORCE
+	@flow/stamp.sh $@ $($*_inputs)
+
+define revb_stage
+	@mkdir -p $(B_LOGS)
+	@echo "$(2)"
+	@$(revb_env) $(3) $(OPENROAD) -no_init -exit $(1) > $(B_LOGS)/$(2).log 2>&1 || { tail -20 $(B_LOGS)/$(2).log; exit 1; }
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(B_LOGS)/$(2).log || { echo "$(2): a constraint matches nothing"; exit 1; }
+endef
+
+.PHONY: eco-b gds-b views-b handoff
+
+eco-b: $(B_BUILD_DIR)/6_eco.odb
+gds-b: $(B_BUILD_DIR)/final.gds
+views-b: $(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc
+
+# A's final database comes from A's finish stage; the ECO never writes into A's folder
+$(B_BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/final.gds $(B_STAMPS)/eco_b.hash
+	$(call revb_stage,flow/eco_b.tcl,6_eco_b,ECO_B_BASE=$(ECO_B_BASE))
+
+$(B_BUILD_DIR)/final.gds: $(B_BUILD_DIR)/6_eco.odb $(B_STAMPS)/finish_b.hash
+	$(call revb_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)
+	@echo 7_gds_b
+	@$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(B_BUILD_DIR) > $(B_LOGS)/7_gds.log 2>&1 || { tail -20 $(B_LOGS)/7_gds.log; exit 1; }
+
+$(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc: $(B_BUILD_DIR)/final.gds $(B_STAMPS)/views_b.hash
+	@mkdir -p $(B_LOGS)
+	@for corner in typ slow fast func shift; do \
+	  echo 8_views_b_$$corner; \
+	  $(revb_env) FLOW_OVERRIDE=flow/revb.tcl VIEW_REVISION=B VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(B_LOGS)/8_views_$$corner.log 2>&1 || { tail -20 $(B_LOGS)/8_views_$$corner.log; exit 1; }; \
+	done
+
+# Hand-off of both revisions: each revision's views beside its GDS and netlist, and B's ECO script
+handoff: views views-b
+	@for revision in $(BUILD_DIR) $(B_BUILD_DIR); do \
+	  cp $$revision/final.gds $$revision/views/$$(basename $$revision).gds; \
+	  cp $$revision/final.v $$revision/views/$$(basename $$revision).v; \
+	done
+	cp flow/eco_b.tcl $(B_BUILD_DIR)/views/
+
 # Floorplan and scan targets on the placed database
 floorplan-check: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

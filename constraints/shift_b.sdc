@@ -1,0 +1,8 @@
+# lanarkite_ra revision B, scan shift mode
+
+source constraints/shift.sdc
+
+# Revision B targets
+set_clock_uncertainty -hold 0.06 [all_clocks]
+set_max_transition 0.9 [current_design]
+set_max_transition 0.6 -clock_path [all_clocks]

@@ -1,0 +1,288 @@
+# Revision B: hold and transition ECO on revision A's final routed database (ECO_B_BASE)
+
+source flow/common.tcl
+source flow/revb.tcl
+set base_odb $::env(ECO_B_BASE)
+file mkdir $build_dir/logs
+
+# Extracted parasitics of A's wires at both corners, from a session of its own
+exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/6_eco_b_base \
+  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/6_eco_b_extract.log 2>@1
+
+read_liberty_corners
+read_db $base_odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
+}
+
+proc timing_line {label} {
+  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns; %d slew, %d capacitance, %d fanout violations" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+timing_line "A, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_b_drv_before.rpt
+report_tns > $build_dir/reports/6_eco_b_timing_before.rpt
+report_checks -path_delay min -group_path_count 20 >> $build_dir/reports/6_eco_b_timing_before.rpt
+
+# A's fill goes before any wire is routed again, and comes back at finish
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+puts "A's metal fill removed: [llength $fills] shapes"
+
+# A's cells, their masters, places and pins
+set before {}
+set base_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  incr base_count
+  if {[$master isBlock]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+}
+puts "A: $base_count instances"
+
+# Frozen cells: flops, clock gates, macros and the clock tree keep their masters and places
+set frozen 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set keep [expr {[$master isBlock] || [$master isSequential]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      set keep 1
+      $net setDoNotTouch 1
+    }
+  }
+  if {$keep} {
+    $inst setDoNotTouch 1
+    incr frozen
+  }
+}
+puts "frozen cells: $frozen"
+
+# Legalization places new cells in free sites with A's cells locked. A resized cell that no longer fits
+# where it stood goes back to its old master and place and is frozen, so that no cell of A moves.
+set reverted 0
+proc legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      continue
+    }
+    lassign [dict get $::before $name] master location
+    if {[$inst getLocation] ne $location} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+      lappend locked $inst
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+    puts "legalize: $moved resized cells of A went back to their old master and place"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  incr ::reverted $moved
+  return $moved
+}
+
+# Cells added, removed and resized against A
+proc eco_changes {} {
+  set added 0
+  set resized 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr added
+      continue
+    }
+    incr kept
+    if {[lindex [dict get $::before $name] 0] ne [$master getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $::before] - $kept}]
+  return [list $added $removed $resized]
+}
+
+proc check_eco_share {label} {
+  lassign [eco_changes] added removed resized
+  set changed [expr {$added + $removed + $resized}]
+  set share [expr {100.0 * $changed / $::base_count}]
+  puts [format "ECO share %s: %d added, %d removed, %d resized, %d of %d instances of A (%.2f%%, limit %.1f%%)" \
+    $label $added $removed $resized $changed $::base_count $share $::eco_max_changed_pct]
+  if {$share > $::eco_max_changed_pct} {
+    error [format "ECO changes %.2f%% of A's instances, over the %.1f%% allowed" $share $::eco_max_changed_pct]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Hold at both corners with B's 60 ps uncertainty: buffers before the capturing pins
+repair_timing -hold -hold_margin $hold_margin
+legalize
+source flow/hold_mend.tcl
+set ::hold_mend_count 0
+set ::hold_mend_cell $hold_mend_cell
+set ::hold_mend_prefix eco_b_hold_mend_
+puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+timing_line "after hold repair"
+
+# Slew and capacitance against B's 0.9 ns, on the result. The margin covers the estimated wires of the
+# nets that the router will route again.
+repair_design -slew_margin 10 -cap_margin 10
+legalize
+# Cells sent back by legalization leave their nets to buffers
+if {$reverted} {
+  repair_design -slew_margin 10 -cap_margin 10
+  legalize
+}
+timing_line "after electrical repair"
+
+# Setup by sizing and buffering only: A's buffers stay and no gate is cloned
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning
+legalize
+timing_line "after setup repair"
+
+# Hold paths that the setup repair shortened
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+}
+timing_line "after repair, estimates on the changed nets"
+puts "resized cells of A sent back: $reverted"
+check_eco_share "after repair"
+
+# Nets whose pins were added, removed, resized or moved lose their wires
+set dirty {}
+set removed $before
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  if {![dict exists $before $name]} {
+    set changed 1
+  } else {
+    lassign [dict get $before $name] old_master old_location old_nets
+    set changed [expr {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_nets ne $nets}]
+    dict unset removed $name
+  }
+  if {$changed} {
+    foreach {pin net} $nets {
+      dict set dirty $net 1
+    }
+  }
+}
+dict for {name record} $removed {
+  foreach {pin net} [lindex $record 2] {
+    dict set dirty $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+
+# Routes for the changed nets
+global_route -end_incremental -allow_congestion
+filler_placement $filler_cells
+global_connect
+check_supplies
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+save_stage 6_eco_1
+
+# Antenna rounds as in flow/eco.tcl, congestion of the incremental route accepted
+set antenna_error [catch {
+  set pass 0
+  while {[check_antennas] && $pass < $antenna_passes} {
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -allow_congestion
+    legalize
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    incr pass
+  }
+} message]
+
+# Diodes count against the allowance too
+if {$antenna_error} {
+  puts "ECO antenna rounds stopped: $message"
+  puts "6_eco keeps the route from before the antenna rounds"
+  file copy -force $build_dir/6_eco_1.odb $build_dir/6_eco.odb
+} else {
+  if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
+    puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
+  }
+  check_eco_share "after the antenna rounds"
+  save_stage 6_eco
+}
+puts "resized cells of A sent back: $reverted"
