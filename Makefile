@@ -190,6 +190,28 @@ reset-x:
 clock-targets:
 	$(OPENROAD) -no_init -exit scripts/clock_targets.tcl
 
+# Revision B's own checks: ECO share, hold cells, clock targets, and scan shift on B's database
+.PHONY: own-checks-b eco-b-checks scan-shift-b eco-b-cases
+
+own-checks-b: eco-b-checks scan-shift-b
+
+eco-b-checks:
+	TARGETS_ODB=$(B_BUILD_DIR)/7_final.odb TARGETS_BASE=$(ECO_B_BASE) $(OPENROAD) -no_init -exit scripts/eco_b_checks.tcl
+
+scan-shift-b:
+	scripts/scan_shift_sim --odb $(B_BUILD_DIR)/7_final.odb
+
+# Each bad input must make its check fail
+eco-b-cases:
+	@for case in tests/cases/eco_b_over_allowance.tcl tests/cases/eco_b_hold_heavy.tcl tests/cases/clock_targets_late_sram.tcl; do \
+	  echo "$$case"; \
+	  if TARGETS_CASE=$$case TARGETS_ODB=$(B_BUILD_DIR)/7_final.odb TARGETS_BASE=$(ECO_B_BASE) \
+	    $(OPENROAD) -no_init -exit scripts/eco_b_checks.tcl > $(B_LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed on a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(B_LOGS)/$$(basename $$case .tcl).log; \
+	done
+
 # Continuous integration: function checks beside the flow through global placement
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -208,9 +230,14 @@ ci-flow: place
 	$(MAKE) floorplan-check
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb
 
-# Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
-signoff: views
+# Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks, for
+# revision A and then for revision B, the ECO on A's final database
+CONFIG_B := signoff/$(B_DESIGN).toml
+
+signoff: views handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks-b || status=1; \
 	exit $$status

@@ -24,14 +24,18 @@ foreach corner $corner_names {
   read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
 }
 
-proc timing_line {label} {
-  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns; %d slew, %d capacitance, %d fanout violations" \
-    $label [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# Worst slacks, and the pins over B's slew and capacitance limits in a report of each step
+proc timing_line {label step} {
+  set report $::build_dir/reports/6_eco_b_drv_$step.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set file [open $report]
+  set violations [regexp -all {\(VIOLATED\)} [read $file]]
+  close $file
+  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns; %d pins over the slew, capacitance or fanout limits" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] $violations]
 }
 
-timing_line "A, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_b_drv_before.rpt
+timing_line "A, extracted" before
 report_tns > $build_dir/reports/6_eco_b_timing_before.rpt
 report_checks -path_delay min -group_path_count 20 >> $build_dir/reports/6_eco_b_timing_before.rpt
 
@@ -175,7 +179,7 @@ set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
 set ::hold_mend_prefix eco_b_hold_mend_
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
-timing_line "after hold repair"
+timing_line "after hold repair" hold
 
 # Slew and capacitance against B's 0.9 ns, on the result. The margin covers the estimated wires of the
 # nets that the router will route again.
@@ -186,12 +190,12 @@ if {$reverted} {
   repair_design -slew_margin 10 -cap_margin 10
   legalize
 }
-timing_line "after electrical repair"
+timing_line "after electrical repair" electrical
 
 # Setup by sizing and buffering only: A's buffers stay and no gate is cloned
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning
 legalize
-timing_line "after setup repair"
+timing_line "after setup repair" setup
 
 # Hold paths that the setup repair shortened
 if {[sta::worst_slack -min] < $hold_margin} {
@@ -199,7 +203,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
   legalize
   puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 }
-timing_line "after repair, estimates on the changed nets"
+timing_line "after repair, estimates on the changed nets" repaired
 puts "resized cells of A sent back: $reverted"
 check_eco_share "after repair"
 
