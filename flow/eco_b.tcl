@@ -68,8 +68,10 @@ foreach inst [$block getInsts] {
 }
 puts "A: $base_count instances"
 
-# Frozen cells: flops, clock gates, macros and the clock tree keep their masters and places
-set frozen 0
+# Frozen cells: flops, clock gates, macros and the clock tree keep their masters. The repairs may not
+# mark them dont_touch, since a hold buffer before a dont_touch load pin (an SRAM's A_DIN) then fails with
+# RSZ-3009, so each repair step is followed by restoring their masters.
+set pinned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} {
@@ -84,11 +86,27 @@ foreach inst [$block getInsts] {
     }
   }
   if {$keep} {
-    $inst setDoNotTouch 1
-    incr frozen
+    dict set pinned [$inst getName] [$master getName]
   }
 }
-puts "frozen cells: $frozen"
+puts "frozen cells: [dict size $pinned]"
+
+set restored 0
+proc restore_pinned {} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name master} $::pinned {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+  }
+  if {$count} {
+    puts "restore: $count frozen or sent-back cells given their old masters again"
+  }
+  incr ::restored $count
+}
 
 # Legalization places new cells in free sites with A's cells locked. A resized cell that no longer fits
 # where it stood goes back to its old master and place and is frozen, so that no cell of A moves.
@@ -104,6 +122,7 @@ proc legalize {} {
       lappend locked $inst
     }
   }
+  restore_pinned
   detailed_placement
 
   set moved 0
@@ -117,7 +136,7 @@ proc legalize {} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setLocation {*}$location
       $inst setPlacementStatus LOCKED
-      $inst setDoNotTouch 1
+      dict set ::pinned $name $master
       lappend locked $inst
       incr moved
     }
@@ -185,11 +204,6 @@ timing_line "after hold repair" hold
 # nets that the router will route again.
 repair_design -slew_margin 10 -cap_margin 10
 legalize
-# Cells sent back by legalization leave their nets to buffers
-if {$reverted} {
-  repair_design -slew_margin 10 -cap_margin 10
-  legalize
-}
 timing_line "after electrical repair" electrical
 
 # Setup by sizing and buffering only: A's buffers stay and no gate is cloned
@@ -204,7 +218,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
   puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 }
 timing_line "after repair, estimates on the changed nets" repaired
-puts "resized cells of A sent back: $reverted"
+puts "resized cells of A sent back: $reverted; frozen masters restored: $restored"
 check_eco_share "after repair"
 
 # Nets whose pins were added, removed, resized or moved lose their wires
