@@ -27,7 +27,7 @@ grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl $(settings) $(sdc)
 detail_route_inputs := flow/detail_route.tcl $(settings)
 eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
-views_inputs       := flow/views.tcl $(settings) $(sdc) constraints/shift.sdc
+views_inputs       := flow/views.tcl flow/extract_corners.tcl $(settings) $(sdc) constraints/shift.sdc
 
 $(STAMPS)/%.hash: FORCE
 	@flow/stamp.sh $@ $($*_inputs)

@@ -1,0 +1,279 @@
+Lanarkite-RA integration notes
+==============================
+
+Lanarkite-RA is a flat hard block, 2330 by 1800 um, that the chip places twice, once for each video
+channel. Both instances are the same layout. It takes the wavelet/quantizer's coefficient stream on its
+west edge, sends packets to the codestream assembler on its east edge, sits on the register ring on its
+north edge, and takes clock, reset and test on its south edge. The ports and their behaviour are in
+doc/interface.rst, and the coding and the registers in doc/spec.rst. These notes give what the chip team
+needs to place, clock, supply and test the two instances.
+
+Two revisions are handed off. Revision A is the block as built by the flow. Revision B is an ECO on A's
+final database that takes the hold uncertainty to 60 ps and the data transition limit to 0.9 ns, for the
+qualification of 24/7 contribution equipment. B has the same RTL, logic function, pins, outline, flops,
+macros and clock tree as A, so everything below holds for both unless a revision is named.
+
+Pins
+----
+
+Signal pins are on Metal2 on the north and south edges and on Metal3 on the east and west edges. The
+positions below are pin centres along the edge, from the west end (north and south edges) or the south
+end (east and west edges) of the die. They were read from run G6E's final database by
+``scripts/pin_table.tcl``. B keeps A's pin shapes (the ``pins`` entry of its ``[frozen]`` table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - From (um)
+     - To (um)
+   * - west
+     - Metal3
+     - ``coef_data[63:0]``, ``coef_desc[23:0]``, ``coef_valid``, ``coef_last``, ``coef_ready``
+     - 805.98
+     - 994.98
+   * - east
+     - Metal3
+     - ``pkt_data[31:0]``, ``pkt_bytes[1:0]``, ``pkt_valid``, ``pkt_last``, ``pkt_header``,
+       ``pkt_restart``, ``pkt_ready``
+     - 860.58
+     - 940.38
+   * - north
+     - Metal2
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
+       ``ring_out_data[15:0]``
+     - 709.92
+     - 793.92
+   * - south
+     - Metal2
+     - ``scan_out[7:0]`` (496.32 to 513.12), ``scan_in[7:0]`` (515.52 to 532.32), ``clk`` (894.72),
+       ``test_mode``, ``scan_en``, ``rst_n`` (1163.52 to 1168.32)
+     - 496.32
+     - 1168.32
+
+``clk`` enters where columns W and C meet, below the trunk of the clock tree. The scan ports lie under
+column W, and the test and reset pins under column C.
+
+Supply
+------
+
+The block's supply pins are its 92 TopMetal1 straps, 5 um wide and the full height of the die:
+46 for VSS at x = 22.58 + 50k um and 46 for VDD at x = 47.58 + 50k um (k = 0 to 45). TopMetal2 belongs to
+the chip. The static IR figures assume horizontal TopMetal2 straps of the chip that join the block's
+straps at a 100 um pitch for each net: VDD at y = 50, 150, ... 1750 um (828 points) and VSS at
+y = 100, 200, ... 1700 um (782 points), as listed in ``signoff/lanarkite_ra.sources.toml``. With those
+points ideal, run G6E's sign-off gave a static drop of 0.060% on VDD and 0.0625% on VSS at 120.7 mW
+(typical corner, workload run), against the specification's 3% per rail. Since the drops of the chip's
+grid and the block's add, the chip's own grid may use the rest of the 3%.
+
+Clocks and port timing
+----------------------
+
+Port budgets count from the mean clock arrival at the block's registers, because the wavelet block and
+the assembler build their trees to the same latency. The chip's tree should therefore deliver ``clk`` to
+this block's pin earlier than to a neighbour's registers by the block's own mean arrival. The figures
+below are the mean arrivals that sign-off computed on run G6E, one corner at a time, with extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``, mean arrival at the registers
+     - 2.724 ns
+     - 1.808 ns
+     - 1.284 ns
+   * - ``ring_clk``, mean arrival at the registers
+     - 1.230 ns
+     - 0.836 ns
+     - 0.606 ns
+
+The insertion delay of ``clk`` spreads from 2.158 to 3.884 ns at the slow corner (G6E final database,
+``scripts/clock_targets.tcl``), against the specification's 3.0 ns and 0.6 ns of skew. The registers on
+the port paths lie up to 1.096 ns from the mean at the slow corner (``coef_ready``'s register at
+3.82 ns). Both are open items of revision A (``signoff/pending``), and the port budgets below hold only
+with that skew inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Drive and load
+   * - ``coef_*``, ``coef_ready``
+     - clk
+     - 3.8 / 0.0 ns
+     - 3.8 / 0.0 ns
+     - sg13g2_buf_4, 20 fF
+   * - ``pkt_*``, ``pkt_ready``
+     - clk
+     - 4.2 / 0.0 ns
+     - 4.2 / 0.0 ns
+     - sg13g2_buf_4, 30 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - 16 / 0.0 ns
+     - 16 / 0.0 ns
+     - sg13g2_buf_4, 20 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in ``func``
+     - clk
+     - 3.8 / 0.0 ns
+     - 3.8 / 0.0 ns
+     - sg13g2_buf_4, 20 fF
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func``
+     - ring_clk
+     - 3.8 / 0.0 ns
+     - 3.8 / 0.0 ns
+     - sg13g2_buf_4, 20 fF
+   * - south ports in ``shift``
+     - clk, ring_clk at 25 MHz
+     - 10 / 0.0 ns
+     - 10 / 0.0 ns
+     - sg13g2_buf_4, 20 fF
+
+The figures are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``. B's SDC sources A's and
+only tightens the hold uncertainty and the transition limit, so the budgets are the same. Every port is
+driven or captured by a register with at most a buffer between. ``clk`` runs at 118 MHz (8.47 ns) and
+``ring_clk`` at 25 MHz, asynchronous to it. Setup uncertainty is 0.25 ns, hold uncertainty 40 ps in A and
+60 ps in B, and timing carries 5% derates, early and late, on cells and nets.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring node. Both are active low and may be asserted
+and released at any time: each is synchronized on both edges inside the block, so the block's outputs
+change only on clock edges. A reset must be held for at least 4 cycles of its own clock with that clock
+running. Each can be used alone. ``rst_n`` also clears configuration, so budgets, weights and mb must be
+written again over the ring before CTRL.enable is set, and ``coef_ready`` stays 0 until then. A
+``ring_rst_n`` alone leaves coding and configuration untouched. In test mode both synchronizers are
+bypassed and the tester drives the resets directly.
+
+Packet stream and restart
+-------------------------
+
+After a reset or a framing error the first word on ``pkt_*`` carries ``pkt_restart``. The precinct that
+was in progress is abandoned without a header, so the assembler must drop every segment that it received
+from this instance since the last complete header, and start the next precinct afresh. Each instance's
+stream is independent, so a restart in one channel leaves the other channel's stream alone.
+
+Register ring
+-------------
+
+Each instance holds one ring node. A request packet carries ``hop``, the number of nodes still to pass:
+a node takes a request with hop 0 for itself and forwards any other request with hop decremented, two
+``ring_clk`` cycles later, and replies pass unchanged. With the two instances in series on the ring, the
+first instance after the ring master is reached with hop 0 and the second with hop 1 (more if other
+nodes lie between them). The ring master must keep one transaction open at a time, since a second
+request for a node whose access is still open is dropped and counted in RING_DROPS. The ring ports are on
+the north edge at the same positions on both instances, so the ring runs from ``ring_out_*`` of the first
+instance to ``ring_in_*`` of the second.
+
+Scan
+----
+
+The block has full scan in 8 chains, with mux-D scan flops. In ``shift`` mode ``test_mode`` is 1,
+``scan_en`` is 1 while shifting and 0 for a capture cycle, and both clocks run at 25 MHz. ``scan_en`` is
+also the clock gates' test enable. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 4
+     - clk
+     - 1,644 each
+   * - 5, 6
+     - clk
+     - 1,643 each
+   * - 7
+     - ring_clk
+     - 223
+
+The lengths are from the flow's scan report of run G6E (``reports/scan_chains.txt``); revision B adds no
+flop. ``scripts/scan_shift_sim`` shifts a pattern through every chain of a final database.
+
+Hand-off views
+--------------
+
+Each revision's views are built into its build folder and are not committed. ``make handoff`` builds
+both; ``make views`` builds A's alone and ``make views-b`` B's. B's views are named ``lanarkite_ra_b``,
+but the cell in every view is ``lanarkite_ra``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Revision A
+     - Revision B
+     - Made by
+   * - GDS
+     - ``build/lanarkite_ra/final.gds``
+     - ``build/lanarkite_ra_b/final.gds``
+     - ``make gds``, ``make gds-b`` (``flow/gds.py``); copied into ``views/`` by ``make handoff``
+   * - Verilog netlist
+     - ``build/lanarkite_ra/final.v``
+     - ``build/lanarkite_ra_b/final.v``
+     - ``flow/finish.tcl``; copied into ``views/`` by ``make handoff``
+   * - Abstract LEF
+     - ``views/lanarkite_ra.lef``
+     - ``views/lanarkite_ra_b.lef``
+     - ``flow/views.tcl``, typical session
+   * - Liberty, slow, typical, fast
+     - ``views/lanarkite_ra_{slow,typ,fast}.lib``
+     - ``views/lanarkite_ra_b_{slow,typ,fast}.lib``
+     - ``flow/views.tcl``, one session for each corner
+   * - SPEF
+     - ``views/lanarkite_ra.spef`` (nominal), ``lanarkite_ra_{slow,fast}.spef``
+     - ``views/lanarkite_ra_b.spef``, ``lanarkite_ra_b_{slow,fast}.spef``
+     - ``flow/views.tcl`` and ``flow/extract_corners.tcl``
+   * - SDC of each mode
+     - ``views/lanarkite_ra.{func,shift}.sdc``
+     - ``views/lanarkite_ra_b.{func,shift}.sdc``
+     - ``flow/views.tcl``, one session for each mode
+   * - ECO script
+     -
+     - ``views/eco_b.tcl``
+     - ``make handoff`` (``flow/eco_b.tcl``)
+
+Each Liberty view is written in an OpenROAD session of its own, because with several corners loaded the
+fast view gets the slow corner's clock-to-output, which would hide hold misses at the chip level. The
+views are functional-mode models from the mode's SDC without its driving cells, since the chip's own
+drivers take their place. All three are timed on the nominal extraction, as A's flow has always done, so
+the slow view is slightly optimistic and the fast view slightly pessimistic against the corner SPEFs
+(11% more and less RC). The SPEF of each corner is there for a flat analysis of the chip.
+
+What was signed off
+-------------------
+
+Neither revision is signed off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Run, commit
+     - What passed
+     - What is open
+   * - A
+     - G6E: RTL ``c0b92cd``, flow ``544f97e``
+     - 22 of the sign-off checks, among them routing, lvs, ir, power, equiv, crossings and gatesim; drc on
+       G6F, the same route before the ECO
+     - rtl, antenna (2 nets), slack (func setup -0.792 ns, hold -0.010 ns; shift hold -0.366 ns), clocks
+       and electrical; drc was not run on G6E. Each miss is in ``signoff/pending``
+   * - B
+     - B1: see runs/revb_g6e.rst
+     - see runs/revb_g6e.rst
+     - see runs/revb_g6e.rst and the ``lanarkite_ra_b:`` rows of ``signoff/pending``
+
+Revision A's flow is still being changed (clock tree, floorplan), so A's final database will come from a
+newer run. B is a script on whatever A's final database is (``ECO_B_BASE``, by default
+``build/lanarkite_ra/7_final.odb``), so ``make signoff`` rebuilds A and then applies B's ECO to it.
