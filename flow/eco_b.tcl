@@ -201,7 +201,10 @@ puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_round
 timing_line "after hold repair" hold
 
 # Slew and capacitance against B's 0.9 ns, on the result. The margin covers the estimated wires of the
-# nets that the router will route again.
+# nets that the router will route again. repair_design buffers along each net's global route, and stops
+# with RSZ-0074 on a net whose pins the hold repair changed, so those nets are routed globally first.
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 legalize
 timing_line "after electrical repair" electrical
