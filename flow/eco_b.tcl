@@ -187,8 +187,10 @@ proc check_eco_share {label} {
   }
 }
 
+# The global router starts its incremental mode only after the repairs. Started before them, it holds
+# routes taken from A's detailed wires, and repair_design, which buffers along a net's global route, found
+# some of them incomplete and stopped (RSZ-0074, "found route to 1 pins, expected 5").
 remove_fillers
-global_route -start_incremental
 
 # Hold at both corners with B's 60 ps uncertainty: buffers before the capturing pins
 repair_timing -hold -hold_margin $hold_margin
@@ -201,10 +203,7 @@ puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_round
 timing_line "after hold repair" hold
 
 # Slew and capacitance against B's 0.9 ns, on the result. The margin covers the estimated wires of the
-# nets that the router will route again. repair_design buffers along each net's global route, and stops
-# with RSZ-0074 on a net whose pins the hold repair changed, so those nets are routed globally first.
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
+# nets that the router will route again.
 repair_design -slew_margin 10 -cap_margin 10
 legalize
 timing_line "after electrical repair" electrical
@@ -257,11 +256,19 @@ dict for {name record} $removed {
     dict set dirty $net 1
   }
 }
+# The router marks a net for its incremental route when a pin connects to it, so each touched net has one
+# pin connected again before its wires go
+global_route -start_incremental
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
