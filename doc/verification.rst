@@ -99,6 +99,13 @@ Own checks
      - clock insertion delay and skew at both corners over registers and macro clock pins, utilization,
        hold-cell share, ECO footprint
      - ``tests/cases/clock_targets_late_sram.tcl``
+   * - ``scripts/eco_b_checks.tcl``
+     - revision B against A's final database: cells added, removed and resized at most 4% of A's
+       instances, hold cells under 10% of cell area, clock insertion delay and skew at both corners (through
+       ``scripts/clock_targets.tcl``)
+     - ``tests/cases/eco_b_over_allowance.tcl`` (4,000 cells resized, 4.18%),
+       ``tests/cases/eco_b_hold_heavy.tcl`` (12,044 delay cells, 12.59%),
+       ``tests/cases/clock_targets_late_sram.tcl``
    * - ``scripts/check_floorplan.tcl``
      - utilization, column density, pin edges, macro orientation, chains and their balance, routing and
        supply layers of the placed database
