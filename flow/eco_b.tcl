@@ -20,6 +20,11 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+
+# Placement estimates first, so that every net that a repair changes is estimated afresh from its pins.
+# With the routed database's own source, repair_design buffers along routes taken from A's wires, and it
+# stopped on one that reached 1 of its 5 pins (RSZ-0074). The SPEF then replaces the estimates of A's nets.
+estimate_parasitics -placement
 foreach corner $corner_names {
   read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
 }
@@ -187,9 +192,6 @@ proc check_eco_share {label} {
   }
 }
 
-# The global router starts its incremental mode only after the repairs. Started before them, it holds
-# routes taken from A's detailed wires, and repair_design, which buffers along a net's global route, found
-# some of them incomplete and stopped (RSZ-0074, "found route to 1 pins, expected 5").
 remove_fillers
 
 # Hold at both corners with B's 60 ps uncertainty: buffers before the capturing pins
