@@ -21,13 +21,14 @@ dict for {layer adjustment} $layer_adjustments {
 }
 set block [ord::get_db_block]
 
-# Placement estimates first, so that every net that a repair changes is estimated afresh from its pins.
-# With the routed database's own source, repair_design buffers along routes taken from A's wires, and it
-# stopped on one that reached 1 of its 5 pins (RSZ-0074). The SPEF then replaces the estimates of A's nets.
-estimate_parasitics -placement
 foreach corner $corner_names {
   read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
 }
+# Nets that a repair changes are estimated from their placement. With the routed database's own source,
+# repair_design buffers along routes taken from A's wires, and after the hold repair it stopped on one that
+# reached 1 of its 5 pins (RSZ-0074). estimate_parasitics -placement before the SPEF left the estimator
+# inconsistent (EST-0104).
+est::set_parasitics_src placement
 
 # Worst slacks, and the pins over B's slew and capacitance limits in a report of each step
 proc timing_line {label step} {
