@@ -195,6 +195,14 @@ proc check_eco_share {label} {
 
 remove_fillers
 
+# Slew and capacitance against B's 0.9 ns. The margin covers the estimated wires of the nets that the
+# router will route again. This comes ahead of the hold repair: after it, repair_design buffers along
+# routes that the router took from A's wires, and stopped on a net that the hold repair had changed
+# (RSZ-0074, "found route to 1 pins, expected 5").
+repair_design -slew_margin 10 -cap_margin 10
+legalize
+timing_line "after electrical repair" electrical
+
 # Hold at both corners with B's 60 ps uncertainty: buffers before the capturing pins
 repair_timing -hold -hold_margin $hold_margin
 legalize
@@ -204,12 +212,6 @@ set ::hold_mend_cell $hold_mend_cell
 set ::hold_mend_prefix eco_b_hold_mend_
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 timing_line "after hold repair" hold
-
-# Slew and capacitance against B's 0.9 ns, on the result. The margin covers the estimated wires of the
-# nets that the router will route again.
-repair_design -slew_margin 10 -cap_margin 10
-legalize
-timing_line "after electrical repair" electrical
 
 # Setup by sizing and buffering only: A's buffers stay and no gate is cloned
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning
@@ -222,6 +224,12 @@ if {[sta::worst_slack -min] < $hold_margin} {
   legalize
   puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 }
+
+# A second electrical repair for the hold buffers' own nets, where the router's routes allow it
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  puts "second electrical repair stopped: $message"
+}
+legalize
 timing_line "after repair, estimates on the changed nets" repaired
 puts "resized cells of A sent back: $reverted; frozen masters restored: $restored"
 check_eco_share "after repair"
