@@ -225,11 +225,6 @@ if {[sta::worst_slack -min] < $hold_margin} {
   puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 }
 
-# A second electrical repair for the hold buffers' own nets, where the router's routes allow it
-if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
-  puts "second electrical repair stopped: $message"
-}
-legalize
 timing_line "after repair, estimates on the changed nets" repaired
 puts "resized cells of A sent back: $reverted; frozen masters restored: $restored"
 check_eco_share "after repair"
@@ -250,15 +245,32 @@ foreach inst [$block getInsts] {
     }
   }
   if {![dict exists $before $name]} {
-    set changed 1
-  } else {
-    lassign [dict get $before $name] old_master old_location old_nets
-    set changed [expr {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_nets ne $nets}]
-    dict unset removed $name
-  }
-  if {$changed} {
     foreach {pin net} $nets {
       dict set dirty $net 1
+    }
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_nets
+  dict unset removed $name
+  if {$old_master ne [$master getName] || $old_location ne [$inst getLocation]} {
+    foreach {pin net} $nets {
+      dict set dirty $net 1
+    }
+    continue
+  }
+  # Same cell in the same place: only the nets that a pin left or joined, so that a flop with a hold
+  # buffer at its data pin keeps its clock wire
+  set new_pins [dict create {*}$nets]
+  set old_pins [dict create {*}$old_nets]
+  foreach pin [lsort -unique [concat [dict keys $new_pins] [dict keys $old_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      foreach net [list $old_net $new_net] {
+        if {$net ne ""} {
+          dict set dirty $net 1
+        }
+      }
     }
   }
 }
@@ -271,9 +283,14 @@ dict for {name record} $removed {
 # pin connected again before its wires go
 global_route -start_incremental
 set destroyed 0
+set kept_clock 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net isDoNotTouch]} {
+    incr kept_clock
     continue
   }
   set iterm [lindex [$net getITerms] 0]
@@ -287,7 +304,7 @@ foreach name [dict keys $dirty] {
     incr destroyed
   }
 }
-puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed, $kept_clock clock nets kept"
 
 # Routes for the changed nets
 global_route -end_incremental -allow_congestion
