@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
       lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
     }
   }
-  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets [$inst getOrient]]
 }
 puts "A: $base_count instances"
 
@@ -115,10 +115,13 @@ proc restore_pinned {} {
 }
 
 # Legalization places new cells in free sites with A's cells locked. A resized cell that no longer fits
-# where it stood goes back to its old master and place and is frozen, so that no cell of A moves.
+# where it stood goes back to its old master, place and orientation and is frozen, so that no cell of A
+# moves. In the first route of B1 a cell sent back without its orientation left its pins off the wires
+# that still reached them (DRT-0206, 24 nets).
 set reverted 0
 proc legalize {} {
   set block [ord::get_db_block]
+  restore_pinned
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -128,7 +131,6 @@ proc legalize {} {
       lappend locked $inst
     }
   }
-  restore_pinned
   detailed_placement
 
   set moved 0
@@ -137,9 +139,10 @@ proc legalize {} {
     if {![dict exists $::before $name]} {
       continue
     }
-    lassign [dict get $::before $name] master location
-    if {[$inst getLocation] ne $location} {
+    lassign [dict get $::before $name] master location nets orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
       $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
       $inst setLocation {*}$location
       $inst setPlacementStatus LOCKED
       dict set ::pinned $name $master
@@ -250,9 +253,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  lassign [dict get $before $name] old_master old_location old_nets
+  lassign [dict get $before $name] old_master old_location old_nets old_orient
   dict unset removed $name
-  if {$old_master ne [$master getName] || $old_location ne [$inst getLocation]} {
+  if {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
     foreach {pin net} $nets {
       dict set dirty $net 1
     }
