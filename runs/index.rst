@@ -170,6 +170,16 @@ the cause and fix for each run that decided something.
      - 0 router violations before the antenna rounds
      -
      - third_full_pass.rst
+   * - B1
+     - ``c0b92cd``, G6E's database, revision B
+     - ECO on extracted wires at both corners, detailed route of the touched nets; see the record
+     - -0.029 estimated after repair (-0.903 extracted before, with B's SDC)
+     - -0.3 at the setup repair's end (estimated)
+     - +0.030 estimated after repair (-0.010 before)
+     -
+     - 24 router violations left after 64 passes
+     - 330 of 95,791 instances changed (0.34%)
+     - revb_g6e.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
