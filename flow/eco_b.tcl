@@ -196,7 +196,10 @@ proc check_eco_share {label} {
   }
 }
 
+# The incremental global route starts ahead of the repairs, so that it takes in every net that they
+# create. Started after them (run B1), it left the 210 nets of the new buffers without a route.
 remove_fillers
+global_route -start_incremental
 
 # Slew and capacitance against B's 0.9 ns. The margin covers the estimated wires of the nets that the
 # router will route again. This comes ahead of the hold repair: after it, repair_design buffers along
@@ -282,9 +285,6 @@ dict for {name record} $removed {
     dict set dirty $net 1
   }
 }
-# The router marks a net for its incremental route when a pin connects to it, so each touched net has one
-# pin connected again before its wires go
-global_route -start_incremental
 set destroyed 0
 set kept_clock 0
 foreach name [dict keys $dirty] {
@@ -295,11 +295,6 @@ foreach name [dict keys $dirty] {
   if {[$net isDoNotTouch]} {
     incr kept_clock
     continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {

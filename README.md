@@ -23,7 +23,14 @@ pass among 23 checks. Run G6E is the same route after the ECO stage, with every 
 takes over two hours): 22 pass, and rtl, antenna (2 nets), slack, clocks and electrical fail. Each miss is
 listed in `signoff/pending` with its figure and cause. The main causes are the clock trees' detours round
 the SRAM walls, the clock gates' enables, the ECO's own hold buffers on long wires, and the rtl check's
-unmatched registers. Revision B (the hold and transition ECO) has not been started.
+unmatched registers.
+
+Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
+`flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
+configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B1
+applied it to G6E: it changed 330 of A's 95,791 instances (0.34%) and routed the touched nets, and it is
+not signed off either (runs/revb_g6e.rst). The chip team's notes for both revisions are in
+doc/integration.rst.
 
 ## Targets and results
 
