@@ -304,6 +304,13 @@ foreach name [dict keys $dirty] {
 }
 puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed, $kept_clock clock nets kept"
 
+# The clock nets' dont_touch served the repairs only, and stays out of B's database
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Routes for the changed nets
 global_route -end_incremental -allow_congestion
 filler_placement $filler_cells

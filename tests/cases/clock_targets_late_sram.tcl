@@ -2,6 +2,7 @@
 set macro [$block findInst u_input_buffer.u_ib0.u_macro]
 set pin [$macro findITerm A_CLK]
 set net [$pin getNet]
+$net setDoNotTouch 0
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 lassign [$pin getAvgXY] found x y
 $pin disconnect
