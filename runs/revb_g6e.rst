@@ -96,3 +96,126 @@ removed. 765 nets were touched and 553 wires removed for the incremental route.
 Electrical repair comes ahead of the hold repair here, against the order planned for B (hold, then slew
 and capacitance on the result), because of the RSZ-0074 stop above. The 5 hold buffers are therefore not
 checked by a later repair_design, and the 199 pins left over the limits include any that they drive.
+
+Route and finish
+----------------
+
+The detailed route of the touched nets began at 4,716 violations after its first pass and reached 24 by
+pass 21, where it stayed to pass 60. All 24 are shorts of one net, ``u_selector.prepared_ntb[5]``, against
+the VDD and VSS straps on Metal5. ``check_antennas`` then found 8 nets:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24.
+   Viol/Layer      Metal5
+   Short               24
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 8 net violations.
+
+The first detailed route took 1 h 35 min at 4 threads (pin access 12.5 min, then passes of 11 min at
+first and up to 17 min in the last stubborn-tile passes). The ECO was stopped there, before its antenna
+rounds, for time: ``6_eco_1.odb`` (the route before the rounds) became B's ``6_eco.odb``, and
+``make gds-b`` wrote B's final database, netlist and GDS. Each antenna round costs another detailed route
+of about 40 minutes at 4 threads.
+
+Sign-off
+--------
+
+``signoff run signoff/lanarkite_ra_b.toml --only`` with every check but drc, at ``-j 4``, took about
+40 minutes. The reports show B's targets applied: the hold paths carry 0.0600 of clock uncertainty
+(``timing/func/fast_1p32V_m40C/hold.rpt``), the effective SDC has ``set_clock_uncertainty -hold 0.060000``
+and ``set_max_transition 0.900000``, and the slew items are judged against 0.9 ns. The ``[frozen]`` table
+passed all five of its entries (logic, clock_tree, pins, outline, placement), so no cell of A moved.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 980 s
+   FAIL  routing      3 of 6 items passed, 2174 s
+           fail opens: 210 of 94080 signal nets open: net46806 (place23277/A on Metal1 at 1387.682 867.715 um does not reach _053895_/A), ...
+   FAIL  slack        21 of 30 items passed, 1355 s
+           fail setup/func/slow_1p08V_125C: -0.31722 ns (at least 0), u_packet_builder.u_output_sequencer.stage_coder[4]$_DFF_P_/Q to u_packet_builder.u_output_sequencer.chunk_data[171]$_DFFE_PP_/D; 42 of 24211 endpoints miss, by 3.142 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.11843 ns (at least 0), gen_coder[0].u_coder.in_data[30]$_DFF_P_/Q to gen_coder[0].u_coder.macro_read_data0[56]$_DFFE_PP_/SCD; 7 of 24206 endpoints miss, by 0.3532 ns in all
+
+The 210 open nets are every net of the ECO's new buffers. The incremental global route had been started
+after the repairs (one of the changes made for RSZ-0074 above), and it routed only the nets that it knew
+when it started, so the new buffers' nets got neither a guide nor a wire. The script now starts it ahead
+of the repairs again, as flow/eco.tcl does. A run of the corrected script up to the incremental route
+(same repairs, 765 nets touched) left no signal net without a wire or a guide; the full run is the next
+step. The open nets also explain part of the timing: they carry no parasitics, so the paths through them
+are timed too fast, and the setup and slew figures below are not the ECO's final word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (G6E), A's SDC
+     - B1, B's SDC
+   * - func setup, slow
+     - -0.792 ns, 113 endpoints (clock-gate enables)
+     - -0.317 ns, 42 endpoints (output sequencer)
+   * - func hold, fast
+     - -0.010 ns, 3 endpoints
+     - -0.118 ns, 7 endpoints (a scan input behind the ECO's buffer ``wire46900``)
+   * - func output hold, fast
+     - -0.032 ns (``ring_out_data[9]``)
+     - -0.045 ns, 2 endpoints
+   * - shift hold, fast
+     - -0.366 ns, 35 endpoints (``rst_n``)
+     - -0.384 ns, 66 endpoints (``rst_n``)
+   * - Slew misses at slow / worst
+     - 345 over 1.2 ns / 3.085 ns
+     - 685 over 0.9 ns / 2.635 ns (IB1's ``A_DIN[46]``)
+   * - Capacitance misses at slow
+     - 7, worst 468.9 fF
+     - 1, 303.7 fF
+   * - Antenna nets
+     - 2
+     - 8 (no antenna round)
+   * - Routing
+     - pass
+     - 210 open nets, 24 shorts of one net
+   * - Clock slew at typical (limit 150 ps)
+     - 561.6 ps, 12 pins
+     - 558.9 ps, 12 pins
+   * - clk port skew, slow (limit 0.5 ns)
+     - 1.096 ns
+     - 1.093 ns
+   * - Instances changed against A
+     -
+     - 330 of 95,791 (0.34%): 210 added, 120 resized
+   * - Hold cells (own check, under 10%)
+     - 2.11% of cell area
+     - 2.14%
+   * - clk insertion, slow (own check, 3.0 ns)
+     - 2.158 to 3.884 ns
+     - 2.155 to 3.817 ns
+
+A's figures are from runs/third_full_pass.rst. The A column counts slew against 1.2 ns and hold with 40 ps
+of uncertainty, the B column against 0.9 ns and with 60 ps, so B's figures include the tighter targets
+themselves.
+
+Own checks on B1's final database: ``scripts/eco_b_checks.tcl`` passes the ECO share (0.34%) and the
+hold-cell share (2.14%, 2,154 delay cells and hold buffers) and fails the clock targets as A does (clk
+skew 1.662 ns slow and 1.278 ns fast, ring_clk skew 1.458 and 1.181 ns), since B keeps A's tree. The
+scan shift simulation passes on all 8 chains of B1's database. The bad inputs fail their checks on B1's
+database: ``eco_b_over_allowance.tcl`` (4,324 of 95,791, over 4%), ``eco_b_hold_heavy.tcl`` (12.6% of
+cell area), and ``clock_targets_late_sram.tcl``.
+
+Not run or not finished: drc (the deck takes over two hours), the ECO's antenna rounds, and a second
+start of the corrected script through its route. The hold-after-design order, the open nets and the
+shorted net are in ``signoff/pending`` under ``lanarkite_ra_b``. Picture: ``runs/b1_layout.png`` (B1's
+final DEF).
+
+What B1 leaves, and the next step for each:
+
+- Run the corrected script through its route and antenna rounds. The 210 open nets should go, and with
+  them the parasitics misses and part of the slew and setup figures.
+- The shorted net ``u_selector.prepared_ntb[5]`` wants its wire removed and routed again, which an
+  antenna round would do.
+- The hold miss at ``macro_read_data0[56]/SCD`` comes from a buffer that repair_design put on a net with
+  a scan load, timed by the hold repair on placement estimates; a hold repair on the routed result
+  (a second round, as A's ``ECO_INPUT``) would see it.
+- 36 of repair_design's resizes fell on frozen cells and 177 resized cells no longer fitted in place.
+  Both went back to A's masters, so their nets keep A's slew. A buffer in front of each of those loads
+  is the way within the frozen placement.
+- The clock figures are A's tree, which B may not change.

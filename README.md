@@ -59,7 +59,7 @@ Run G6E is the run of record: RTL `c0b92cd`, flow `544f97e` (G6's stages up to t
 | Antennas | clean | 2 nets over the ratio after three rounds (G6F, with no round: 260) | G6E `signoff` |
 | Timing with extracted parasitics, both modes and corners | met | func setup -0.792 ns (113 endpoints, clock-gate enables), hold -0.010 ns fast (3); shift setup met, shift hold -0.366 ns (rst_n, 35); 345 slew and 7 capacitance misses at slow | G6E `signoff` |
 | Power and static IR drop | 3% per rail | 120.7 mW on the workload run (typical); drop 0.060% VDD, 0.0625% VSS | G6E `signoff` |
-| Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
+| Revision B (60 ps hold, 0.9 ns transition, ECO) | 4% of instances, hold cells under 10%, setup met | 0.34% changed, hold cells 2.14%; setup -0.317 ns, hold -0.118 ns fast, 685 slew misses at 0.9 ns, 210 open nets (fixed in the script, not yet rerun) | B1 `signoff` but drc, `scripts/eco_b_checks.tcl` (runs/revb_g6e.rst) |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
