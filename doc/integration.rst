@@ -270,9 +270,14 @@ Neither revision is signed off yet.
      - rtl, antenna (2 nets), slack (func setup -0.792 ns, hold -0.010 ns; shift hold -0.366 ns), clocks
        and electrical; drc was not run on G6E. Each miss is in ``signoff/pending``
    * - B
-     - B1: see runs/revb_g6e.rst
-     - see runs/revb_g6e.rst
-     - see runs/revb_g6e.rst and the ``lanarkite_ra_b:`` rows of ``signoff/pending``
+     - B1: G6E's database, ``flow/eco_b.tcl`` at commit ``54d0652`` (runs/revb_g6e.rst)
+     - frozen (logic, clock tree, pins, outline and placement kept against G6E), equiv, crossings,
+       structure, macros, grid, placement, power, sdc, constrained, exceptions; ECO share 0.34% and hold
+       cells 2.14% (own check)
+     - routing (210 open nets of the ECO's new buffers, since fixed in the script but not rerun; 24
+       shorts of one net), antenna (8 nets, no antenna round), slack (func setup -0.317 ns, hold
+       -0.118 ns fast), electrical (685 slew misses at 0.9 ns), clocks as A; drc not run. Each miss is
+       in ``signoff/pending`` under ``lanarkite_ra_b``
 
 Revision A's flow is still being changed (clock tree, floorplan), so A's final database will come from a
 newer run. B is a script on whatever A's final database is (``ECO_B_BASE``, by default

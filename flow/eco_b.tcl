@@ -24,10 +24,9 @@ set block [ord::get_db_block]
 foreach corner $corner_names {
   read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
 }
-# Nets that a repair changes are estimated from their placement. With the routed database's own source,
-# repair_design buffers along routes taken from A's wires, and after the hold repair it stopped on one that
-# reached 1 of its 5 pins (RSZ-0074). estimate_parasitics -placement before the SPEF left the estimator
-# inconsistent (EST-0104).
+# Nets that a repair changes are estimated from their placement. Without a source the estimator falls back
+# to wire-load models for them (EST-0027, as in flow/eco.tcl), and estimate_parasitics -placement ahead of
+# the SPEF left it inconsistent (EST-0104).
 est::set_parasitics_src placement
 
 # Worst slacks, and the pins over B's slew and capacitance limits in a report of each step
