@@ -2,9 +2,10 @@ B1: revision B's ECO on G6E
 ===========================
 
 Revision B takes the hold uncertainty from 40 to 60 ps at both corners and the data transition limit from
-1.2 to 0.9 ns, with the clock nets at 0.6 ns as before. Run B1 applies ``flow/eco_b.tcl`` to a copy of
-run G6E's final database (``7_final.odb`` with its fill, RTL ``c0b92cd``) at 4 threads, with B's SDC
-(``constraints/implementation_b.sdc`` in the flow, ``func_b.sdc`` and ``shift_b.sdc`` at sign-off).
+1.2 to 0.9 ns, with the clock nets at 0.6 ns as before. Run B1 applies ``flow/eco_b.tcl`` (commit
+``54d0652``) to a copy of run G6E's final database (``7_final.odb`` with its fill, RTL ``c0b92cd``) at 4
+threads, with B's SDC (``constraints/implementation_b.sdc`` in the flow, ``func_b.sdc`` and
+``shift_b.sdc`` at sign-off).
 
 The script extracts A's wires once and scales the result to the slow (+11% RC) and fast (-11% RC)
 corners, so that every repair sees both corners on routed wires. With B's SDC, G6E read:
@@ -19,8 +20,8 @@ moves with the extra 20 ps, because G6E's ECO had repaired hold with a 30 ps mar
 Starts that stopped before the route
 ------------------------------------
 
-Seven starts were needed before the repairs ran through to the route. Each stop, and the change that
-followed it:
+Nine starts stopped before B1, eight of them before the route and one at the end of its first detailed
+route. Each stop, and the change that followed it:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ followed it:
      - ``[ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_input_buffer.capture_data\[14\]$_DFF_P_/Q'``
      - no ``dont_touch`` on cells: the masters of flops, clock gates, macros and tree buffers are restored
        after each step instead
-   * - repair_design after the hold repair (three starts)
+   * - repair_design after the hold repair (five starts)
      - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18800/X' and net 'net18800'
        ... found route to 1 pins, expected 5``
      - repair_design runs before the hold repair. Neither starting the incremental global route after the
