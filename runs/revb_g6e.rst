@@ -172,9 +172,10 @@ are timed too fast, and the setup and slew figures below are not the ECO's final
    * - Antenna nets
      - 2
      - 8 (no antenna round)
-   * - Routing
-     - pass
-     - 210 open nets, 24 shorts of one net
+   * - Routing, LVS
+     - pass, pass
+     - 210 open nets and 24 shorts of one net; lvs finds the same 210 opens and that net shorting VDD to
+       VSS
    * - Clock slew at typical (limit 150 ps)
      - 561.6 ps, 12 pins
      - 558.9 ps, 12 pins
