@@ -206,7 +206,8 @@ Hand-off views
 
 Each revision's views are built into its build folder and are not committed. ``make handoff`` builds
 both; ``make views`` builds A's alone and ``make views-b`` B's. B's views are named ``lanarkite_ra_b``,
-but the cell in every view is ``lanarkite_ra``.
+but the cell in every view is ``lanarkite_ra``. B1's abstract LEF is identical to G6E's, so the chip's
+floorplan need not change between the revisions.
 
 .. list-table::
    :header-rows: 1
