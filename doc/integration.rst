@@ -93,6 +93,9 @@ parasitics.
      - 0.836 ns
      - 0.606 ns
 
+B1's sign-off gives the same means within 16 ps (``clk`` 2.723, 1.807 and 1.284 ns, ``ring_clk``
+1.214, 0.824 and 0.596 ns), since B keeps A's tree.
+
 The insertion delay of ``clk`` spreads from 2.158 to 3.884 ns at the slow corner (G6E final database,
 ``scripts/clock_targets.tcl``), against the specification's 3.0 ns and 0.6 ns of skew. The registers on
 the port paths lie up to 1.096 ns from the mean at the slow corner (``coef_ready``'s register at
@@ -275,10 +278,10 @@ Neither revision is signed off yet.
      - frozen (logic, clock tree, pins, outline and placement kept against G6E), equiv, crossings,
        structure, macros, grid, placement, power, sdc, constrained, exceptions; ECO share 0.34% and hold
        cells 2.14% (own check)
-     - routing (210 open nets of the ECO's new buffers, since fixed in the script but not rerun; 24
-       shorts of one net), antenna (8 nets, no antenna round), slack (func setup -0.317 ns, hold
-       -0.118 ns fast), electrical (685 slew misses at 0.9 ns), clocks as A; drc not run. Each miss is
-       in ``signoff/pending`` under ``lanarkite_ra_b``
+     - routing and lvs (210 open nets of the ECO's new buffers, since fixed in the script but not
+       rerun; one net shorted to both supplies), antenna (8 nets, no antenna round), slack (func setup
+       -0.317 ns, hold -0.118 ns fast), electrical (685 slew misses at 0.9 ns), parasitics, and rtl and
+       clocks as A; drc not run. Each miss is in ``signoff/pending`` under ``lanarkite_ra_b``
 
 Revision A's flow is still being changed (clock tree, floorplan), so A's final database will come from a
 newer run. B is a script on whatever A's final database is (``ECO_B_BASE``, by default

@@ -122,8 +122,10 @@ of about 40 minutes at 4 threads.
 Sign-off
 --------
 
-``signoff run signoff/lanarkite_ra_b.toml --only`` with every check but drc, at ``-j 4``, took about
-40 minutes. The reports show B's targets applied: the hold paths carry 0.0600 of clock uncertainty
+``signoff run signoff/lanarkite_ra_b.toml --only`` with every check but drc, at ``-j 4``, took 49 minutes
+(``runs/b1_signoff.txt``): 21 checks pass, among them frozen, equiv, gatesim, crossings, placement, grid,
+power and ir (0.060% drop, 120.6 mW), and rtl, routing, antenna, lvs, parasitics, slack, clocks,
+electrical and record fail. The reports show B's targets applied: the hold paths carry 0.0600 of clock uncertainty
 (``timing/func/fast_1p32V_m40C/hold.rpt``), the effective SDC has ``set_clock_uncertainty -hold 0.060000``
 and ``set_max_transition 0.900000``, and the slew items are judged against 0.9 ns. The ``[frozen]`` table
 passed all five of its entries (logic, clock_tree, pins, outline, placement), so no cell of A moved.
