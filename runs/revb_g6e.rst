@@ -205,6 +205,11 @@ scan shift simulation passes on all 8 chains of B1's database. The bad inputs fa
 database: ``eco_b_over_allowance.tcl`` (4,324 of 95,791, over 4%), ``eco_b_hold_heavy.tcl`` (12.6% of
 cell area), and ``clock_targets_late_sram.tcl``.
 
+Views: ``make views`` on the G6E copy wrote A's LEF, slow and fast Liberty and both mode SDCs
+byte-identical to those of G6E's own views folder, added the slow and fast SPEF, and wrote the typical
+Liberty, which G6E's folder lacked. ``make views-b`` wrote B1's set, whose abstract LEF equals A's, and
+``make handoff`` put each revision's GDS, netlist and B's script beside them.
+
 Not run or not finished: drc (the deck takes over two hours), the ECO's antenna rounds, and a second
 start of the corrected script through its route. The hold-after-design order, the open nets and the
 shorted net are in ``signoff/pending`` under ``lanarkite_ra_b``. Picture: ``runs/b1_layout.png`` (B1's
