@@ -23,7 +23,14 @@ pass among 23 checks. Run G6E is the same route after the ECO stage, with every 
 takes over two hours): 22 pass, and rtl, antenna (2 nets), slack, clocks and electrical fail. Each miss is
 listed in `signoff/pending` with its figure and cause. The main causes are the clock trees' detours round
 the SRAM walls, the clock gates' enables, the ECO's own hold buffers on long wires, and the rtl check's
-unmatched registers. Revision B (the hold and transition ECO) has not been started.
+unmatched registers.
+
+Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
+`flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
+configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B1
+applied it to G6E: it changed 330 of A's 95,791 instances (0.34%) and routed the touched nets, and it is
+not signed off either (runs/revb_g6e.rst). The chip team's notes for both revisions are in
+doc/integration.rst.
 
 ## Targets and results
 
@@ -52,7 +59,7 @@ Run G6E is the run of record: RTL `c0b92cd`, flow `544f97e` (G6's stages up to t
 | Antennas | clean | 2 nets over the ratio after three rounds (G6F, with no round: 260) | G6E `signoff` |
 | Timing with extracted parasitics, both modes and corners | met | func setup -0.792 ns (113 endpoints, clock-gate enables), hold -0.010 ns fast (3); shift setup met, shift hold -0.366 ns (rst_n, 35); 345 slew and 7 capacitance misses at slow | G6E `signoff` |
 | Power and static IR drop | 3% per rail | 120.7 mW on the workload run (typical); drop 0.060% VDD, 0.0625% VSS | G6E `signoff` |
-| Revision B (60 ps hold, 0.9 ns transition, ECO) | | not started | |
+| Revision B (60 ps hold, 0.9 ns transition, ECO) | 4% of instances, hold cells under 10%, setup met | 0.34% changed, hold cells 2.14%; setup -0.317 ns, hold -0.118 ns fast, 685 slew misses at 0.9 ns, 210 open nets (fixed in the script, not yet rerun) | B1 `signoff` but drc, `scripts/eco_b_checks.tcl` (runs/revb_g6e.rst) |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
@@ -68,9 +75,12 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 21 minutes from a clean copy with an empty HOME and 4 flow threads (commit 36d8387). |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again; `ECO_INPUT=STAGE` starts `flow/eco.tcl` from another routed stage for a further round |
-| `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF, and the SDC of each mode |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks. Hours |
+| `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
+| `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
+| `make handoff` | Both revisions' views, each beside a copy of its GDS and netlist, and B's ECO script (doc/integration.rst) |
+| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks; then B's ECO, `signoff run signoff/lanarkite_ra_b.toml` and B's own checks. Hours |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, and the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores) |
+| `make own-checks-b`, `make eco-b-cases` | B's ECO share, hold cells, clock targets and scan shift on B's database; and the bad inputs that each of B's checks must fail on |
 
 `.ci/run` installs what CI uses and runs `make ci`.
 
@@ -78,10 +88,10 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface, design review, verification |
+| `doc/` | specification (`spec.rst`), interface, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated vectors and bad inputs for the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes, and the flow's own SDC |
+| `constraints/` | SDC for the `func` and `shift` modes, and the flow's own SDC, each with a revision B file (`_b`) that sources A's and tightens it |
 | `flow/` | Tcl flow: settings by stage, synthesis, floorplan, power grid, scan, placement, clock tree, routing, finishing |
 | `scripts/` | own checks and the bench runner |
 | `signoff/` | sign-off configuration, locked limits, the IR sources (generated by `scripts/power_sources.tcl`) and the pending list of open sign-off items |
