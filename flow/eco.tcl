@@ -189,6 +189,17 @@ dict for {name record} $removed {
     dict set dirty $net 1
   }
 }
+
+# Clock trunk nets are routed again without their wide rule. After G7's first ECO round, sign-off's
+# extraction found four of them (clock_pin_clk_net, clock_root_clk_net, clock_tap_clk_0_0_net,
+# clock_pin_ring_clk_net) in two unconnected pieces, where the same nets of G7's detailed route had
+# extracted whole.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    dict set dirty [$net getName] 1
+  }
+}
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]
