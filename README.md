@@ -6,60 +6,60 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout after global routing, run G6](runs/layout.png)
+![Layout of run G7E1](runs/g7e1_layout.png)
 
-The picture is run G6 after global routing, with its cells and supply straps: column W on the left
-(header memories, the input halves IB0 and IB1, and MD), the three coder tiles in column C, whose SRAMs
-meet in two walls, and the output logic in column E. The gaps in the 200 um channel between columns W and
-C are its soft placement blockages.
+The picture is run G7E1, the routed design after its ECO: column W on the left (header memories PS0, HB
+and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um between
+neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
+runs/g7_clock_tree.png.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
-with an ECO stage on the routed database (runs/third_full_pass.rst). Run G6F took run G6's converged
-route straight to GDS through the whole `signoff run`: drc, lvs, routing, ir, power, gatesim and equiv
-pass among 23 checks. Run G6E is the same route after the ECO stage, with every check but drc (its deck
-takes over two hours): 22 pass, and rtl, antenna (2 nets), slack, clocks and electrical fail. Each miss is
-listed in `signoff/pending` with its figure and cause. The main causes are the clock trees' detours round
-the SRAM walls, the clock gates' enables, the ECO's own hold buffers on long wires, and the rtl check's
-unmatched registers.
+with an ECO stage on the routed database. Its run of record is G7E1 (runs/fourth_full_pass.rst), the
+first with the region clock structure of doc/spec.rst ("Clock tree"), the synthesis that keeps every RTL
+register, and the gaps between coder SRAMs. The clock targets, port skew, rtl, crossings and antennas
+that G6E missed now pass, or nearly: clk insertion 1.64 to 2.28 ns at the slow corner (G6E: 2.16 to 3.88)
+with 0.641 ns of skew against 0.6. What remains is listed in `signoff/pending` with its figure and cause:
+setup and hold at a few dozen endpoints, slew misses on routed wires, four clock trunk nets that the ECO
+left in two pieces, one clock pin at 173 ps, and nine clock buffers over the fanout limit. A second ECO
+round on G7E1 (G7E2) was running at the end of this pass. No `make signoff` has yet run from a clean
+checkout.
 
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
 `flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
 configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B1
-applied it to G6E: it changed 330 of A's 95,791 instances (0.34%) and routed the touched nets, and it is
-not signed off either (runs/revb_g6e.rst). The chip team's notes for both revisions are in
-doc/integration.rst.
+applied it to G6E (runs/revb_g6e.rst): the frozen table and 21 checks pass, and it is not signed off.
+The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Run G6E is the run of record: RTL `c0b92cd`, flow `544f97e` (G6's stages up to the route from flow `8f86104`), outline 2330 by 1800 um (4,194,000 um2). drc comes from G6F, the same route before the ECO.
+Revision A's figures are from run G7E1 (RTL `c0b92cd`, synthesis `6f5c2aa`, flow commits in
+runs/fourth_full_pass.rst; whole `signoff run` from a copy of `bd8392d`, --record) unless the row names
+another run. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 2330 by 1800 um
+(4,194,000 um2).
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Throughput | 272 cycles a block | 269 | bench `test=workload`, commit `c3ad34f` |
-| Bench, coverage, mutants | pass | pass (27/30 and 20/20 mutants) | `signoff --only bench,coverage,mutants`, `7dd8965` |
-| Gate-level bench, equivalence, crossings, structure | pass | pass on the final netlist | G6E `signoff` |
-| Netlist against RTL (`rtl`) | pass | fail: 1,608 of 11,788 registers unmatched, through 171 without a partner | G6E `signoff` (G6F alike) |
-| Setup slack at placement, slow corner | -0.42 ns or better | +0.162 ns | G6 |
-| Setup and hold after the clock tree | 0 | +0.203 / +0.022 ns | G6 |
-| Setup and hold at global route (estimate) | 0 | -0.014 / -0.029 ns | G6 |
-| Clock insertion delay | 3.0 ns | 3.884 ns slow, 2.323 ns fast on routed wires (clk) | G6E final database, `scripts/clock_targets.tcl` |
-| Clock skew | 0.6 ns | clk 1.726 ns slow, 1.330 ns fast; ring_clk 1.574 ns slow on routed wires | G6E final database, `scripts/clock_targets.tcl` |
-| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | clk port skew 1.096 ns slow; 12 clock pins up to 561.6 ps at typical | G6E `signoff` |
-| Macro clock pin transition | 0.5 ns | 0.041 ns worst on estimated wires | G6 |
-| Hold cells (revision B) | under 10% of cell area | 2.11% of cell area | G6E final database, `scripts/clock_targets.tcl` |
-| Cells | about 32,000 (64,000 ceiling) | 66,942 after synthesis; 1.62 mm2 of cells at global route | G5 (`signoff` size); per unit in runs/first_synthesis.rst |
-| Utilization at RTL freeze | 54% | 54.4% | G3 after scan replacement |
-| Utilization of the final layout | | 63.7% | G6E final database, `scripts/clock_targets.tcl` |
-| Global route | no overflow | G6: 0 at the first route; the incremental routes after repair end congested (GRT-0115) | G6 |
-| Placement, grid, macros | pass | pass | G6E `signoff` |
-| Detailed routing, DRC, LVS | clean | routing and lvs pass on G6E; drc passes on G6F and was not run on G6E (the SRAMs' insides left to the kit) | G6E, G6F `signoff` |
-| Antennas | clean | 2 nets over the ratio after three rounds (G6F, with no round: 260) | G6E `signoff` |
-| Timing with extracted parasitics, both modes and corners | met | func setup -0.792 ns (113 endpoints, clock-gate enables), hold -0.010 ns fast (3); shift setup met, shift hold -0.366 ns (rst_n, 35); 345 slew and 7 capacitance misses at slow | G6E `signoff` |
-| Power and static IR drop | 3% per rail | 120.7 mW on the workload run (typical); drop 0.060% VDD, 0.0625% VSS | G6E `signoff` |
-| Revision B (60 ps hold, 0.9 ns transition, ECO) | 4% of instances, hold cells under 10%, setup met | 0.34% changed, hold cells 2.14%; setup -0.317 ns, hold -0.118 ns fast, 685 slew misses at 0.9 ns, 210 open nets (fixed in the script, not yet rerun) | B1 `signoff` but drc, `scripts/eco_b_checks.tcl` (runs/revb_g6e.rst) |
+| Target | Limit | Revision A | Revision B | Where |
+|---|---|---|---|---|
+| Throughput | 272 cycles a block | 269 | as A (same RTL) | bench `test=workload`, commit `c3ad34f` |
+| Bench, coverage, mutants | pass | bench and coverage pass | as A | G7E1 `signoff`; mutants 20/20 at `7dd8965` |
+| Equivalence, crossings, structure | pass | pass | equiv passes | G7E1, B1 `signoff` |
+| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | synthesis check at `050904c`; G7R2 `signoff` |
+| Clock insertion delay | 3.0 ns | 1.640 to 2.281 ns slow, 0.714 to 1.112 ns fast (clk); ring_clk under 1.01 ns | B1: 3.817 ns (G6E's tree) | `scripts/clock_targets.tcl` on G7E1 |
+| Clock skew | 0.6 ns | clk 0.641 ns slow (HB's clock pin 0.10 ns before the earliest register), 0.398 ns fast; ring_clk 0.057 ns | B1: 1.662 ns | `scripts/clock_targets.tcl` |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | B1: as G6E | G7E1 `signoff` |
+| Hold cells (revision B) | under 10% of cell area | | 2.14% | B1, `scripts/eco_b_checks.tcl` |
+| ECO size (revision B) | 4% of instances | | 0.34% (330 of 95,791) | B1, `scripts/eco_b_checks.tcl` |
+| Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,550 after synthesis (63,096 logic cells) | +210 | `signoff` size, synthesis at `050904c` |
+| Utilization at RTL freeze | 54% | 54.4% | | G3 after scan replacement |
+| Global route | no overflow | none at the first route, none after repair | | G7 |
+| Placement, grid, macros | pass | pass | pass | G7E1, B1 `signoff` |
+| Detailed routing, LVS, DRC | clean | see `signoff/pending` and runs/fourth_full_pass.rst | B1: 210 open nets (script fixed since) | G7E1 `signoff` |
+| Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E1 `signoff` |
+| Timing, both modes and corners | met | func setup -0.843 ns (39 endpoints, output sequencer); hold -0.142 ns fast (25, a coef_data input); shift hold -0.142 ns (as func) | setup -0.317 ns, hold -0.118 ns fast | G7E1, B1 `signoff` |
+| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 310 slew misses at slow (worst 1.632 ns), 1 capacitance (IB1 A_DOUT[51], 67.9 fF), 9 clock buffers over fanout 8 | 685 slew misses at 0.9 ns | G7E1, B1 `signoff` |
+| Power and static IR drop | 3% per rail | power passes | 120.6 mW, 0.060% | G7E1, B1 `signoff` |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
@@ -101,31 +101,29 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every miss of the run of record stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- The clock tree misses its targets on routed wires (clk skew 1.756 ns slow). The 784 um wide coder and
-  input SRAMs span their columns and block Metal1 to Metal4, so a vertical wire passes only in the
-  200 um W/C channel or at column C's east edge; clock nets detour through them by up to 3.7 mm
-  (runs/third_full_pass.rst). Letting clock nets use Metal2 and Metal3 changed nothing (study GX6). The
-  answer lies in the floorplan: a vertical gap through each macro wall, or tree buffers kept on their
-  sinks' side of a wall.
-- The ECO stage brought func hold from -0.400 to -0.010 ns and setup from -1.182 to -0.792 ns (G6F to
-  G6E), but its hold buffers went in after its repair_design and some drive long wires; the worst setup
-  is now at the coder clock gates' enables, which the gates at the roots of their branches check 2.7 ns
-  early.
-- The shift SDC now bounds only the handshake registers between the clocks (commit `ccd8569`), and
-  shift setup passes. The flow's own SDC, which runs clk at its functional period, could not take the
-  same bounds (no common period with ring_clk), so shift-only hold paths such as rst_n into the reset
-  synchronizer (-0.366 ns) are not seen by its repair.
+- The clock structure meets insertion delay everywhere and skew at the fast corner; at the slow corner
+  HB's clock pin arrives 0.10 ns before the earliest register on the routed wires, though the global
+  route's estimate put it within the lead. The ECO now pads the SRAM clock pins on extracted wires
+  (G7E2, not yet signed off). Clock guides are 1.19 times their half perimeters, and the 15 worst clock
+  nets run more than 200 um beyond theirs (trunk taps that reach both sides of the channel), against the
+  aim of about 100 um (runs/clock_structure.rst).
+- Sign-off's `clocks` group cannot run on a global-route database, since it extracts routed wires; the
+  tree is judged there by scripts/clock_targets.tcl on the route's guides instead.
+- The ECO's electrical repair after its hold repair stops with RSZ-0074 on nets that the hold repair
+  changed; the ECO therefore repairs the routed wires first and reports the later stop.
+- Shift-mode hold is repaired after the tree and after global routing, each in a session of its own,
+  since the shift constraints cannot be read beside the functional ones (the SDC helper refuses a second
+  reference-pin input delay, and a second mode crashed the parasitics estimator). The ECO has no
+  shift-mode repair.
 - The coder SRAMs in column C now stand 20 um apart. `make macro-edge-drc` finds no kit DRC marker
   within 5 um of their facing edges, where the abutted placement of G6 gives 1,288 M2.b at each edge
   (runs/coder_sram_edges.rst). Where G6F's 516 NW.b1 markers lay is not found, and that check leaves out
   the kit's extra rules.
-- The rtl check does not match 171 registers (counters of the coders' packers, the header encoder's
-  recoded state, the predictor's divider step, `u_ring_node.request_hold_address`); the synthesis steps
-  behind it are not yet found.
-- The design has about 66,000 cells against the planned 32,000; each coder is about 12,400
-  (runs/first_synthesis.rst).
-- The selection loop takes three registered cycles from the coders' lengths to the next start plane,
-  not the single cycle of the plan. The throughput target holds (doc/spec.rst, "The loop").
+- The cell count is the planned size corrected at the first synthesis (64,000 for three coders); the
+  requirements' 32,000 was the estimate before it.
+- The design review of the clock structure (doc/design_review.rst, C2 to C4) found two throughput cases
+  outside the workload run, with two coders and with bursts of large blocks, and the three-cycle
+  selection loop; they are open.
 - The VLC codeword tables are the project's own (generated by `model/gen_vlc_tables.py`), not those of
   ITU-T T.814. Their conformance is open.
 - `pkt_ready` reaches the output register bank through one gate and a mux, not through a mux alone.
