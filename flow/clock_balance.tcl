@@ -334,9 +334,10 @@ proc split_clock_fanout {limit master} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    # Antenna diodes are no load for the fanout limit and stay on the net they protect
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
         lappend loads $iterm
       }
     }
