@@ -59,3 +59,105 @@ Stages
        82 for setup, 28 for hold; shift-mode hold -0.101 ns before, +0.030 ns after
    * - Detailed route
      - 0 violations after 41 min
+   * - First ECO round (G7E1)
+     - extracted before: setup -0.604 ns, hold -0.069 ns; 127 slew repairs, 53 hold buffers; estimated
+       after: setup +0.057 ns, hold +0.050 ns; 622 nets routed again; antenna rounds of 148, 1 and 1
+       nets with 316, 13 and 3 diodes, then none
+
+Sign-off
+--------
+
+G7R2 ran every check but bench, coverage, mutants and drc on G7's route (``--only``, 47 min), and G7E1 the
+whole ``signoff run`` with ``--record`` on the first ECO round's GDS, from a copy of commit ``bd8392d``
+(checks still running when this record was written are marked so).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - G6E (stock tree)
+     - G7R2 (route)
+     - G7E1 (first ECO)
+   * - rtl
+     - 1,608 registers unmatched
+     - pass
+     - see the run's report
+   * - crossings
+     - pass
+     - fail: held request address not listed (now listed)
+     - pass
+   * - antenna
+     - 2 nets
+     - 143 nets (no round yet)
+     - 0 nets
+   * - slack, func setup slow
+     - -0.792 ns (113)
+     - -1.317 ns (111)
+     - -0.843 ns (39)
+   * - slack, func hold fast
+     - -0.010 ns (3)
+     - -0.063 ns (25)
+     - -0.142 ns (25)
+   * - slack, shift hold fast
+     - -0.366 ns (35, rst_n)
+     - -0.063 ns (25, as func)
+     - -0.142 ns (25, as func)
+   * - clocks, port skew
+     - 1.096 ns
+     - pass
+     - pass
+   * - clocks, slew at typical
+     - 561.6 ps (12 pins)
+     - 173.0 ps (1 pin)
+     - 173.5 ps (1 pin)
+   * - electrical, slew at slow
+     - 345 pins
+     - 572 pins
+     - 310 pins
+   * - electrical, fanout
+     - pass
+     - 9 clock buffers
+     - 9 clock buffers
+   * - routing, lvs
+     - pass
+     - pass
+     - 4 clock trunk nets open
+   * - clk insertion, slow (own)
+     - 2.158 to 3.884 ns
+     -
+     - 1.640 to 2.281 ns
+   * - clk skew, slow / fast (own)
+     - 1.726 / 1.330 ns
+     -
+     - 0.641 / 0.398 ns
+
+.. code-block:: text
+
+   FAIL  routing      4 of 7 items passed, 1881 s
+           fail opens: 4 of 93141 signal nets open: clock_tap_clk_0_0_net (...), clock_root_clk_net
+           (clock_tap_clk_0_0/A on Metal1 at 906.050 1464.545 um does not reach clock_root_clk/X), ...
+   FAIL  slack        23 of 31 items passed, 690 s
+           fail setup/func/slow_1p08V_125C: -0.84327 ns (at least 0), u_packet_builder.u_output_sequencer.
+           stage_coder[4]$_DFF_P_/Q to u_packet_builder.u_output_sequencer.chunk_data[167]$_DFFE_PP_/D;
+           39 of 24509 endpoints miss, by 9.491 ns in all
+
+The own checks on G7E1: scan shift passes on all 8 chains, the four-state reset check passes, and the
+clock targets pass but for clk skew at the slow corner (0.641 ns).
+
+What the first ECO round left, and the second
+---------------------------------------------
+
+- The four open nets are clock trunk nets with the wide rule that the ECO routed again; on G7's route
+  they were whole. The ECO now routes every net with a non-default rule again without it.
+- Nine root buffers of region trees drive 16 or 32 loads, against Liberty's fanout limit of 8: with
+  buffers every 300 um (150 um before the region structure), the tree builder's root drove all of a
+  small region's branches. Their loads are now split by location, after the tree and in the ECO. The
+  first attempt in the second ECO round also split three trunk taps, whose loads were mostly antenna
+  diodes; diodes are no longer counted or moved.
+- The electrical repair of the ECO ran only after the hold repair, where it stops on RSZ-0074, and 310
+  slew misses stayed. It now also runs first, on the routed wires.
+- HB's clock pin arrives 0.10 ns before the earliest register on the extracted wires and sets the skew
+  at 0.641 ns; the ECO now pads SRAM clock pins on the extracted wires (HB got one pad).
+
+G7E2 is the second ECO round with these changes (``flow/eco.tcl`` and ``flow/clock_balance.tcl`` at
+``0bcc83f`` and later), on G7E1's database.

@@ -180,6 +180,46 @@ the cause and fix for each run that decided something.
      - 24 router violations left after 64 passes
      - 330 of 95,791 instances changed (0.34%)
      - revb_g6e.rst
+   * - CK1, CK2
+     - ``c0b92cd``, G6E's netlist on the new floorplan
+     - clock tree and first global route (studies)
+     - +0.154 placed
+     -
+     -
+     - 0
+     -
+     -
+     - clock_structure.rst
+   * - G7
+     - ``c0b92cd``, synthesis ``6f5c2aa``
+     - synthesis to detailed route (flow ``70798a6`` to ``ba6e42c``)
+     - +0.050 at global route (estimated)
+     -
+     - +0.030 at global route (estimated)
+     - 0
+     - 0 router violations
+     - 1.134 after synthesis
+     - fourth_full_pass.rst
+   * - G7R2
+     - as G7
+     - G7's route finished without the ECO; sign-off but drc
+     - -1.317 extracted (sign-off)
+     - -41.89
+     - -0.063 fast
+     -
+     - routing and lvs pass; 143 antenna nets
+     -
+     - fourth_full_pass.rst
+   * - G7E1
+     - as G7
+     - first ECO round (flow ``9186263``), GDS; whole sign-off
+     - -0.843 extracted (sign-off)
+     - -9.49
+     - -0.142 fast (func and shift)
+     -
+     - 4 clock trunk nets open; 0 antenna nets
+     -
+     - fourth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
@@ -191,7 +231,7 @@ the cause and fix for each run that decided something.
      -
      - third_full_pass.rst
 
-G6E is the run of record for revision A, with every sign-off check but drc; G6F, the same route before the ECO, is the only whole sign-off so far and passed drc. G6 was the run of record before it. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+G7E1 is the run of record for revision A (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
