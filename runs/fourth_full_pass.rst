@@ -159,5 +159,5 @@ What the first ECO round left, and the second
 - HB's clock pin arrives 0.10 ns before the earliest register on the extracted wires and sets the skew
   at 0.641 ns; the ECO now pads SRAM clock pins on the extracted wires (HB got one pad).
 
-G7E2 is the second ECO round with these changes (``flow/eco.tcl`` and ``flow/clock_balance.tcl`` at
-``0bcc83f`` and later), on G7E1's database.
+G7E2 is the second ECO round with these changes (``flow/eco.tcl`` at ``789d449`` and ``flow/clock_balance.tcl``
+at ``952d779``), on G7E1's database.
