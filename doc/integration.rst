@@ -74,33 +74,28 @@ Clocks and port timing
 Port budgets count from the mean clock arrival at the block's registers, because the wavelet block and
 the assembler build their trees to the same latency. The chip's tree should therefore deliver ``clk`` to
 this block's pin earlier than to a neighbour's registers by the block's own mean arrival. The figures
-below are the mean arrivals that sign-off computed on run G6E, one corner at a time, with extracted
-parasitics.
+below are the mean rising arrivals at the registers and SRAM clock pins of run G7E1, on its extracted
+wires without derates (``scripts/clock_targets.tcl``). The typical corner was not measured on G7E1.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow (1.08 V, 125 C)
-     - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
-   * - ``clk``, mean arrival at the registers
-     - 2.724 ns
-     - 1.808 ns
-     - 1.284 ns
-   * - ``ring_clk``, mean arrival at the registers
-     - 1.230 ns
-     - 0.836 ns
-     - 0.606 ns
+   * - ``clk``, mean arrival
+     - 1.976 ns
+     - 0.887 ns
+   * - ``ring_clk``, mean arrival
+     - 0.984 ns
+     - 0.452 ns
 
-B1's sign-off gives the same means within 16 ps (``clk`` 2.723, 1.807 and 1.284 ns, ``ring_clk``
-1.214, 0.824 and 0.596 ns), since B keeps A's tree.
-
-The insertion delay of ``clk`` spreads from 2.158 to 3.884 ns at the slow corner (G6E final database,
-``scripts/clock_targets.tcl``), against the specification's 3.0 ns and 0.6 ns of skew. The registers on
-the port paths lie up to 1.096 ns from the mean at the slow corner (``coef_ready``'s register at
-3.82 ns). Both are open items of revision A (``signoff/pending``), and the port budgets below hold only
-with that skew inside them.
+The insertion delay of ``clk`` spreads from 1.640 to 2.281 ns at the slow corner and from 0.714 to
+1.112 ns at the fast one (G7E1), against the specification's 3.0 ns and 0.6 ns of skew; the 0.641 ns at
+the slow corner comes from HB's clock pin, 0.10 ns before the earliest register, and is an open item of
+revision A (``signoff/pending``). Sign-off's port skew check, which holds the port registers within
+0.5 ns of the mean, passes on G7E1. Revision B1 was run on G6E, whose tree was the stock one (``clk``
+2.158 to 3.884 ns), and keeps that tree.
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +263,13 @@ Neither revision is signed off yet.
      - What passed
      - What is open
    * - A
-     - G6E: RTL ``c0b92cd``, flow ``544f97e``
-     - 22 of the sign-off checks, among them routing, lvs, ir, power, equiv, crossings and gatesim; drc on
-       G6F, the same route before the ECO
-     - rtl, antenna (2 nets), slack (func setup -0.792 ns, hold -0.010 ns; shift hold -0.366 ns), clocks
-       and electrical; drc was not run on G6E. Each miss is in ``signoff/pending``
+     - G7E1: RTL ``c0b92cd``, synthesis ``6f5c2aa``, flow commits in runs/fourth_full_pass.rst
+     - design, bench, coverage, size, structure, crossings, equiv, gatesim, placement, macros, grid,
+       antenna (0 nets), power, corners, sdc, constrained, exceptions; port skew
+     - routing and lvs (4 clock trunk nets open after the ECO's reroute), parasitics (the same nets),
+       slack (func setup -0.843 ns, hold -0.142 ns fast), electrical (310 slew misses, 1 capacitance,
+       9 clock buffers over fanout 8), one clock pin at 173 ps, clk skew 0.641 ns slow. Each miss is in
+       ``signoff/pending``
    * - B
      - B1: G6E's database, ``flow/eco_b.tcl`` at commit ``54d0652`` (runs/revb_g6e.rst)
      - frozen (logic, clock tree, pins, outline and placement kept against G6E), equiv, crossings,

@@ -231,6 +231,7 @@ foreach clock {clk ring_clk} {
     set skew [expr {$latest - $earliest}]
     figure ${clock}_insertion_${corner}_ns [format %.3f $latest]
     figure ${clock}_skew_${corner}_ns [format %.3f $skew]
+    figure ${clock}_mean_${corner}_ns [format %.3f [expr {[tcl::mathop::+ {*}$times] * 1e9 / [llength $times]}]]
     judge ${clock}_insertion_${corner}_ns [expr {$latest <= $max_insertion_ns}] \
       [format "%d sinks, %.3f to %.3f ns (target %.1f ns)" [llength $times] $earliest $latest $max_insertion_ns]
     judge ${clock}_skew_${corner}_ns [expr {$skew <= $max_skew_ns}] \
