@@ -81,7 +81,7 @@ whole ``signoff run`` with ``--record`` on the first ECO round's GDS, from a cop
    * - rtl
      - 1,608 registers unmatched
      - pass
-     - see the run's report
+     - pass
    * - crossings
      - pass
      - fail: held request address not listed (now listed)

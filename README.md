@@ -43,9 +43,9 @@ another run. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 23
 | Target | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
 | Throughput | 272 cycles a block | 269 | as A (same RTL) | bench `test=workload`, commit `c3ad34f` |
-| Bench, coverage, mutants | pass | bench and coverage pass | as A | G7E1 `signoff`; mutants 20/20 at `7dd8965` |
+| Bench, coverage, mutants | pass | pass | as A | G7E1 `signoff` |
 | Equivalence, crossings, structure | pass | pass | equiv passes | G7E1, B1 `signoff` |
-| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | synthesis check at `050904c`; G7R2 `signoff` |
+| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | G7E1 `signoff` |
 | Clock insertion delay | 3.0 ns | 1.640 to 2.281 ns slow, 0.714 to 1.112 ns fast (clk); ring_clk under 1.01 ns | B1: 3.817 ns (G6E's tree) | `scripts/clock_targets.tcl` on G7E1 |
 | Clock skew | 0.6 ns | clk 0.641 ns slow (HB's clock pin 0.10 ns before the earliest register), 0.398 ns fast; ring_clk 0.057 ns | B1: 1.662 ns | `scripts/clock_targets.tcl` |
 | Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | B1: as G6E | G7E1 `signoff` |
@@ -59,7 +59,7 @@ another run. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 23
 | Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E1 `signoff` |
 | Timing, both modes and corners | met | func setup -0.843 ns (39 endpoints, output sequencer); hold -0.142 ns fast (25, a coef_data input); shift hold -0.142 ns (as func) | setup -0.317 ns, hold -0.118 ns fast | G7E1, B1 `signoff` |
 | Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 310 slew misses at slow (worst 1.632 ns), 1 capacitance (IB1 A_DOUT[51], 67.9 fF), 9 clock buffers over fanout 8 | 685 slew misses at 0.9 ns | G7E1, B1 `signoff` |
-| Power and static IR drop | 3% per rail | power passes | 120.6 mW, 0.060% | G7E1, B1 `signoff` |
+| Power and static IR drop | 3% per rail | power and ir pass | 120.6 mW, 0.060% | G7E1, B1 `signoff` |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
