@@ -186,18 +186,19 @@ also the clock gates' test enable. Chains 0 to 6 are clocked by ``clk`` and chai
    * - Chain
      - Clock
      - Flops
-   * - 0 to 4
+   * - 0 to 2
      - clk
-     - 1,644 each
-   * - 5, 6
+     - 1,668 each
+   * - 3 to 6
      - clk
-     - 1,643 each
+     - 1,667 each
    * - 7
      - ring_clk
-     - 223
+     - 231
 
-The lengths are from the flow's scan report of run G6E (``reports/scan_chains.txt``); revision B adds no
-flop. ``scripts/scan_shift_sim`` shifts a pattern through every chain of a final database.
+The lengths are from the flow's scan report of run G7 (``reports/scan_chains.txt``), whose synthesis
+keeps every RTL register; revision B adds no flop. ``scripts/scan_shift_sim`` shifts a pattern through
+every chain of a final database, and passed on all 8 chains of G7E1.
 
 Hand-off views
 --------------
