@@ -161,3 +161,11 @@ What the first ECO round left, and the second
 
 G7E2 is the second ECO round with these changes (``flow/eco.tcl`` at ``789d449`` and ``flow/clock_balance.tcl``
 at ``952d779``), on G7E1's database.
+
+Revision B on G7E1
+------------------
+
+``flow/eco_b.tcl`` (commit ``8017897``) was started on G7E1's final database at 4 threads (run B7). Its
+detailed route stopped after 48 minutes with "DRT-0206 checkConnectivity error" on
+``clock_pin_ring_clk_net``, one of the four clock trunk nets that G7E1 left open. B needs A's final
+database without those opens, so it waits for G7E2.
