@@ -8,7 +8,8 @@ global_connect
 check_supplies
 
 # A net named like an instance cannot be written to Verilog, where cells and wires share one name space.
-# The clock tree's taps, root and pads of G7 gave their output nets their own names.
+# In G7 the clock tree's taps, root and pads had output nets named like themselves; the tree now names
+# them apart, and this renames any other.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
