@@ -169,3 +169,76 @@ Revision B on G7E1
 detailed route stopped after 48 minutes with "DRT-0206 checkConnectivity error" on
 ``clock_pin_ring_clk_net``, one of the four clock trunk nets that G7E1 left open. B needs A's final
 database without those opens, so it waits for G7E2.
+
+G7E2: the second ECO round
+--------------------------
+
+The second round split nine clock root buffers over the fanout limit, padded HB's clock pin once,
+routed the clock trunk nets again without the wide rule, repaired 728 nets and needed one antenna round
+(10 nets, 19 diodes). Sign-off ran every check but drc, power, ir and the RTL-level ones (``--only``,
+from a copy of commit ``00a8cc6``, 30 min), and the own checks on its final database.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 154 s
+   FAIL  electrical   7 of 20 items passed, 354 s
+           fail slew/func/slow_1p08V_125C: 338 pins over; worst ANTENNA_332/A 3.352 ns (at most 1.2) ...
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout46156/X 517.2 fF (at most 300) ...
+   OPEN  slack        23 of 30 items passed, 370 s
+           fail setup/func/slow_1p08V_125C: -0.86313 ns (at least 0), u_selector.winner[0]$_SDFF_PP0_/Q to
+           u_selector.qualifies[13]$_DFF_P_/D; 22 of 24509 endpoints miss, by 3.685 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.17204 ns (at least 0), coef_data[30] to
+           u_input_buffer.port_data[30]$_DFF_P_/D; 36 of 24504 endpoints miss, by 2.36 ns in all
+   PASS  rtl          6 of 6 items passed, 1138 s
+   PASS  clk_insertion_slow_ns 11684 sinks, 1.930 to 2.478 ns (target 3.0 ns)
+   PASS  clk_skew_slow_ns (target 0.60 ns)
+   PASS  clk_insertion_fast_ns 11684 sinks, 0.872 to 1.253 ns (target 3.0 ns)
+
+The failures of routing, lvs, parasitics and electrical fanout in that run are only the pending rows
+that G7E1 had left and G7E2 no longer needs (routing opens and Min_Area, lvs opens, parasitics,
+fanout); those rows are gone from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - G7E1
+     - G7E2
+   * - routing, lvs, parasitics
+     - 4 clock trunk nets open
+     - pass
+   * - antenna
+     - 0 nets
+     - 0 nets
+   * - slack, func setup slow
+     - -0.843 ns (39)
+     - -0.863 ns (22)
+   * - slack, func hold fast
+     - -0.142 ns (25)
+     - -0.172 ns (36)
+   * - electrical, slew at slow
+     - 310 pins (worst 1.632 ns)
+     - 338 pins (worst 3.352 ns)
+   * - electrical, capacitance and fanout
+     - 1 pin; 9 clock buffers
+     - 2 pins; none
+   * - clocks, slew at typical
+     - 173.5 ps (1 pin)
+     - 173.5 ps (1 pin)
+   * - clk insertion and skew, slow (own)
+     - 1.640 to 2.281 ns, 0.641 ns
+     - 1.930 to 2.478 ns, 0.548 ns
+   * - clk skew, fast (own)
+     - 0.398 ns
+     - 0.381 ns
+   * - ring_clk skew, slow / fast (own)
+     - 0.057 / 0.071 ns
+     - 0.047 / 0.062 ns
+   * - scan shift (own)
+     - pass
+     - pass
+
+G7E2 passes the clock targets at every corner. The second ECO round made the slew misses worse: one
+buffer that its repair_design inserted (fanout46156) drives 517 fF, and the repair after the hold repair
+stopped on RSZ-0074 before it could mend it. Setup and hold each miss at a few dozen endpoints, on
+paths that the ECO's repair on estimated wires had closed (+0.062 ns setup, +0.050 ns hold).

@@ -220,6 +220,16 @@ the cause and fix for each run that decided something.
      - 4 clock trunk nets open; 0 antenna nets
      -
      - fourth_full_pass.rst
+   * - G7E2
+     - as G7
+     - second ECO round (flow ``789d449``, ``952d779``), GDS; sign-off but drc, power, ir
+     - -0.863 extracted (sign-off)
+     - -3.69
+     - -0.172 fast (func and shift)
+     -
+     - routing and lvs pass; 0 antenna nets
+     - 1.613
+     - fourth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
@@ -231,7 +241,7 @@ the cause and fix for each run that decided something.
      -
      - third_full_pass.rst
 
-G7E1 is the run of record for revision A (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+G7E2 is the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
