@@ -8,7 +8,7 @@ to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with
 
 ![Layout of run G7E1](runs/g7e1_layout.png)
 
-The picture is run G7E1, the routed design after its ECO: column W on the left (header memories PS0, HB
+The picture is run G7E1, the routed design after its first ECO round: column W on the left (header memories PS0, HB
 and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um between
 neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
 runs/g7_clock_tree.png.
@@ -17,15 +17,14 @@ The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change h
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
 **Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
-with an ECO stage on the routed database. Its run of record is G7E1 (runs/fourth_full_pass.rst), the
-first with the region clock structure of doc/spec.rst ("Clock tree"), the synthesis that keeps every RTL
-register, and the gaps between coder SRAMs. The clock targets, port skew, rtl, crossings and antennas
-that G6E missed now pass, or nearly: clk insertion 1.64 to 2.28 ns at the slow corner (G6E: 2.16 to 3.88)
-with 0.641 ns of skew against 0.6. What remains is listed in `signoff/pending` with its figure and cause:
-setup and hold at a few dozen endpoints, slew misses on routed wires, four clock trunk nets that the ECO
-left in two pieces, one clock pin at 173 ps, and nine clock buffers over the fanout limit. A second ECO
-round on G7E1 (G7E2) was running at the end of this pass. No `make signoff` has yet run from a clean
-checkout.
+with an ECO stage on the routed database. Its run of record is G7E2 (runs/fourth_full_pass.rst), the
+first run with the region clock structure of doc/spec.rst ("Clock tree"), the synthesis that keeps every
+RTL register and the gaps between coder SRAMs, after two ECO rounds. It passes the clock targets at every
+corner (clk 1.930 to 2.478 ns at the slow corner, 0.548 ns of skew; G6E had 2.16 to 3.88 ns and 1.73 ns),
+port skew, rtl, crossings, routing, lvs and antennas, which G6E missed. What remains is listed in
+`signoff/pending` with its figure and cause: setup (-0.863 ns) and hold (-0.172 ns fast) at a few dozen
+endpoints, 338 slew misses on routed wires, two capacitance misses and one clock pin at 173 ps. drc ran
+on G7E1, its first ECO round. No `make signoff` has yet run from a clean checkout.
 
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
 `flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
@@ -35,30 +34,31 @@ The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Revision A's figures are from run G7E1 (RTL `c0b92cd`, synthesis `6f5c2aa`, flow commits in
-runs/fourth_full_pass.rst; whole `signoff run` from a copy of `bd8392d`, --record) unless the row names
-another run. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 2330 by 1800 um
-(4,194,000 um2).
+Revision A's figures are from run G7E2 (RTL `c0b92cd`, synthesis `6f5c2aa`, flow commits in
+runs/fourth_full_pass.rst; `signoff run --only` every check but drc, power, ir and the RTL-level ones,
+from a copy of `00a8cc6`) and G7E1 (its first ECO round, whole `signoff run` with --record from a copy of
+`bd8392d`) as each row says. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 2330 by
+1800 um (4,194,000 um2).
 
 | Target | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
 | Throughput | 272 cycles a block | 269 | as A (same RTL) | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass | as A | G7E1 `signoff` |
-| Equivalence, crossings, structure | pass | pass | equiv passes | G7E1, B1 `signoff` |
-| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | G7E1 `signoff` |
-| Clock insertion delay | 3.0 ns | 1.640 to 2.281 ns slow, 0.714 to 1.112 ns fast (clk); ring_clk under 1.01 ns | B1: 3.817 ns (G6E's tree) | `scripts/clock_targets.tcl` on G7E1 |
-| Clock skew | 0.6 ns | clk 0.641 ns slow (HB's clock pin 0.10 ns before the earliest register), 0.398 ns fast; ring_clk 0.057 ns | B1: 1.662 ns | `scripts/clock_targets.tcl` |
-| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | B1: as G6E | G7E1 `signoff` |
+| Equivalence, crossings, structure, gate-level bench | pass | pass | equiv passes | G7E2 (gatesim G7E1), B1 `signoff` |
+| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | G7E2 `signoff` |
+| Clock insertion delay | 3.0 ns | clk 1.930 to 2.478 ns slow, 0.872 to 1.253 ns fast; ring_clk under 1.14 ns | B1: 3.817 ns (G6E's tree) | `scripts/clock_targets.tcl` on G7E2 |
+| Clock skew | 0.6 ns | clk 0.548 ns slow, 0.381 ns fast; ring_clk 0.047 ns slow, 0.062 ns fast | B1: 1.662 ns | `scripts/clock_targets.tcl` on G7E2 |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | B1: as G6E | G7E2 `signoff` |
 | Hold cells (revision B) | under 10% of cell area | | 2.14% | B1, `scripts/eco_b_checks.tcl` |
 | ECO size (revision B) | 4% of instances | | 0.34% (330 of 95,791) | B1, `scripts/eco_b_checks.tcl` |
 | Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,550 after synthesis (63,096 logic cells) | +210 | `signoff` size, synthesis at `050904c` |
 | Utilization at RTL freeze | 54% | 54.4% | | G3 after scan replacement |
 | Global route | no overflow | none at the first route, none after repair | | G7 |
-| Placement, grid, macros | pass | pass | pass | G7E1, B1 `signoff` |
-| Detailed routing, LVS, DRC | clean | see `signoff/pending` and runs/fourth_full_pass.rst | B1: 210 open nets (script fixed since) | G7E1 `signoff` |
-| Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E1 `signoff` |
-| Timing, both modes and corners | met | func setup -0.843 ns (39 endpoints, output sequencer); hold -0.142 ns fast (25, a coef_data input); shift hold -0.142 ns (as func) | setup -0.317 ns, hold -0.118 ns fast | G7E1, B1 `signoff` |
-| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 310 slew misses at slow (worst 1.632 ns), 1 capacitance (IB1 A_DOUT[51], 67.9 fF), 9 clock buffers over fanout 8 | 685 slew misses at 0.9 ns | G7E1, B1 `signoff` |
+| Placement, grid, macros | pass | pass | pass | G7E2, B1 `signoff` |
+| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1, see runs/fourth_full_pass.rst | B1: 210 open nets (script fixed since) | G7E2, G7E1 `signoff` |
+| Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E2 `signoff` |
+| Timing, both modes and corners | met | func setup -0.863 ns (22 endpoints, selector); hold -0.172 ns fast (36, a coef_data input); shift hold as func | setup -0.317 ns, hold -0.118 ns fast | G7E2, B1 `signoff` |
+| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 338 slew misses at slow (worst 3.352 ns), 2 capacitance (fanout46156 at 517 fF, IB1 A_DOUT[51] at 67.9 fF); fanout passes | 685 slew misses at 0.9 ns | G7E2, B1 `signoff` |
 | Power and static IR drop | 3% per rail | power and ir pass | 120.6 mW, 0.060% | G7E1, B1 `signoff` |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
@@ -101,12 +101,9 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every miss of the run of record stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- The clock structure meets insertion delay everywhere and skew at the fast corner; at the slow corner
-  HB's clock pin arrives 0.10 ns before the earliest register on the routed wires, though the global
-  route's estimate put it within the lead. The ECO now pads the SRAM clock pins on extracted wires
-  (G7E2, not yet signed off). Clock guides are 1.19 times their half perimeters, and the 15 worst clock
-  nets run more than 200 um beyond theirs (trunk taps that reach both sides of the channel), against the
-  aim of about 100 um (runs/clock_structure.rst).
+- The clock structure meets its targets on G7E2's routed wires. Clock guides are 1.19 times their half
+  perimeters, and the 15 worst clock nets run more than 200 um beyond theirs (trunk taps that reach both
+  sides of the channel), against the aim of about 100 um (runs/clock_structure.rst).
 - Sign-off's `clocks` group cannot run on a global-route database, since it extracts routed wires; the
   tree is judged there by scripts/clock_targets.tcl on the route's guides instead.
 - The ECO's electrical repair after its hold repair stops with RSZ-0074 on nets that the hold repair
