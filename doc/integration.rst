@@ -74,8 +74,8 @@ Clocks and port timing
 Port budgets count from the mean clock arrival at the block's registers, because the wavelet block and
 the assembler build their trees to the same latency. The chip's tree should therefore deliver ``clk`` to
 this block's pin earlier than to a neighbour's registers by the block's own mean arrival. The figures
-below are the mean rising arrivals at the registers and SRAM clock pins of run G7E1, on its extracted
-wires without derates (``scripts/clock_targets.tcl``). The typical corner was not measured on G7E1.
+below are the mean rising arrivals at the registers and SRAM clock pins of run G7E2, on its extracted
+wires without derates (``scripts/clock_targets.tcl``). The typical corner was not measured on G7E2.
 
 .. list-table::
    :header-rows: 1
@@ -84,18 +84,16 @@ wires without derates (``scripts/clock_targets.tcl``). The typical corner was no
      - Slow (1.08 V, 125 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``, mean arrival
-     - 1.976 ns
-     - 0.887 ns
+     - 2.176 ns
+     - 1.005 ns
    * - ``ring_clk``, mean arrival
-     - 0.984 ns
-     - 0.452 ns
+     - 1.116 ns
+     - 0.555 ns
 
-The insertion delay of ``clk`` spreads from 1.640 to 2.281 ns at the slow corner and from 0.714 to
-1.112 ns at the fast one (G7E1), against the specification's 3.0 ns and 0.6 ns of skew; the 0.641 ns at
-the slow corner comes from HB's clock pin, 0.10 ns before the earliest register, and is an open item of
-revision A (``signoff/pending``). Sign-off's port skew check, which holds the port registers within
-0.5 ns of the mean, passes on G7E1. Revision B1 was run on G6E, whose tree was the stock one (``clk``
-2.158 to 3.884 ns), and keeps that tree.
+The insertion delay of ``clk`` spreads from 1.930 to 2.478 ns at the slow corner and from 0.872 to
+1.253 ns at the fast one (G7E2), within the specification's 3.0 ns and 0.6 ns of skew. Sign-off's port
+skew check, which holds the port registers within 0.5 ns of the mean, passes on G7E2. Revision B1 was run
+on G6E, whose tree was the stock one (``clk`` 2.158 to 3.884 ns), and keeps that tree.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +262,13 @@ Neither revision is signed off yet.
      - What passed
      - What is open
    * - A
-     - G7E1: RTL ``c0b92cd``, synthesis ``6f5c2aa``, flow commits in runs/fourth_full_pass.rst
-     - design, bench, coverage, size, structure, crossings, equiv, gatesim, placement, macros, grid,
-       antenna (0 nets), power, corners, sdc, constrained, exceptions; port skew
-     - routing and lvs (4 clock trunk nets open after the ECO's reroute), parasitics (the same nets),
-       slack (func setup -0.843 ns, hold -0.142 ns fast), electrical (310 slew misses, 1 capacitance,
-       9 clock buffers over fanout 8), one clock pin at 173 ps, clk skew 0.641 ns slow. Each miss is in
-       ``signoff/pending``
+     - G7E2: RTL ``c0b92cd``, synthesis ``6f5c2aa``, flow commits in runs/fourth_full_pass.rst; G7E1,
+       its first ECO round, for the whole sign-off
+     - size, structure, crossings, equiv, rtl, placement, macros, grid, routing, lvs, parasitics,
+       antenna, sdc, constrained, exceptions, port skew, the clock targets and scan shift (G7E2);
+       design, bench, coverage, mutants, gatesim, power, ir and corners (G7E1)
+     - slack (func setup -0.863 ns, hold -0.172 ns fast), electrical (338 slew misses, 2 capacitance),
+       one clock pin at 173 ps; drc on G7E1. Each miss is in ``signoff/pending``
    * - B
      - B1: G6E's database, ``flow/eco_b.tcl`` at commit ``54d0652`` (runs/revb_g6e.rst)
      - frozen (logic, clock tree, pins, outline and placement kept against G6E), equiv, crossings,
