@@ -6,9 +6,9 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout of run G7E1](runs/g7e1_layout.png)
+![Layout of run G7E2](runs/g7e2_layout.png)
 
-The picture is run G7E1, the routed design after its first ECO round: column W on the left (header memories PS0, HB
+The picture is run G7E2, the routed design after its two ECO rounds: column W on the left (header memories PS0, HB
 and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um between
 neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
 runs/g7_clock_tree.png.
