@@ -8,9 +8,9 @@ to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with
 
 ![Layout of run G7E2](runs/g7e2_layout.png)
 
-The picture is run G7E2, the routed design after its two ECO rounds: column W on the left (header memories PS0, HB
-and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um between
-neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
+The picture is run G7E2, the routed design after its two ECO rounds: column W on the left (header memories
+PS0, HB and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um
+between neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
 runs/g7_clock_tree.png.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
