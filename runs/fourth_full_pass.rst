@@ -69,7 +69,7 @@ Sign-off
 
 G7R2 ran every check but bench, coverage, mutants and drc on G7's route (``--only``, 47 min), and G7E1 the
 whole ``signoff run`` with ``--record`` on the first ECO round's GDS, from a copy of commit ``bd8392d``
-(checks still running when this record was written are marked so).
+(runs/g7e1_signoff.txt).
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,11 @@ whole ``signoff run`` with ``--record`` on the first ECO round's GDS, from a cop
      - pass
      - pass
      - 4 clock trunk nets open
+   * - drc
+     - not run (G6F: pass)
+     - not run
+     - 1 M2.b at (158.88, 344.65) um; 5 M4.d and 5 M5.d on the open trunk nets; none at the coder SRAM
+       edges (2 h 5 min)
    * - clk insertion, slow (own)
      - 2.158 to 3.884 ns
      -

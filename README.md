@@ -55,7 +55,7 @@ from a copy of `00a8cc6`) and G7E1 (its first ECO round, whole `signoff run` wit
 | Utilization at RTL freeze | 54% | 54.4% | | G3 after scan replacement |
 | Global route | no overflow | none at the first route, none after repair | | G7 |
 | Placement, grid, macros | pass | pass | pass | G7E2, B1 `signoff` |
-| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1, see runs/fourth_full_pass.rst | B1: 210 open nets (script fixed since) | G7E2, G7E1 `signoff` |
+| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1: 1 M2.b in column W and 10 minimum-area markers on the trunk nets that G7E2 routed again, none at the coder SRAM edges | B1: 210 open nets (script fixed since) | G7E2, G7E1 `signoff` |
 | Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E2 `signoff` |
 | Timing, both modes and corners | met | func setup -0.863 ns (22 endpoints, selector); hold -0.172 ns fast (36, a coef_data input); shift hold as func | setup -0.317 ns, hold -0.118 ns fast | G7E2, B1 `signoff` |
 | Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 338 slew misses at slow (worst 3.352 ns), 2 capacitance (fanout46156 at 517 fF, IB1 A_DOUT[51] at 67.9 fF); fanout passes | 685 slew misses at 0.9 ns | G7E2, B1 `signoff` |
