@@ -247,3 +247,49 @@ G7E2 passes the clock targets at every corner. The second ECO round made the sle
 buffer that its repair_design inserted (fanout46156) drives 517 fF, and the repair after the hold repair
 stopped on RSZ-0074 before it could mend it. Setup and hold each miss at a few dozen endpoints, on
 paths that the ECO's repair on estimated wires had closed (+0.062 ns setup, +0.050 ns hold).
+
+Revision B on G7E2 (run B7)
+---------------------------
+
+``flow/eco_b.tcl`` (unchanged since ``8017897``; copy of ``00a8cc6``) ran on G7E2's final database at 6
+threads in 57 minutes, then B's finishing step and GDS. It changed 392 of A's 94,676 instances (222
+buffers added before its antenna rounds, 255 after, 137 resized, none removed or moved). Sign-off ran
+frozen, size, equiv, placement, routing, antenna, parasitics, slack, clocks, electrical, sdc and goals
+(runs/b7_signoff.txt), and B's own checks ran on its final database (runs/b7_checks.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A (G7E2)
+     - B (B7)
+   * - frozen (logic, clock tree, pins, outline, placement)
+     -
+     - pass
+   * - routing, antenna
+     - pass, 0 nets
+     - pass, 0 nets
+   * - func setup, slow
+     - -0.863 ns (22)
+     - -0.764 ns (10)
+   * - func hold, fast (hold uncertainty 40 / 60 ps)
+     - -0.172 ns (36)
+     - -0.031 ns (2)
+   * - slew misses at slow (limit 1.2 / 0.9 ns)
+     - 338
+     - 696
+   * - clock pins over 150 ps at typical
+     - 1
+     - 1
+   * - ECO share of A's instances (own, at most 4%)
+     -
+     - 0.41%
+   * - hold cells' share of cell area (own, under 10%)
+     - 0.74%
+     - 0.85%
+   * - clk insertion, slow; skew slow / fast (own)
+     - 1.930 to 2.478 ns; 0.548 / 0.381 ns
+     - 1.932 to 2.525 ns; 0.593 / 0.426 ns
+
+B's hold repair at both corners closed A's coef_data input misses. Its setup and slew misses are A's
+paths and wires, which B may buffer and resize but not move.

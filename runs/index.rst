@@ -230,6 +230,16 @@ the cause and fix for each run that decided something.
      - routing and lvs pass; 0 antenna nets
      - 1.613
      - fourth_full_pass.rst
+   * - B7
+     - as G7, G7E2's database, revision B
+     - B's ECO, GDS; sign-off of frozen, routing, slack, clocks, electrical and others
+     - -0.764 extracted (sign-off)
+     - -1.66
+     - -0.031 fast
+     -
+     - routing passes; 0 antenna nets
+     - 392 of 94,676 instances changed (0.41%)
+     - fourth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)

@@ -37,7 +37,7 @@ The integration notes for the chip team are in doc/integration.rst.
 Revision A's figures are from run G7E2 (RTL `c0b92cd`, synthesis `6f5c2aa`, flow commits in
 runs/fourth_full_pass.rst; `signoff run --only` every check but drc, power, ir and the RTL-level ones,
 from a copy of `00a8cc6`) and G7E1 (its first ECO round, whole `signoff run` with --record from a copy of
-`bd8392d`) as each row says. Revision B's are from run B1 on G6E (runs/revb_g6e.rst). Outline 2330 by
+`bd8392d`) as each row says. Revision B's are from run B7 on G7E2 (runs/fourth_full_pass.rst; B1 on G6E in runs/revb_g6e.rst). Outline 2330 by
 1800 um (4,194,000 um2).
 
 | Target | Limit | Revision A | Revision B | Where |
