@@ -28,9 +28,11 @@ on G7E1, its first ECO round. No `make signoff` has yet run from a clean checkou
 
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
 `flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
-configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B1
-applied it to G6E (runs/revb_g6e.rst): the frozen table and 21 checks pass, and it is not signed off.
-The integration notes for the chip team are in doc/integration.rst.
+configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B7
+applied it to G7E2: the frozen table, equiv, routing, antennas and B's own checks pass (0.41% of A's
+instances changed, hold cells 0.85% of the cell area, clock targets met), and setup, hold at two
+endpoints, slew against 0.9 ns and one clock pin miss (`signoff/pending`). It is not signed off. The
+integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
@@ -44,22 +46,22 @@ from a copy of `00a8cc6`) and G7E1 (its first ECO round, whole `signoff run` wit
 |---|---|---|---|---|
 | Throughput | 272 cycles a block | 269 | as A (same RTL) | bench `test=workload`, commit `c3ad34f` |
 | Bench, coverage, mutants | pass | pass | as A | G7E1 `signoff` |
-| Equivalence, crossings, structure, gate-level bench | pass | pass | equiv passes | G7E2 (gatesim G7E1), B1 `signoff` |
-| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | B1 on G6E: as G6E | G7E2 `signoff` |
-| Clock insertion delay | 3.0 ns | clk 1.930 to 2.478 ns slow, 0.872 to 1.253 ns fast; ring_clk under 1.14 ns | B1: 3.817 ns (G6E's tree) | `scripts/clock_targets.tcl` on G7E2 |
-| Clock skew | 0.6 ns | clk 0.548 ns slow, 0.381 ns fast; ring_clk 0.047 ns slow, 0.062 ns fast | B1: 1.662 ns | `scripts/clock_targets.tcl` on G7E2 |
-| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | B1: as G6E | G7E2 `signoff` |
-| Hold cells (revision B) | under 10% of cell area | | 2.14% | B1, `scripts/eco_b_checks.tcl` |
-| ECO size (revision B) | 4% of instances | | 0.34% (330 of 95,791) | B1, `scripts/eco_b_checks.tcl` |
-| Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,550 after synthesis (63,096 logic cells) | +210 | `signoff` size, synthesis at `050904c` |
+| Equivalence, crossings, structure, gate-level bench | pass | pass | equiv and frozen pass (others not run on B7) | G7E2 (gatesim G7E1), B7 `signoff` |
+| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | not run on B7 (A's registers kept) | G7E2 `signoff` |
+| Clock insertion delay | 3.0 ns | clk 1.930 to 2.478 ns slow, 0.872 to 1.253 ns fast; ring_clk under 1.14 ns | clk 1.932 to 2.525 ns slow | `scripts/clock_targets.tcl` on G7E2, `scripts/eco_b_checks.tcl` on B7 |
+| Clock skew | 0.6 ns | clk 0.548 ns slow, 0.381 ns fast; ring_clk 0.047 ns slow, 0.062 ns fast | clk 0.593 ns slow, 0.426 ns fast | as above |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | as A (173.6 ps) | G7E2, B7 `signoff` |
+| Hold cells (revision B) | under 10% of cell area | 0.74% | 0.85% | `scripts/clock_targets.tcl`, `scripts/eco_b_checks.tcl` |
+| ECO size (revision B) | 4% of instances | | 0.41% (392 of 94,676) | B7, `scripts/eco_b_checks.tcl` |
+| Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,550 after synthesis (63,096 logic cells) | as A, +255 buffers in the layout | `signoff` size, synthesis at `050904c` |
 | Utilization at RTL freeze | 54% | 54.4% | | G3 after scan replacement |
 | Global route | no overflow | none at the first route, none after repair | | G7 |
-| Placement, grid, macros | pass | pass | pass | G7E2, B1 `signoff` |
-| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1: 1 M2.b in column W and 10 minimum-area markers on the trunk nets that G7E2 routed again, none at the coder SRAM edges | B1: 210 open nets (script fixed since) | G7E2, G7E1 `signoff` |
-| Antennas | clean | 0 nets over the ratio | B1: 8 nets (no round run) | G7E2 `signoff` |
-| Timing, both modes and corners | met | func setup -0.863 ns (22 endpoints, selector); hold -0.172 ns fast (36, a coef_data input); shift hold as func | setup -0.317 ns, hold -0.118 ns fast | G7E2, B1 `signoff` |
-| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 338 slew misses at slow (worst 3.352 ns), 2 capacitance (fanout46156 at 517 fF, IB1 A_DOUT[51] at 67.9 fF); fanout passes | 685 slew misses at 0.9 ns | G7E2, B1 `signoff` |
-| Power and static IR drop | 3% per rail | power and ir pass | 120.6 mW, 0.060% | G7E1, B1 `signoff` |
+| Placement, grid, macros | pass | pass | placement passes | G7E2, B7 `signoff` |
+| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1: 1 M2.b in column W and 10 minimum-area markers on the trunk nets that G7E2 routed again, none at the coder SRAM edges | routing passes; lvs and drc not run | G7E2, G7E1, B7 `signoff` |
+| Antennas | clean | 0 nets over the ratio | 0 nets | G7E2, B7 `signoff` |
+| Timing, both modes and corners | met | func setup -0.863 ns (22 endpoints, selector); hold -0.172 ns fast (36, a coef_data input); shift hold as func | setup -0.764 ns (10), hold -0.031 ns fast (2) | G7E2, B7 `signoff` |
+| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 338 slew misses at slow (worst 3.352 ns), 2 capacitance (fanout46156 at 517 fF, IB1 A_DOUT[51] at 67.9 fF); fanout passes | 696 slew misses at 0.9 ns, 1 capacitance | G7E2, B7 `signoff` |
+| Power and static IR drop | 3% per rail | power and ir pass | not run on B7 (B1: 120.6 mW, 0.060%) | G7E1, B1 `signoff` |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
