@@ -270,14 +270,13 @@ Neither revision is signed off yet.
      - slack (func setup -0.863 ns, hold -0.172 ns fast), electrical (338 slew misses, 2 capacitance),
        one clock pin at 173 ps; drc on G7E1. Each miss is in ``signoff/pending``
    * - B
-     - B1: G6E's database, ``flow/eco_b.tcl`` at commit ``54d0652`` (runs/revb_g6e.rst)
-     - frozen (logic, clock tree, pins, outline and placement kept against G6E), equiv, crossings,
-       structure, macros, grid, placement, power, sdc, constrained, exceptions; ECO share 0.34% and hold
-       cells 2.14% (own check)
-     - routing and lvs (210 open nets of the ECO's new buffers, since fixed in the script but not
-       rerun; one net shorted to both supplies), antenna (8 nets, no antenna round), slack (func setup
-       -0.317 ns, hold -0.118 ns fast), electrical (685 slew misses at 0.9 ns), parasitics, and rtl and
-       clocks as A; drc not run. Each miss is in ``signoff/pending`` under ``lanarkite_ra_b``
+     - B7: G7E2's database, ``flow/eco_b.tcl`` as of ``8017897`` (runs/fourth_full_pass.rst)
+     - frozen (logic, clock tree, pins, outline and placement kept against G7E2), size, equiv, placement,
+       routing, antenna, parasitics, sdc; ECO share 0.41%, hold cells 0.85% and the clock targets (own
+       checks)
+     - slack (func setup -0.764 ns, hold -0.031 ns fast at 2 endpoints), electrical (696 slew misses at
+       0.9 ns, 1 capacitance), one clock pin at 174 ps; the other checks, drc and lvs among them, did not
+       run on B7. Each miss is in ``signoff/pending`` under ``lanarkite_ra_b``
 
 Revision A's flow is still being changed (clock tree, floorplan), so A's final database will come from a
 newer run. B is a script on whatever A's final database is (``ECO_B_BASE``, by default
