@@ -110,9 +110,9 @@ Every miss of the run of record stands in `signoff/pending` with its figure and 
   tree is judged there by scripts/clock_targets.tcl on the route's guides instead.
 - The ECO's electrical repair after its hold repair stops with RSZ-0074 on nets that the hold repair
   changed; the ECO therefore repairs the routed wires first and reports the later stop.
-- Shift-mode hold is repaired after the tree and after global routing, each in a session of its own,
-  since the shift constraints cannot be read beside the functional ones (the sign-off SDC procedures refuse a second
-  reference-pin input delay, and a second mode crashed the parasitics estimator). The ECO has no
+- Shift-mode hold is repaired after the tree and after global routing, each in a session of its own, since
+  the shift constraints cannot be read beside the functional ones (the sign-off SDC procedures refuse a
+  second reference-pin input delay, and a second mode crashed the parasitics estimator). The ECO has no
   shift-mode repair.
 - The coder SRAMs in column C now stand 20 um apart. `make macro-edge-drc` finds no kit DRC marker
   within 5 um of their facing edges, where the abutted placement of G6 gives 1,288 M2.b at each edge
