@@ -242,14 +242,30 @@ ci-flow: place
 	$(MAKE) floorplan-check
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb
 
-# Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks, for
-# revision A and then for revision B, the ECO on A's final database
+# Whole sign-off from a clean checkout: every stage to GDS, the command and the own checks for revision A,
+# and beside them B's ECO on A's final database, B's command and B's own checks; then the hand-off views.
+# Run as `make -j3 signoff`: A's sign-off starts once A's GDS exists, while B's ECO runs. Each revision's
+# output goes to its own log; the target fails if either revision fails.
 CONFIG_B := signoff/$(B_DESIGN).toml
+SIGNOFF_JOBS ?= 6
 
-signoff: views handoff
+.PHONY: signoff signoff-a signoff-b
+
+signoff-a: $(BUILD_DIR)/final.gds
+	@echo "signoff-a (log: $(BUILD_DIR)/signoff_a.log)"
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG_B) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-b || status=1; \
-	exit $$status
+	{ $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; } > $(BUILD_DIR)/signoff_a.log 2>&1; \
+	echo $$status > $(BUILD_DIR)/signoff_a.status
+
+signoff-b: $(B_BUILD_DIR)/final.gds
+	@echo "signoff-b (log: $(B_BUILD_DIR)/signoff_b.log)"
+	@status=0; \
+	{ $(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_B) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-b || status=1; } > $(B_BUILD_DIR)/signoff_b.log 2>&1; \
+	echo $$status > $(B_BUILD_DIR)/signoff_b.status
+
+signoff: signoff-a signoff-b handoff
+	@grep -h "^SIGNOFF " $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log
+	@grep -h "^\(PASS\|FAIL\)" $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log || true
+	@test "$$(cat $(BUILD_DIR)/signoff_a.status $(B_BUILD_DIR)/signoff_b.status)" = "$$(printf '0\n0')"

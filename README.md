@@ -80,7 +80,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make handoff` | Both revisions' views, each beside a copy of its GDS and netlist, and B's ECO script (doc/integration.rst) |
-| `make signoff` | Every stage to GDS and the views, then `signoff run signoff/lanarkite_ra.toml` and the own checks; then B's ECO, `signoff run signoff/lanarkite_ra_b.toml` and B's own checks. Hours |
+| `make -j3 signoff` | Every stage of A to GDS; then, side by side, `signoff run signoff/lanarkite_ra.toml` with A's own checks (log `build/lanarkite_ra/signoff_a.log`), and B's ECO on A's final database with `signoff run signoff/lanarkite_ra_b.toml` and B's own checks (log `build/lanarkite_ra_b/signoff_b.log`); the hand-off views of both. Fails if either revision fails. Hours |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, and the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores) |
 | `make own-checks-b`, `make eco-b-cases` | B's ECO share, hold cells, clock targets and scan shift on B's database; and the bad inputs that each of B's checks must fail on |
 
