@@ -14,7 +14,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS   := $(BUILD_DIR)/logs
 
 # Inputs of each stage, compared by content
-settings := $(sort $(wildcard flow/settings/*.tcl)) flow/common.tcl $(FLOW_OVERRIDE)
+settings := $(sort $(wildcard flow/settings/*.tcl)) flow/common.tcl flow/corner_rc.tcl $(FLOW_OVERRIDE)
 sdc      := constraints/func.sdc constraints/implementation.sdc
 synth_inputs       := flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl $(RTL_FILES) NUM_CODERS=$(NUM_CODERS)
 floorplan_inputs   := flow/floorplan.tcl $(settings) $(sdc)
@@ -25,7 +25,7 @@ cts_inputs         := flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl fl
 global_route_inputs := flow/global_route.tcl flow/route_balance.tcl flow/clock_balance.tcl $(settings) $(sdc)
 grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 detail_route_inputs := flow/detail_route.tcl $(settings)
-eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract.tcl $(settings) $(sdc)
+eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract_corners.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
 views_inputs       := flow/views.tcl flow/extract_corners.tcl $(settings) $(sdc) constraints/shift.sdc
 

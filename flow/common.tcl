@@ -22,10 +22,12 @@ proc read_liberty_corners {} {
   }
 }
 
+source flow/corner_rc.tcl
+
 proc read_stage {name} {
   read_liberty_corners
   read_db $::build_dir/$name.odb
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
 }
 
 proc read_constraints {} {

@@ -20,10 +20,15 @@ proc timing_line {label} {
   puts [format "%s: worst setup slack %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-# Extracted parasitics of the routed wires, from a session of its own (flow/extract.tcl)
-exec env EXTRACT_STAGE=$eco_input EXTRACT_SPEF=$build_dir/$eco_input.spef \
-  openroad -no_init -exit flow/extract.tcl > $build_dir/logs/6_eco_extract.log 2>@1
-read_spef $build_dir/$eco_input.spef
+# Extracted parasitics of the routed wires at each corner, from a session of its own, scaled by corner as
+# sign-off scales them (flow/extract_corners.tcl). Until G7E2 the ECO read one nominal extraction at both
+# corners: on G7E1's wires it saw setup at -0.177 ns and hold at +0.045 ns, where sign-off, with 12% more
+# capacitance at the slow corner and 12% less at the fast one, found -0.843 ns and -0.142 ns.
+exec env EXTRACT_ODB=$build_dir/$eco_input.odb EXTRACT_PREFIX=$build_dir/$eco_input \
+  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/6_eco_extract.log 2>@1
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
+}
 # Nets that a repair changes are estimated from their placement. With the routed source, repair_design
 # after a hold repair buffers along routes taken from the old wires and stops on a net that the hold
 # repair changed (RSZ-0074, seen in the ECO of revision B).
@@ -138,9 +143,11 @@ foreach line $clock_left {
   puts "  $line"
 }
 
-# The extraction here is one corner's, and in G6E three endpoints at the fast corner kept -0.010 ns at
-# sign-off after a repair to the flow's margin, so the ECO repairs hold to 20 ps more
-repair_timing -setup -setup_margin 0.0
+# In G6E three endpoints at the fast corner kept -0.010 ns at sign-off after a repair to the flow's margin, so
+# the ECO repairs hold to 20 ps more. The nets that a repair changes are timed on placement estimates and
+# routed afterwards with detours: G7E2's setup repair reached +0.062 ns on those estimates, so setup is
+# repaired to 50 ps.
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}]
 legalize
 source flow/hold_mend.tcl

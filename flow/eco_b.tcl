@@ -11,7 +11,7 @@ exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/6_eco_b_base \
 
 read_liberty_corners
 read_db $base_odb
-source $platform_dir/setRC.tcl
+set_corner_rc
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -7,12 +7,11 @@ read_db $::env(EXTRACT_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-# The rules file has one nominal model. Sign-off extracts the slow corner at maximum and the fast one at
-# minimum RC, about 11% either side of nominal, so the nominal extraction is scaled by as much. Each
-# adjust_rc scales the extraction as it came, not the previous adjustment.
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
+# The rules file has one nominal model. Sign-off scales the nominal extraction's capacitance by corner
+# (rc_cap_scale in flow/common.tcl: 1.12 slow, 0.88 fast) and keeps its resistance, and so does this
+# extraction. Each adjust_rc scales the extraction as it came, not the previous adjustment.
 foreach corner $corner_names {
-  adjust_rc -res_factor $rc_scale($corner) -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
+  set scale $rc_cap_scale($corner)
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $::env(EXTRACT_PREFIX)_$corner.spef
 }

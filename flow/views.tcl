@@ -33,7 +33,7 @@ foreach lib $liberty($corner) {
   read_liberty -corner $corner $lib
 }
 read_db $build_dir/7_final.odb
-source $platform_dir/setRC.tcl
+set_corner_rc
 
 # Abstract, parasitics and constraints
 if {$corner eq "typ"} {

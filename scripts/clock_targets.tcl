@@ -158,16 +158,23 @@ foreach net [$block getNets] {
     break
   }
 }
-source $platform_dir/setRC.tcl
+source flow/corner_rc.tcl
+set_corner_rc
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  # The extraction reaches the timer only through a SPEF.
-  write_spef $out_dir/design.spef
-  read_spef $out_dir/design.spef
+  # The extraction reaches the timer only through a SPEF, one for each corner with sign-off's capacitance
+  # scaling (flow/corner_rc.tcl). Each adjust_rc scales the extraction as it came.
+  foreach corner $corner_names {
+    adjust_rc -res_factor 1.0 -cc_factor $rc_cap_scale($corner) -gndc_factor $rc_cap_scale($corner)
+    write_spef $out_dir/design_$corner.spef
+  }
+  foreach corner $corner_names {
+    read_spef -corner $corner $out_dir/design_$corner.spef
+  }
 } elseif {[setting TARGETS_PARASITICS placement] eq "global_routing"} {
   # A global-route database is judged on its guides, against targets tightened by TARGETS_MARGIN_NS
   estimate_parasitics -global_routing
