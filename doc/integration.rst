@@ -245,9 +245,9 @@ floorplan need not change between the revisions.
 Each Liberty view is written in an OpenROAD session of its own, because with several corners loaded the
 fast view gets the slow corner's clock-to-output, which would hide hold misses at the chip level. The
 views are functional-mode models from the mode's SDC without its driving cells, since the chip's own
-drivers take their place. All three are timed on the nominal extraction, as A's flow has always done, so
-the slow view is slightly optimistic and the fast view slightly pessimistic against the corner SPEFs
-(11% more and less RC). The SPEF of each corner is there for a flat analysis of the chip.
+drivers take their place. All three are timed on the nominal extraction, so the slow view is slightly
+optimistic and the fast view slightly pessimistic against the corner SPEFs, whose capacitance is 12% above
+and below nominal as in sign-off. The SPEF of each corner is there for a flat analysis of the chip.
 
 What was signed off
 -------------------
