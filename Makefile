@@ -184,6 +184,11 @@ model:
 bench:
 	scripts/run_bench.sh
 
+# Groups of 2 KB and 0.3 KB blocks, measured as the workload run is, outside the sign-off bench
+.PHONY: burst
+burst:
+	BENCH_RUNS=+test=burst scripts/run_bench.sh
+
 # Own checks
 .PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc
 

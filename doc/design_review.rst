@@ -157,14 +157,16 @@ requirements alone, with the sink counts of study CK1. Rows C1 to C9 are that re
      - With two coders the measured block time is 290 cycles against 272, since a coder holding both halves
        stalls the block.
      - Serious
-     - None in this revision, which is built with three coders. A two-coder build misses the throughput.
-     - ``test=workload`` with NUM_CODERS = 2 (not run in this pass)
+     - None in this revision, which is built with three coders. A two-coder build misses the throughput:
+       290 cycles a block on the workload run and 363 on the burst run. Open.
+     - ``test=workload`` with NUM_CODERS = 2 (doc/verification.rst)
    * - C3
      - Four 2 KB blocks followed by six 0.3 KB blocks (mean under 1 KB) build an output backlog, and the
        eighth block of each group stalls: 314 cycles per block.
      - Serious
-     - Open. The workload run does not contain such bursts.
-     - a burst workload in the bench (not yet written)
+     - Open. Measured at 279 cycles a block with three coders (the review's estimate was 314), since coders
+       that sit out send some blocks at the next plane up.
+     - ``test=burst`` (``make burst``, doc/verification.rst)
    * - C4
      - The requirements fix the selection loop at one cycle, and the specification uses three, leaving one
        cycle of the 16-cycle allowance when lengths arrive 12 cycles after the last quad.

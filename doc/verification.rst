@@ -45,6 +45,9 @@ Bench runs
        0xFF bytes, MEL states 9 to 12, stuffer flushes
    * - ``test=predictor``
      - length-model rows with the top bits set, budgets just above and below a threshold
+   * - ``test=burst`` (``make burst``, outside the sign-off bench)
+     - groups of four 2 KB blocks and six 0.3 KB blocks (mean 982 bytes), eight groups; prints
+       ``FIGURE cycles_per_block`` and fails above 272
 
 Results
 -------
@@ -67,6 +70,34 @@ All figures are from ``signoff run signoff/lanarkite_ra.toml --only bench,covera
      - 27 of 30 caught (26 required)
    * - mutants, control draw
      - 20 of 20 caught, one more proved equivalent by the tool
+
+The burst run and a two-coder build are run on their own, outside the sign-off bench (commit of this
+section, Verilator, ``make burst`` and ``NUM_CODERS=2 BENCH_RUNS=+test=workload scripts/run_bench.sh``).
+Every output matches the model in both, and both miss the throughput limit, as design review rows C2 and
+C3 predicted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Coders
+     - Cycles per block (limit 272)
+   * - ``test=workload``
+     - 3
+     - 269
+   * - ``test=burst``
+     - 3
+     - 279 (groups 277 to 278); coders sat out 48 times, so the delivered mean was 882 bytes
+   * - ``test=workload``
+     - 2
+     - 290
+   * - ``test=burst``
+     - 2
+     - 363
+
+``tests/cases/burst/blocks_wrong_crc.hex`` is the burst case's expected output with every candidate CRC of
+block 24 inverted. Run with ``+records=blocks_wrong_crc.hex``, the bench reports the segment of block 24 as
+a miss, which shows that the burst run checks its outputs.
 
 Three mutants of the full draw survive, and none of them can change an output:
 

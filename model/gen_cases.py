@@ -6,7 +6,7 @@ import random
 import sys
 
 import lanarkite_model as lm
-from case_builder import Case, random_samples
+from case_builder import GENERATED_LINE, RECORD_WORDS, Case, random_samples
 
 CLASS_NORMAL = 0
 CLASS_GENEROUS = 1
@@ -374,6 +374,44 @@ def case_workload(vlc):
     assert mean < 1024, mean
     case.parameters[11] = 4          # first block of the measured part
     case.parameters[12] = 80         # block after it
+    return case
+
+
+def case_burst(vlc):
+    """Groups of four blocks of about 2 KB and six of about 0.3 KB, each won by its finest plane when no
+    coder sits out, so that the mean stays under 1 KB while the output falls behind during the large ones."""
+    config = new_config(10, 60000)
+    config.weights[CLASS_GENEROUS] = 2
+    case = Case("burst", config, seed=1111)
+    rng = case.rng
+    layout = precinct_layout([(2, 5)])
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 12)]
+    calibrate(config, CLASS_GENEROUS, training, vlc)
+
+    case.phase()
+    case.dummy()
+    for _ in range(8):
+        payloads = []
+        for _ in range(4):
+            payloads.append((32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 2000, tolerance=0.01)))
+        for _ in range(6):
+            payloads.append((32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 300, tolerance=0.05)))
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+
+    # finest plane wins, sizes as planned
+    assert all(r.selected == r.window[0] == 0 for r in results), [(r.selected, r.window) for r in results]
+    sizes = [r.charged for r in results]
+    large = [s for k, s in enumerate(sizes) if k % 10 < 4]
+    small = [s for k, s in enumerate(sizes) if k % 10 >= 4]
+    assert all(1950 <= s <= 2050 for s in large) and all(270 <= s <= 330 for s in small), sizes
+    assert sum(sizes) / len(sizes) < 1024, sum(sizes) / len(sizes)
+
+    case.parameters[11] = 10         # first block of the measured part
+    case.parameters[12] = 70         # block after it
+    case.parameters[13] = 10         # blocks in a group
     return case
 
 
@@ -832,9 +870,30 @@ def case_predictor(vlc):
     return case
 
 
-CASES = {"workload": case_workload, "edges": case_edges, "order": case_order, "budget": case_budget,
-         "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring, "framing": case_framing,
-         "coders": case_coders, "predictor": case_predictor}
+def write_wrong_crc(case, directory, name, block):
+    """The case's records with every candidate CRC of one block inverted. The bench must reject that
+    block's segment when it reads this file in place of blocks.hex."""
+    records = []
+    for result in case.results:
+        words = case.record_words(result)
+        if result.index == block:
+            for p in range(16):
+                if words[48 + 4 * p] & 1 << 30:
+                    words[49 + 4 * p] ^= 0xFFFFFFFF
+        records.extend(words)
+    with open(os.path.join(directory, name), "w") as handle:
+        handle.write(GENERATED_LINE + "\n")
+        handle.write(f"// {RECORD_WORDS} words per accepted block, block {block} with wrong CRCs\n")
+        for value in records:
+            handle.write(f"{value:08x}\n")
+
+
+CASES = {"workload": case_workload, "burst": case_burst, "edges": case_edges, "order": case_order,
+         "budget": case_budget, "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring,
+         "framing": case_framing, "coders": case_coders, "predictor": case_predictor}
+
+# records files that the bench must fail on, with the block whose CRCs are wrong
+WRONG_RECORDS = {"burst": ("blocks_wrong_crc.hex", 24)}
 
 
 def main():
@@ -847,6 +906,8 @@ def main():
     for name in args.cases:
         case = CASES[name](vlc)
         case.write(os.path.join(args.out, name))
+        if name in WRONG_RECORDS:
+            write_wrong_crc(case, os.path.join(args.out, name), *WRONG_RECORDS[name])
         print(f"{name}: {len(case.beats)} beats, {len(case.results)} blocks")
 
 

@@ -1,9 +1,11 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
+# BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder, and
+# NUM_CODERS sets the coder count of the design under test.
 set -eu
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
@@ -22,9 +24,15 @@ print("period=" + shlex.quote(str(period)))
 print("runs=" + shlex.quote("\n".join(bench["plusargs"])))
 PY
 . $build/lists.sh
+runs=${BENCH_RUNS:-$runs}
+
+defines=
+if [ -n "${NUM_CODERS:-}" ]; then
+  defines=+define+NUM_CODERS=$NUM_CODERS
+fi
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module $bench_top -Mdir $build/obj -o bench \
+  --top-module $bench_top -Mdir $build/obj -o bench $defines \
   $bench_files $rtl \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

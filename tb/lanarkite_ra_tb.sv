@@ -96,9 +96,15 @@ module lanarkite_ra_tb;
     .ring_out_data(ring_out_data)
   );
 
+  // A netlist has no parameters, so the coder count is set only when NUM_CODERS is defined.
+`ifdef NUM_CODERS
+  defparam dut.NUM_CODERS = `NUM_CODERS;
+`endif
+
   // case vectors
   string test_name;
   string case_dir;
+  string records_file;
   logic [103:0] beats [MAX_BEATS];
   logic [31:0] records [MAX_RECORDS * RECORD_WORDS];
   logic [39:0] ring_config [1024];
@@ -1173,11 +1179,28 @@ module lanarkite_ra_tb;
 
   // runs
 
-  task automatic run_workload();
+  // mean cycles per block from the first beat of one block to that of a later one, and a note per group
+  task automatic report_throughput(input int group);
     int first_block;
     int stop_block;
     longint span;
     int per_block;
+    first_block = int'(meta[11]);
+    stop_block = int'(meta[12]);
+    span = first_beat_cycle[rec(stop_block, 5)] - first_beat_cycle[rec(first_block, 5)];
+    per_block = int'((span + stop_block - first_block - 1) / (stop_block - first_block));
+    for (int b = group; b + group < block_count; b += group) begin
+      longint bytes;
+      bytes = 0;
+      for (int k = b; k < b + group; k++) bytes += resolved_length[k];
+      $display("NOTE blocks %0d..%0d: %0d cycles per block, %0d bytes per block", b, b + group - 1,
+               (first_beat_cycle[rec(b + group, 5)] - first_beat_cycle[rec(b, 5)]) / group, bytes / group);
+    end
+    $display("FIGURE cycles_per_block %0d", per_block);
+    if (per_block > 272) miss($sformatf("%0d cycles per block in the steady part, limit 272", per_block));
+  endtask
+
+  task automatic run_workload();
     gap_percent = 0;
     drive_phase(0);
     fork
@@ -1196,19 +1219,17 @@ module lanarkite_ra_tb;
       end
     join
     wait_output(block_count, 200000, "workload");
-    first_block = int'(meta[11]);
-    stop_block = int'(meta[12]);
-    span = first_beat_cycle[rec(stop_block, 5)] - first_beat_cycle[rec(first_block, 5)];
-    per_block = int'((span + stop_block - first_block - 1) / (stop_block - first_block));
-    for (int b = 16; b + 16 < block_count; b += 16) begin
-      longint bytes;
-      bytes = 0;
-      for (int k = b; k < b + 16; k++) bytes += resolved_length[k];
-      $display("NOTE blocks %0d..%0d: %0d cycles per block, %0d bytes per block", b, b + 15,
-               (first_beat_cycle[rec(b + 16, 5)] - first_beat_cycle[rec(b, 5)]) / 16, bytes / 16);
-    end
-    $display("FIGURE cycles_per_block %0d", per_block);
-    if (per_block > 272) miss($sformatf("%0d cycles per block in the steady part, limit 272", per_block));
+    report_throughput(16);
+    check_counters(1'b1);
+    reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
+  endtask
+
+  // groups of large and small blocks at the full output rate, measured as the workload is
+  task automatic run_burst();
+    gap_percent = 0;
+    drive_phase(0);
+    wait_output(block_count, 200000, "burst");
+    report_throughput(int'(meta[13]));
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
@@ -1685,6 +1706,10 @@ module lanarkite_ra_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case_dir = {"tests/cases/", test_name, "/"};
+
+    // +records= names another records file of the case, such as one with a wrong CRC that must fail
+    if (!$value$plusargs("records=%s", records_file)) records_file = "blocks.hex";
+
     lfsr = 32'h1F2E_3D4C;
     for (int i = 0; i < test_name.len(); i++) lfsr = lfsr * 33 + 32'(test_name[i]);
     $readmemh({case_dir, "meta.hex"}, meta);
@@ -1702,7 +1727,7 @@ module lanarkite_ra_tb;
       $finish;
     end
     $readmemh({case_dir, "beats.hex"}, beats, 0, beat_count - 1);
-    $readmemh({case_dir, "blocks.hex"}, records, 0, block_count * RECORD_WORDS - 1);
+    $readmemh({case_dir, records_file}, records, 0, block_count * RECORD_WORDS - 1);
     $readmemh({case_dir, "ring.hex"}, ring_config, 0, config_count - 1);
     begin
       int n;
@@ -1738,6 +1763,7 @@ module lanarkite_ra_tb;
 
     case (test_name)
       "workload": run_workload();
+      "burst": run_burst();
       "edges", "coders", "predictor": run_exact();
       "order": run_order();
       "budget": run_budget();
