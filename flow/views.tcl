@@ -28,6 +28,8 @@ if {$corner in {func shift}} {
   exit
 }
 
+# This session holds only the view's corner, so the wire values are set for that corner alone
+set corner_names [list $corner]
 define_corners $corner
 foreach lib $liberty($corner) {
   read_liberty -corner $corner $lib
