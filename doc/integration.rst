@@ -74,8 +74,9 @@ Clocks and port timing
 Port budgets count from the mean clock arrival at the block's registers, because the wavelet block and
 the assembler build their trees to the same latency. The chip's tree should therefore deliver ``clk`` to
 this block's pin earlier than to a neighbour's registers by the block's own mean arrival. The figures
-below are the mean rising arrivals at the registers and SRAM clock pins of run G7E2, on its extracted
-wires without derates (``scripts/clock_targets.tcl``). The typical corner was not measured on G7E2.
+below are the mean rising arrivals at the registers and SRAM clock pins of run G8, on its extracted
+wires with sign-off's capacitance by corner and without derates (``scripts/clock_targets.tcl``). The
+typical corner was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -84,16 +85,16 @@ wires without derates (``scripts/clock_targets.tcl``). The typical corner was no
      - Slow (1.08 V, 125 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``, mean arrival
-     - 2.176 ns
-     - 1.005 ns
+     - 2.028 ns
+     - 0.891 ns
    * - ``ring_clk``, mean arrival
-     - 1.116 ns
-     - 0.555 ns
+     - 1.142 ns
+     - 0.550 ns
 
-The insertion delay of ``clk`` spreads from 1.930 to 2.478 ns at the slow corner and from 0.872 to
-1.253 ns at the fast one (G7E2), within the specification's 3.0 ns and 0.6 ns of skew. Sign-off's port
-skew check, which holds the port registers within 0.5 ns of the mean, passes on G7E2. Revision B1 was run
-on G6E, whose tree was the stock one (``clk`` 2.158 to 3.884 ns), and keeps that tree.
+The insertion delay of ``clk`` spreads from 1.716 to 2.318 ns at the slow corner and from 0.752 to
+1.009 ns at the fast one (G8). That is within the specification's 3.0 ns, and 2 ps over its 0.6 ns of
+skew at the slow corner. Sign-off's port skew check, which holds the port registers within 0.5 ns of the
+mean, passes on G8. Revision B keeps A's tree.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +253,8 @@ and below nominal as in sign-off. The SPEF of each corner is there for a flat an
 What was signed off
 -------------------
 
-Neither revision is signed off yet.
+Neither revision is signed off. Release 1.0 is marked in the README at the commit that records run G8,
+the first ``make -j3 signoff`` from a clean checkout (runs/fifth_full_pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +264,20 @@ Neither revision is signed off yet.
      - What passed
      - What is open
    * - A
-     - G7E2: RTL ``c0b92cd``, synthesis ``6f5c2aa``, flow commits in runs/fourth_full_pass.rst; G7E1,
-       its first ECO round, for the whole sign-off
-     - size, structure, crossings, equiv, rtl, placement, macros, grid, routing, lvs, parasitics,
-       antenna, sdc, constrained, exceptions, port skew, the clock targets and scan shift (G7E2);
-       design, bench, coverage, mutants, gatesim, power, ir and corners (G7E1)
-     - slack (func setup -0.863 ns, hold -0.172 ns fast), electrical (338 slew misses, 2 capacitance),
-       one clock pin at 173 ps; drc on G7E1. Each miss is in ``signoff/pending``
+     - G8: ``make -j3 signoff`` from a clean checkout of ``dd1bf0d`` (views script of ``e9bf00d``); RTL
+       ``c0b92cd``, synthesis ``6f5c2aa``
+     - design, size, structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, placement,
+       macros, grid, routing, drc, lvs, antenna, parasitics, corners, power, ir, sdc, constrained,
+       exceptions, goals, port skew and clock slew; hold in both modes at every corner; scan shift and the
+       four-state reset check (own checks)
+     - func setup -0.405 ns at 4 endpoints; 87 slew misses at the slow corner; clk skew 0.602 ns at the
+       slow corner (own check). Each is in ``signoff/pending``
    * - B
-     - B7: G7E2's database, ``flow/eco_b.tcl`` as of ``8017897`` (runs/fourth_full_pass.rst)
-     - frozen (logic, clock tree, pins, outline and placement kept against G7E2), size, equiv, placement,
-       routing, antenna, parasitics, sdc; ECO share 0.41%, hold cells 0.85% and the clock targets (own
-       checks)
-     - slack (func setup -0.764 ns, hold -0.031 ns fast at 2 endpoints), electrical (696 slew misses at
-       0.9 ns, 1 capacitance), one clock pin at 174 ps; the other checks, drc and lvs among them, did not
-       run on B7. Each miss is in ``signoff/pending`` under ``lanarkite_ra_b``
+     - B8: ``flow/eco_b.tcl`` of ``dd1bf0d`` on G8's database, within the same run
+     - frozen (logic, clock tree, pins, outline and placement kept against G8), hold with 60 ps at every
+       corner, and 23 other checks of the command, lvs among them; drc and the own checks had not finished at this commit
+     - func setup -0.680 ns at 7 endpoints; 454 slew misses against 0.9 ns at the slow corner. Each is in
+       ``signoff/pending`` under ``lanarkite_ra_b``
 
-Revision A's flow is still being changed (clock tree, floorplan), so A's final database will come from a
-newer run. B is a script on whatever A's final database is (``ECO_B_BASE``, by default
-``build/lanarkite_ra/7_final.odb``), so ``make signoff`` rebuilds A and then applies B's ECO to it.
+B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkite_ra/7_final.odb``), so
+``make signoff`` rebuilds A and then applies B's ECO to it.

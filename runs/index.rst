@@ -240,6 +240,47 @@ the cause and fix for each run that decided something.
      - routing passes; 0 antenna nets
      - 392 of 94,676 instances changed (0.41%)
      - fourth_full_pass.rst
+   * - G7E3
+     - as G7
+     - ECO of ``dd1bf0d`` (capacitance by corner) on G7's route, GDS; sign-off but drc, power, ir and the
+       RTL-level ones
+     - -0.948 extracted (sign-off)
+     - -7.15
+     - -0.049 fast
+     -
+     - routing and lvs pass; 0 antenna nets
+     -
+     - fifth_full_pass.rst
+   * - G8
+     - ``c0b92cd`` (synthesis ``6f5c2aa``)
+     - ``make -j3 signoff`` from a clean checkout of ``dd1bf0d``: GDS, whole sign-off, own checks
+     - -0.405 extracted (sign-off)
+     - -1.47
+     - +0.029 fast (met)
+     - 0
+     - 0 (drc, routing, lvs pass)
+     - 1.621
+     - fifth_full_pass.rst
+   * - G8E2
+     - as G8
+     - second ECO round on G8's result, GDS; sign-off stopped
+     - -1.53 on nominal wires (finishing step)
+     -
+     - +0.039
+     -
+     -
+     -
+     - fifth_full_pass.rst
+   * - B8
+     - as G8, G8's database, revision B
+     - B's ECO within G8's ``make signoff``, GDS; whole sign-off of B, own checks
+     - -0.680 extracted (sign-off)
+     - -3.17
+     - met with 60 ps of uncertainty
+     -
+     - routing and lvs pass; drc not yet finished
+     - 234 of 95,200 instances changed (0.25%)
+     - fifth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
@@ -251,7 +292,7 @@ the cause and fix for each run that decided something.
      -
      - third_full_pass.rst
 
-G7E2 is the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+G8 is the run of record for both revisions: the first ``make signoff`` from a clean checkout, with B8 as its revision B (runs/fifth_full_pass.rst). Before it, G7E2 was the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,

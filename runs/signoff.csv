@@ -1,15 +1,15 @@
 name,figure,value
 lanarkite_ra,bench_cycles_per_block,269
-lanarkite_ra,cell_area_um2,1.61051e+06
+lanarkite_ra,cell_area_um2,1.6211e+06
 lanarkite_ra,core_area_um2,4.10352e+06
 lanarkite_ra,die_area_um2,4.194e+06
 lanarkite_ra,excepted_endpoints,354
 lanarkite_ra,exceptions,13
-lanarkite_ra,hold_slack_ns,-0.142243
+lanarkite_ra,hold_slack_ns,0.029271
 lanarkite_ra,max_delays_ns,8
 lanarkite_ra,period_ns,8.47
-lanarkite_ra,power_mw,111.777
-lanarkite_ra,setup_slack_ns,-0.843275
+lanarkite_ra,power_mw,112.107
+lanarkite_ra,setup_slack_ns,-0.404602
 lanarkite_ra,synth_cells,67538
-lanarkite_ra,timed_endpoints,61072
-lanarkite_ra,wire_length_um,5.38971e+06
+lanarkite_ra,timed_endpoints,61063
+lanarkite_ra,wire_length_um,5.49102e+06

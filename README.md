@@ -6,62 +6,63 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout of run G7E2](runs/g7e2_layout.png)
+![Layout of run G8](runs/g8_layout.png)
 
-The picture is run G7E2, the routed design after its two ECO rounds: column W on the left (header memories
-PS0, HB and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in column C with 20 um
-between neighbouring coders' SRAMs, and the output logic in column E. The clock tree is drawn in
-runs/g7_clock_tree.png.
+The picture is run G8, the routed design from `make -j3 signoff` in a clean checkout: column W on the
+left (header memories PS0, HB and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in
+column C with 20 um between neighbouring coders' SRAMs, and the output logic in column E. The clock tree
+is drawn in runs/g7_clock_tree.png.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
 reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
 
-**Status: not signed off.** Revision A has RTL, testbench, constraints and a flow from synthesis to GDS
-with an ECO stage on the routed database. Its run of record is G7E2 (runs/fourth_full_pass.rst), the
-first run with the region clock structure of doc/spec.rst ("Clock tree"), the synthesis that keeps every
-RTL register and the gaps between coder SRAMs, after two ECO rounds. It passes the clock targets at every
-corner (clk 1.930 to 2.478 ns at the slow corner, 0.548 ns of skew; G6E had 2.16 to 3.88 ns and 1.73 ns),
-port skew, rtl, crossings, routing, lvs and antennas, which G6E missed. What remains is listed in
-`signoff/pending` with its figure and cause: setup (-0.863 ns) and hold (-0.172 ns fast) at a few dozen
-endpoints, 338 slew misses on routed wires, two capacitance misses and one clock pin at 173 ps. drc ran
-on G7E1, its first ECO round. No `make signoff` has yet run from a clean checkout.
+**Status: not signed off.** Run G8 is the record of both revisions (runs/fifth_full_pass.rst): `make -j3
+signoff` from a clean checkout of `dd1bf0d` with an empty build folder. Its views stage stopped on a fault
+of that commit's views script, which was mended in `e9bf00d`; B's finishing step, B's sign-off and the
+views were then completed with make in the same folder. Later commits change only the testbench's extra
+burst run (outside the sign-off bench), documents and records. Release 1.0 is marked here once B's sign-off in G8 has ended.
+
+Revision A passes 24 of the command's checks on G8, among them lvs, rtl, ir, and hold in both modes at
+every corner. The kit's DRC deck finds no marker and no clock pin is over the slew limit; the command
+failed drc and clocks only on rows of the previous pending list that no longer fail. A misses setup by
+0.405 ns at four endpoints of the selection loop and the slew limit at 87 pins at the slow corner, both
+behind long routed nets whose drivers are already the largest buffer, and its own clock-target check
+misses clk skew at the slow corner by 2 ps (0.602 ns). These items have had four attempts each, and stand
+in `signoff/pending` with their causes.
 
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
 `flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
-configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's final database). Run B7
-applied it to G7E2: the frozen table, equiv, routing, antennas and B's own checks pass (0.41% of A's
-instances changed, hold cells 0.85% of the cell area, clock targets met), and setup, hold at two
-endpoints, slew against 0.9 ns and one clock pin miss (`signoff/pending`). It is not signed off. The
-integration notes for the chip team are in doc/integration.rst.
+configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's database). On G8 it changed
+0.25% of A's instances and passes hold with 60 ps at every corner, the frozen table and 23 further
+checks of the command, lvs among them (drc and B's own checks had not finished at this commit). It misses setup by 0.680 ns at seven endpoints and the 0.9 ns slew limit at 454 pins (`signoff/pending`), so
+it is not signed off either. The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
-Revision A's figures are from run G7E2 (RTL `c0b92cd`, synthesis `6f5c2aa`, flow commits in
-runs/fourth_full_pass.rst; `signoff run --only` every check but drc, power, ir and the RTL-level ones,
-from a copy of `00a8cc6`) and G7E1 (its first ECO round, whole `signoff run` with --record from a copy of
-`bd8392d`) as each row says. Revision B's are from run B7 on G7E2 (runs/fourth_full_pass.rst; B1 on G6E in runs/revb_g6e.rst). Outline 2330 by
-1800 um (4,194,000 um2).
+Both revisions' figures are from run G8 (runs/fifth_full_pass.rst, `build/lanarkite_ra/signoff_a.log`
+and `build/lanarkite_ra_b/signoff_b.log` of that run, excerpts in runs/g8_signoff.txt and
+runs/g8_b_signoff.txt). Outline 2330 by 1800 um (4,194,000 um2).
 
 | Target | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
-| Throughput | 272 cycles a block | 269 | as A (same RTL) | bench `test=workload`, commit `c3ad34f` |
-| Bench, coverage, mutants | pass | pass | as A | G7E1 `signoff` |
-| Equivalence, crossings, structure, gate-level bench | pass | pass | equiv and frozen pass (others not run on B7) | G7E2 (gatesim G7E1), B7 `signoff` |
-| Netlist against RTL (`rtl`) | pass | all 11,903 registers matched | not run on B7 (A's registers kept) | G7E2 `signoff` |
-| Clock insertion delay | 3.0 ns | clk 1.930 to 2.478 ns slow, 0.872 to 1.253 ns fast; ring_clk under 1.14 ns | clk 1.932 to 2.525 ns slow | `scripts/clock_targets.tcl` on G7E2, `scripts/eco_b_checks.tcl` on B7 |
-| Clock skew | 0.6 ns | clk 0.548 ns slow, 0.381 ns fast; ring_clk 0.047 ns slow, 0.062 ns fast | clk 0.593 ns slow, 0.426 ns fast | as above |
-| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | port skew passes; 1 clock pin at 173 ps at typical | as A (173.6 ps) | G7E2, B7 `signoff` |
-| Hold cells (revision B) | under 10% of cell area | 0.74% | 0.85% | `scripts/clock_targets.tcl`, `scripts/eco_b_checks.tcl` |
-| ECO size (revision B) | 4% of instances | | 0.41% (392 of 94,676) | B7, `scripts/eco_b_checks.tcl` |
-| Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,550 after synthesis (63,096 logic cells) | as A, +255 buffers in the layout | `signoff` size, synthesis at `050904c` |
-| Utilization at RTL freeze | 54% | 54.4% | | G3 after scan replacement |
-| Global route | no overflow | none at the first route, none after repair | | G7 |
-| Placement, grid, macros | pass | pass | placement passes | G7E2, B7 `signoff` |
-| Detailed routing, LVS, DRC | clean | routing and lvs pass (G7E2); drc on G7E1: 1 M2.b in column W and 10 minimum-area markers on the trunk nets that G7E2 routed again, none at the coder SRAM edges | routing passes; lvs and drc not run | G7E2, G7E1, B7 `signoff` |
-| Antennas | clean | 0 nets over the ratio | 0 nets | G7E2, B7 `signoff` |
-| Timing, both modes and corners | met | func setup -0.863 ns (22 endpoints, selector); hold -0.172 ns fast (36, a coef_data input); shift hold as func | setup -0.764 ns (10), hold -0.031 ns fast (2) | G7E2, B7 `signoff` |
-| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 338 slew misses at slow (worst 3.352 ns), 2 capacitance (fanout46156 at 517 fF, IB1 A_DOUT[51] at 67.9 fF); fanout passes | 696 slew misses at 0.9 ns, 1 capacitance | G7E2, B7 `signoff` |
-| Power and static IR drop | 3% per rail | power and ir pass | not run on B7 (B1: 120.6 mW, 0.060%) | G7E1, B1 `signoff` |
+| Throughput | 272 cycles a block | 269 on the workload run; 279 on bursts of 2 KB and 0.3 KB blocks; 290 with two coders | as A (same RTL) | bench `test=workload` in `signoff`; `make burst`, doc/verification.rst |
+| Bench, coverage, mutants, gate-level bench | pass | pass | pass | `signoff` |
+| Equivalence, crossings, structure, netlist against RTL (`rtl`) | pass | pass (all 11,903 registers matched) | pass | `signoff` |
+| Frozen logic, tree, pins, outline, placement (B) | kept | | pass | `signoff` frozen |
+| Clock insertion delay | 3.0 ns | clk 1.716 to 2.318 ns slow, 0.752 to 1.009 ns fast; ring_clk under 1.18 ns | B keeps A's tree; B's own check not yet finished | `scripts/clock_targets.tcl`, `scripts/eco_b_checks.tcl` |
+| Clock skew | 0.6 ns | clk 0.602 ns slow (miss), 0.257 ns fast; ring_clk 0.059 and 0.079 ns | as above | as above |
+| Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | pass | pass | `signoff` |
+| Hold cells (revision B) | under 10% of cell area | 0.71% | not yet finished | own checks |
+| ECO size (revision B) | 4% of instances | | 0.25% (234 of 95,200) | `flow/eco_b.tcl`, `scripts/eco_b_checks.tcl` |
+| Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,538 after synthesis | as A, with B's buffers | `signoff` size |
+| Utilization at RTL freeze | 54% | 54% (63.2% in the final layout) | | `scripts/clock_targets.tcl` |
+| Global route | no overflow | none | | G8 |
+| Placement, grid, macros | pass | pass | pass | `signoff` |
+| Detailed routing, LVS, DRC | clean | pass | routing and lvs pass; drc not yet finished | `signoff` |
+| Antennas | clean | 0 nets over the ratio | 0 nets | `signoff` |
+| Timing, both modes and corners | met | setup -0.405 ns (4 endpoints, selection loop); hold met | setup -0.680 ns (7 endpoints); hold met with 60 ps | `signoff` slack |
+| Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 87 slew misses at slow (worst 1.641 ns), 1 at typical, 1 at fast; capacitance and fanout pass | 454 slew misses at slow (worst 1.719 ns), 15 at typical, 4 at fast | `signoff` electrical |
+| Power and static IR drop | 3% per rail | pass (112.1 mW) | pass | `signoff` |
 
 Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
 the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
@@ -103,13 +104,17 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every miss of the run of record stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- The clock structure meets its targets on G7E2's routed wires. Clock guides are 1.19 times their half
-  perimeters, and the 15 worst clock nets run more than 200 um beyond theirs (trunk taps that reach both
-  sides of the channel), against the aim of about 100 um (runs/clock_structure.rst).
+- The clock structure meets the insertion target at every corner on G8 and misses clk skew at the slow
+  corner by 2 ps (0.602 ns); G7E2, judged on nominal capacitance, had 0.548 ns. Clock guides are 1.19
+  times their half perimeters, and the 15 worst clock nets run more than 200 um beyond theirs (trunk taps
+  that reach both sides of the channel), against the aim of about 100 um (runs/clock_structure.rst).
 - Sign-off's `clocks` group cannot run on a global-route database, since it extracts routed wires; the
   tree is judged there by scripts/clock_targets.tcl on the route's guides instead.
-- The ECO's electrical repair after its hold repair stops with RSZ-0074 on nets that the hold repair
-  changed; the ECO therefore repairs the routed wires first and reports the later stop.
+- On extracted wires repair_design can only resize the driver of a routed net, so long nets behind the
+  largest buffer keep their slew (A's and B's slew misses, and A's setup). The flow also counts antenna
+  diodes as loads, which sign-off does not: a second ECO round (G8E2) and B's ECO put weak fanout buffers
+  on nets that had diodes, and lost setup there (runs/fifth_full_pass.rst). Both are the next work on the
+  ECO scripts.
 - Shift-mode hold is repaired after the tree and after global routing, each in a session of its own, since
   the shift constraints cannot be read beside the functional ones (the sign-off SDC procedures refuse a
   second reference-pin input delay, and a second mode crashed the parasitics estimator). The ECO has no
