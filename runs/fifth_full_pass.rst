@@ -161,6 +161,12 @@ Sign-off of revision A on G8 (``build/lanarkite_ra/signoff_a.log``), against G7E
      - pass (the kit's deck on the final GDS, no marker)
      - G7E1: 1 M2.b and 10 minimum-area markers
 
+A's own checks ran after the command (runs/g8_own_checks.txt): scan shift through all eight chains, the
+four-state reset check and the kit's deck at the facing coder SRAM edges pass. The clock targets pass but
+one: clk reaches its sinks from 1.716 to 2.318 ns at the slow corner, 0.602 ns of skew against 0.60 ns
+(0.752 to 1.009 ns at the fast corner; ring_clk 0.059 and 0.079 ns). G7E2 had 0.548 ns on nominal
+capacitance.
+
 The failures that the command also lists under ``pending/`` are the rows of the old pending file that no
 longer fail (hold, capacitance, clock slew); signoff/pending is written again from G8.
 
