@@ -266,7 +266,7 @@ signoff-a: $(BUILD_DIR)/final.gds
 signoff-b: $(B_BUILD_DIR)/final.gds
 	@echo "signoff-b (log: $(B_BUILD_DIR)/signoff_b.log)"
 	@status=0; \
-	{ $(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_B) || status=1; \
+	{ $(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_B) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks-b || status=1; } > $(B_BUILD_DIR)/signoff_b.log 2>&1; \
 	echo $$status > $(B_BUILD_DIR)/signoff_b.status
 

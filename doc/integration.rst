@@ -275,9 +275,9 @@ the first ``make -j3 signoff`` from a clean checkout (runs/fifth_full_pass.rst).
    * - B
      - B8: ``flow/eco_b.tcl`` of ``dd1bf0d`` on G8's database, within the same run
      - frozen (logic, clock tree, pins, outline and placement kept against G8), hold with 60 ps at every
-       corner, and 23 other checks of the command, lvs among them; drc and the own checks had not finished at this commit
-     - func setup -0.680 ns at 7 endpoints; 454 slew misses against 0.9 ns at the slow corner. Each is in
-       ``signoff/pending`` under ``lanarkite_ra_b``
+       corner, and 24 other checks of the command, drc and lvs among them; ECO share 0.25% and hold cells 0.73% (own checks)
+     - func setup -0.680 ns at 7 endpoints; 454 slew misses against 0.9 ns at the slow corner; clk skew
+       0.609 ns at the slow corner on A's kept tree (own check). Each is in ``signoff/pending``
 
 B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkite_ra/7_final.odb``), so
 ``make signoff`` rebuilds A and then applies B's ECO to it.

@@ -221,13 +221,20 @@ none of A's cells. Its repair ended at +0.169 ns on estimates of the changed net
      - pass
      - 1 pin; 1 clock pin at 174 ps
    * - drc, lvs
-     - not finished at this commit, lvs pass
+     - drc pass (no marker), lvs pass
      - not run
    * - Own checks
-     - not finished at this commit
+     - ECO share 0.25%, hold cells 0.73%, scan shift pass; clk 1.720 to 2.330 ns slow, skew 0.609 ns
+       (miss), 0.259 ns fast
      - ECO share 0.41%, hold cells 0.85%, clock targets met
 
 B's worst setup path runs through ``fanout48004``, a buf_1 that B's electrical repair put on a net of
 204 fF, where A had none. B's repair found 9 fanout violations that sign-off does not see: the flow counts
 A's antenna diodes as loads (see G8E2). The slew misses are A's long routed nets against the tighter
-limit, behind drivers that B may resize but not move or rebuffer along their routes.
+limit, behind drivers that B may resize but not move or rebuffer along their routes. B keeps A's tree,
+and its clk skew at the slow corner (0.609 ns) is A's 0.602 ns with B's added loads. Apart from the rows
+of the previous pending list that no longer fail (clocks, goals), the command also failed ``record``: B's
+run in G8 did not write its figures to runs/signoff.csv, since the Makefile passed ``--record`` to A's run
+only. B's figures were written afterwards by ``signoff run signoff/lanarkite_ra_b.toml --record`` with
+the checks that measure them (slack, goals, size, bench, placement, routing, power, exceptions,
+constrained, sdc, parasitics) on B8's database, and ``make signoff`` now passes the flags to both runs.

@@ -278,7 +278,7 @@ the cause and fix for each run that decided something.
      - -3.17
      - met with 60 ps of uncertainty
      -
-     - routing and lvs pass; drc not yet finished
+     - 0 (drc, routing, lvs pass)
      - 234 of 95,200 instances changed (0.25%)
      - fifth_full_pass.rst
    * - GX6

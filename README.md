@@ -33,9 +33,10 @@ in `signoff/pending` with their causes.
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
 `flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
 configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's database). On G8 it changed
-0.25% of A's instances and passes hold with 60 ps at every corner, the frozen table and 23 further
-checks of the command, lvs among them (drc and B's own checks had not finished at this commit). It misses setup by 0.680 ns at seven endpoints and the 0.9 ns slew limit at 454 pins (`signoff/pending`), so
-it is not signed off either. The integration notes for the chip team are in doc/integration.rst.
+0.25% of A's instances and passes hold with 60 ps at every corner, the frozen table and 24 further
+checks of the command, drc and lvs among them, and its own checks of ECO size and hold cells. It misses
+setup by 0.680 ns at seven endpoints and the 0.9 ns slew limit at 454 pins, and keeps A's clk skew
+(0.609 ns at the slow corner), so it is not signed off either (`signoff/pending`). The integration notes for the chip team are in doc/integration.rst.
 
 ## Targets and results
 
@@ -49,16 +50,16 @@ runs/g8_b_signoff.txt). Outline 2330 by 1800 um (4,194,000 um2).
 | Bench, coverage, mutants, gate-level bench | pass | pass | pass | `signoff` |
 | Equivalence, crossings, structure, netlist against RTL (`rtl`) | pass | pass (all 11,903 registers matched) | pass | `signoff` |
 | Frozen logic, tree, pins, outline, placement (B) | kept | | pass | `signoff` frozen |
-| Clock insertion delay | 3.0 ns | clk 1.716 to 2.318 ns slow, 0.752 to 1.009 ns fast; ring_clk under 1.18 ns | B keeps A's tree; B's own check not yet finished | `scripts/clock_targets.tcl`, `scripts/eco_b_checks.tcl` |
-| Clock skew | 0.6 ns | clk 0.602 ns slow (miss), 0.257 ns fast; ring_clk 0.059 and 0.079 ns | as above | as above |
+| Clock insertion delay | 3.0 ns | clk 1.716 to 2.318 ns slow, 0.752 to 1.009 ns fast; ring_clk under 1.18 ns | clk 1.720 to 2.330 ns slow, 0.754 to 1.013 ns fast (A's tree kept) | `scripts/clock_targets.tcl`, `scripts/eco_b_checks.tcl` |
+| Clock skew | 0.6 ns | clk 0.602 ns slow (miss), 0.257 ns fast; ring_clk 0.059 and 0.079 ns | clk 0.609 ns slow (miss), 0.259 ns fast; ring_clk 0.055 and 0.077 ns | as above |
 | Clocks at ports, clock slew (`clocks`) | port skew 0.5 ns, slew 150 ps | pass | pass | `signoff` |
-| Hold cells (revision B) | under 10% of cell area | 0.71% | not yet finished | own checks |
+| Hold cells (revision B) | under 10% of cell area | 0.71% | 0.73% | own checks |
 | ECO size (revision B) | 4% of instances | | 0.25% (234 of 95,200) | `flow/eco_b.tcl`, `scripts/eco_b_checks.tcl` |
 | Cells | 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each) | 67,538 after synthesis | as A, with B's buffers | `signoff` size |
 | Utilization at RTL freeze | 54% | 54% (63.2% in the final layout) | | `scripts/clock_targets.tcl` |
 | Global route | no overflow | none | | G8 |
 | Placement, grid, macros | pass | pass | pass | `signoff` |
-| Detailed routing, LVS, DRC | clean | pass | routing and lvs pass; drc not yet finished | `signoff` |
+| Detailed routing, LVS, DRC | clean | pass | pass | `signoff` |
 | Antennas | clean | 0 nets over the ratio | 0 nets | `signoff` |
 | Timing, both modes and corners | met | setup -0.405 ns (4 endpoints, selection loop); hold met | setup -0.680 ns (7 endpoints); hold met with 60 ps | `signoff` slack |
 | Slew, capacitance, fanout | 1.2 ns (B: 0.9 ns) | 87 slew misses at slow (worst 1.641 ns), 1 at typical, 1 at fast; capacitance and fanout pass | 454 slew misses at slow (worst 1.719 ns), 15 at typical, 4 at fast | `signoff` electrical |
