@@ -20,7 +20,9 @@ reason from a report: `c0b92cd` registers the counter increments, which led glob
 signoff` from a clean checkout of `dd1bf0d` with an empty build folder. Its views stage stopped on a fault
 of that commit's views script, which was mended in `e9bf00d`; B's finishing step, B's sign-off and the
 views were then completed with make in the same folder. Later commits change only the testbench's extra
-burst run (outside the sign-off bench), documents and records. Release 1.0 is marked here once B's sign-off in G8 has ended.
+burst run (outside the sign-off bench), the Makefile's sign-off flags for B, documents and records.
+**Release 1.0 is commit `9416f5d`** (tag `release-1.0`), with G8 as its sign-off record; it is released
+with the open items below, not signed off.
 
 Revision A passes 24 of the command's checks on G8, among them lvs, rtl, ir, and hold in both modes at
 every corner. The kit's DRC deck finds no marker and no clock pin is over the slew limit; the command
