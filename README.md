@@ -80,6 +80,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 21 minutes from a clean copy with an empty HOME and 4 flow threads (commit 36d8387). |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
+| `make burst` | The testbench's burst run alone (groups of 2 KB and 0.3 KB blocks), outside the sign-off bench; it fails at 279 cycles a block. `NUM_CODERS=2 BENCH_RUNS=+test=workload scripts/run_bench.sh` runs the workload with two coders |
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again; `ECO_INPUT=STAGE` starts `flow/eco.tcl` from another routed stage for a further round |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
