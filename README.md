@@ -29,7 +29,7 @@ every corner. The kit's DRC deck finds no marker and no clock pin is over the sl
 failed drc and clocks only on rows of the previous pending list that no longer fail. A misses setup by
 0.405 ns at four endpoints of the selection loop and the slew limit at 87 pins at the slow corner, both
 behind long routed nets whose drivers are already the largest buffer, and its own clock-target check
-misses clk skew at the slow corner by 2 ps (0.602 ns). These items have had four attempts each, and stand
+misses clk skew at the slow corner by 2 ps (0.602 ns). Each of these has had three or more attempts, and stands
 in `signoff/pending` with their causes.
 
 Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
