@@ -16,8 +16,3 @@ set_input_delay {*}$ring_outside -min 0.0 -add_delay $test_inputs
 set_false_path -from [get_clocks clk] -through $test_inputs -to [get_clocks ring_clk]
 # Nor the ring_clk timing to clk flops.
 set_false_path -from [get_clocks ring_clk] -through $test_inputs -to [get_clocks clk]
-# scan_en and test_mode change only while the clocks run at the 40 ns shift period, so their setup is
-# checked four functional cycles later and their hold stays at the launch edge.
-set_multicycle_path 4 -setup -from $test_inputs
-# Hold for the same paths back at the launch edge.
-set_multicycle_path 3 -hold -from $test_inputs
