@@ -1,12 +1,13 @@
-# lanarkite_ra, implementation constraints with the test inputs free
+# lanarkite_ra, implementation constraints with scan enable free
 
 source constraints/func.sdc
 
 # Test inputs
-# The flow repairs shift and capture paths at the functional period, so scan_en and test_mode are left free
-# here and timed from clk like the other south inputs.
-unset_case_analysis [get_ports {test_mode scan_en}]
-set test_inputs [get_ports {test_mode scan_en}]
+# The flow repairs shift paths at the functional period, so scan_en is left free here and timed from clk
+# like the other south inputs. test_mode keeps func.sdc's case analysis: it is a constant in both sign-off
+# modes (0 in func, 1 in shift), so no path starts at it, and the shift-mode hold stage sees its value 1.
+unset_case_analysis [get_ports scan_en]
+set test_inputs [get_ports scan_en]
 set_input_delay {*}$clk_outside -max 3.8 $test_inputs
 set_input_delay {*}$clk_outside -min 0.0 $test_inputs
 set_input_delay {*}$ring_outside -max 3.8 -add_delay $test_inputs
