@@ -351,6 +351,23 @@ clock_tree_synthesis -clk_nets [join $region_nets " "] -buf_list $cts_buffers -r
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
+# Gates beside their buffers
+# The tree builder moves each root buffer to the middle of its tree, which left a gate up to 400 um from
+# the buffer it drives, with 0.58 ns of slew on the weak gate's output and its group the latest of clk
+# on routed wires (run G9). Each gate is moved onto its buffer and legalized below.
+foreach point $::pad_points {
+  if {![is_gate $point]} {
+    continue
+  }
+  foreach iterm [[[$point findITerm GCLK] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {$buffer ne $point} {
+      set box [$buffer getBBox]
+      $point setLocation [$box xMin] [$box yMin]
+    }
+  }
+}
+
 split_clock_fanout $cts_cluster_size $cts_root_buffer
 global_connect
 detailed_placement
