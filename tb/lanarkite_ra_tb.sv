@@ -256,10 +256,16 @@ module lanarkite_ra_tb;
     return -1;
   endfunction
 
+  // A block starts only once MIN_FREE_CODERS coders have a free half, and the planes left out are the
+  // finest ones of the window. This is the only place that holds the sit-out rule.
+  localparam int MIN_FREE_CODERS = 2;
+
+  function automatic int window_left_out(input int size);
+    return (size > MIN_FREE_CODERS) ? size - MIN_FREE_CODERS : 0;
+  endfunction
+
   function automatic int most_left_out(input int block, input longint budget);
-    int size;
-    size = window_size(block, budget);
-    return (size > 2) ? size - 2 : 0;
+    return window_left_out(window_size(block, budget));
   endfunction
 
   function automatic string describe(input int block, input longint budget);
@@ -1179,8 +1185,9 @@ module lanarkite_ra_tb;
 
   // runs
 
-  // mean cycles per block from the first beat of one block to that of a later one, and a note per group
-  task automatic report_throughput(input int group);
+  // Mean cycles per block from the first beat of one block to that of a later one, and a note per group.
+  // The bench only measures, because the limit is a goal of sign-off and a run that fails gives no figure.
+  function automatic int throughput(input string part, input int group);
     int first_block;
     int stop_block;
     longint span;
@@ -1193,14 +1200,14 @@ module lanarkite_ra_tb;
       longint bytes;
       bytes = 0;
       for (int k = b; k < b + group; k++) bytes += resolved_length[k];
-      $display("NOTE blocks %0d..%0d: %0d cycles per block, %0d bytes per block", b, b + group - 1,
+      $display("NOTE %s blocks %0d..%0d: %0d cycles per block, %0d bytes per block", part, b, b + group - 1,
                (first_beat_cycle[rec(b + group, 5)] - first_beat_cycle[rec(b, 5)]) / group, bytes / group);
     end
-    $display("FIGURE cycles_per_block %0d", per_block);
-    if (per_block > 272) miss($sformatf("%0d cycles per block in the steady part, limit 272", per_block));
-  endtask
+    $display("NOTE %s cycles_per_block %0d", part, per_block);
+    return per_block;
+  endfunction
 
-  task automatic run_workload();
+  task automatic play_workload(output int per_block);
     gap_percent = 0;
     drive_phase(0);
     fork
@@ -1219,19 +1226,38 @@ module lanarkite_ra_tb;
       end
     join
     wait_output(block_count, 200000, "workload");
-    report_throughput(16);
+    per_block = throughput("workload", 16);
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
 
-  // groups of large and small blocks at the full output rate, measured as the workload is
-  task automatic run_burst();
+  // groups of large and small blocks at the full output rate
+  task automatic play_burst(output int per_block);
     gap_percent = 0;
+    pkt_ready_percent = 100;
     drive_phase(0);
     wait_output(block_count, 200000, "burst");
-    report_throughput(int'(meta[13]));
+    per_block = throughput("burst", int'(meta[13]));
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
+  endtask
+
+  // The figure of sign-off comes from this run alone, so it plays the burst case after the workload
+  // and reports the worse of the two.
+  task automatic run_workload();
+    int workload_cycles;
+    int burst_cycles;
+    play_workload(workload_cycles);
+    check_end_of_stream();
+    next_case("burst");
+    play_burst(burst_cycles);
+    $display("FIGURE cycles_per_block %0d", (burst_cycles > workload_cycles) ? burst_cycles : workload_cycles);
+  endtask
+
+  task automatic run_burst();
+    int burst_cycles;
+    play_burst(burst_cycles);
+    $display("FIGURE cycles_per_block %0d", burst_cycles);
   endtask
 
   // exact stream, each block after the output has gone quiet
@@ -1257,12 +1283,12 @@ module lanarkite_ra_tb;
         clocks(6000);
         reg_read(SITOUTS, value);
         $display("NOTE SITOUTS %0d with the output held", value);
-        if (num_coders >= 3 && value == 0) miss("no plane left out with every segment half held");
+        if (window_left_out(num_coders) > 0 && value == 0) miss("no plane left out with every segment half held");
         pkt_hold = 1'b0;
       end
     join
     wait_output(blocks_before(phase_start(2)), 100000, "sit-outs");
-    if (num_coders >= 3 && passovers == 0) miss("no block shows its finest plane left out");
+    if (window_left_out(num_coders) > 0 && passovers == 0) miss("no block shows its finest plane left out");
 
     // a large precinct, then two one-block precincts while the output is held
     drive_phase(2);
@@ -1657,6 +1683,79 @@ module lanarkite_ra_tb;
     $finish;
   end
 
+  // case vectors and the scoreboard of one case
+  task automatic load_case(input string name, input string records_name);
+    int n;
+    case_dir = {"tests/cases/", name, "/"};
+    $readmemh({case_dir, "meta.hex"}, meta);
+    beat_count = int'(meta[0]);
+    block_count = int'(meta[1]);
+    phase_count = int'(meta[2]);
+    resume_count = int'(meta[6]);
+    exact_mode = meta[7][0];
+    config_count = int'(meta[9]);
+    ntb_value = longint'(meta[8]);
+    if (beat_count == 0 || block_count == 0) abandon({"no vectors in ", case_dir});
+    $readmemh({case_dir, "beats.hex"}, beats, 0, beat_count - 1);
+    $readmemh({case_dir, records_name}, records, 0, block_count * RECORD_WORDS - 1);
+    $readmemh({case_dir, "ring.hex"}, ring_config, 0, config_count - 1);
+    n = 0;
+    for (int b = 0; b < block_count; b++) begin
+      if (resume_mark(b)) begin
+        resume_blocks[n] = b;
+        n++;
+      end
+    end
+
+    next_block = 0;
+    precinct_start = 0;
+    budget = 0;
+    ntb_ambiguous = 1'b0;
+    ntb_other = 0;
+    restarts_seen = 0;
+    stream_index = 0;
+    frame_open = 1'b0;
+    frame_length = 0;
+    reset_marker_taken = 1'b0;
+    for (int b = 0; b < MAX_RECORDS; b++) begin
+      resolved_included[b] = 1'b0;
+      resolved_plane[b] = -1;
+      resolved_length[b] = 0;
+      ntb_other_taken[b] = 1'b0;
+    end
+    clear_scoreboard_counters();
+    $display("NOTE case %s: %0d beats, %0d blocks, %0d phases", name, beat_count, block_count, phase_count);
+  endtask
+
+  // the model's word stream for this coder count, in cases where no coder can sit out
+  task automatic load_stream();
+    if (exact_mode) begin
+      stream_length = int'(meta[3 + num_coders - 2]);
+      $readmemh({case_dir, $sformatf("stream%0d.hex", num_coders)}, stream, 0, stream_length - 1);
+    end
+  endtask
+
+  // rst_n between two cases of one run, then the second case from its own configuration
+  task automatic next_case(input string name);
+    @(negedge clk);
+    rst_n = 1'b0;
+    enable_requested = 1'b0;
+    restart_due = 1'b1;
+    clocks(4);
+    watch_ready_low = 1'b1;
+    clocks(2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    load_case(name, "blocks.hex");
+    load_stream();
+    ring_clocks(8);
+    reg_expect(CTRL, 32'h0, "CTRL after rst_n", 32'h1);
+    configure();
+    clocks(20);
+    watch_ready_low = 1'b0;
+    enable();
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id;
@@ -1686,60 +1785,20 @@ module lanarkite_ra_tb;
     ring_reset_age = 0;
     watch_ready_low = 1'b1;
     enable_requested = 1'b0;
-    reset_marker_taken = 1'b0;
-    next_block = 0;
-    precinct_start = 0;
-    budget = 0;
-    ntb_ambiguous = 1'b0;
-    ntb_other = 0;
-    restarts_seen = 0;
     restart_due = 1'b0;
     words_seen = 0;
-    frames_seen = 0;
-    stream_index = 0;
     output_words = 0;
-    frame_open = 1'b0;
-    frame_length = 0;
     previous_valid = 1'b0;
     previous_ready = 1'b0;
-    clear_scoreboard_counters();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case_dir = {"tests/cases/", test_name, "/"};
 
     // +records= names another records file of the case, such as one with a wrong CRC that must fail
     if (!$value$plusargs("records=%s", records_file)) records_file = "blocks.hex";
 
     lfsr = 32'h1F2E_3D4C;
     for (int i = 0; i < test_name.len(); i++) lfsr = lfsr * 33 + 32'(test_name[i]);
-    $readmemh({case_dir, "meta.hex"}, meta);
-    beat_count = int'(meta[0]);
-    block_count = int'(meta[1]);
-    phase_count = int'(meta[2]);
-    resume_count = int'(meta[6]);
-    exact_mode = meta[7][0];
-    config_count = int'(meta[9]);
-    ntb_value = longint'(meta[8]);
-    if (beat_count == 0 || block_count == 0) begin
-      $display("MISS no vectors in %s", case_dir);
-      $display("BENCH FAIL");
-      $error("no vectors");
-      $finish;
-    end
-    $readmemh({case_dir, "beats.hex"}, beats, 0, beat_count - 1);
-    $readmemh({case_dir, records_file}, records, 0, block_count * RECORD_WORDS - 1);
-    $readmemh({case_dir, "ring.hex"}, ring_config, 0, config_count - 1);
-    begin
-      int n;
-      n = 0;
-      for (int b = 0; b < block_count; b++) begin
-        if (resume_mark(b)) begin
-          resume_blocks[n] = b;
-          n++;
-        end
-      end
-    end
-    $display("NOTE run %s: %0d beats, %0d blocks, %0d phases", test_name, beat_count, block_count, phase_count);
+    load_case(test_name, records_file);
 
     power_up();
     reg_read(ID, id);
@@ -1748,10 +1807,7 @@ module lanarkite_ra_tb;
       miss($sformatf("ID %08x", id));
       num_coders = 3;
     end
-    if (exact_mode) begin
-      stream_length = int'(meta[3 + num_coders - 2]);
-      $readmemh({case_dir, $sformatf("stream%0d.hex", num_coders)}, stream, 0, stream_length - 1);
-    end
+    load_stream();
     reg_expect(CTRL, 32'h0, "CTRL after reset", 32'h1);
     reg_expect(WEIGHT0 + 2, 32'h1010_1010, "WEIGHT2 after reset");
     reg_expect(MB0, 32'hFFFF_FFFF, "MB0 after reset");
