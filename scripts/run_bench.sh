@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
-# BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder, and
-# NUM_CODERS sets the coder count of the design under test.
+# BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder,
+# NUM_CODERS sets the coder count of the design under test, and BENCH_RTL names a folder whose
+# files stand in for those of rtl/.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -26,6 +27,16 @@ PY
 . $build/lists.sh
 runs=${BENCH_RUNS:-$runs}
 
+if [ -n "${BENCH_RTL:-}" ]; then
+  rtl=$(for file in $rtl; do
+    if [ -f "$BENCH_RTL/$(basename $file)" ]; then echo "$BENCH_RTL/$(basename $file)"; else echo $file; fi
+  done)
+fi
+
+# Sign-off runs the bench on netlists and on a flattened design, which have no instance paths, so the
+# assertions inside the design are built here alone.
+probes=tb/lanarkite_ra_probes.sv
+
 defines=
 if [ -n "${NUM_CODERS:-}" ]; then
   defines=+define+NUM_CODERS=$NUM_CODERS
@@ -33,7 +44,7 @@ fi
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module $bench_top -Mdir $build/obj -o bench $defines \
-  $bench_files $rtl \
+  $bench_files $probes $rtl \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v > $build/verilator.log 2>&1 || { tail -30 $build/verilator.log; exit 1; }
@@ -49,10 +60,11 @@ echo "$runs" | while read -r plusargs; do
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $log; then
     printf "PASS  %-24s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' $log || true)"
   else
-    printf "FAIL  %-24s %6.2f s\n" "$name" "$seconds"
-    grep -e "^MISS" $log | head -10
+    printf "FAIL  %-24s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' $log || true)"
+    grep -e "^MISS" -e "^%Error" $log | head -10
     echo fail >> $build/failed
   fi
+  grep "^NOTE [a-z]* cycles_per_block" $log | sed 's/^NOTE /      /' || true
 done
 
 if [ -f $build/failed ]; then
