@@ -421,26 +421,35 @@ module lanarkite_ra_tb;
                        plane, length, crc, precinct_start, last_block, first_reason));
         return;
       end
-      for (int hypothesis = 0; hypothesis < 2 && !done; hypothesis++) begin
-        longint start_budget;
-        if (hypothesis == 1 && !(ntb_ambiguous && first_of_tile(next_block))) continue;
-        start_budget = budget_at(next_block, hypothesis == 1);
-        left_out = segment_matches(next_block, start_budget, plane, length, crc, reason);
-        if (left_out >= 0) begin
+      // Of the two NTB values, take the one that explains the segment with fewer planes left out
+      begin
+        int best;
+        int best_left_out;
+        best = -1;
+        best_left_out = 0;
+        for (int hypothesis = 0; hypothesis < 2; hypothesis++) begin
+          if (hypothesis == 1 && !(ntb_ambiguous && first_of_tile(next_block))) continue;
+          left_out = segment_matches(next_block, budget_at(next_block, hypothesis == 1), plane, length, crc, reason);
+          if (left_out >= 0 && (best < 0 || left_out < best_left_out)) begin
+            best = hypothesis;
+            best_left_out = left_out;
+          end else if (left_out < 0 && first_reason == "") begin
+            first_reason = {describe(next_block, budget_at(next_block, hypothesis == 1)), ": ", reason};
+          end
+        end
+        if (best >= 0) begin
           resolved_included[next_block] = 1'b1;
           resolved_plane[next_block] = plane;
           resolved_length[next_block] = length;
-          ntb_other_taken[next_block] = (hypothesis == 1);
-          budget = start_budget - longint'(length);
+          ntb_other_taken[next_block] = (best == 1);
+          budget = budget_at(next_block, best == 1) - longint'(length);
           blocks_coded_seen++;
-          if (left_out > 0) begin
+          if (best_left_out > 0) begin
             passovers++;
-            left_out_planes += left_out;
+            left_out_planes += best_left_out;
           end
           next_block++;
           done = 1'b1;
-        end else if (first_reason == "") begin
-          first_reason = {describe(next_block, start_budget), ": ", reason};
         end
       end
       if (!done) begin
