@@ -181,13 +181,38 @@ clean-flow:
 model:
 	$(MAKE) -C model
 
-bench:
-	scripts/run_bench.sh
+BENCH_DIR ?= build
 
-# Groups of 2 KB and 0.3 KB blocks, measured as the workload run is, outside the sign-off bench
-.PHONY: burst
+bench:
+	BENCH_BUILD=$(BENCH_DIR)/bench scripts/run_bench.sh
+
+# The burst case alone, which the workload run also plays after its own blocks
+.PHONY: burst coders bench-cases
 burst:
-	BENCH_RUNS=+test=burst scripts/run_bench.sh
+	BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS=+test=burst scripts/run_bench.sh
+
+# Workload and burst at every coder count that the design accepts, each count in its own build
+coders:
+	@status=0; \
+	for count in 2 3 4; do \
+	  echo "NUM_CODERS=$$count"; \
+	  NUM_CODERS=$$count BENCH_BUILD=$(BENCH_DIR)/coders$$count BENCH_RUNS=+test=workload scripts/run_bench.sh || status=1; \
+	done; \
+	exit $$status
+
+# Each bad input must make the bench fail
+bench-cases:
+	@for case in tests/cases/probe_share_valid.patch tests/cases/probe_mel_index.patch; do \
+	  echo "$$case"; \
+	  if BENCH_PATCH=$$case BENCH_BUILD=$(BENCH_DIR)/$$(basename $$case .patch) BENCH_RUNS=+test=workload \
+	    scripts/run_bench.sh; then \
+	    echo "$$case: the bench passed on a bad input"; exit 1; \
+	  fi; \
+	done
+	@echo "tests/cases/burst/blocks_wrong_crc.hex"
+	@if BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS="+test=burst +records=blocks_wrong_crc.hex" scripts/run_bench.sh; then \
+	  echo "blocks_wrong_crc.hex: the bench passed on a bad input"; exit 1; \
+	fi
 
 # Own checks
 .PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc

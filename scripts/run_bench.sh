@@ -1,8 +1,8 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
 # BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder,
-# NUM_CODERS sets the coder count of the design under test, and BENCH_RTL names a folder whose
-# files stand in for those of rtl/.
+# NUM_CODERS sets the coder count of the design under test, and BENCH_PATCH names a patch that is
+# applied to a copy of the RTL in the build folder.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -13,7 +13,7 @@ mkdir -p $build
 
 # design.json once it carries the bench, else the bench's own fragment
 python3 - > $build/lists.sh <<'PY'
-import glob, json, os, shlex
+import glob, json, os, shlex, tomllib
 design = json.load(open("design.json")) if os.path.exists("design.json") else {}
 bench = design.get("bench") or json.load(open("tb/design_bench.json"))["bench"]
 rtl = design.get("files") or sorted(glob.glob("rtl/*.sv"))
@@ -23,14 +23,17 @@ print("bench_files=" + shlex.quote(" ".join(bench["files"])))
 print("bench_top=" + shlex.quote(bench["top"]))
 print("period=" + shlex.quote(str(period)))
 print("runs=" + shlex.quote("\n".join(bench["plusargs"])))
+goals = tomllib.load(open("signoff/lanarkite_ra.limits.toml", "rb"))["goal"]
+print("goal=" + str(next(goal["max"] for goal in goals if goal["figure"] == "bench_cycles_per_block")))
 PY
 . $build/lists.sh
 runs=${BENCH_RUNS:-$runs}
 
-if [ -n "${BENCH_RTL:-}" ]; then
-  rtl=$(for file in $rtl; do
-    if [ -f "$BENCH_RTL/$(basename $file)" ]; then echo "$BENCH_RTL/$(basename $file)"; else echo $file; fi
-  done)
+if [ -n "${BENCH_PATCH:-}" ]; then
+  rm -rf $build/rtl
+  cp -r rtl $build/rtl
+  patch -s -p1 -d $build < "$BENCH_PATCH" || { echo "$BENCH_PATCH does not apply"; exit 1; }
+  rtl=$(for file in $rtl; do echo $build/$file; done)
 fi
 
 # Sign-off runs the bench on netlists and on a flattened design, which have no instance paths, so the
@@ -64,7 +67,16 @@ echo "$runs" | while read -r plusargs; do
     grep -e "^MISS" -e "^%Error" $log | head -10
     echo fail >> $build/failed
   fi
-  grep "^NOTE [a-z]* cycles_per_block" $log | sed 's/^NOTE /      /' || true
+
+  # The goal judges each measured part, as sign-off judges the figure
+  grep "^NOTE [a-z]* cycles_per_block" $log | while read -r note part figure cycles; do
+    if [ "$cycles" -gt "$goal" ]; then
+      echo "      $part $figure $cycles, over the goal of $goal"
+      echo fail >> $build/failed
+    else
+      echo "      $part $figure $cycles"
+    fi
+  done
 done
 
 if [ -f $build/failed ]; then
