@@ -200,19 +200,17 @@ coders:
 	done; \
 	exit $$status
 
-# Each bad input must make the bench fail
+# Each bad input must make the bench report its own miss
 bench-cases:
-	@for case in tests/cases/probe_share_valid.patch tests/cases/probe_mel_index.patch; do \
+	@for entry in probe_share_valid/share_valid.high probe_mel_index/MEL.byte.written; do \
+	  case=tests/cases/$${entry%%/*}.patch; \
 	  echo "$$case"; \
-	  if BENCH_PATCH=$$case BENCH_BUILD=$(BENCH_DIR)/$$(basename $$case .patch) BENCH_RUNS=+test=workload \
-	    scripts/run_bench.sh; then \
-	    echo "$$case: the bench passed on a bad input"; exit 1; \
-	  fi; \
+	  BENCH_PATCH=$$case BENCH_BUILD=$(BENCH_DIR)/$${entry%%/*} BENCH_RUNS=+test=workload scripts/run_bench.sh \
+	    | grep "^MISS .*$${entry#*/}" || { echo "$$case: the assertion did not fire"; exit 1; }; \
 	done
 	@echo "tests/cases/burst/blocks_wrong_crc.hex"
-	@if BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS="+test=burst +records=blocks_wrong_crc.hex" scripts/run_bench.sh; then \
-	  echo "blocks_wrong_crc.hex: the bench passed on a bad input"; exit 1; \
-	fi
+	@BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS="+test=burst +records=blocks_wrong_crc.hex" scripts/run_bench.sh \
+	  | grep "^MISS .*block 24" || { echo "blocks_wrong_crc.hex: block 24 passed"; exit 1; }
 
 # Own checks
 .PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc
