@@ -21,7 +21,8 @@ Bench runs
      - What it drives
    * - ``test=workload``
      - full 32x32 blocks averaging under 1 KB, alternating 1.5 KB and 0.5 KB blocks, dense runs of quads,
-       long ``pkt_ready`` stalls; prints ``FIGURE cycles_per_block`` and gives the power activity
+       long ``pkt_ready`` stalls, then ``rst_n`` and the burst case with its own configuration; prints
+       ``FIGURE cycles_per_block`` and gives the power activity
    * - ``test=edges``
      - blocks 16, 24 and 28 wide and 7 rows high, window clamping at p* = 0 and p* = mb - 1, the 2048-byte
        candidate kept and the 2049-byte one dropped
@@ -45,15 +46,93 @@ Bench runs
        0xFF bytes, MEL states 9 to 12, stuffer flushes
    * - ``test=predictor``
      - length-model rows with the top bits set, budgets just above and below a threshold
-   * - ``test=burst`` (``make burst``, outside the sign-off bench)
-     - groups of four 2 KB blocks and six 0.3 KB blocks (mean 982 bytes), eight groups; prints
-       ``FIGURE cycles_per_block`` and fails above 272
+   * - ``test=burst`` (``make burst``, not a sign-off run)
+     - the burst case alone: groups of four 2 KB blocks and six 0.3 KB blocks (mean 982 bytes), eight
+       groups
+
+Throughput
+----------
+
+Sign-off takes ``FIGURE cycles_per_block`` from the workload run alone, and the locked goal (272) judges
+it. So the workload run measures two sequences. It plays the workload case and measures blocks 4 to 79,
+then resets the block with ``rst_n``, writes the burst case's configuration, plays the eight burst groups
+and measures blocks 10 to 69. Each part prints ``NOTE workload cycles_per_block N`` or
+``NOTE burst cycles_per_block N``, and the FIGURE line gives the larger of the two.
+
+The bench itself never fails a run on throughput, because sign-off records no figure from a failed run.
+``scripts/run_bench.sh`` reads the goal from ``signoff/lanarkite_ra.limits.toml`` and marks every part
+that is over it, so ``make bench``, ``make burst`` and ``make coders`` fail while a part misses the goal.
+Note that the power activity of the workload run now also covers the reset and the burst groups.
+
+Assertions inside the design
+----------------------------
+
+Two assertions back the reasoning for the surviving mutants below. They live in
+``tb/lanarkite_ra_probes.sv``, which ``scripts/run_bench.sh`` binds into ``lanarkite_ra`` with the
+design's own NUM_CODERS, so every coder is watched at 2 to 4 coders. Every run of ``make bench``,
+``make burst`` and ``make coders`` carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Bad input that it was seen to fail on
+   * - ``dut.u_selector.share_valid`` is low in every cycle in which
+       ``dut.u_selector.current_assigned`` is 0
+     - ``tests/cases/probe_share_valid.patch`` ties u_selector's ``share_valid`` input to 1, and the
+       workload run fails at the first clock edge
+   * - ``write_index`` of ``dut.gen_coder[k].u_coder.u_mel_buffer`` is below 35 on every ``write``, for
+       every coder k
+     - ``tests/cases/probe_mel_index.patch`` writes every MEL byte 34 places on, and the workload run
+       fails on coder 2's second MEL byte (index 35), before the RTL's own bound of 40 is reached
+
+``make bench-cases`` applies each patch to a copy of the RTL in the build folder, runs the workload and
+requires the assertion's own miss. It also requires the miss on block 24 with
+``tests/cases/burst/blocks_wrong_crc.hex``.
+
+The sign-off bench does not carry these assertions, and CI does not run them. Sign-off forbids a bench
+that reaches inside the design, and it runs the bench on netlists and on the flattened design of each
+mutant, where these instance paths do not exist. The assertions name ``current_assigned`` and the
+``gen_coder`` and ``u_mel_buffer`` instances, so a change of those names in the RTL breaks the build
+of ``make bench`` until the probe file follows.
+
+Coder counts
+------------
+
+``make coders`` builds the bench at NUM_CODERS = 2, 3 and 4, each in its own folder, and runs the
+workload run. The figures below are from commit ``46692f6``, with all ten runs also played at each count
+(``NUM_CODERS=N scripts/run_bench.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coders
+     - Workload (cycles per block)
+     - Burst (cycles per block)
+     - Other runs
+   * - 2
+     - 290
+     - 363
+     - all pass
+   * - 3
+     - 269
+     - 279 (groups 277 to 278), 48 planes sat out, so the delivered mean was 882 bytes
+     - all pass
+   * - 4
+     - 269
+     - 269
+     - ``test=budget`` fails: no tile runs out of budget at its end
+
+Every output matches the model at every count. The misses at two and three coders are the ones that
+design review rows C2 and C3 predicted. With four coders the window reaches one plane coarser, which
+always fits in the budget case, so that case (built for three coders) no longer drives a tile dry. That
+is a gap in the stimulus, not an output fault.
 
 Results
 -------
 
-All figures are from ``signoff run signoff/lanarkite_ra.toml --only bench,coverage,mutants`` at commit
-``7dd8965``.
+All figures are from ``signoff run signoff/lanarkite_ra.toml --only lock,design,bench,coverage,mutants``
+at commit ``46692f6``, and the goal from ``--only bench,goals``.
 
 .. list-table::
    :header-rows: 1
@@ -61,55 +140,27 @@ All figures are from ``signoff run signoff/lanarkite_ra.toml --only bench,covera
    * - Check
      - Result
    * - bench
-     - 10 runs pass, about 5 s of simulation together
+     - 10 runs pass, 1.8 s of simulation together
    * - cycles_per_block
-     - 269 (limit 272)
+     - 279 against the goal of 272 (workload 269, burst 279), a miss
    * - coverage
-     - pass (90% of lines and branches required)
+     - pass, 99.1% of lines and 98.4% of branches (90% required)
    * - mutants, full draw
-     - 27 of 30 caught (26 required)
+     - 28 of 30 caught (26 required), one more set aside by the tool
    * - mutants, control draw
      - 20 of 20 caught, one more proved equivalent by the tool
 
-The burst run and a two-coder build are run on their own, outside the sign-off bench (commit of this
-section, Verilator, ``make burst`` and ``NUM_CODERS=2 BENCH_RUNS=+test=workload scripts/run_bench.sh``).
-Every output matches the model in both, and both miss the throughput limit, as design review rows C2 and
-C3 predicted:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Coders
-     - Cycles per block (limit 272)
-   * - ``test=workload``
-     - 3
-     - 269
-   * - ``test=burst``
-     - 3
-     - 279 (groups 277 to 278); coders sat out 48 times, so the delivered mean was 882 bytes
-   * - ``test=workload``
-     - 2
-     - 290
-   * - ``test=burst``
-     - 2
-     - 363
-
-``tests/cases/burst/blocks_wrong_crc.hex`` is the burst case's expected output with every candidate CRC of
-block 24 inverted. Run with ``+records=blocks_wrong_crc.hex``, the bench reports the segment of block 24 as
-a miss, which shows that the burst run checks its outputs.
-
-Three mutants of the full draw survive, and none of them can change an output:
+Two mutants of the full draw survive, and none of them can change an output:
 
 - ``ra_selector.sv``, ``coding_active`` stuck at 1 in ``results_complete``. It differs only while no coder
   is assigned, which happens only between a reset or restart and the first block start, and then
-  ``share_valid`` is 0 too, so ``evaluated`` cannot change.
-- ``ra_sram_256x32.sv`` (MD), ``read_pending`` stuck at 1. The capture register then loads every cycle, but
-  the macro changes its output only on a read and the wrapper never reads and writes at once, so it
-  reloads the same value.
+  ``share_valid`` is 0 too, so ``evaluated`` cannot change. The share_valid assertion checks that premise.
 - ``ra_mel_buffer.sv``, byte 37 of coder 0's MEL buffer. A block's MEL stream is at most 257 bits, 35 bytes
   with stuffing, so byte 37 is never written or read. The bound was confirmed by an exhaustive search over
-  significance patterns.
+  significance patterns, and the MEL index assertion checks it in every run.
+
+The MD wrapper's ``read_pending`` stuck at 1, a survivor before, is now set aside by the tool as a change
+of a RAM's idle pins alone.
 
 Own checks
 ----------
