@@ -1369,7 +1369,7 @@ module lanarkite_ra_tb;
       ntb_ambiguous = 1'b1;
 
       // a coarse sweep across the selection cycle, then repeated single-cycle steps around where the
-      // outcome changed, so that some write lands between the loop's step 2 and its selection cycle
+      // outcome changed, so that some write lands on the cycles where the loop reads NTB
       if (t < coarse) offset = (t * (round_trip + 40)) / coarse - 20;
       else offset = boundary - 8 + (t - coarse) % 17;
       fork
