@@ -1,7 +1,8 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
-# BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder, and
-# NUM_CODERS sets the coder count of the design under test.
+# BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder,
+# NUM_CODERS sets the coder count of the design under test, and BENCH_PATCH names a patch that is
+# applied to a copy of the RTL in the build folder.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -12,7 +13,7 @@ mkdir -p $build
 
 # design.json once it carries the bench, else the bench's own fragment
 python3 - > $build/lists.sh <<'PY'
-import glob, json, os, shlex
+import glob, json, os, shlex, tomllib
 design = json.load(open("design.json")) if os.path.exists("design.json") else {}
 bench = design.get("bench") or json.load(open("tb/design_bench.json"))["bench"]
 rtl = design.get("files") or sorted(glob.glob("rtl/*.sv"))
@@ -22,9 +23,22 @@ print("bench_files=" + shlex.quote(" ".join(bench["files"])))
 print("bench_top=" + shlex.quote(bench["top"]))
 print("period=" + shlex.quote(str(period)))
 print("runs=" + shlex.quote("\n".join(bench["plusargs"])))
+goals = tomllib.load(open("signoff/lanarkite_ra.limits.toml", "rb"))["goal"]
+print("goal=" + str(next(goal["max"] for goal in goals if goal["figure"] == "bench_cycles_per_block")))
 PY
 . $build/lists.sh
 runs=${BENCH_RUNS:-$runs}
+
+if [ -n "${BENCH_PATCH:-}" ]; then
+  rm -rf $build/rtl
+  cp -r rtl $build/rtl
+  patch -s -p1 -d $build < "$BENCH_PATCH" || { echo "$BENCH_PATCH does not apply"; exit 1; }
+  rtl=$(for file in $rtl; do echo $build/$file; done)
+fi
+
+# Sign-off runs the bench on netlists and on a flattened design, which have no instance paths, so the
+# assertions inside the design are built here alone.
+probes=tb/lanarkite_ra_probes.sv
 
 defines=
 if [ -n "${NUM_CODERS:-}" ]; then
@@ -33,7 +47,7 @@ fi
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module $bench_top -Mdir $build/obj -o bench $defines \
-  $bench_files $rtl \
+  $bench_files $probes $rtl \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v > $build/verilator.log 2>&1 || { tail -30 $build/verilator.log; exit 1; }
@@ -49,10 +63,20 @@ echo "$runs" | while read -r plusargs; do
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $log; then
     printf "PASS  %-24s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' $log || true)"
   else
-    printf "FAIL  %-24s %6.2f s\n" "$name" "$seconds"
-    grep -e "^MISS" $log | head -10
+    printf "FAIL  %-24s %6.2f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' $log || true)"
+    grep -e "^MISS" -e "^%Error" $log | head -10
     echo fail >> $build/failed
   fi
+
+  # The goal judges each measured part, as sign-off judges the figure
+  grep "^NOTE [a-z]* cycles_per_block" $log | while read -r note part figure cycles; do
+    if [ "$cycles" -gt "$goal" ]; then
+      echo "      $part $figure $cycles, over the goal of $goal"
+      echo fail >> $build/failed
+    else
+      echo "      $part $figure $cycles"
+    fi
+  done
 done
 
 if [ -f $build/failed ]; then
