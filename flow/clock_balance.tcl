@@ -263,8 +263,10 @@ proc find_points {} {
 }
 
 # SRAM clock pins: pads ahead of each SRAM's clock buffer up to the registers' mean arrival less the lead.
-# On extracted wires (in the ECO) the caller legalizes and routes the pads.
-proc pad_sram_clocks {parasitics buffers label} {
+# With an aim, an SRAM is also padded to within the aim of the latest register: on the global route of
+# study CK4 the registers' mean lay 0.31 ns under their latest, and HB's clock pin, 0.11 ns under its
+# target, was the earliest sink of clk. On extracted wires (in the ECO) the caller legalizes and routes the pads.
+proc pad_sram_clocks {parasitics buffers label {aim ""}} {
   if {$parasitics eq "placement"} {
     estimate_parasitics -placement
   } elseif {$parasitics eq "global_routing"} {
@@ -272,10 +274,13 @@ proc pad_sram_clocks {parasitics buffers label} {
   }
   set sum 0.0
   set count 0
+  set latest 0.0
   foreach pin [all_registers -clock clk -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {![string match *gcp* $cell] && $cell ni $::sram_masters} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      set arrival [get_property $pin arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
       incr count
     }
   }
@@ -286,6 +291,10 @@ proc pad_sram_clocks {parasitics buffers label} {
   dict for {name buffer} $buffers {
     set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
     set pads [expr {int(floor(($target - $arrival) / $::clock_pad_delay))}]
+    if {$aim ne ""} {
+      set pads [expr {max($pads, int(ceil(($latest - $aim - $arrival) / $::clock_pad_delay)))}]
+      set pads [expr {min($pads, int(floor(($latest - $arrival) / $::clock_pad_delay)))}]
+    }
     puts [format "SRAM clock %s at %.3f ns against %.3f ns: %d pads" $name $arrival $target [expr {max($pads, 0)}]]
     if {$pads > 0} {
       add_pad $buffer [expr {min($pads, $::clock_pad_max)}] $label
@@ -368,4 +377,73 @@ proc split_clock_fanout {limit master} {
     incr split
   }
   return $split
+}
+
+# Leaf pads
+# Balancing whole groups by the middle of their range leaves the spread inside a group: on the first
+# global route of study CK3 the channel1 entry's 204 registers spread over 0.36 ns, and clk skew was
+# 0.55 ns slow. Here every leaf buffer whose earliest register sits more than the aim before the clock's latest
+# register is padded ahead of its input, as far as its own latest register allows.
+proc pad_leaves {aim label} {
+  estimate_parasitics -global_routing
+  sta::find_timing 1
+  set leaves {}
+  set latest {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set arrivals {}
+    set clock ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm Q] eq "NULL" || [is_gate $inst]} {
+        continue
+      }
+      if {$clock eq ""} {
+        set point [point_of $inst]
+        if {$point eq ""} {
+          break
+        }
+        set clock [dict get $::point_clock [$point getName]]
+      }
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    if {$driver eq "" || $clock eq "" || ![llength $arrivals] || [$driver findITerm A] eq "NULL" || [is_gate $driver]} {
+      continue
+    }
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    lappend leaves [list $driver $clock $early $late]
+    if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+      dict set latest $clock $late
+    }
+  }
+
+  global_route -start_incremental
+  set padded 0
+  foreach leaf $leaves {
+    lassign $leaf driver clock early late
+    set need [expr {[dict get $latest $clock] - $aim - $early}]
+    set room [expr {[dict get $latest $clock] - $late}]
+    set count [expr {min(int(ceil($need / $::clock_pad_delay)), int(floor($room / $::clock_pad_delay)), $::clock_pad_max)}]
+    if {$need <= 0 || $count < 1} {
+      continue
+    }
+    add_pad $driver $count $label
+    incr padded
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  dict for {clock late} $latest {
+    puts [format "leaf pads: %s latest register %.3f ns, aim %.3f ns" $clock $late $aim]
+  }
+  puts "leaf pads: $padded leaf buffers padded"
+  return $padded
 }

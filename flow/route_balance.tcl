@@ -2,8 +2,9 @@
 # The tree stage balances its regions on placement estimates, which miss the detours of the nets that
 # reach entries beyond a macro wall: in study CK2 one entry's group arrived 0.37 ns earlier on the global
 # route than estimated, and clk skew rose from 0.39 to 0.81 ns. Pads are added here where the route shows
-# a group early, and so are the SRAM clock pins' pads. A session of its own, since repair_design and
-# repair_timing stop (EST-0104) in a session where these rounds have routed their pads incrementally.
+# a group early, then ahead of each early leaf buffer, and then ahead of the SRAM clock pins. A session
+# of its own, since repair_design and repair_timing stop (EST-0104) in a session where these rounds have
+# routed their pads incrementally.
 
 source flow/common.tcl
 read_stage 5_1_grt_first
@@ -30,7 +31,13 @@ foreach inst [$block getInsts] {
   }
 }
 balance_clocks global_routing $clock_balance_rounds
-pad_sram_clocks global_routing $sram_buffers sram_route
+# Pads on sibling leaves reroute the net above them, so the leaves are measured again after each round
+for {set round 1} {$round <= 3} {incr round} {
+  if {[pad_leaves $clock_leaf_aim leaf$round] == 0} {
+    break
+  }
+}
+pad_sram_clocks global_routing $sram_buffers sram_route $clock_leaf_aim
 
 global_connect
 check_supplies

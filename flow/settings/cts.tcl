@@ -28,6 +28,8 @@ set clock_pad_buffer sg13g2_buf_4
 set clock_pad_delay 0.14
 set clock_pad_max 12
 set clock_balance_rounds 4
+# Leaf pads on the first global route: 0.2 ns under the skew limit, for extraction and revision B's loads
+set clock_leaf_aim 0.40
 set clock_pad_share 0.8
 set clock_trunk_ndr_width {Metal4 0.4 Metal5 0.4}
 set clock_trunk_ndr_spacing {Metal4 0.42 Metal5 0.42}
