@@ -69,7 +69,7 @@ styles = (
     ((2, 0), "#c8b48c", "#c8b48c", 0, "logic cells"),
     ((1, 0), "#2f4f7f", "#2f4f7f", 0, "SRAMs"),
     ((67, 0), "#2e8b57", "#2e8b57", 5, "Metal5"),
-    ((126, 0), "#c0392b", "#c0392b", 5, "TopMetal1"),
+    ((126, 0), "#c0392b", "#c0392b", 1, "TopMetal1"),
 )
 for (number, datatype), frame, fill, dither, label in styles:
     properties = pya.LayerPropertiesNode()
