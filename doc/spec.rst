@@ -49,10 +49,9 @@ Data flow
      - Ring protocol on ``ring_clk``, handshakes into the clk domain
 
 NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at the N planes from
-p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. Throughput
-does not depend on N as long as a coder whose halves are both held can sit out a block while the others
-go on. The block is built with N = 3. With N = 2 the coders must stall whenever one of them holds both
-halves, and the workload measured 290 cycles a block against 272 (runs/first_synthesis.rst).
+p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. The block is
+built with N = 3. The block rate does not depend on N while the segment halves can hold the output's
+backlog, and N sets how long a run of large blocks they can hold (see `Throughput`_).
 
 Code-block input
 ----------------
@@ -262,6 +261,33 @@ In the segment buffer a candidate takes one 2 KB half. MagSgn grows up from byte
 2047, and MEL is written after MagSgn at the end of the block. A candidate is dropped when
 ``Lm + Le + Lv > 2048``, so the three parts never overlap in a kept candidate.
 
+The coder registers len, the parts that the selection record needs (Lm + Le, Lv and Le) and the drop flag
+in its last stage. They are valid from the cycle in which ``done`` is 1 and stay unchanged until the
+lengths of the coder's next block, so the selection loop reads them straight from the coder's registers.
+A quad gives at most 64 MagSgn bits and 21 VLC bits, so even a dropped candidate has fewer than 2,940
+bytes with stuffing, and len always fits in 12 bits.
+
+MEL buffer
+~~~~~~~~~~
+
+The MEL bytes of a block wait in a buffer in the coder (``ra_mel_buffer``) until the MagSgn length is
+known, and are then written after the last MagSgn byte. The buffer holds 35 bytes, which is the longest
+MEL stream of any block, as four 64-bit words and three bytes of a fifth.
+
+The bound comes from the context rule. Each quad in context 0 codes one MEL event, and a block has at most
+256 quads. An event 0 emits a bit only when it completes a run of ``2**E[k]`` events, while an event 1
+emits ``1 + E[k]`` bits and lowers k. The most bits per event therefore come from alternating an event 0
+at k = 2 (one bit, up to k = 3) and an event 1 at k = 3 (two bits, back to k = 2). A significant quad in
+context 0 gives its right and lower neighbours a context other than 0, however, so nearly every event 1
+also takes away the event of another quad, and the stream stays near one bit per quad. We searched
+every significance pattern of the largest block, 16 by 16 quads, by dynamic programming over the quads in
+raster order, with the significance of the latest quad in each quad column and the MEL state (k and the
+run count) as the state. The longest stream is 257 bits, one bit per quad and the final run bit. Blocks of
+15 rows of 16 quads and of 16 rows of 15 quads reach 240 and 225 bits.
+
+After a 0xFF byte the next byte carries 7 bits, so n bytes carry at most ``8*ceil(n/2) + 7*floor(n/2)``
+bits. 34 bytes carry at most 255 bits and 35 bytes 263, so 257 bits never need more than bytes 0 to 34.
+
 Selection
 ---------
 
@@ -276,42 +302,212 @@ BLOCKS_EMPTY increments. Otherwise BLOCKS_CODED increments.
 The loop
 ~~~~~~~~
 
-The selection of block k and the start of block k + 1 take three clk cycles from the coders' final
-lengths:
+Each coder restarts from its other segment half as soon as its block has been selected, so the selection of
+block k and the start of block k + 1 are made at one clock edge. Exactly one edge lies between the coders'
+length registers and the registers that hold block k + 1's window base, coder assignment and budget. We call
+the cycle before that edge the loop cycle, which is block k's selection cycle. It is the first cycle in
+which every coder assigned to block k has its lengths in, the prepared values below are valid, and the leaf
+of block k can be written (see `Leaves`_).
 
-1. The lengths are captured, and the fit tests and ``B - len`` for every candidate are formed in
-   parallel. The winner and its difference are registered.
-2. The next budget B' is NTB if block k + 1 has ``first_of_tile``, otherwise B - len of the winner (or B).
-   B' and its 16 compares with block k + 1's T[p] are registered.
-3. The selection cycle: the budget register takes B', the selection record goes to the packet builder,
-   and the start plane of block k + 1 and its window are assigned to the coders. STATUS.ntb_taken is set
-   when NTB is taken.
+In the loop cycle the selector forms, from the coders' registers and the prepared values:
 
-Steps 1 and 2 depend only on values that hold still while block k is coded (B, S, NTB and block k + 1's
-thresholds), and are formed again whenever one of them changes, so the budget register is the only
-state that the loop feeds back and it is written once a block. The plan had the three steps in one cycle.
-We register them because the coders give their lengths 8 to 9 cycles after the last quad, which leaves
-room for two more cycles inside the 16-cycle allowance, and it takes the design's longest path, with a
-millimetre of wire from the coders, out of a single cycle. A ring write to NTB that lands after step 2
-holds a first_of_tile start for one cycle, so the outcome stated below still holds.
+1. the fit test of each candidate, which compares len with the prepared fit limit,
+2. the winner, the fitting candidate with the lowest plane,
+3. for each candidate c and each plane p, whether plane p of block k + 1 would qualify if c won, by
+   comparing len of c with the prepared limit of p (16 compares per coder),
+4. for each candidate, the window base that block k + 1 would get if it won, by a priority encoder over
+   its 16 results and the mb clamp,
+5. the window base of block k + 1, chosen by the winner from these and from the prepared base, which is
+   taken when no candidate fits or block k + 1 has ``first_of_tile``,
+6. B', which is NTB for a ``first_of_tile`` block, else B - len of the winner, else B. The low 12 bits are
+   subtracted, and the borrow picks B[31:12] or the prepared B[31:12] - 1 as the upper bits.
 
-The selection cycle waits until block k's final lengths are in and block k + 1 is in an input half with
-its T[p] ready. When the coders are idle, a block that becomes ready starts with a selection cycle that
-selects nothing, so a block with ``first_of_tile`` also takes NTB from idle. The ring never writes B.
+Step 4 encodes every candidate's base before the winner is known, because the encoders are the slowest
+part of the loop and the winner is ready well before them.
+
+At the edge the budget register takes B', the window base register takes the base, and each coder's
+offset in the window, its half and whether it codes are taken from the prepared order. The half states
+change (see `Halves and plane assignment`_), the selection record and the counters are registered, and
+STATUS.ntb_taken is set when NTB is taken. Everything else follows from registers. Each coder's plane (the
+base plus its offset) is registered one cycle after the edge, and ``coder_start`` comes in the cycle after
+that, one cycle before the first quad. ``block_start`` reaches the input buffer and the predictor from a
+register one cycle after the edge, and the predictor then takes the start budget from the budget
+register. The packet builder gets the selection record from its register in the cycle after the edge.
+
+What else happens at the loop cycle depends on block k + 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Block k + 1 prepared, and a coder with a free half
+     - Block k is selected and block k + 1 starts at the same edge
+   * - Block k + 1 not yet predicted (``next_valid`` 0), or no coder with a free half
+     - Block k is selected alone. Block k + 1 starts later with a selection cycle that selects nothing
+   * - Block k + 1 predicted but not yet prepared
+     - The loop cycle waits for ``prepared``
+   * - Coders idle and a block prepared, with a coder free
+     - The block starts alone with the prepared base, and takes NTB as B if it has ``first_of_tile``
+
+A block with ``first_of_tile`` therefore takes NTB from idle too. The ring never writes B.
+
+Prepared values
+~~~~~~~~~~~~~~~
+
+Everything in the loop that does not depend on the lengths is formed ahead of it and registered. It comes
+from B, S, block k + 1's thresholds and mb, which hold still while block k is coded, and from NTB and the
+half states, which can change meanwhile. These ``prepared_*`` registers of the selector load every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Formed from
+   * - Fit limit
+     - min(S, B, 4095)
+     - S and B of block k
+   * - Plane limit, one per plane p
+     - min(B - T[p], 4095), and a never flag when B < T[p]
+     - B, and T[p] of block k + 1
+   * - Base
+     - Window base of block k + 1 for B, or for NTB when it has ``first_of_tile``
+     - B or NTB, T[p] and mb of block k + 1
+   * - Budget high
+     - B[31:12] - 1
+     - B
+   * - NTB
+     - Copy of NTB
+     - NTB
+   * - Order
+     - Per coder: whether it codes, its half, its offset in the window and the coders given finer planes,
+       and the number of planes left out
+     - Half states, mb of block k + 1
+
+Candidate c qualifies plane p for block k + 1 when ``B - len >= T[p]``, that is when ``len <= B - T[p]``.
+Since len is below 4096, clamping the limit at 4095 loses nothing, and the loop compares 12-bit values and
+never a 32-bit one.
+
+``prepared`` is 1 once these registers hold values formed from settled inputs. It becomes 1 in the cycle
+after block k's share (``share_valid``) and block k + 1's thresholds (``next_valid``) are both valid, and it
+is 0 in the cycle after the budget register changes. The loop cycle waits for it. Two inputs can change at
+any time and have rules of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - A ring write changes NTB
+     - A block with ``first_of_tile`` does not start in the next cycle, while the prepared copy of NTB differs
+       from NTB, and starts a cycle later with the new value
+   * - A ring write to NTB in the loop cycle
+     - The loop takes the old value, and STATUS.ntb_taken ends 0 (see `Registers`_)
+   * - A half becomes free in cycle t
+     - The prepared order counts it from cycle t + 1, so a start in cycle t does not use it
+
+A half stops being free only at a start, so an order prepared a cycle earlier never names a half that is
+not free.
+
+Loop timing
+~~~~~~~~~~~
+
+The loop's registers and logic all belong to ``u_selector``. The floorplan keeps them together at the west
+end of the middle coder strip, beside the W/C channel, and keeps each coder's length registers
+(``length_total``, ``length_front``, ``length_vlc``, ``length_mel`` and ``dropped`` of
+``gen_coder[k].u_coder``) at the west end of its own strip, so that a script finds both groups by name. The
+SRAMs block Metal1 to Metal4 across the whole column, so the farthest length register is about 600 um away
+in the channel, plus up to 300 um along the strips.
+
+The longest path runs from a far coder's ``length_total`` through a plane compare, the priority encoder and
+the winner's choice to the window base register. The budget at the slow corner follows. The cell delays are
+estimates from the kit's slow Liberty (sg13g2_stdcell_slow_1p08V_125C), at an input slew of 0.2 ns and a
+load of 8 fF for single gates. The wire uses the platform's values per micron with 12% more capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.47
+   * - Setup uncertainty
+     - 0.25
+   * - Skew between the coder strips and the selector, at most the clock target
+     - 0.60
+   * - 5% derate on the unshared clock path
+     - 0.15
+   * - Scan flop clock-to-output and setup
+     - 0.77
+   * - 5% late derate on the data path
+     - 0.30
+   * - Left for logic and wire
+     - 6.40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - ns
+   * - Wire from the farthest coder, about 900 um
+     - two sg13g2_buf_8 stages of 450 um (95 fF), with the wire's RC
+     - 0.64
+   * - Each length bit to 17 compares and a subtractor
+     - sg13g2_buf_8 at 120 fF
+     - 0.28
+   * - Length against the limit of plane p, 12 bits and the never flag
+     - xnor2, four levels of a21oi and o21ai, nor2
+     - 1.31
+   * - Window candidates with the mb clamp
+     - o21ai
+     - 0.24
+   * - Priority encoder, 16 bits to 4
+     - four levels of nand2 and nor2, a21oi, nand4, nor2
+     - 1.34
+   * - Choice by the winner
+     - a22oi, nand3
+     - 0.42
+   * - Load enable of the base register
+     - mux2
+     - 0.26
+   * - Total
+     -
+     - 4.49
+
+This leaves 1.9 ns. Placement adds buffers, and the present selector's placed paths take about 0.27 ns a
+cell. At that rate the path's 16 cells and 0.9 ns of wire take 5.2 ns, which still leaves 1.2 ns. The
+winner is ready after 2.9 ns, B' after about 4.3 ns, and the start enable, with its fan-out to about 150
+registers, after about 2.4 ns, so none of them is longer. The budget register reaches the loop only through
+prepared registers, which removes the present worst path (budget register to ``u_selector.winner``,
+-0.405 ns in run G8).
+
+Block k + 1's first quad now comes one cycle sooner after block k's ``done``, and so closer to block k's
+MEL drain, which takes at most 5 cycles from ``done`` (35 bytes). Block k + 1's first MagSgn bytes reach
+the coder's front mux no earlier than 8 cycles after ``done``, so 3 cycles remain. The coder's assertion on
+MagSgn bytes during the MEL drain checks this.
 
 Halves and plane assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each coder has two segment halves (SBk_0, SBk_1). A half is free, coding, or held. A half that was coding
-becomes free once its write queue has drained, unless its candidate was selected; a selected half is held
-until the last word of its segment has left on ``pkt_*``.
+Each coder has two segment halves (SBk_0, SBk_1). A half is free, coding, draining or held. At the loop edge
+the winner's half becomes held and every other half that was coding becomes draining. A draining half
+becomes free once its write queue has drained, 4 to 9 cycles after ``done``, and a held half becomes free
+once the last word of its segment has left on ``pkt_*``.
 
-At the selection cycle, K is the number of coders with a free half. The block does not start while
-K < 2. Otherwise the coded planes are the min(K, W) coarsest planes of the window (W planes), so when a
-coder has no free half the finest plane is left out and never the coarsest. Planes go finest first to the
-coders in order of most free halves, then lowest coder index. Each coder takes its lower-numbered free half.
-A coder left without a plane sits out the block, its candidate counts as not coded, and SITOUTS increments
-for each plane of the window that was left out.
+K is the number of coders with a free half in the prepared order. A block starts when K is at least 1. The
+coded planes are the min(K, W) coarsest planes of the window (W planes), so when coders are short the
+finest planes are left out and never the coarsest. Planes go finest first to the coders in order of most
+free halves, then lowest coder index. Each coder takes its lower-numbered free half. A coder left without a
+plane sits out the block, its candidate counts as not coded, and SITOUTS increments for each plane of the
+window that was left out.
+
+We start with one coder rather than wait for a second, because a coder whose other half holds a segment
+may wait for the output for hundreds of cycles. Draining halves are not waited for either, so a coder that
+has just lost and holds a segment in its other half sits out the next block. With K = 1 the block is coded
+at the window's coarsest plane alone, which is the plane most likely to fit. When no coder has a free half
+the block waits, and the coders stop until a half becomes free.
 
 Stalls
 ~~~~~~
@@ -569,15 +765,54 @@ carries ``pkt_restart``.
 Throughput
 ----------
 
-A full block takes 256 quad cycles in the coders plus at most 16 cycles of pipeline, final lengths and
-selection, which is 272 cycles. At 118 MHz that is 1024 samples in 2.305 us, 444 Msamples/s against the
-373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60). The input fills the other half in 256 beats while a block
-is coded. The predictor takes up to 24 cycles after a block's last beat, and the selection of the previous
-block comes 8 to 12 cycles after its last quad plus 3 cycles of loop pipeline, so a stream of full blocks
-keeps the coders busy. The output sends 4 bytes a cycle, so a
-1 KB segment takes 256 cycles and leaves 16 cycles a block for header words. With blocks of 1.5 KB and
-0.5 KB alternating, all won by the finest plane, the per-block assignment keeps 272 cycles a block because
-a coder whose halves are both held sits out rather than stalling the others.
+Two loops set the block rate, and both stay under the limit of 272 cycles.
+
+The coding loop runs from one loop edge to the next. ``block_start`` reaches the input buffer one cycle
+after the edge, the first quad is broadcast two cycles later, the 256 quads take 256 cycles, and the
+coders' lengths are registered 8 cycles after the last quad. A full block therefore takes 266 cycles, and
+more only when the coders stall on a nearly full write queue.
+
+The input loop comes from the two input halves. Once the broadcast has read the last quad of a half, the
+next block but one arrives in it, complete 258 cycles later (256 beats and the port's pipeline). The
+predictor needs up to 24 cycles more (20 for a full block), the prepared values one cycle, and the half is
+then read by the broadcast from 3 cycles after the start until its last quad 255 cycles later. Two full
+blocks thus take at least 258 + 20 + 1 + 3 + 255 = 537 cycles when upstream sends without gaps, 268.5 cycles
+a block, and at most 270.5 with the predictor's whole allowance. At 118 MHz, 272 cycles a block is 1024
+samples in 2.305 us, 444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60).
+
+The output sends 4 bytes a cycle, so a 1 KB segment takes 256 cycles. Between frames a busy output loses 1
+to 2 cycles, and the first word of a segment leaves about 10 cycles after its selection, once the winner's
+half has drained. Blocks that average under 1 KB therefore leave as fast as they are coded, but a 2 KB
+segment takes 512 cycles, and during a run of such blocks every selected segment holds its half until it
+has left. The coders go on while one coder has a free half, so the block rate holds as long as the 2N
+halves can take the backlog and one more half to code in.
+
+Take a run of r blocks of 2 KB that finds the output idle, and let the first be selected at cycle 0. The
+last of them leaves at about 512 r + 10. Up to then a block is selected every 272 cycles,
+ceil((512 r + 10) / 272) in all, and all but the r - 1 that have left hold a half. The rate holds when::
+
+    ceil((512 r + 10) / 272) - (r - 1) + 1 <= 2 N
+
+which allows runs of up to 2, 4 and 6 blocks of 2 KB for N = 2, 3 and 4. This is the specification's limit
+on bursts. A longer run slows the blocks after it until the backlog has gone, whatever the mean length. A
+coder that sits out moves its block to coarser planes and shortens its segment, so runs a little longer
+than the limit can still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - Coders
+     - Expected cycles a block
+   * - ``test=workload``
+     - 2, 3 and 4
+     - about 269, set by the input loop
+   * - ``test=burst``
+     - 3 and 4
+     - about 269. Its groups hold runs of four 2 KB blocks
+   * - ``test=burst``
+     - 2
+     - above 272, since a run of four is beyond the two that four halves hold
 
 The testbench measures the mean cycles per block over the steady part of its workload and prints
 ``FIGURE cycles_per_block N`` (rounded up). The limit is 272.
