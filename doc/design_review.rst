@@ -157,22 +157,24 @@ requirements alone, with the sink counts of study CK1. Rows C1 to C9 are that re
      - With two coders the measured block time is 290 cycles against 272, since a coder holding both halves
        stalls the block.
      - Serious
-     - None in this revision, which is built with three coders. A two-coder build misses the throughput:
-       290 cycles a block on the workload run and 363 on the burst run. Open.
-     - ``test=workload`` with NUM_CODERS = 2 (doc/verification.rst)
+     - A block starts when one coder has a free half, coded at the window's coarsest plane. Bursts still
+       miss with two coders, since four halves hold runs of two 2 KB blocks and the burst case has runs of
+       four. The built design has three coders. Open for N = 2 (row L2).
+     - ``make coders`` (workload and burst at 2, 3 and 4 coders)
    * - C3
      - Four 2 KB blocks followed by six 0.3 KB blocks (mean under 1 KB) build an output backlog, and the
        eighth block of each group stalls: 314 cycles per block.
      - Serious
-     - Open. Measured at 279 cycles a block with three coders (the review's estimate was 314), since coders
-       that sit out send some blocks at the next plane up.
-     - ``test=burst`` (``make burst``, doc/verification.rst)
+     - Blocks start with one free coder, so the six halves of three coders hold the group's runs of four.
+       The specification derives the runs that the halves absorb at each coder count.
+     - ``test=workload`` (its burst part), ``make coders``
    * - C4
      - The requirements fix the selection loop at one cycle, and the specification uses three, leaving one
        cycle of the 16-cycle allowance when lengths arrive 12 cycles after the last quad.
      - Moderate
-     - Open. The measured block time (269 cycles on the workload run) includes the three cycles.
-     - ``test=workload``
+     - One loop edge between the coders' length registers and the next block's base, assignment and
+       budget. Everything that does not depend on the lengths is prepared a cycle ahead.
+     - ``test=workload``, synthesis and the placed timing of the loop
    * - C5
      - The north region of column W held the PS1, HB and PS0 stack, so its tree could put buffers on the
        macros and reach the north strip round HB (about 1,200 um for 360 um).
@@ -204,3 +206,101 @@ requirements alone, with the sink counts of study CK1. Rows C1 to C9 are that re
      - Minor
      - None. Those paths met setup in G6E, and the strip above PS0 is a clock region of its own.
      - sign-off ``slack``
+
+Selection loop
+--------------
+
+The one-cycle selection loop, the start with one free coder and the sized MEL buffer changed the
+architecture again, so the specification's selection, throughput and MEL sections were read once more
+against the requirements and the interface alone. Rows L1 to L12 are that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The loop waited for the next block's prepared values, so the last block before an input gap was
+       never selected and its header never left. After a reset no share was valid, so the first block
+       never started.
+     - Serious
+     - Selecting block k needs only its own lengths, its share and the leaf. Starting a block needs only
+       its prepared values and a free half, and a block starts from idle when none is being coded.
+     - ``test=workload`` and ``test=order`` (end of stream), ``test=reset_clk``
+   * - L2
+     - With two coders, 3 blocks of 2 KB and 6 of 100 bytes in turn give 291.5 cycles a block against
+       269 with three coders, although the requirements fix throughput for 2 to 4 coders.
+     - Serious
+     - None. The specification derives the runs of 2 KB blocks that the halves absorb (2, 4 and 6 for
+       two, three and four coders) and keeps the target. Two-coder bursts stay open.
+     - ``make coders``
+   * - L3
+     - A candidate past 2 KB kept writing, so its full queue stalled every coder to the end of the
+       block, about 296 cycles a block on dense finer planes.
+     - Serious
+     - A dropped candidate pushes no more words and stops asking for stalls. A kept candidate whose 2048
+       bytes come in the first 181 quads still stalls about 70 cycles, which the specification states.
+       Such content can miss the rate, which stays open.
+     - ``test=edges`` (the 2049-byte candidate). No bench run counts stall cycles yet
+   * - L4
+     - The burst limit held only for runs that find the output idle. Two runs of four 2 KB blocks parted
+       by one block of 100 bytes, then 12 blocks of 100 bytes, make starts wait up to 515 cycles with
+       three coders, though each run is within the limit.
+     - Moderate
+     - The general rule: a start waits for the output when, at a selection, the held segments exceed
+       2N - 1, with the output's send times from a stated recursion.
+     - ``test=workload`` (its burst part)
+   * - L5
+     - The header's encoding time was not bounded, and the next precinct's segments wait for it.
+     - Moderate
+     - The encoder takes at most 8 cycles a leaf, 10 a band and 4 a precinct (1,570 cycles for 192
+       leaves), which costs 1.8 cycles a block with three coders on 192-block precincts.
+     - ``test=order``
+   * - L6
+     - "Prepared 0 in the cycle after the budget changes" could let a start use a base from the old
+       budget, and a stale share could set the fit limit of a one-quad block.
+     - Moderate
+     - Three flags with cycle-exact definitions. The predictor clears next_valid and share_valid at the
+       start edge, and S is valid 2 or 14 cycles after the loop cycle.
+     - ``test=budget``, ``test=edges``
+   * - L7
+     - A base built from the NTB copy lagged the copy by a cycle, so a tile could start with the new NTB
+       and a window from the old one.
+     - Moderate
+     - The base and B' come from the NTB register in the cycle that loads the copy, and a start needs the
+       copy to equal the register.
+     - ``test=ntb``
+   * - L8
+     - With mb below N, a window of N planes coded a plane at or above mb, giving zbp = -1.
+     - Moderate
+     - The window has min(N, mb) planes, and SITOUTS counts only planes left out for want of a half.
+     - ``test=edges`` (mb below the coder count)
+   * - L9
+     - mb, weights and TILE_BLOCKS were said to hold still while a block is coded, but the ring can write
+       them at any time.
+     - Moderate
+     - The predictor reads them once per block when it claims its input half, and a write applies from
+       the next block that claims one. The RTL already did so.
+     - ``test=predictor``
+   * - L10
+     - The loop path has 17 cells, not 16, so the placed margin is 0.9 ns, not 1.2 ns.
+     - Minor
+     - Figures corrected.
+     - placed timing of the loop
+   * - L11
+     - The MEL bound of 35 bytes used a lower bound of bits per byte as an upper one. The longest stuffed
+       stream is 33 bytes.
+     - Minor
+     - ``model/mel_bound.py`` searches every pattern with stuffing (257 bits, 33 bytes), and the buffer
+       holds 33 bytes.
+     - ``make -C model mel-bound``, ``test=coders``
+   * - L12
+     - The outcome of a restart on a loop edge was not stated for the counters and BUDGET.
+     - Minor
+     - Nothing is selected or started in the restart cycle. Earlier edges are counted, and BUDGET keeps its
+       value.
+     - ``test=framing``

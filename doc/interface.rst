@@ -261,6 +261,10 @@ time.
      - the access waits, so its reply is later. The predictor sees either the old or the new word
    * - NTB write on the cycle the selection loop loads NTB
      - the loop takes the old value, and STATUS.ntb_taken ends 0
+   * - write to WEIGHTj, MBj or TILE_BLOCKS while blocks are in flight
+     - every block whose first beat is taken after the reply uses the new value, and a block keeps the
+       values it read until it is selected. For a block whose first beat is taken before the reply the
+       order is free
    * - ``rst_n`` while a clk register access is open
      - error reply, and the access has no effect
    * - ``ring_rst_n`` while an access is open

@@ -48,10 +48,11 @@ Data flow
      - none
      - Ring protocol on ``ring_clk``, handshakes into the clk domain
 
-NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at the N planes from
+NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at up to N planes from
 p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. The block is
 built with N = 3. The block rate does not depend on N while the segment halves can hold the output's
-backlog, and N sets how long a run of large blocks they can hold (see `Throughput`_).
+backlog, but N sets how long a run of large blocks they can hold. With N = 2 the testbench's burst case
+misses the rate, which is an open item (see `Throughput`_).
 
 Code-block input
 ----------------
@@ -156,6 +157,12 @@ Registers used here: the length model MD (16 classes by 16 planes, word ``class*
 ``weight[class]`` (8 bits, unit 1/16), ``mb[class]`` (number of magnitude bit-planes, 1 to 15, where the
 value 0 reads as 15), TILE_BLOCKS, and the next-tile budget NTB.
 
+The predictor reads ``weight[class]``, ``mb[class]`` and TILE_BLOCKS once for each block, in the cycle in
+which the block claims its input half. That is two cycles after its first beat is taken, or later if the
+beat waits for a free half. A ring write to WEIGHTj, MBj or TILE_BLOCKS therefore applies from the first
+block that claims a half after the write, and a block keeps the values it read until it has been
+selected. Its window, its fit and its leaf's zbp all use the same mb.
+
 Length model
 ~~~~~~~~~~~~
 
@@ -187,11 +194,12 @@ Start plane
 ~~~~~~~~~~~
 
 A block's start plane is ``p* = min { p < mb : B >= T[p] }``, or ``mb - 1`` if no plane qualifies. The
-window of planes coded is ``base .. base + N - 1`` with::
+window holds ``W = min(N, mb)`` planes, ``base .. base + W - 1``, with::
 
-    base = max(0, min(p* - floor((N - 1)/2), mb - N))
+    base = max(0, min(p* - floor((N - 1)/2), mb - W))
 
-and planes at or above mb are left out (only when mb < N).
+so no plane at or above mb is ever coded. With N = 3 and mb = 2, for example, the window is planes 0 and 1
+whatever p* is.
 
 Candidate coding
 ----------------
@@ -261,32 +269,42 @@ In the segment buffer a candidate takes one 2 KB half. MagSgn grows up from byte
 2047, and MEL is written after MagSgn at the end of the block. A candidate is dropped when
 ``Lm + Le + Lv > 2048``, so the three parts never overlap in a kept candidate.
 
-The coder registers len, the parts that the selection record needs (Lm + Le, Lv and Le) and the drop flag
-in its last stage. They are valid from the cycle in which ``done`` is 1 and stay unchanged until the
-lengths of the coder's next block, so the selection loop reads them straight from the coder's registers.
-A quad gives at most 64 MagSgn bits and 21 VLC bits, so even a dropped candidate has fewer than 2,940
-bytes with stuffing, and len always fits in 12 bits.
+A dropped candidate stops writing at once. From the cycle in which the coder's byte counts pass 2048, it
+pushes no word of that block into its write queue, and the words already queued for it are discarded at
+the queue's output, so it also stops asking for stalls. The counts go on to the end of the block.
+
+The coder registers len (``length_total``), the parts that the selection record needs (Lm + Le, Lv and
+Le) and the drop flag in its last stage. They are valid from the cycle in which ``done`` is 1 and stay
+unchanged until the lengths of the coder's next block, so the selection loop reads them straight from the
+coder's registers. A quad gives at most 64 MagSgn bits and 21 VLC bits, so even a dropped candidate has
+fewer than 2,940 bytes with stuffing, and len always fits in 12 bits.
 
 MEL buffer
 ~~~~~~~~~~
 
 The MEL bytes of a block wait in a buffer in the coder (``ra_mel_buffer``) until the MagSgn length is
-known, and are then written after the last MagSgn byte. The buffer holds 35 bytes, which is the longest
-MEL stream of any block, as four 64-bit words and three bytes of a fifth.
+known, and are then written after the last MagSgn byte. The buffer holds 33 bytes, the longest MEL stream
+of any block, as four 64-bit words and one byte of a fifth.
 
-The bound comes from the context rule. Each quad in context 0 codes one MEL event, and a block has at most
-256 quads. An event 0 emits a bit only when it completes a run of ``2**E[k]`` events, while an event 1
-emits ``1 + E[k]`` bits and lowers k. The most bits per event therefore come from alternating an event 0
-at k = 2 (one bit, up to k = 3) and an event 1 at k = 3 (two bits, back to k = 2). A significant quad in
-context 0 gives its right and lower neighbours a context other than 0, however, so nearly every event 1
-also takes away the event of another quad, and the stream stays near one bit per quad. We searched
-every significance pattern of the largest block, 16 by 16 quads, by dynamic programming over the quads in
-raster order, with the significance of the latest quad in each quad column and the MEL state (k and the
-run count) as the state. The longest stream is 257 bits, one bit per quad and the final run bit. Blocks of
-15 rows of 16 quads and of 16 rows of 15 quads reach 240 and 225 bits.
+Each quad in context 0 codes one MEL event, and a block has at most 256 quads. An event 0 emits a bit only
+when it completes a run of ``2**E[k]`` events, while an event 1 emits ``1 + E[k]`` bits and lowers k. A
+significant quad in context 0 gives its right and lower neighbours a context other than 0, however, so
+nearly every event 1 also takes away the event of another quad, and the stream stays near one bit per
+quad. Stuffing can add bytes on top, since after a 0xFF byte the next byte carries 7 bits.
 
-After a 0xFF byte the next byte carries 7 bits, so n bytes carry at most ``8*ceil(n/2) + 7*floor(n/2)``
-bits. 34 bytes carry at most 255 bits and 35 bytes 263, so 257 bits never need more than bytes 0 to 34.
+The bound is found by search. ``model/mel_bound.c`` tries every significance pattern of every block shape
+(1 to 16 quads each way) by dynamic programming over the quads in raster order. Its state is the
+significance of the latest quad in each quad column, k, the run count, and the byte packer's state (bits
+in the open byte, whether they are all ones, and whether the byte carries 7 bits). The longest stream is
+257 bits and 33 bytes, both from the block of 16 by 16 quads, and no stuffed stream is longer in bytes.
+Blocks of 16 by 15 and 15 by 16 quads reach 240 and 225 bits, 30 and 29 bytes. ``model/mel_bound.py``
+first checks the search against the model's MEL coder and byte packer, every transition of its tables and
+its result for seven small shapes against every pattern of them, and then fails if the bound exceeds the
+buffer (``make -C model mel-bound``, about 90 s on 4 threads).
+
+The drain writes whole words from the last MagSgn byte on, which may sit anywhere in its word, so it
+writes ``ceil((Lm mod 8 + Le) / 8)`` words, at most 5. It reads the buffer in ``ceil(Le / 8)`` cycles from
+the cycle in which ``done`` is 1, at most 5.
 
 Selection
 ---------
@@ -303,11 +321,29 @@ The loop
 ~~~~~~~~
 
 Each coder restarts from its other segment half as soon as its block has been selected, so the selection of
-block k and the start of block k + 1 are made at one clock edge. Exactly one edge lies between the coders'
-length registers and the registers that hold block k + 1's window base, coder assignment and budget. We call
-the cycle before that edge the loop cycle, which is block k's selection cycle. It is the first cycle in
-which every coder assigned to block k has its lengths in, the prepared values below are valid, and the leaf
-of block k can be written (see `Leaves`_).
+block k and the start of block k + 1 are made at one clock edge, the loop edge. Exactly one edge lies
+between the coders' length registers and the registers that hold block k + 1's window base, coder
+assignment and budget. We call the cycle before that edge the loop cycle.
+
+Selecting a block and starting the next have conditions of their own. Block k is selected at the end of
+the first cycle in which:
+
+1. every coder assigned to block k has its lengths in, that is, its ``done`` is 1 in this cycle or has
+   been 1 since block k started,
+2. block k's share S has been valid since the cycle before (``share_valid`` 1 in both cycles),
+3. the packet builder does not hold the leaf off (see `Leaves`_).
+
+A block starts at the end of a cycle in which:
+
+1. no block is being coded, or the block being coded is selected at the same edge,
+2. the prepared values of the block are valid (see `Prepared values`_),
+3. at least one coder has a free half in the prepared order,
+4. for a block with ``first_of_tile``, NTB did not change at the edge that began the cycle.
+
+The selection of block k thus needs only block k's own results and share, and never waits for block
+k + 1. When block k + 1 is not ready at block k's selection, because it has not arrived or been predicted
+or because no coder has a free half, block k is selected alone and block k + 1 starts later from idle. The
+first block after a reset or a restart starts in the same way, since no block is being coded then.
 
 In the loop cycle the selector forms, from the coders' registers and the prepared values:
 
@@ -323,41 +359,34 @@ In the loop cycle the selector forms, from the coders' registers and the prepare
    subtracted, and the borrow picks B[31:12] or the prepared B[31:12] - 1 as the upper bits.
 
 Step 4 encodes every candidate's base before the winner is known, because the encoders are the slowest
-part of the loop and the winner is ready well before them.
+part of the loop and the winner is ready well before them. When block k is selected alone, only steps 1,
+2 and 6 matter, and B' is B - len of the winner, or B.
 
-At the edge the budget register takes B', the window base register takes the base, and each coder's
-offset in the window, its half and whether it codes are taken from the prepared order. The half states
-change (see `Halves and plane assignment`_), the selection record and the counters are registered, and
-STATUS.ntb_taken is set when NTB is taken. Everything else follows from registers. Each coder's plane (the
-base plus its offset) is registered one cycle after the edge, and ``coder_start`` comes in the cycle after
-that, one cycle before the first quad. ``block_start`` reaches the input buffer and the predictor from a
-register one cycle after the edge, and the predictor then takes the start budget from the budget
-register. The packet builder gets the selection record from its register in the cycle after the edge.
-
-What else happens at the loop cycle depends on block k + 1:
+At the loop edge the budget register takes B', the window base register takes the base, and each coder's
+assignment, half and offset in the window are taken from the prepared order. The half states change (see
+`Halves and plane assignment`_), and the selection record and the counter increments are registered.
+STATUS.ntb_taken is set when the starting block takes NTB. Everything else follows from registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - Outcome
-   * - Block k + 1 prepared, and a coder with a free half
-     - Block k is selected and block k + 1 starts at the same edge
-   * - Block k + 1 not yet predicted (``next_valid`` 0), or no coder with a free half
-     - Block k is selected alone. Block k + 1 starts later with a selection cycle that selects nothing
-   * - Block k + 1 predicted but not yet prepared
-     - The loop cycle waits for ``prepared``
-   * - Coders idle and a block prepared, with a coder free
-     - The block starts alone with the prepared base, and takes NTB as B if it has ``first_of_tile``
-
-A block with ``first_of_tile`` therefore takes NTB from idle too. The ring never writes B.
+   * - Cycle after the loop cycle
+     - Event
+   * - 1
+     - ``block_start`` to the input buffer. Each coder's plane (base plus offset) is registered. The
+       packet builder has the selection record. The predictor starts the share from the budget
+       register, which holds B'
+   * - 2
+     - ``coder_start``, and the broadcast reads the first quad
+   * - 3
+     - First quad at the coders
 
 Prepared values
 ~~~~~~~~~~~~~~~
 
-Everything in the loop that does not depend on the lengths is formed ahead of it and registered. It comes
-from B, S, block k + 1's thresholds and mb, which hold still while block k is coded, and from NTB and the
-half states, which can change meanwhile. These ``prepared_*`` registers of the selector load every cycle.
+Everything in the loop that does not depend on the lengths is formed ahead of it and registered. These
+``prepared_*`` registers of the selector load in every cycle from the values of that cycle, so in cycle c
+each holds what its inputs gave in cycle c - 1.
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +402,13 @@ half states, which can change meanwhile. These ``prepared_*`` registers of the s
      - B, and T[p] of block k + 1
    * - Base
      - Window base of block k + 1 for B, or for NTB when it has ``first_of_tile``
-     - B or NTB, T[p] and mb of block k + 1
+     - B or the NTB register, T[p] and mb of block k + 1
    * - Budget high
      - B[31:12] - 1
      - B
    * - NTB
-     - Copy of NTB
-     - NTB
+     - Copy of NTB, loaded in the same cycle as the base
+     - The NTB register
    * - Order
      - Per coder: whether it codes, its half, its offset in the window and the coders given finer planes,
        and the number of planes left out
@@ -389,26 +418,51 @@ Candidate c qualifies plane p for block k + 1 when ``B - len >= T[p]``, that is 
 Since len is below 4096, clamping the limit at 4095 loses nothing, and the loop compares 12-bit values and
 never a 32-bit one.
 
-``prepared`` is 1 once these registers hold values formed from settled inputs. It becomes 1 in the cycle
-after block k's share (``share_valid``) and block k + 1's thresholds (``next_valid``) are both valid, and it
-is 0 in the cycle after the budget register changes. The loop cycle waits for it. Two inputs can change at
-any time and have rules of their own:
+A prepared value is valid in cycle c when its inputs did not change at the edge that began cycle c. Three
+flags tell the loop so:
 
 .. list-table::
    :header-rows: 1
 
-   * - Event
-     - Outcome
-   * - A ring write changes NTB
-     - A block with ``first_of_tile`` does not start in the next cycle, while the prepared copy of NTB differs
-       from NTB, and starts a cycle later with the new value
-   * - A ring write to NTB in the loop cycle
-     - The loop takes the old value, and STATUS.ntb_taken ends 0 (see `Registers`_)
-   * - A half becomes free in cycle t
-     - The prepared order counts it from cycle t + 1, so a start in cycle t does not use it
+   * - Flag
+     - 1 in cycle c when
+     - Guards
+   * - Share ready (register)
+     - ``share_valid`` was 1 in cycle c - 1, and no block started at the edge that began cycle c
+     - Fit limit
+   * - Next prepared (register)
+     - ``next_valid`` was 1 in cycle c - 1, and the edge that began cycle c neither selected nor started
+       a block
+     - Plane limits, base, budget high and order
+   * - NTB steady
+     - The NTB register equals its copy
+     - Base and B' of a ``first_of_tile`` block
 
-A half stops being free only at a start, so an order prepared a cycle earlier never names a half that is
-not free.
+B changes only at a selection or a start, so next prepared is 0 in the first cycle in which B holds a new
+value, and a block that was not started at the loop edge can start one cycle after that at the earliest.
+An order prepared a cycle earlier may leave out a half that has just become free, but never names a half
+that is not free, since a half stops being free only at a start.
+
+The predictor clears ``next_valid`` and ``share_valid`` at the edge that starts a block. In the next cycle
+it starts the division for S from the budget register, and ``share_valid`` rises 2 cycles after the loop
+cycle when S saturates at 4095 and 14 cycles after it otherwise. A block of one quad has its lengths 11
+cycles after its start's loop cycle, so its selection may wait up to 4 cycles for its share.
+
+NTB is written by the ring at any time. The base of a ``first_of_tile`` block and B' come from the NTB
+register in the cycle in which the copy is loaded, and a start needs the copy to equal the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A ring write to NTB lands at the edge that
+     - Outcome
+   * - ends a cycle in which a ``first_of_tile`` block starts
+     - The block takes the old value, and STATUS.ntb_taken ends 0 (see `Registers`_)
+   * - begins cycle c
+     - No ``first_of_tile`` block starts in cycle c. From cycle c + 1 the copy, the base and B' all come
+       from the new value
+
+A block without ``first_of_tile`` ignores NTB, and block k's selection never waits for it.
 
 Loop timing
 ~~~~~~~~~~~
@@ -476,17 +530,18 @@ load of 8 fF for single gates. The wire uses the platform's values per micron wi
      -
      - 4.49
 
-This leaves 1.9 ns. Placement adds buffers, and the present selector's placed paths take about 0.27 ns a
-cell. At that rate the path's 16 cells and 0.9 ns of wire take 5.2 ns, which still leaves 1.2 ns. The
-winner is ready after 2.9 ns, B' after about 4.3 ns, and the start enable, with its fan-out to about 150
-registers, after about 2.4 ns, so none of them is longer. The budget register reaches the loop only through
-prepared registers, which removes the present worst path (budget register to ``u_selector.winner``,
--0.405 ns in run G8).
+This leaves 1.9 ns. The path has 17 logic cells (6 in the compare, 1 in the clamp, 7 in the encoder, 2
+in the choice and the mux) besides the wire's buffers. Placement adds buffers, and the present selector's
+placed paths take about 0.27 ns a cell. At that rate the 17 cells and 0.9 ns of wire take 5.5 ns, which
+still leaves 0.9 ns. The winner is ready after 2.9 ns, B' after about 4.3 ns, and the start enable, with
+its fan-out to about 150 registers, after about 2.4 ns, so none of them is longer. The budget register
+reaches the loop only through prepared registers, which removes the present worst path (budget register
+to ``u_selector.winner``, -0.405 ns in run G8).
 
-Block k + 1's first quad now comes one cycle sooner after block k's ``done``, and so closer to block k's
-MEL drain, which takes at most 5 cycles from ``done`` (35 bytes). Block k + 1's first MagSgn bytes reach
-the coder's front mux no earlier than 8 cycles after ``done``, so 3 cycles remain. The coder's assertion on
-MagSgn bytes during the MEL drain checks this.
+Block k + 1's first quad now comes 3 cycles after block k's ``done`` at the earliest, and so closer to
+block k's MEL drain, which reads the MEL buffer for at most 5 cycles from ``done``. Block k + 1's first
+MagSgn bytes reach the coder's front mux 6 cycles after its first quad, 9 cycles after ``done``, so 4
+cycles remain. The coder's assertion on MagSgn bytes during the MEL drain checks this.
 
 Halves and plane assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,11 +552,15 @@ becomes free once its write queue has drained, 4 to 9 cycles after ``done``, and
 once the last word of its segment has left on ``pkt_*``.
 
 K is the number of coders with a free half in the prepared order. A block starts when K is at least 1. The
-coded planes are the min(K, W) coarsest planes of the window (W planes), so when coders are short the
-finest planes are left out and never the coarsest. Planes go finest first to the coders in order of most
-free halves, then lowest coder index. Each coder takes its lower-numbered free half. A coder left without a
-plane sits out the block, its candidate counts as not coded, and SITOUTS increments for each plane of the
-window that was left out.
+coded planes are the min(K, W) coarsest planes of the window, so when coders are short the finest planes
+are left out and never the coarsest. Planes go finest first to the coders in order of most free halves,
+then lowest coder index. Each coder takes its lower-numbered free half. A coder left without a plane sits
+out the block, and its candidate counts as not coded. At each start SITOUTS adds ``W - min(K, W)``, the
+planes of the window left out for want of a free half. Planes at or above mb are not in the window and are
+never counted.
+
+With N = 3 and a full window, K = 2 codes p* and p* + 1, and K = 1 codes p* + 1, so SITOUTS adds 1 and 2.
+With N = 3 and mb = 2 the window is planes 0 and 1, and K = 1 codes plane 1 and adds 1.
 
 We start with one coder rather than wait for a second, because a coder whose other half holds a segment
 may wait for the output for hundreds of cycles. Draining halves are not waited for either, so a coder that
@@ -514,6 +573,15 @@ Stalls
 
 The coders consume one quad per cycle from the input half together. They stall together for a cycle when
 any write queue is nearly full. The output and the write queues continue during every stall.
+
+A coder writes one 64-bit word a cycle into its half, but a quad can give up to 85 bits, about 11 bytes
+with stuffing, so a dense stretch of a block outruns the write port. Each write queue has two banks of 5
+words and asks for a stall once 4 words wait. A kept candidate writes at most 256 words. The most stalls
+come when they all fall in the first quads: 2048 bytes at 11 bytes a quad take the first 181 quads, the
+port writes 181 words meanwhile, and the other 75 words, less those still in the queue, need about 70
+stall cycles. A dropped candidate stops writing when its count passes 2048, so it can stall the coders
+for as long before that, but not after. A block therefore takes up to about 70 cycles more than its quads
+when its candidates are dense at the start, which the throughput below must absorb.
 
 Packet building
 ---------------
@@ -762,41 +830,105 @@ into the other domain to clear that domain's side of the handshakes.
 No port accepts a transfer while the logic behind it is in reset. The first word after a reset or restart
 carries ``pkt_restart``.
 
+The restart takes effect in the cycle after the beat with the framing error, and nothing is selected or
+started in that cycle. A block selected at an earlier edge has been counted in BLOCKS_CODED or
+BLOCKS_EMPTY, and a start at an earlier edge in SITOUTS, even though the restart then drops the block.
+The budget register is a register in this sense and keeps its value, including a charge or an NTB taken
+at an earlier edge. The first block after the restart has ``first_of_tile``, so it replaces B with NTB.
+
 Throughput
 ----------
 
 Two loops set the block rate, and both stay under the limit of 272 cycles.
 
-The coding loop runs from one loop edge to the next. ``block_start`` reaches the input buffer one cycle
-after the edge, the first quad is broadcast two cycles later, the 256 quads take 256 cycles, and the
-coders' lengths are registered 8 cycles after the last quad. A full block therefore takes 266 cycles, and
-more only when the coders stall on a nearly full write queue.
+The coding loop runs from one loop edge to the next. The first quad reaches the coders 3 cycles after the
+loop cycle, the 256 quads take 256 cycles, and the coders have their lengths 8 cycles after the last quad.
+A full block therefore takes 266 cycles, and more only when the coders stall (see `Stalls`_) or a start
+waits for a free half.
 
 The input loop comes from the two input halves. Once the broadcast has read the last quad of a half, the
-next block but one arrives in it, complete 258 cycles later (256 beats and the port's pipeline). The
-predictor needs up to 24 cycles more (20 for a full block), the prepared values one cycle, and the half is
-then read by the broadcast from 3 cycles after the start until its last quad 255 cycles later. Two full
-blocks thus take at least 258 + 20 + 1 + 3 + 255 = 537 cycles when upstream sends without gaps, 268.5 cycles
-a block, and at most 270.5 with the predictor's whole allowance. At 118 MHz, 272 cycles a block is 1024
-samples in 2.305 us, 444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60).
+next block but one arrives in it, complete 259 cycles later (256 beats and the port's pipeline). The
+predictor needs up to 24 cycles more (20 for a full block), and the prepared values one cycle, which gives
+the loop cycle. The broadcast reads the half's first quad 2 cycles after the loop cycle and its last quad
+255 cycles after that. Two full blocks thus take at least 259 + 20 + 1 + 2 + 255 = 537 cycles when
+upstream sends without gaps, 268.5 cycles a block, and at most 270.5 with the predictor's whole
+allowance. Since the coding loop is shorter, block k is usually selected alone and block k + 1 starts from
+idle a few cycles later, as soon as it is predicted. At 118 MHz, 272 cycles a block is
+1024 samples in 2.305 us, 444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 *
+60).
 
-The output sends 4 bytes a cycle, so a 1 KB segment takes 256 cycles. Between frames a busy output loses 1
-to 2 cycles, and the first word of a segment leaves about 10 cycles after its selection, once the winner's
-half has drained. Blocks that average under 1 KB therefore leave as fast as they are coded, but a 2 KB
-segment takes 512 cycles, and during a run of such blocks every selected segment holds its half until it
-has left. The coders go on while one coder has a free half, so the block rate holds as long as the 2N
-halves can take the backlog and one more half to code in.
+The input loop is the slower one and has no slack, so every cycle that a start waits or the coders stall
+is lost from the block rate. The limit holds while these losses average under 3.5 cycles a block. They
+come from three places: stalls on dense blocks, starts that find no free half because the output is
+behind, and headers that hold the output.
 
-Take a run of r blocks of 2 KB that finds the output idle, and let the first be selected at cycle 0. The
-last of them leaves at about 512 r + 10. Up to then a block is selected every 272 cycles,
-ceil((512 r + 10) / 272) in all, and all but the r - 1 that have left hold a half. The rate holds when::
+Output backlog
+~~~~~~~~~~~~~~
 
-    ceil((512 r + 10) / 272) - (r - 1) + 1 <= 2 N
+The output sends 4 bytes a cycle. Let block j be selected at the end of cycle s_j. Its segment leaves from
+cycle ``a_j = max(s_j + 10, e_(j-1) + 2)`` for ``ceil(len_j / 4)`` cycles, to cycle e_j, where e_(j-1) is
+the end of the frame before it, a segment or a header. The winner's half is held from s_j to e_j. Block
+j + 1 starts at block j's loop edge when some half is free in the loop cycle. When at s_j the held
+segments, block j's included, number at most 2N - 1, a half other than theirs is free or draining, and
+the start waits at most for a drain (10 cycles). Otherwise it waits for the output.
 
-which allows runs of up to 2, 4 and 6 blocks of 2 KB for N = 2, 3 and 4. This is the specification's limit
-on bursts. A longer run slows the blocks after it until the backlog has gone, whatever the mean length. A
-coder that sits out moves its block to coarser planes and shortens its segment, so runs a little longer
-than the limit can still pass.
+Blocks that average under 1 KB leave faster than they are coded (256 cycles for 1 KB), but a 2 KB segment
+takes 512 cycles, and a run of them fills the halves. Working the rule through for runs of r blocks of
+2 KB, with 12 blocks of 0.3 KB after each run and starts every 268.5 cycles, gives these block rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of 2 KB blocks
+     - N = 2
+     - N = 3
+     - N = 4
+   * - 2
+     - 268.9
+     - 268.5
+     - 268.5
+   * - 3
+     - 282.1
+     - 269.0
+     - 268.5
+   * - 4
+     - 296.6
+     - 268.8
+     - 268.5
+   * - 6
+     - 320.8
+     - 290.9
+     - 268.8
+   * - 8
+     - 340.2
+     - 313.3
+     - 286.4
+
+The halves thus absorb runs of up to 2, 4 and 6 blocks of 2 KB for N = 2, 3 and 4. This is the
+specification's limit on bursts. A longer run slows the blocks after it until the backlog has gone,
+whatever the mean length. A coder that sits out moves its block to coarser planes and shortens its
+segment, so the figures above are upper bounds. With N = 2 the testbench's burst case (runs of four)
+misses the rate, so the requirement that throughput does not change with the coder count holds for
+N = 3 and 4 only. This stays open. The built design has N = 3.
+
+Headers
+~~~~~~~
+
+A precinct's header leaves after the precinct's last segment, once it has been encoded, and the next
+precinct's segments wait for it. The header encoder reads each leaf twice, once for the tag tree minima
+(one cycle) and once to code it (4 cycles, or up to 7 when the packer, which takes one byte a cycle, is
+behind on a leaf of up to 45 bits). A precinct of n leaves in b bands is in HB at most
+``8 n + 10 b + 4`` cycles after its close, 1,570 cycles for 192 leaves. The testbench's precincts take
+about 5 cycles a leaf (20 cycles for one leaf, about 100 for 16 leaves in 3 bands). With 1 KB blocks and
+precincts of 192 blocks at 8 cycles a leaf, the rule above gives 270.3 cycles a block with N = 3, 268.5
+with N = 4 and 273.1 with N = 2. Precincts of 64 blocks or fewer cost nothing at any N.
+
+The state memory of a precinct is busy until its header is in HB, and the precinct after next needs it.
+Even one-block precincts leave two coding loops (532 cycles) for a header of at most 22 cycles, so
+selections never wait for it in practice.
+
+Expected figures
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +944,7 @@ than the limit can still pass.
      - about 269. Its groups hold runs of four 2 KB blocks
    * - ``test=burst``
      - 2
-     - above 272, since a run of four is beyond the two that four halves hold
+     - above 272, since a run of four is beyond the two that four halves hold (open)
 
 The testbench measures the mean cycles per block over the steady part of its workload and prints
 ``FIGURE cycles_per_block N`` (rounded up). The limit is 272.
