@@ -107,6 +107,7 @@ module lanarkite_ra #(
 
   // Broadcast
   logic        block_start;
+  logic        broadcast_start;
   logic        broadcast_hold;
   logic        quad_valid;
   logic [63:0] quad_data;
@@ -130,6 +131,7 @@ module lanarkite_ra #(
   logic [N-1:0]  coder_queue_nearly_full;
   logic [N-1:0]  coder_done;
   logic [N-1:0]  coder_dropped;
+  logic [N*12-1:0] coder_length_total;
   logic [N*12-1:0] coder_length_front;
   logic [N*12-1:0] coder_length_vlc;
   logic [N*12-1:0] coder_length_mel;
@@ -193,7 +195,7 @@ module lanarkite_ra #(
     .arrive_done    (arrive_done),
     .histogram0     (histogram0),
     .histogram1     (histogram1),
-    .block_start    (block_start),
+    .block_start    (broadcast_start),
     .broadcast_hold (broadcast_hold),
     .quad_valid     (quad_valid),
     .quad_data      (quad_data)
@@ -251,6 +253,7 @@ module lanarkite_ra #(
       .queue_nearly_full (coder_queue_nearly_full[k]),
       .done              (coder_done[k]),
       .dropped           (coder_dropped[k]),
+      .length_total      (coder_length_total[12*k +: 12]),
       .length_front      (coder_length_front[12*k +: 12]),
       .length_vlc        (coder_length_vlc[12*k +: 12]),
       .length_mel        (coder_length_mel[12*k +: 12]),
@@ -277,11 +280,13 @@ module lanarkite_ra #(
     .share               (share),
     .coder_done          (coder_done),
     .coder_dropped       (coder_dropped),
+    .coder_length_total  (coder_length_total),
     .coder_length_front  (coder_length_front),
     .coder_length_vlc    (coder_length_vlc),
     .coder_length_mel    (coder_length_mel),
     .coder_drained       (coder_drained),
     .block_start         (block_start),
+    .broadcast_start     (broadcast_start),
     .start_budget        (start_budget),
     .coder_start         (coder_start),
     .coder_assigned      (coder_assigned),

@@ -4,7 +4,8 @@
 // Each stream is packed and byte-stuffed on its own. MagSgn and VLC words go through a write queue into
 // the block's segment half, MagSgn up from byte 0 and VLC down from byte 2047, while MEL bytes wait in a
 // small buffer until the MagSgn length is known and then follow the last MagSgn byte. The lengths are
-// final a few cycles after the last quad, and done reports them while the queue is still draining.
+// final a few cycles after the last quad, and done reports them while the queue is still draining. They
+// stay in registers until the next block's lengths, since the selection loop reads them directly.
 
 // INDEX names the coder in the fixed interface; the logic does not use it.
 /* verilator lint_off UNUSEDPARAM */
@@ -27,6 +28,7 @@ module ra_ht_coder #(
   output logic        queue_nearly_full,
   output logic        done,
   output logic        dropped,
+  output logic [11:0] length_total,
   output logic [11:0] length_front,
   output logic [11:0] length_vlc,
   output logic [11:0] length_mel,
@@ -456,8 +458,8 @@ module ra_ht_coder #(
     end
   end
 
-  // The flag of the half being coded is also checked live, so a word is discarded when the bytes
-  // counted in the cycle it was pushed already exceed the half
+  // The flag of the half being coded is also checked live, so the write queue takes no word of a
+  // candidate from the cycle its counts pass the half, and discards the ones it already holds
   assign total_length = magsgn_length + mel_length + vlc_length;
   assign over_length = (total_length > 12'd2048);
   assign drop_now[0] = drop_flag[0] || (over_length && !block_half);
@@ -492,11 +494,13 @@ module ra_ht_coder #(
   always_ff @(posedge coder_clk) begin
     if (clear) begin
       dropped <= 1'b0;
+      length_total <= '0;
       length_front <= '0;
       length_vlc <= '0;
       length_mel <= '0;
     end else if (lengths_ready) begin
       dropped <= over_length;
+      length_total <= total_length + 12'd2;
       length_front <= magsgn_length + mel_length;
       length_vlc <= vlc_length;
       length_mel <= mel_length;

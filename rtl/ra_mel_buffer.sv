@@ -1,8 +1,8 @@
 // MEL bytes of one block, kept until the MagSgn length is known
 //
-// Five words are enough. A block codes at most 256 MEL events, and a significant quad in context 0 takes
-// the events of its right and lower neighbours away, which bounds the stream at 257 bits or 35 stuffed
-// bytes.
+// 33 bytes are enough. A search over every significance pattern of every block shape, stuffing included,
+// finds no MEL stream longer than 257 bits or 33 bytes (model/mel_bound.c), so the fifth word holds a
+// single byte.
 module ra_mel_buffer (
   input  logic        clk,
   input  logic        write,
@@ -12,23 +12,26 @@ module ra_mel_buffer (
   output logic [63:0] read_data
 );
 
-  localparam int WORDS = 5;
+  localparam int BYTES = 33;
+  localparam int WORDS = (BYTES + 7) / 8;
 
-  logic [64*WORDS-1:0] storage;
+  logic [8*BYTES-1:0] storage;
+  logic [64*WORDS-1:0] words;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8 * WORDS; b++) begin
+    for (int b = 0; b < BYTES; b++) begin
       if (write && (int'(write_index) == b)) begin
         storage[8 * b +: 8] <= write_byte;
       end
     end
   end
 
-  assign read_data = (int'(read_word) < WORDS) ? storage[64 * read_word +: 64] : 64'd0;
+  assign words = {{(64 * WORDS - 8 * BYTES){1'b0}}, storage};
+  assign read_data = (int'(read_word) < WORDS) ? words[64 * read_word +: 64] : 64'd0;
 
   always_ff @(posedge clk) begin
     if (write) begin
-      assert (int'(write_index) < 8 * WORDS) else $error("MEL stream longer than its buffer");
+      assert (int'(write_index) < BYTES) else $error("MEL stream longer than its buffer");
     end
   end
 

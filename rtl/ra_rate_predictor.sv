@@ -4,7 +4,7 @@
 // the predictor reads the class's cost words from MD one plane per cycle, turns the exponent histogram
 // into the counts n[p] as a running sum, and passes each plane through the pipelined L and T multipliers
 // into the next-block registers. When the selector starts that block, a serial divider forms the share
-// S from the start budget.
+// S from the budget register, which holds the block's start budget from the cycle after the start.
 module ra_rate_predictor (
   input  logic             clk,
   input  logic             rst,
@@ -404,11 +404,11 @@ module ra_rate_predictor (
     end
   end
 
-  // Share S = min(4095, 16 * B / D) by restoring division, 4095 when D is 0
+  // Share S = min(4095, 16 * B / D) by restoring division, 4095 when D is 0. The start clears
+  // share_valid at its own edge, and the budget is read a cycle later, once the register holds it.
   logic        divide_load;
   logic        dividing;
   logic [3:0]  divide_step;
-  logic [31:0] divide_budget;
   logic [23:0] divisor;
   logic [23:0] partial;
   logic [11:0] dividend_low;
@@ -416,7 +416,7 @@ module ra_rate_predictor (
   logic [24:0] partial_shifted;
   logic        saturate;
 
-  assign saturate = divisor == 24'd0 || divide_budget >= {divisor, 8'd0};
+  assign saturate = divisor == 24'd0 || start_budget >= {divisor, 8'd0};
   assign partial_shifted = {partial[23:0], dividend_low[11]};
 
   always_ff @(posedge clk) begin
@@ -445,12 +445,11 @@ module ra_rate_predictor (
 
   always_ff @(posedge clk) begin
     if (block_start) begin
-      divide_budget <= start_budget;
       divisor <= product;
     end
     if (divide_load) begin
-      partial <= divide_budget[31:8];
-      dividend_low <= {divide_budget[7:0], 4'd0};
+      partial <= start_budget[31:8];
+      dividend_low <= {start_budget[7:0], 4'd0};
       quotient <= 12'hFFF;
     end else if (dividing) begin
       dividend_low <= {dividend_low[10:0], 1'b0};

@@ -1,11 +1,10 @@
 // Selection loop, budget register and plane assignment
 //
-// The coders' final lengths are captured as they come in. From them the fit tests, the winner (the
-// fitting candidate with the lowest plane) and the differences B - len are registered one cycle later,
-// and the next budget B' with its compares against the next block's thresholds one cycle after that.
-// The selection cycle then charges the budget, sends the selection record and assigns the window's
-// planes to coders with free segment halves. Segment halves are tracked per coder as free, coding,
-// draining or held.
+// One clock edge lies between the coders' length registers and the next block's window base, coder
+// assignment and budget. Everything that does not depend on the lengths (fit limit, per-plane limits,
+// fallback base, upper budget bits, coder order) is registered a cycle ahead in the prepared_* registers,
+// so the loop cycle only compares 12-bit lengths, picks the winner and encodes the bases. Selecting a
+// block and starting the next have separate conditions, and a block starts from idle when none is coded.
 module ra_selector #(
   parameter int NUM_CODERS = 3
 ) (
@@ -22,12 +21,14 @@ module ra_selector #(
 
   input  logic [NUM_CODERS-1:0]     coder_done,
   input  logic [NUM_CODERS-1:0]     coder_dropped,
+  input  logic [NUM_CODERS*12-1:0]  coder_length_total,
   input  logic [NUM_CODERS*12-1:0]  coder_length_front,
   input  logic [NUM_CODERS*12-1:0]  coder_length_vlc,
   input  logic [NUM_CODERS*12-1:0]  coder_length_mel,
   input  logic [NUM_CODERS*2-1:0]   coder_drained,
 
   output logic                      block_start,
+  output logic                      broadcast_start,
   output logic [31:0]               start_budget,
   output logic                      coder_start,
   output logic [NUM_CODERS-1:0]     coder_assigned,
@@ -67,6 +68,9 @@ module ra_selector #(
   localparam logic [1:0] HALF_DRAINING = 2'd2;
   localparam logic [1:0] HALF_HELD     = 2'd3;
 
+  logic selection;
+  logic start;
+
   // Registered inputs
   logic         leaf_blocked_q;
   logic         segment_sent_q;
@@ -92,135 +96,39 @@ module ra_selector #(
 
   // Block in progress
   logic                coding_active;
+  logic [N-1:0]        pending;
   logic [23:0]         current_desc;
   logic [3:0]          current_mb;
   logic [N-1:0]        current_assigned;
-  logic [N-1:0][3:0]   current_plane;
   logic [N-1:0]        current_half;
+  logic [N-1:0][1:0]   current_offset;
   logic [N-1:0][N-1:0] current_finer;
-
-  // Results of the block in progress
-  logic [N-1:0]        result_valid;
-  logic [N-1:0]        result_dropped;
-  logic [N-1:0][11:0]  result_front;
-  logic [N-1:0][11:0]  result_vlc;
-  logic [N-1:0][11:0]  result_mel;
-  logic [N-1:0][13:0]  result_length;
-
-  // Winner and differences, registered ahead of the selection cycle
-  logic                evaluated;
-  logic [N-1:0]        winner;
-  logic                any_fit;
-  logic [N-1:0][31:0]  difference;
+  logic [N-1:0][3:0]   current_plane;
+  logic [3:0]          base;
+  logic                start_q;
 
   logic [31:0]         budget_q;
   logic [N-1:0][1:0][1:0] half_state;
 
-  logic selection;
-  logic start;
-
-  // Result capture
-  logic [N-1:0] capturing;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      capturing[k] = coder_done[k] && current_assigned[k] && coding_active && !result_valid[k];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      result_valid <= '0;
-    end else if (selection || start) begin
-      result_valid <= '0;
-    end else begin
-      result_valid <= result_valid | capturing;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < N; k++) begin
-      if (capturing[k]) begin
-        result_dropped[k] <= coder_dropped[k];
-        result_front[k] <= coder_length_front[12*k +: 12];
-        result_vlc[k] <= coder_length_vlc[12*k +: 12];
-        result_mel[k] <= coder_length_mel[12*k +: 12];
-        result_length[k] <= 14'(coder_length_front[12*k +: 12]) + 14'(coder_length_vlc[12*k +: 12]) + 14'd2;
-      end
-    end
-  end
-
-  // Fit tests and differences from the captured results
-  logic         results_complete;
-  logic [N-1:0] fit_next;
-  logic [N-1:0][32:0] difference_next;
-
-  // A length has 14 bits at most, so the budget test needs no 32-bit borrow chain
-  logic budget_large;
-
-  assign budget_large = budget_q[31:14] != '0;
-
-  always_comb begin
-    results_complete = coding_active && ((result_valid | ~current_assigned) == {N{1'b1}});
-    for (int k = 0; k < N; k++) begin
-      difference_next[k] = {1'b0, budget_q} - 33'(result_length[k]);
-      fit_next[k] = current_assigned[k] && result_valid[k] && !result_dropped[k];
-      fit_next[k] = fit_next[k] && (budget_large || result_length[k] <= budget_q[13:0]);
-      fit_next[k] = fit_next[k] && (result_length[k] <= 14'(share));
-    end
-  end
-
-  // The winner is the fitting candidate with the lowest plane, which is the lowest position in the
-  // order that the planes were assigned in
-  logic [N-1:0] winner_next;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      winner_next[k] = fit_next[k] && ((fit_next & current_finer[k]) == '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      evaluated <= 1'b0;
-      winner <= '0;
-      any_fit <= 1'b0;
-    end else if (selection) begin
-      evaluated <= 1'b0;
-      winner <= '0;
-      any_fit <= 1'b0;
-    end else begin
-      evaluated <= results_complete && share_valid;
-      winner <= winner_next;
-      any_fit <= fit_next != '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < N; k++) begin
-      difference[k] <= difference_next[k][31:0];
-    end
-  end
-
-  // Free halves and the coder order
-  logic [N-1:0][1:0] free_count;
-  logic [N-1:0]      has_free;
-  logic [N-1:0][1:0] position;
-  logic [2:0]        free_coders;
-  logic [2:0]        window_size;
-  logic [2:0]        coded_planes;
-  logic [2:0]        left_out;
-  logic [N-1:0]      assigned_next;
-  logic [N-1:0]      half_next;
-  logic [N-1:0][3:0] offset_next;
-  logic [N-1:0][N-1:0] finer_next;
+  // Coder order from the free halves
+  logic [N-1:0][1:0]   free_count;
+  logic [N-1:0]        has_free;
+  logic [N-1:0][1:0]   position;
+  logic [2:0]          free_coders;
+  logic [2:0]          window_size;
+  logic [2:0]          coded_planes;
+  logic [2:0]          left_out;
+  logic [N-1:0]        order_assigned;
+  logic [N-1:0]        order_half;
+  logic [N-1:0][1:0]   order_offset;
+  logic [N-1:0][N-1:0] order_finer;
 
   always_comb begin
     free_coders = 3'd0;
     for (int k = 0; k < N; k++) begin
       free_count[k] = 2'(half_state[k][0] == HALF_FREE) + 2'(half_state[k][1] == HALF_FREE);
       has_free[k] = free_count[k] != 2'd0;
-      half_next[k] = half_state[k][0] != HALF_FREE;
+      order_half[k] = half_state[k][0] != HALF_FREE;
       free_coders = free_coders + 3'(has_free[k]);
     end
 
@@ -249,26 +157,14 @@ module ra_selector #(
     left_out = window_size - coded_planes;
 
     for (int k = 0; k < N; k++) begin
-      assigned_next[k] = has_free[k] && (3'(position[k]) < coded_planes);
-      offset_next[k] = 4'(left_out) + 4'(position[k]);
+      order_assigned[k] = has_free[k] && (3'(position[k]) < coded_planes);
+      order_offset[k] = 2'(left_out) + position[k];
     end
 
     for (int k = 0; k < N; k++) begin
       for (int j = 0; j < N; j++) begin
-        finer_next[k][j] = assigned_next[j] && (position[j] < position[k]);
+        order_finer[k][j] = order_assigned[j] && (position[j] < position[k]);
       end
-    end
-  end
-
-  // Upper clamp of the window base, max(mb - N, 0)
-  logic [15:0] base_limit;
-
-  always_comb begin
-    base_limit = '0;
-    if (next_mb > 4'(N)) begin
-      base_limit[next_mb - 4'(N)] = 1'b1;
-    end else begin
-      base_limit[0] = 1'b1;
     end
   end
 
@@ -287,88 +183,181 @@ module ra_selector #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Next budget B' and its compares with the next block's thresholds, registered ahead of the selection
-  // cycle. They are redone whenever an input changes, and a ring write to NTB that lands after them
-  // holds the start of a first_of_tile block for a cycle.
-  logic          first_of_tile;
-  logic [31:0]   budget_after;
-  logic [31:0]   budget_next;
-  logic [15:0]   qualifies_next;
-  logic          prepared;
-  logic [31:0]   prepared_budget;
-  logic [31:0]   prepared_ntb;
-  logic [15:0]   qualifies;
-
-  assign first_of_tile = next_desc[22];
-
-  always_comb begin
-    budget_after = any_fit ? 32'd0 : budget_q;
-    for (int k = 0; k < N; k++) begin
-      budget_after = budget_after | (difference[k] & {32{winner[k]}});
-    end
-    if (first_of_tile) begin
-      budget_next = ntb;
-    end else begin
-      budget_next = budget_after;
-    end
-    for (int p = 0; p < 16; p++) begin
-      qualifies_next[p] = budget_next >= next_thresholds[32*p +: 32];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      prepared <= 1'b0;
-    end else begin
-      prepared <= next_valid && (evaluated || !coding_active) && !selection && !start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    prepared_budget <= budget_next;
-    prepared_ntb <= ntb;
-    qualifies <= qualifies_next;
-  end
-
-  // The loop, with the window base from one priority encoder per plane offset. A block that cannot
-  // start for want of free halves does not hold up the selection of the block before it, and it
-  // starts later with a selection cycle that selects nothing.
-  logic          start_possible;
-  logic          start_ready;
-  logic [15:0]   base_candidates;
-  logic [N-1:0][3:0] offset_plane;
-  logic [N-1:0][3:0] plane_next;
-
-  always_comb begin
-    start_possible = next_valid && (free_coders >= 3'd2);
-    start_ready = start_possible && prepared && (!first_of_tile || ntb == prepared_ntb);
-    selection = coding_active && evaluated && !leaf_blocked_q && (start_ready || !start_possible) && !restart;
-    start = start_ready && (selection || !coding_active) && !restart;
-
-    base_candidates = base_limit;
+  // Window base candidates: bit b is set when p* - BELOW <= b, with the clamp at max(mb - N, 0)
+  function automatic logic [15:0] base_candidates(input logic [15:0] qualifies, input logic [15:0] clamp);
+    base_candidates = clamp;
     for (int p = 0; p <= BELOW; p++) begin
       base_candidates[0] = base_candidates[0] | qualifies[p];
     end
     for (int b = 1; b + BELOW < 16; b++) begin
       base_candidates[b] = base_candidates[b] | qualifies[b + BELOW];
     end
+  endfunction
 
-    for (int o = 0; o < N; o++) begin
-      offset_plane[o] = lowest_set(base_candidates << o);
-    end
-    for (int k = 0; k < N; k++) begin
-      plane_next[k] = offset_plane[offset_next[k]];
+  // Values for the prepared registers
+  logic          first_of_tile;
+  logic [31:0]   base_source;
+  logic [15:0]   base_clamp;
+  logic [15:0][32:0] plane_difference;
+  logic [15:0]   source_qualifies;
+  logic [15:0][11:0] plane_limit;
+  logic [11:0]   fit_limit;
+
+  assign first_of_tile = next_desc[22];
+  assign base_source = first_of_tile ? ntb : budget_q;
+
+  always_comb begin
+    base_clamp = '0;
+    if (next_mb > 4'(N)) begin
+      base_clamp[next_mb - 4'(N)] = 1'b1;
+    end else begin
+      base_clamp[0] = 1'b1;
     end
   end
 
-  // Budget register
+  // A first_of_tile block takes its base from NTB and never uses the plane limits
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      plane_difference[p] = {1'b0, base_source} - {1'b0, next_thresholds[32*p +: 32]};
+      source_qualifies[p] = !plane_difference[p][32];
+      if (plane_difference[p][31:12] != 20'd0) begin
+        plane_limit[p] = 12'hFFF;
+      end else begin
+        plane_limit[p] = plane_difference[p][11:0];
+      end
+    end
+  end
+
+  always_comb begin
+    if (budget_q[31:12] != 20'd0 || share <= budget_q[11:0]) begin
+      fit_limit = share;
+    end else begin
+      fit_limit = budget_q[11:0];
+    end
+  end
+
+  // Prepared registers, loaded every cycle
+  logic [11:0]         prepared_fit_limit;
+  logic [15:0][11:0]   prepared_limit;
+  logic [15:0]         prepared_never;
+  logic [15:0]         prepared_clamp;
+  logic [3:0]          prepared_base;
+  logic [19:0]         prepared_budget_high;
+  logic [31:0]         prepared_ntb;
+  logic                prepared_free;
+  logic [N-1:0]        prepared_assigned;
+  logic [N-1:0]        prepared_half;
+  logic [N-1:0][1:0]   prepared_offset;
+  logic [N-1:0][N-1:0] prepared_finer;
+  logic [2:0]          prepared_left_out;
+
+  always_ff @(posedge clk) begin
+    prepared_fit_limit <= fit_limit;
+    prepared_limit <= plane_limit;
+    prepared_never <= ~source_qualifies;
+    prepared_clamp <= base_clamp;
+    prepared_base <= lowest_set(base_candidates(source_qualifies, base_clamp));
+    prepared_budget_high <= budget_q[31:12] - 20'd1;
+    prepared_ntb <= ntb;
+    prepared_free <= free_coders != 3'd0;
+    prepared_assigned <= order_assigned;
+    prepared_half <= order_half;
+    prepared_offset <= order_offset;
+    prepared_finer <= order_finer;
+    prepared_left_out <= left_out;
+  end
+
+  // Validity of the prepared registers
+  logic share_ready;
+  logic next_prepared;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      share_ready <= 1'b0;
+      next_prepared <= 1'b0;
+    end else begin
+      share_ready <= share_valid && !start;
+      next_prepared <= next_valid && !start && !selection;
+    end
+  end
+
+  // Loop cycle: fit, winner, and each candidate's base for the next block
+  logic [N-1:0]        lengths_in;
+  logic [N-1:0][11:0]  length;
+  logic [N-1:0]        fit;
+  logic [N-1:0]        winner;
+  logic                any_fit;
+  logic [N-1:0][15:0]  qualifies;
+  logic [N-1:0][3:0]   candidate_base;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      lengths_in[k] = !pending[k] || coder_done[k];
+      length[k] = coder_length_total[12*k +: 12];
+      fit[k] = current_assigned[k] && !coder_dropped[k] && length[k] <= prepared_fit_limit;
+    end
+    for (int k = 0; k < N; k++) begin
+      winner[k] = fit[k] && ((fit & current_finer[k]) == '0);
+    end
+    any_fit = fit != '0;
+
+    for (int k = 0; k < N; k++) begin
+      for (int p = 0; p < 16; p++) begin
+        qualifies[k][p] = !prepared_never[p] && length[k] <= prepared_limit[p];
+      end
+      candidate_base[k] = lowest_set(base_candidates(qualifies[k], prepared_clamp));
+    end
+  end
+
+  // Base and budget of the next block
+  logic [3:0]  base_next;
+  logic [11:0] winner_length;
+  logic [12:0] charged_low;
+  logic [31:0] charged;
+  logic [31:0] budget_next;
+
+  always_comb begin
+    base_next = '0;
+    winner_length = '0;
+    for (int k = 0; k < N; k++) begin
+      base_next = base_next | (candidate_base[k] & {4{winner[k]}});
+      winner_length = winner_length | (length[k] & {12{winner[k]}});
+    end
+    // From idle the coders' lengths are the last block's, so only the prepared base applies
+    if (!coding_active || first_of_tile || !any_fit) begin
+      base_next = prepared_base;
+    end
+
+    // A fitting length is at most B, so the borrow never runs past bit 31
+    charged_low = {1'b0, budget_q[11:0]} - {1'b0, winner_length};
+    charged = {charged_low[12] ? prepared_budget_high : budget_q[31:12], charged_low[11:0]};
+
+    if (start && first_of_tile) begin
+      budget_next = prepared_ntb;
+    end else if (selection && any_fit) begin
+      budget_next = charged;
+    end else begin
+      budget_next = budget_q;
+    end
+  end
+
+  // Selection and start
+  logic ntb_steady;
+
+  assign ntb_steady = ntb == prepared_ntb;
+
+  always_comb begin
+    selection = coding_active && (lengths_in == '1) && share_ready && !leaf_blocked_q && !restart;
+    start = next_valid && next_prepared && prepared_free && (!first_of_tile || ntb_steady)
+            && (!coding_active || selection) && !restart;
+  end
+
+  // Budget register, kept through a restart
   always_ff @(posedge clk) begin
     if (rst) begin
       budget_q <= '0;
-    end else if (start) begin
-      budget_q <= prepared_budget;
-    end else if (selection) begin
-      budget_q <= budget_after;
+    end else begin
+      budget_q <= budget_next;
     end
   end
 
@@ -376,30 +365,57 @@ module ra_selector #(
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       coding_active <= 1'b0;
-    end else if (start) begin
-      coding_active <= 1'b1;
-    end else if (selection) begin
-      coding_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
+      start_q <= 1'b0;
       current_assigned <= '0;
-    end else if (start) begin
-      current_assigned <= assigned_next;
+      pending <= '0;
+    end else begin
+      start_q <= start;
+      if (start) begin
+        coding_active <= 1'b1;
+        current_assigned <= prepared_assigned;
+        pending <= prepared_assigned;
+      end else begin
+        if (selection) begin
+          coding_active <= 1'b0;
+        end
+        pending <= pending & ~coder_done;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
+      base <= base_next;
       current_desc <= next_desc;
       current_mb <= next_mb;
-      current_plane <= plane_next;
-      current_half <= half_next;
-      current_finer <= finer_next;
+      current_half <= prepared_half;
+      current_offset <= prepared_offset;
+      current_finer <= prepared_finer;
     end
   end
+
+  // Coder planes and block shape, a cycle after the loop edge
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      for (int k = 0; k < N; k++) begin
+        current_plane[k] <= base + 4'(current_offset[k]);
+      end
+      quads_per_row <= 5'(current_desc[4:1]) + 5'd1;
+      quad_count <= 9'((5'(current_desc[4:1]) + 5'd1) * (5'(current_desc[9:6]) + 5'd1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      coder_start <= 1'b0;
+    end else begin
+      coder_start <= start_q;
+    end
+  end
+
+  assign coder_assigned = current_assigned;
+  assign coder_half = current_half;
+  assign coder_plane = current_plane;
 
   // Half states
   always_ff @(posedge clk) begin
@@ -410,7 +426,7 @@ module ra_selector #(
         for (int h = 0; h < 2; h++) begin
           case (half_state[k][h])
             HALF_FREE: begin
-              if (start && assigned_next[k] && half_next[k] == 1'(h)) begin
+              if (start && prepared_assigned[k] && prepared_half[k] == 1'(h)) begin
                 half_state[k][h] <= HALF_CODING;
               end
             end
@@ -441,72 +457,72 @@ module ra_selector #(
     end
   end
 
-  // Coder start
-  logic [4:0] next_quads_per_row;
-  logic [4:0] next_quads_per_column;
-  logic [8:0] next_quad_count;
-
-  assign next_quads_per_row = 5'(next_desc[4:1]) + 5'd1;
-  assign next_quads_per_column = 5'(next_desc[9:6]) + 5'd1;
-  assign next_quad_count = 9'(next_quads_per_row * next_quads_per_column);
-
+  // Selection record, registered at the loop edge
   always_ff @(posedge clk) begin
     if (rst || restart) begin
-      coder_start <= 1'b0;
+      select_valid <= 1'b0;
     end else begin
-      coder_start <= start;
+      select_valid <= selection;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      coder_assigned <= assigned_next;
-      coder_plane <= plane_next;
-      coder_half <= half_next;
-      quads_per_row <= next_quads_per_row;
-      quad_count <= next_quad_count;
-    end
-  end
+  logic [1:0]  record_coder;
+  logic        record_half;
+  logic [3:0]  record_plane;
+  logic [11:0] record_front;
+  logic [11:0] record_vlc;
+  logic [11:0] record_mel;
 
-  // Start of a block
-  assign block_start = start;
-  assign start_budget = prepared_budget;
-  assign ntb_taken = start && first_of_tile;
-  assign count_sitouts = start ? left_out : 3'd0;
-  assign budget = budget_q;
-
-  // Selection record
   always_comb begin
-    select_coder = 2'd0;
-    select_half = 1'b0;
-    select_plane = 4'd0;
-    select_length_front = 12'd0;
-    select_length_vlc = 12'd0;
-    select_length_mel = 12'd0;
+    record_coder = '0;
+    record_half = 1'b0;
+    record_plane = '0;
+    record_front = '0;
+    record_vlc = '0;
+    record_mel = '0;
     for (int k = 0; k < N; k++) begin
       if (winner[k]) begin
-        select_coder = select_coder | 2'(k);
-        select_half = select_half | current_half[k];
-        select_plane = select_plane | current_plane[k];
-        select_length_front = select_length_front | result_front[k];
-        select_length_vlc = select_length_vlc | result_vlc[k];
-        select_length_mel = select_length_mel | result_mel[k];
+        record_coder = record_coder | 2'(k);
+        record_half = record_half | current_half[k];
+        record_plane = record_plane | current_plane[k];
+        record_front = record_front | coder_length_front[12*k +: 12];
+        record_vlc = record_vlc | coder_length_vlc[12*k +: 12];
+        record_mel = record_mel | coder_length_mel[12*k +: 12];
       end
     end
   end
 
-  assign select_valid = selection;
-  assign select_desc = current_desc;
-  assign select_included = any_fit;
-  assign select_zbp = any_fit ? current_mb - 4'd1 - select_plane : 4'd0;
-  assign count_coded = selection && any_fit;
-  assign count_empty = selection && !any_fit;
+  always_ff @(posedge clk) begin
+    if (selection) begin
+      select_desc <= current_desc;
+      select_included <= any_fit;
+      select_coder <= record_coder;
+      select_half <= record_half;
+      select_plane <= record_plane;
+      select_zbp <= any_fit ? current_mb - 4'd1 - record_plane : 4'd0;
+      select_length_front <= record_front;
+      select_length_vlc <= record_vlc;
+      select_length_mel <= record_mel;
+    end
+  end
+
+  // Start and counters
+  assign block_start = start;
+  assign broadcast_start = start_q;
+  assign start_budget = budget_q;
+  assign ntb_taken = start && first_of_tile;
+  assign count_sitouts = start ? prepared_left_out : 3'd0;
+  assign count_coded = select_valid && select_included;
+  assign count_empty = select_valid && !select_included;
+  assign budget = budget_q;
 
   // Internal invariants
   always_ff @(posedge clk) begin
     if (!rst && !restart) begin
       assert ((winner & (winner - 1'b1)) == '0)
       else $error("more than one winner");
+      assert (!start || prepared_assigned != '0)
+      else $error("block started with no coder");
       assert (!segment_sent_q || half_state[segment_sent_coder_q][segment_sent_half_q] == HALF_HELD)
       else $error("segment sent from a half that is not held");
     end

@@ -2,8 +2,9 @@
 //
 // Front words come up to two a cycle and alternate between two FIFO banks. A VLC word takes the write
 // port in the cycle it appears, and a block's VLC tail follows when no VLC word is waiting, so neither
-// queues. Addresses are counted at the pop side from the first word of each block, and a word of a dropped
-// candidate is discarded when it is popped.
+// queues. Addresses are counted at the pop side from the first word of each block. A dropped candidate's
+// front and VLC words are not taken at all, and its words already in the banks are discarded when
+// popped, so a dropped candidate neither fills the queue nor holds the broadcast.
 module ra_write_queue #(
   parameter int BANK_DEPTH = 5,
   parameter int NEARLY_FULL = 4
@@ -41,6 +42,17 @@ module ra_write_queue #(
   localparam int COUNT_BITS = $clog2(BANK_DEPTH + 1);
   localparam int LEVEL_BITS = $clog2(2 * BANK_DEPTH + 3);
 
+  // Words of a dropped candidate
+  logic                       front_take0;
+  logic                       front_take1;
+  logic                       vlc_take;
+  logic                       vlc_discard;
+
+  assign front_take0 = front_push0 && !drop[front_half];
+  assign front_take1 = front_push1 && !drop[front_half];
+  assign vlc_take = vlc_valid && !drop[vlc_half];
+  assign vlc_discard = vlc_valid && drop[vlc_half];
+
   // Bank entry: first word of a block, half, data
   logic                       push_bank;
   logic                       pop_bank;
@@ -73,10 +85,10 @@ module ra_write_queue #(
     bank_push = '0;
     bank_push_data0 = {front_first0, front_half, front_data0};
     bank_push_data1 = {front_first0, front_half, front_data0};
-    if (front_push0) begin
+    if (front_take0) begin
       bank_push[push_bank] = 1'b1;
     end
-    if (front_push1) begin
+    if (front_take1) begin
       bank_push[!push_bank] = 1'b1;
       if (push_bank) begin
         bank_push_data0 = {1'b0, front_half, front_data1};
@@ -115,15 +127,15 @@ module ra_write_queue #(
   assign front_head = pop_bank ? bank_head1 : bank_head0;
 
   // One word a cycle: VLC word, then VLC tail, then front
-  assign tail_taken = tail_ready && !vlc_valid;
-  assign pop_front = !vlc_valid && !tail_ready && ((pop_bank ? bank_count1 : bank_count0) != '0);
-  assign pop = vlc_valid || tail_ready || pop_front;
+  assign tail_taken = tail_ready && !vlc_take;
+  assign pop_front = !vlc_take && !tail_ready && ((pop_bank ? bank_count1 : bank_count0) != '0);
+  assign pop = vlc_take || tail_ready || pop_front;
   assign bank_pop[0] = pop_front && !pop_bank;
   assign bank_pop[1] = pop_front && pop_bank;
-  assign entry_vlc = vlc_valid || tail_ready;
+  assign entry_vlc = vlc_take || tail_ready;
 
   always_comb begin
-    if (vlc_valid) begin
+    if (vlc_take) begin
       entry = {vlc_first, vlc_half, vlc_data};
     end else if (tail_ready) begin
       entry = {tail_first, tail_half, tail_data};
@@ -151,7 +163,7 @@ module ra_write_queue #(
       front_address <= '0;
       vlc_address <= '0;
     end else begin
-      push_bank <= push_bank ^ (front_push0 ^ front_push1);
+      push_bank <= push_bank ^ (front_take0 ^ front_take1);
       if (pop_front) begin
         pop_bank <= !pop_bank;
         front_address <= entry_address;
@@ -178,14 +190,14 @@ module ra_write_queue #(
   end
 
   // Words per half from when they exist until written or discarded; a VLC word counts from its load
-  // into the aligner's register and the tail from its release
+  // into the aligner's register and the tail from its release, and a front word only if it is taken
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       pending_next[5 * h +: 5] = pending[5 * h +: 5];
-      if (front_push0 && (int'(front_half) == h)) begin
+      if (front_take0 && (int'(front_half) == h)) begin
         pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
       end
-      if (front_push1 && (int'(front_half) == h)) begin
+      if (front_take1 && (int'(front_half) == h)) begin
         pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
       end
       if (vlc_loading && (int'(vlc_loading_half) == h)) begin
@@ -195,6 +207,9 @@ module ra_write_queue #(
         pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
       end
       if (pop && entry_drop && (int'(entry_half) == h)) begin
+        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] - 5'd1;
+      end
+      if (vlc_discard && (int'(vlc_half) == h)) begin
         pending_next[5 * h +: 5] = pending_next[5 * h +: 5] - 5'd1;
       end
       if (write_valid && (int'(write_half) == h)) begin
@@ -213,7 +228,7 @@ module ra_write_queue #(
   end
 
   // Queue level seen by the broadcast
-  assign level = LEVEL_BITS'(bank_count0) + LEVEL_BITS'(bank_count1) + LEVEL_BITS'(vlc_valid)
+  assign level = LEVEL_BITS'(bank_count0) + LEVEL_BITS'(bank_count1) + LEVEL_BITS'(vlc_take)
                + LEVEL_BITS'(tail_ready);
 
   always_ff @(posedge clk) begin
@@ -224,7 +239,7 @@ module ra_write_queue #(
     end
   end
 
-  assign busy = pop || write_valid;
+  assign busy = pop || write_valid || vlc_valid;
 
   always_ff @(posedge clk) begin
     assert (!front_push1 || front_push0) else $error("second front word without the first");
