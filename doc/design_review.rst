@@ -242,9 +242,10 @@ against the requirements and the interface alone. Rows L1 to L12 are that readin
      - A candidate past 2 KB kept writing, so its full queue stalled every coder to the end of the
        block, about 296 cycles a block on dense finer planes.
      - Serious
-     - A dropped candidate pushes no more words and stops asking for stalls. A kept candidate whose 2048
-       bytes come in the first 181 quads still stalls about 70 cycles, which the specification states.
-       Such content can miss the rate, which stays open.
+     - A dropped candidate pushes no more words and stops asking for stalls (139 stall cycles instead of
+       187 on a fully dense block). The queue's stall threshold is below the latency back to the coders,
+       so a kept candidate of 2,014 bytes in its first 180 quads still stalls 139 cycles, and one of 568
+       bytes 36. Dense content can miss the rate. Open.
      - ``test=edges`` (the 2049-byte candidate). No bench run counts stall cycles yet
    * - L4
      - The burst limit held only for runs that find the output idle. Two runs of four 2 KB blocks parted

@@ -576,12 +576,19 @@ any write queue is nearly full. The output and the write queues continue during 
 
 A coder writes one 64-bit word a cycle into its half, but a quad can give up to 85 bits, about 11 bytes
 with stuffing, so a dense stretch of a block outruns the write port. Each write queue has two banks of 5
-words and asks for a stall once 4 words wait. A kept candidate writes at most 256 words. The most stalls
-come when they all fall in the first quads: 2048 bytes at 11 bytes a quad take the first 181 quads, the
-port writes 181 words meanwhile, and the other 75 words, less those still in the queue, need about 70
-stall cycles. A dropped candidate stops writing when its count passes 2048, so it can stall the coders
-for as long before that, but not after. A block therefore takes up to about 70 cycles more than its quads
-when its candidates are dense at the start, which the throughput below must absorb.
+words and asks for a stall once 4 words wait, and the broadcast stops 2 cycles after the request. The
+first word of a quad that passes after a stall reaches the queue about 9 cycles later, however, so the 4
+waiting words run out first and the port idles in every stall. On dense content the port then writes
+about 0.8 words a cycle.
+
+We simulated one coder with the broadcast's hold on blocks whose first quads carry all four lanes at
+0x7FFF. With 180 such quads the candidate is kept at 2,014 bytes and the coders stall 139 cycles. With 50
+(568 bytes) they stall 36. A dropped candidate stops writing when its count passes 2048, so it stalls
+the coders no longer than the worst kept one: with all 256 quads dense (2,855 bytes) the stall is 139
+cycles, against 187 while a dropped candidate went on writing. A block can therefore take up to 139
+cycles more than its quads. A stall threshold above the 9-cycle latency, with a queue deep enough for
+it, would bring this near the port's own limit (about 70 cycles for the kept 2 KB case), but it costs
+about 800 flops a coder and is not built, so dense content stays an open item.
 
 Packet building
 ---------------
@@ -860,7 +867,9 @@ idle a few cycles later, as soon as it is predicted. At 118 MHz, 272 cycles a bl
 The input loop is the slower one and has no slack, so every cycle that a start waits or the coders stall
 is lost from the block rate. The limit holds while these losses average under 3.5 cycles a block. They
 come from three places: stalls on dense blocks, starts that find no free half because the output is
-behind, and headers that hold the output.
+behind, and headers that hold the output. Stalls depend on how dense a block's candidates are, not on
+the length of the segment sent, so content with many dense blocks misses the rate even when the coded
+blocks average under 1 KB (36 cycles of stall for a 568-byte candidate, above). This is open.
 
 Output backlog
 ~~~~~~~~~~~~~~
