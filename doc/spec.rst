@@ -939,24 +939,29 @@ selections never wait for it in practice.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
+The testbench measures the mean cycles per block over the steady part of its workload and prints
+``FIGURE cycles_per_block N`` (rounded up). The limit is 272. The measured column is from ``make coders``
+on the RTL of the one-cycle loop.
+
 .. list-table::
    :header-rows: 1
 
    * - Testbench run
      - Coders
      - Expected cycles a block
-   * - ``test=workload``
+     - Measured
+   * - ``test=workload``, workload part
      - 2, 3 and 4
      - about 269, set by the input loop
-   * - ``test=burst``
+     - 269, 269 and 269
+   * - ``test=workload``, burst part
      - 3 and 4
      - about 269. Its groups hold runs of four 2 KB blocks
-   * - ``test=burst``
+     - 270 and 269
+   * - ``test=workload``, burst part
      - 2
      - above 272, since a run of four is beyond the two that four halves hold (open)
-
-The testbench measures the mean cycles per block over the steady part of its workload and prints
-``FIGURE cycles_per_block N`` (rounded up). The limit is 272.
+     - 305
 
 Memories
 --------

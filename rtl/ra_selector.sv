@@ -394,9 +394,12 @@ module ra_selector #(
     end
   end
 
-  // Coder planes and block shape, a cycle after the loop edge
+  // Coder set-up, a cycle after the loop edge. The coders get their own copies of the assignment and
+  // half, so that the loop's registers stay in this module.
   always_ff @(posedge clk) begin
     if (start_q) begin
+      coder_assigned <= current_assigned;
+      coder_half <= current_half;
       for (int k = 0; k < N; k++) begin
         current_plane[k] <= base + 4'(current_offset[k]);
       end
@@ -413,8 +416,6 @@ module ra_selector #(
     end
   end
 
-  assign coder_assigned = current_assigned;
-  assign coder_half = current_half;
   assign coder_plane = current_plane;
 
   // Half states
