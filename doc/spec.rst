@@ -48,11 +48,11 @@ Data flow
      - none
      - Ring protocol on ``ring_clk``, handshakes into the clk domain
 
-NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at the N planes from
-p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. Throughput
-does not depend on N as long as a coder whose halves are both held can sit out a block while the others
-go on. The block is built with N = 3. With N = 2 the coders must stall whenever one of them holds both
-halves, and the workload measured 290 cycles a block against 272 (runs/first_synthesis.rst).
+NUM_CODERS is a parameter of ``lanarkite_ra`` (2 to 4). The block is coded at up to N planes from
+p - floor((N - 1)/2) upwards, so N = 3 codes p - 1, p and p + 1 and N = 2 codes p and p + 1. The block is
+built with N = 3. The block rate does not depend on N while the segment halves can hold the output's
+backlog, but N sets how long a run of large blocks they can hold. With N = 2 the testbench's burst case
+misses the rate, which is an open item (see `Throughput`_).
 
 Code-block input
 ----------------
@@ -157,6 +157,12 @@ Registers used here: the length model MD (16 classes by 16 planes, word ``class*
 ``weight[class]`` (8 bits, unit 1/16), ``mb[class]`` (number of magnitude bit-planes, 1 to 15, where the
 value 0 reads as 15), TILE_BLOCKS, and the next-tile budget NTB.
 
+The predictor reads ``weight[class]``, ``mb[class]`` and TILE_BLOCKS once for each block, in the cycle in
+which the block claims its input half. That is two cycles after its first beat is taken, or later if the
+beat waits for a free half. A ring write to WEIGHTj, MBj or TILE_BLOCKS therefore applies from the first
+block that claims a half after the write, and a block keeps the values it read until it has been
+selected. Its window, its fit and its leaf's zbp all use the same mb.
+
 Length model
 ~~~~~~~~~~~~
 
@@ -188,11 +194,12 @@ Start plane
 ~~~~~~~~~~~
 
 A block's start plane is ``p* = min { p < mb : B >= T[p] }``, or ``mb - 1`` if no plane qualifies. The
-window of planes coded is ``base .. base + N - 1`` with::
+window holds ``W = min(N, mb)`` planes, ``base .. base + W - 1``, with::
 
-    base = max(0, min(p* - floor((N - 1)/2), mb - N))
+    base = max(0, min(p* - floor((N - 1)/2), mb - W))
 
-and planes at or above mb are left out (only when mb < N).
+so no plane at or above mb is ever coded. With N = 3 and mb = 2, for example, the window is planes 0 and 1
+whatever p* is.
 
 Candidate coding
 ----------------
@@ -262,6 +269,43 @@ In the segment buffer a candidate takes one 2 KB half. MagSgn grows up from byte
 2047, and MEL is written after MagSgn at the end of the block. A candidate is dropped when
 ``Lm + Le + Lv > 2048``, so the three parts never overlap in a kept candidate.
 
+A dropped candidate stops writing at once. From the cycle in which the coder's byte counts pass 2048, it
+pushes no word of that block into its write queue, and the words already queued for it are discarded at
+the queue's output, so it also stops asking for stalls. The counts go on to the end of the block.
+
+The coder registers len (``length_total``), the parts that the selection record needs (Lm + Le, Lv and
+Le) and the drop flag in its last stage. They are valid from the cycle in which ``done`` is 1 and stay
+unchanged until the lengths of the coder's next block, so the selection loop reads them straight from the
+coder's registers. A quad gives at most 64 MagSgn bits and 21 VLC bits, so even a dropped candidate has
+fewer than 2,940 bytes with stuffing, and len always fits in 12 bits.
+
+MEL buffer
+~~~~~~~~~~
+
+The MEL bytes of a block wait in a buffer in the coder (``ra_mel_buffer``) until the MagSgn length is
+known, and are then written after the last MagSgn byte. The buffer holds 33 bytes, the longest MEL stream
+of any block, as four 64-bit words and one byte of a fifth.
+
+Each quad in context 0 codes one MEL event, and a block has at most 256 quads. An event 0 emits a bit only
+when it completes a run of ``2**E[k]`` events, while an event 1 emits ``1 + E[k]`` bits and lowers k. A
+significant quad in context 0 gives its right and lower neighbours a context other than 0, however, so
+nearly every event 1 also takes away the event of another quad, and the stream stays near one bit per
+quad. Stuffing can add bytes on top, since after a 0xFF byte the next byte carries 7 bits.
+
+The bound is found by search. ``model/mel_bound.c`` tries every significance pattern of every block shape
+(1 to 16 quads each way) by dynamic programming over the quads in raster order. Its state is the
+significance of the latest quad in each quad column, k, the run count, and the byte packer's state (bits
+in the open byte, whether they are all ones, and whether the byte carries 7 bits). The longest stream is
+257 bits and 33 bytes, both from the block of 16 by 16 quads, and no stuffed stream is longer in bytes.
+Blocks of 16 by 15 and 15 by 16 quads reach 240 and 225 bits, 30 and 29 bytes. ``model/mel_bound.py``
+first checks the search against the model's MEL coder and byte packer, every transition of its tables and
+its result for seven small shapes against every pattern of them, and then fails if the bound exceeds the
+buffer (``make -C model mel-bound``, about 90 s on 4 threads).
+
+The drain writes whole words from the last MagSgn byte on, which may sit anywhere in its word, so it
+writes ``ceil((Lm mod 8 + Le) / 8)`` words, at most 5. It reads the buffer in ``ceil(Le / 8)`` cycles from
+the cycle in which ``done`` is 1, at most 5.
+
 Selection
 ---------
 
@@ -276,48 +320,275 @@ BLOCKS_EMPTY increments. Otherwise BLOCKS_CODED increments.
 The loop
 ~~~~~~~~
 
-The selection of block k and the start of block k + 1 take three clk cycles from the coders' final
-lengths:
+Each coder restarts from its other segment half as soon as its block has been selected, so the selection of
+block k and the start of block k + 1 are made at one clock edge, the loop edge. Exactly one edge lies
+between the coders' length registers and the registers that hold block k + 1's window base, coder
+assignment and budget. We call the cycle before that edge the loop cycle.
 
-1. The lengths are captured, and the fit tests and ``B - len`` for every candidate are formed in
-   parallel. The winner and its difference are registered.
-2. The next budget B' is NTB if block k + 1 has ``first_of_tile``, otherwise B - len of the winner (or B).
-   B' and its 16 compares with block k + 1's T[p] are registered.
-3. The selection cycle: the budget register takes B', the selection record goes to the packet builder,
-   and the start plane of block k + 1 and its window are assigned to the coders. STATUS.ntb_taken is set
-   when NTB is taken.
+Selecting a block and starting the next have conditions of their own. Block k is selected at the end of
+the first cycle in which:
 
-Steps 1 and 2 depend only on values that hold still while block k is coded (B, S, NTB and block k + 1's
-thresholds), and are formed again whenever one of them changes, so the budget register is the only
-state that the loop feeds back and it is written once a block. The plan had the three steps in one cycle.
-We register them because the coders give their lengths 8 to 9 cycles after the last quad, which leaves
-room for two more cycles inside the 16-cycle allowance, and it takes the design's longest path, with a
-millimetre of wire from the coders, out of a single cycle. A ring write to NTB that lands after step 2
-holds a first_of_tile start for one cycle, so the outcome stated below still holds.
+1. every coder assigned to block k has its lengths in, that is, its ``done`` is 1 in this cycle or has
+   been 1 since block k started,
+2. block k's share S has been valid since the cycle before (``share_valid`` 1 in both cycles),
+3. the packet builder does not hold the leaf off (see `Leaves`_).
 
-The selection cycle waits until block k's final lengths are in and block k + 1 is in an input half with
-its T[p] ready. When the coders are idle, a block that becomes ready starts with a selection cycle that
-selects nothing, so a block with ``first_of_tile`` also takes NTB from idle. The ring never writes B.
+A block starts at the end of a cycle in which:
+
+1. no block is being coded, or the block being coded is selected at the same edge,
+2. the prepared values of the block are valid (see `Prepared values`_),
+3. at least one coder has a free half in the prepared order,
+4. for a block with ``first_of_tile``, NTB did not change at the edge that began the cycle.
+
+The selection of block k thus needs only block k's own results and share, and never waits for block
+k + 1. When block k + 1 is not ready at block k's selection, because it has not arrived or been predicted
+or because no coder has a free half, block k is selected alone and block k + 1 starts later from idle. The
+first block after a reset or a restart starts in the same way, since no block is being coded then.
+
+In the loop cycle the selector forms, from the coders' registers and the prepared values:
+
+1. the fit test of each candidate, which compares len with the prepared fit limit,
+2. the winner, the fitting candidate with the lowest plane,
+3. for each candidate c and each plane p, whether plane p of block k + 1 would qualify if c won, by
+   comparing len of c with the prepared limit of p (16 compares per coder),
+4. for each candidate, the window base that block k + 1 would get if it won, by a priority encoder over
+   its 16 results and the mb clamp,
+5. the window base of block k + 1, chosen by the winner from these and from the prepared base, which is
+   taken when no candidate fits or block k + 1 has ``first_of_tile``,
+6. B', which is NTB for a ``first_of_tile`` block, else B - len of the winner, else B. The low 12 bits are
+   subtracted, and the borrow picks B[31:12] or the prepared B[31:12] - 1 as the upper bits.
+
+Step 4 encodes every candidate's base before the winner is known, because the encoders are the slowest
+part of the loop and the winner is ready well before them. When block k is selected alone, only steps 1,
+2 and 6 matter, and B' is B - len of the winner, or B.
+
+At the loop edge the budget register takes B', the window base register takes the base, and each coder's
+assignment, half and offset in the window are taken from the prepared order. The half states change (see
+`Halves and plane assignment`_), and the selection record and the counter increments are registered.
+STATUS.ntb_taken is set when the starting block takes NTB. Everything else follows from registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the loop cycle
+     - Event
+   * - 1
+     - ``block_start`` to the input buffer. Each coder's plane (base plus offset) is registered. The
+       packet builder has the selection record. The predictor starts the share from the budget
+       register, which holds B'
+   * - 2
+     - ``coder_start``, and the broadcast reads the first quad
+   * - 3
+     - First quad at the coders
+
+Prepared values
+~~~~~~~~~~~~~~~
+
+Everything in the loop that does not depend on the lengths is formed ahead of it and registered. These
+``prepared_*`` registers of the selector load in every cycle from the values of that cycle, so in cycle c
+each holds what its inputs gave in cycle c - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Formed from
+   * - Fit limit
+     - min(S, B, 4095)
+     - S and B of block k
+   * - Plane limit, one per plane p
+     - min(B - T[p], 4095), and a never flag when B < T[p]
+     - B, and T[p] of block k + 1
+   * - Base
+     - Window base of block k + 1 for B, or for NTB when it has ``first_of_tile``
+     - B or the NTB register, T[p] and mb of block k + 1
+   * - Budget high
+     - B[31:12] - 1
+     - B
+   * - NTB
+     - Copy of NTB, loaded in the same cycle as the base
+     - The NTB register
+   * - Order
+     - Per coder: whether it codes, its half, its offset in the window and the coders given finer planes,
+       and the number of planes left out
+     - Half states, mb of block k + 1
+
+Candidate c qualifies plane p for block k + 1 when ``B - len >= T[p]``, that is when ``len <= B - T[p]``.
+Since len is below 4096, clamping the limit at 4095 loses nothing, and the loop compares 12-bit values and
+never a 32-bit one.
+
+A prepared value is valid in cycle c when its inputs did not change at the edge that began cycle c. Three
+flags tell the loop so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - 1 in cycle c when
+     - Guards
+   * - Share ready (register)
+     - ``share_valid`` was 1 in cycle c - 1, and no block started at the edge that began cycle c
+     - Fit limit
+   * - Next prepared (register)
+     - ``next_valid`` was 1 in cycle c - 1, and the edge that began cycle c neither selected nor started
+       a block
+     - Plane limits, base, budget high and order
+   * - NTB steady
+     - The NTB register equals its copy
+     - Base and B' of a ``first_of_tile`` block
+
+B changes only at a selection or a start, so next prepared is 0 in the first cycle in which B holds a new
+value, and a block that was not started at the loop edge can start one cycle after that at the earliest.
+An order prepared a cycle earlier may leave out a half that has just become free, but never names a half
+that is not free, since a half stops being free only at a start.
+
+The predictor clears ``next_valid`` and ``share_valid`` at the edge that starts a block. In the next cycle
+it starts the division for S from the budget register, and ``share_valid`` rises 2 cycles after the loop
+cycle when S saturates at 4095 and 14 cycles after it otherwise. A block of one quad has its lengths 11
+cycles after its start's loop cycle, so its selection may wait up to 4 cycles for its share.
+
+NTB is written by the ring at any time. The base of a ``first_of_tile`` block and B' come from the NTB
+register in the cycle in which the copy is loaded, and a start needs the copy to equal the register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A ring write to NTB lands at the edge that
+     - Outcome
+   * - ends a cycle in which a ``first_of_tile`` block starts
+     - The block takes the old value, and STATUS.ntb_taken ends 0 (see `Registers`_)
+   * - begins cycle c
+     - No ``first_of_tile`` block starts in cycle c. From cycle c + 1 the copy, the base and B' all come
+       from the new value
+
+A block without ``first_of_tile`` ignores NTB, and block k's selection never waits for it.
+
+Loop timing
+~~~~~~~~~~~
+
+The loop's registers and logic all belong to ``u_selector``. The floorplan keeps them together at the west
+end of the middle coder strip, beside the W/C channel, and keeps each coder's length registers
+(``length_total``, ``length_front``, ``length_vlc``, ``length_mel`` and ``dropped`` of
+``gen_coder[k].u_coder``) at the west end of its own strip, so that a script finds both groups by name. The
+SRAMs block Metal1 to Metal4 across the whole column, so the farthest length register is about 600 um away
+in the channel, plus up to 300 um along the strips.
+
+The longest path runs from a far coder's ``length_total`` through a plane compare, the priority encoder and
+the winner's choice to the window base register. The budget at the slow corner follows. The cell delays are
+estimates from the kit's slow Liberty (sg13g2_stdcell_slow_1p08V_125C), at an input slew of 0.2 ns and a
+load of 8 fF for single gates. The wire uses the platform's values per micron with 12% more capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.47
+   * - Setup uncertainty
+     - 0.25
+   * - Skew between the coder strips and the selector, at most the clock target
+     - 0.60
+   * - 5% derate on the unshared clock path
+     - 0.15
+   * - Scan flop clock-to-output and setup
+     - 0.77
+   * - 5% late derate on the data path
+     - 0.30
+   * - Left for logic and wire
+     - 6.40
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - ns
+   * - Wire from the farthest coder, about 900 um
+     - two sg13g2_buf_8 stages of 450 um (95 fF), with the wire's RC
+     - 0.64
+   * - Each length bit to 17 compares and a subtractor
+     - sg13g2_buf_8 at 120 fF
+     - 0.28
+   * - Length against the limit of plane p, 12 bits and the never flag
+     - xnor2, four levels of a21oi and o21ai, nor2
+     - 1.31
+   * - Window candidates with the mb clamp
+     - o21ai
+     - 0.24
+   * - Priority encoder, 16 bits to 4
+     - four levels of nand2 and nor2, a21oi, nand4, nor2
+     - 1.34
+   * - Choice by the winner
+     - a22oi, nand3
+     - 0.42
+   * - Load enable of the base register
+     - mux2
+     - 0.26
+   * - Total
+     -
+     - 4.49
+
+This leaves 1.9 ns. The path has 17 logic cells (6 in the compare, 1 in the clamp, 7 in the encoder, 2
+in the choice and the mux) besides the wire's buffers. Placement adds buffers, and the present selector's
+placed paths take about 0.27 ns a cell. At that rate the 17 cells and 0.9 ns of wire take 5.5 ns, which
+still leaves 0.9 ns. The winner is ready after 2.9 ns, B' after about 4.3 ns, and the start enable, with
+its fan-out to about 150 registers, after about 2.4 ns, so none of them is longer. The budget register
+reaches the loop only through prepared registers, which removes the present worst path (budget register
+to ``u_selector.winner``, -0.405 ns in run G8).
+
+Block k + 1's first quad now comes 3 cycles after block k's ``done`` at the earliest, and so closer to
+block k's MEL drain, which reads the MEL buffer for at most 5 cycles from ``done``. Block k + 1's first
+MagSgn bytes reach the coder's front mux 6 cycles after its first quad, 9 cycles after ``done``, so 4
+cycles remain. The coder's assertion on MagSgn bytes during the MEL drain checks this.
 
 Halves and plane assignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each coder has two segment halves (SBk_0, SBk_1). A half is free, coding, or held. A half that was coding
-becomes free once its write queue has drained, unless its candidate was selected; a selected half is held
-until the last word of its segment has left on ``pkt_*``.
+Each coder has two segment halves (SBk_0, SBk_1). A half is free, coding, draining or held. At the loop edge
+the winner's half becomes held and every other half that was coding becomes draining. A draining half
+becomes free once its write queue has drained, 4 to 9 cycles after ``done``, and a held half becomes free
+once the last word of its segment has left on ``pkt_*``.
 
-At the selection cycle, K is the number of coders with a free half. The block does not start while
-K < 2. Otherwise the coded planes are the min(K, W) coarsest planes of the window (W planes), so when a
-coder has no free half the finest plane is left out and never the coarsest. Planes go finest first to the
-coders in order of most free halves, then lowest coder index. Each coder takes its lower-numbered free half.
-A coder left without a plane sits out the block, its candidate counts as not coded, and SITOUTS increments
-for each plane of the window that was left out.
+K is the number of coders with a free half in the prepared order. A block starts when K is at least 1. The
+coded planes are the min(K, W) coarsest planes of the window, so when coders are short the finest planes
+are left out and never the coarsest. Planes go finest first to the coders in order of most free halves,
+then lowest coder index. Each coder takes its lower-numbered free half. A coder left without a plane sits
+out the block, and its candidate counts as not coded. At each start SITOUTS adds ``W - min(K, W)``, the
+planes of the window left out for want of a free half. Planes at or above mb are not in the window and are
+never counted.
+
+With N = 3 and a full window, K = 2 codes p* and p* + 1, and K = 1 codes p* + 1, so SITOUTS adds 1 and 2.
+With N = 3 and mb = 2 the window is planes 0 and 1, and K = 1 codes plane 1 and adds 1.
+
+We start with one coder rather than wait for a second, because a coder whose other half holds a segment
+may wait for the output for hundreds of cycles. Draining halves are not waited for either, so a coder that
+has just lost and holds a segment in its other half sits out the next block. With K = 1 the block is coded
+at the window's coarsest plane alone, which is the plane most likely to fit. When no coder has a free half
+the block waits, and the coders stop until a half becomes free.
 
 Stalls
 ~~~~~~
 
 The coders consume one quad per cycle from the input half together. They stall together for a cycle when
 any write queue is nearly full. The output and the write queues continue during every stall.
+
+A coder writes one 64-bit word a cycle into its half, but a quad can give up to 85 bits, about 11 bytes
+with stuffing, so a dense stretch of a block outruns the write port. Each write queue has two banks of 5
+words and asks for a stall once 4 words wait, and the broadcast stops 2 cycles after the request. The
+first word of a quad that passes after a stall reaches the queue about 9 cycles later, however, so the 4
+waiting words run out first and the port idles in every stall. On dense content the port then writes
+about 0.8 words a cycle.
+
+We simulated one coder with the broadcast's hold on blocks whose first quads carry all four lanes at
+0x7FFF. With 180 such quads the candidate is kept at 2,014 bytes and the coders stall 139 cycles. With 50
+(568 bytes) they stall 36. A dropped candidate stops writing when its count passes 2048, so it stalls
+the coders no longer than the worst kept one: with all 256 quads dense (2,855 bytes) the stall is 139
+cycles, against 187 while a dropped candidate went on writing. A block can therefore take up to 139
+cycles more than its quads. A stall threshold above the 9-cycle latency, with a queue deep enough for
+it, would bring this near the port's own limit (about 70 cycles for the kept 2 KB case), but it costs
+about 800 flops a coder and is not built, so dense content stays an open item.
 
 Packet building
 ---------------
@@ -566,21 +837,131 @@ into the other domain to clear that domain's side of the handshakes.
 No port accepts a transfer while the logic behind it is in reset. The first word after a reset or restart
 carries ``pkt_restart``.
 
+The restart takes effect in the cycle after the beat with the framing error, and nothing is selected or
+started in that cycle. A block selected at an earlier edge has been counted in BLOCKS_CODED or
+BLOCKS_EMPTY, and a start at an earlier edge in SITOUTS, even though the restart then drops the block.
+The budget register is a register in this sense and keeps its value, including a charge or an NTB taken
+at an earlier edge. The first block after the restart has ``first_of_tile``, so it replaces B with NTB.
+
 Throughput
 ----------
 
-A full block takes 256 quad cycles in the coders plus at most 16 cycles of pipeline, final lengths and
-selection, which is 272 cycles. At 118 MHz that is 1024 samples in 2.305 us, 444 Msamples/s against the
-373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60). The input fills the other half in 256 beats while a block
-is coded. The predictor takes up to 24 cycles after a block's last beat, and the selection of the previous
-block comes 8 to 12 cycles after its last quad plus 3 cycles of loop pipeline, so a stream of full blocks
-keeps the coders busy. The output sends 4 bytes a cycle, so a
-1 KB segment takes 256 cycles and leaves 16 cycles a block for header words. With blocks of 1.5 KB and
-0.5 KB alternating, all won by the finest plane, the per-block assignment keeps 272 cycles a block because
-a coder whose halves are both held sits out rather than stalling the others.
+Two loops set the block rate, and both stay under the limit of 272 cycles.
+
+The coding loop runs from one loop edge to the next. The first quad reaches the coders 3 cycles after the
+loop cycle, the 256 quads take 256 cycles, and the coders have their lengths 8 cycles after the last quad.
+A full block therefore takes 266 cycles, and more only when the coders stall (see `Stalls`_) or a start
+waits for a free half.
+
+The input loop comes from the two input halves. Once the broadcast has read the last quad of a half, the
+next block but one arrives in it, complete 259 cycles later (256 beats and the port's pipeline). The
+predictor needs up to 24 cycles more (20 for a full block), and the prepared values one cycle, which gives
+the loop cycle. The broadcast reads the half's first quad 2 cycles after the loop cycle and its last quad
+255 cycles after that. Two full blocks thus take at least 259 + 20 + 1 + 2 + 255 = 537 cycles when
+upstream sends without gaps, 268.5 cycles a block, and at most 270.5 with the predictor's whole
+allowance. Since the coding loop is shorter, block k is usually selected alone and block k + 1 starts from
+idle a few cycles later, as soon as it is predicted. At 118 MHz, 272 cycles a block is
+1024 samples in 2.305 us, 444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 *
+60).
+
+The input loop is the slower one and has no slack, so every cycle that a start waits or the coders stall
+is lost from the block rate. The limit holds while these losses average under 3.5 cycles a block. They
+come from three places: stalls on dense blocks, starts that find no free half because the output is
+behind, and headers that hold the output. Stalls depend on how dense a block's candidates are, not on
+the length of the segment sent, so content with many dense blocks misses the rate even when the coded
+blocks average under 1 KB (36 cycles of stall for a 568-byte candidate, above). This is open.
+
+Output backlog
+~~~~~~~~~~~~~~
+
+The output sends 4 bytes a cycle. Let block j be selected at the end of cycle s_j. Its segment leaves from
+cycle ``a_j = max(s_j + 10, e_(j-1) + 2)`` for ``ceil(len_j / 4)`` cycles, to cycle e_j, where e_(j-1) is
+the end of the frame before it, a segment or a header. The winner's half is held from s_j to e_j. Block
+j + 1 starts at block j's loop edge when some half is free in the loop cycle. When at s_j the held
+segments, block j's included, number at most 2N - 1, a half other than theirs is free or draining, and
+the start waits at most for a drain (10 cycles). Otherwise it waits for the output.
+
+Blocks that average under 1 KB leave faster than they are coded (256 cycles for 1 KB), but a 2 KB segment
+takes 512 cycles, and a run of them fills the halves. Working the rule through for runs of r blocks of
+2 KB, with 12 blocks of 0.3 KB after each run and starts every 268.5 cycles, gives these block rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of 2 KB blocks
+     - N = 2
+     - N = 3
+     - N = 4
+   * - 2
+     - 268.9
+     - 268.5
+     - 268.5
+   * - 3
+     - 282.1
+     - 269.0
+     - 268.5
+   * - 4
+     - 296.6
+     - 268.8
+     - 268.5
+   * - 6
+     - 320.8
+     - 290.9
+     - 268.8
+   * - 8
+     - 340.2
+     - 313.3
+     - 286.4
+
+The halves thus absorb runs of up to 2, 4 and 6 blocks of 2 KB for N = 2, 3 and 4. This is the
+specification's limit on bursts. A longer run slows the blocks after it until the backlog has gone,
+whatever the mean length. A coder that sits out moves its block to coarser planes and shortens its
+segment, so the figures above are upper bounds. With N = 2 the testbench's burst case (runs of four)
+misses the rate, so the requirement that throughput does not change with the coder count holds for
+N = 3 and 4 only. This stays open. The built design has N = 3.
+
+Headers
+~~~~~~~
+
+A precinct's header leaves after the precinct's last segment, once it has been encoded, and the next
+precinct's segments wait for it. The header encoder reads each leaf twice, once for the tag tree minima
+(one cycle) and once to code it (4 cycles, or up to 7 when the packer, which takes one byte a cycle, is
+behind on a leaf of up to 45 bits). A precinct of n leaves in b bands is in HB at most
+``8 n + 10 b + 4`` cycles after its close, 1,570 cycles for 192 leaves. The testbench's precincts take
+about 5 cycles a leaf (20 cycles for one leaf, about 100 for 16 leaves in 3 bands). With 1 KB blocks and
+precincts of 192 blocks at 8 cycles a leaf, the rule above gives 270.3 cycles a block with N = 3, 268.5
+with N = 4 and 273.1 with N = 2. Precincts of 64 blocks or fewer cost nothing at any N.
+
+The state memory of a precinct is busy until its header is in HB, and the precinct after next needs it.
+Even one-block precincts leave two coding loops (532 cycles) for a header of at most 22 cycles, so
+selections never wait for it in practice.
+
+Expected figures
+~~~~~~~~~~~~~~~~
 
 The testbench measures the mean cycles per block over the steady part of its workload and prints
-``FIGURE cycles_per_block N`` (rounded up). The limit is 272.
+``FIGURE cycles_per_block N`` (rounded up). The limit is 272. The measured column is from ``make coders``
+on the RTL of the one-cycle loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - Coders
+     - Expected cycles a block
+     - Measured
+   * - ``test=workload``, workload part
+     - 2, 3 and 4
+     - about 269, set by the input loop
+     - 269, 269 and 269
+   * - ``test=workload``, burst part
+     - 3 and 4
+     - about 269. Its groups hold runs of four 2 KB blocks
+     - 270 and 269
+   * - ``test=workload``, burst part
+     - 2
+     - above 272, since a run of four is beyond the two that four halves hold (open)
+     - 305
 
 Memories
 --------
