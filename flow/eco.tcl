@@ -4,6 +4,8 @@
 # the others, and the detailed router completes them. Unchanged cells are locked during legalization.
 
 source flow/common.tcl
+source flow/diode_fanout.tcl
+diode_free_liberty
 # ECO_INPUT names another routed stage for a further round on an ECO's own result (default 6_route)
 set eco_input [expr {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne "" ? $::env(ECO_INPUT) : "6_route"}]
 read_stage $eco_input
@@ -35,6 +37,10 @@ foreach corner $corner_names {
 est::set_parasitics_src placement
 timing_line "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_before.rpt
+report_fanout_counts "routed, extracted"
+set file [open $build_dir/${eco_input}_fanout_stock.rpt]
+puts "routed, stock Liberty: [regexp -all {\(VIOLATED\)} [read $file]] pins over the fanout limit, antenna diodes counted"
+close $file
 
 # Cells and their pins before the repair
 set before {}
@@ -71,6 +77,13 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Long routed nets over the limits, buffered along their routes (flow/rebuffer.tcl). This comes ahead of
+# the electrical repair, because a resized driver's net loses its extracted values and is estimated from
+# placement from then on, where its detours no longer show.
+source flow/rebuffer.tcl
+rebuffer_routed_nets [routed_violators $build_dir/reports/6_eco_drv_before.rpt] 600.0 0.15 eco_rebuffer_
+legalize
 
 # Repairs: electrical repair of the routed wires, clock drivers, setup, hold and a delay cell before each
 # endpoint that repair_timing leaves, then electrical repair again for the hold buffers. In G6E the ECO's
@@ -147,7 +160,11 @@ foreach line $clock_left {
 # the ECO repairs hold to 20 ps more. The nets that a repair changes are timed on placement estimates and
 # routed afterwards with detours: G7E2's setup repair reached +0.062 ns on those estimates, so setup is
 # repaired to 50 ps.
-repair_timing -setup -setup_margin 0.05
+# The setup repair only sizes cells and swaps pins. Its buffering builds each net's tree from the global
+# router's copy of the routed wires, and on 6_route of commit 9ef3960 that failed for nets whose router
+# segments meet only on a pin's shapes: RSZ-0075, then a crash in buffer removal, or GRT-0703. Long nets
+# are buffered along their routes above instead.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}]
 legalize
 source flow/hold_mend.tcl
@@ -161,6 +178,7 @@ if {[catch {repair_design} message]} {
 legalize
 timing_line "after repair, estimates on the changed nets"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_after.rpt
+report_fanout_counts "after repair"
 
 # Nets whose pins were added, removed, resized or moved lose their wires
 set dirty {}

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/revb.tcl
+source flow/diode_fanout.tcl
 set base_odb $::env(ECO_B_BASE)
 file mkdir $build_dir/logs
 
@@ -9,6 +10,7 @@ file mkdir $build_dir/logs
 exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/6_eco_b_base \
   openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/6_eco_b_extract.log 2>@1
 
+diode_free_liberty
 read_liberty_corners
 read_db $base_odb
 set_corner_rc
@@ -41,6 +43,10 @@ proc timing_line {label step} {
 }
 
 timing_line "A, extracted" before
+report_fanout_counts "A, extracted"
+set file [open $build_dir/6_eco_b_base_fanout_stock.rpt]
+puts "A, stock Liberty: [regexp -all {\(VIOLATED\)} [read $file]] pins over the fanout limit, antenna diodes counted"
+close $file
 report_tns > $build_dir/reports/6_eco_b_timing_before.rpt
 report_checks -path_delay min -group_path_count 20 >> $build_dir/reports/6_eco_b_timing_before.rpt
 
@@ -95,6 +101,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "frozen cells: [dict size $pinned]"
+
+# Registers keep their size. The repairs would otherwise resize flops and clock gates for their own
+# estimates, and the restore below would then undo what those estimates counted on. A larger flop would
+# also load the clock tree that B keeps (a bigger clock pin on a frozen leaf net adds skew).
+set register_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend register_masters [$master getName]
+    }
+  }
+}
+set_dont_use $register_masters
 
 set restored 0
 proc restore_pinned {} {
@@ -200,6 +219,14 @@ proc check_eco_share {label} {
 remove_fillers
 global_route -start_incremental
 
+# A's long routed nets over B's limits, buffered along their routes in free sites, with none of A's cells
+# moved (flow/rebuffer.tcl). This comes ahead of the electrical repair, because a resized driver's net
+# loses its extracted values and is estimated from placement from then on.
+source flow/rebuffer.tcl
+rebuffer_routed_nets [routed_violators $build_dir/reports/6_eco_b_drv_before.rpt] 600.0 0.15 eco_b_rebuffer_
+legalize
+timing_line "after rebuffering" rebuffer
+
 # Slew and capacitance against B's 0.9 ns. The margin covers the estimated wires of the nets that the
 # router will route again. This comes ahead of the hold repair: after it, repair_design buffers along
 # routes that the router took from A's wires, and stopped on a net that the hold repair had changed
@@ -218,8 +245,9 @@ set ::hold_mend_prefix eco_b_hold_mend_
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 timing_line "after hold repair" hold
 
-# Setup by sizing and buffering only: A's buffers stay and no gate is cloned
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning
+# Setup by sizing only: A's buffers stay and no gate is cloned. Buffering is left out as in flow/eco.tcl,
+# where it failed on the trees taken from the routed wires.
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 legalize
 timing_line "after setup repair" setup
 
@@ -231,6 +259,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 }
 
 timing_line "after repair, estimates on the changed nets" repaired
+report_fanout_counts "after repair"
 puts "resized cells of A sent back: $reverted; frozen masters restored: $restored"
 check_eco_share "after repair"
 

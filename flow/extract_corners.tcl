@@ -15,3 +15,6 @@ foreach corner $corner_names {
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $::env(EXTRACT_PREFIX)_$corner.spef
 }
+
+# Fanout as the stock Liberty counts it, antenna diodes included, for comparison with the ECOs' own count
+report_check_types -max_fanout -violators > $::env(EXTRACT_PREFIX)_fanout_stock.rpt
