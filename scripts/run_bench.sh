@@ -1,8 +1,8 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
 # BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder,
-# NUM_CODERS sets the coder count of the design under test, and BENCH_PATCH names a patch that is
-# applied to a copy of the RTL in the build folder.
+# NUM_CODERS sets the coder count of the design under test, BENCH_RTL names a folder that stands in
+# for rtl/, and BENCH_PATCH names a patch that is applied to a copy of the RTL in the build folder.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -29,10 +29,12 @@ PY
 . $build/lists.sh
 runs=${BENCH_RUNS:-$runs}
 
-if [ -n "${BENCH_PATCH:-}" ]; then
+if [ -n "${BENCH_RTL:-}${BENCH_PATCH:-}" ]; then
   rm -rf $build/rtl
-  cp -r rtl $build/rtl
-  patch -s -p1 -d $build < "$BENCH_PATCH" || { echo "$BENCH_PATCH does not apply"; exit 1; }
+  cp -r ${BENCH_RTL:-rtl} $build/rtl
+  if [ -n "${BENCH_PATCH:-}" ]; then
+    patch -s -p1 -d $build < "$BENCH_PATCH" || { echo "$BENCH_PATCH does not apply"; exit 1; }
+  fi
   rtl=$(for file in $rtl; do echo $build/$file; done)
 fi
 

@@ -6,17 +6,36 @@ module lanarkite_ra_probes #(
 ) (
   input logic              clk,
   input logic              share_valid,
-  input logic [CODERS-1:0] assigned
+  input logic [CODERS-1:0] assigned,
+  input logic [31:0]       ntb,
+  input logic              ntb_taken,
+  input logic [31:0]       budget
 );
 
-  // A block's MEL stream is at most 257 bits, which is 35 bytes with stuffing
-  localparam int MEL_BYTES = 35;
+  // The longest MEL stream of any block is 257 bits, 33 bytes with stuffing
+  localparam int MEL_BYTES = 33;
 
   // no share before the first block has its coders
   assert property (@(posedge clk) assigned == '0 |-> !share_valid)
     else begin
       lanarkite_ra_tb.miss("u_selector: share_valid high while no coder is assigned");
       $error("share_valid while no coder is assigned");
+    end
+
+  // NTB at a first_of_tile start. ntb_taken marks the loop cycle of such a start, so NTB must not have
+  // changed at the edge that began it, and the budget register takes the value NTB held in it, which is
+  // the old value when a ring write lands at the loop edge itself.
+  assert property (@(posedge clk) ntb_taken |-> ntb == $past(ntb))
+    else begin
+      lanarkite_ra_tb.miss($sformatf("first_of_tile start in the cycle after NTB changed to %0d", ntb));
+      $error("first_of_tile start right after an NTB write");
+    end
+
+  assert property (@(posedge clk) $past(ntb_taken) |-> budget == $past(ntb))
+    else begin
+      lanarkite_ra_tb.miss($sformatf("first_of_tile start: budget %0d, NTB in the loop cycle %0d", budget,
+                                     $past(ntb)));
+      $error("budget not the NTB of the loop cycle");
     end
 
   // MEL write position of every coder
@@ -36,7 +55,7 @@ module lanarkite_ra_probes #(
       end
   end
 
-  initial $display("NOTE probes on u_selector and %0d MEL buffers", CODERS);
+  initial $display("NOTE probes on u_selector, NTB and %0d MEL buffers", CODERS);
 
 endmodule
 
@@ -45,5 +64,8 @@ bind lanarkite_ra lanarkite_ra_probes #(
 ) probes (
   .clk         (clk),
   .share_valid (u_selector.share_valid),
-  .assigned    (u_selector.current_assigned)
+  .assigned    (u_selector.current_assigned),
+  .ntb         (ntb),
+  .ntb_taken   (ntb_taken),
+  .budget      (budget)
 );

@@ -256,9 +256,9 @@ module lanarkite_ra_tb;
     return -1;
   endfunction
 
-  // A block starts only once MIN_FREE_CODERS coders have a free half, and the planes left out are the
-  // finest ones of the window. This is the only place that holds the sit-out rule.
-  localparam int MIN_FREE_CODERS = 2;
+  // A block starts once MIN_FREE_CODERS coders have a free half, and the planes left out are the finest
+  // ones of the window. This is the only place that holds the sit-out rule.
+  localparam int MIN_FREE_CODERS = 1;
 
   function automatic int window_left_out(input int size);
     return (size > MIN_FREE_CODERS) ? size - MIN_FREE_CODERS : 0;
@@ -297,6 +297,7 @@ module lanarkite_ra_tb;
   int resolved_length [MAX_RECORDS];
   int passovers;
   int left_out_planes;
+  int most_left_out_planes;
   int blocks_coded_seen;
   int blocks_empty_seen;
   int restarts_seen;
@@ -393,6 +394,7 @@ module lanarkite_ra_tb;
     resolved_length[block] = 0;
     budget = start_budget;
     blocks_empty_seen++;
+    most_left_out_planes += most_left_out(block, start_budget);
     if (left_out > 0) begin
       passovers++;
       left_out_planes += left_out;
@@ -444,6 +446,7 @@ module lanarkite_ra_tb;
           ntb_other_taken[next_block] = (best == 1);
           budget = budget_at(next_block, best == 1) - longint'(length);
           blocks_coded_seen++;
+          most_left_out_planes += most_left_out(next_block, budget_at(next_block, best == 1));
           if (best_left_out > 0) begin
             passovers++;
             left_out_planes += best_left_out;
@@ -464,6 +467,7 @@ module lanarkite_ra_tb;
           resolved_length[next_block] = length;
           budget = start_budget - longint'(length);
           blocks_coded_seen++;
+          most_left_out_planes += most_left_out(next_block, start_budget);
           next_block++;
           return;
         end
@@ -1042,6 +1046,7 @@ module lanarkite_ra_tb;
     blocks_empty_seen = 0;
     passovers = 0;
     left_out_planes = 0;
+    most_left_out_planes = 0;
   endtask
 
   // rst_n with the driver's beat held on coef_*, an open ring access, and accesses right after it ends
@@ -1172,6 +1177,8 @@ module lanarkite_ra_tb;
              left_out_planes);
     if (value < left_out_planes)
       miss($sformatf("%0d planes passed over for want of a free half, SITOUTS only %0d", left_out_planes, value));
+    if (exact_counts && value > most_left_out_planes)
+      miss($sformatf("SITOUTS %0d, but the windows leave at most %0d planes out", value, most_left_out_planes));
     if (exact_counts) begin
       reg_expect(BLOCKS_CODED, blocks_coded_seen, "BLOCKS_CODED");
       reg_expect(BLOCKS_EMPTY, blocks_empty_seen, "BLOCKS_EMPTY");
@@ -1387,6 +1394,10 @@ module lanarkite_ra_tb;
       if (status[1] != ntb_other_taken[t])
         miss($sformatf("NTB trial %0d: the loop took the %s value, STATUS.ntb_taken %0d", t,
                        ntb_other_taken[t] ? "new" : "old", status[1]));
+
+      // the window and the charge must both come from the value that the block took
+      reg_expect(BUDGET, 32'(budget), $sformatf("NTB trial %0d: BUDGET after the %s value", t,
+                                               ntb_other_taken[t] ? "new" : "old"));
       if (ntb_other_taken[t]) taken_new++;
       else taken_old++;
       if (t < coarse && !found && ntb_other_taken[t]) begin
