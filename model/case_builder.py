@@ -18,6 +18,7 @@ class InputItem:
     framing_offset: int = 0      # early: beat carrying coef_last; late: extra beats
     reset_at: int = None         # assert rst_n before this beat of the item
     phase: int = 0
+    config: object = None        # configuration in force for this block, when the bench changes it
 
 
 @dataclass
@@ -115,6 +116,7 @@ class Case:
         self.exact = exact
         self.parameters = {}
         self.ring_classes = set()
+        self.extra_files = []
 
     def phase(self):
         self.phase_starts.append(len(self.items))
@@ -144,10 +146,14 @@ class Case:
                 index_in_tile = 0
             else:
                 index_in_tile += 1
-            prediction = lm.predict(block, self.config, index_in_tile)
+            # Candidates are coded at every plane below the case's own mb, so that planes a changed mb
+            # leaves out of the window are still there for the model's single-configuration checks.
+            config = self.items[item_index].config or self.config
+            prediction = lm.predict(block, config, index_in_tile)
             candidates = lm.code_candidates(block, self.config, vlc)
             result = lm.BlockResult(position, block, index_in_tile, prediction, candidates, resume)
             result.item = item_index
+            result.config = config
             results.append(result)
         self.beats = beats
         self.item_first_beat = item_first_beat
@@ -164,7 +170,7 @@ class Case:
 
     def record_words(self, result):
         desc = result.block.desc
-        mb = self.config.mb_of(desc.klass)
+        mb = result.config.mb_of(desc.klass)
         words = [0] * RECORD_WORDS
         words[0] = desc.pack() | (mb & 15) << 24 | int(result.resume) << 28
         words[1] = result.prediction.weight_product
@@ -188,7 +194,14 @@ class Case:
 
     def write(self, directory):
         os.makedirs(directory, exist_ok=True)
-        lm.select(self.results, self.config, self.config.num_coders)
+        # The model's own selection knows one configuration only, so records of blocks with their own
+        # configuration carry no selection.
+        if all(result.config is self.config for result in self.results):
+            lm.select(self.results, self.config, self.config.num_coders)
+        else:
+            for result in self.results:
+                result.selected = None
+                result.charged = 0
 
         def dump(name, width_digits, values, comment=""):
             with open(os.path.join(directory, name), "w") as handle:
@@ -231,3 +244,5 @@ class Case:
             meta[16 + i] = start
         meta[16 + len(starts)] = len(self.beats)
         dump("meta.hex", 8, meta, "counts, parameters and phase starts")
+        for name, width_digits, values, comment in self.extra_files:
+            dump(name, width_digits, values, comment)

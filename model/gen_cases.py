@@ -709,10 +709,26 @@ def case_framing(vlc):
         case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, 0, 0, 1), [[rng.getrandbits(16)]]))
     case.phase()
     tile()
+
+    # restarts swept across the selection of a one-quad tile start: the tile start, a block whose only
+    # beat lacks coef_last, then a one-beat block that the discard swallows
+    case.phase()
+    loop_trials = 72
+    for _ in range(loop_trials):
+        case.add(lm.Block(lm.Descriptor(2, 2, CLASS_NORMAL, first_of_tile=True),
+                          random_samples(rng, 2, 2, 40)))
+        case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, 0, 0, 1), [[rng.getrandbits(16)]]), framing="missing")
+        case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, 0, 0, 2), [[rng.getrandbits(16)]]))
+    case.phase()
+    tile()
     case.phase()
     case.parameters[11] = 3
     case.parameters[12] = sweep
-    case.build(vlc)
+    case.parameters[14] = loop_trials
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    starts = [r for r in results if r.block.desc.quads == 1]
+    assert len(starts) == loop_trials and all(r.selected is not None for r in starts)
     return case
 
 
@@ -870,6 +886,259 @@ def case_predictor(vlc):
     return case
 
 
+def case_gap(vlc):
+    """Blocks followed by long input gaps: the first block after reset alone, a precinct's close, blocks in
+    the middle of a precinct, a one-quad block, a precinct with no block included, and a precinct sent
+    while the output is held, so that its last blocks wait for a free half with no block behind them."""
+    config = new_config(64, 400000)
+    config.weights[CLASS_GENEROUS] = 1
+    case = Case("gap", config, seed=1212)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+    calibrate(config, CLASS_NORMAL, training, vlc)
+    calibrate(config, CLASS_GENEROUS, training, vlc)
+
+    def full(target):
+        return (32, 32, CLASS_NORMAL, tuned_samples(rng, vlc, 32, 32, 0, target, tolerance=0.1))
+
+    def small():
+        return (16, 16, CLASS_NORMAL, tuned_samples(rng, vlc, 16, 16, 0, 150, tolerance=0.1))
+
+    def unfit():
+        return (32, 32, CLASS_GENEROUS, dense_samples(rng, 32, 32, 256, 15))
+
+    def block(payload, column, first=False, last=False):
+        width, height, klass, samples = payload
+        return case.add(lm.Block(lm.Descriptor(width, height, klass, 0, 0, column, first, last), samples))
+
+    case.phase()
+    case.dummy()
+    case.phase()
+    block(full(600), 0, first=True)
+    case.phase()
+    block(full(800), 1)
+    block(full(700), 2, last=True)
+    case.phase()
+    for column in range(3):
+        block(small(), column)
+    case.phase()
+    block((2, 2, CLASS_NORMAL, random_samples(rng, 2, 2, 60)), 3, last=True)
+    case.phase()
+    block(unfit(), 0, last=True)
+    held_phase = len(case.phase_starts)
+    case.phase()
+    large = [(32, 32, CLASS_GENEROUS, tuned_samples(rng, vlc, 32, 32, 0, 1500, tolerance=0.03)) for _ in range(8)]
+    add_precinct(case, precinct_layout([(2, 4)]), large)
+    case.phase()
+    results = case.build(vlc)
+
+    # the last block of a phase that ends inside a precinct is included whatever planes sit out
+    phase_ends = {case.phase_starts[k + 1] - 1 for k in range(len(case.phase_starts) - 1)}
+    for count in (2, 3, 4):
+        lm.select(results, config, count)
+        for r in results:
+            if r.item in phase_ends and not r.block.desc.last_of_precinct:
+                assert all(not r.candidates[q].dropped and r.candidates[q].length <= min(r.share, r.budget)
+                           for q in r.window), (r.index, r.window)
+    lm.select(results, config, 3)
+    assert results[-9].selected is None and all(r.selected is not None for r in results[-8:])
+    case.parameters[11] = 8000       # cycles of each gap
+    case.parameters[12] = held_phase
+    case.parameters[13] = 4000       # cycles that the output is held from the start of that phase
+    return case
+
+
+def adversarial_samples(rng, large=(14, 15)):
+    """Each quad holds one large sample and three of magnitude 1. At plane 0 all four lanes are significant
+    and take U + 1 = 15 or 16 MagSgn bits each, so the candidate passes 2 KB within the block, while at
+    plane 1 only the large sample is left, about a quarter of the bits."""
+    samples = [[0] * 32 for _ in range(32)]
+    for qr in range(16):
+        for qc in range(16):
+            lanes = [rng.getrandbits(1) << 15 | 1 for _ in range(4)]
+            exponent = rng.randint(*large)
+            lanes[rng.randrange(4)] = rng.getrandbits(1) << 15 | rng.randrange(1 << (exponent - 1), 1 << exponent)
+            for i, (dr, dc) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1))):
+                samples[2 * qr + dr][2 * qc + dc] = lanes[i]
+    return samples
+
+
+def case_stall(vlc):
+    """Groups of three blocks whose finest candidate passes 2 KB and is dropped, and one block of about
+    0.3 KB. Weights of 0 give p* = 0 and a share of 4095, so plane 1 wins the large blocks and the mean
+    stays under 1 KB while the finest coder's write queue asks for stalls until its candidate is dropped."""
+    config = new_config(1, 4000000)
+    config.weights[CLASS_NORMAL] = 0
+    case = Case("stall", config, seed=1313)
+    rng = case.rng
+    layout = precinct_layout([(2, 4)])
+    case.phase()
+    case.dummy()
+    for tile in range(10):
+        payloads = []
+        for k in range(8):
+            if k % 4 == 3:
+                payloads.append((32, 32, CLASS_NORMAL, tuned_samples(rng, vlc, 32, 32, 0, 300, tolerance=0.05)))
+            else:
+                payloads.append((32, 32, CLASS_NORMAL, adversarial_samples(rng)))
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,) if tile == 0 else ())
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    large = [r for r in results if r.index % 4 != 3]
+    assert all(r.window == [0, 1, 2] and r.candidates[0].dropped and r.selected == 1 for r in large), \
+        [(r.window, r.candidates[0].length, r.selected) for r in large]
+    mean = sum(r.charged for r in results) / len(results)
+    assert mean < 1024, mean
+    case.parameters[11] = 8          # first block of the measured part
+    case.parameters[12] = 72         # block after it
+    case.parameters[13] = 8          # blocks in a group
+    return case
+
+
+def select_each(results, num_coders):
+    """lm.select for blocks that each carry their own configuration, NTB included; gives (plane, length,
+    zbp) or None for each block."""
+    seen = []
+    budget = 0
+    for r in results:
+        if r.block.desc.first_of_tile:
+            budget = r.config.ntb
+        mb = r.config.mb_of(r.block.desc.klass)
+        share = lm.share(budget, r.prediction.weight_product)
+        window = lm.window(lm.start_plane(budget, r.prediction.thresholds, mb), mb, num_coders)
+        chosen = next((q for q in window if not r.candidates[q].dropped
+                       and r.candidates[q].length <= min(share, budget)), None)
+        if chosen is None:
+            seen.append(None)
+        else:
+            seen.append((chosen, r.candidates[chosen].length, mb - 1 - chosen))
+            budget -= r.candidates[chosen].length
+    return seen
+
+
+def with_config(result, config):
+    """The block's configuration and prediction replaced; its candidates cover every plane already."""
+    return config, lm.predict(result.block, config, result.index_in_tile), result.candidates
+
+
+def put_config(result, state):
+    result.config, result.prediction, result.candidates = state
+
+
+CONFIG_CLASS = 9
+
+
+def case_config(vlc):
+    """Ring writes to MBj, WEIGHTj and TILE_BLOCKS while a block is coded, or while it is still arriving
+    after it has claimed its input half. Each tile holds that block A and two blocks B1 and B2 whose first
+    beats come after the write's reply, so A keeps the old value and B1 and B2 take the new one. Each
+    tile has its own NTB, written while the block is idle, chosen so that A under the new value and B1
+    under the old one would each give another segment or zbp."""
+    base = new_config(12, 20000)
+    case = Case("config", base, seed=1414)
+    rng = case.rng
+    training = [lm.Block(lm.Descriptor(32, 32, 0), s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
+    calibrate(base, CONFIG_CLASS, training, vlc)
+    mb_register = lm.REG_MB0 + CONFIG_CLASS // 8
+    weight_register = lm.REG_WEIGHT0 + CONFIG_CLASS // 4
+
+    def copy(config):
+        return lm.Config(tile_blocks=config.tile_blocks, ntb=config.ntb, weights=list(config.weights),
+                         mb=list(config.mb), md=config.md)
+
+    def changed(config, field, value):
+        new = copy(config)
+        if field == "mb":
+            new.mb[CONFIG_CLASS] = value
+            return new, mb_register, sum((new.mb[8 * (CONFIG_CLASS // 8) + b] & 15) << (4 * b) for b in range(8))
+        if field == "weight":
+            new.weights[CONFIG_CLASS] = value
+            return new, weight_register, sum((new.weights[4 * (CONFIG_CLASS // 4) + b] & 0xFF) << (8 * b)
+                                             for b in range(4))
+        new.tile_blocks = value
+        return new, lm.REG_TILE_BLOCKS, value
+
+    # (register, new value, written while A arrives rather than while it is coded)
+    events = [("mb", 4, False), ("weight", 48, True), ("tile_blocks", 3, False),
+              ("mb", 15, True), ("weight", 16, False), ("tile_blocks", 12, True)]
+    case.phase()
+    case.dummy()
+    config = base
+    writes = []
+    tiles = []
+    for field, value, arriving in events:
+        old = copy(config)
+        new, address, data = changed(config, field, value)
+        writes.append((arriving, address, data))
+        payloads = normal_blocks(rng, vlc, 3, (400, 900), plane=3)
+        case.phase()
+        first = case.add(lm.Block(lm.Descriptor(32, 32, CONFIG_CLASS, 0, 0, 0, True, False), payloads[0]),
+                         config=old)
+        case.phase()
+        for k in (1, 2):
+            case.add(lm.Block(lm.Descriptor(32, 32, CONFIG_CLASS, 0, 0, k, False, k == 2), payloads[k]),
+                     config=new)
+        tiles.append((first, old, new))
+        config = new
+    case.phase()
+    results = case.build(vlc)
+
+    # each tile's NTB, from the smallest that makes both wrong values visible
+    changes = []
+    for e, (first, old, new) in enumerate(tiles):
+        a = next(k for k, r in enumerate(results) if r.item == first)
+        nominal = [(r.config, r.prediction, r.candidates) for r in results[a:a + 3]]
+        early = with_config(results[a], new)
+        stale = with_config(results[a + 1], old)
+        found = None
+        for ntb in range(1500, 60000, 250):
+            old.ntb = new.ntb = ntb
+            seen = select_each(results[a:a + 3], 3)
+            put_config(results[a], early)
+            a_early = select_each(results[a:a + 3], 3)[0]
+            put_config(results[a], nominal[0])
+            put_config(results[a + 1], stale)
+            b_stale = select_each(results[a:a + 3], 3)[1]
+            put_config(results[a + 1], nominal[1])
+            if None not in seen[:2] and a_early != seen[0] and b_stale != seen[1]:
+                found = ntb
+                break
+        assert found is not None, events[e]
+        arriving, address, data = writes[e]
+        changes.append(found << 40 | int(arriving) << 39 | address << 32 | data)
+    case.extra_files.append(("changes.hex", 18, changes,
+                             "ntb[71:40] while_arriving[39] address[38:32] data[31:0]"))
+    case.parameters[11] = len(changes)
+    case.tiles = tiles
+    return case
+
+
+def write_config_records(case, directory):
+    """Records with the wrong value for one block of every tile: blocks_stale.hex gives B1 the value from
+    before the write, blocks_early.hex gives A the value from after it. The bench must fail on both."""
+    for name, offset, pick in (("blocks_stale.hex", 1, lambda old, new: old),
+                               ("blocks_early.hex", 0, lambda old, new: new)):
+        wrong = {}
+        for first, old, new in case.tiles:
+            a = next(k for k, r in enumerate(case.results) if r.item == first)
+            wrong[a + offset] = pick(old, new)
+        records = []
+        for index, result in enumerate(case.results):
+            if index in wrong:
+                saved = (result.config, result.prediction, result.candidates)
+                put_config(result, with_config(result, wrong[index]))
+                records.extend(case.record_words(result))
+                put_config(result, saved)
+            else:
+                records.extend(case.record_words(result))
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write(GENERATED_LINE + "\n")
+            handle.write(f"// {RECORD_WORDS} words per accepted block, one block a tile with the wrong value\n")
+            for value in records:
+                handle.write(f"{value:08x}\n")
+
+
 def write_wrong_crc(case, directory, name, block):
     """The case's records with every candidate CRC of one block inverted. The bench must reject that
     block's segment when it reads this file in place of blocks.hex."""
@@ -890,7 +1159,8 @@ def write_wrong_crc(case, directory, name, block):
 
 CASES = {"workload": case_workload, "burst": case_burst, "edges": case_edges, "order": case_order,
          "budget": case_budget, "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring,
-         "framing": case_framing, "coders": case_coders, "predictor": case_predictor}
+         "framing": case_framing, "coders": case_coders, "predictor": case_predictor, "gap": case_gap,
+         "stall": case_stall, "config": case_config}
 
 # records files that the bench must fail on, with the block whose CRCs are wrong
 WRONG_RECORDS = {"burst": ("blocks_wrong_crc.hex", 24)}
@@ -908,6 +1178,8 @@ def main():
         case.write(os.path.join(args.out, name))
         if name in WRONG_RECORDS:
             write_wrong_crc(case, os.path.join(args.out, name), *WRONG_RECORDS[name])
+        if name == "config":
+            write_config_records(case, os.path.join(args.out, name))
         print(f"{name}: {len(case.beats)} beats, {len(case.results)} blocks")
 
 

@@ -304,7 +304,7 @@ module lanarkite_ra_tb;
   int words_seen;
   int frames_seen;
   int stream_index;
-  int resume_blocks [64];
+  int resume_blocks [MAX_RECORDS];
   longint output_words;
 
   logic [7:0] frame [MAX_FRAME];
@@ -1220,6 +1220,12 @@ module lanarkite_ra_tb;
                (first_beat_cycle[rec(b + group, 5)] - first_beat_cycle[rec(b, 5)]) / group, bytes / group);
     end
     $display("NOTE %s cycles_per_block %0d", part, per_block);
+    begin
+      longint bytes;
+      bytes = 0;
+      for (int k = first_block; k < stop_block; k++) bytes += resolved_length[k];
+      $display("NOTE %s mean of %0d bytes a block over the measured blocks", part, bytes / (stop_block - first_block));
+    end
     return per_block;
   endfunction
 
@@ -1248,12 +1254,12 @@ module lanarkite_ra_tb;
   endtask
 
   // groups of large and small blocks at the full output rate
-  task automatic play_burst(output int per_block);
+  task automatic play_groups(input string part, output int per_block);
     gap_percent = 0;
     pkt_ready_percent = 100;
     drive_phase(0);
-    wait_output(block_count, 200000, "burst");
-    per_block = throughput("burst", int'(meta[13]));
+    wait_output(block_count, 200000, part);
+    per_block = throughput(part, int'(meta[13]));
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
@@ -1266,14 +1272,106 @@ module lanarkite_ra_tb;
     play_workload(workload_cycles);
     check_end_of_stream();
     next_case("burst");
-    play_burst(burst_cycles);
+    play_groups("burst", burst_cycles);
     $display("FIGURE cycles_per_block %0d", (burst_cycles > workload_cycles) ? burst_cycles : workload_cycles);
   endtask
 
   task automatic run_burst();
     int burst_cycles;
-    play_burst(burst_cycles);
+    play_groups("burst", burst_cycles);
     $display("FIGURE cycles_per_block %0d", burst_cycles);
+  endtask
+
+  // Blocks whose finest candidate stalls the coders until it is dropped. Only a NOTE is printed, since
+  // sign-off takes its figure from the workload run.
+  task automatic run_stall();
+    int stall_cycles;
+    play_groups("stall", stall_cycles);
+  endtask
+
+  // Each phase ends with a long input gap. By its end every block driven so far must have left, with the
+  // header of every precinct that it closed and no header of the precinct still open.
+  task automatic run_gap();
+    int gap_cycles;
+    gap_cycles = int'(meta[11]);
+    gap_percent = 0;
+    drive_phase(0);
+    for (int phase = 1; phase + 1 < phase_count; phase++) begin
+      int driven;
+      int closed;
+      int waited;
+      driven = blocks_before(phase_start(phase + 1));
+      closed = 0;
+      for (int b = 0; b < driven; b++) begin
+        if (last_of_precinct(b)) closed = b + 1;
+      end
+
+      if (phase == int'(meta[12])) begin
+        pkt_hold = 1'b1;
+        fork
+          drive_phase(phase);
+          begin
+            clocks(int'(meta[13]));
+            pkt_hold = 1'b0;
+          end
+        join
+      end else begin
+        drive_phase(phase);
+      end
+
+      waited = 0;
+      while ((next_block < driven || precinct_start < closed) && waited < gap_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (next_block < driven || precinct_start < closed)
+        miss($sformatf("gap after block %0d: %0d cycles on, %0d of %0d blocks out, precincts closed up to %0d of %0d",
+                       driven - 1, gap_cycles, next_block, driven, precinct_start, closed));
+      else
+        $display("NOTE gap after block %0d: all out %0d cycles after its last beat", driven - 1, waited);
+      clocks(gap_cycles - waited);
+      if (next_block > driven) miss($sformatf("gap after block %0d: header of the open precinct", driven - 1));
+    end
+    check_counters(1'b1);
+    reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
+  endtask
+
+  // Ring writes to MBj, WEIGHTj and TILE_BLOCKS. Each tile starts from idle with its own NTB, and its
+  // first block A has claimed its input half before the write goes out: it is driven whole, or up to
+  // its ninth beat with the rest following while the write is in flight. The tile's other blocks come
+  // after the write's reply. The records give each block the value that the specification assigns it.
+  task automatic run_config();
+    logic [71:0] changes [16];
+    int count;
+    count = int'(meta[11]);
+    $readmemh({case_dir, "changes.hex"}, changes, 0, count - 1);
+    gap_percent = 0;
+    drive_phase(0);
+    for (int e = 0; e < count; e++) begin
+      int first;
+      int stop;
+      logic [6:0] address;
+      first = phase_start(1 + 2 * e);
+      stop = phase_start(2 + 2 * e);
+      address = changes[e][38:32];
+      wait_output(blocks_before(first), 20000, "before a register change");
+      ntb_value = longint'(changes[e][71:40]);
+      reg_write(NTB, changes[e][71:40]);
+      if (changes[e][39]) begin
+        drive_beats(first, first + 9);
+        fork
+          reg_write(address, changes[e][31:0], write_mask(address));
+          drive_beats(first + 9, stop);
+        join
+      end else begin
+        drive_beats(first, stop);
+        reg_write(address, changes[e][31:0], write_mask(address));
+      end
+      drive_phase(2 + 2 * e);
+    end
+    wait_output(block_count, 100000, "config");
+    check_counters(1'b1);
+    reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
 
   // exact stream, each block after the output has gone quiet
@@ -1638,11 +1736,94 @@ module lanarkite_ra_tb;
     if (meta[12] != 0) begin
       status_sweep(phase_start(2 * errors + 1), int'(meta[12]));
       drive_phase(2 * errors + 2);
-      wait_output(block_count, 100000, "after the STATUS sweep");
-      errors += int'(meta[12]) + 1;
+      wait_output(blocks_before(phase_start(2 * errors + 3)), 100000, "after the STATUS sweep");
+      if (meta[14] != 0) begin
+        loop_edge_restarts(phase_start(2 * errors + 3), int'(meta[14]));
+        drive_phase(2 * errors + 4);
+      end
+      wait_output(block_count, 100000, "after the last restart");
+      errors += int'(meta[12]) + 1 + int'(meta[14]);
     end
     reg_expect(FRAMING_ERRORS, errors, "FRAMING_ERRORS at the end");
     check_counters(1'b0);
+  endtask
+
+  // The beats from first on are triples: a one-quad tile start A, a one-beat block without coef_last
+  // whose framing error restarts the block, and a one-beat block that the discard swallows. Trial t
+  // offers the faulty beat t cycles after A's beat, so the restart sweeps across A's start and selection
+  // one cycle at a time. Whatever the cycle, the counters and BUDGET must agree: either BLOCKS_CODED is
+  // one up and BUDGET is NTB less A's length, or neither has changed (BUDGET may hold NTB from A's
+  // start). A segment of A on pkt_* means that A was selected.
+  task automatic loop_edge_restarts(input int first, input int trials);
+    logic [31:0] value;
+    logic [31:0] coded;
+    logic [31:0] empty;
+    logic [31:0] coded_before;
+    logic [31:0] empty_before;
+    logic [31:0] budget_before;
+    int selected_from;
+    string outcomes;
+    gap_percent = 0;
+    selected_from = -1;
+    outcomes = "";
+    reg_read(BLOCKS_CODED, coded_before);
+    reg_read(BLOCKS_EMPTY, empty_before);
+    reg_read(BUDGET, budget_before);
+    for (int t = 0; t < trials; t++) begin
+      int block;
+      int plane;
+      int waited;
+      longint charged;
+      bit selected;
+      block = blocks_before(first + 3 * t);
+      plane = finest_fit(block, ntb_value, 0);
+      charged = (plane < 0) ? 0 : candidate_length(block, plane);
+
+      drive_beats(first + 3 * t, first + 3 * t + 1);
+      clocks(t);
+      drive_beats(first + 3 * t + 1, first + 3 * t + 2);
+      waited = 0;
+      value = 32'h1;
+      while (value[0] && waited < 40) begin
+        reg_read(STATUS, value);
+        waited++;
+      end
+      if (value[0]) miss($sformatf("restart %0d cycles after a tile start: CTRL.enable still set", t));
+      enable_requested = 1'b0;
+      watch_ready_low = 1'b1;
+
+      reg_read(BLOCKS_CODED, coded);
+      reg_read(BLOCKS_EMPTY, empty);
+      reg_read(BUDGET, value);
+      selected = coded != coded_before;
+      if (plane < 0 || coded - coded_before > 1 || empty != empty_before)
+        miss($sformatf("restart %0d cycles after a tile start: BLOCKS_CODED %0d to %0d, BLOCKS_EMPTY %0d to %0d",
+                       t, coded_before, coded, empty_before, empty));
+      else if (selected && longint'(value) != ntb_value - charged)
+        miss($sformatf("restart %0d cycles after a tile start: counted, but BUDGET %0d, not %0d - %0d", t, value,
+                       ntb_value, charged));
+      else if (!selected && value != budget_before && longint'(value) != ntb_value)
+        miss($sformatf("restart %0d cycles after a tile start: not counted, but BUDGET %0d (was %0d, NTB %0d)", t,
+                       value, budget_before, ntb_value));
+      if (resolved_included[block] && !selected)
+        miss($sformatf("restart %0d cycles after a tile start: its segment left, but it was not counted", t));
+      if (selected && selected_from < 0) selected_from = t;
+      if (!selected && selected_from >= 0)
+        miss($sformatf("restart %0d cycles after a tile start: not counted, though the one %0d cycles after it was",
+                       t, selected_from));
+      outcomes = {outcomes, selected ? "c" : (longint'(value) == ntb_value && value != budget_before) ? "s" : "."};
+      coded_before = coded;
+      empty_before = empty;
+      budget_before = value;
+
+      clocks(10);
+      watch_ready_low = 1'b0;
+      enable();
+      drive_beats(first + 3 * t + 2, first + 3 * t + 3);
+    end
+    // c counted, s started (BUDGET took NTB), . neither, one a cycle from 0
+    $display("NOTE restarts after a one-quad tile start: %s", outcomes);
+    if (selected_from <= 0) miss("the restarts did not cross the selection of the tile start");
   endtask
 
   // The beats from first on are pairs: a one-beat tile start without coef_last, then a one-beat block
@@ -1847,6 +2028,9 @@ module lanarkite_ra_tb;
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "framing": run_framing();
+      "gap": run_gap();
+      "stall": run_stall();
+      "config": run_config();
       default: miss({"unknown test ", test_name});
     endcase
     check_end_of_stream();
