@@ -187,9 +187,13 @@ bench:
 	BENCH_BUILD=$(BENCH_DIR)/bench scripts/run_bench.sh
 
 # The burst case alone, which the workload run also plays after its own blocks
-.PHONY: burst coders bench-cases
+.PHONY: burst stall coders bench-cases
 burst:
 	BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS=+test=burst scripts/run_bench.sh
+
+# Blocks whose finest candidate stalls the coders until it is dropped, judged against the goal
+stall:
+	BENCH_BUILD=$(BENCH_DIR)/stall BENCH_RUNS=+test=stall scripts/run_bench.sh
 
 # Workload and burst at every coder count that the design accepts, each count in its own build
 coders:
@@ -200,17 +204,27 @@ coders:
 	done; \
 	exit $$status
 
-# Each bad input must make the bench report its own miss
+# Each bad input must make the bench report its own miss. An entry names the patch, the run and the miss.
+BAD_PATCHES := probe_share_valid:workload:share_valid.high \
+  probe_mel_index:workload:MEL.byte.written.at.index.33 \
+  probe_ntb_steady:ntb:first_of_tile.start.in.the.cycle.after.NTB \
+  gap_selection_waits:gap:gap.after.block.0:
+
 bench-cases:
-	@for entry in probe_share_valid/share_valid.high probe_mel_index/MEL.byte.written; do \
-	  case=tests/cases/$${entry%%/*}.patch; \
-	  echo "$$case"; \
-	  BENCH_PATCH=$$case BENCH_BUILD=$(BENCH_DIR)/$${entry%%/*} BENCH_RUNS=+test=workload scripts/run_bench.sh \
-	    | grep "^MISS .*$${entry#*/}" || { echo "$$case: the assertion did not fire"; exit 1; }; \
+	@for entry in $(BAD_PATCHES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; \
+	  echo "tests/cases/$$name.patch"; \
+	  BENCH_PATCH=tests/cases/$$name.patch BENCH_BUILD=$(BENCH_DIR)/$$name BENCH_RUNS=+test=$${rest%%:*} \
+	    scripts/run_bench.sh | grep "^MISS .*$${rest#*:}" || { echo "$$name: no such miss"; exit 1; }; \
 	done
 	@echo "tests/cases/burst/blocks_wrong_crc.hex"
 	@BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS="+test=burst +records=blocks_wrong_crc.hex" scripts/run_bench.sh \
 	  | grep "^MISS .*block 24" || { echo "blocks_wrong_crc.hex: block 24 passed"; exit 1; }
+	@for records in blocks_stale.hex blocks_early.hex; do \
+	  echo "tests/cases/config/$$records"; \
+	  BENCH_BUILD=$(BENCH_DIR)/config BENCH_RUNS="+test=config +records=$$records" scripts/run_bench.sh \
+	    | grep "^MISS" || { echo "$$records: the config run passed"; exit 1; }; \
+	done
 
 # Own checks
 .PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc

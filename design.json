@@ -77,7 +77,9 @@
       "+test=reset_ring",
       "+test=framing",
       "+test=coders",
-      "+test=predictor"
+      "+test=predictor",
+      "+test=gap",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",
