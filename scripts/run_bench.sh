@@ -59,7 +59,8 @@ echo "$runs" | while read -r plusargs; do
   name=$(echo $plusargs | sed 's/^+//; s/ +/,/g')
   log=$build/$name.log
   start=$(date +%s.%N)
-  $build/obj/bench $plusargs +period_ns=$period +verilator+quiet > $log 2>&1 || true
+  # An assertion of the RTL must not stop the run before the bench's own checks report
+  $build/obj/bench $plusargs +period_ns=$period +verilator+quiet +verilator+error+limit+100 > $log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " $log | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" $log; then
