@@ -22,7 +22,7 @@ proc timing_line {label} {
 estimate_parasitics -global_routing
 timing_line "first global route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/5_2_drv_before.rpt
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
