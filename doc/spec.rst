@@ -536,7 +536,9 @@ placed paths take about 0.27 ns a cell. At that rate the 17 cells and 0.9 ns of 
 still leaves 0.9 ns. The winner is ready after 2.9 ns, B' after about 4.3 ns, and the start enable, with
 its fan-out to about 150 registers, after about 2.4 ns, so none of them is longer. The budget register
 reaches the loop only through prepared registers, which removes the present worst path (budget register
-to ``u_selector.winner``, -0.405 ns in run G8).
+to ``u_selector.winner``, -0.405 ns in run G8). The prepared limits and the compares of every coder cost
+about 3,500 cells: synthesis gives 71,028 cells (1.159 mm2) against 67,550 (1.134 mm2) for the three-cycle
+loop, which raises the floorplan's utilization by about 0.6 points.
 
 Block k + 1's first quad now comes 3 cycles after block k's ``done`` at the earliest, and so closer to
 block k's MEL drain, which reads the MEL buffer for at most 5 cycles from ``done``. Block k + 1's first
