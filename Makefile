@@ -208,7 +208,8 @@ coders:
 BAD_PATCHES := probe_share_valid:workload:share_valid.high \
   probe_mel_index:workload:MEL.byte.written.at.index.33 \
   probe_ntb_steady:ntb:first_of_tile.start.in.the.cycle.after.NTB \
-  gap_selection_waits:gap:gap.after.block.0:
+  gap_selection_waits:gap:gap.after.block.0: \
+  restart_budget_cleared:framing:not.counted,.but.BUDGET
 
 bench-cases:
 	@for entry in $(BAD_PATCHES); do \
