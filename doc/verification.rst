@@ -32,23 +32,74 @@ Bench runs
    * - ``test=budget``
      - a full frame's spend against the budget, tiles that run short
    * - ``test=ntb``
-     - ring writes to NTB swept cycle by cycle around the selection, a tile boundary with a nearly empty
-       budget
+     - ring writes to NTB swept cycle by cycle around the start of a tile, with BUDGET read after each
+       block, a tile boundary with a nearly empty budget
    * - ``test=reset_clk``
      - ``rst_n`` alone in mid-traffic and short pulses around an MD_DATA access, then a transfer and a ring
        access in the first cycle after the reset
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone in mid-reply, then a request in the first ring cycle after it
    * - ``test=framing``
-     - ``coef_last`` early, late and missing, discard to the first block of a tile, ``pkt_restart``
+     - ``coef_last`` early, late and missing, discard to the first block of a tile, ``pkt_restart``, then
+       restarts swept one cycle at a time across the start and selection of a one-quad tile start
    * - ``test=coders``
      - 2048-byte candidates whose front and VLC regions share a word in every coder, long VLC words with
        0xFF bytes, MEL states 9 to 12, stuffer flushes
    * - ``test=predictor``
      - length-model rows with the top bits set, budgets just above and below a threshold
+   * - ``test=gap``
+     - blocks followed by input gaps of 8,000 cycles: the first block after reset alone, a precinct's
+       close, blocks in the middle of a precinct, a one-quad block, a precinct with no block included, and
+       a precinct of 1.5 KB blocks sent while the output is held, so that its last blocks wait for a free
+       half
+   * - ``test=config``
+     - ring writes to MBj, WEIGHTj and TILE_BLOCKS while a tile's first block is coded or still arriving
    * - ``test=burst`` (``make burst``, not a sign-off run)
      - the burst case alone: groups of four 2 KB blocks and six 0.3 KB blocks (mean 982 bytes), eight
        groups
+   * - ``test=stall`` (``make stall``, not a sign-off run)
+     - ten precincts of eight full blocks, three in four of which have a finest candidate above 2 KB
+
+Sign-off takes at most twelve runs, and the list in ``design.json`` now has twelve. The burst and stall
+runs stay outside it, since the workload run already plays the burst case and sign-off takes no figure
+from the stall run.
+
+Sit-outs
+--------
+
+A block starts once one coder has a free half, and only the coarsest planes of its window that the free
+coders allow are coded. A segment may therefore come from a coarser plane than the finest one that fits,
+as long as the finer planes that fit number at most W - 1, where W = min(N, mb) is the window's size. The
+bench counts those planes as left out. At the end SITOUTS must be at least the planes that the bench saw
+left out, and in runs without a framing error at most the sum of W - 1 over all blocks. The rule sits in
+``MIN_FREE_CODERS`` and ``window_left_out()`` of the bench.
+
+Cycle rules
+-----------
+
+The bench holds no latency of the selection loop. Where the specification fixes an outcome by the cycle
+in which two events meet, a run sweeps one of them a cycle at a time across the other and checks the
+outcome at the ports.
+
+- The NTB run moves a ring write to NTB across the start of a one-block tile. The block must take one of
+  the two values for its window, its fit and its charge alike, STATUS.ntb_taken must say which, and
+  BUDGET must read that value less the segment's length. A probe (below) also checks the cycle rule
+  itself.
+- The framing run moves a framing error across the start and selection of a one-quad tile start A, with
+  the error on the beat after A. Whatever the cycle, BLOCKS_CODED and BUDGET must agree. Either
+  BLOCKS_CODED is one up and BUDGET is NTB less A's length, or BLOCKS_CODED is unchanged and BUDGET holds
+  its old value or NTB. A later error must never find A less far along, and a segment of A on ``pkt_*``
+  means that A was counted. The run prints one letter a cycle (``c`` counted, ``s`` started, ``.``
+  neither).
+
+The config run writes the new value only after A has claimed its input half, either once its last beat
+is in or after its ninth beat with the rest following while the write is in flight. A must keep the old
+value for its window, fit and zbp, and the tile's next two blocks, whose first beats come after the
+write's reply, must take the new one. Note that the interface leaves the order free for a block whose
+first beat comes before the reply, while the specification's rule (values read when the block claims its
+half) fixes it, and the bench follows the specification. Each tile has its own NTB, chosen by the
+generator so that A with the new value and the second block with the old one would each give another
+segment or zbp.
 
 Throughput
 ----------
@@ -61,16 +112,25 @@ and measures blocks 10 to 69. Each part prints ``NOTE workload cycles_per_block 
 
 The bench itself never fails a run on throughput, because sign-off records no figure from a failed run.
 ``scripts/run_bench.sh`` reads the goal from ``signoff/lanarkite_ra.limits.toml`` and marks every part
-that is over it, so ``make bench``, ``make burst`` and ``make coders`` fail while a part misses the goal.
-Note that the power activity of the workload run now also covers the reset and the burst groups.
+that is over it, so ``make bench``, ``make burst``, ``make stall`` and ``make coders`` fail while a part
+misses the goal. Note that the power activity of the workload run now also covers the reset and the burst
+groups.
+
+The stall run measures content that stalls the coders. Three blocks in four hold, in every quad, one
+sample of exponent 14 or 15 and three of magnitude 1. At plane 0 every lane is significant and takes 15
+or 16 MagSgn bits, so the finest candidate passes 2 KB near quad 200 and is dropped, while at plane 1
+only the large sample is left and the candidate keeps about 1 KB. The fourth block is about 0.3 KB.
+Weights of 0 give p* = 0 and a share of 4095, so plane 1 wins the large blocks and the blocks sent
+average 863 bytes. The run prints ``NOTE stall cycles_per_block N``, which ``make stall`` judges against
+the goal.
 
 Assertions inside the design
 ----------------------------
 
-Two assertions back the reasoning for the surviving mutants below. They live in
-``tb/lanarkite_ra_probes.sv``, which ``scripts/run_bench.sh`` binds into ``lanarkite_ra`` with the
-design's own NUM_CODERS, so every coder is watched at 2 to 4 coders. Every run of ``make bench``,
-``make burst`` and ``make coders`` carries them.
+Three probes check what the ports cannot show. They live in ``tb/lanarkite_ra_probes.sv``, which
+``scripts/run_bench.sh`` binds into ``lanarkite_ra`` with the design's own NUM_CODERS, so every coder is
+watched at 2 to 4 coders. Every run of ``make bench``, ``make burst``, ``make stall`` and ``make coders``
+carries them.
 
 .. list-table::
    :header-rows: 1
@@ -81,27 +141,66 @@ design's own NUM_CODERS, so every coder is watched at 2 to 4 coders. Every run o
        ``dut.u_selector.current_assigned`` is 0
      - ``tests/cases/probe_share_valid.patch`` ties u_selector's ``share_valid`` input to 1, and the
        workload run fails at the first clock edge
-   * - ``write_index`` of ``dut.gen_coder[k].u_coder.u_mel_buffer`` is below 35 on every ``write``, for
+   * - In a cycle in which ``dut.ntb_taken`` marks a first_of_tile start, the NTB register has not changed
+       at the edge that began it, and at the next edge ``dut.budget`` takes the value that NTB held in it
+     - ``tests/cases/probe_ntb_steady.patch`` lets such a block start in the cycle after a ring write to
+       NTB, and the NTB run fails on both assertions and on STATUS.ntb_taken
+   * - ``write_index`` of ``dut.gen_coder[k].u_coder.u_mel_buffer`` is below 33 on every ``write``, for
        every coder k
-     - ``tests/cases/probe_mel_index.patch`` writes every MEL byte 34 places on, and the workload run
-       fails on coder 2's second MEL byte (index 35), before the RTL's own bound of 40 is reached
+     - ``tests/cases/probe_mel_index.patch`` writes every MEL byte 32 places on, and the workload run
+       fails on coder 2's second MEL byte (index 33)
 
-``make bench-cases`` applies each patch to a copy of the RTL in the build folder, runs the workload and
-requires the assertion's own miss. It also requires the miss on block 24 with
-``tests/cases/burst/blocks_wrong_crc.hex``.
+The MEL buffer now carries the same bound as an assertion of its own, and ``scripts/run_bench.sh`` lets a
+run go on after an assertion of the RTL, so that the probe also reports. The NTB probe relies on
+``ntb_taken`` being high in the loop cycle of the start, as ``ra_selector`` drives it.
 
 The sign-off bench does not carry these assertions, and CI does not run them. Sign-off forbids a bench
 that reaches inside the design, and it runs the bench on netlists and on the flattened design of each
-mutant, where these instance paths do not exist. The assertions name ``current_assigned`` and the
-``gen_coder`` and ``u_mel_buffer`` instances, so a change of those names in the RTL breaks the build
-of ``make bench`` until the probe file follows.
+mutant, where these instance paths do not exist. The assertions name ``current_assigned``, ``ntb``,
+``ntb_taken``, ``budget`` and the ``gen_coder`` and ``u_mel_buffer`` instances, so a change of those names
+in the RTL breaks the build of ``make bench`` until the probe file follows.
+
+Bad inputs
+----------
+
+``make bench-cases`` applies each patch to a copy of the RTL in the build folder, plays the run named
+below, and requires the miss that the check gives. With a wrong records file it plays the run against
+the wrong expectation instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Miss
+   * - the three probe patches above
+     - workload, NTB
+     - the probe's own
+   * - ``tests/cases/gap_selection_waits.patch`` (a block is selected only once the next one is predicted)
+     - gap
+     - the first block after reset has not left 8,000 cycles after its last beat
+   * - ``tests/cases/restart_budget_cleared.patch`` (a restart clears the budget register)
+     - framing
+     - a restart finds BUDGET at 0 though the tile start was not counted
+   * - ``tests/cases/config/blocks_stale.hex`` (the second block of each tile keeps the old value)
+     - config
+     - headers and segments of those blocks
+   * - ``tests/cases/config/blocks_early.hex`` (the first block of each tile takes the new value)
+     - config
+     - headers and segments of those blocks
+   * - ``tests/cases/burst/blocks_wrong_crc.hex``
+     - burst
+     - block 24
+
+The patches are written against the RTL of the one-cycle selection loop, so they do not apply to an
+older ``rtl/``.
 
 Coder counts
 ------------
 
 ``make coders`` builds the bench at NUM_CODERS = 2, 3 and 4, each in its own folder, and runs the
-workload run. The figures below are from commit ``46692f6``, with all ten runs also played at each count
-(``NUM_CODERS=N scripts/run_bench.sh``).
+workload run. The figures below are from the RTL of the one-cycle selection loop (commit ``0b63843`` of
+its branch), with every other run also played from each build.
 
 .. list-table::
    :header-rows: 1
@@ -109,93 +208,76 @@ workload run. The figures below are from commit ``46692f6``, with all ten runs a
    * - Coders
      - Workload (cycles per block)
      - Burst (cycles per block)
+     - Stall (cycles per block)
      - Other runs
    * - 2
-     - 290
-     - 363
-     - all pass
+     - 269
+     - 305
+     - 331
+     - ``test=framing`` fails, the rest pass
    * - 3
      - 269
-     - 279 (groups 277 to 278), 48 planes sat out, so the delivered mean was 882 bytes
-     - all pass
+     - 270
+     - 331
+     - ``test=framing`` fails, the rest pass
    * - 4
      - 269
      - 269
-     - ``test=budget`` fails: no tile runs out of budget at its end
+     - 331
+     - ``test=framing`` and ``test=budget`` fail, the rest pass
 
-Every output matches the model at every count. The misses at two and three coders are the ones that
-design review rows C2 and C3 predicted. With four coders the window reaches one plane coarser, which
-always fits in the budget case, so that case (built for three coders) no longer drives a tile dry. That
-is a gap in the stimulus, not an output fault.
+The burst figure at two coders is the open item of the specification (runs of four 2 KB blocks against
+the two that four halves hold). With four coders the window reaches one plane coarser, which always fits
+in the budget case, so that case (built for three coders) no longer drives a tile dry. That is a gap in
+the stimulus, not an output fault.
 
 Results
 -------
 
-All figures are from ``signoff run signoff/lanarkite_ra.toml --only lock,design,bench,coverage,mutants``
-at commit ``46692f6``, and the goal from ``--only bench,goals``.
+The runs below are on the same RTL, from ``scripts/run_bench.sh`` with the probes bound in.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Run
      - Result
-   * - bench
-     - 10 runs pass, 1.8 s of simulation together
-   * - cycles_per_block
-     - 279 against the goal of 272 (workload 269, burst 279), a miss
-   * - coverage
-     - pass, 99.1% of lines and 98.4% of branches (90% required)
-   * - mutants, full draw
-     - 28 of 30 caught (26 required), one more set aside by the tool
-   * - mutants, control draw
-     - 20 of 20 caught, one more proved equivalent by the tool
+   * - ``test=workload``
+     - pass, workload 269 and burst 270 cycles a block
+   * - ``test=framing``
+     - fails in the restart sweep (below)
+   * - ``test=gap``
+     - pass, each gap's blocks out 82 to 490 cycles after the last beat, 2,557 behind the held output
+   * - ``test=config``
+     - pass
+   * - ``test=stall``
+     - 331 cycles a block at a mean of 863 bytes, over the goal of 272
+   * - the other seven sign-off runs and ``test=burst``
+     - pass
+   * - ``make bench-cases``
+     - every bad input gives its miss
 
-Two mutants of the full draw survive, and none of them can change an output:
+``signoff run signoff/lanarkite_ra.toml --only design,bench,coverage``, on a checkout with that RTL in
+place of ``rtl/``, passes design and 15 of the 16 bench items, with ``bench_cycles_per_block`` at 270 and
+1.6 s of simulation for the twelve runs. The framing run fails there as above, so coverage could not
+run, and mutants were not run.
 
-- ``ra_selector.sv``, ``coding_active`` stuck at 1 in ``results_complete``. It differs only while no coder
-  is assigned, which happens only between a reset or restart and the first block start, and then
-  ``share_valid`` is 0 too, so ``evaluated`` cannot change. The share_valid assertion checks that premise.
-- ``ra_mel_buffer.sv``, byte 37 of coder 0's MEL buffer. A block's MEL stream is at most 257 bits, 35 bytes
-  with stuffing, so byte 37 is never written or read. The bound was confirmed by an exhaustive search over
-  significance patterns, and the MEL index assertion checks it in every run.
+The restart sweep prints ``.............sc......s..............c`` followed by ``c`` to the end: a
+framing error 13 cycles after the tile start leaves BUDGET at NTB, one 14 cycles after it finds the block
+counted and charged, and errors 15 to 35 cycles after it find it uncounted again. In a simulation with
+the selector's signals printed, the block of the 13-cycle trial reached ``next_valid`` 6 cycles after
+the restart and started, and the coders never coded it. The selector then waited with the block open
+until the next trial's block was coded, and selected it with those lengths. A block that has arrived
+when a framing error comes is in flight and must be dropped by the restart, so this is a fault of the
+RTL (the rate predictor keeps its work through a restart), not of the bench.
 
-The MD wrapper's ``read_pending`` stuck at 1, a survivor before, is now set aside by the tool as a change
-of a RAM's idle pins alone.
+The stall figure is content that the specification lists as open. Six blocks in eight stall the coders,
+so each of them costs about 87 cycles beyond the 266 of the coding loop, within the specification's
+bound of 139.
 
-Own checks
-----------
+Not covered
+-----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Script
-     - Checks
-     - Bad input that it was seen to fail on
-   * - ``scripts/scan_shift_sim``
-     - shifts a pattern through all 8 chains of the newest database with chains, in shift mode at 25 MHz
-     - ``tests/cases/scan_chain_cut.tcl``, ``tests/cases/scan_chain_swap.tcl``
-   * - ``scripts/reset_x_sim``
-     - four-state RTL simulation in Icarus, no control output unknown after reset
-     - ``tests/cases/reset_x_pkt_valid.patch``
-   * - ``scripts/clock_targets.tcl``
-     - clock insertion delay and skew at both corners over registers and macro clock pins, utilization,
-       hold-cell share, ECO footprint
-     - ``tests/cases/clock_targets_late_sram.tcl``
-   * - ``scripts/eco_b_checks.tcl``
-     - revision B against A's final database: cells added, removed and resized at most 4% of A's
-       instances, hold cells under 10% of cell area, clock insertion delay and skew at both corners (through
-       ``scripts/clock_targets.tcl``)
-     - ``tests/cases/eco_b_over_allowance.tcl`` (4,000 cells resized, 4.18%),
-       ``tests/cases/eco_b_hold_heavy.tcl`` (12,044 delay cells, 12.59%),
-       ``tests/cases/clock_targets_late_sram.tcl``
-   * - ``scripts/check_floorplan.tcl``
-     - utilization, column density, pin edges, macro orientation, chains and their balance, routing and
-       supply layers of the placed database
-     - ``tests/cases/floorplan_packet_pins_west.tcl``
-   * - ``scripts/macro_edge_drc.py``
-     - the kit's DRC deck on each pair of coder SRAMs that face each other in column C, placed as in the
-       floorplan database, with no marker within 5 um of the facing edges that the macro alone does not have
-     - ``tests/cases/macro_edge_abutted.tcl``
-
-Gate-level simulation, equivalence and the layout checks are part of the whole sign-off run, whose
-results are in the run records under ``runs/``.
+No run drives two runs of four 2 KB blocks parted by one small block (review row L4), a precinct of 192
+leaves or a header's encoding time (L5), or a sit-out with mb below the coder count (L8). The prepared
+flags of L6 are checked only through their outcomes, and SITOUTS is not checked across a restart (L12),
+since the restart sweep has no sit-outs. L10 and L11 are checked by timing and by the model's own search.
