@@ -264,11 +264,12 @@ run, and mutants were not run.
 The restart sweep prints ``.............sc......s..............c`` followed by ``c`` to the end: a
 framing error 13 cycles after the tile start leaves BUDGET at NTB, one 14 cycles after it finds the block
 counted and charged, and errors 15 to 35 cycles after it find it uncounted again. In a simulation with
-the selector's signals printed, the block of the 13-cycle trial reached ``next_valid`` 6 cycles after
-the restart and started, and the coders never coded it. The selector then waited with the block open
-until the next trial's block was coded, and selected it with those lengths. A block that has arrived
-when a framing error comes is in flight and must be dropped by the restart, so this is a fault of the
-RTL (the rate predictor keeps its work through a restart), not of the bench.
+the selector's signals printed, the restart of the 13-cycle trial came while the rate predictor read the
+block's last MD words. ``read_valid_1`` and ``read_valid_2`` of ``ra_rate_predictor`` clear on ``rst_n``
+alone, so the reads in flight carried the cost pipeline on, and ``next_valid`` rose 6 cycles after the
+restart. The block started, the coders never coded it, and the selector waited with it open until the
+next trial's block was coded, then selected it with those lengths. A block that has arrived when a
+framing error comes must be dropped by the restart, so this is a fault of the RTL, not of the bench.
 
 The stall figure is content that the specification lists as open. Six blocks in eight stall the coders,
 so each of them costs about 87 cycles beyond the 266 of the coding loop, within the specification's
