@@ -19,6 +19,7 @@ class InputItem:
     reset_at: int = None         # assert rst_n before this beat of the item
     phase: int = 0
     config: object = None        # configuration in force for this block, when the bench changes it
+    follows: bool = False        # exact cases: sent right after the previous block, without a quiet output
 
 
 @dataclass
@@ -28,10 +29,11 @@ class Beat:
     last: bool
     reset_before: bool = False
     first: bool = False
+    follows: bool = False
 
     def pack(self):
         return (self.data | self.desc << 64 | int(self.last) << 88 | int(self.reset_before) << 89
-                | int(self.first) << 90)
+                | int(self.first) << 90 | int(self.follows) << 91)
 
 
 def random_samples(rng, width, height, scale, zero_fraction=0.0, cap=32767):
@@ -66,6 +68,7 @@ def item_beats(item, rng):
     elif item.framing == "missing":
         beats[-1].last = False
     beats[0].first = True
+    beats[0].follows = item.follows
     if item.reset_at is not None:
         beats[item.reset_at].reset_before = True
     return beats
@@ -212,7 +215,7 @@ class Case:
                     handle.write(f"{value:0{width_digits}x}\n")
 
         dump("beats.hex", 26, [beat.pack() for beat in self.beats],
-             "data[63:0] desc[87:64] last[88] reset_before[89] first_beat[90]")
+             "data[63:0] desc[87:64] last[88] reset_before[89] first_beat[90] follows[91]")
         records = []
         for result in self.results:
             records.extend(self.record_words(result))

@@ -209,6 +209,24 @@ def sparse_samples(rng, width, height, density, low=1, high=15):
     return samples
 
 
+def long_mel_samples(rng, vlc):
+    """A 32x32 block whose MEL stream is 32 bytes at planes 0 to 2, with bit 7 of byte 30 set. Quads on
+    every third diagonal are significant, as are quad 5 and not quad 0. Their samples are large enough
+    for a weight to pick any of the three planes."""
+    samples = [[0] * 32 for _ in range(32)]
+    for qr in range(16):
+        for qc in range(16):
+            k = 16 * qr + qc
+            if ((qr + qc) % 3 == 0 and k != 0) or k == 5:
+                for r, c in ((2 * qr, 2 * qc), (2 * qr + 1, 2 * qc), (2 * qr, 2 * qc + 1), (2 * qr + 1, 2 * qc + 1)):
+                    samples[r][c] = rng.getrandbits(1) << 15 | rng.randrange(1 << 11, 1 << 13)
+    block = lm.Block(lm.Descriptor(32, 32, 0), samples)
+    for plane in range(3):
+        mel = lm.code_block(block, plane, vlc).mel
+        assert len(mel) == 32 and mel[30] & 0x80, (plane, mel.hex())
+    return samples
+
+
 def full_half_samples(rng, vlc, plane, target=2048):
     """A 32x32 block whose candidate at plane has exactly target MagSgn, MEL and VLC bytes, with a VLC
     length that is not a multiple of 8, so that the last MagSgn/MEL word and the last VLC word share an
@@ -822,10 +840,27 @@ def case_coders(vlc):
         for _ in range(2):
             search(plane, laplacian, lambda b: magsgn_flush(b, plane), "MagSgn flush")
 
+    # the longest MEL streams, won by every coder in turn
+    mel_rng = random.Random(911)
+    for plane in range(3):
+        if not keep(plane, 32, 32, long_mel_samples(mel_rng, vlc)):
+            raise RuntimeError(f"coders: no weight for the long MEL block at plane {plane}")
+
+    # a 1.5 KB win at each plane, then a block sent at once whose finest plane wins, so that the second
+    # block starts while the first one's half is still sending
+    pair_rng = random.Random(913)
+    following = set()
+    for held in (2, 1, 0, 2):
+        search(held, lambda: (32, 32, tuned_samples(pair_rng, vlc, 32, 32, held, 1500)),
+               lambda b: lm.code_block(b, held, vlc).length > 1200, "held")
+        search(0, lambda: (32, 32, tuned_samples(pair_rng, vlc, 32, 32, 0, 600)), lambda b: True, "following")
+        following.add(len(targets) - 1)
+
     case.phase()
     case.dummy()
-    for plane, width, height, klass, samples in targets:
-        add_precinct(case, [(0, 0, 0)], [(width, height, klass, samples)], first_of_tile_at=(0,))
+    for index, (plane, width, height, klass, samples) in enumerate(targets):
+        item = add_precinct(case, [(0, 0, 0)], [(width, height, klass, samples)], first_of_tile_at=(0,))[0]
+        case.items[item].follows = index in following
     case.phase()
     results = case.build(vlc)
     lm.select(results, config, 3)

@@ -121,10 +121,14 @@ module lanarkite_ra_tb;
 
   // misses
   int misses;
+  int misses_printed;
 
   function automatic void miss(input string text);
     misses++;
-    if (misses <= MISS_LIMIT) $display("MISS %0d ns: %s", $time, text);
+    if (misses_printed < MISS_LIMIT) begin
+      misses_printed++;
+      $display("MISS %0d ns: %s", $time, text);
+    end
   endfunction
 
   // ends a run that cannot go on
@@ -304,6 +308,7 @@ module lanarkite_ra_tb;
   int words_seen;
   int frames_seen;
   int stream_index;
+  int word_misses;
   int resume_blocks [MAX_RECORDS];
   longint output_words;
 
@@ -706,10 +711,16 @@ module lanarkite_ra_tb;
       logic [39:0] expected;
       expected = stream[stream_index];
       if (stream_index >= stream_length) miss($sformatf("word %0d past the model's stream", stream_index));
-      else if (expected[36:0] != {restart, count, header, last, data})
-        miss($sformatf("word %0d: data %08x last %0d header %0d bytes %0d restart %0d, model %08x %0d %0d %0d %0d",
-                       stream_index, data, last, header, count, restart, expected[31:0], expected[32],
-                       expected[33], expected[35:34], expected[36]));
+      else if (expected[36:0] != {restart, count, header, last, data}) begin
+        // Only the first few wrong words are printed, so that the misses of later checks still show
+        word_misses++;
+        if (word_misses <= 8)
+          miss($sformatf("word %0d: data %08x last %0d header %0d bytes %0d restart %0d, model %08x %0d %0d %0d %0d",
+                         stream_index, data, last, header, count, restart, expected[31:0], expected[32],
+                         expected[33], expected[35:34], expected[36]));
+        else
+          misses++;
+      end
       stream_index++;
     end
     if (restart) begin
@@ -949,7 +960,8 @@ module lanarkite_ra_tb;
   task automatic drive_beats(input int first, input int stop);
     int waited;
     for (int i = first; i < stop; i++) begin
-      if (exact_mode && beats[i][90]) begin
+      // beat flag 91 sends a block straight after the previous one
+      if (exact_mode && beats[i][90] && !beats[i][91]) begin
         @(negedge clk);
         coef_valid = 1'b0;
         wait_quiet(600);
@@ -1179,6 +1191,8 @@ module lanarkite_ra_tb;
       miss($sformatf("%0d planes passed over for want of a free half, SITOUTS only %0d", left_out_planes, value));
     if (exact_counts && value > most_left_out_planes)
       miss($sformatf("SITOUTS %0d, but the windows leave at most %0d planes out", value, most_left_out_planes));
+    if (exact_mode && value != 0)
+      miss($sformatf("SITOUTS %0d, though every block of the case finds a free half in every coder", value));
     if (exact_counts) begin
       reg_expect(BLOCKS_CODED, blocks_coded_seen, "BLOCKS_CODED");
       reg_expect(BLOCKS_EMPTY, blocks_empty_seen, "BLOCKS_EMPTY");
@@ -1915,6 +1929,7 @@ module lanarkite_ra_tb;
     ntb_other = 0;
     restarts_seen = 0;
     stream_index = 0;
+    word_misses = 0;
     frame_open = 1'b0;
     frame_length = 0;
     reset_marker_taken = 1'b0;
@@ -1976,6 +1991,7 @@ module lanarkite_ra_tb;
     pkt_ready_percent = 100;
     gap_percent = 0;
     misses = 0;
+    misses_printed = 0;
     cycle = 0;
     ring_cycle = 0;
     ring_words = 0;
