@@ -296,7 +296,10 @@ The coders run with its MEL blocks and pairs (30 blocks, 0.41 s) passes on the R
 on the selector with a prepare stage of three registered steps (``544ef1c`` of its branch, through
 ``BENCH_RTL``), and each of the three mutant patches fails on both. ``make bench`` on the RTL at
 ``93122df`` passes 11 of the 12 runs, workload at 269 and burst at 270 cycles a block, with the framing
-run failing in its restart sweep as above.
+run failing in its restart sweep as above. ``signoff run signoff/lanarkite_ra.toml --only design,bench``
+at ``7e49d1e`` gives the same: design passes, bench passes 15 of its 16 items with
+``bench_cycles_per_block`` at 270, and the framing run fails. Sign-off draws mutants only once every run
+passes, so it has not yet confirmed that the coders run kills the two survivors.
 
 Mutants
 -------
