@@ -22,6 +22,13 @@ buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# Delay chains that the setup repair left, then sizing again without new buffers
+source flow/buffer_chains.tcl
+if {[remove_buffer_chains] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
+
 # Legalization, and repair again for the wires that it lengthened
 detailed_placement
 estimate_parasitics -placement
