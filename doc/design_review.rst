@@ -173,7 +173,8 @@ requirements alone, with the sink counts of study CK1. Rows C1 to C9 are that re
        cycle of the 16-cycle allowance when lengths arrive 12 cycles after the last quad.
      - Moderate
      - One loop edge between the coders' length registers and the next block's base, assignment and
-       budget. Everything that does not depend on the lengths is prepared a cycle ahead.
+       budget. Everything that does not depend on the lengths is prepared ahead, the plane limits and base
+       in three registered steps.
      - ``test=workload``, synthesis and the placed timing of the loop
    * - C5
      - The north region of column W held the PS1, HB and PS0 stack, so its tree could put buffers on the
@@ -265,15 +266,16 @@ against the requirements and the interface alone. Rows L1 to L12 are that readin
      - "Prepared 0 in the cycle after the budget changes" could let a start use a base from the old
        budget, and a stale share could set the fit limit of a one-quad block.
      - Moderate
-     - Three flags with cycle-exact definitions. The predictor clears next_valid and share_valid at the
-       start edge, and S is valid 2 or 14 cycles after the loop cycle.
+     - Cycle-exact rules for the share and for the prepared values (next_valid and the budget source
+       held over the edges that the prepare steps span). The predictor clears next_valid and share_valid
+       at the start edge, and S is valid 2 or 14 cycles after the loop cycle.
      - ``test=budget``, ``test=edges``
    * - L7
      - A base built from the NTB copy lagged the copy by a cycle, so a tile could start with the new NTB
        and a window from the old one.
      - Moderate
-     - The base and B' come from the NTB register in the cycle that loads the copy, and a start needs the
-       copy to equal the register.
+     - The base and B' both come from the prepare source register, and a start needs the source
+       unchanged over the three edges that the base passes.
      - ``test=ntb``
    * - L8
      - With mb below N, a window of N planes coded a plane at or above mb, giving zbp = -1.

@@ -337,8 +337,7 @@ A block starts at the end of a cycle in which:
 
 1. no block is being coded, or the block being coded is selected at the same edge,
 2. the prepared values of the block are valid (see `Prepared values`_),
-3. at least one coder has a free half in the prepared order,
-4. for a block with ``first_of_tile``, NTB did not change at the edge that began the cycle.
+3. at least one coder has a free half in the prepared order.
 
 The selection of block k thus needs only block k's own results and share, and never waits for block
 k + 1. When block k + 1 is not ready at block k's selection, because it has not arrived or been predicted
@@ -355,8 +354,9 @@ In the loop cycle the selector forms, from the coders' registers and the prepare
    its 16 results and the mb clamp,
 5. the window base of block k + 1, chosen by the winner from these and from the prepared base, which is
    taken when no candidate fits or block k + 1 has ``first_of_tile``,
-6. B', which is NTB for a ``first_of_tile`` block, else B - len of the winner, else B. The low 12 bits are
-   subtracted, and the borrow picks B[31:12] or the prepared B[31:12] - 1 as the upper bits.
+6. B', which is NTB for a ``first_of_tile`` block (from the prepare source register), else B - len of the
+   winner, else B. The low 12 bits are subtracted, and the borrow picks B[31:12] or the prepared
+   B[31:12] - 1 as the upper bits.
 
 Step 4 encodes every candidate's base before the winner is known, because the encoders are the slowest
 part of the loop and the winner is ready well before them. When block k is selected alone, only steps 1,
@@ -384,9 +384,29 @@ STATUS.ntb_taken is set when the starting block takes NTB. Everything else follo
 Prepared values
 ~~~~~~~~~~~~~~~
 
-Everything in the loop that does not depend on the lengths is formed ahead of it and registered. These
-``prepared_*`` registers of the selector load in every cycle from the values of that cycle, so in cycle c
-each holds what its inputs gave in cycle c - 1.
+Everything in the loop that does not depend on the lengths is formed ahead of it and registered in the
+``prepared_*`` registers of the selector. The plane limits, never flags and base of block k + 1 need B
+(or NTB) against all 16 thresholds, which is too deep for one cycle, so they are built in three steps.
+Every register of the three steps loads in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers
+     - Formed from
+   * - 1
+     - Prepare source: NTB when block k + 1 has ``first_of_tile``, else B
+     - B, the NTB register, ``first_of_tile`` of block k + 1
+   * - 2
+     - Per plane p: less-than and equal flags of the source's bits 31:22 and 21:12 against those of
+       T[p], a flag for bits 31:12 exactly one above T[p]'s, and bits 11:0 minus T[p]'s with the borrow
+     - The source register, T[p] of block k + 1
+   * - 3
+     - Plane limits, never flags and base (below)
+     - The step 2 registers, mb of block k + 1
+
+The other prepared registers are built in one step.
 
 .. list-table::
    :header-rows: 1
@@ -397,18 +417,15 @@ each holds what its inputs gave in cycle c - 1.
    * - Fit limit
      - min(S, B, 4095)
      - S and B of block k
-   * - Plane limit, one per plane p
+   * - Plane limit, one per plane p (step 3)
      - min(B - T[p], 4095), and a never flag when B < T[p]
      - B, and T[p] of block k + 1
-   * - Base
+   * - Base (step 3)
      - Window base of block k + 1 for B, or for NTB when it has ``first_of_tile``
      - B or the NTB register, T[p] and mb of block k + 1
    * - Budget high
      - B[31:12] - 1
      - B
-   * - NTB
-     - Copy of NTB, loaded in the same cycle as the base
-     - The NTB register
    * - Order
      - Per coder: whether it codes, its half, its offset in the window and the coders given finer planes,
        and the number of planes left out
@@ -416,10 +433,18 @@ each holds what its inputs gave in cycle c - 1.
 
 Candidate c qualifies plane p for block k + 1 when ``B - len >= T[p]``, that is when ``len <= B - T[p]``.
 Since len is below 4096, clamping the limit at 4095 loses nothing, and the loop compares 12-bit values and
-never a 32-bit one.
+never a 32-bit one. The clamp applies unless the upper 20 bits of B and T[p] are equal, or B's are one
+above with a borrow from the low 12 bits, and in every other case the limit is the low 12-bit difference.
 
-A prepared value is valid in cycle c when its inputs did not change at the edge that began cycle c. Three
-flags tell the loop so:
+The prepared values are valid in cycle c when both of these hold:
+
+1. ``next_valid`` was 1 in cycles c - 2 and c - 1 and no block started at the edges that began cycles
+   c - 1 and c,
+2. the source (B, or NTB when block k + 1 has ``first_of_tile``) did not change at the edges that began
+   cycles c - 2, c - 1 and c.
+
+Rule 2 compares values, so a selection that charges nothing, or a ring write of the value NTB already
+holds, does not delay a start. The share has its own flag:
 
 .. list-table::
    :header-rows: 1
@@ -430,37 +455,33 @@ flags tell the loop so:
    * - Share ready (register)
      - ``share_valid`` was 1 in cycle c - 1, and no block started at the edge that began cycle c
      - Fit limit
-   * - Next prepared (register)
-     - ``next_valid`` was 1 in cycle c - 1, and the edge that began cycle c neither selected nor started
-       a block
-     - Plane limits, base, budget high and order
-   * - NTB steady
-     - The NTB register equals its copy
-     - Base and B' of a ``first_of_tile`` block
 
-B changes only at a selection or a start, so next prepared is 0 in the first cycle in which B holds a new
-value, and a block that was not started at the loop edge can start one cycle after that at the earliest.
-An order prepared a cycle earlier may leave out a half that has just become free, but never names a half
-that is not free, since a half stops being free only at a start.
+When ``next_valid`` rises at the edge that begins cycle r, and the source has not changed since cycle
+r - 1, the earliest loop cycle of the block is r + 2. When block k's selection charges B at the edge that
+begins cycle c, block k + 1 can have its loop cycle in c + 3 at the earliest, 4 cycles after block k's
+loop cycle. That is the worst case, as for back-to-back blocks of one quad when each next block is
+predicted before its predecessor's selection. A full block is usually predicted last and has its loop
+cycle 2 cycles after ``next_valid`` rises. An order prepared a cycle earlier may leave out a half that has
+just become free, but never names a half that is not free, since a half stops being free only at a start.
 
 The predictor clears ``next_valid`` and ``share_valid`` at the edge that starts a block. In the next cycle
 it starts the division for S from the budget register, and ``share_valid`` rises 2 cycles after the loop
 cycle when S saturates at 4095 and 14 cycles after it otherwise. A block of one quad has its lengths 11
 cycles after its start's loop cycle, so its selection may wait up to 4 cycles for its share.
 
-NTB is written by the ring at any time. The base of a ``first_of_tile`` block and B' come from the NTB
-register in the cycle in which the copy is loaded, and a start needs the copy to equal the register:
+NTB is written by the ring at any time. A ``first_of_tile`` block takes B' from the prepare source
+register, which holds the NTB of the cycle before the loop cycle:
 
 .. list-table::
    :header-rows: 1
 
-   * - A ring write to NTB lands at the edge that
+   * - A ring write that changes NTB lands at the edge that
      - Outcome
    * - ends a cycle in which a ``first_of_tile`` block starts
      - The block takes the old value, and STATUS.ntb_taken ends 0 (see `Registers`_)
    * - begins cycle c
-     - No ``first_of_tile`` block starts in cycle c. From cycle c + 1 the copy, the base and B' all come
-       from the new value
+     - No ``first_of_tile`` block starts in cycles c, c + 1 and c + 2. From cycle c + 3 the base and B'
+       both come from the new value
 
 A block without ``first_of_tile`` ignores NTB, and block k's selection never waits for it.
 
@@ -857,17 +878,16 @@ waits for a free half.
 
 The input loop comes from the two input halves. Once the broadcast has read the last quad of a half, the
 next block but one arrives in it, complete 259 cycles later (256 beats and the port's pipeline). The
-predictor needs up to 24 cycles more (20 for a full block), and the prepared values one cycle, which gives
-the loop cycle. The broadcast reads the half's first quad 2 cycles after the loop cycle and its last quad
-255 cycles after that. Two full blocks thus take at least 259 + 20 + 1 + 2 + 255 = 537 cycles when
-upstream sends without gaps, 268.5 cycles a block, and at most 270.5 with the predictor's whole
-allowance. Since the coding loop is shorter, block k is usually selected alone and block k + 1 starts from
-idle a few cycles later, as soon as it is predicted. At 118 MHz, 272 cycles a block is
-1024 samples in 2.305 us, 444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 *
-60).
+predictor needs up to 24 cycles more (20 for a full block), and the prepared values two cycles, which
+gives the loop cycle. The broadcast reads the half's first quad 2 cycles after the loop cycle and its last
+quad 255 cycles after that. Two full blocks thus take at least 259 + 20 + 2 + 2 + 255 = 538 cycles when
+upstream sends without gaps, 269 cycles a block, and at most 271 with the predictor's whole allowance.
+Since the coding loop is shorter, block k is usually selected alone and block k + 1 starts from idle a few
+cycles later, as soon as it is predicted. At 118 MHz, 272 cycles a block is 1024 samples in 2.305 us,
+444 Msamples/s against the 373 Msamples/s of 1080p60 4:4:4 (3 * 1920 * 1080 * 60).
 
 The input loop is the slower one and has no slack, so every cycle that a start waits or the coders stall
-is lost from the block rate. The limit holds while these losses average under 3.5 cycles a block. They
+is lost from the block rate. The limit holds while these losses average under 3 cycles a block. They
 come from three places: stalls on dense blocks, starts that find no free half because the output is
 behind, and headers that hold the output. Stalls depend on how dense a block's candidates are, not on
 the length of the segment sent, so content with many dense blocks misses the rate even when the coded
@@ -885,7 +905,9 @@ the start waits at most for a drain (10 cycles). Otherwise it waits for the outp
 
 Blocks that average under 1 KB leave faster than they are coded (256 cycles for 1 KB), but a 2 KB segment
 takes 512 cycles, and a run of them fills the halves. Working the rule through for runs of r blocks of
-2 KB, with 12 blocks of 0.3 KB after each run and starts every 268.5 cycles, gives these block rates:
+2 KB, with 12 blocks of 0.3 KB after each run and starts every 268.5 cycles, gives these block rates.
+They were worked before the prepare steps added half a cycle to the input loop, so entries below 269 are
+now 269 at best, and the others were not worked again.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,10 @@
 //
 // One clock edge lies between the coders' length registers and the next block's window base, coder
 // assignment and budget. Everything that does not depend on the lengths (fit limit, per-plane limits,
-// fallback base, upper budget bits, coder order) is registered a cycle ahead in the prepared_* registers,
-// so the loop cycle only compares 12-bit lengths, picks the winner and encodes the bases. Selecting a
-// block and starting the next have separate conditions, and a block starts from idle when none is coded.
+// fallback base, upper budget bits, coder order) is registered ahead in the prepared_* registers, the
+// limits and base over three steps, so the loop cycle only compares 12-bit lengths, picks the winner and
+// encodes the bases. Selecting a block and starting the next have separate conditions, and a block starts
+// from idle when none is coded.
 module ra_selector #(
   parameter int NUM_CODERS = 3
 ) (
@@ -194,17 +195,74 @@ module ra_selector #(
     end
   endfunction
 
-  // Values for the prepared registers
+  // Prepare step 1: budget source
   logic          first_of_tile;
-  logic [31:0]   base_source;
-  logic [15:0]   base_clamp;
-  logic [15:0][32:0] plane_difference;
-  logic [15:0]   source_qualifies;
-  logic [15:0][11:0] plane_limit;
-  logic [11:0]   fit_limit;
+  logic [31:0]   source_value;
+  logic [31:0]   prepare_source;
+  logic          source_held;
 
   assign first_of_tile = next_desc[22];
-  assign base_source = first_of_tile ? ntb : budget_q;
+  assign source_value = first_of_tile ? ntb : budget_q;
+  assign source_held = source_value == prepare_source;
+
+  always_ff @(posedge clk) begin
+    prepare_source <= source_value;
+  end
+
+  // Prepare step 2: partial compares of the source with each threshold
+  // Synthesis turns a whole 32-bit compare into a ripple chain of about 25 cells, so the upper 20 bits are
+  // compared in two halves, and "upper bits one above T" is found without a carry chain. For a nonzero a,
+  // a + ~b wraps to zero exactly when a = b + 1, that is when bit 0 of the sum is 0 and every other sum bit
+  // equals the carry out of the bit below it.
+  logic [15:0][31:0] threshold;
+  logic [15:0][19:0] high_sum;
+  logic [15:0][19:0] high_carry;
+  logic [15:0]       upper_less;
+  logic [15:0]       upper_equal;
+  logic [15:0]       lower_less;
+  logic [15:0]       lower_equal;
+  logic [15:0]       high_one;
+  logic [15:0][12:0] low_difference;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      threshold[p] = next_thresholds[32*p +: 32];
+      high_sum[p] = prepare_source[31:12] ^ ~threshold[p][31:12];
+      high_carry[p] = prepare_source[31:12] | ~threshold[p][31:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 16; p++) begin
+      upper_less[p] <= prepare_source[31:22] < threshold[p][31:22];
+      upper_equal[p] <= prepare_source[31:22] == threshold[p][31:22];
+      lower_less[p] <= prepare_source[21:12] < threshold[p][21:12];
+      lower_equal[p] <= prepare_source[21:12] == threshold[p][21:12];
+      high_one[p] <= prepare_source[31:12] != 20'd0 && !high_sum[p][0] && high_sum[p][19:1] == high_carry[p][18:0];
+      low_difference[p] <= {1'b0, prepare_source[11:0]} - {1'b0, threshold[p][11:0]};
+    end
+  end
+
+  // Prepare step 3: never flags, plane limits and the base
+  logic [15:0]       high_less;
+  logic [15:0]       high_equal;
+  logic [15:0]       source_qualifies;
+  logic [15:0][11:0] plane_limit;
+  logic [15:0]       base_clamp;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      high_less[p] = upper_less[p] || (upper_equal[p] && lower_less[p]);
+      high_equal[p] = upper_equal[p] && lower_equal[p];
+      source_qualifies[p] = !high_less[p] && !(high_equal[p] && low_difference[p][12]);
+      // B - T[p] reaches 4096 unless the high parts are equal, or one apart with a borrow
+      if (!high_less[p] && !high_equal[p] && !(high_one[p] && low_difference[p][12])) begin
+        plane_limit[p] = 12'hFFF;
+      end else begin
+        plane_limit[p] = low_difference[p][11:0];
+      end
+    end
+  end
 
   always_comb begin
     base_clamp = '0;
@@ -215,18 +273,8 @@ module ra_selector #(
     end
   end
 
-  // A first_of_tile block takes its base from NTB and never uses the plane limits
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      plane_difference[p] = {1'b0, base_source} - {1'b0, next_thresholds[32*p +: 32]};
-      source_qualifies[p] = !plane_difference[p][32];
-      if (plane_difference[p][31:12] != 20'd0) begin
-        plane_limit[p] = 12'hFFF;
-      end else begin
-        plane_limit[p] = plane_difference[p][11:0];
-      end
-    end
-  end
+  // Fit limit
+  logic [11:0]   fit_limit;
 
   always_comb begin
     if (budget_q[31:12] != 20'd0 || share <= budget_q[11:0]) begin
@@ -243,7 +291,6 @@ module ra_selector #(
   logic [15:0]         prepared_clamp;
   logic [3:0]          prepared_base;
   logic [19:0]         prepared_budget_high;
-  logic [31:0]         prepared_ntb;
   logic                prepared_free;
   logic [N-1:0]        prepared_assigned;
   logic [N-1:0]        prepared_half;
@@ -258,7 +305,6 @@ module ra_selector #(
     prepared_clamp <= base_clamp;
     prepared_base <= lowest_set(base_candidates(source_qualifies, base_clamp));
     prepared_budget_high <= budget_q[31:12] - 20'd1;
-    prepared_ntb <= ntb;
     prepared_free <= free_coders != 3'd0;
     prepared_assigned <= order_assigned;
     prepared_half <= order_half;
@@ -268,18 +314,30 @@ module ra_selector #(
   end
 
   // Validity of the prepared registers
-  logic share_ready;
-  logic next_prepared;
+  // The base passes three registers from the source and two from the thresholds, so a start needs the
+  // source unchanged over the last three edges and next_valid over the last two cycles.
+  logic       share_ready;
+  logic [1:0] next_valid_history;
+  logic [1:0] source_held_edges;
+  logic       next_prepared;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       share_ready <= 1'b0;
-      next_prepared <= 1'b0;
+      next_valid_history <= '0;
+      source_held_edges <= '0;
     end else begin
       share_ready <= share_valid && !start;
-      next_prepared <= next_valid && !start && !selection;
+      next_valid_history <= {next_valid_history[0], next_valid && !start};
+      if (!source_held) begin
+        source_held_edges <= '0;
+      end else if (source_held_edges != 2'd2) begin
+        source_held_edges <= source_held_edges + 2'd1;
+      end
     end
   end
+
+  assign next_prepared = next_valid_history == 2'b11 && source_held_edges == 2'd2 && source_held;
 
   // Loop cycle: fit, winner, and each candidate's base for the next block
   logic [N-1:0]        lengths_in;
@@ -333,7 +391,7 @@ module ra_selector #(
     charged = {charged_low[12] ? prepared_budget_high : budget_q[31:12], charged_low[11:0]};
 
     if (start && first_of_tile) begin
-      budget_next = prepared_ntb;
+      budget_next = prepare_source;
     end else if (selection && any_fit) begin
       budget_next = charged;
     end else begin
@@ -342,14 +400,9 @@ module ra_selector #(
   end
 
   // Selection and start
-  logic ntb_steady;
-
-  assign ntb_steady = ntb == prepared_ntb;
-
   always_comb begin
     selection = coding_active && (lengths_in == '1) && share_ready && !leaf_blocked_q && !restart;
-    start = next_valid && next_prepared && prepared_free && (!first_of_tile || ntb_steady)
-            && (!coding_active || selection) && !restart;
+    start = next_valid && next_prepared && prepared_free && (!coding_active || selection) && !restart;
   end
 
   // Budget register, kept through a restart
