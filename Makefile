@@ -25,7 +25,7 @@ cts_inputs         := flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl fl
 global_route_inputs := flow/global_route.tcl flow/route_balance.tcl flow/clock_balance.tcl $(settings) $(sdc)
 grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 detail_route_inputs := flow/detail_route.tcl $(settings)
-eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract_corners.tcl $(settings) $(sdc)
+eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract_corners.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
 views_inputs       := flow/views.tcl flow/extract_corners.tcl $(settings) $(sdc) constraints/shift.sdc
 
@@ -122,7 +122,7 @@ ECO_B_BASE  ?= $(BUILD_DIR)/7_final.odb
 revb_env    := BUILD_DIR=$(B_BUILD_DIR) FLOW_THREADS=$(B_THREADS)
 
 sdc_b        := constraints/func_b.sdc constraints/shift_b.sdc constraints/implementation_b.sdc
-eco_b_inputs := flow/eco_b.tcl flow/revb.tcl flow/extract_corners.tcl flow/hold_mend.tcl $(settings) $(sdc) $(sdc_b)
+eco_b_inputs := flow/eco_b.tcl flow/revb.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc) $(sdc_b)
 finish_b_inputs := flow/finish.tcl flow/gds.py flow/revb.tcl $(settings) $(sdc) $(sdc_b)
 views_b_inputs  := flow/views.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_b.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
 
@@ -181,13 +181,51 @@ clean-flow:
 model:
 	$(MAKE) -C model
 
-bench:
-	scripts/run_bench.sh
+BENCH_DIR ?= build
 
-# Groups of 2 KB and 0.3 KB blocks, measured as the workload run is, outside the sign-off bench
-.PHONY: burst
+bench:
+	BENCH_BUILD=$(BENCH_DIR)/bench scripts/run_bench.sh
+
+# The burst case alone, which the workload run also plays after its own blocks
+.PHONY: burst stall coders bench-cases
 burst:
-	BENCH_RUNS=+test=burst scripts/run_bench.sh
+	BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS=+test=burst scripts/run_bench.sh
+
+# Blocks whose finest candidate stalls the coders until it is dropped, judged against the goal
+stall:
+	BENCH_BUILD=$(BENCH_DIR)/stall BENCH_RUNS=+test=stall scripts/run_bench.sh
+
+# Workload and burst at every coder count that the design accepts, each count in its own build
+coders:
+	@status=0; \
+	for count in 2 3 4; do \
+	  echo "NUM_CODERS=$$count"; \
+	  NUM_CODERS=$$count BENCH_BUILD=$(BENCH_DIR)/coders$$count BENCH_RUNS=+test=workload scripts/run_bench.sh || status=1; \
+	done; \
+	exit $$status
+
+# Each bad input must make the bench report its own miss. An entry names the patch, the run and the miss.
+BAD_PATCHES := probe_share_valid:workload:share_valid.high \
+  probe_mel_index:workload:MEL.byte.written.at.index.33 \
+  probe_ntb_steady:ntb:first_of_tile.start.in.the.cycle.after.NTB \
+  gap_selection_waits:gap:gap.after.block.0: \
+  restart_budget_cleared:framing:not.counted,.but.BUDGET
+
+bench-cases:
+	@for entry in $(BAD_PATCHES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; \
+	  echo "tests/cases/$$name.patch"; \
+	  BENCH_PATCH=tests/cases/$$name.patch BENCH_BUILD=$(BENCH_DIR)/$$name BENCH_RUNS=+test=$${rest%%:*} \
+	    scripts/run_bench.sh | grep "^MISS .*$${rest#*:}" || { echo "$$name: no such miss"; exit 1; }; \
+	done
+	@echo "tests/cases/burst/blocks_wrong_crc.hex"
+	@BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS="+test=burst +records=blocks_wrong_crc.hex" scripts/run_bench.sh \
+	  | grep "^MISS .*block 24" || { echo "blocks_wrong_crc.hex: block 24 passed"; exit 1; }
+	@for records in blocks_stale.hex blocks_early.hex; do \
+	  echo "tests/cases/config/$$records"; \
+	  BENCH_BUILD=$(BENCH_DIR)/config BENCH_RUNS="+test=config +records=$$records" scripts/run_bench.sh \
+	    | grep "^MISS" || { echo "$$records: the config run passed"; exit 1; }; \
+	done
 
 # Own checks
 .PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc
