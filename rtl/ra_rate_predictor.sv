@@ -220,6 +220,18 @@ module ra_rate_predictor (
     end
   end
 
+  // Cost reads have their own flag, cleared by a restart like the rest of the cost pipeline. A ring read
+  // in flight is still acknowledged, since the ring side does not see the restart.
+  logic cost_read_1;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      cost_read_1 <= 1'b0;
+    end else begin
+      cost_read_1 <= cost_issue;
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_ring_1 <= !cost_issue;
     read_ring_2 <= read_ring_1;
@@ -364,7 +376,7 @@ module ra_rate_predictor (
       end else if (threshold_a_valid && threshold_a_plane == 4'd0) begin
         computing <= 1'b0;
       end
-      count_valid <= read_valid_1 && !read_ring_1;
+      count_valid <= cost_read_1;
       length_a_valid <= count_valid;
       length_b_valid <= length_a_valid;
       threshold_a_valid <= length_b_valid;
