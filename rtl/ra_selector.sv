@@ -370,26 +370,26 @@ module ra_selector #(
   // Base and budget of the next block
   logic [3:0]          base_next;
   logic [N-1:0][12:0]  candidate_charged_low;
-  logic [12:0]         charged_low;
+  logic [N-1:0][31:0]  candidate_charged;
   logic [31:0]         charged;
   logic [31:0]         budget_next;
 
   always_comb begin
     base_next = '0;
-    charged_low = '0;
+    charged = '0;
     for (int k = 0; k < N; k++) begin
-      // Each candidate's low bits are subtracted beside its fit compare, so that the winner only picks one
+      // Every candidate's B - len is formed beside its fit compare, so that the winner only picks one.
+      // A fitting length is at most B, so the borrow never runs past bit 31.
       candidate_charged_low[k] = {1'b0, budget_q[11:0]} - {1'b0, length[k]};
+      candidate_charged[k] = {candidate_charged_low[k][12] ? prepared_budget_high : budget_q[31:12],
+                              candidate_charged_low[k][11:0]};
       base_next = base_next | (candidate_base[k] & {4{winner[k]}});
-      charged_low = charged_low | (candidate_charged_low[k] & {13{winner[k]}});
+      charged = charged | (candidate_charged[k] & {32{winner[k]}});
     end
     // From idle the coders' lengths are the last block's, so only the prepared base applies
     if (!coding_active || first_of_tile || !any_fit) begin
       base_next = prepared_base;
     end
-
-    // A fitting length is at most B, so the borrow never runs past bit 31
-    charged = {charged_low[12] ? prepared_budget_high : budget_q[31:12], charged_low[11:0]};
 
     if (start && first_of_tile) begin
       budget_next = prepare_source;
