@@ -355,8 +355,9 @@ In the loop cycle the selector forms, from the coders' registers and the prepare
 5. the window base of block k + 1, chosen by the winner from these and from the prepared base, which is
    taken when no candidate fits or block k + 1 has ``first_of_tile``,
 6. B', which is NTB for a ``first_of_tile`` block (from the prepare source register), else B - len of the
-   winner, else B. The low 12 bits are subtracted, and the borrow picks B[31:12] or the prepared
-   B[31:12] - 1 as the upper bits.
+   winner, else B. Every candidate forms its own B - len beside its fit compare, and the winner picks
+   one. The length is subtracted from the low 12 bits of B, and the borrow picks B[31:12] or the
+   prepared B[31:12] - 1 as the upper bits.
 
 Step 4 encodes every candidate's base before the winner is known, because the encoders are the slowest
 part of the loop and the winner is ready well before them. When block k is selected alone, only steps 1,
@@ -906,8 +907,8 @@ the start waits at most for a drain (10 cycles). Otherwise it waits for the outp
 Blocks that average under 1 KB leave faster than they are coded (256 cycles for 1 KB), but a 2 KB segment
 takes 512 cycles, and a run of them fills the halves. Working the rule through for runs of r blocks of
 2 KB, with 12 blocks of 0.3 KB after each run and starts every 268.5 cycles, gives these block rates.
-They were worked before the prepare steps added half a cycle to the input loop, so entries below 269 are
-now 269 at best, and the others were not worked again.
+The input loop now gives starts every 269 cycles at best, so entries below 269 become 269. The others
+were not worked again.
 
 .. list-table::
    :header-rows: 1
@@ -1062,6 +1063,81 @@ clock pin has its own buffer with a sharp edge (0.5 ns limit, the macro's tables
 clocked slightly early against the registers that drive it. Placed timing at the slow corner, with scan
 flops, clock gates, derates and uncertainty in, must reach a worst slack of -0.42 ns or better before the
 clock tree, and 0 after routing.
+
+With the prepare path in one cycle, every worst path of placement ran from ``first_of_tile`` through the
+33-bit B - T[p] subtract into the prepared never flags, base and limits, about 30 logic levels and 13
+placement buffers. The three prepare steps and the per-candidate B - len take the selector off the top
+of the list. The table gives the placed timing at the slow corner (``3_place_timing.rpt`` and a report
+of the selector's own endpoints on the same database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Worst selector path
+     - Slack (ns)
+   * - G12 (main, ``93122df``)
+     - -2.60
+     - -3873.15
+     - ``u_selector.first_of_tile`` to ``u_selector.prepared_never[8]``
+     - -2.60
+   * - R1 (branch rtl, ``2bf8e77``)
+     - -0.45
+     - -419.99
+     - ``coder_length_total[24]`` to ``budget[13]`` (B' in the loop cycle)
+     - -0.01
+   * - R2 (branch rtl, ``cee88cc``)
+     - -1.35
+     - -1321.71
+     - ``coder_length_total[23]`` to ``budget[15]``
+     - +0.15
+   * - R3 (branch rtl, ``6ef8d06``)
+     - -1.79
+     - -650.54
+     - ``coder_length_total[35]`` to ``select_length_front[2]`` (the selection record), with ``budget``
+       at +0.32
+     - -0.25
+In R1 the prepare steps themselves have at least +0.38 ns (``budget`` to ``prepared_fit_limit``), and
+their second and third steps +1.8 ns or more. R2 and R3 take the 12-bit subtract and then the borrow's
+select off the winner's path, which brings the paths into ``budget`` from -0.01 to +0.32 ns. The other
+negative paths are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - R1 (ns)
+     - R2 (ns)
+     - R3 (ns)
+   * - ``mel_length`` or ``magsgn_length`` of a coder
+     - ``coder_length_front`` and ``coder_length_total``
+     - above 0
+     - above 0
+     - -1.79
+   * - ``mel_length`` or ``magsgn_length`` of a coder
+     - its write queue's storage, ``bank_head``, ``pending`` and ``write_valid``, and ``coder_drained``
+     - -0.45
+     - -1.35
+     - -0.63
+   * - ``u_input_buffer.capture_write``
+     - ``histogram0``, ``histogram1``
+     - -0.23
+     - -0.63
+     - above 0
+   * - ``scan_en`` (input port)
+     - scan enables across the coders, the packet builder, the clock gates and the selector
+     - -0.06
+     - -0.80
+     - -0.32
+
+The netlists of R1 to R3 differ only in the selector, yet the coder paths move by more than 1 ns between
+them. Their worst paths are mostly chains of sg13g2_buf_1 from timing repair (about 50 in R3's path to
+``coder_length_front[34]``, 6 ns of its 9.6 ns), where the length registers sit far from the coder logic
+that drives them. R3's record path to ``select_length_front`` starts from such a register. These paths
+are open.
 
 Floorplan
 ---------

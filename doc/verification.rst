@@ -271,6 +271,61 @@ restart. The block started, the coders never coded it, and the selector waited w
 next trial's block was coded, then selected it with those lengths. A block that has arrived when a
 framing error comes must be dropped by the restart, so this is a fault of the RTL, not of the bench.
 
+The predictor's cost reads now carry their own valid flag, which the restart clears (commit ``2bf8e77``
+of the RTL branch), so the read issued in the restart cycle no longer reaches the cost pipeline. The
+sweep then prints ``......................s..............c`` followed by ``c`` to the end, with no miss
+on the counters or BUDGET. The framing run still fails, now on segments. Each of the sweep's tile starts
+is a resume point in the records, but a restart whose block left no word on ``pkt_*`` gives no
+``pkt_restart``, because only the first word sent after a restart carries it. The bench maps the n-th
+``pkt_restart`` to the n-th resume point, so every segment of the sweep is checked against an earlier
+tile start (block 25 against the segment of a later trial). Every segment seen is the model's segment of
+the trial that sent it, and a bench that takes each ``pkt_restart`` of the sweep as the resume point of
+its own trial passes the run on the same RTL. That change to the bench is open, so ``test=framing``
+stays a listed miss.
+
+With the three-step prepare and the per-candidate charge (commit ``6ef8d06``), the runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coders
+     - Workload (cycles per block)
+     - Burst (cycles per block)
+     - Other runs
+   * - 2
+     - 270
+     - 303
+     - not played
+   * - 3
+     - 270
+     - 270
+     - ``test=framing`` fails as above, the other ten sign-off runs and ``test=burst`` pass
+   * - 4
+     - 270
+     - 270
+     - not played
+
+The input loop's extra prepare cycle costs about one cycle a block in the workload run (269 to 270) and
+none in the burst case at three coders. Stall, ``make bench-cases`` and coverage were not run on this RTL.
+
+Sign-off's mutant draw needs every run to pass, so it was not run. Eleven hand-made mutants of the
+changed lines (a compare flag held at 0, a validity term dropped, a borrow inverted, the restart reset of
+the cost-read flag lost) were played through the twelve sign-off runs on commit ``2bf8e77``. Nine are
+caught (the lost reset only by the restart sweep), and two survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant in ``ra_selector``
+     - Input that it needs
+   * - ``high_one`` held at 0 (B[31:12] exactly one above T[p][31:12] with a borrow from the low bits)
+     - B and T[p] across a 4096 boundary less than 4096 apart (B = 0x2005, T[p] = 0x1F00, so
+       B - T[p] = 261), and a candidate at plane p longer than that difference whose qualification
+       decides the window base
+   * - ``upper_less`` held at 0 (B[31:22] below T[p][31:22])
+     - A threshold whose bits 31:22 are above B's (T[p] = 0x00500000 and B = 0x003FF000), which needs
+       a large TILE_BLOCKS and weight, so that plane p must not qualify
+
 The stall figure is content that the specification lists as open. Six blocks in eight stall the coders,
 so each of them costs about 87 cycles beyond the 266 of the coding loop, within the specification's
 bound of 139.
