@@ -273,6 +273,11 @@ A dropped candidate stops writing at once. From the cycle in which the coder's b
 pushes no word of that block into its write queue, and the words already queued for it are discarded at
 the queue's output, so it also stops asking for stalls. The counts go on to the end of the block.
 
+The coder keeps the sum of its three counts in a register of its own and compares the next cycle's sum
+with 2048 one cycle ahead. The drop flag is therefore a flop output in the first cycle in which the
+counts exceed 2048, exactly the cycle given above, and no adder or compare lies between the counts and
+the write queue's banks. A candidate of exactly 2048 bytes never raises the flag.
+
 The coder registers len (``length_total``), the parts that the selection record needs (Lm + Le, Lv and
 Le) and the drop flag in its last stage. They are valid from the cycle in which ``done`` is 1 and stay
 unchanged until the lengths of the coder's next block, so the selection loop reads them straight from the

@@ -141,6 +141,8 @@ module ra_ht_coder #(
   logic [11:0] mel_length;
   logic [11:0] vlc_length;
   logic [11:0] total_length;
+  logic [3:0]  total_step;
+  logic [11:0] total_next;
   logic        over_length;
   logic [1:0]  drop_flag;
   logic [1:0]  drop_now;
@@ -458,10 +460,23 @@ module ra_ht_coder #(
     end
   end
 
-  // The flag of the half being coded is also checked live, so the write queue takes no word of a
-  // candidate from the cycle its counts pass the half, and discards the ones it already holds
-  assign total_length = magsgn_length + mel_length + vlc_length;
-  assign over_length = (total_length > 12'd2048);
+  // Running sum and drop check, registered so the write queue takes the drop from flops. The flag of
+  // the half being coded acts from the cycle its counts pass the half, so the queue takes no word of
+  // the candidate from then on and discards the ones it already holds.
+  assign total_step = (magsgn_valid ? magsgn_count : 4'd0) + {3'd0, mel_valid && mel_count}
+                    + (vlc_valid ? {2'd0, vlc_count} : 4'd0);
+  assign total_next = total_length + {8'd0, total_step};
+
+  always_ff @(posedge coder_clk) begin
+    if (clear || block_start) begin
+      total_length <= '0;
+      over_length <= 1'b0;
+    end else begin
+      total_length <= total_next;
+      over_length <= (total_next > 12'd2048);
+    end
+  end
+
   assign drop_now[0] = drop_flag[0] || (over_length && !block_half);
   assign drop_now[1] = drop_flag[1] || (over_length && block_half);
 
