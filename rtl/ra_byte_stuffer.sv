@@ -59,6 +59,8 @@ module ra_byte_stuffer (
   logic [71:0] stage_window;
   logic [CANDIDATES*OUTPUT_BYTES-1:0] stage_start;
   logic [OUTPUT_BYTES-1:0]            stage_short;
+  logic [3:0]                         byte_count;
+  logic [3:0]                         stage_count;
 
   assign window = flushing ? {64'd0, field} : {in_word, field};
   assign active = in_valid || flushing;
@@ -193,17 +195,28 @@ module ra_byte_stuffer (
     end
   end
 
+  // The count is taken before the stage register, because the coder's drop check and the front
+  // aligner use it in the cycle the bytes come out
+  always_comb begin
+    byte_count = '0;
+    for (int j = 0; j < OUTPUT_BYTES; j++) begin
+      if (byte_start[CANDIDATES * j +: CANDIDATES] != '0) begin
+        byte_count = 4'(j + 1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     stage_window <= relative_window;
     stage_half <= flushing ? flush_half : in_half;
     stage_start <= byte_start;
     stage_short <= byte_short;
+    stage_count <= byte_count;
   end
 
   // Gather the bytes
   always_comb begin
     out_bytes = '0;
-    out_count = '0;
     for (int j = 0; j < OUTPUT_BYTES; j++) begin
       for (int z = 0; z <= SHORTFALL; z++) begin
         if (z <= (j + 1) / 2 && stage_start[CANDIDATES * j + z]) begin
@@ -213,13 +226,11 @@ module ra_byte_stuffer (
       if (stage_short[j]) begin
         out_bytes[8 * j + 7] = 1'b0;
       end
-      if (stage_start[CANDIDATES * j +: CANDIDATES] != '0) begin
-        out_count = 4'(j + 1);
-      end
     end
   end
 
   assign out_valid = stage_valid;
+  assign out_count = stage_count;
   assign out_final = stage_final;
   assign out_half = stage_half;
 

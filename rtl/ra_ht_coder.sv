@@ -150,7 +150,8 @@ module ra_ht_coder #(
   logic        lengths_ready;
   logic        draining;
   logic [2:0]  drain_word;
-  logic [6:0]  drain_offset;
+  logic [6:0]  drain_next_offset;
+  logic        drain_next_final;
   logic [5:0]  drain_length;
   logic        drain_half;
   logic [63:0] mel_word;
@@ -532,23 +533,29 @@ module ra_ht_coder #(
   end
 
   // The drain starts the cycle after lengths_ready, from the held MEL length, because the next block
-  // may reset the byte counts before the drain ends
+  // may reset the byte counts before the drain ends. The last word and its byte count are registered
+  // with the word index, since they feed the front aligner and the write queue in the same cycle.
+  assign drain_next_offset = {1'b0, drain_word, 3'b000} + 7'd8;
+  assign drain_next_final = (drain_next_offset + 7'd8 >= {1'b0, drain_length});
+
   always_ff @(posedge coder_clk) begin
     if (clear) begin
       draining <= 1'b0;
       drain_word <= '0;
+      drain_final <= 1'b0;
+      drain_count <= '0;
     end else if (lengths_ready) begin
       draining <= 1'b1;
       drain_word <= '0;
+      drain_final <= (mel_length[5:0] <= 6'd8);
+      drain_count <= (mel_length[5:0] <= 6'd8) ? mel_length[3:0] : 4'd8;
     end else if (draining) begin
       draining <= !drain_final;
       drain_word <= drain_word + 3'd1;
+      drain_final <= drain_next_final;
+      drain_count <= drain_next_final ? 4'({1'b0, drain_length} - drain_next_offset) : 4'd8;
     end
   end
-
-  assign drain_offset = {1'b0, drain_word, 3'b000};
-  assign drain_final = (drain_offset + 7'd8 >= {1'b0, drain_length});
-  assign drain_count = drain_final ? 4'({1'b0, drain_length} - drain_offset) : 4'd8;
 
   // Front region input
   always_comb begin

@@ -78,6 +78,8 @@ module ra_write_queue #(
   logic [7:0]                 entry_address;
   logic [9:0]                 pending;
   logic [9:0]                 pending_next;
+  logic [9:0]                 pending_early;
+  logic [3:0]                 pending_late;
   logic [LEVEL_BITS-1:0]      level;
 
   // Front banks in push order
@@ -190,31 +192,19 @@ module ra_write_queue #(
   end
 
   // Words per half from when they exist until written or discarded; a VLC word counts from its load
-  // into the aligner's register and the tail from its release, and a front word only if it is taken
+  // into the aligner's register and the tail from its release, and a front word only if it is taken.
+  // The front words and the tail come late from the front aligner, so they are added last.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      pending_next[5 * h +: 5] = pending[5 * h +: 5];
-      if (front_take0 && (int'(front_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
-      end
-      if (front_take1 && (int'(front_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
-      end
-      if (vlc_loading && (int'(vlc_loading_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
-      end
-      if (tail_releasing && (int'(tail_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] + 5'd1;
-      end
-      if (pop && entry_drop && (int'(entry_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] - 5'd1;
-      end
-      if (vlc_discard && (int'(vlc_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] - 5'd1;
-      end
-      if (write_valid && (int'(write_half) == h)) begin
-        pending_next[5 * h +: 5] = pending_next[5 * h +: 5] - 5'd1;
-      end
+      pending_early[5 * h +: 5] = pending[5 * h +: 5]
+                                + 5'(vlc_loading && (int'(vlc_loading_half) == h))
+                                - 5'(pop && entry_drop && (int'(entry_half) == h))
+                                - 5'(vlc_discard && (int'(vlc_half) == h))
+                                - 5'(write_valid && (int'(write_half) == h));
+      pending_late[2 * h +: 2] = 2'(front_take0 && (int'(front_half) == h))
+                               + 2'(front_take1 && (int'(front_half) == h))
+                               + 2'(tail_releasing && (int'(tail_half) == h));
+      pending_next[5 * h +: 5] = pending_early[5 * h +: 5] + {3'd0, pending_late[2 * h +: 2]};
       empty_next[h] = (pending_next[5 * h +: 5] == 5'd0);
     end
   end
