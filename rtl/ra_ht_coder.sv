@@ -141,6 +141,8 @@ module ra_ht_coder #(
   logic [11:0] mel_length;
   logic [11:0] vlc_length;
   logic [11:0] total_length;
+  logic [3:0]  total_step;
+  logic [11:0] total_next;
   logic        over_length;
   logic [1:0]  drop_flag;
   logic [1:0]  drop_now;
@@ -148,7 +150,8 @@ module ra_ht_coder #(
   logic        lengths_ready;
   logic        draining;
   logic [2:0]  drain_word;
-  logic [6:0]  drain_offset;
+  logic [6:0]  drain_next_offset;
+  logic        drain_next_final;
   logic [5:0]  drain_length;
   logic        drain_half;
   logic [63:0] mel_word;
@@ -458,10 +461,23 @@ module ra_ht_coder #(
     end
   end
 
-  // The flag of the half being coded is also checked live, so the write queue takes no word of a
-  // candidate from the cycle its counts pass the half, and discards the ones it already holds
-  assign total_length = magsgn_length + mel_length + vlc_length;
-  assign over_length = (total_length > 12'd2048);
+  // Running sum and drop check, registered so the write queue takes the drop from flops. The flag of
+  // the half being coded acts from the cycle its counts pass the half, so the queue takes no word of
+  // the candidate from then on and discards the ones it already holds.
+  assign total_step = (magsgn_valid ? magsgn_count : 4'd0) + {3'd0, mel_valid && mel_count}
+                    + (vlc_valid ? {2'd0, vlc_count} : 4'd0);
+  assign total_next = total_length + {8'd0, total_step};
+
+  always_ff @(posedge coder_clk) begin
+    if (clear || block_start) begin
+      total_length <= '0;
+      over_length <= 1'b0;
+    end else begin
+      total_length <= total_next;
+      over_length <= (total_next > 12'd2048);
+    end
+  end
+
   assign drop_now[0] = drop_flag[0] || (over_length && !block_half);
   assign drop_now[1] = drop_flag[1] || (over_length && block_half);
 
@@ -517,23 +533,29 @@ module ra_ht_coder #(
   end
 
   // The drain starts the cycle after lengths_ready, from the held MEL length, because the next block
-  // may reset the byte counts before the drain ends
+  // may reset the byte counts before the drain ends. The last word and its byte count are registered
+  // with the word index, since they feed the front aligner and the write queue in the same cycle.
+  assign drain_next_offset = {1'b0, drain_word, 3'b000} + 7'd8;
+  assign drain_next_final = (drain_next_offset + 7'd8 >= {1'b0, drain_length});
+
   always_ff @(posedge coder_clk) begin
     if (clear) begin
       draining <= 1'b0;
       drain_word <= '0;
+      drain_final <= 1'b0;
+      drain_count <= '0;
     end else if (lengths_ready) begin
       draining <= 1'b1;
       drain_word <= '0;
+      drain_final <= (mel_length[5:0] <= 6'd8);
+      drain_count <= (mel_length[5:0] <= 6'd8) ? mel_length[3:0] : 4'd8;
     end else if (draining) begin
       draining <= !drain_final;
       drain_word <= drain_word + 3'd1;
+      drain_final <= drain_next_final;
+      drain_count <= drain_next_final ? 4'({1'b0, drain_length} - drain_next_offset) : 4'd8;
     end
   end
-
-  assign drain_offset = {1'b0, drain_word, 3'b000};
-  assign drain_final = (drain_offset + 7'd8 >= {1'b0, drain_length});
-  assign drain_count = drain_final ? 4'({1'b0, drain_length} - drain_offset) : 4'd8;
 
   // Front region input
   always_comb begin
