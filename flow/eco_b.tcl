@@ -113,7 +113,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set_dont_use $register_masters
+set dont_use_cells [concat $dont_use_cells $register_masters]
+set_dont_use $dont_use_cells
 
 set restored 0
 proc restore_pinned {} {

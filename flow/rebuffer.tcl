@@ -189,13 +189,36 @@ proc free_point {point keepouts} {
   return 1
 }
 
-# Buffers along the route of each net, which loses its wires; returns the number of buffers
+# Cells that the library has in a larger size (sg13g2_o21ai_1 has none)
+proc largest_sizes {} {
+  set largest {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(.*)_(\d+)$} [$master getName] -> family size] && [$master getName] ni $::dont_use_cells} {
+        if {![dict exists $largest $family] || $size > [dict get $largest $family]} {
+          dict set largest $family $size
+        }
+      }
+    }
+  }
+  return $largest
+}
+
+proc can_upsize {master largest} {
+  return [expr {[regexp {^(.*)_(\d+)$} $master -> family size] && [dict exists $largest $family]
+                && [dict get $largest $family] > $size}]
+}
+
+# Buffers along the route of each net, which loses its wires; returns the number of buffers. A net that is
+# short enough to need none, but whose driver has no larger size, gets one buffer beside its driver, since
+# the resizing that follows could do nothing for it (an o21ai_1 driving 420 um in the first run).
 proc rebuffer_routed_nets {nets max_length max_cap prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set scene [sta::find_scene slow]
   set step [expr {round($::rebuffer_step * $dbu)}]
   set keepouts [rebuffer_keepouts]
+  set largest [largest_sizes]
   set total 0
   set changed_nets 0
   dict for {name driver_cap_limit} $nets {
@@ -289,6 +312,13 @@ proc rebuffer_routed_nets {nets max_length max_cap prefix} {
         dict lappend below $up [list $pins $cap $length $edge]
       }
     }
+    if {!$buffers && ![can_upsize [[[$driver getInst] getMaster] getName] $largest]} {
+      lassign [iterm_point $driver] x y
+      insert_buffer -buffer_cell $::rebuffer_cell -net $sta_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}net_
+      incr buffers
+    }
+
     set unreached 0
     dict for {point pins} $at_point {
       if {![dict exists $parent $point]} {
