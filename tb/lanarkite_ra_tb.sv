@@ -256,10 +256,16 @@ module lanarkite_ra_tb;
     return -1;
   endfunction
 
+  // A block starts once MIN_FREE_CODERS coders have a free half, and the planes left out are the finest
+  // ones of the window. This is the only place that holds the sit-out rule.
+  localparam int MIN_FREE_CODERS = 1;
+
+  function automatic int window_left_out(input int size);
+    return (size > MIN_FREE_CODERS) ? size - MIN_FREE_CODERS : 0;
+  endfunction
+
   function automatic int most_left_out(input int block, input longint budget);
-    int size;
-    size = window_size(block, budget);
-    return (size > 2) ? size - 2 : 0;
+    return window_left_out(window_size(block, budget));
   endfunction
 
   function automatic string describe(input int block, input longint budget);
@@ -291,13 +297,14 @@ module lanarkite_ra_tb;
   int resolved_length [MAX_RECORDS];
   int passovers;
   int left_out_planes;
+  int most_left_out_planes;
   int blocks_coded_seen;
   int blocks_empty_seen;
   int restarts_seen;
   int words_seen;
   int frames_seen;
   int stream_index;
-  int resume_blocks [64];
+  int resume_blocks [MAX_RECORDS];
   longint output_words;
 
   logic [7:0] frame [MAX_FRAME];
@@ -387,6 +394,7 @@ module lanarkite_ra_tb;
     resolved_length[block] = 0;
     budget = start_budget;
     blocks_empty_seen++;
+    most_left_out_planes += most_left_out(block, start_budget);
     if (left_out > 0) begin
       passovers++;
       left_out_planes += left_out;
@@ -415,26 +423,36 @@ module lanarkite_ra_tb;
                        plane, length, crc, precinct_start, last_block, first_reason));
         return;
       end
-      for (int hypothesis = 0; hypothesis < 2 && !done; hypothesis++) begin
-        longint start_budget;
-        if (hypothesis == 1 && !(ntb_ambiguous && first_of_tile(next_block))) continue;
-        start_budget = budget_at(next_block, hypothesis == 1);
-        left_out = segment_matches(next_block, start_budget, plane, length, crc, reason);
-        if (left_out >= 0) begin
+      // Of the two NTB values, take the one that explains the segment with fewer planes left out
+      begin
+        int best;
+        int best_left_out;
+        best = -1;
+        best_left_out = 0;
+        for (int hypothesis = 0; hypothesis < 2; hypothesis++) begin
+          if (hypothesis == 1 && !(ntb_ambiguous && first_of_tile(next_block))) continue;
+          left_out = segment_matches(next_block, budget_at(next_block, hypothesis == 1), plane, length, crc, reason);
+          if (left_out >= 0 && (best < 0 || left_out < best_left_out)) begin
+            best = hypothesis;
+            best_left_out = left_out;
+          end else if (left_out < 0 && first_reason == "") begin
+            first_reason = {describe(next_block, budget_at(next_block, hypothesis == 1)), ": ", reason};
+          end
+        end
+        if (best >= 0) begin
           resolved_included[next_block] = 1'b1;
           resolved_plane[next_block] = plane;
           resolved_length[next_block] = length;
-          ntb_other_taken[next_block] = (hypothesis == 1);
-          budget = start_budget - longint'(length);
+          ntb_other_taken[next_block] = (best == 1);
+          budget = budget_at(next_block, best == 1) - longint'(length);
           blocks_coded_seen++;
-          if (left_out > 0) begin
+          most_left_out_planes += most_left_out(next_block, budget_at(next_block, best == 1));
+          if (best_left_out > 0) begin
             passovers++;
-            left_out_planes += left_out;
+            left_out_planes += best_left_out;
           end
           next_block++;
           done = 1'b1;
-        end else if (first_reason == "") begin
-          first_reason = {describe(next_block, start_budget), ": ", reason};
         end
       end
       if (!done) begin
@@ -449,6 +467,7 @@ module lanarkite_ra_tb;
           resolved_length[next_block] = length;
           budget = start_budget - longint'(length);
           blocks_coded_seen++;
+          most_left_out_planes += most_left_out(next_block, start_budget);
           next_block++;
           return;
         end
@@ -1027,6 +1046,7 @@ module lanarkite_ra_tb;
     blocks_empty_seen = 0;
     passovers = 0;
     left_out_planes = 0;
+    most_left_out_planes = 0;
   endtask
 
   // rst_n with the driver's beat held on coef_*, an open ring access, and accesses right after it ends
@@ -1157,6 +1177,8 @@ module lanarkite_ra_tb;
              left_out_planes);
     if (value < left_out_planes)
       miss($sformatf("%0d planes passed over for want of a free half, SITOUTS only %0d", left_out_planes, value));
+    if (exact_counts && value > most_left_out_planes)
+      miss($sformatf("SITOUTS %0d, but the windows leave at most %0d planes out", value, most_left_out_planes));
     if (exact_counts) begin
       reg_expect(BLOCKS_CODED, blocks_coded_seen, "BLOCKS_CODED");
       reg_expect(BLOCKS_EMPTY, blocks_empty_seen, "BLOCKS_EMPTY");
@@ -1179,8 +1201,9 @@ module lanarkite_ra_tb;
 
   // runs
 
-  // mean cycles per block from the first beat of one block to that of a later one, and a note per group
-  task automatic report_throughput(input int group);
+  // Mean cycles per block from the first beat of one block to that of a later one, and a note per group.
+  // The bench only measures, because the limit is a goal of sign-off and a run that fails gives no figure.
+  function automatic int throughput(input string part, input int group);
     int first_block;
     int stop_block;
     longint span;
@@ -1193,14 +1216,20 @@ module lanarkite_ra_tb;
       longint bytes;
       bytes = 0;
       for (int k = b; k < b + group; k++) bytes += resolved_length[k];
-      $display("NOTE blocks %0d..%0d: %0d cycles per block, %0d bytes per block", b, b + group - 1,
+      $display("NOTE %s blocks %0d..%0d: %0d cycles per block, %0d bytes per block", part, b, b + group - 1,
                (first_beat_cycle[rec(b + group, 5)] - first_beat_cycle[rec(b, 5)]) / group, bytes / group);
     end
-    $display("FIGURE cycles_per_block %0d", per_block);
-    if (per_block > 272) miss($sformatf("%0d cycles per block in the steady part, limit 272", per_block));
-  endtask
+    $display("NOTE %s cycles_per_block %0d", part, per_block);
+    begin
+      longint bytes;
+      bytes = 0;
+      for (int k = first_block; k < stop_block; k++) bytes += resolved_length[k];
+      $display("NOTE %s mean of %0d bytes a block over the measured blocks", part, bytes / (stop_block - first_block));
+    end
+    return per_block;
+  endfunction
 
-  task automatic run_workload();
+  task automatic play_workload(output int per_block);
     gap_percent = 0;
     drive_phase(0);
     fork
@@ -1219,17 +1248,128 @@ module lanarkite_ra_tb;
       end
     join
     wait_output(block_count, 200000, "workload");
-    report_throughput(16);
+    per_block = throughput("workload", 16);
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
 
-  // groups of large and small blocks at the full output rate, measured as the workload is
+  // groups of large and small blocks at the full output rate
+  task automatic play_groups(input string part, output int per_block);
+    gap_percent = 0;
+    pkt_ready_percent = 100;
+    drive_phase(0);
+    wait_output(block_count, 200000, part);
+    per_block = throughput(part, int'(meta[13]));
+    check_counters(1'b1);
+    reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
+  endtask
+
+  // The figure of sign-off comes from this run alone, so it plays the burst case after the workload
+  // and reports the worse of the two.
+  task automatic run_workload();
+    int workload_cycles;
+    int burst_cycles;
+    play_workload(workload_cycles);
+    check_end_of_stream();
+    next_case("burst");
+    play_groups("burst", burst_cycles);
+    $display("FIGURE cycles_per_block %0d", (burst_cycles > workload_cycles) ? burst_cycles : workload_cycles);
+  endtask
+
   task automatic run_burst();
+    int burst_cycles;
+    play_groups("burst", burst_cycles);
+    $display("FIGURE cycles_per_block %0d", burst_cycles);
+  endtask
+
+  // Blocks whose finest candidate stalls the coders until it is dropped. Only a NOTE is printed, since
+  // sign-off takes its figure from the workload run.
+  task automatic run_stall();
+    int stall_cycles;
+    play_groups("stall", stall_cycles);
+  endtask
+
+  // Each phase ends with a long input gap. By its end every block driven so far must have left, with the
+  // header of every precinct that it closed and no header of the precinct still open.
+  task automatic run_gap();
+    int gap_cycles;
+    gap_cycles = int'(meta[11]);
     gap_percent = 0;
     drive_phase(0);
-    wait_output(block_count, 200000, "burst");
-    report_throughput(int'(meta[13]));
+    for (int phase = 1; phase + 1 < phase_count; phase++) begin
+      int driven;
+      int closed;
+      int waited;
+      driven = blocks_before(phase_start(phase + 1));
+      closed = 0;
+      for (int b = 0; b < driven; b++) begin
+        if (last_of_precinct(b)) closed = b + 1;
+      end
+
+      if (phase == int'(meta[12])) begin
+        pkt_hold = 1'b1;
+        fork
+          drive_phase(phase);
+          begin
+            clocks(int'(meta[13]));
+            pkt_hold = 1'b0;
+          end
+        join
+      end else begin
+        drive_phase(phase);
+      end
+
+      waited = 0;
+      while ((next_block < driven || precinct_start < closed) && waited < gap_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (next_block < driven || precinct_start < closed)
+        miss($sformatf("gap after block %0d: %0d cycles on, %0d of %0d blocks out, precincts closed up to %0d of %0d",
+                       driven - 1, gap_cycles, next_block, driven, precinct_start, closed));
+      else
+        $display("NOTE gap after block %0d: all out %0d cycles after its last beat", driven - 1, waited);
+      clocks(gap_cycles - waited);
+      if (next_block > driven) miss($sformatf("gap after block %0d: header of the open precinct", driven - 1));
+    end
+    check_counters(1'b1);
+    reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
+  endtask
+
+  // Ring writes to MBj, WEIGHTj and TILE_BLOCKS. Each tile starts from idle with its own NTB, and its
+  // first block A has claimed its input half before the write goes out: it is driven whole, or up to
+  // its ninth beat with the rest following while the write is in flight. The tile's other blocks come
+  // after the write's reply. The records give each block the value that the specification assigns it.
+  task automatic run_config();
+    logic [71:0] changes [16];
+    int count;
+    count = int'(meta[11]);
+    $readmemh({case_dir, "changes.hex"}, changes, 0, count - 1);
+    gap_percent = 0;
+    drive_phase(0);
+    for (int e = 0; e < count; e++) begin
+      int first;
+      int stop;
+      logic [6:0] address;
+      first = phase_start(1 + 2 * e);
+      stop = phase_start(2 + 2 * e);
+      address = changes[e][38:32];
+      wait_output(blocks_before(first), 20000, "before a register change");
+      ntb_value = longint'(changes[e][71:40]);
+      reg_write(NTB, changes[e][71:40]);
+      if (changes[e][39]) begin
+        drive_beats(first, first + 9);
+        fork
+          reg_write(address, changes[e][31:0], write_mask(address));
+          drive_beats(first + 9, stop);
+        join
+      end else begin
+        drive_beats(first, stop);
+        reg_write(address, changes[e][31:0], write_mask(address));
+      end
+      drive_phase(2 + 2 * e);
+    end
+    wait_output(block_count, 100000, "config");
     check_counters(1'b1);
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
@@ -1257,12 +1397,12 @@ module lanarkite_ra_tb;
         clocks(6000);
         reg_read(SITOUTS, value);
         $display("NOTE SITOUTS %0d with the output held", value);
-        if (num_coders >= 3 && value == 0) miss("no plane left out with every segment half held");
+        if (window_left_out(num_coders) > 0 && value == 0) miss("no plane left out with every segment half held");
         pkt_hold = 1'b0;
       end
     join
     wait_output(blocks_before(phase_start(2)), 100000, "sit-outs");
-    if (num_coders >= 3 && passovers == 0) miss("no block shows its finest plane left out");
+    if (window_left_out(num_coders) > 0 && passovers == 0) miss("no block shows its finest plane left out");
 
     // a large precinct, then two one-block precincts while the output is held
     drive_phase(2);
@@ -1334,7 +1474,7 @@ module lanarkite_ra_tb;
       ntb_ambiguous = 1'b1;
 
       // a coarse sweep across the selection cycle, then repeated single-cycle steps around where the
-      // outcome changed, so that some write lands between the loop's step 2 and its selection cycle
+      // outcome changed, so that some write lands on the cycles where the loop reads NTB
       if (t < coarse) offset = (t * (round_trip + 40)) / coarse - 20;
       else offset = boundary - 8 + (t - coarse) % 17;
       fork
@@ -1352,6 +1492,10 @@ module lanarkite_ra_tb;
       if (status[1] != ntb_other_taken[t])
         miss($sformatf("NTB trial %0d: the loop took the %s value, STATUS.ntb_taken %0d", t,
                        ntb_other_taken[t] ? "new" : "old", status[1]));
+
+      // the window and the charge must both come from the value that the block took
+      reg_expect(BUDGET, 32'(budget), $sformatf("NTB trial %0d: BUDGET after the %s value", t,
+                                               ntb_other_taken[t] ? "new" : "old"));
       if (ntb_other_taken[t]) taken_new++;
       else taken_old++;
       if (t < coarse && !found && ntb_other_taken[t]) begin
@@ -1592,11 +1736,94 @@ module lanarkite_ra_tb;
     if (meta[12] != 0) begin
       status_sweep(phase_start(2 * errors + 1), int'(meta[12]));
       drive_phase(2 * errors + 2);
-      wait_output(block_count, 100000, "after the STATUS sweep");
-      errors += int'(meta[12]) + 1;
+      wait_output(blocks_before(phase_start(2 * errors + 3)), 100000, "after the STATUS sweep");
+      if (meta[14] != 0) begin
+        loop_edge_restarts(phase_start(2 * errors + 3), int'(meta[14]));
+        drive_phase(2 * errors + 4);
+      end
+      wait_output(block_count, 100000, "after the last restart");
+      errors += int'(meta[12]) + 1 + int'(meta[14]);
     end
     reg_expect(FRAMING_ERRORS, errors, "FRAMING_ERRORS at the end");
     check_counters(1'b0);
+  endtask
+
+  // The beats from first on are triples: a one-quad tile start A, a one-beat block without coef_last
+  // whose framing error restarts the block, and a one-beat block that the discard swallows. Trial t
+  // offers the faulty beat t cycles after A's beat, so the restart sweeps across A's start and selection
+  // one cycle at a time. Whatever the cycle, the counters and BUDGET must agree: either BLOCKS_CODED is
+  // one up and BUDGET is NTB less A's length, or neither has changed (BUDGET may hold NTB from A's
+  // start). A segment of A on pkt_* means that A was selected.
+  task automatic loop_edge_restarts(input int first, input int trials);
+    logic [31:0] value;
+    logic [31:0] coded;
+    logic [31:0] empty;
+    logic [31:0] coded_before;
+    logic [31:0] empty_before;
+    logic [31:0] budget_before;
+    int selected_from;
+    string outcomes;
+    gap_percent = 0;
+    selected_from = -1;
+    outcomes = "";
+    reg_read(BLOCKS_CODED, coded_before);
+    reg_read(BLOCKS_EMPTY, empty_before);
+    reg_read(BUDGET, budget_before);
+    for (int t = 0; t < trials; t++) begin
+      int block;
+      int plane;
+      int waited;
+      longint charged;
+      bit selected;
+      block = blocks_before(first + 3 * t);
+      plane = finest_fit(block, ntb_value, 0);
+      charged = (plane < 0) ? 0 : candidate_length(block, plane);
+
+      drive_beats(first + 3 * t, first + 3 * t + 1);
+      clocks(t);
+      drive_beats(first + 3 * t + 1, first + 3 * t + 2);
+      waited = 0;
+      value = 32'h1;
+      while (value[0] && waited < 40) begin
+        reg_read(STATUS, value);
+        waited++;
+      end
+      if (value[0]) miss($sformatf("restart %0d cycles after a tile start: CTRL.enable still set", t));
+      enable_requested = 1'b0;
+      watch_ready_low = 1'b1;
+
+      reg_read(BLOCKS_CODED, coded);
+      reg_read(BLOCKS_EMPTY, empty);
+      reg_read(BUDGET, value);
+      selected = coded != coded_before;
+      if (plane < 0 || coded - coded_before > 1 || empty != empty_before)
+        miss($sformatf("restart %0d cycles after a tile start: BLOCKS_CODED %0d to %0d, BLOCKS_EMPTY %0d to %0d",
+                       t, coded_before, coded, empty_before, empty));
+      else if (selected && longint'(value) != ntb_value - charged)
+        miss($sformatf("restart %0d cycles after a tile start: counted, but BUDGET %0d, not %0d - %0d", t, value,
+                       ntb_value, charged));
+      else if (!selected && value != budget_before && longint'(value) != ntb_value)
+        miss($sformatf("restart %0d cycles after a tile start: not counted, but BUDGET %0d (was %0d, NTB %0d)", t,
+                       value, budget_before, ntb_value));
+      if (resolved_included[block] && !selected)
+        miss($sformatf("restart %0d cycles after a tile start: its segment left, but it was not counted", t));
+      if (selected && selected_from < 0) selected_from = t;
+      if (!selected && selected_from >= 0)
+        miss($sformatf("restart %0d cycles after a tile start: not counted, though the one %0d cycles after it was",
+                       t, selected_from));
+      outcomes = {outcomes, selected ? "c" : (longint'(value) == ntb_value && value != budget_before) ? "s" : "."};
+      coded_before = coded;
+      empty_before = empty;
+      budget_before = value;
+
+      clocks(10);
+      watch_ready_low = 1'b0;
+      enable();
+      drive_beats(first + 3 * t + 2, first + 3 * t + 3);
+    end
+    // c counted, s started (BUDGET took NTB), . neither, one a cycle from 0
+    $display("NOTE restarts after a one-quad tile start: %s", outcomes);
+    if (selected_from <= 0) miss("the restarts did not cross the selection of the tile start");
   endtask
 
   // The beats from first on are pairs: a one-beat tile start without coef_last, then a one-beat block
@@ -1657,6 +1884,79 @@ module lanarkite_ra_tb;
     $finish;
   end
 
+  // case vectors and the scoreboard of one case
+  task automatic load_case(input string name, input string records_name);
+    int n;
+    case_dir = {"tests/cases/", name, "/"};
+    $readmemh({case_dir, "meta.hex"}, meta);
+    beat_count = int'(meta[0]);
+    block_count = int'(meta[1]);
+    phase_count = int'(meta[2]);
+    resume_count = int'(meta[6]);
+    exact_mode = meta[7][0];
+    config_count = int'(meta[9]);
+    ntb_value = longint'(meta[8]);
+    if (beat_count == 0 || block_count == 0) abandon({"no vectors in ", case_dir});
+    $readmemh({case_dir, "beats.hex"}, beats, 0, beat_count - 1);
+    $readmemh({case_dir, records_name}, records, 0, block_count * RECORD_WORDS - 1);
+    $readmemh({case_dir, "ring.hex"}, ring_config, 0, config_count - 1);
+    n = 0;
+    for (int b = 0; b < block_count; b++) begin
+      if (resume_mark(b)) begin
+        resume_blocks[n] = b;
+        n++;
+      end
+    end
+
+    next_block = 0;
+    precinct_start = 0;
+    budget = 0;
+    ntb_ambiguous = 1'b0;
+    ntb_other = 0;
+    restarts_seen = 0;
+    stream_index = 0;
+    frame_open = 1'b0;
+    frame_length = 0;
+    reset_marker_taken = 1'b0;
+    for (int b = 0; b < MAX_RECORDS; b++) begin
+      resolved_included[b] = 1'b0;
+      resolved_plane[b] = -1;
+      resolved_length[b] = 0;
+      ntb_other_taken[b] = 1'b0;
+    end
+    clear_scoreboard_counters();
+    $display("NOTE case %s: %0d beats, %0d blocks, %0d phases", name, beat_count, block_count, phase_count);
+  endtask
+
+  // the model's word stream for this coder count, in cases where no coder can sit out
+  task automatic load_stream();
+    if (exact_mode) begin
+      stream_length = int'(meta[3 + num_coders - 2]);
+      $readmemh({case_dir, $sformatf("stream%0d.hex", num_coders)}, stream, 0, stream_length - 1);
+    end
+  endtask
+
+  // rst_n between two cases of one run, then the second case from its own configuration
+  task automatic next_case(input string name);
+    @(negedge clk);
+    rst_n = 1'b0;
+    enable_requested = 1'b0;
+    restart_due = 1'b1;
+    clocks(4);
+    watch_ready_low = 1'b1;
+    clocks(2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    load_case(name, "blocks.hex");
+    load_stream();
+    ring_clocks(8);
+    reg_expect(CTRL, 32'h0, "CTRL after rst_n", 32'h1);
+    configure();
+    clocks(20);
+    watch_ready_low = 1'b0;
+    enable();
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] id;
@@ -1686,60 +1986,20 @@ module lanarkite_ra_tb;
     ring_reset_age = 0;
     watch_ready_low = 1'b1;
     enable_requested = 1'b0;
-    reset_marker_taken = 1'b0;
-    next_block = 0;
-    precinct_start = 0;
-    budget = 0;
-    ntb_ambiguous = 1'b0;
-    ntb_other = 0;
-    restarts_seen = 0;
     restart_due = 1'b0;
     words_seen = 0;
-    frames_seen = 0;
-    stream_index = 0;
     output_words = 0;
-    frame_open = 1'b0;
-    frame_length = 0;
     previous_valid = 1'b0;
     previous_ready = 1'b0;
-    clear_scoreboard_counters();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    case_dir = {"tests/cases/", test_name, "/"};
 
     // +records= names another records file of the case, such as one with a wrong CRC that must fail
     if (!$value$plusargs("records=%s", records_file)) records_file = "blocks.hex";
 
     lfsr = 32'h1F2E_3D4C;
     for (int i = 0; i < test_name.len(); i++) lfsr = lfsr * 33 + 32'(test_name[i]);
-    $readmemh({case_dir, "meta.hex"}, meta);
-    beat_count = int'(meta[0]);
-    block_count = int'(meta[1]);
-    phase_count = int'(meta[2]);
-    resume_count = int'(meta[6]);
-    exact_mode = meta[7][0];
-    config_count = int'(meta[9]);
-    ntb_value = longint'(meta[8]);
-    if (beat_count == 0 || block_count == 0) begin
-      $display("MISS no vectors in %s", case_dir);
-      $display("BENCH FAIL");
-      $error("no vectors");
-      $finish;
-    end
-    $readmemh({case_dir, "beats.hex"}, beats, 0, beat_count - 1);
-    $readmemh({case_dir, records_file}, records, 0, block_count * RECORD_WORDS - 1);
-    $readmemh({case_dir, "ring.hex"}, ring_config, 0, config_count - 1);
-    begin
-      int n;
-      n = 0;
-      for (int b = 0; b < block_count; b++) begin
-        if (resume_mark(b)) begin
-          resume_blocks[n] = b;
-          n++;
-        end
-      end
-    end
-    $display("NOTE run %s: %0d beats, %0d blocks, %0d phases", test_name, beat_count, block_count, phase_count);
+    load_case(test_name, records_file);
 
     power_up();
     reg_read(ID, id);
@@ -1748,10 +2008,7 @@ module lanarkite_ra_tb;
       miss($sformatf("ID %08x", id));
       num_coders = 3;
     end
-    if (exact_mode) begin
-      stream_length = int'(meta[3 + num_coders - 2]);
-      $readmemh({case_dir, $sformatf("stream%0d.hex", num_coders)}, stream, 0, stream_length - 1);
-    end
+    load_stream();
     reg_expect(CTRL, 32'h0, "CTRL after reset", 32'h1);
     reg_expect(WEIGHT0 + 2, 32'h1010_1010, "WEIGHT2 after reset");
     reg_expect(MB0, 32'hFFFF_FFFF, "MB0 after reset");
@@ -1771,6 +2028,9 @@ module lanarkite_ra_tb;
       "reset_clk": run_reset_clk();
       "reset_ring": run_reset_ring();
       "framing": run_framing();
+      "gap": run_gap();
+      "stall": run_stall();
+      "config": run_config();
       default: miss({"unknown test ", test_name});
     endcase
     check_end_of_stream();
