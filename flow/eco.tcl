@@ -78,11 +78,13 @@ proc legalize {} {
   }
 }
 
-# Long routed nets over the limits, buffered along their routes (flow/rebuffer.tcl). This comes ahead of
-# the electrical repair, because a resized driver's net loses its extracted values and is estimated from
-# placement from then on, where its detours no longer show.
+# Routed nets over the limits: drivers sized up on the extracted wires, then the nets still over buffered
+# along their routes (flow/rebuffer.tcl). This comes ahead of repair_design, whose resize turns a net's
+# extracted values into placement estimates, where its detours no longer show.
 source flow/rebuffer.tcl
-rebuffer_routed_nets [routed_violators $build_dir/reports/6_eco_drv_before.rpt] 600.0 0.15 eco_rebuffer_
+lassign [resize_routed_drivers [routed_violators $build_dir/reports/6_eco_drv_before.rpt] \
+  $build_dir/reports/6_eco_drv_resize.rpt {}] still_over resized
+rebuffer_routed_nets $still_over 600.0 0.15 eco_rebuffer_
 legalize
 
 # Repairs: electrical repair of the routed wires, clock drivers, setup, hold and a delay cell before each
@@ -274,5 +276,6 @@ if {$antenna_error} {
   if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
     puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
   }
+  report_fanout_counts "routed ECO"
   save_stage 6_eco
 }

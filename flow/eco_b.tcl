@@ -220,11 +220,24 @@ proc check_eco_share {label} {
 remove_fillers
 global_route -start_incremental
 
-# A's long routed nets over B's limits, buffered along their routes in free sites, with none of A's cells
-# moved (flow/rebuffer.tcl). This comes ahead of the electrical repair, because a resized driver's net
-# loses its extracted values and is estimated from placement from then on.
+# A's routed nets over B's limits: drivers sized up on the extracted wires, then the nets still over
+# buffered along their routes in free sites (flow/rebuffer.tcl). Frozen drivers keep their size, and a
+# resized driver that no longer fits in place goes back to its old size, so its net is rebuffered too.
+# This comes ahead of repair_design, whose resize turns a net's extracted values into placement estimates.
 source flow/rebuffer.tcl
-rebuffer_routed_nets [routed_violators $build_dir/reports/6_eco_b_drv_before.rpt] 600.0 0.15 eco_b_rebuffer_
+lassign [resize_routed_drivers [routed_violators $build_dir/reports/6_eco_b_drv_before.rpt] \
+  $build_dir/reports/6_eco_b_drv_resize.rpt $pinned] still_over resized
+legalize
+set sent_back 0
+dict for {name record} $resized {
+  lassign $record inst_name master
+  if {[[[$block findInst $inst_name] getMaster] getName] eq $master && ![dict exists $still_over $name]} {
+    dict set still_over $name {}
+    incr sent_back
+  }
+}
+puts "resize: $sent_back resized drivers sent back by legalization, their nets rebuffered"
+rebuffer_routed_nets $still_over 600.0 0.15 eco_b_rebuffer_
 legalize
 timing_line "after rebuffering" rebuffer
 
@@ -373,6 +386,7 @@ if {$antenna_error} {
     puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
   }
   check_eco_share "after the antenna rounds"
+  report_fanout_counts "routed ECO"
   save_stage 6_eco
 }
 puts "resized cells of A sent back: $reverted"

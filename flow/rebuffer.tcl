@@ -1,12 +1,14 @@
-# Rebuffering of long routed nets along their own routes
+# Resizing and rebuffering of routed nets on their extracted wires
 
 # repair_design times a routed net on its extracted wires, but buffers it along a Steiner tree of its pins.
 # A net that detours round the SRAM walls looks short on that tree, so the repair only resizes its driver
-# and the net stays over the limit. Such a net is buffered here along the route that it has: the route is
-# read back from the database and walked from the loads towards the driver, and wherever the wire and pins
-# below a point pass a length or a capacitance, a buffer at that point takes them over. Points over a
-# macro or its halo are passed by, since the legalizer would move a buffer there far off the route. The
-# net's wires are then taken up, and the caller legalizes the new cells and routes the nets again.
+# and the net stays over the limit. Here the drivers are first sized up while the nets keep their
+# extracted values, and a net still over at the largest size is buffered along the route that it has:
+# the route is read back from the database and walked from the loads towards the driver, and wherever
+# the wire and pins below a point pass a length or a capacitance, a buffer at that point takes them over.
+# Points over a macro or its halo are passed by, since the legalizer would move a buffer there far off
+# the route. The net's wires are then taken up, and the caller legalizes the new cells and routes the
+# nets again.
 
 set rebuffer_cell sg13g2_buf_8
 set rebuffer_input_cap 0.008
@@ -29,6 +31,9 @@ proc routed_violators {report_file} {
     }
     set pin [lindex [get_pins -quiet $name] 0]
     if {$pin eq ""} {
+      if {![llength [get_ports -quiet $name]]} {
+        puts "routed_violators: $name in $report_file matches no pin or port"
+      }
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -189,36 +194,120 @@ proc free_point {point keepouts} {
   return 1
 }
 
-# Cells that the library has in a larger size (sg13g2_o21ai_1 has none)
-proc largest_sizes {} {
-  set largest {}
+# Sizes of each cell family that the repairs may use, smallest first (sg13g2_o21ai has only _1)
+proc family_sizes {} {
+  set sizes {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
       if {[regexp {^(.*)_(\d+)$} [$master getName] -> family size] && [$master getName] ni $::dont_use_cells} {
-        if {![dict exists $largest $family] || $size > [dict get $largest $family]} {
-          dict set largest $family $size
-        }
+        dict lappend sizes $family $size
       }
     }
   }
-  return $largest
+  dict for {family list} $sizes {
+    dict set sizes $family [lsort -integer -unique $list]
+  }
+  return $sizes
 }
 
-proc can_upsize {master largest} {
-  return [expr {[regexp {^(.*)_(\d+)$} $master -> family size] && [dict exists $largest $family]
-                && [dict get $largest $family] > $size}]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Drivers of routed nets over a limit, sized up a step a round while their nets keep the extracted
+# wires. A resize made in the database leaves the net's extracted parasitics in place, where a resize by
+# repair_design turns them into placement estimates that miss the detours, so each round is judged on
+# the routed wires. A net whose driver is frozen, or still over at the driver's largest size, gets its
+# driver's old size back and is returned for rebuffering, with its capacitance limit from the first
+# report. Each round's report is written to report_file. Returns the nets left over, and the nets whose
+# driver was resized with that cell's name and old master.
+proc resize_routed_drivers {nets report_file frozen} {
+  set block [ord::get_db_block]
+  set sizes [family_sizes]
+  set first $nets
+  set over {}
+  set old_masters {}
+  set driven {}
+  set rounds 0
+  while 1 {
+    set changed 0
+    dict for {name limit} $nets {
+      if {[dict exists $over $name]} {
+        continue
+      }
+      set driver [net_driver [$block findNet $name]]
+      set next ""
+      if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $frozen [$inst getName]] && [regexp {^(.*)_(\d+)$} $master -> family size]
+            && [dict exists $sizes $family]} {
+          foreach candidate [dict get $sizes $family] {
+            if {$candidate > $size} {
+              set next ${family}_$candidate
+              break
+            }
+          }
+        }
+      }
+      if {$next eq ""} {
+        dict set over $name [expr {[dict exists $first $name] ? [dict get $first $name] : $limit}]
+        continue
+      }
+      if {![dict exists $old_masters [$inst getName]]} {
+        dict set old_masters [$inst getName] $master
+      }
+      dict set driven $name [$inst getName]
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    incr rounds
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+    set nets [routed_violators $report_file]
+  }
+
+  # Drivers of the nets left over go back to their old size, since the buffers will share out the load
+  set restored 0
+  dict for {name limit} $over {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $old_masters [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $old_masters [$inst getName]]]
+      dict unset old_masters [$inst getName]
+      incr restored
+    }
+  }
+  set resized {}
+  dict for {name inst} $driven {
+    if {[dict exists $old_masters $inst]} {
+      dict set resized $name [list $inst [dict get $old_masters $inst]]
+    }
+  }
+  puts [format "resize: %d drivers sized up in %d rounds on the routed wires; %d nets still over, %d of their drivers given back their size" \
+    [dict size $old_masters] $rounds [dict size $over] $restored]
+  return [list $over $resized]
 }
 
 # Buffers along the route of each net, which loses its wires; returns the number of buffers. A net that is
-# short enough to need none, but whose driver has no larger size, gets one buffer beside its driver, since
-# the resizing that follows could do nothing for it (an o21ai_1 driving 420 um in the first run).
+# short enough to need none gets one buffer beside its driver, since resizing has already failed on it
+# (an o21ai_1 driving 420 um in the first run).
 proc rebuffer_routed_nets {nets max_length max_cap prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set scene [sta::find_scene slow]
   set step [expr {round($::rebuffer_step * $dbu)}]
   set keepouts [rebuffer_keepouts]
-  set largest [largest_sizes]
   set total 0
   set changed_nets 0
   dict for {name driver_cap_limit} $nets {
@@ -312,7 +401,7 @@ proc rebuffer_routed_nets {nets max_length max_cap prefix} {
         dict lappend below $up [list $pins $cap $length $edge]
       }
     }
-    if {!$buffers && ![can_upsize [[[$driver getInst] getMaster] getName] $largest]} {
+    if {!$buffers} {
       lassign [iterm_point $driver] x y
       insert_buffer -buffer_cell $::rebuffer_cell -net $sta_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}net_
