@@ -25,7 +25,7 @@ cts_inputs         := flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl fl
 global_route_inputs := flow/global_route.tcl flow/route_balance.tcl flow/clock_balance.tcl $(settings) $(sdc)
 grt_repair_inputs  := flow/grt_repair.tcl flow/hold_mend.tcl flow/shift_hold.tcl $(settings) $(sdc) constraints/shift.sdc
 detail_route_inputs := flow/detail_route.tcl $(settings)
-eco_inputs         := flow/eco.tcl flow/hold_mend.tcl flow/extract_corners.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc)
+eco_inputs         := flow/eco.tcl flow/clock_balance.tcl flow/hold_mend.tcl flow/extract_corners.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc)
 finish_inputs      := flow/finish.tcl flow/gds.py $(settings)
 views_inputs       := flow/views.tcl flow/extract_corners.tcl $(settings) $(sdc) constraints/shift.sdc
 
