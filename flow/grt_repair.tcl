@@ -31,11 +31,6 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 timing_line "after electrical repair"
 repair_timing -setup -setup_margin $route_setup_margin
-source flow/buffer_chains.tcl
-if {[remove_buffer_chains] > 0} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
-}
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold endpoints that repair_timing leaves (RSZ-0064)
