@@ -210,6 +210,7 @@ BAD_PATCHES := probe_share_valid:workload:share_valid.high \
   probe_ntb_steady:ntb:first_of_tile.start.in.the.cycle.after.NTB \
   gap_selection_waits:gap:gap.after.block.0: \
   restart_budget_cleared:framing:not.counted,.but.BUDGET \
+  restart_cost_read:framing:not.counted,.though.the.one \
   mel_byte30_bit7:coders:segment.does.not.match:.block.19 \
   selector_free_half:coders:SITOUTS.[0-9]*,.though \
   selector_half_compare:coders:segment.does.not.match:.block.26

@@ -305,6 +305,8 @@ module lanarkite_ra_tb;
   int blocks_coded_seen;
   int blocks_empty_seen;
   int restarts_seen;
+  int resume_taken;
+  int resumes_silent;
   int words_seen;
   int frames_seen;
   int stream_index;
@@ -689,19 +691,24 @@ module lanarkite_ra_tb;
   endfunction
 
   function automatic void take_restart();
+    int latest;
     if (frame_open) $display("NOTE %0d ns: frame of %0d bytes cut by a restart", $time, frame_length);
     frame_open = 1'b0;
-    if (restarts_seen >= resume_count) begin
+    // The word follows the latest restart, so it belongs to the latest resume point taken at the input.
+    // Earlier resume points since the last pkt_restart sent nothing before a later restart dropped them.
+    latest = resume_taken - 1;
+    if (latest < restarts_seen) begin
       miss("pkt_restart with no restart expected");
       return;
     end
-    if (resume_blocks[restarts_seen] < next_block) begin
-      miss($sformatf("pkt_restart %0d after output of block %0d, past the restart point %0d", restarts_seen,
-                     next_block - 1, resume_blocks[restarts_seen]));
+    if (resume_blocks[latest] < next_block) begin
+      miss($sformatf("pkt_restart after output of block %0d, past the restart point %0d", next_block - 1,
+                     resume_blocks[latest]));
     end
-    next_block = resume_blocks[restarts_seen];
+    resumes_silent += latest - restarts_seen;
+    next_block = resume_blocks[latest];
     precinct_start = next_block;
-    restarts_seen++;
+    restarts_seen = latest + 1;
   endfunction
 
   function automatic void take_word(input logic [31:0] data, input bit last, input bit header, input bit restart,
@@ -986,6 +993,7 @@ module lanarkite_ra_tb;
         waited++;
       end while (coef_ready !== 1'b1 && waited < STALL_LIMIT);
       if (coef_ready !== 1'b1) abandon($sformatf("coef_ready low for %0d cycles at beat %0d", waited, i));
+      while (resume_taken < resume_count && int'(rec(resume_blocks[resume_taken], 5)) <= i) resume_taken++;
       if (beats[i][90]) first_beat_cycle[i] = cycle;
     end
     @(negedge clk);
@@ -1203,8 +1211,9 @@ module lanarkite_ra_tb;
     logic [31:0] status;
     if (next_block != block_count) miss($sformatf("only %0d of %0d blocks came out", next_block, block_count));
     if (precinct_start != block_count) miss("the last precinct's header did not come");
-    if (restarts_seen != resume_count) miss($sformatf("%0d pkt_restart words, expected %0d", restarts_seen,
+    if (restarts_seen != resume_count) miss($sformatf("output resumed at %0d of %0d restart points", restarts_seen,
                                                       resume_count));
+    if (resumes_silent > 0) $display("NOTE %0d restart points sent nothing before the next restart", resumes_silent);
     if (exact_mode && stream_index != stream_length)
       miss($sformatf("%0d words, the model's stream has %0d", stream_index, stream_length));
     if (frame_open) miss("stream ends inside a frame");
@@ -1928,6 +1937,8 @@ module lanarkite_ra_tb;
     ntb_ambiguous = 1'b0;
     ntb_other = 0;
     restarts_seen = 0;
+    resume_taken = 0;
+    resumes_silent = 0;
     stream_index = 0;
     word_misses = 0;
     frame_open = 1'b0;
