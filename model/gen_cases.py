@@ -921,6 +921,70 @@ def case_predictor(vlc):
     return case
 
 
+PREPARE_NTB = 0x3FF005
+
+
+def case_prepare(vlc):
+    """Budgets against thresholds that the selector compares in parts. A block whose threshold at plane 2
+    lies 38 below NTB across a 4096 boundary follows a block that charges more than that, so plane 2 must
+    not qualify. Then a tile start whose thresholds at planes 0 and 1 reach bit 22 while NTB does not."""
+    config = new_config(100, PREPARE_NTB)
+    case = Case("prepare", config, seed=1313, exact=True)
+    rng = case.rng
+
+    def planes_significant(width, height, low, high):
+        samples = [[0] * width for _ in range(height)]
+        for r in range(height):
+            for c in range(width):
+                exponent = rng.randint(low, high)
+                samples[r][c] = rng.getrandbits(1) << 15 | rng.randrange(1 << (exponent - 1), 1 << exponent)
+        return samples
+
+    # the leading block, coded at plane 0 with a length of several hundred bytes
+    lead_class, border_class, upper_class = 0, 1, 2
+    lead = tuned_samples(rng, vlc, 32, 32, 0, 700, tolerance=0.1)
+
+    # the following block: T[2] = (L[2] * 99 * 200) >> 4 just below NTB, L[0] and L[1] at the maximum
+    config.weights[border_class] = 200
+    border = planes_significant(8, 8, 4, 6)
+    product = 99 * 200
+    length = max(value for value in range(1, 4096) if (value * product) >> 4 < PREPARE_NTB // 4096 * 4096)
+    count = 64
+    cost = next(value for value in range(1, 0x10000) if (count * value) >> 8 == length)
+    for p in range(16):
+        config.md[border_class * 16 + p] = 0xFFFF if p < 2 else (cost if p == 2 else 0)
+
+    # the tile start: T[0] and T[1] = (4095 * 100 * 200) >> 4, above 0x400000
+    config.weights[upper_class] = 200
+    upper = planes_significant(8, 8, 3, 5)
+    for p in range(16):
+        config.md[upper_class * 16 + p] = 0xFFFF if p < 2 else 0
+
+    case.phase()
+    case.dummy()
+    items = add_precinct(case, precinct_layout([(1, 2)]), [(32, 32, lead_class, lead), (8, 8, border_class, border)],
+                         first_of_tile_at=(0,))
+    case.items[items[1]].follows = True
+    add_precinct(case, [(0, 0, 0)], [(8, 8, upper_class, upper)], first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    lm.select(results, config, 3)
+    lead_result, border_result, upper_result = results
+
+    # the margin and the charge that decide plane 2 of the following block
+    threshold = border_result.prediction.thresholds[2]
+    assert threshold // 4096 + 1 == PREPARE_NTB // 4096 and threshold % 4096 > PREPARE_NTB % 4096, hex(threshold)
+    assert PREPARE_NTB - threshold < lead_result.charged, (PREPARE_NTB - threshold, lead_result.charged)
+    assert [r.selected for r in results] == [0, 2, 1], [r.selected for r in results]
+    assert all(t >> 22 > PREPARE_NTB >> 22 for t in upper_result.prediction.thresholds[:2])
+
+    # a wrong window one plane lower must send a different plane
+    for result, plane in ((border_result, 1), (upper_result, 0)):
+        candidate = result.candidates[plane]
+        assert not candidate.dropped and candidate.length <= result.share, (result.index, plane)
+    return case
+
+
 def case_gap(vlc):
     """Blocks followed by long input gaps: the first block after reset alone, a precinct's close, blocks in
     the middle of a precinct, a one-quad block, a precinct with no block included, and a precinct sent
@@ -1195,7 +1259,7 @@ def write_wrong_crc(case, directory, name, block):
 CASES = {"workload": case_workload, "burst": case_burst, "edges": case_edges, "order": case_order,
          "budget": case_budget, "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring,
          "framing": case_framing, "coders": case_coders, "predictor": case_predictor, "gap": case_gap,
-         "stall": case_stall, "config": case_config}
+         "stall": case_stall, "config": case_config, "prepare": case_prepare}
 
 # records files that the bench must fail on, with the block whose CRCs are wrong
 WRONG_RECORDS = {"burst": ("blocks_wrong_crc.hex", 24)}

@@ -1406,6 +1406,14 @@ module lanarkite_ra_tb;
     reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
   endtask
 
+  // The prepare case needs its own TILE_BLOCKS and NTB, so it follows the predictor case after a reset
+  task automatic run_predictor();
+    run_exact();
+    check_end_of_stream();
+    next_case("prepare");
+    run_exact();
+  endtask
+
   task automatic run_order();
     logic [31:0] value;
     gap_percent = 0;
@@ -2048,7 +2056,8 @@ module lanarkite_ra_tb;
     case (test_name)
       "workload": run_workload();
       "burst": run_burst();
-      "edges", "coders", "predictor": run_exact();
+      "edges", "coders": run_exact();
+      "predictor": run_predictor();
       "order": run_order();
       "budget": run_budget();
       "ntb": run_ntb();
