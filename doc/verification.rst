@@ -47,7 +47,9 @@ Bench runs
        0xFF bytes, MEL states 9 to 12, stuffer flushes, 32-byte MEL streams won by each coder, and blocks
        sent straight after a block whose coarsest plane wins
    * - ``test=predictor``
-     - length-model rows with the top bits set, budgets just above and below a threshold
+     - length-model rows with the top bits set, budgets just above and below a threshold, then ``rst_n``
+       and the prepare case with its own configuration: thresholds that the selector's split compares
+       decide only in their upper bits
    * - ``test=gap``
      - blocks followed by input gaps of 8,000 cycles: the first block after reset alone, a precinct's
        close, blocks in the middle of a precinct, a one-quad block, a precinct with no block included, and
@@ -99,6 +101,39 @@ outcome at the ports.
   its old value or NTB. A later error must never find A less far along, and a segment of A on ``pkt_*``
   means that A was counted. The run prints one letter a cycle (``c`` counted, ``s`` started, ``.``
   neither).
+
+Restarts
+--------
+
+Only the first word sent after a restart carries ``pkt_restart``, so a restart whose blocks left nothing
+on ``pkt_*`` before the next restart gives no word of its own. The records mark the first block accepted
+after each restart or reset as a resume point, and the bench notes each resume point as its first beat is
+taken at the input. A ``pkt_restart`` word belongs to the latest restart, so the bench resumes its
+expectation at the latest resume point taken by then, and passes over the earlier ones since the last
+``pkt_restart``. A resume point cannot be taken twice without a restart between, so no later block can be
+mistaken for it. A ``pkt_restart`` with no new resume point taken is a miss, and at the end the output
+must have resumed at the last resume point. Blocks passed over this way are checked only by the counters
+of the restart sweep, which the sweep requires to agree with BUDGET at every trial.
+
+In the restart sweep the tile start is dropped whenever the error comes before its selection, and also
+for some cycles after it, when the block is counted but the restart comes before its first word reaches
+the skid buffer. The run prints the number of resume points that sent nothing (45 on the RTL at
+``da752d3``).
+
+Prepare case
+------------
+
+The selector compares the budget with each threshold in parts (bits 31:22, 21:12 and 11:0, and a flag
+for bits 31:12 exactly one above), so two of its flags decide only with large values. The predictor run
+plays the prepare case after its own, with TILE_BLOCKS at 100 and NTB at 0x3FF005, after a reset.
+
+- A 32x32 tile start wins plane 0 with 705 bytes. The 8x8 block after it, sent at once so that it
+  starts at that selection, has T[2] = 0x3FEFDF, 38 below NTB but in the 4096-byte step below, and T[0]
+  and T[1] above NTB. The budget after the charge is below T[2], so p* is 3 and plane 2 is sent. With the
+  one-above flag held at 0 the limit of plane 2 reads 4095, plane 2 qualifies and plane 1 is sent.
+- An 8x8 tile start has T[0] = T[1] = 0x4E1B1E, which reaches bit 22 while NTB does not, so p* is 2 and
+  plane 1 is sent. With the less-than flag of bits 31:22 held at 0 both planes qualify and plane 0 is
+  sent.
 
 The config run writes the new value only after A has claimed its input half, either once its last beat
 is in or after its ninth beat with the rest following while the write is in flight. A must keep the old
@@ -190,6 +225,10 @@ the wrong expectation instead.
    * - ``tests/cases/restart_budget_cleared.patch`` (a restart clears the budget register)
      - framing
      - a restart finds BUDGET at 0 though the tile start was not counted
+   * - ``tests/cases/restart_cost_read.patch`` (the predictor's cost reads without their own flag, which
+       the restart clears)
+     - framing
+     - a restart finds the tile start not counted, though one a cycle earlier found it counted
    * - ``tests/cases/config/blocks_stale.hex`` (the second block of each tile keeps the old value)
      - config
      - headers and segments of those blocks
@@ -208,9 +247,16 @@ the wrong expectation instead.
    * - ``tests/cases/selector_half_compare.patch`` (mutant below)
      - coders
      - segment of block 26
+   * - ``tests/cases/selector_high_one.patch`` (mutant below)
+     - predictor
+     - block 1 of the prepare case sends plane 1, outside its window
+   * - ``tests/cases/selector_upper_less.patch`` (mutant below)
+     - predictor
+     - block 1 of the prepare case sends plane 0, outside its window (block 2 as well)
 
-The patches are written against the RTL of the one-cycle selection loop, so they do not apply to an
-older ``rtl/``.
+The patches are written against the RTL with the three-step prepare (``da752d3`` of the RTL branch), so
+``make bench-cases`` needs ``BENCH_RTL`` at that RTL until it is merged, and the gap and NTB-probe
+patches no longer apply to an older ``rtl/``.
 
 Coder counts
 ------------
@@ -251,7 +297,9 @@ the stimulus, not an output fault.
 Results
 -------
 
-The runs below are on the same RTL, from ``scripts/run_bench.sh`` with the probes bound in.
+The runs below are on the RTL at ``da752d3`` of the RTL branch (the selector's three-step prepare and the
+predictor's restart fix), from ``make bench`` and the entries of ``make bench-cases`` with ``BENCH_RTL``
+at that RTL and the probes bound in.
 
 .. list-table::
    :header-rows: 1
@@ -259,47 +307,33 @@ The runs below are on the same RTL, from ``scripts/run_bench.sh`` with the probe
    * - Run
      - Result
    * - ``test=workload``
-     - pass, workload 269 and burst 270 cycles a block
+     - pass, workload 270 and burst 270 cycles a block
    * - ``test=framing``
-     - fails in the restart sweep (below)
-   * - ``test=gap``
-     - pass, each gap's blocks out 82 to 490 cycles after the last beat, 2,557 behind the held output
-   * - ``test=config``
+     - pass, 45 resume points passed over in the restart sweep
+   * - ``test=predictor``
+     - pass, with the prepare case
+   * - the other nine sign-off runs
      - pass
-   * - ``test=stall``
-     - 331 cycles a block at a mean of 863 bytes, over the goal of 272
-   * - the other seven sign-off runs and ``test=burst``
-     - pass
-   * - ``make bench-cases``
-     - every bad input gives its miss
+   * - ``test=stall``, ``test=burst`` and ``make coders``
+     - not run on this RTL
+   * - the thirteen patches of ``make bench-cases``
+     - every patch gives its miss
 
-``signoff run signoff/lanarkite_ra.toml --only design,bench,coverage``, on a checkout with that RTL in
-place of ``rtl/``, passes design and 15 of the 16 bench items, with ``bench_cycles_per_block`` at 270 and
-1.6 s of simulation for the twelve runs. The framing run fails there as above, so coverage could not
-run, and mutants were not run.
+The restart sweep prints ``......................s..............c`` followed by ``c`` to the end. A
+framing error up to 21 cycles after the tile start finds it neither started nor counted, the one 22
+cycles after it finds BUDGET at NTB, those up to 36 cycles after it leave BUDGET there uncounted, and
+from 37 cycles on the tile start is counted and charged. On the
+RTL before the predictor's fix the sweep was not monotonic. A restart that came while the rate predictor
+read the block's last MD words left those reads in flight, because ``read_valid_1`` and ``read_valid_2``
+clear on ``rst_n`` alone, so the cost pipeline went on and predicted a dropped block. The cost reads now
+carry their own flag, cleared by the restart, and ``tests/cases/restart_cost_read.patch`` undoes that,
+which fails the sweep with a trial 15 cycles after the tile start uncounted after one at 14 was counted.
 
-The restart sweep prints ``.............sc......s..............c`` followed by ``c`` to the end: a
-framing error 13 cycles after the tile start leaves BUDGET at NTB, one 14 cycles after it finds the block
-counted and charged, and errors 15 to 35 cycles after it find it uncounted again. In a simulation with
-the selector's signals printed, the restart of the 13-cycle trial came while the rate predictor read the
-block's last MD words. ``read_valid_1`` and ``read_valid_2`` of ``ra_rate_predictor`` clear on ``rst_n``
-alone, so the reads in flight carried the cost pipeline on, and ``next_valid`` rose 6 cycles after the
-restart. The block started, the coders never coded it, and the selector waited with it open until the
-next trial's block was coded, then selected it with those lengths. A block that has arrived when a
-framing error comes must be dropped by the restart, so this is a fault of the RTL, not of the bench.
-
-The stall figure is content that the specification lists as open. Six blocks in eight stall the coders,
-so each of them costs about 87 cycles beyond the 266 of the coding loop, within the specification's
-bound of 139.
-
-The coders run with its MEL blocks and pairs (30 blocks, 0.41 s) passes on the RTL at ``93122df`` and
-on the selector with a prepare stage of three registered steps (``544ef1c`` of its branch, through
-``BENCH_RTL``), and each of the three mutant patches fails on both. ``make bench`` on the RTL at
-``93122df`` passes 11 of the 12 runs, workload at 269 and burst at 270 cycles a block, with the framing
-run failing in its restart sweep as above. ``signoff run signoff/lanarkite_ra.toml --only design,bench``
-at ``7e49d1e`` gives the same: design passes, bench passes 15 of its 16 items with
-``bench_cycles_per_block`` at 270, and the framing run fails. Sign-off draws mutants only once every run
-passes, so it has not yet confirmed that the coders run kills the two survivors.
+Before the bench's resume rule (see `Restarts`_) the framing run failed on this RTL on every segment of
+the sweep from block 25 on. The bench took the n-th ``pkt_restart`` as the n-th resume point, while the
+45 trials whose tile start sent nothing gave no ``pkt_restart``, so each segment was checked against an
+earlier trial's tile start. The RTL was right in each case. Sign-off was not run on
+this RTL, so coverage and the mutant draw are still to come.
 
 Mutants
 -------
@@ -373,6 +407,28 @@ from the coders run built with the mutant in place (``scripts/run_bench.sh`` wit
 
 The mutants were not drawn by sign-off here, so whether the drawing places them as above is not checked
 until the next sign-off run reports its survivors.
+
+The three-step prepare of the selector brought two more survivors among the hand-made mutants of its
+changed lines, both in prepare step 2. One holds ``high_one`` at 0, the flag for the budget's bits 31:12
+exactly one above T[p]'s. It matters only when B - T[p] is below 4096 across a 4096 boundary and the
+charge of the block before decides whether plane p of the next block qualifies, which needs a block that
+starts at that selection. The other holds ``upper_less`` at 0. It matters only when T[p] reaches a bit
+of 22 or above that B lacks, which needs a product r * weight of at least 16389 and so a TILE_BLOCKS of
+at least 65. No run had either. The prepare case (see `Prepare case`_) now kills both in the predictor
+run, so the list in ``design.json`` keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Predictor run before the prepare case
+     - Predictor run now
+   * - ``high_one`` held at 0 (``tests/cases/selector_high_one.patch``)
+     - pass (survives)
+     - block 1 of the prepare case sends plane 1 instead of 2, the stream differs from word 177
+   * - ``upper_less`` held at 0 (``tests/cases/selector_upper_less.patch``)
+     - pass (survives)
+     - blocks 1 and 2 of the prepare case send plane 0 instead of 2 and 1
 
 Not covered
 -----------
