@@ -110,9 +110,9 @@ on ``pkt_*`` before the next restart gives no word of its own. The records mark 
 after each restart or reset as a resume point, and the bench notes each resume point as its first beat is
 taken at the input. A ``pkt_restart`` word belongs to the latest restart, so the bench resumes its
 expectation at the latest resume point taken by then, and passes over the earlier ones since the last
-``pkt_restart``. A resume point cannot be taken twice without a restart between, so no later block can be
-mistaken for it. A ``pkt_restart`` with no new resume point taken is a miss, and at the end the output
-must have resumed at the last resume point. Blocks passed over this way are checked only by the counters
+``pkt_restart``. This holds because the next resume point needs another restart, which drops whatever
+the earlier one had not yet sent. A ``pkt_restart`` with no new resume point taken is a miss, and at the
+end the output must have resumed at the last resume point. Blocks passed over this way are checked only by the counters
 of the restart sweep, which the sweep requires to agree with BUDGET at every trial.
 
 In the restart sweep the tile start is dropped whenever the error comes before its selection, and also
