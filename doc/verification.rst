@@ -316,8 +316,8 @@ at that RTL and the probes bound in.
      - pass
    * - ``test=stall``, ``test=burst`` and ``make coders``
      - not run on this RTL
-   * - the thirteen patches of ``make bench-cases``
-     - every patch gives its miss
+   * - the eleven patches and three records files of ``make bench-cases``
+     - each gives its miss
 
 The restart sweep prints ``......................s..............c`` followed by ``c`` to the end. A
 framing error up to 21 cycles after the tile start finds it neither started nor counted, the one 22
