@@ -281,6 +281,16 @@ the cause and fix for each run that decided something.
      - 0 (drc, routing, lvs pass)
      - 234 of 95,200 instances changed (0.25%)
      - fifth_full_pass.rst
+   * - E12
+     - as G12 (main ``93122df``)
+     - ECO of branch eco ``338d822`` on G12's route; sign-off's slack and electrical checks only
+     - -4.247 extracted (sign-off), u_selector
+     - -2,212
+     - +0.005 fast (met)
+     -
+     -
+     -
+     - eco_repair.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
