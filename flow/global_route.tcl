@@ -66,19 +66,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Vertical tracks of the W/C channel
-# Every vertical wire between the bands of column W, and between column W and the coders, passes the
-# macro walls through this channel, and few cells sit in it. With the stage's full reserve its Metal2
-# and Metal4 filled beside IB1 and the nets there detoured by 1 to 1.5 mm (run G12), so the channel
-# keeps back less.
-set channel_llx [expr {$core_margin + $column_width}]
-set channel_urx [expr {$channel_llx + $channel_width}]
-set channel_adjustments {Metal2 0.3 Metal4 0.05}
-dict for {layer adjustment} $channel_adjustments {
-  set_global_routing_region_adjustment [list $channel_llx $core_margin $channel_urx [expr {$die_height - $core_margin}]] \
-    -layer $layer -adjustment $adjustment
-}
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 global_connect
