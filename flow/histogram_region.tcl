@@ -64,18 +64,12 @@ set histogram_region [odb::dbRegion_create $block histograms]
 $histogram_region setRegionType INCLUSIVE
 odb::dbBox_create $histogram_region $band_llx $band_lly $band_urx $band_ury
 # Global placement counts every soft blockage of the design into a region's fixed area, wherever it lies,
-# and the input band then reads 263% full (GPL-0301). The channel's soft blockages are therefore taken off
-# for the grouped placement and put back for the placement after the scan stitch (flow/place.tcl).
-set soft_blockages {}
+# and the input band alone then reads 263% full (GPL-0301). The region therefore also takes in the soft
+# blockages of the W/C channel, which it treats as filled.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
-    lappend soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
+    odb::dbBox_create $histogram_region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
 set histogram_group [odb::dbGroup_create $histogram_region histograms]

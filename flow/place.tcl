@@ -13,10 +13,6 @@ foreach inst [$histogram_group getInsts] {
 }
 odb::dbGroup_destroy $histogram_group
 odb::dbRegion_destroy $histogram_region
-foreach box $soft_blockages {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setSoft
-}
 
 # Scan chains on the placed flops, then placement again with the chain nets
 source flow/scan_stitch.tcl
