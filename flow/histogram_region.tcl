@@ -63,15 +63,6 @@ set band_ury [expr {$core_lly + int(floor(($band_ury - $core_lly) / double($row_
 set histogram_region [odb::dbRegion_create $block histograms]
 $histogram_region setRegionType INCLUSIVE
 odb::dbBox_create $histogram_region $band_llx $band_lly $band_urx $band_ury
-# Global placement counts every soft blockage of the design into a region's fixed area, wherever it lies,
-# and the input band alone then reads 263% full (GPL-0301). The region therefore also takes in the soft
-# blockages of the W/C channel, which it treats as filled.
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    odb::dbBox_create $histogram_region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
 set histogram_group [odb::dbGroup_create $histogram_region histograms]
 dict for {inst dummy} $histogram_cells {
   $histogram_group addInst $inst
