@@ -4,15 +4,8 @@ source flow/common.tcl
 read_stage 2_3_pdn
 read_constraints
 
-# Global placement, with the histograms held in the input band until legalization
-source flow/histogram_region.tcl
+# Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-detailed_placement
-foreach inst [$histogram_group getInsts] {
-  $histogram_group removeInst $inst
-}
-odb::dbGroup_destroy $histogram_group
-odb::dbRegion_destroy $histogram_region
 
 # Scan chains on the placed flops, then placement again with the chain nets
 source flow/scan_stitch.tcl
