@@ -291,6 +291,16 @@ the cause and fix for each run that decided something.
      -
      -
      - third_full_pass.rst
+   * - W0 to W3
+     - ``93122df`` with the selector's prepare paths at two cycles
+     - first global route (studies)
+     - -0.731 placed, -2.764 first route (W0)
+     -
+     -
+     - 0 (W0, W2)
+     -
+     -
+     - placement_walls.rst
 
 G8 is the run of record for both revisions: the first ``make signoff`` from a clean checkout, with B8 as its revision B (runs/fifth_full_pass.rst). Before it, G7E2 was the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
