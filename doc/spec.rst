@@ -1141,8 +1141,15 @@ negative paths are these:
 The netlists of R1 to R3 differ only in the selector, yet the coder paths move by more than 1 ns between
 them. Their worst paths are mostly chains of sg13g2_buf_1 from timing repair (about 50 in R3's path to
 ``coder_length_front[34]``, 6 ns of its 9.6 ns), where the length registers sit far from the coder logic
-that drives them. R3's record path to ``select_length_front`` starts from such a register. These paths
-are open.
+that drives them. R3's record path to ``select_length_front`` starts from such a register.
+
+Three changes closed these paths at placement. Placement now takes such chains out after its setup
+repair and sizes again without buffering (on R3's database: -1.79 to -0.61 ns, 124 chained cells). The
+coders register their running length sum and the over-2048 test a cycle ahead, so the write queue takes
+the drop from flops (worst coder slack -2.09 to +0.12 ns on its own branch). The flow's SDC gives
+``scan_en`` no input delay, since only shift mode times it. Run G13 (main ``d303780``), with all three,
+placed at +0.131 ns with 93 endpoints left before its setup repair, and reached +0.234 ns after the
+clock tree.
 
 Floorplan
 ---------

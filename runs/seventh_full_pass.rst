@@ -1,0 +1,140 @@
+Seventh pass: the prepare steps, the coders' drop test and buffer chains
+========================================================================
+
+Run G12 (runs/sixth_full_pass.rst) placed at -2.601 ns, with two deep paths from commit ``3e70227`` and
+a placement repair that stopped at its iteration limit. The runs below took those paths apart one at a
+time and then put the fixes together in G13. Each placement ran at 4 threads (R, C) or 8 (G13), on the
+flow of its commit.
+
+Placements of the RTL changes
+-----------------------------
+
+R1 to R3 are placements of the selector's three-step prepare, C1 and C2 of the coders' drop test, each
+on its own branch and so with the other unit as in G12. Their paths are tabled in doc/spec.rst
+("Timing of the selection loop").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change
+     - Placed WNS (ns)
+     - Worst path after the change
+   * - G12
+     - ``93122df``
+     - baseline
+     - -2.601
+     - ``u_selector.first_of_tile`` to ``prepared_never[8]``
+   * - R1
+     - ``2bf8e77``
+     - prepare in three registered steps, restart fix in the predictor
+     - -0.45
+     - coders' length registers to ``budget`` (-0.01), write queues (-0.45)
+   * - R2
+     - ``cee88cc``
+     - low budget bits subtracted beside each fit compare
+     - -1.35
+     - write queues
+   * - R3
+     - ``6ef8d06``
+     - each candidate's whole B - len formed ahead of the winner
+     - -1.79
+     - ``mel_length`` to ``coder_length_front[34]``
+   * - C1
+     - ``9750f04``
+     - running length sum and the over-2048 test registered a cycle ahead
+     - coders -0.52 (selector as G12)
+     - byte stuffer and front aligner into the write queue
+   * - C2
+     - ``1d32f03``
+     - MEL drain count, MagSgn byte count and the queue's late pending terms off the front path
+     - coders +0.115 (selector as G12)
+     - ``u_vlc_packer.rest``
+
+R1 to R3 differ only in the selector, yet their coder paths moved by more than a nanosecond. R3's worst
+path held 51 sg13g2_buf_1 named ``rebuffer*``, each driving only the next, all within 20 um:
+
+.. code-block:: text
+
+   _057863_/Y (sg13g2_o21ai_1)          3.15
+   rebuffer48647/X (sg13g2_buf_1)       3.34
+   ...                                            (49 more, 0.10 to 0.15 ns each)
+   rebuffer48597/X (sg13g2_buf_1)       9.25
+   coder_length_front[34]$_SDFFE_PP0P_/D  9.64   slack -1.79
+
+Setup repair strings such chains on a path and then stops on it. Taking every rebuffer cell that only
+drives another out of R3's placed database, and sizing again without buffering, gave:
+
+.. code-block:: text
+
+   before -1.790 tns -650.5
+   buffer chains: 124 rebuffer cells in chains
+   after removal -0.618 tns -631.1
+   after repair -0.608 tns -523.0
+
+``flow/buffer_chains.tcl`` does this in placement (commit ``3d2e47f``). The rest of R3's misses were the
+coders' write queues (fixed by C1 and C2) and ``scan_en``, whose tree to about 12,000 scan enables missed
+by up to 1.5 ns with the south inputs' 3.8 ns input delay. Only shift mode times ``scan_en``, with 30 ns
+from the port, so the flow's SDC now gives it no input delay (``3046a8b``).
+
+G13: the fixes together
+-----------------------
+
+G13 is ``make -j3 signoff`` in a clean checkout of ``6b1b923`` with an empty build folder (8 flow
+threads). Its repair on global-route wires took the buffer chains out too, and crashed there:
+
+.. code-block:: text
+
+   buffer chains: 54 rebuffer cells in chains
+   Signal 11 received
+    2# grt::GlobalRouter::removeNet(odb::dbNet*)
+    5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+``d303780`` keeps the step in placement only, and the same checkout, moved to ``d303780``, went on from
+the global route with make (the stages before it had unchanged inputs and were kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner)
+     - G12
+     - G13
+   * - Synthesis
+     - 71,028 cells, 1.159 mm2
+     - 71,377 cells, 1.176 mm2
+   * - Placement (estimates)
+     - -2.601 ns, 5,499 endpoints left
+     - +0.131 ns (93 endpoints before setup repair, 0 chained buffers left)
+   * - Clock tree (estimates)
+     - -2.599 ns
+     - +0.234 ns, hold +0.025 ns
+   * - First global route
+     - -10.624 ns
+     - -3.707 ns
+   * - After electrical repair
+     - -6.240 ns
+     - -1.623 ns
+   * - After setup and hold repair
+     - -4.319 ns, hold +0.031 ns
+     - -0.026 ns, hold +0.030 ns; 12 pins over 1.2 ns slew
+
+The gap from placement to the first global route is still 3.8 ns. G13's first global route, endpoint by
+endpoint (``find_timing_paths`` on ``5_1_grt.odb`` with global-route parasitics), gives the causes that
+runs/placement_walls.rst measured on W0:
+
+.. code-block:: text
+
+   endpoints  worst (ns)  group
+     169      -3.707      histogram0
+     169      -3.687      histogram1
+       4      -2.122      u_selector.base
+      32      -2.060      budget
+      12      -1.916      select_length_vlc
+      19      -1.636      u_selector.low_difference
+     182      -1.183      gen_coder (several units)
+
+The histogram update runs from the capture registers in the input band across IB1 to registers near the
+rate predictor, and the selection loop's nets cross the channel beside IB1, which fills with cells.
+Repair on global-route wires closed all of it to -0.026 ns. Electrical repair there uses the
+placement's margins (``9966196``).
