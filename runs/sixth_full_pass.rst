@@ -174,3 +174,19 @@ Both deep paths came with ``3e70227``. The prepare logic is now built in three r
 coder's drop test no longer sits in the write queue's cycle (runs/seventh_full_pass.rst). G12 was left
 running to detailed routing, so that the ECO scripts and the clock balance are judged on a routed
 database of the present flow.
+
+G12 was routed with 0 violations and finished to GDS with its own ECO (the scripts of ``93122df``). Its
+route, extracted with capacitance scaled by corner (scripts/clock_targets.tcl on ``6_route.odb``), gives
+the clock figures of the present balance after detailed routing:
+
+.. code-block:: text
+
+   PASS clk_insertion_slow_ns 11569 sinks, 1.773 to 2.186 ns (target 3.0 ns)
+   FIGURE clk_skew_slow_ns 0.414
+   PASS clk_insertion_fast_ns 11569 sinks, 0.780 to 0.989 ns (target 3.0 ns)
+   FIGURE clk_skew_fast_ns 0.209
+   PASS ring_clk_insertion_slow_ns 231 sinks, 0.974 to 1.131 ns (target 3.0 ns)
+
+clk skew on G11's global route was 0.302 ns (same placement), and extraction took it to 0.414 ns, within
+the 0.6 ns limit with 0.19 ns to spare for B's loads. The ECO of branch eco on G12's route is run E12
+(runs/eco_repair.rst).
