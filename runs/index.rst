@@ -291,6 +291,76 @@ the cause and fix for each run that decided something.
      -
      -
      - eco_repair.rst
+   * - G9
+     - ``9ef3960``
+     - global route; routed by the stage scripts; ECO stopped (GRT-0703)
+     - -1.131 global route
+     -
+     - +0.030
+     -
+     - 12 shorts (one net)
+     -
+     - sixth_full_pass.rst
+   * - G10
+     - ``676b5c7``
+     - global route, route, ECO stopped (GRT-0703)
+     - -0.744 global route; -1.137 routed, extracted
+     -
+     - +0.030
+     -
+     - 0
+     - 1.134 (67,550 cells)
+     - sixth_full_pass.rst
+   * - CK3, CK4
+     - as G10, ``71e20bf`` and ``05b8ed8``
+     - first global route from G10's placement (clock studies)
+     -
+     -
+     -
+     -
+     -
+     -
+     - sixth_full_pass.rst
+   * - G11
+     - ``9966196``
+     - global route (machine replaced during repair)
+     - -2.601 placed
+     -
+     -
+     -
+     -
+     - 1.159 (71,028 cells)
+     - sixth_full_pass.rst
+   * - G12
+     - ``93122df``
+     - GDS with its own ECO
+     - -2.601 placed; -4.319 global route; -4.099 routed, extracted
+     - -3873 placed
+     - +0.031
+     - 0
+     - 0
+     - 1.159 (71,028 cells)
+     - sixth_full_pass.rst
+   * - R1 to R3, C1, C2
+     - branches of ``93122df`` (selector, coders)
+     - placement
+     - -0.45, -1.35, -1.79 (R); coders +0.115 (C2)
+     -
+     -
+     -
+     -
+     -
+     - seventh_full_pass.rst
+   * - G13
+     - ``6b1b923``, from the global route ``d303780``
+     - ``make -j3 signoff`` from a clean checkout
+     - +0.131 placed; -3.707 first global route; -0.026 global route
+     -
+     - +0.030
+     -
+     -
+     - 1.176 (71,377 cells)
+     - seventh_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
