@@ -19,6 +19,9 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 # Electrical and setup repair
 estimate_parasitics -placement
 buffer_ports
+# buffer_ports passes over test_mode, which the SDC holds by case analysis. Left to the port, its net ran
+# 1,200 um to both reset synchronizers at 1.28 ns of slew after E12's ECO, which skips port nets.
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_1 -buffer_name test_mode_buffer
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
