@@ -217,6 +217,25 @@ dict for {name record} $removed {
   }
 }
 
+# Signal nets that the input route left with violations are routed again from new guides. G13's route
+# ended with 25 Metal5 shorts between two long repair-buffer nets and the power straps, which 60 passes of
+# the detailed router had not moved.
+set route_drc $build_dir/reports/${eco_input}_drc.rpt
+if {[file exists $route_drc]} {
+  set drc_file [open $route_drc]
+  foreach line [split [read $drc_file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach source [lrange $line 1 end] {
+      if {[string match net:* $source]} {
+        dict set dirty [string range $source 4 end] 1
+      }
+    }
+  }
+  close $drc_file
+}
+
 # Clock trunk nets are routed again without their wide rule. After G7's first ECO round, sign-off's
 # extraction found four of them (clock_pin_clk_net, clock_root_clk_net, clock_tap_clk_0_0_net,
 # clock_pin_ring_clk_net) in two unconnected pieces, where the same nets of G7's detailed route had
