@@ -334,12 +334,26 @@ module ra_input_buffer (
     end
   end
 
+  // Lane count of each exponent bin
+  logic [15:0][2:0] bin_count;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      bin_count[e] = 3'd0;
+      for (int i = 0; i < 4; i++) begin
+        bin_count[e] = bin_count[e] + 3'(lane_inside[i] && lane_exponent[i] == 4'(e));
+      end
+    end
+  end
+
   // Write stage
-  logic            write_enable;
-  logic            write_last;
-  logic            write_half;
-  logic [7:0]      write_address;
-  logic [63:0]     write_data;
+  logic             write_enable;
+  logic             write_first;
+  logic             write_last;
+  logic             write_half;
+  logic [7:0]       write_address;
+  logic [63:0]      write_data;
+  logic [15:0][2:0] write_bin_count;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -350,6 +364,7 @@ module ra_input_buffer (
   end
 
   always_ff @(posedge clk) begin
+    write_first <= capture_first;
     write_last <= capture_last;
     write_half <= capture_half;
     write_address <= capture_beat;
@@ -357,9 +372,12 @@ module ra_input_buffer (
 
   always_ff @(posedge gated_clk) begin
     write_data <= masked_data;
+    write_bin_count <= bin_count;
   end
 
-  // Histograms, updated from the capture stage
+  // Histograms, updated from the write stage. The bin counts are registered first so that only flops drive
+  // the long wires to the bins, which are placed by the predictor. A half's bins are then final one cycle
+  // after arrive_done, which is the first cycle in which the predictor can read them.
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       arrive_done <= 1'b0;
@@ -374,21 +392,19 @@ module ra_input_buffer (
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      histogram_sum[e] = capture_half ? histogram_half1[e] : histogram_half0[e];
-      if (capture_first) begin
+      histogram_sum[e] = write_half ? histogram_half1[e] : histogram_half0[e];
+      if (write_first) begin
         histogram_sum[e] = 11'd0;
       end
-      for (int i = 0; i < 4; i++) begin
-        histogram_sum[e] = histogram_sum[e] + 11'(lane_inside[i] && lane_exponent[i] == 4'(e));
-      end
+      histogram_sum[e] = histogram_sum[e] + 11'(write_bin_count[e]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (capture_write && !capture_half) begin
+    if (write_enable && !write_half) begin
       histogram_half0 <= histogram_sum;
     end
-    if (capture_write && capture_half) begin
+    if (write_enable && write_half) begin
       histogram_half1 <= histogram_sum;
     end
   end
