@@ -147,6 +147,9 @@ foreach inst $macro_insts {
 }
 
 # Soft blockages over the W/C channel where a column W macro and a column C macro face each other
+# The channel is the only vertical passage past IB0, IB1 and MD, so each blockage spans both walls and
+# their keep-outs. Covering only the span where the walls overlap, run W0 placed 965 cells in the rest of
+# the passage beside IB1, its vertical tracks filled, and nets there detoured by 1 to 1.5 mm.
 if {$channel_soft_blockage} {
   set west_spans {}
   set center_spans {}
@@ -165,6 +168,8 @@ if {$channel_soft_blockage} {
       set low [expr {max([lindex $west 0], [lindex $center 0])}]
       set high [expr {min([lindex $west 1], [lindex $center 1])}]
       if {$high > $low} {
+        set low [expr {min([lindex $west 0], [lindex $center 0]) - $macro_halo_y}]
+        set high [expr {max([lindex $west 1], [lindex $center 1]) + $macro_halo_y}]
         create_blockage -region [list $west_channel_x $low $center_x $high] -soft
         puts [format "soft blockage x %.1f to %.1f, y %.1f to %.1f" $west_channel_x $center_x $low $high]
         incr soft_count

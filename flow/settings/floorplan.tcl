@@ -33,9 +33,10 @@ set stack_gap 20.0
 # other (2,576 and 516 markers from the kit's deck on run G6F). The gap holds no rows.
 set coder_stack_gap 20.0
 
-# Soft placement blockage over the W/C channel wherever macros face each other across it: global
-# placement leaves it to the trunk and the wires, while clock and repair buffers may still be legalized
-# there. In runs G3 and G4 the placer filled that channel beside IB1 and the route overflowed there.
+# Soft placement blockage over the W/C channel wherever macros face each other across it, from the
+# lower wall's keep-out to the upper one's: global placement leaves it to the trunk and the wires, while
+# clock and repair buffers may still be legalized there. In runs G3 and G4 the placer filled that channel
+# beside IB1 and the route overflowed there.
 set channel_soft_blockage 1
 
 # Keep-out around each macro, wider above and below where the pins are
