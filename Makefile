@@ -215,7 +215,8 @@ BAD_PATCHES := probe_share_valid:workload:share_valid.high \
   selector_free_half:coders:SITOUTS.[0-9]*,.though \
   selector_half_compare:coders:segment.does.not.match:.block.26 \
   selector_high_one:predictor:segment.does.not.match:.block.1.*plane.1.outside \
-  selector_upper_less:predictor:segment.does.not.match:.block.1.*plane.0.outside
+  selector_upper_less:predictor:segment.does.not.match:.block.1.*plane.0.outside \
+  histogram_late:predictor:segment.does.not.match:.block.1.*plane.1.outside
 
 bench-cases:
 	@for entry in $(BAD_PATCHES); do \

@@ -253,6 +253,10 @@ the wrong expectation instead.
    * - ``tests/cases/selector_upper_less.patch`` (mutant below)
      - predictor
      - block 1 of the prepare case sends plane 0, outside its window (block 2 as well)
+   * - ``tests/cases/histogram_late.patch`` (the bins take each beat's counts a cycle later, so the
+       predictor reads a block's top bins before its last beat is in)
+     - predictor
+     - block 1 of the prepare case sends plane 1, outside its window
 
 The patches are written against the RTL with the three-step prepare (``da752d3`` of the RTL branch), so
 ``make bench-cases`` needs ``BENCH_RTL`` at that RTL until it is merged, and the gap and NTB-probe
