@@ -1203,8 +1203,12 @@ coder macro walls and detoured round them, to 4.0 ns of insertion on global-rout
 (runs/first_full_pass.rst). A 200 um channel has 416 tracks on each of the vertical layers Metal2 and
 Metal4 (0.48 um pitch); with the 65% and 15% that global routing holds back on them, about 500 vertical
 tracks remain. Column C gets a placement density cap near 65%. Where macros face each other across the
-W/C channel, a soft placement blockage keeps the placer out of it, while clock and repair buffers can
-still be legalized there.
+W/C channel, a soft placement blockage covers the whole passage between them, from the lower macro's
+keep-out to the upper one's, and keeps the placer out of it, while clock and repair buffers can still be
+legalized there. With the blockage over the span where the macros overlap alone, the placer filled the
+rest of the passage beside IB1 (903 cells in run G13, against 20 in run W4 with the whole passage
+covered), and in run W0 the nets through it were routed 10 to 15 times their half perimeter
+(runs/placement_walls.rst).
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
 SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins.

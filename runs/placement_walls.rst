@@ -142,10 +142,106 @@ at 100 um in run G2, cannot also take the histograms' 2,300 cells and their wiri
      - not removed after 50 rounds
      -
      - stopped
+   * - G13 (reference)
+     - ``d303780``
+     - none, main
+     - +0.131
+     - -3.707
+     - 0 (35.7%)
+     - 3.84
+     - ``capture_data`` to ``histogram0``; outside the histograms -2.12 (``prepared_fit_limit`` to ``base``)
+   * - W4
+     - ``7e8db56``
+     - W2's blockages on the registered histogram update
+     - +0.189
+     - -2.378
+     - 0 (35.2%)
+     - 2.57
+     - ``budget`` to ``u_rate_predictor.divide_step`` and the block start's other loads
 
-All three flow changes were reverted, since none of them improved the worst slack at the first global
-route. The placed WNS of W0 and W2 is a coder's own write-queue path (``mel_length`` to ``u_write_queue``),
-which lies inside coder 2's pocket and keeps its slack on the route.
+W1 to W3 were reverted, since none of them improved the worst slack at the first global route. The placed
+WNS of W0 and W2 is a coder's own write-queue path (``mel_length`` to ``u_write_queue``), which lies inside
+coder 2's pocket and keeps its slack on the route.
+
+Registered histogram update (W4)
+--------------------------------
+
+W4 takes W2's blockages again, on RTL in which the input buffer registers each bin's lane count in its
+write stage and adds it into the bins one cycle later (``351f136``), so that the bins' 11-bit adders no
+longer sit behind the capture registers. Unlike W0 to W3, W4 and its reference G13 are whole runs from
+their own synthesis at 4 threads, without the override, since main carries the selector's RTL fix and the
+``prepared_*`` endpoints count again. W4 differs from G13 (main ``d303780``) only in the RTL change and the
+blockages. The first-route figures were read on each run's ``5_1_grt`` database with
+``estimate_parasitics -global_routing``, as the repair stage prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (worst setup slack, ns)
+     - G13
+     - W4
+   * - placement
+     - +0.131
+     - +0.189
+   * - clock tree
+     - +0.234
+     - +0.218
+   * - first global route
+     - -3.707 (TNS -835)
+     - -2.378 (TNS -321)
+   * - after electrical repair
+     - -1.623
+     - -1.007
+   * - after setup and hold repair (``5_2_grt_repair``)
+     - -0.026
+     - +0.051
+
+The passage beside IB1 held 20 placed cells in W4 against 903 in G13. At the first global route the
+histograms have left the worst list: the paths into the bins have +0.42 ns or more in W4
+(``write_half`` to ``histogram1[65]``), against -3.71 ns in G13, where a capture register drove its net
+across IB1 and the gate behind it took 3.9 ns:
+
+.. code-block:: text
+
+   G13                                    fanout  cap (pF)  slew (ns)  delay (ns)
+   u_input_buffer.capture_data[44]/Q      6       0.285     1.473      1.290
+   _113699_/Y (sg13g2_nor3_1)             1       0.231     4.440      3.918
+   ... histogram0[32]/D                                                 slack -3.707
+
+The selection loop gained too, from -2.12 to -0.68 ns at worst for the ``prepared_*`` starts, as W2's
+blockages had done for W0's.
+
+W4's worst paths are now the block start's fan-out. They run from ``budget`` through the start decision
+to the loop's registers: the share divider's ``divide_step`` first (-2.38 ns, -0.24 ns in G13), then
+``share_valid``, ``divisor``, ``budget`` itself and the selector's state (``coding_active``,
+``half_state``, ``current_*``). The start decision is placed below IB1 by the divider, and most of its
+loads are in the selector and the coders across the channel (x 935 to 1,412 um, y 832 to 945 um). The
+repair buffers take the start net up through the input band on its way there, and the divider's branch
+is taken off in the input band and brought back down, so the worst path passes IB1 twice through the
+channel:
+
+.. code-block:: text
+
+   W4                                     location (um)  cap (pF)  slew (ns)  delay (ns)
+   budget[1]/Q (sg13g2_sdfrbpq_1)                        0.186     1.174      1.120
+   _064278_/Y (sg13g2_inv_1)              (671, 627)     0.194     1.160      1.594
+   _081409_/Y (sg13g2_nand3_1)            (681, 359)     0.005     0.250      0.403
+   _081434_/X (sg13g2_and4_1)             (513, 601)     0.025     0.198      0.601
+   place21833/X (sg13g2_buf_8)            (600, 835)     0.174     0.166      0.474
+   place21599/X (sg13g2_buf_1)            (529, 805)     0.209     1.082      0.890
+   _081450_/Y (sg13g2_a21oi_1)            (534, 643)     0.009     0.268      0.576
+   u_rate_predictor.divide_step[0]/D                                        slack -2.378
+
+The register stage did not put the crossing of IB1 between two registers. Global placement put the 48
+bin-count registers (``write_bin_count``) below IB1 beside the bins (x 17 to 209 um, y 248 to 546 um),
+not beside the capture registers, so the exponent and lane logic still crosses IB1 in one cycle. Those
+paths fail by up to 0.91 ns (``capture_first`` to ``write_bin_count[32]``), and the lane mask that they
+share with the SRAM write data takes ``capture_first`` to ``u_ib0.write_data`` to -0.98 ns (+0.84 ns in
+G13).
+
+After the repair on global-route wires W4 ends at +0.051 ns against G13's -0.026 ns, with less repair
+(342 buffers in 282 nets by the electrical repair against 428 in 309, and 40 buffers by the setup repair
+against 169). Neither stage reported overflow. W4 is kept: its blockages stay with the registered update.
 
 Earlier attempts
 ----------------
@@ -164,16 +260,15 @@ None of them reached a good first global route.
 Next steps
 ----------
 
-The passage beside IB1 is where the loss starts, and W2's blockages clear it. They should come back
-together with a home for the histogram logic that does not cross IB1 west of the channel and does not
-crowd the input band, for example a register stage on the capture side of the crossing in the RTL, or the
-update logic held in the predictor band with only the capture registers' outputs crossing. The remaining
-loop path of W2 (``mel_length`` of coder 2 to ``coder_length_total``) already fails on estimates after the
-tree (-1.21 ns) and belongs to the loop's RTL.
+The bin-count registers should stay in the input band, for example by a region over the input band for
+them and the exponent and lane logic that feeds them, rather than for the whole update as in W3. The
+divider's branch of the block start should leave the start net below IB1, before the net goes up to the
+selector. The coders' ``mel_length`` to ``coder_length_front`` paths read -0.95 ns on W4's first route and
+belong to the loop's RTL.
 
 Not checked
 -----------
 
-The trials ran to the first global route only. The repair on global-route wires, the detailed route and
-sign-off were not run on them, so the aim of a positive slack after that repair was not reached or tested.
+W0 to W3 ran to the first global route only. W4 ran through the repair on global-route wires and the
+shift-mode hold fix after it (``make global-route``); the detailed route and sign-off were not run on it.
 The lower Metal2 reserve in the channel that W1 aimed at was not tried in another form.
