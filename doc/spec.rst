@@ -152,12 +152,12 @@ The exponent of a magnitude m is its bit length (0 for m = 0, 15 for m >= 16384)
 
 The counting takes two cycles a beat. In the capture stage each bin gets the number of the beat's lanes (0
 to 4) that fall in it, and this count is registered with the write stage. In the next cycle the write stage
-adds it into the half's bins, or loads it on the block's first beat. The bins are placed by the predictor
-that reads them, below IB1, while the capture stage lies in the input band above it, so only registers
-drive the wires that pass IB1. A block's bins are thus final one cycle after the input buffer reports the
-block complete (``arrive_done``). The predictor starts at the earliest in the cycle of that report and
-reads its first bins (15 and 14) in the cycle after, so it always sees the final bins, and the extra stage
-costs no cycle of the input loop (see `Throughput`_).
+adds it into the half's bins, or loads it on the block's first beat. The bins are placed below IB1 by the
+predictor that reads them, and the capture stage in the input band above it, so the extra stage takes the
+bins' 11-bit adders off the paths that cross IB1. A block's bins are thus final one cycle after the input
+buffer reports the block complete (``arrive_done``). The predictor starts at the earliest in the cycle of
+that report and reads its first bins (15 and 14) in the cycle after, so it always sees the final bins, and
+the extra stage costs no cycle of the input loop (see `Throughput`_).
 
 Rate prediction
 ---------------

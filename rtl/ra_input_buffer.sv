@@ -375,8 +375,8 @@ module ra_input_buffer (
     write_bin_count <= bin_count;
   end
 
-  // Histograms, updated from the write stage. The bin counts are registered first so that only flops drive
-  // the long wires to the bins, which are placed by the predictor. A half's bins are then final one cycle
+  // Histograms, updated from the write stage. Each bin's lane count is registered first, which takes the
+  // bins' adders off the capture paths to the bins by the predictor. A half's bins are then final one cycle
   // after arrive_done, which is the first cycle in which the predictor can read them.
   always_ff @(posedge clk) begin
     if (rst || restart) begin
