@@ -198,8 +198,8 @@ blockages. The first-route figures were read on each run's ``5_1_grt`` database 
 
 The passage beside IB1 held 20 placed cells in W4 against 903 in G13. At the first global route the
 histograms have left the worst list: the paths into the bins have +0.42 ns or more in W4
-(``write_half`` to ``histogram1[65]``), against -3.71 ns in G13, where a capture register drove its net
-across IB1 and the gate behind it took 3.9 ns:
+(``write_half`` to ``histogram1[65]``), against -3.71 ns in G13. There the first gate behind a capture
+register, in the input band at (216, 809) um, drove its net across IB1 to (214, 650) um and took 3.9 ns:
 
 .. code-block:: text
 
@@ -214,16 +214,17 @@ blockages had done for W0's.
 W4's worst paths are now the block start's fan-out. They run from ``budget`` through the start decision
 to the loop's registers: the share divider's ``divide_step`` first (-2.38 ns, -0.24 ns in G13), then
 ``share_valid``, ``divisor``, ``budget`` itself and the selector's state (``coding_active``,
-``half_state``, ``current_*``). The start decision is placed below IB1 by the divider, and most of its
-loads are in the selector and the coders across the channel (x 935 to 1,412 um, y 832 to 945 um). The
+``half_state``, ``current_*``). The ``budget`` registers are spread on both sides of IB1 (``budget[1]``
+in the input band at (636, 896) um), the start decision is placed below IB1 by the divider, and most of
+its loads are in the selector and the coders across the channel (x 935 to 1,412 um, y 832 to 945 um). The
 repair buffers take the start net up through the input band on its way there, and the divider's branch
-is taken off in the input band and brought back down, so the worst path passes IB1 twice through the
-channel:
+is taken off in the input band and brought back down, so the worst path passes IB1 three times, each
+time through the channel:
 
 .. code-block:: text
 
    W4                                     location (um)  cap (pF)  slew (ns)  delay (ns)
-   budget[1]/Q (sg13g2_sdfrbpq_1)                        0.186     1.174      1.120
+   budget[1]/Q (sg13g2_sdfrbpq_1)         (636, 896)     0.186     1.174      1.120
    _064278_/Y (sg13g2_inv_1)              (671, 627)     0.194     1.160      1.594
    _081409_/Y (sg13g2_nand3_1)            (681, 359)     0.005     0.250      0.403
    _081434_/X (sg13g2_and4_1)             (513, 601)     0.025     0.198      0.601
@@ -260,11 +261,12 @@ None of them reached a good first global route.
 Next steps
 ----------
 
-The bin-count registers should stay in the input band, for example by a region over the input band for
-them and the exponent and lane logic that feeds them, rather than for the whole update as in W3. The
-divider's branch of the block start should leave the start net below IB1, before the net goes up to the
-selector. The coders' ``mel_length`` to ``coder_length_front`` paths read -0.95 ns on W4's first route and
-belong to the loop's RTL.
+The bin-count registers should stay in the input band, for example by a region over the input band for them
+and the exponent and lane logic that feeds them, rather than for the whole update as in W3. The ``budget``
+registers and the start decision should stay on one side of IB1, and the divider's branch of the block
+start should leave the start net below IB1, before the net goes up to the selector. The coders'
+``mel_length`` to ``coder_length_front`` paths read -0.95 ns on W4's first route and belong to the loop's
+RTL.
 
 Not checked
 -----------
