@@ -150,6 +150,15 @@ free (and while disabled or in reset), and is driven from a register through a s
 While the block arrives, the exponent of each sample inside the block is counted into 16 histogram bins.
 The exponent of a magnitude m is its bit length (0 for m = 0, 15 for m >= 16384).
 
+The counting takes two cycles a beat. In the capture stage each bin gets the number of the beat's lanes (0
+to 4) that fall in it, and this count is registered with the write stage. In the next cycle the write stage
+adds it into the half's bins, or loads it on the block's first beat. The bins are placed below IB1 by the
+predictor that reads them, and the capture stage in the input band above it, so the extra stage takes the
+bins' 11-bit adders off the paths that cross IB1. A block's bins are thus final one cycle after the input
+buffer reports the block complete (``arrive_done``). The predictor starts at the earliest in the cycle of
+that report and reads its first bins (15 and 14) in the cycle after, so it always sees the final bins, and
+the extra stage costs no cycle of the input loop (see `Throughput`_).
+
 Rate prediction
 ---------------
 
@@ -1201,8 +1210,12 @@ coder macro walls and detoured round them, to 4.0 ns of insertion on global-rout
 (runs/first_full_pass.rst). A 200 um channel has 416 tracks on each of the vertical layers Metal2 and
 Metal4 (0.48 um pitch); with the 65% and 15% that global routing holds back on them, about 500 vertical
 tracks remain. Column C gets a placement density cap near 65%. Where macros face each other across the
-W/C channel, a soft placement blockage keeps the placer out of it, while clock and repair buffers can
-still be legalized there.
+W/C channel, a soft placement blockage covers the whole passage between them, from the lower macro's
+keep-out to the upper one's, and keeps the placer out of it, while clock and repair buffers can still be
+legalized there. With the blockage over the span where the macros overlap alone, the placer filled the
+rest of the passage beside IB1 (903 cells in run G13, against 20 in run W4 with the whole passage
+covered), and in run W0 the nets through it were routed 10 to 15 times their half perimeter
+(runs/placement_walls.rst).
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5 straps that cross the
 SRAMs' upright Metal4 supply pins, and vertical TopMetal1 straps that carry the block's supply pins.
