@@ -138,3 +138,38 @@ The histogram update runs from the capture registers in the input band across IB
 rate predictor, and the selection loop's nets cross the channel beside IB1, which fills with cells.
 Repair on global-route wires closed all of it to -0.026 ns. Electrical repair there uses the
 placement's margins (``9966196``).
+
+G13's detailed route ended with 25 shorts on Metal5, all on two nets of long repair buffers
+(``net46693`` and ``net46694``, a sg13g2_buf_16 in coder 1's strip driving 445 and 670 um) against the
+power straps, after 60 passes:
+
+.. code-block:: text
+
+   Viol/Layer      Metal5
+   Short               25
+   srcs: net:VDD net:net46693   bbox = (1485.8200, 687.5400) - (1486.0200, 689.5400) on Layer Metal5
+
+Every short lies over coder 1's SB1 SRAM (x 995 to 1779 um, y 614 to 732 um): the wires step across the
+SRAM in Metal5, against its preferred direction, where the macro grid's Metal5 straps run every 10 um and
+Metal4 is the SRAM's own. The ECO (``82ab2c7``) now routes again every signal net named in the input
+route's violation report, but the global router kept their guides, and the shorts came back. The open
+fix is in the global route's model of the SRAMs: no vertical capacity over them.
+
+The ECO began from the best routed timing so far and repaired it to positive slack on estimates:
+
+.. code-block:: text
+
+   routed, extracted: worst setup slack 0.029 ns, hold -0.023 ns
+   resize: 37 drivers sized up in 2 rounds on the routed wires; 12 nets still over, 2 of their drivers given back their size
+   rebuffer: 20 buffers on 11 of 12 routed nets
+   rebuffer: test_mode passed by, driven from a port or not routed
+   after repair, estimates on the changed nets: worst setup slack 0.067 ns, hold 0.050 ns
+   after repair: fanout over 8 on 0 nets counting antenna diodes, 0 without them; the timer reports 0 pins
+
+``test_mode`` is driven straight from its port, which ``buffer_ports`` skips under case analysis, so
+placement now buffers it (``c4b3006``, after G13).
+
+W4 (runs/placement_walls.rst) then put soft blockages over the passage beside IB1 and registered the
+histograms' lane counts beside the capture registers (branch hist, merged after G13). Against G13 its
+first global route read -2.378 ns (-3.707) and its repair on global-route wires +0.051 ns (-0.026),
+with 20 cells left in the passage (903). W4 was not routed.

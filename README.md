@@ -6,39 +6,28 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout of run G8](runs/g8_layout.png)
+![Layout of run G13](runs/g13_layout.png)
 
-The picture is run G8, the routed design from `make -j3 signoff` in a clean checkout: column W on the
-left (header memories PS0, HB and PS1, the input halves IB0 and IB1, and MD), the three coder tiles in
-column C with 20 um between neighbouring coders' SRAMs, and the output logic in column E. The clock tree
-is drawn in runs/g7_clock_tree.png.
+The picture is run G13, revision A's routed design from `make -j3 signoff` in a clean checkout, drawn by
+`scripts/layout_image.py`: SRAMs in blue, standard cells in tan, Metal5 wiring in green and the
+TopMetal1 straps in red. Column W on the left holds the header memories PS0, HB and PS1, the input halves
+IB0 and IB1 and MD; column C holds the three coder tiles, with 20 um between neighbouring coders' SRAMs;
+the output logic is in column E. The clock tree is drawn in runs/g7_clock_tree.png.
 
-The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). One change has followed, with its
-reason from a report: `c0b92cd` registers the counter increments, which led global-route timing in G3.
+The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). The changes since, each with its
+reason from a report or a review finding (doc/design_review.rst), are: registered counter increments
+(`c0b92cd`, global-route timing in G3); the selection loop in one cycle with its length-independent
+values prepared in three registered steps, and blocks started by free halves rather than two free
+coders (C2 to C4, G8's worst path); the rate predictor's cost reads dropped by a restart (the framing
+run); and the coders' running length sum and over-2048 test registered a cycle ahead (G12's placement).
 
-**Status: not signed off.** Run G8 is the record of both revisions (runs/fifth_full_pass.rst): `make -j3
-signoff` from a clean checkout of `dd1bf0d` with an empty build folder. Its views stage stopped on a fault
-of that commit's views script, which was mended in `e9bf00d`; B's finishing step, B's sign-off and the
-views were then completed with make in the same folder. Later commits change only the testbench's extra
-burst run (outside the sign-off bench), the Makefile's sign-off flags for B, documents and records.
-**Release 1.0 is commit `9416f5d`** (tag `release-1.0`), with G8 as its sign-off record; it is released
-with the open items below, not signed off.
-
-Revision A passes 24 of the command's checks on G8, among them lvs, rtl, ir, and hold in both modes at
-every corner. The kit's DRC deck finds no marker and no clock pin is over the slew limit; the command
-failed drc and clocks only on rows of the previous pending list that no longer fail. A misses setup by
-0.405 ns at four endpoints of the selection loop and the slew limit at 87 pins at the slow corner, both
-behind long routed nets whose drivers are already the largest buffer, and its own clock-target check
-misses clk skew at the slow corner by 2 ps (0.602 ns). Each of these has had three or more attempts, and stands
-in `signoff/pending` with their causes.
-
-Revision B, the hold and transition ECO (60 ps hold uncertainty, 0.9 ns data transition), is
-`flow/eco_b.tcl` on A's final database, with its own SDC (`constraints/*_b.sdc`) and sign-off
-configuration (`signoff/lanarkite_ra_b.toml`, with a `[frozen]` table on A's database). On G8 it changed
-0.25% of A's instances and passes hold with 60 ps at every corner, the frozen table and 24 further
-checks of the command, drc and lvs among them, and its own checks of ECO size and hold cells. It misses
-setup by 0.680 ns at seven endpoints and the 0.9 ns slew limit at 454 pins, and keeps A's clk skew
-(0.609 ns at the slow corner), so it is not signed off either (`signoff/pending`). The integration notes for the chip team are in doc/integration.rst.
+**Status: not signed off.** The newest run is G13 (runs/seventh_full_pass.rst): `make -j3 signoff` in a
+clean checkout of `6b1b923` with an empty build folder, continued with make from its global route at
+`d303780` after a crash there, and from its ECO at `82ab2c7`, which reroutes nets that the route left
+with violations. SIGNOFF_STATUS_PLACEHOLDER
+Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
+released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
+`make -j3 signoff` of the present commit.
 
 ## Targets and results
 
@@ -78,9 +67,10 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff --early` on the placed database. 21 minutes from a clean copy with an empty HOME and 4 flow threads (commit 36d8387). |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through placement, the floorplan check and `signoff --early` on the placed database. 21 minutes from a clean copy with an empty HOME and 4 flow threads (commit 36d8387); the function part alone took 28 minutes at 2 jobs on `d99d761` |
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
-| `make burst` | The testbench's burst run alone (groups of 2 KB and 0.3 KB blocks), outside the sign-off bench; it fails at 279 cycles a block. `NUM_CODERS=2 BENCH_RUNS=+test=workload scripts/run_bench.sh` runs the workload with two coders |
+| `make burst`, `make coders`, `make stall` | The testbench's burst run alone (groups of 2 KB and 0.3 KB blocks, also played by the sign-off bench's workload run); workload and burst at NUM_CODERS = 2, 3 and 4, each in its own build; the stall run, content that stalls the coders (open in the specification) |
+| `make bench-cases` | The bad inputs and mutant patches in `tests/cases/`, each of which must make its bench run fail |
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again; `ECO_INPUT=STAGE` starts `flow/eco.tcl` from another routed stage for a further round |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
