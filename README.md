@@ -24,16 +24,48 @@ run); and the coders' running length sum and over-2048 test registered a cycle a
 **Status: not signed off.** The newest run is G13 (runs/seventh_full_pass.rst): `make -j3 signoff` in a
 clean checkout of `6b1b923` with an empty build folder, continued with make from its global route at
 `d303780` after a crash there, and from its ECO at `82ab2c7`, which reroutes nets that the route left
-with violations. SIGNOFF_STATUS_PLACEHOLDER
+with violations. G13 is the first run of the one-cycle loop to reach a routed, extracted database, and
+it did so with positive setup (+0.029 ns before the ECO); its detailed route left 25 Metal5 shorts on two
+nets (see the open items), so it cannot pass routing. Sign-off of G13 and its revision B had not been run
+when this record was written.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit.
 
 ## Targets and results
 
-Both revisions' figures are from run G8 (runs/fifth_full_pass.rst, `build/lanarkite_ra/signoff_a.log`
+### Present RTL (run G13 and the function checks)
+
+The function figures are from `signoff run signoff/lanarkite_ra.toml --only lock,design,bench,coverage,mutants`
+and the bench targets on `d99d761`, whose RTL G13 implements. The layout figures are G13's, at the slow
+corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was not run on G13.
+
+| Target | Limit | Figure | Run |
+|---|---|---|---|
+| Throughput, sign-off bench (worse of workload and burst) | 272 cycles a block | 270 | `signoff` bench on `d99d761` |
+| Throughput, three and four coders | 272 | 270 workload and burst | `make coders` on `d99d761` |
+| Throughput, two coders | 272 | 270 workload, 303 burst (miss, open in the specification) | `make coders` on `d99d761` |
+| Throughput, stall content | 272 | 332 (miss, open in the specification) | `make stall` on `d99d761` |
+| Selection loop | one cycle from the coders' lengths to the next block's base and budget | one cycle | doc/spec.rst, bench |
+| Bench, coverage, mutants | pass | pass: 16 of 16, 3 of 3, 2 of 2 (no survivor) | `signoff` on `d99d761` |
+| Four-state reset check | pass | pass | `scripts/reset_x_sim` on `d99d761` |
+| SDC, exceptions, constrained endpoints | pass | pass (13 exceptions) | `signoff --early` on G13's placement |
+| Setup, placement and clock tree (estimates) | 0 | +0.131 and +0.234 ns | G13 |
+| Setup, first global route, and after repair there | 0 | -3.707 ns, then -0.026 ns (hold +0.030 ns) | G13 |
+| Setup and hold, routed and extracted (ECO input) | 0 | +0.029 ns, hold -0.023 ns | G13 |
+| Setup and hold after the ECO (estimates on changed nets) | 0 | +0.067 ns, hold +0.050 ns | G13 |
+| Fanout over 8, flow against sign-off's count | equal | 0 and 0 (diodes left out) | G13 ECO, E12 (runs/eco_repair.rst) |
+| Clock skew, clk, routed and extracted | 0.6 ns | 0.414 ns slow (1.773 to 2.186), 0.209 ns fast | G12 (same clock flow) |
+| Detailed routing | clean | 25 Metal5 shorts on two nets over coder 1's SB1 (miss) | G13 |
+| Cells | 64,000 (planned size at the first synthesis) | 71,377 after synthesis (1.176 mm2) | G13 |
+
+Sign-off's layout checks and revision B were not run on G13 for this record.
+
+### Release 1.0 (run G8)
+
+The figures below are from run G8 (runs/fifth_full_pass.rst, `build/lanarkite_ra/signoff_a.log`
 and `build/lanarkite_ra_b/signoff_b.log` of that run, excerpts in runs/g8_signoff.txt and
-runs/g8_b_signoff.txt). Outline 2330 by 1800 um (4,194,000 um2).
+runs/g8_b_signoff.txt), on the RTL of release 1.0. Outline 2330 by 1800 um (4,194,000 um2).
 
 | Target | Limit | Revision A | Revision B | Where |
 |---|---|---|---|---|
@@ -96,33 +128,37 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 ## Open items
 
-Every miss of the run of record stands in `signoff/pending` with its figure and cause. Beyond them:
+Every miss of the release's run of record (G8) stands in `signoff/pending` with its figure and cause,
+together with the throughput cases below. Beyond them:
 
-- The clock structure meets the insertion target at every corner on G8 and misses clk skew at the slow
-  corner by 2 ps (0.602 ns); G7E2, judged on nominal capacitance, had 0.548 ns. Clock guides are 1.19
-  times their half perimeters, and the 15 worst clock nets run more than 200 um beyond theirs (trunk taps
-  that reach both sides of the channel), against the aim of about 100 um (runs/clock_structure.rst).
-- Sign-off's `clocks` group cannot run on a global-route database, since it extracts routed wires; the
-  tree is judged there by scripts/clock_targets.tcl on the route's guides instead.
-- On extracted wires repair_design can only resize the driver of a routed net, so long nets behind the
-  largest buffer keep their slew (A's and B's slew misses, and A's setup). The flow also counts antenna
-  diodes as loads, which sign-off does not: a second ECO round (G8E2) and B's ECO put weak fanout buffers
-  on nets that had diodes, and lost setup there (runs/fifth_full_pass.rst). Both are the next work on the
-  ECO scripts.
+- G13's detailed route leaves 25 shorts on Metal5 over coder 1's SB1 SRAM: two long repair-buffer nets
+  step across the SRAM against Metal5's preferred direction, through the macro grid's straps. Routing the
+  two nets again in the ECO brought the shorts back. The global route's model of the SRAMs (vertical
+  capacity over them) is the next fix (runs/seventh_full_pass.rst).
+- Setup is still lost between placement and the first global route: 3.8 ns in G13, where the histogram
+  update and the selection loop cross the passage beside IB1. W4's blockages and registered histogram
+  counts (in the present commit, not yet routed) cut the first global route's miss to -2.378 ns and gave
+  +0.051 ns after repair; the block start's fan-out across IB1 leads there now (runs/placement_walls.rst).
+- Throughput: with two coders the burst case gives 303 cycles a block, since four segment halves absorb
+  runs of two 2 KB blocks and the case has runs of four (doc/spec.rst, "Throughput"); the stall run gives
+  332, on content that the specification lists as open. Three and four coders give 270.
+- Clock skew on a routed, extracted database of the present clock flow is 0.414 ns at the slow corner
+  (G12), against G8's 0.602 ns. Sign-off's `clocks` group cannot run on a global-route database, since it
+  extracts routed wires; the tree is judged there by scripts/clock_targets.tcl on the route's guides.
+- The ECOs now size a routed net's driver on its extracted wires first and buffer what is still over
+  along its route, and leave antenna diodes out of the fanout count (run E12, runs/eco_repair.rst). No
+  routed database has yet had a net where the diodes decide, and B's ECO has not run with these scripts.
 - Shift-mode hold is repaired after the tree and after global routing, each in a session of its own, since
   the shift constraints cannot be read beside the functional ones (the sign-off SDC procedures refuse a
   second reference-pin input delay, and a second mode crashed the parasitics estimator). The ECO has no
   shift-mode repair.
-- The coder SRAMs in column C now stand 20 um apart. `make macro-edge-drc` finds no kit DRC marker
+- The coder SRAMs in column C stand 20 um apart. `make macro-edge-drc` finds no kit DRC marker
   within 5 um of their facing edges, where the abutted placement of G6 gives 1,288 M2.b at each edge
   (runs/coder_sram_edges.rst). Where G6F's 516 NW.b1 markers lay is not found, and that check leaves out
   the kit's extra rules.
 - The cell count is the planned size corrected at the first synthesis (64,000 for three coders); the
-  requirements' 32,000 was the estimate before it.
-- Throughput misses the limit of 272 cycles a block in two cases outside the workload run, both found by
-  the design review of the clock structure (doc/design_review.rst, C2 and C3) and measured since with the
-  bench: 279 cycles a block on bursts of four 2 KB and six 0.3 KB blocks (`make burst`), and 290 on the
-  workload run with two coders. The three-cycle selection loop (C4) is open too. The RTL is unchanged.
+  requirements' 32,000 was the estimate before it. The one-cycle loop and the prepare steps bring it to
+  71,377.
 - The VLC codeword tables are the project's own (generated by `model/gen_vlc_tables.py`), not those of
   ITU-T T.814. Their conformance is open.
 - `pkt_ready` reaches the output register bank through one gate and a mux, not through a mux alone.
