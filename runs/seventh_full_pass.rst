@@ -152,7 +152,8 @@ power straps, after 60 passes:
 Every short lies over coder 1's SB1 SRAM (x 995 to 1779 um, y 614 to 732 um): the wires step across the
 SRAM in Metal5, against its preferred direction, where the macro grid's Metal5 straps run every 10 um and
 Metal4 is the SRAM's own. G13's make was stopped ten minutes into its ECO, and the checkout moved to ``82ab2c7`` (``d303780`` and
-that one change), whose ECO routes again every signal net named in the input route's violation report, and make went on from the ECO. The shorts came back on the same two nets. Whether the global router gave
+that one change), whose ECO routes again every signal net named in the input route's violation report, and make went on from the ECO. The shorts came back on the same two nets, 72 of them after the ECO's
+antenna rounds. Whether the global router gave
 them new guides was not checked. The open
 fix is in the global route's model of the SRAMs: no vertical capacity over them.
 

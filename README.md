@@ -26,8 +26,9 @@ clean checkout of `6b1b923` with an empty build folder, continued with make from
 `d303780` after a crash there, and from its ECO at `82ab2c7`, which reroutes nets that the route left
 with violations. G13 is the first run of the one-cycle loop to reach a routed, extracted database, and
 it did so with positive setup (+0.029 ns before the ECO); its detailed route left 25 Metal5 shorts on two
-nets (see the open items), so it cannot pass routing. Sign-off of G13 and its revision B had not been run
-when this record was written.
+nets (72 after the ECO) (see the open items), so it cannot pass routing. In G13's sign-off, setup is met at every corner (+0.025 ns at slow,
+against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner and 5 pins over the slew
+limit (87 in G8).
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit.
@@ -54,12 +55,15 @@ corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was
 | Setup, first global route, and after repair there | 0 | -3.707 ns, then -0.026 ns (hold +0.030 ns) | G13 |
 | Setup and hold, routed and extracted (ECO input) | 0 | +0.029 ns, hold -0.023 ns | G13 |
 | Setup and hold after the ECO (estimates on changed nets) | 0 | +0.067 ns, hold +0.050 ns | G13 |
-| Fanout over 8, flow against sign-off's count | equal | 0 and 0 (diodes left out) | G13 ECO, E12 (runs/eco_repair.rst) |
+| Setup, sign-off (extracted, both modes, every corner) | 0 | +0.025 ns at slow (`u_registers.sitouts`), met at every corner | `signoff` in G13 |
+| Hold, sign-off | 0 | -0.0086 ns at one endpoint at fast (miss; 1 of 24,936), met at slow and typical | `signoff` in G13 |
+| Slew, capacitance, fanout | 1.2 ns | 5 slew pins over at slow (worst 1.257 ns; 87 in G8), capacitance and fanout pass | `signoff` in G13 |
+| Fanout over 8, flow against sign-off's count | equal | flow 0 without diodes (17 nets if they were counted), sign-off 0 | G13 ECO and `signoff`, E12 (runs/eco_repair.rst) |
 | Clock skew, clk, routed and extracted | 0.6 ns | 0.414 ns slow (1.773 to 2.186), 0.209 ns fast | G12 (same clock flow) |
-| Detailed routing | clean | 25 Metal5 shorts on two nets over coder 1's SB1 (miss) | G13 |
+| Detailed routing | clean | 25 Metal5 shorts after the route and 72 after the ECO, all on the same two nets over coder 1's SB1 (miss) | G13 |
 | Cells | 64,000 (planned size at the first synthesis) | 71,377 after synthesis (1.176 mm2) | G13 |
 
-Sign-off's layout checks and revision B were not run on G13 for this record.
+
 
 ### Release 1.0 (run G8)
 
