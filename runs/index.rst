@@ -352,13 +352,13 @@ the cause and fix for each run that decided something.
      -
      - seventh_full_pass.rst
    * - G13
-     - ``6b1b923``, from the global route ``d303780``
-     - ``make -j3 signoff`` from a clean checkout
-     - +0.131 placed; -3.707 first global route; -0.026 global route
+     - ``6b1b923``, from the global route ``d303780``, from the ECO ``82ab2c7``
+     - ``make -j3 signoff`` from a clean checkout: GDS, sign-off of A
+     - +0.131 placed; -3.707 first global route; -0.026 global route; +0.025 extracted (sign-off)
      -
-     - +0.030
-     -
-     -
+     - -0.0086 fast, one endpoint
+     - 0
+     - 25 Metal5 shorts after the route, 72 after the ECO (two nets)
      - 1.176 (71,377 cells)
      - seventh_full_pass.rst
    * - GX6
