@@ -175,3 +175,47 @@ W4 (runs/placement_walls.rst) then put soft blockages over the passage beside IB
 histograms' lane counts beside the capture registers (branch hist, merged after G13). Against G13 its
 first global route read -2.378 ns (-3.707) and its repair on global-route wires +0.051 ns (-0.026),
 with 20 cells left in the passage (903). W4 was not routed.
+
+G13's sign-off
+--------------
+
+Sign-off of revision A ran in G13's ``make -j3 signoff`` beside B's ECO. Excerpts are in
+runs/g13_signoff.txt, as far as the command had run when this record was written (drc, routing, power,
+ir, gatesim and the later groups had not reported). Setup is met at every corner in both modes, for the
+first time since the RTL freeze:
+
+.. code-block:: text
+
+   worst   max   0.024971          (func, slow_1p08V_125C: u_registers.sitouts_step[0] to sitouts[31])
+   fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - G8 (release 1.0)
+     - G13
+   * - Setup, slow corner
+     - -0.405 ns, 4 endpoints
+     - +0.025 ns
+   * - Hold, fast corner
+     - met
+     - -0.0086 ns, 1 endpoint (``quad_data[61]`` of coder 0 to ``in_data[61]`` of coder 2)
+   * - Slew over 1.2 ns, slow
+     - 87 pins (worst 1.641 ns)
+     - 5 pins (worst 1.257 ns)
+   * - Clock slew over 150 ps (``clocks``)
+     - pass
+     - 6 pins at typical (691.5 ps), one leaf of coder 2's channel1 gate
+   * - LVS
+     - pass
+     - one short (VDD, VSS and ``net46694``), the routing shorts above
+   * - Bench
+     - pass
+     - framing fails: G13's checkout predates the bench's resume rule (main passes 16 of 16 on
+       ``d99d761``)
+
+The clock-slew pins are six of coder 2's ``in_data`` registers, placed at y = 608 to 646 um beside coder
+1's SB1, on a leaf whose sg13g2_buf_16 stands 240 um away at y = 850 um. The same registers end the hold
+miss. The ECO had counted five clock nets over its 0.18 ns aim that it could not resize. These, the
+routing shorts and the hold endpoint are the next round's work.

@@ -28,7 +28,8 @@ with violations. G13 is the first run of the one-cycle loop to reach a routed, e
 it did so with positive setup (+0.029 ns before the ECO); its detailed route left 25 Metal5 shorts on two
 nets (72 after the ECO) (see the open items), so it cannot pass routing. In G13's sign-off, setup is met at every corner (+0.025 ns at slow,
 against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner and 5 pins over the slew
-limit (87 in G8).
+limit (87 in G8). Its clock slew misses at six pins of one leaf, and its LVS finds the routing short;
+excerpts are in runs/g13_signoff.txt.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit.
@@ -58,6 +59,8 @@ corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was
 | Setup, sign-off (extracted, both modes, every corner) | 0 | +0.025 ns at slow (`u_registers.sitouts`), met at every corner | `signoff` in G13 |
 | Hold, sign-off | 0 | -0.0086 ns at one endpoint at fast (miss; 1 of 24,936), met at slow and typical | `signoff` in G13 |
 | Slew, capacitance, fanout | 1.2 ns | 5 slew pins over at slow (worst 1.257 ns; 87 in G8), capacitance and fanout pass | `signoff` in G13 |
+| Clock slew (`clocks`) | 150 ps | 6 pins over at typical (691.5 ps), one leaf beside coder 1's SB1 (miss) | `signoff` in G13 |
+| LVS | clean | one short, from the routing shorts (miss) | `signoff` in G13 |
 | Fanout over 8, flow against sign-off's count | equal | flow 0 without diodes (17 nets if they were counted), sign-off 0 | G13 ECO and `signoff`, E12 (runs/eco_repair.rst) |
 | Clock skew, clk, routed and extracted | 0.6 ns | 0.414 ns slow (1.773 to 2.186), 0.209 ns fast | G12 (same clock flow) |
 | Detailed routing | clean | 25 Metal5 shorts after the route and 72 after the ECO, all on the same two nets over coder 1's SB1 (miss) | G13 |
