@@ -19,20 +19,23 @@ reason from a report or a review finding (doc/design_review.rst), are: registere
 (`c0b92cd`, global-route timing in G3); the selection loop in one cycle with its length-independent
 values prepared in three registered steps, and blocks started by free halves rather than two free
 coders (C2 to C4, G8's worst path); the rate predictor's cost reads dropped by a restart (the framing
-run); and the coders' running length sum and over-2048 test registered a cycle ahead (G12's placement).
+run); the coders' running length sum and over-2048 test registered a cycle ahead (G12's placement); and
+the histograms' lane counts registered at capture (W4, after G13).
 
 **Status: not signed off.** The newest run is G13 (runs/seventh_full_pass.rst): `make -j3 signoff` in a
 clean checkout of `6b1b923` with an empty build folder, continued with make from its global route at
 `d303780` after a crash there, and from its ECO at `82ab2c7`, which reroutes nets that the route left
-with violations. G13 is the first run of the one-cycle loop to reach a routed, extracted database, and
-it did so with positive setup (+0.029 ns before the ECO); its detailed route left 25 Metal5 shorts on two
-nets (72 after the ECO) (see the open items), so it cannot pass routing. In G13's sign-off, setup is met at every corner (+0.025 ns at slow,
+with violations. G13 is the first run since the RTL freeze whose routed, extracted database had positive setup (+0.029
+ns before the ECO). Its detailed route left 25 Metal5 shorts on two nets (72 after the ECO, see the open
+items), so it cannot pass routing. In G13's sign-off, setup is met at every corner (+0.025 ns at slow,
 against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner and 5 pins over the slew
 limit (87 in G8). Its clock slew misses at six pins of one leaf, and its LVS finds the routing short;
 excerpts are in runs/g13_signoff.txt.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
-`make -j3 signoff` of the present commit.
+`make -j3 signoff` of the present commit, which adds W4's blockages and histogram stage and the test_mode
+port buffer to G13 and has been run only to placement (+0.189 ns, with `make floorplan-check` and
+`signoff --early` passing).
 
 ## Targets and results
 
