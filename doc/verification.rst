@@ -400,6 +400,13 @@ passes, so it has not yet confirmed that the coders run kills the two survivors.
 Mutants
 -------
 
+In sign-off's mutant draw on the RTL at ``1c242a9`` (the histogram stage included) the mutants item
+passes, and it reports one survivor: ``read_pending`` held at 1 in the MD memory's wrapper
+(``rtl/ra_sram_256x32.sv``, line 45), so that ``read_data`` takes the macro's output in every cycle
+rather than only after a read. It changes an output only if the predictor uses ``read_data`` in a cycle
+after a cycle without a read, while the macro's output has changed since. Whether any input does that
+was not worked out, and no test kills it yet. It stays a listed miss.
+
 Two mutants of the RTL survived the sign-off bench. Both are now caught by the coders run, which sign-off
 already plays, so the list in ``design.json`` keeps its twelve runs.
 
