@@ -180,8 +180,8 @@ G13's sign-off
 --------------
 
 Sign-off of revision A ran in G13's ``make -j3 signoff`` beside B's ECO. Excerpts are in
-runs/g13_signoff.txt, as far as the command had run when this record was written (drc, routing, power,
-ir, gatesim and the later groups had not reported). Setup is met at every corner in both modes, for the
+runs/g13_signoff.txt, as far as the command had run when this record was written (power, rtl and gatesim had reported;
+drc, routing, ir and the later groups had not). Setup is met at every corner in both modes, for the
 first time since the RTL freeze:
 
 .. code-block:: text
@@ -210,10 +210,14 @@ first time since the RTL freeze:
    * - LVS
      - pass
      - one short (VDD, VSS and ``net46694``), the routing shorts above
-   * - Bench
+   * - Bench, gate-level bench
      - pass
-     - framing fails: G13's checkout predates the bench's resume rule (main passes 16 of 16 on
-       ``d99d761``)
+     - framing fails, on RTL and both netlists, and coverage and mutants cannot run: G13's checkout
+       predates the bench's resume rule (main passes 16 of 16 on ``d99d761``); every other gate-level
+       run passes
+   * - Power, RTL netlist check
+     - pass
+     - pass
 
 The clock-slew pins are six of coder 2's ``in_data`` registers, placed at y = 608 to 646 um beside coder
 1's SB1, on a leaf whose sg13g2_buf_16 stands 240 um away at y = 850 um. The same registers end the hold

@@ -52,7 +52,7 @@ corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was
 | Throughput, two coders | 272 | 270 workload, 303 burst (miss, open in the specification) | `make coders` on `d99d761` |
 | Throughput, stall content | 272 | 332 (miss, open in the specification) | `make stall` on `d99d761` |
 | Selection loop | one cycle from the coders' lengths to the next block's base and budget | one cycle | doc/spec.rst, bench |
-| Bench, coverage, mutants | pass | pass: 16 of 16, 3 of 3, 2 of 2 (no survivor) | `signoff` on `d99d761` |
+| Bench, coverage, mutants | pass | pass: 16 of 16, 3 of 3, 2 of 2; one survivor reported on `1c242a9` (`read_pending` in the MD wrapper, open in doc/verification.rst) | `signoff` on `d99d761` and `1c242a9` |
 | Four-state reset check | pass | pass | `scripts/reset_x_sim` on `d99d761` |
 | SDC, exceptions, constrained endpoints | pass | pass (13 exceptions) | `signoff --early` on G13's placement |
 | Setup, placement and clock tree (estimates) | 0 | +0.131 and +0.234 ns | G13 |
