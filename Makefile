@@ -235,10 +235,14 @@ bench-cases:
 	done
 
 # Own checks
-.PHONY: own-checks scan-shift reset-x clock-targets macro-edge-drc
+.PHONY: own-checks guide-check scan-shift reset-x clock-targets macro-edge-drc
 
-own-checks: scan-shift reset-x clock-targets macro-edge-drc
+own-checks: scan-shift reset-x clock-targets macro-edge-drc guide-check
 
+
+# Every signal net's pins inside its global-route guides, which cells moved after the route would leave
+guide-check: $(BUILD_DIR)/5_global_route.odb
+	GUIDE_CHECK_ODB=$(BUILD_DIR)/5_global_route.odb $(OPENROAD) -no_init -exit scripts/guide_check.tcl
 scan-shift:
 	scripts/scan_shift_sim
 

@@ -33,6 +33,12 @@ timing_line "after electrical repair"
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Legalization from here on moves the repair's new cells, so their nets are routed again at the end. In
+# G13 a sg13g2_buf_16 that setup repair had put in the 20 um gap between two coders' SRAMs was legalized
+# 140 um away, above coder 1's SB1, outside an incremental route. Its nets kept their old guides, and the
+# detailed router joined them across the SRAM in Metal5, shorting them to the straps.
+global_route -start_incremental
+
 # Hold endpoints that repair_timing leaves (RSZ-0064)
 # On G5's global route it left 30 scan inputs of coder input registers at up to -0.294 ns.
 proc legalize {} {
@@ -46,7 +52,6 @@ set ::hold_mend_prefix hold_mend_
 detailed_placement
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose

@@ -223,3 +223,26 @@ The clock-slew pins are six of coder 2's ``in_data`` registers, placed at y = 60
 1's SB1, on a leaf whose sg13g2_buf_16 stands 240 um away at y = 850 um. The same registers end the hold
 miss. The ECO had counted five clock nets over its 0.18 ns aim that it could not resize. These, the
 routing shorts and the hold endpoint are the next round's work.
+
+GR1: the shorts traced to stale guides
+--------------------------------------
+
+The buffer that drives ``net46693`` and ``net46694`` (``rebuffer46703``, sg13g2_buf_16) stands at
+y = 748 um in every database from the repair on global-route wires on, but both nets' guides reach its
+pins at y = 605 to 612 um, in the 20 um gap between coder 2's SB0 and coder 1's SB1. Setup repair had
+put the buffer in that gap, and the ``detailed_placement`` that prepares the hold mend moved it 140 um,
+above SB1, before the stage opened its incremental route. Nets of cells moved there kept their guides,
+and the detailed router could join them only across the SRAM.
+
+``scripts/guide_check.tcl`` (``make guide-check``) lists signal nets with a pin more than 10 um outside
+every guide of the net. On G13's ``5_global_route.odb`` it fails with 53 such nets, the two shorted nets
+among them (their driver at 1507 and 1514, 750 um). The repair stage now opens its incremental route
+before that legalization. GR1 is G13's first global route repaired again with that change (4 threads,
+``82ab2c7`` and the change):
+
+.. code-block:: text
+
+   G13  global route: worst setup slack -0.026 ns, hold 0.030 ns     FIGURE stale_guide_nets 53
+   GR1  global route: worst setup slack -0.151 ns, hold 0.021 ns     FIGURE stale_guide_nets 0
+
+G13's -0.026 ns rested on the old guides of the moved cells' nets. GR1 was not routed.

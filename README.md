@@ -118,7 +118,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make handoff` | Both revisions' views, each beside a copy of its GDS and netlist, and B's ECO script (doc/integration.rst) |
 | `make -j3 signoff` | Every stage of A to GDS; then, side by side, `signoff run signoff/lanarkite_ra.toml` with A's own checks (log `build/lanarkite_ra/signoff_a.log`), and B's ECO on A's final database with `signoff run signoff/lanarkite_ra_b.toml` and B's own checks (log `build/lanarkite_ra_b/signoff_b.log`); the hand-off views of both. Fails if either revision fails. Hours |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, and the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores) |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores), and every net's pins inside its global-route guides (`make guide-check`) |
 | `make own-checks-b`, `make eco-b-cases` | B's ECO share, hold cells, clock targets and scan shift on B's database; and the bad inputs that each of B's checks must fail on |
 
 `.ci/run` installs what CI uses and runs `make ci`.
@@ -142,9 +142,10 @@ Every miss of the release's run of record (G8) stands in `signoff/pending` with 
 together with the throughput cases below. Beyond them:
 
 - G13's detailed route leaves 25 shorts on Metal5 over coder 1's SB1 SRAM: two long repair-buffer nets
-  step across the SRAM against Metal5's preferred direction, through the macro grid's straps. Routing the
-  two nets again in the ECO brought the shorts back. The global route's model of the SRAMs (vertical
-  capacity over them) is the next fix (runs/seventh_full_pass.rst).
+  step across the SRAM through the macro grid's straps. Their buffer had been legalized 140 um away after
+  their guides were made, and `make guide-check` finds 53 nets so left in G13. The repair on global-route
+  wires now legalizes inside its incremental route, which leaves none (run GR1, not yet routed;
+  runs/seventh_full_pass.rst).
 - Setup is still lost between placement and the first global route: 3.8 ns in G13, where the histogram
   update and the selection loop cross the passage beside IB1. W4's blockages and registered histogram
   counts (in the present commit, not yet routed) cut the first global route's miss to -2.378 ns and gave
