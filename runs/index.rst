@@ -361,6 +361,16 @@ the cause and fix for each run that decided something.
      - 25 Metal5 shorts after the route, 72 after the ECO (two nets)
      - 1.176 (71,377 cells)
      - seventh_full_pass.rst
+   * - GR1
+     - as G13 (``82ab2c7`` and the repair stage's incremental legalization)
+     - repair on global-route wires again from G13's first global route (study)
+     - -0.151 global route
+     -
+     - +0.021
+     -
+     - 0 stale-guide nets (53 in G13)
+     -
+     - seventh_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
