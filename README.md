@@ -29,8 +29,9 @@ with violations. G13 is the first run since the RTL freeze whose routed, extract
 ns before the ECO). Its detailed route left 25 Metal5 shorts on two nets (72 after the ECO, see the open
 items), so it cannot pass routing. In G13's sign-off, setup is met at every corner (+0.025 ns at slow,
 against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner and 5 pins over the slew
-limit (87 in G8). Its clock slew misses at six pins of one leaf, and its LVS finds the routing short;
-excerpts are in runs/g13_signoff.txt.
+limit (87 in G8). Its clock slew misses at six pins of one leaf, and its routing and LVS checks find the shorts. The kit's
+DRC deck, IR drop, power, equivalence and the own clock, scan and reset checks pass; excerpts are in
+runs/g13_signoff.txt.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit, which adds W4's blockages and histogram stage and the test_mode
@@ -65,8 +66,10 @@ corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was
 | Clock slew (`clocks`) | 150 ps | 6 pins over at typical (691.5 ps), one leaf beside coder 1's SB1 (miss) | `signoff` in G13 |
 | LVS | clean | one short, from the routing shorts (miss) | `signoff` in G13 |
 | Fanout over 8, flow against sign-off's count | equal | flow 0 without diodes (17 nets if they were counted), sign-off 0 | G13 ECO and `signoff`, E12 (runs/eco_repair.rst) |
-| Clock skew, clk, routed and extracted | 0.6 ns | 0.414 ns slow (1.773 to 2.186), 0.209 ns fast | G12 (same clock flow) |
-| Detailed routing | clean | 25 Metal5 shorts after the route and 72 after the ECO, all on the same two nets over coder 1's SB1 (miss) | G13 |
+| Clock insertion and skew, clk, final database | 3.0 and 0.6 ns | 1.830 to 2.185 ns slow (skew 0.356), 0.794 to 1.055 ns fast (0.262); ring_clk 0.128 and 0.077 | `scripts/clock_targets.tcl` in G13 (G12's route: 0.414 slow) |
+| DRC (kit deck), IR drop, power | clean, 3% | drc pass, ir pass, 112.5 mW | `signoff` in G13 |
+| Scan shift, four-state reset on the final netlist | pass | pass | own checks in G13 |
+| Detailed routing | clean | 25 Metal5 shorts after the route and 72 after the ECO, all on the same two nets over coder 1's SB1; sign-off's routing check counts 24 (miss) | G13 |
 | Cells | 64,000 (planned size at the first synthesis) | 71,377 after synthesis (1.176 mm2) | G13 |
 
 
