@@ -180,8 +180,14 @@ G13's sign-off
 --------------
 
 Sign-off of revision A ran in G13's ``make -j3 signoff`` beside B's ECO. Excerpts are in
-runs/g13_signoff.txt, as far as the command had run when this record was written (power, rtl and gatesim had reported;
-drc, routing, ir and the later groups had not). Setup is met at every corner in both modes, for the
+runs/g13_signoff.txt, with the own checks that follow it. The command ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lanarkite_ra (not signed off): 19 passed; failed: bench, coverage, mutants, gatesim,
+   routing, lvs, slack, clocks, goals, record; open: electrical
+
+The kit's DRC deck, IR drop, power (112.5 mW), equivalence, crossings and the grid pass. Setup is met at every corner in both modes, for the
 first time since the RTL freeze:
 
 .. code-block:: text
@@ -215,9 +221,19 @@ first time since the RTL freeze:
      - framing fails, on RTL and both netlists, and coverage and mutants cannot run: G13's checkout
        predates the bench's resume rule (main passes 16 of 16 on ``d99d761``); every other gate-level
        run passes
-   * - Power, RTL netlist check
+   * - Power, RTL netlist check, DRC, IR drop
      - pass
      - pass
+   * - Routing
+     - pass
+     - 24 Metal5 shorts (the two nets above)
+   * - clk skew, final database (own check)
+     - 0.602 ns slow
+     - 0.356 ns slow, 0.262 ns fast
+   * - goals, record
+     - pass
+     - G13's checkout kept the pending row of the old bench figure, and its figures differ from
+       runs/signoff.csv, which records G8
 
 The clock-slew pins are six of coder 2's ``in_data`` registers, placed at y = 608 to 646 um beside coder
 1's SB1, on a leaf whose sg13g2_buf_16 stands 240 um away at y = 850 um. The same registers end the hold
