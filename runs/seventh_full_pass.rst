@@ -261,4 +261,10 @@ before that legalization. GR1 is G13's first global route repaired again with th
    G13  global route: worst setup slack -0.026 ns, hold 0.030 ns     FIGURE stale_guide_nets 53
    GR1  global route: worst setup slack -0.151 ns, hold 0.021 ns     FIGURE stale_guide_nets 0
 
-G13's -0.026 ns rested on the old guides of the moved cells' nets. GR1 was not routed.
+G13's -0.026 ns rested on the old guides of the moved cells' nets. GR1's detailed route (6 threads)
+ended with no violation, where G13's kept 25 shorts after 60 passes:
+
+.. code-block:: text
+
+   G13  [INFO DRT-0199]   Number of violations = 25.     Viol/Layer Metal5  Short 25
+   GR1  [INFO DRT-0199]   Number of violations = 0.
