@@ -363,12 +363,12 @@ the cause and fix for each run that decided something.
      - seventh_full_pass.rst
    * - GR1
      - as G13 (``82ab2c7`` and the repair stage's incremental legalization)
-     - repair on global-route wires again from G13's first global route (study)
+     - repair on global-route wires again from G13's first global route, detailed route (study)
      - -0.151 global route
      -
      - +0.021
      -
-     - 0 stale-guide nets (53 in G13)
+     - 0 (0 stale-guide nets, 53 in G13)
      -
      - seventh_full_pass.rst
    * - GX6

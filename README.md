@@ -147,8 +147,8 @@ together with the throughput cases below. Beyond them:
 - G13's detailed route leaves 25 shorts on Metal5 over coder 1's SB1 SRAM: two long repair-buffer nets
   step across the SRAM through the macro grid's straps. Their buffer had been legalized 140 um away after
   their guides were made, and `make guide-check` finds 53 nets so left in G13. The repair on global-route
-  wires now legalizes inside its incremental route, which leaves none (run GR1, not yet routed;
-  runs/seventh_full_pass.rst).
+  wires now legalizes inside its incremental route, which leaves none, and GR1, G13's global route
+  repaired again that way, routed with no violation (runs/seventh_full_pass.rst).
 - Setup is still lost between placement and the first global route: 3.8 ns in G13, where the histogram
   update and the selection loop cross the passage beside IB1. W4's blockages and registered histogram
   counts (in the present commit, not yet routed) cut the first global route's miss to -2.378 ns and gave
