@@ -31,7 +31,8 @@ items), so it cannot pass routing. In G13's sign-off, setup is met at every corn
 against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner and 5 pins over the slew
 limit (87 in G8). Its clock slew misses at six pins of one leaf, and its routing and LVS checks find the shorts. The kit's
 DRC deck, IR drop, power, equivalence and the own clock, scan and reset checks pass; excerpts are in
-runs/g13_signoff.txt.
+runs/g13_signoff.txt. Revision B on G13 (B13) meets setup, changes 0.32% of A's instances, and misses the
+0.9 ns slew limit at 28 pins (454 in B8) and shift-mode hold by 1.1 ps at four scan-enable pins.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit, which adds W4's blockages and histogram stage and the test_mode
@@ -44,7 +45,8 @@ port buffer to G13 and has been run only to placement (+0.189 ns, with `make flo
 
 The function figures are from `signoff run signoff/lanarkite_ra.toml --only lock,design,bench,coverage,mutants`
 and the bench targets on `d99d761`, whose RTL G13 implements. The layout figures are G13's, at the slow
-corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was not run on G13.
+corner with hold at the fast corner (runs/seventh_full_pass.rst). B13 is revision B's ECO on G13's A, in the
+same run.
 
 | Target | Limit | Figure | Run |
 |---|---|---|---|
@@ -71,6 +73,9 @@ corner with hold at the fast corner (runs/seventh_full_pass.rst). Revision B was
 | Scan shift, four-state reset on the final netlist | pass | pass | own checks in G13 |
 | Detailed routing | clean | 25 Metal5 shorts after the route and 72 after the ECO, all on the same two nets over coder 1's SB1; sign-off's routing check counts 24 (miss) | G13 |
 | Cells | 64,000 (planned size at the first synthesis) | 71,377 after synthesis (1.176 mm2) | G13 |
+| Revision B: setup, hold with 60 ps | met | setup met; func hold met; shift hold -0.0011 ns at 4 scan-enable endpoints at fast (miss) | `signoff` in B13 |
+| Revision B: slew 0.9 ns | 0.9 ns | 28 pins over at slow (worst 1.159 ns; 454 in B8), 2 at typical (miss) | `signoff` in B13 |
+| Revision B: ECO size, frozen A | 4% of instances, A kept | 321 of 99,033 instances (0.32%); frozen check passes | `flow/eco_b.tcl`, `signoff` in B13 |
 
 
 
