@@ -371,6 +371,16 @@ the cause and fix for each run that decided something.
      - 0 (0 stale-guide nets, 53 in G13)
      -
      - seventh_full_pass.rst
+   * - B13
+     - as G13, G13's database, revision B
+     - B's ECO within G13's ``make signoff``, GDS; sign-off of B
+     - setup met (sign-off)
+     -
+     - func met with 60 ps; shift -0.0011 fast
+     -
+     - A's 24 shorts inherited
+     - 321 of 99,033 instances changed (0.32%)
+     - seventh_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)

@@ -268,3 +268,40 @@ ended with no violation, where G13's kept 25 shorts after 60 passes:
 
    G13  [INFO DRT-0199]   Number of violations = 25.     Viol/Layer Metal5  Short 25
    GR1  [INFO DRT-0199]   Number of violations = 0.
+
+B13: revision B on G13
+----------------------
+
+G13's ``make -j3 signoff`` ran B's ECO (``flow/eco_b.tcl`` of ``82ab2c7``) on G13's final database beside
+A's sign-off. Its log:
+
+.. code-block:: text
+
+   A, extracted: worst setup slack 0.025 ns, hold -0.029 ns; 540 pins over the slew, capacitance or fanout limits
+   A, extracted: fanout over 8 on 17 nets counting antenna diodes, 0 without them; the timer reports 0 pins
+   resize: 129 drivers sized up in 2 rounds on the routed wires; 42 nets still over, 4 of their drivers given back their size
+   resize: 73 resized drivers sent back by legalization, their nets rebuffered
+   after setup repair: worst setup slack 0.020 ns, hold 0.030 ns; 5 pins over the slew, capacitance or fanout limits
+   ECO share after repair: 238 added, 0 removed, 83 resized, 321 of 99033 instances of A (0.32%, limit 4.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off of B
+     - B8
+     - B13
+   * - Setup, slow
+     - -0.680 ns
+     - met
+   * - Hold with 60 ps, fast
+     - met
+     - func met; shift -0.0011 ns at 4 ``scan_en`` to SCE endpoints (B repairs the functional mode only)
+   * - Slew over 0.9 ns
+     - 454 pins at slow
+     - 28 at slow (worst 1.159 ns), 2 at typical
+   * - Frozen A, ECO share
+     - pass, 0.25%
+     - pass, 0.32%
+
+B13 inherits A's routing shorts. Its own checks and its remaining sign-off groups had not reported when this
+section was written.
