@@ -378,7 +378,7 @@ the cause and fix for each run that decided something.
      -
      - func met with 60 ps; shift -0.0011 fast
      -
-     - A's 24 shorts inherited
+     - 50 after B's route (A's shorts included)
      - 321 of 99,033 instances changed (0.32%)
      - seventh_full_pass.rst
    * - GX6
