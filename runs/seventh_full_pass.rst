@@ -305,3 +305,16 @@ A's sign-off. Its log:
 
 B13 inherits A's routing shorts. Its own checks and its remaining sign-off groups had not reported when this
 section was written.
+
+GR1's ECO (``flow/eco.tcl`` of ``82ab2c7``, 6 threads) began from its clean route:
+
+.. code-block:: text
+
+   routed, extracted: worst setup slack -0.016 ns, hold -0.026 ns
+   resize: 36 drivers sized up in 1 rounds on the routed wires; 8 nets still over, 0 of their drivers given back their size
+   rebuffer: 11 buffers on 7 of 8 routed nets
+   after repair, estimates on the changed nets: worst setup slack 0.060 ns, hold 0.050 ns
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its routed timing is 45 ps below G13's, which had taken its figure with the two nets on stale guides.
+Sign-off was not run on GR1.
