@@ -316,5 +316,5 @@ GR1's ECO (``flow/eco.tcl`` of ``82ab2c7``, 6 threads) began from its clean rout
    after repair, estimates on the changed nets: worst setup slack 0.060 ns, hold 0.050 ns
    [INFO DRT-0199]   Number of violations = 0.
 
-Its routed timing is 45 ps below G13's, which had taken its figure with the two nets on stale guides.
-Sign-off was not run on GR1.
+Its routed setup is 45 ps below G13's +0.029 ns; which paths differ was not read. Sign-off was not run
+on GR1.
