@@ -303,8 +303,10 @@ A's sign-off. Its log:
      - pass, 0.25%
      - pass, 0.32%
 
-B13 inherits A's routing shorts. Its own checks and its remaining sign-off groups had not reported when this
-section was written.
+B13 inherits A's routing shorts (25 in its routing check, and the short in LVS) and A's clock leaf (6 pins
+at 693.7 ps). Power, IR drop, equivalence, the frozen check and the RTL netlist check pass. Excerpts are in
+runs/b13_signoff.txt, as far as the command had run when this section was written (drc and B's own checks
+had not reported).
 
 GR1's ECO (``flow/eco.tcl`` of ``82ab2c7``, 6 threads) began from its clean route:
 
