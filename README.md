@@ -32,7 +32,8 @@ against G8's -0.405 ns), with one hold endpoint 8.6 ps short at the fast corner 
 limit (87 in G8). Its clock slew misses at six pins of one leaf, and its routing and LVS checks find the shorts. The kit's
 DRC deck, IR drop, power, equivalence and the own clock, scan and reset checks pass; excerpts are in
 runs/g13_signoff.txt. Revision B on G13 (B13) meets setup, changes 0.32% of A's instances, and misses the
-0.9 ns slew limit at 28 pins (454 in B8) and shift-mode hold by 1.1 ps at four scan-enable pins.
+0.9 ns slew limit at 28 pins (454 in B8) and shift-mode hold by 1.1 ps at four scan-enable pins, and inherits A's shorts and clock leaf
+(runs/b13_signoff.txt).
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
 `make -j3 signoff` of the present commit, which adds W4's blockages and histogram stage and the test_mode
