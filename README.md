@@ -36,9 +36,10 @@ runs/g13_signoff.txt. Revision B on G13 (B13) meets setup, changes 0.32% of A's 
 (runs/b13_signoff.txt).
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
 released with open items, not signed off. Release 1.1 is not yet marked: it waits for a clean
-`make -j3 signoff` of the present commit, which adds W4's blockages and histogram stage and the test_mode
-port buffer to G13 and has been run only to placement (+0.189 ns, with `make floorplan-check` and
-`signoff --early` passing).
+`make -j3 signoff` of the present commit. It adds to G13 W4's blockages and histogram stage, the test_mode
+port buffer and the repair stage's legalization inside its incremental route (GR1, G13 repaired again
+that way, routed with no violation), and as a whole has been run only to placement (+0.189 ns at
+`1c242a9`, with `make floorplan-check` and `signoff --early` passing).
 
 ## Targets and results
 
