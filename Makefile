@@ -216,7 +216,8 @@ BAD_PATCHES := probe_share_valid:workload:share_valid.high \
   selector_half_compare:coders:segment.does.not.match:.block.26 \
   selector_high_one:predictor:segment.does.not.match:.block.1.*plane.1.outside \
   selector_upper_less:predictor:segment.does.not.match:.block.1.*plane.0.outside \
-  histogram_late:predictor:segment.does.not.match:.block.1.*plane.1.outside
+  histogram_late:predictor:segment.does.not.match:.block.1.*plane.1.outside \
+  sram_write_through:predictor:u_md.read_probes:.macro.read.data.changed
 
 bench-cases:
 	@for entry in $(BAD_PATCHES); do \

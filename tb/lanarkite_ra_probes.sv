@@ -69,3 +69,27 @@ bind lanarkite_ra lanarkite_ra_probes #(
   .ntb_taken   (ntb_taken),
   .budget      (budget)
 );
+
+// The wrapper's capture enable (read_pending) decides read_data only if the macro's output can move at an
+// edge without a read. The kit's model moves A_DOUT only on a read or a write-through, and the wrapper
+// drives A_REN for reads alone, so we hold every 256x32 instance to that.
+module ra_sram_256x32_probes (
+  input logic        clk,
+  input logic        read_enable,
+  input logic [31:0] macro_read_data
+);
+
+  assert property (@(posedge clk) !$past(read_enable) |-> macro_read_data == $past(macro_read_data))
+    else begin
+      lanarkite_ra_tb.miss($sformatf("%m: macro read data changed at an edge without a read, %08x to %08x",
+                                     $past(macro_read_data), macro_read_data));
+      $error("macro read data changed without a read");
+    end
+
+endmodule
+
+bind ra_sram_256x32 ra_sram_256x32_probes read_probes (
+  .clk             (clk),
+  .read_enable     (read_enable),
+  .macro_read_data (macro_read_data)
+);
