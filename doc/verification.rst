@@ -170,10 +170,11 @@ the goal.
 Assertions inside the design
 ----------------------------
 
-Three probes check what the ports cannot show. They live in ``tb/lanarkite_ra_probes.sv``, which
+Four probes check what the ports cannot show. They live in ``tb/lanarkite_ra_probes.sv``, which
 ``scripts/run_bench.sh`` binds into ``lanarkite_ra`` with the design's own NUM_CODERS, so every coder is
-watched at 2 to 4 coders. Every run of ``make bench``, ``make burst``, ``make stall`` and ``make coders``
-carries them.
+watched at 2 to 4 coders. The fourth is bound into ``ra_sram_256x32`` instead, and it watches the MD
+memory and both Lblock memories (``u_md``, ``u_ps0`` and ``u_ps1``). Every run of ``make bench``,
+``make burst``, ``make stall`` and ``make coders`` carries them.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +193,10 @@ carries them.
        every coder k
      - ``tests/cases/probe_mel_index.patch`` writes every MEL byte 32 places on, and the workload run
        fails on coder 2's second MEL byte (index 33)
+   * - In every 256x32 wrapper, ``macro_read_data`` (the macro's A_DOUT) has not changed at an edge at
+       which ``read_enable`` was low
+     - ``tests/cases/sram_write_through.patch`` drives A_REN with ``enable``, so every write is also a
+       write-through read, and the predictor run fails at the first ring write to MD
 
 The MEL buffer now carries the same bound as an assertion of its own, and ``scripts/run_bench.sh`` lets a
 run go on after an assertion of the RTL, so that the probe also reports. The NTB probe relies on
@@ -200,8 +205,9 @@ run go on after an assertion of the RTL, so that the probe also reports. The NTB
 The sign-off bench does not carry these assertions, and CI does not run them. Sign-off forbids a bench
 that reaches inside the design, and it runs the bench on netlists and on the flattened design of each
 mutant, where these instance paths do not exist. The assertions name ``current_assigned``, ``ntb``,
-``ntb_taken``, ``budget`` and the ``gen_coder`` and ``u_mel_buffer`` instances, so a change of those names
-in the RTL breaks the build of ``make bench`` until the probe file follows.
+``ntb_taken``, ``budget``, the ``gen_coder`` and ``u_mel_buffer`` instances and the wrapper's
+``read_enable`` and ``macro_read_data``, so a change of those names in the RTL breaks the build of
+``make bench`` until the probe file follows.
 
 Bad inputs
 ----------
@@ -216,9 +222,12 @@ the wrong expectation instead.
    * - Bad input
      - Run
      - Miss
-   * - the three probe patches above
+   * - the three probe patches of ``lanarkite_ra`` above
      - workload, NTB
      - the probe's own
+   * - ``tests/cases/sram_write_through.patch``
+     - predictor
+     - ``u_md``: macro read data changed at an edge without a read
    * - ``tests/cases/gap_selection_waits.patch`` (a block is selected only once the next one is predicted)
      - gap
      - the first block after reset has not left 8,000 cycles after its last beat
@@ -402,10 +411,51 @@ Mutants
 
 In sign-off's mutant draw on the RTL at ``1c242a9`` (the histogram stage included) the mutants item
 passes, and it reports one survivor: ``read_pending`` held at 1 in the MD memory's wrapper
-(``rtl/ra_sram_256x32.sv``, line 45), so that ``read_data`` takes the macro's output in every cycle
-rather than only after a read. It changes an output only if the predictor uses ``read_data`` in a cycle
-after a cycle without a read, while the macro's output has changed since. Whether any input does that
-was not worked out, and no test kills it yet. It stays a listed miss.
+(``rtl/ra_sram_256x32.sv``, line 45, instance ``u_rate_predictor.u_md``), so that ``read_data`` takes the
+macro's output at every edge rather than only at the edge after a read.
+
+No input can make this mutant change an output, given the kit's model of the macro. The model
+(RM_IHPSG13_1P_256x32_c2_bm_bist, over SRAM_1P_behavioral_bm_bist) loads A_DOUT only at an edge with
+A_MEN and A_REN high, for a read or for a write-through when A_WEN is high as well. The wrapper drives A_REN
+with ``enable & ~write``, which is ``read_enable``, so A_DOUT moves only at the edge of a read and then
+holds until the next one. For a read at edge r, both versions load the new A_DOUT into ``read_data`` at
+edge r + 1. The mutant loads it again at every later edge until the next read, but A_DOUT is unchanged
+by then. ``read_data`` is therefore the same in every cycle after the first read's data arrives. Before
+that, the design holds the register's start value and the mutant the model's, both zero in Verilator and
+X in a four-state simulation. The predictor's cost reads and the ring's MD reads both take their data from
+this register, and neither can tell the two apart. The same holds for the two Lblock memories, which use
+the same wrapper. Sign-off keeps the mutant as a survivor because its equivalence proof cuts out
+instances, which leaves A_DOUT free.
+
+Because the argument rests on the model, the bench now checks its premise. The fourth probe (see
+`Assertions inside the design`_) requires that ``macro_read_data`` has not changed at an edge at which
+``read_enable`` was low, in ``u_md`` and in both Lblock memories. The results are below, each from
+``scripts/run_bench.sh`` on commit ``50d668b``, with the patch through ``BENCH_PATCH`` where one is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - as committed (``make bench``)
+     - all twelve
+     - pass, workload and burst at 270 cycles a block
+   * - ``read_pending <= 1'b1`` (the survivor)
+     - all twelve
+     - pass, the probe silent, workload and burst at 270
+   * - ``tests/cases/sram_write_through.patch`` (``make bench-cases``, narrowed to this entry)
+     - predictor
+     - fails on the probe at ``u_md``, first at 8,627 ns, where a ring write to MD moves A_DOUT from
+       0x00000000 to 0x0000FFFF
+
+``signoff run signoff/lanarkite_ra.toml --only mutants`` on ``50d668b`` (RTL as at ``a882a59``) passes
+with 29 of 30 caught in the draw over all modules and 20 of 20 in control logic (two more proved
+equivalent), and it still reports the same survivor. That is expected, since no test can kill it. The
+survivor stays open in sign-off's list and is answered here by the argument and the probe. The probe is not
+part of the sign-off bench, and CI does not run it (see `Assertions inside the design`_). It checks the
+kit's model and not the macro itself. The capture enable keeps ``read_data`` right even if the macro's
+A_DOUT moved on a write or an idle cycle.
 
 Two mutants of the RTL survived the sign-off bench. Both are now caught by the coders run, which sign-off
 already plays, so the list in ``design.json`` keeps its twelve runs.
