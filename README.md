@@ -57,7 +57,7 @@ same run.
 | Throughput, two coders | 272 | 270 workload, 303 burst (miss, open in the specification) | `make coders` on `d99d761` |
 | Throughput, stall content | 272 | 332 (miss, open in the specification) | `make stall` on `d99d761` |
 | Selection loop | one cycle from the coders' lengths to the next block's base and budget | one cycle | doc/spec.rst, bench |
-| Bench, coverage, mutants | pass | pass: 16 of 16, 3 of 3, 2 of 2; one survivor reported on `1c242a9` (`read_pending` in the MD wrapper, open in doc/verification.rst) | `signoff` on `d99d761` and `1c242a9` |
+| Bench, coverage, mutants | pass | pass: 16 of 16, 3 of 3, 2 of 2; mutants 29 of 30 and 20 of 20 on `50d668b`, whose survivor (`read_pending` in the MD wrapper) no input can kill under the kit's model (doc/verification.rst, Mutants) | `signoff` on `d99d761`, `1c242a9` and `50d668b` |
 | Four-state reset check | pass | pass | `scripts/reset_x_sim` on `d99d761` |
 | SDC, exceptions, constrained endpoints | pass | pass (13 exceptions) | `signoff --early` on G13's placement |
 | Setup, placement and clock tree (estimates) | 0 | +0.131 and +0.234 ns | G13 |
