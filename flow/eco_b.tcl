@@ -31,6 +31,17 @@ foreach corner $corner_names {
 # the SPEF left it inconsistent (EST-0104).
 est::set_parasitics_src placement
 
+# scan_en at ring_clk's launch
+# Sign-off's shift mode launches scan_en at ring_clk's mean arrival into clk's registers as well, a path
+# that the flow constraints leave false. In B13 four SCE pins of coder 2 missed shift hold by 1.1 ps while
+# this view had them at +0.398 ns. scan_en gets a second min input delay on clk, earlier by the difference
+# of the two mean arrivals, so that the hold repair sees that launch (B13: +0.016 ns in this view).
+lassign [at_mean_arrival clk] - - - clk_reference
+lassign [at_mean_arrival ring_clk] - - - ring_reference
+set shift_launch [expr {[get_property $ring_reference arrival_min_rise] - [get_property $clk_reference arrival_min_rise]}]
+set_input_delay -clock clk -reference_pin $clk_reference -min $shift_launch -add_delay [get_ports scan_en]
+puts [format "scan_en: ring_clk launch %.3f ns from clk's mean arrival" $shift_launch]
+
 # Worst slacks, and the pins over B's slew and capacitance limits in a report of each step
 proc timing_line {label step} {
   set report $::build_dir/reports/6_eco_b_drv_$step.rpt
