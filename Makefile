@@ -95,9 +95,18 @@ shift-hold:
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_global_route.odb $(STAMPS)/detail_route.hash
 	$(call openroad_stage,flow/detail_route.tcl,6_route)
 
-# Repair on the extracted routed wires, and an incremental route of the changed nets
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(STAMPS)/eco.hash
-	$(call openroad_stage,flow/eco.tcl,6_eco)
+# Repair on the extracted routed wires, and an incremental route of the changed nets, in two rounds.
+# The second round reads the first one's own routes: in G14 the 20 pins over the slew limit at sign-off
+# were all on nets that the first round had routed again, and its extraction showed each of them.
+$(BUILD_DIR)/6_eco_r1.odb: $(BUILD_DIR)/6_route.odb $(STAMPS)/eco.hash
+	@ECO_OUTPUT=6_eco_r1 $(MAKE) --no-print-directory eco-round STAGE_LOG=6_eco_r1
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco_r1.odb $(STAMPS)/eco.hash
+	@ECO_INPUT=6_eco_r1 ECO_OUTPUT=6_eco ECO_PREFIX=eco2_ $(MAKE) --no-print-directory eco-round STAGE_LOG=6_eco
+
+.PHONY: eco-round
+eco-round:
+	$(call openroad_stage,flow/eco.tcl,$(STAGE_LOG))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_eco.odb $(STAMPS)/finish.hash
 	$(call openroad_stage,flow/finish.tcl,7_finish)

@@ -6,8 +6,11 @@
 source flow/common.tcl
 source flow/diode_fanout.tcl
 diode_free_liberty
-# ECO_INPUT names another routed stage for a further round on an ECO's own result (default 6_route)
+# ECO_INPUT names another routed stage for a further round on an ECO's own result (default 6_route),
+# ECO_OUTPUT the round's database and ECO_PREFIX its new cells
 set eco_input [expr {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne "" ? $::env(ECO_INPUT) : "6_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] && $::env(ECO_OUTPUT) ne "" ? $::env(ECO_OUTPUT) : "6_eco"}]
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne "" ? $::env(ECO_PREFIX) : "eco_"}]
 read_stage $eco_input
 set ::clock_tree_built 1
 read_constraints
@@ -27,7 +30,7 @@ proc timing_line {label} {
 # corners: on G7E1's wires it saw setup at -0.177 ns and hold at +0.045 ns, where sign-off, with 12% more
 # capacitance at the slow corner and 12% less at the fast one, found -0.843 ns and -0.142 ns.
 exec env EXTRACT_ODB=$build_dir/$eco_input.odb EXTRACT_PREFIX=$build_dir/$eco_input \
-  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/6_eco_extract.log 2>@1
+  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/${eco_output}_extract.log 2>@1
 foreach corner $corner_names {
   read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
@@ -36,7 +39,7 @@ foreach corner $corner_names {
 # repair changed (RSZ-0074, seen in the ECO of revision B).
 est::set_parasitics_src placement
 timing_line "routed, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${eco_output}_drv_before.rpt
 report_fanout_counts "routed, extracted"
 set file [open $build_dir/${eco_input}_fanout_stock.rpt]
 puts "routed, stock Liberty: [regexp -all {\(VIOLATED\)} [read $file]] pins over the fanout limit, antenna diodes counted"
@@ -82,9 +85,9 @@ proc legalize {} {
 # along their routes (flow/rebuffer.tcl). This comes ahead of repair_design, whose resize turns a net's
 # extracted values into placement estimates, where its detours no longer show.
 source flow/rebuffer.tcl
-lassign [resize_routed_drivers [routed_violators $build_dir/reports/6_eco_drv_before.rpt] \
-  $build_dir/reports/6_eco_drv_resize.rpt {}] still_over resized
-rebuffer_routed_nets $still_over 600.0 0.15 eco_rebuffer_
+lassign [resize_routed_drivers [routed_violators $build_dir/reports/${eco_output}_drv_before.rpt] \
+  $build_dir/reports/${eco_output}_drv_resize.rpt {}] still_over resized
+rebuffer_routed_nets $still_over 600.0 0.15 ${eco_prefix}rebuffer_
 legalize
 
 # Repairs: electrical repair of the routed wires, clock drivers, setup, hold and a delay cell before each
@@ -115,7 +118,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-pad_sram_clocks extracted $sram_buffers sram_eco
+pad_sram_clocks extracted $sram_buffers sram_[string trimright $eco_prefix _]
 
 # Clock nets are left alone by repair_design. A clock buffer whose sinks see more slew than the target at
 # the slowest corner loaded is resized to the largest tree buffer, and the nets that stay over the target
@@ -172,14 +175,14 @@ legalize
 source flow/hold_mend.tcl
 set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
-set ::hold_mend_prefix eco_hold_mend_
+set ::hold_mend_prefix ${eco_prefix}hold_mend_
 puts "hold mend: [mend_hold [expr {$hold_margin + 0.02}] $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 if {[catch {repair_design} message]} {
   puts "electrical repair after the hold repair stopped: $message"
 }
 legalize
 timing_line "after repair, estimates on the changed nets"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_eco_drv_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${eco_output}_drv_after.rpt
 report_fanout_counts "after repair"
 
 # Nets whose pins were added, removed, resized or moved lose their wires
@@ -266,15 +269,15 @@ filler_placement $filler_cells
 global_connect
 check_supplies
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 # The routed ECO is saved before the antenna rounds, so that a round that stops keeps it
-save_stage 6_eco_1
+save_stage ${eco_output}_1
 
 # Antennas on the new wires, as in the detailed-route stage. The ECO's incremental route ends congested,
 # and a repair round that reroutes diode nets on top of it writes guides that the detailed router refuses
 # (DRT-0352 in the first ECO of G6, after 581 diodes and 9 jumpers), so the repair is told to accept the
-# congestion that the incremental route left. A round that still stops leaves 6_eco as saved above (6_eco_1).
+# congestion that the incremental route left. A round that still stops leaves the output as saved above.
 set antenna_error [catch {
   set pass 0
   while {[check_antennas] && $pass < $antenna_passes} {
@@ -283,18 +286,18 @@ set antenna_error [catch {
     legalize
     filler_placement $filler_cells
     global_connect
-    detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
     incr pass
   }
 } message]
 if {$antenna_error} {
   puts "ECO antenna rounds stopped: $message"
-  puts "6_eco keeps the route from before the antenna rounds"
-  file copy -force $build_dir/6_eco_1.odb $build_dir/6_eco.odb
+  puts "$eco_output keeps the route from before the antenna rounds"
+  file copy -force $build_dir/${eco_output}_1.odb $build_dir/$eco_output.odb
 } else {
-  if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
-    puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
+  if {[check_antennas -report_file $build_dir/reports/${eco_output}_antenna.rpt]} {
+    puts "antenna violations remain, see $build_dir/reports/${eco_output}_antenna.rpt"
   }
   report_fanout_counts "routed ECO"
-  save_stage 6_eco
+  save_stage $eco_output
 }
