@@ -102,7 +102,7 @@ $(BUILD_DIR)/6_eco_r1.odb: $(BUILD_DIR)/6_route.odb $(STAMPS)/eco.hash
 	@ECO_OUTPUT=6_eco_r1 $(MAKE) --no-print-directory eco-round STAGE_LOG=6_eco_r1
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_eco_r1.odb $(STAMPS)/eco.hash
-	@ECO_INPUT=6_eco_r1 ECO_OUTPUT=6_eco ECO_PREFIX=eco2_ $(MAKE) --no-print-directory eco-round STAGE_LOG=6_eco
+	@ECO_INPUT=6_eco_r1 ECO_OUTPUT=6_eco ECO_PREFIX=eco2_ ECO_CLOCK_MOVES=1 $(MAKE) --no-print-directory eco-round STAGE_LOG=6_eco
 
 .PHONY: eco-round
 eco-round:
@@ -152,8 +152,12 @@ gds-b: $(B_BUILD_DIR)/final.gds
 views-b: $(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc
 
 # A's final database comes from A's finish stage; the ECO never writes into A's folder
-$(B_BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/final.gds $(B_STAMPS)/eco_b.hash
-	$(call revb_stage,flow/eco_b.tcl,6_eco_b,ECO_B_BASE=$(ECO_B_BASE))
+# In two rounds, as A's ECO: the second round repairs the first one's own routes
+$(B_BUILD_DIR)/6_eco_r1.odb: $(BUILD_DIR)/final.gds $(B_STAMPS)/eco_b.hash
+	$(call revb_stage,flow/eco_b.tcl,6_eco_b_r1,ECO_B_BASE=$(ECO_B_BASE) ECO_B_OUTPUT=6_eco_r1)
+
+$(B_BUILD_DIR)/6_eco.odb: $(B_BUILD_DIR)/6_eco_r1.odb $(B_STAMPS)/eco_b.hash
+	$(call revb_stage,flow/eco_b.tcl,6_eco_b,ECO_B_BASE=$(ECO_B_BASE) ECO_B_INPUT=$(B_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_b2_)
 
 $(B_BUILD_DIR)/final.gds: $(B_BUILD_DIR)/6_eco.odb $(B_STAMPS)/finish_b.hash
 	$(call revb_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)

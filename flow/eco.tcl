@@ -129,6 +129,8 @@ pad_sram_clocks extracted $sram_buffers sram_[string trimright $eco_prefix _]
 set clock_slew_target 0.18
 set clock_resized 0
 set clock_left {}
+set clock_moves [expr {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) eq "1"}]
+set clock_move_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -152,11 +154,64 @@ foreach net [$block getNets] {
   if {[lsearch -exact [lrange $cts_buffers 0 end-1] $master] >= 0} {
     $driver swapMaster [[ord::get_db] findMaster [lindex $cts_buffers end]]
     incr clock_resized
-  } else {
-    lappend clock_left [format "%s (%s, %.3f ns)" [$net getName] $master $worst]
+    continue
+  }
+  lappend clock_left [format "%s (%s, %.3f ns)" [$net getName] $master $worst]
+  if {$clock_moves} {
+    lappend clock_move_nets $net
   }
 }
-puts "clock slew: $clock_resized tree buffers resized; over [format %.2f $clock_slew_target] ns and not resized: [llength $clock_left]"
+
+# Registers on an upper tree net over the target move to the nearest leaf buffer that the net drives.
+# In G14 segment_sent_half hung on clknet_3_7_0_clock_clk_coder1, which spans 750 um to four leaf buffers,
+# and saw 160 ps at the typical corner against 150 (0.202 ns here at slow, 0.037 ns on a leaf). Its clock
+# arrives 0.135 ns later there, and the setup and hold repairs below time the change. This runs in the
+# second round (ECO_CLOCK_MOVES), which reads the clock wires that sign-off sees.
+set clock_moved 0
+foreach net $clock_move_nets {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {[get_property [get_pins [$iterm getName]] slew_max] > $clock_slew_target} {
+        lappend registers $iterm
+      }
+    } elseif {[lsearch -exact $cts_buffers [$master getName]] >= 0} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        lappend buffers $inst
+      }
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 0
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $buffer
+        set best $distance
+      }
+    }
+    set leaf [[$nearest findITerm X] getNet]
+    puts [format "clock slew: %s moves from %s to %s, %.0f um away" [$iterm getName] [$net getName] [$leaf getName] \
+      [expr {double($best) / $dbu}]]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr clock_moved
+  }
+}
+puts "clock slew: $clock_resized tree buffers resized, $clock_moved registers moved to leaf buffers; over [format %.2f $clock_slew_target] ns and not resized: [llength $clock_left]"
 foreach line $clock_left {
   puts "  $line"
 }

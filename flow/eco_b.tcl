@@ -3,12 +3,16 @@
 source flow/common.tcl
 source flow/revb.tcl
 source flow/diode_fanout.tcl
-set base_odb $::env(ECO_B_BASE)
+# A second round (ECO_B_INPUT) repairs the first round's own routes, and ECO_B_OUTPUT and ECO_B_PREFIX
+# name its database and new cells. Within a round, "A" is the database that the round starts from.
+set base_odb [expr {[info exists ::env(ECO_B_INPUT)] && $::env(ECO_B_INPUT) ne "" ? $::env(ECO_B_INPUT) : $::env(ECO_B_BASE)}]
+set eco_output [expr {[info exists ::env(ECO_B_OUTPUT)] && $::env(ECO_B_OUTPUT) ne "" ? $::env(ECO_B_OUTPUT) : "6_eco"}]
+set eco_prefix [expr {[info exists ::env(ECO_B_PREFIX)] && $::env(ECO_B_PREFIX) ne "" ? $::env(ECO_B_PREFIX) : "eco_b_"}]
 file mkdir $build_dir/logs
 
 # Extracted parasitics of A's wires at both corners, from a session of its own
-exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/6_eco_b_base \
-  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/6_eco_b_extract.log 2>@1
+exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/${eco_output}_b_base \
+  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/${eco_output}_b_extract.log 2>@1
 
 diode_free_liberty
 read_liberty_corners
@@ -24,7 +28,7 @@ dict for {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/6_eco_b_base_$corner.spef
+  read_spef -corner $corner $build_dir/${eco_output}_b_base_$corner.spef
 }
 # Nets that a repair changes are estimated from their placement. Without a source the estimator falls back
 # to wire-load models for them (EST-0027, as in flow/eco.tcl), and estimate_parasitics -placement ahead of
@@ -44,7 +48,7 @@ puts [format "scan_en: ring_clk launch %.3f ns from clk's mean arrival" $shift_l
 
 # Worst slacks, and the pins over B's slew and capacitance limits in a report of each step
 proc timing_line {label step} {
-  set report $::build_dir/reports/6_eco_b_drv_$step.rpt
+  set report $::build_dir/reports/${::eco_output}_b_drv_$step.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set file [open $report]
   set violations [regexp -all {\(VIOLATED\)} [read $file]]
@@ -55,11 +59,11 @@ proc timing_line {label step} {
 
 timing_line "A, extracted" before
 report_fanout_counts "A, extracted"
-set file [open $build_dir/6_eco_b_base_fanout_stock.rpt]
+set file [open $build_dir/${eco_output}_b_base_fanout_stock.rpt]
 puts "A, stock Liberty: [regexp -all {\(VIOLATED\)} [read $file]] pins over the fanout limit, antenna diodes counted"
 close $file
-report_tns > $build_dir/reports/6_eco_b_timing_before.rpt
-report_checks -path_delay min -group_path_count 20 >> $build_dir/reports/6_eco_b_timing_before.rpt
+report_tns > $build_dir/reports/${eco_output}_b_timing_before.rpt
+report_checks -path_delay min -group_path_count 20 >> $build_dir/reports/${eco_output}_b_timing_before.rpt
 
 # A's fill goes before any wire is routed again, and comes back at finish
 set fills [$block getFills]
@@ -236,8 +240,8 @@ global_route -start_incremental
 # resized driver that no longer fits in place goes back to its old size, so its net is rebuffered too.
 # This comes ahead of repair_design, whose resize turns a net's extracted values into placement estimates.
 source flow/rebuffer.tcl
-lassign [resize_routed_drivers [routed_violators $build_dir/reports/6_eco_b_drv_before.rpt] \
-  $build_dir/reports/6_eco_b_drv_resize.rpt $pinned] still_over resized
+lassign [resize_routed_drivers [routed_violators $build_dir/reports/${eco_output}_b_drv_before.rpt] \
+  $build_dir/reports/${eco_output}_b_drv_resize.rpt $pinned] still_over resized
 legalize
 set sent_back 0
 dict for {name record} $resized {
@@ -248,7 +252,7 @@ dict for {name record} $resized {
   }
 }
 puts "resize: $sent_back resized drivers sent back by legalization, their nets rebuffered"
-rebuffer_routed_nets $still_over 600.0 0.15 eco_b_rebuffer_
+rebuffer_routed_nets $still_over 600.0 0.15 ${eco_prefix}rebuffer_
 legalize
 timing_line "after rebuffering" rebuffer
 
@@ -266,7 +270,7 @@ legalize
 source flow/hold_mend.tcl
 set ::hold_mend_count 0
 set ::hold_mend_cell $hold_mend_cell
-set ::hold_mend_prefix eco_b_hold_mend_
+set ::hold_mend_prefix ${eco_prefix}hold_mend_
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 timing_line "after hold repair" hold
 
@@ -370,8 +374,8 @@ filler_placement $filler_cells
 global_connect
 check_supplies
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-save_stage 6_eco_1
+detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+save_stage ${eco_output}_1
 
 # Antenna rounds as in flow/eco.tcl, congestion of the incremental route accepted
 set antenna_error [catch {
@@ -382,7 +386,7 @@ set antenna_error [catch {
     legalize
     filler_placement $filler_cells
     global_connect
-    detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
     incr pass
   }
 } message]
@@ -390,14 +394,14 @@ set antenna_error [catch {
 # Diodes count against the allowance too
 if {$antenna_error} {
   puts "ECO antenna rounds stopped: $message"
-  puts "6_eco keeps the route from before the antenna rounds"
-  file copy -force $build_dir/6_eco_1.odb $build_dir/6_eco.odb
+  puts "$eco_output keeps the route from before the antenna rounds"
+  file copy -force $build_dir/${eco_output}_1.odb $build_dir/$eco_output.odb
 } else {
-  if {[check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]} {
-    puts "antenna violations remain, see $build_dir/reports/6_eco_antenna.rpt"
+  if {[check_antennas -report_file $build_dir/reports/${eco_output}_antenna.rpt]} {
+    puts "antenna violations remain, see $build_dir/reports/${eco_output}_antenna.rpt"
   }
   check_eco_share "after the antenna rounds"
   report_fanout_counts "routed ECO"
-  save_stage 6_eco
+  save_stage $eco_output
 }
 puts "resized cells of A sent back: $reverted"
