@@ -162,11 +162,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Registers on an upper tree net over the target move to the nearest leaf buffer that the net drives.
-# In G14 segment_sent_half hung on clknet_3_7_0_clock_clk_coder1, which spans 750 um to four leaf buffers,
-# and saw 160 ps at the typical corner against 150 (0.202 ns here at slow, 0.037 ns on a leaf). Its clock
-# arrives 0.135 ns later there, and the setup and hold repairs below time the change. This runs in the
-# second round (ECO_CLOCK_MOVES), which reads the clock wires that sign-off sees.
+# Registers (not clock gates) on an upper tree net over the target move to the nearest leaf buffer that
+# the net drives. In G14 segment_sent_half hung on clknet_3_7_0_clock_clk_coder1, which spans 750 um to
+# four leaf buffers, and saw 160 ps at the typical corner against 150 (0.202 ns here at slow, 0.037 ns on
+# a leaf). Its clock arrives 0.135 ns later there, and the setup and hold repairs below time the change.
+# This runs in the second round (ECO_CLOCK_MOVES), which reads the clock wires that sign-off sees.
 set clock_moved 0
 foreach net $clock_move_nets {
   set buffers {}
@@ -177,14 +177,23 @@ foreach net $clock_move_nets {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isSequential]} {
+    if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
       if {[get_property [get_pins [$iterm getName]] slew_max] > $clock_slew_target} {
         lappend registers $iterm
       }
     } elseif {[lsearch -exact $cts_buffers [$master getName]] >= 0} {
+      # Leaf buffers only: a delay pad or a buffer above a clock gate would move the register's
+      # clock under another branch's balancing
       set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-        lappend buffers $inst
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isOutputSignal] && [[$load_inst getMaster] isSequential] && [$load_inst findITerm GCLK] eq "NULL"} {
+          lappend buffers $inst
+          break
+        }
       }
     }
   }
