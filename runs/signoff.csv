@@ -13,17 +13,17 @@ lanarkite_ra,setup_slack_ns,0.017581
 lanarkite_ra,synth_cells,71200
 lanarkite_ra,timed_endpoints,62374
 lanarkite_ra,wire_length_um,5.55237e+06
-lanarkite_ra_b,bench_cycles_per_block,269
-lanarkite_ra_b,cell_area_um2,1.62363e+06
+lanarkite_ra_b,bench_cycles_per_block,270
+lanarkite_ra_b,cell_area_um2,1.67222e+06
 lanarkite_ra_b,core_area_um2,4.10352e+06
 lanarkite_ra_b,die_area_um2,4.194e+06
 lanarkite_ra_b,excepted_endpoints,354
 lanarkite_ra_b,exceptions,13
-lanarkite_ra_b,hold_slack_ns,0.024006
+lanarkite_ra_b,hold_slack_ns,-0.005042
 lanarkite_ra_b,max_delays_ns,8
 lanarkite_ra_b,period_ns,8.47
-lanarkite_ra_b,power_mw,112.133
-lanarkite_ra_b,setup_slack_ns,-0.679679
-lanarkite_ra_b,synth_cells,67538
-lanarkite_ra_b,timed_endpoints,61063
-lanarkite_ra_b,wire_length_um,5.48845e+06
+lanarkite_ra_b,power_mw,113.88
+lanarkite_ra_b,setup_slack_ns,0.201563
+lanarkite_ra_b,synth_cells,71200
+lanarkite_ra_b,timed_endpoints,62374
+lanarkite_ra_b,wire_length_um,5.55297e+06
