@@ -381,6 +381,36 @@ the cause and fix for each run that decided something.
      - 50 after B's route (A's shorts included)
      - 321 of 99,033 instances changed (0.32%)
      - seventh_full_pass.rst
+   * - G14
+     - ``a882a59`` (A), ``b4a8f57`` from B's ECO
+     - ``make -j3 signoff`` from a clean checkout: GDS, sign-off of A and B
+     - +0.189 placed; -2.637 first global route; -0.083 global route; -0.495 routed; +0.018 extracted (sign-off)
+     -
+     - +0.024 fast (sign-off)
+     - 0
+     - 0 after the route and the ECO
+     - 1.176 (71,212 cells)
+     - eighth_full_pass.rst
+   * - B14
+     - as G14, G14's database, revision B
+     - B's ECO within G14's ``make signoff``, GDS; sign-off of B
+     - setup met (sign-off)
+     -
+     - -0.0050 fast, one SRAM input; shift met apart from it
+     -
+     - 0
+     - 351 of 98,550 instances changed (0.36%)
+     - eighth_full_pass.rst
+   * - G15
+     - G14's stages to the first ECO round, then ``942b0f4``
+     - second ECO round, GDS; sign-off of A and B in its own ``make -j3 signoff``
+     - +0.181 extracted (sign-off)
+     -
+     - +0.050 fast (sign-off)
+     - 0
+     - 0
+     - @@
+     - eighth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
