@@ -409,7 +409,7 @@ the cause and fix for each run that decided something.
      - +0.050 fast (sign-off)
      - 0
      - 0
-     - @@
+     - as G14
      - eighth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
