@@ -457,6 +457,9 @@ part of the sign-off bench, and CI does not run it (see `Assertions inside the d
 kit's model and not the macro itself. The capture enable keeps ``read_data`` right even if the macro's
 A_DOUT moved on a write or an idle cycle.
 
+The whole of ``make bench-cases`` on ``b4a8f57`` (the thirteen patches and three records files) gives each
+entry's expected miss. The sign-off draws of G14 and G15 report the same single survivor.
+
 Two mutants of the RTL survived the sign-off bench. Both are now caught by the coders run, which sign-off
 already plays, so the list in ``design.json`` keeps its twelve runs.
 
