@@ -152,12 +152,16 @@ gds-b: $(B_BUILD_DIR)/final.gds
 views-b: $(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc
 
 # A's final database comes from A's finish stage; the ECO never writes into A's folder
-# In two rounds, as A's ECO: the second round repairs the first one's own routes
+# In three rounds: each later round repairs the previous one's own routes. In G15 the second round
+# left 2 pins 11 ps over 0.9 ns (from 46), on nets that it had routed again.
 $(B_BUILD_DIR)/6_eco_r1.odb: $(BUILD_DIR)/final.gds $(B_STAMPS)/eco_b.hash
 	$(call revb_stage,flow/eco_b.tcl,6_eco_b_r1,ECO_B_BASE=$(ECO_B_BASE) ECO_B_OUTPUT=6_eco_r1)
 
-$(B_BUILD_DIR)/6_eco.odb: $(B_BUILD_DIR)/6_eco_r1.odb $(B_STAMPS)/eco_b.hash
-	$(call revb_stage,flow/eco_b.tcl,6_eco_b,ECO_B_BASE=$(ECO_B_BASE) ECO_B_INPUT=$(B_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_b2_)
+$(B_BUILD_DIR)/6_eco_r2.odb: $(B_BUILD_DIR)/6_eco_r1.odb $(B_STAMPS)/eco_b.hash
+	$(call revb_stage,flow/eco_b.tcl,6_eco_b_r2,ECO_B_BASE=$(ECO_B_BASE) ECO_B_INPUT=$(B_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_b2_)
+
+$(B_BUILD_DIR)/6_eco.odb: $(B_BUILD_DIR)/6_eco_r2.odb $(B_STAMPS)/eco_b.hash
+	$(call revb_stage,flow/eco_b.tcl,6_eco_b,ECO_B_BASE=$(ECO_B_BASE) ECO_B_INPUT=$(B_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_b3_)
 
 $(B_BUILD_DIR)/final.gds: $(B_BUILD_DIR)/6_eco.odb $(B_STAMPS)/finish_b.hash
 	$(call revb_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)
