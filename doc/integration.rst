@@ -253,8 +253,10 @@ and below nominal as in sign-off. The SPEF of each corner is there for a flat an
 What was signed off
 -------------------
 
-Neither revision is signed off. Release 1.0 is marked in the README at the commit that records run G8,
-the first ``make -j3 signoff`` from a clean checkout (runs/fifth_full_pass.rst).
+Revision A is signed off: the sign-off command gives SIGNOFF PASS for ``lanarkite_ra`` in run G15
+(runs/eighth_full_pass.rst), and release 1.1 is marked in the README at the commit that records it.
+Revision B is not signed off: its sign-off passes every item but electrical, where one or two pins
+stay just over B's 0.9 ns slew limit (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -264,20 +266,19 @@ the first ``make -j3 signoff`` from a clean checkout (runs/fifth_full_pass.rst).
      - What passed
      - What is open
    * - A
-     - G8: ``make -j3 signoff`` from a clean checkout of ``dd1bf0d`` (views script of ``e9bf00d``); RTL
-       ``c0b92cd``, synthesis ``6f5c2aa``
-     - design, size, structure, crossings, bench, coverage, mutants, gatesim, equiv, rtl, placement,
-       macros, grid, routing, drc, lvs, antenna, parasitics, corners, power, ir, sdc, constrained,
-       exceptions, goals, port skew and clock slew; hold in both modes at every corner; scan shift and the
-       four-state reset check (own checks)
-     - func setup -0.405 ns at 4 endpoints; 87 slew misses at the slow corner; clk skew 0.602 ns at the
-       slow corner (own check). Each is in ``signoff/pending``
+     - G15: the flow of ``942b0f4``, whose stages up to the first ECO round are those of G14, a
+       ``make -j3 signoff`` from a clean checkout of ``a882a59``
+     - every item of the command (30 passed); setup +0.181 ns at slow, hold +0.050 ns at fast; scan shift,
+       the four-state reset check, clock targets (clk skew 0.408 ns slow), the guide check and the kit's
+       DRC deck between facing coder SRAMs (own checks)
+     - nothing in the sign-off command; the throughput rows of ``signoff/pending``
    * - B
-     - B8: ``flow/eco_b.tcl`` of ``dd1bf0d`` on G8's database, within the same run
-     - frozen (logic, clock tree, pins, outline and placement kept against G8), hold with 60 ps at every
-       corner, and 24 other checks of the command, drc and lvs among them; ECO share 0.25% and hold cells 0.73% (own checks)
-     - func setup -0.680 ns at 7 endpoints; 454 slew misses against 0.9 ns at the slow corner; clk skew
-       0.609 ns at the slow corner on A's kept tree (own check). Each is in ``signoff/pending``
+     - B15: ``flow/eco_b.tcl`` in two rounds on G15's A, within G15's run (``942b0f4``); B16: a third
+       round (``785b664``)
+     - frozen, setup +0.225 ns with 0.25 ns uncertainty, hold +0.0275 ns with 60 ps in both modes, clock
+       slew, drc, lvs, routing and the other items of the command (30 of 31); ECO share 0.39%, hold cells
+       0.66%, clk skew 0.411 ns slow and scan shift (own checks)
+     - slew: 2 pins over 0.9 ns at slow in B15 (worst 0.911 ns), 1 in B16 (0.917 ns)
 
 B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkite_ra/7_final.odb``), so
 ``make signoff`` rebuilds A and then applies B's ECO to it.

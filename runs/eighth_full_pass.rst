@@ -174,3 +174,51 @@ runs/g15_signoff.txt):
 The record item compares with ``runs/signoff.csv``, which held G8's figures. A's rows were recorded from
 G14's database (``signoff run ... --only bench,size,placement,routing,power,slack,constrained,exceptions,record
 --record``) while G15's sign-off ran, and G15's figures lie within the 2% of them.
+
+B15: revision B in G15
+----------------------
+
+G15's ``make -j3 signoff`` ran B's two rounds on G15's A (4 threads). The first round read 544 pins over
+B's limits on A's wires and left 46 on its own routes, with hold at -0.006 ns; the second round read
+exactly those and repaired them on estimates:
+
+.. code-block:: text
+
+   6_eco_b_r1: A, extracted: worst setup slack 0.181 ns, hold 0.030 ns; 544 pins over the slew, capacitance or fanout limits
+   6_eco_b_r1: ECO share after the antenna rounds: 271 added, 0 removed, 72 resized, 343 of 98569 instances of A (0.35%)
+   6_eco_b:    A, extracted: worst setup slack 0.212 ns, hold -0.006 ns; 46 pins over the slew, capacitance or fanout limits
+   6_eco_b:    after repair, estimates on the changed nets: worst setup slack 0.212 ns, hold 0.030 ns; 0 pins over
+
+B15's sign-off met setup (+0.225 ns at slow, with B's 0.25 ns uncertainty), hold with 60 ps in both modes
+(+0.0275 ns at fast, so the shift-mode launch of scan_en holds too), clock slew, LVS, routing, frozen and
+the function checks. Two pins stayed over the slew limit:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst _105215_/A1 0.911 ns (at most 0.9), _096135_/A1 0.9109 ns (at most 0.9)
+
+As before, they are on nets that the round had routed again.
+
+B16: a third round of B
+-----------------------
+
+``785b664`` gives B a third round on the second round's routes. B16 ran it on copies of G15's A and of
+B15's first two rounds (whose inputs ``785b664`` leaves unchanged), with ``make signoff-b``. The third
+round read exactly the two pins:
+
+.. code-block:: text
+
+   A, extracted: worst setup slack 0.225 ns, hold 0.027 ns; 2 pins over the slew, capacitance or fanout limits
+   after repair, estimates on the changed nets: worst setup slack 0.225 ns, hold 0.030 ns; 0 pins over the slew, capacitance or fanout limits
+
+The round sized one driver, which legalization sent back, and buffered that net along its route. Its
+sign-off found one pin over, on ``next_mb[0]``, a net driven by a register that B keeps at its size:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst place28973/A 0.9168 ns (at most 0.9)
+
+Each round repairs every pin that its own extraction shows, and the count falls (B14 70, B15 2, B16 1),
+but a few pins on the nets that a round changes come back just over the limit. Whether the third round
+changed ``next_mb[0]`` was not read. B's slew stays open in ``signoff/pending`` after these three attempts
+(sizing and buffering along routes in B13, a second round in B15, a third in B16).

@@ -411,6 +411,26 @@ the cause and fix for each run that decided something.
      - 0
      - as G14
      - eighth_full_pass.rst
+   * - B15
+     - as G15, G15's database, revision B (two rounds)
+     - B's ECO within G15's ``make signoff``, GDS; sign-off of B
+     - +0.225 extracted (sign-off, 0.25 ns uncertainty)
+     -
+     - +0.0275 fast (sign-off, 60 ps)
+     -
+     - 0
+     - 384 of 98,569 instances changed (0.39%); 2 slew pins over 0.9 ns
+     - eighth_full_pass.rst
+   * - B16
+     - B15's first two rounds, then ``785b664``
+     - B's third ECO round, GDS; sign-off of B (``make signoff-b``)
+     - +0.225 before the round (its extraction)
+     -
+     - +0.027 before the round
+     -
+     - 0
+     - 1 slew pin over 0.9 ns
+     - eighth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
