@@ -218,6 +218,12 @@ sign-off found one pin over, on ``next_mb[0]``, a net driven by a register that 
 
    fail slew/func/slow_1p08V_125C: 1 pins over; worst place28973/A 0.9168 ns (at most 0.9)
 
+B16's sign-off (runs/b16_signoff.txt) otherwise passes as B15's did:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lanarkite_ra_b (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
 Each round repairs every pin that its own extraction shows, and the count falls (B14 70, B15 2, B16 1),
 but a few pins on the nets that a round changes come back just over the limit. Whether the third round
 changed ``next_mb[0]`` was not read. B's slew stays open in ``signoff/pending`` after these three attempts
