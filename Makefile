@@ -152,8 +152,9 @@ gds-b: $(B_BUILD_DIR)/final.gds
 views-b: $(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc
 
 # A's final database comes from A's finish stage; the ECO never writes into A's folder
-# In three rounds: each later round repairs the previous one's own routes. In G15 the second round
-# left 2 pins 11 ps over 0.9 ns (from 46), on nets that it had routed again.
+# In three rounds: each later round repairs the previous one's own routes, and keeps its input unchanged
+# when that has nothing to repair (flow/eco_b.tcl). B15 and B16 left 2 pins and 1 pin just over 0.9 ns,
+# on nets whose pins no round had changed; the repairs now keep margins for that (flow/revb.tcl).
 $(B_BUILD_DIR)/6_eco_r1.odb: $(BUILD_DIR)/final.gds $(B_STAMPS)/eco_b.hash
 	$(call revb_stage,flow/eco_b.tcl,6_eco_b_r1,ECO_B_BASE=$(ECO_B_BASE) ECO_B_OUTPUT=6_eco_r1)
 

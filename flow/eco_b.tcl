@@ -59,6 +59,28 @@ proc timing_line {label step} {
 
 timing_line "A, extracted" before
 report_fanout_counts "A, extracted"
+
+# B's slew limit, and the lower limits that the repairs work to (flow/revb.tcl)
+set slew_limit [sdc_max_transition constraints/implementation_b.sdc]
+set route_slew_limit [expr {$slew_limit * (1.0 - $eco_b_route_margin / 100.0)}]
+set estimate_slew_limit [expr {$slew_limit * (1.0 - $eco_b_estimate_margin / 100.0)}]
+set_max_transition $route_slew_limit [current_design]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${eco_output}_b_drv_margin.rpt
+set_max_transition $slew_limit [current_design]
+set file [open $build_dir/reports/${eco_output}_b_drv_margin.rpt]
+set margin_violations [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
+puts [format "slew limit %.3f ns; routed nets repaired to %.3f ns (margin %d%%), estimated nets to %.3f ns (margin %d%%); %d pins over the routed nets' limit, capacitance or fanout" \
+  $slew_limit $route_slew_limit $eco_b_route_margin $estimate_slew_limit $eco_b_estimate_margin $margin_violations]
+
+# A later round whose input has nothing to repair keeps it: no pin over the routed nets' limit, and no
+# setup or hold miss in this view (B's uncertainties and scan_en's shift launch included)
+if {$base_odb ne $::env(ECO_B_BASE) && $margin_violations == 0
+    && [sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0} {
+  puts "nothing to repair: $eco_output is the round's input unchanged"
+  file copy -force $base_odb $build_dir/$eco_output.odb
+  exit
+}
 set file [open $build_dir/${eco_output}_b_base_fanout_stock.rpt]
 puts "A, stock Liberty: [regexp -all {\(VIOLATED\)} [read $file]] pins over the fanout limit, antenna diodes counted"
 close $file
@@ -239,8 +261,10 @@ global_route -start_incremental
 # buffered along their routes in free sites (flow/rebuffer.tcl). Frozen drivers keep their size, and a
 # resized driver that no longer fits in place goes back to its old size, so its net is rebuffered too.
 # This comes ahead of repair_design, whose resize turns a net's extracted values into placement estimates.
+# Both work to the routed nets' limit, on the extracted wires.
 source flow/rebuffer.tcl
-lassign [resize_routed_drivers [routed_violators $build_dir/reports/${eco_output}_b_drv_before.rpt] \
+set_max_transition $route_slew_limit [current_design]
+lassign [resize_routed_drivers [routed_violators $build_dir/reports/${eco_output}_b_drv_margin.rpt] \
   $build_dir/reports/${eco_output}_b_drv_resize.rpt $pinned] still_over resized
 legalize
 set sent_back 0
@@ -252,17 +276,30 @@ dict for {name record} $resized {
   }
 }
 puts "resize: $sent_back resized drivers sent back by legalization, their nets rebuffered"
-rebuffer_routed_nets $still_over 600.0 0.15 ${eco_prefix}rebuffer_
+rebuffer_routed_nets $still_over 600.0 0.15 ${eco_prefix}rebuffer_ $pinned
 legalize
 timing_line "after rebuffering" rebuffer
+set_max_transition $slew_limit [current_design]
 
-# Slew and capacitance against B's 0.9 ns. The margin covers the estimated wires of the nets that the
-# router will route again. This comes ahead of the hold repair: after it, repair_design buffers along
-# routes that the router took from A's wires, and stopped on a net that the hold repair had changed
-# (RSZ-0074, "found route to 1 pins, expected 5").
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance against B's limit less the estimate margin, which covers the estimated wires of
+# the nets that the router will route again. This comes ahead of the hold repair: after it, repair_design
+# buffers along routes that the router took from A's wires, and stopped on a net that the hold repair had
+# changed (RSZ-0074, "found route to 1 pins, expected 5").
+repair_design -slew_margin $eco_b_estimate_margin -cap_margin $eco_b_estimate_margin
 legalize
 timing_line "after electrical repair" electrical
+
+# A repair counts a resize that legalization may send back. Every pin still over the estimated nets' limit
+# once the cells stand where legalization left them gets a buffer beside its net's driver, in a free site.
+set_max_transition $estimate_slew_limit [current_design]
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/${eco_output}_b_drv_kept.rpt
+set_max_transition $slew_limit [current_design]
+set beside [buffer_beside_drivers [violating_nets $build_dir/reports/${eco_output}_b_drv_kept.rpt] ${eco_prefix}beside_]
+if {$beside} {
+  legalize
+}
+puts "after legalization: $beside nets over [format %.3f $estimate_slew_limit] ns buffered beside their drivers"
+timing_line "after the buffers beside drivers" kept
 
 # Hold at both corners with B's 60 ps uncertainty: buffers before the capturing pins
 repair_timing -hold -hold_margin $hold_margin
@@ -288,6 +325,9 @@ if {[sta::worst_slack -min] < $hold_margin} {
 }
 
 timing_line "after repair, estimates on the changed nets" repaired
+set_max_transition $estimate_slew_limit [current_design]
+timing_line [format "after repair, against %.3f ns" $estimate_slew_limit] repaired_margin
+set_max_transition $slew_limit [current_design]
 report_fanout_counts "after repair"
 puts "resized cells of A sent back: $reverted; frozen masters restored: $restored"
 check_eco_share "after repair"

@@ -301,8 +301,9 @@ proc resize_routed_drivers {nets report_file frozen} {
 
 # Buffers along the route of each net, which loses its wires; returns the number of buffers. A net that is
 # short enough to need none gets one buffer beside its driver, since resizing has already failed on it
-# (an o21ai_1 driving 420 um in the first run).
-proc rebuffer_routed_nets {nets max_length max_cap prefix} {
+# (an o21ai_1 driving 420 um in the first run). A net whose driver is in frozen (a register or clock gate
+# that keeps its size) gets a buffer beside the driver as well, so that the driver sees one input pin.
+proc rebuffer_routed_nets {nets max_length max_cap prefix {frozen {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set scene [sta::find_scene slow]
@@ -401,7 +402,7 @@ proc rebuffer_routed_nets {nets max_length max_cap prefix} {
         dict lappend below $up [list $pins $cap $length $edge]
       }
     }
-    if {!$buffers} {
+    if {!$buffers || [dict exists $frozen [[$driver getInst] getName]]} {
       lassign [iterm_point $driver] x y
       insert_buffer -buffer_cell $::rebuffer_cell -net $sta_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}net_
@@ -427,4 +428,60 @@ proc rebuffer_routed_nets {nets max_length max_cap prefix} {
   }
   puts "rebuffer: $total buffers on $changed_nets of [dict size $nets] routed nets"
   return $total
+}
+
+# Signal nets with a pin in a report_check_types report of slew or capacitance violators, routed or not
+proc violating_nets {report_file} {
+  set file [open $report_file]
+  set lines [split [read $file] \n]
+  close $file
+  set nets {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (\S+)$} $line -> section]} {
+      continue
+    }
+    if {$section ni {slew capacitance} || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [lindex [get_pins -quiet $name] 0]
+    if {$pin eq ""} {
+      if {![llength [get_ports -quiet $name]]} {
+        error "violating_nets: $name in $report_file matches no pin or port"
+      }
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+  }
+  return [dict keys $nets]
+}
+
+# A buffer beside the driver of each net, taking over all its loads; the net loses its wires. Returns the
+# number of buffers. Nets driven from a port are passed by.
+proc buffer_beside_drivers {names prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      puts "beside: $name passed by, driven from a port"
+      continue
+    }
+    set wire [$net getWire]
+    lassign [iterm_point $driver] x y
+    insert_buffer -buffer_cell $::rebuffer_cell -net [lindex [get_nets -quiet [$net getName]] 0] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $prefix -net_name ${prefix}net_
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "beside: $name, driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+    incr count
+  }
+  return $count
 }
