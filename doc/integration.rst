@@ -250,6 +250,42 @@ drivers take their place. All three are timed on the nominal extraction, so the 
 optimistic and the fast view slightly pessimistic against the corner SPEFs, whose capacitance is 12% above
 and below nominal as in sign-off. The SPEF of each corner is there for a flat analysis of the chip.
 
+Block rate and content
+----------------------
+
+The block keeps one 32x32 code-block every 272 cycles (118 MHz, 444 Msamples/s against the 373 Msamples/s
+of 1080p60 4:4:4) on content within the two conditions below. The built design has three coders. Both
+conditions are derived in doc/spec.rst ("Stalls", "Output backlog", "Throughput") from the write port, the
+queue depth and the stall latency; the figures measured on them are in ``signoff/pending``.
+
+The input loop gives a block every 269 cycles, so all losses together must average under 3 cycles a block.
+With precincts of 192 blocks, headers take 1.3 of them at three coders (270.3 cycles a block), and smaller
+precincts take none.
+
+Bursts of long segments. A run of blocks whose selected segments are near 2 KB fills the segment halves,
+since a 2 KB segment takes 512 cycles to leave. With three coders the rate holds for runs of up to four
+blocks of 2 KB (268.8 cycles a block with 12 blocks of 0.3 KB after each run); runs of six give 290.9 and
+runs of eight 313.3. With two coders the limit is runs of two (the two-coder row of ``signoff/pending``).
+
+Dense content. A coder writes one 64-bit word (8 bytes) a cycle, and a quad can give up to 85 bits, about
+11 bytes with stuffing. Stretches of a candidate that average more than 8 bytes a quad fill its write
+queue, and the coders then stall together; during stalls the port writes about 0.8 words (6.4 bytes) a
+cycle. A block stalls for about
+
+    (bytes of its dense stretches) / 6.4 - (quads in them)
+
+cycles, counted on the densest candidate still kept (the one at the finest coded plane, which stops
+stalling once it passes 2,048 bytes and is dropped). This fits the two simulated cases of doc/spec.rst
+within 4 cycles: 50 quads of 568 bytes stall 36 cycles, 180 quads of 2,014 bytes stall 139. A quad at
+11 bytes thus costs about 0.72 cycles. The rate therefore holds while the stall cycles average under
+3 cycles a block less the header share above, which is, for quads of about 11 bytes at the finest coded
+plane, about 4 such quads a block on average (about 2 with 192-block precincts), or one block in 12 with
+a stretch of 50. This counts every dense quad as a loss; a few isolated ones are absorbed by the queue's
+four words and cost nothing. A candidate that averages 8 bytes a quad over the block is exactly 2 KB, so content whose
+finest coded candidates stay under 2 KB with no local stretch over 8 bytes a quad never stalls. The stall
+run of the testbench (``make stall``), with six blocks in eight whose finest candidate stalls until it is
+dropped, takes 332 cycles a block; such content is outside the rate, and the specification leaves it open.
+
 What was signed off
 -------------------
 

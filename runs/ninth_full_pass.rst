@@ -1,0 +1,98 @@
+Ninth pass: B's slew at its cause, and one clean run of both revisions
+======================================================================
+
+B's slew margins
+----------------
+
+B15 (two ECO rounds) and B16 (a third round) left 2 pins and 1 pin just over B's 0.9 ns data slew limit
+(runs/eighth_full_pass.rst). Before changing B's ECO, the databases of A (G15) and of B's three rounds
+(B15's first two, B16's third) were read with ``scripts/slew_drift/run.sh``: every round's input and
+output, each with the flow's extraction of it (``flow/extract_corners.tcl``, which gives sign-off's slews
+on these databases to the picosecond). The script finds the nets that a round changed (a pin added,
+removed, resized or moved) and times them twice in one session, once on the extraction of the round's
+routed output and once on placement estimates, as the round judged them.
+
+The pins over the limit were on nets that no round had changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``next_mb[0]`` is driven by the register ``next_mb[0]$_DFFE_PP_`` (sg13g2_sdfrbpq_2, which B keeps at its
+size) and runs about 400 um to the buffer ``place28973`` and to two cells beside the register. No round
+changed any of its pins. Its extracted wire and slew at ``place28973/A``, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Wire (pF)
+     - Slew at place28973/A (ns)
+   * - A (G15)
+     - 0.2504
+     - 0.858
+   * - after round 1 (B15)
+     - 0.2468
+     - 0.847
+   * - after round 2 (B15)
+     - 0.2624
+     - 0.898
+   * - after round 3 (B16)
+     - 0.2681
+     - 0.917
+
+B15's two pins (``_105215_/A1``, ``_096135_/A1``) are on ``net28322``, driven by the buffer ``place28322``
+(sg13g2_buf_2), which round 2 did not change either: its wire went from 0.2566 pF (A) to 0.2604 (round 1)
+and 0.2696 (round 2), and the slew from 0.873 to 0.880 and 0.911 ns. The router takes such nets up again
+round the changes, or routes new wires beside them, and their capacitance rises. Of the nets that the
+rounds did change, none came out over 0.9 ns:
+
+.. code-block:: text
+
+   round1: 575 changed nets, 0 over 0.9 ns extracted
+     estimated 0.3 ns and more: 128 nets, largest ratio 1.326 (net28867, 0.510 to 0.676 ns)
+     estimated 0.6 ns and more: 8 nets, largest ratio 1.083 (net25332, 0.784 to 0.850 ns)
+   round2: 68 changed nets, 0 over 0.9 ns extracted
+     estimated 0.3 ns and more: 8 nets, largest ratio 1.200 (_056665_, 0.529 to 0.635 ns)
+     estimated 0.6 ns and more: 1 nets, largest ratio 1.007 (net47413, 0.730 to 0.735 ns)
+   round3: 4 changed nets, 0 over 0.9 ns extracted
+     estimated 0.3 ns and more: 1 nets, largest ratio 1.079 (net28322, 0.386 to 0.417 ns)
+
+On the nets whose pins a round left unchanged, slew at pins over 0.7 ns moved between rounds as follows
+(``drift.py``; the report rounds to 10 ps):
+
+.. code-block:: text
+
+   A -> round 1:       1337 pins, ratio quantiles 50/90/99/max: 1.000 1.042 1.143 1.227
+   round 1 -> round 2: 1264 pins, ratio quantiles 50/90/99/max: 1.000 1.000 1.062 1.139
+   round 2 -> round 3: 1264 pins, ratio quantiles 50/90/99/max: 1.000 1.000 1.011 1.036
+   pins over 0.9, 0.85, 0.8, 0.72 ns: A 519 770 1093 1826; round 1 45 97 219 938;
+                                      round 2 2 61 145 873; round 3 1 59 137 870
+
+The largest rises, from A to round 1 (22.7% on ``_009586_``, 0.75 to 0.92 ns), are on nets whose
+driver and its inputs the round left unchanged too: round 1 changed 575 nets, and the router disturbed more
+of their neighbours than in the later rounds, which changed 68 and 4. The earlier rounds repaired every pin
+that their extraction showed over 0.9 ns, and left the pins just under it alone, so a pin at 0.85 to
+0.89 ns on a net that the router then disturbed could end over the limit. This is the cause of
+B15's and B16's last pins, and a further round of the same kind only moves it.
+
+The repair with margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/revb.tcl`` names the two margins, and ``flow/eco_b.tcl`` applies them (commit ``cc773d4``):
+
+- ``eco_b_route_margin`` = 15%: routed nets are sized and buffered on their extracted wires down to
+  0.9 x 0.85 = 0.765 ns. 15% covers the largest rise of an unchanged net in round 2 (13.9%) and
+  the 99th percentile in round 1 (14.3%). The few larger rises of round 1 are over 0.765 ns on round 1's
+  extraction and are repaired by round 2; the last round changes the fewest nets, and its rise was
+  3.6% in B16.
+- ``eco_b_estimate_margin`` = 20%: ``repair_design`` works to 0.72 ns on the estimates of the nets that
+  it changes (it was 10%). Extraction came out at most 8.3% above the estimate on nets estimated at
+  0.6 ns and more, and 33% at 0.51 ns; from 0.72 ns an error of 25% still lands on the limit.
+- A net whose driver B keeps at its size (a register, a clock gate, a macro) gets a buffer beside its
+  driver in a free site (``rebuffer_routed_nets``), besides any along its route, and never a resize.
+- Legalization sends back a resized cell that no longer fits where it stood. After the electrical
+  repair, every pin still over 0.72 ns once the cells stand where legalization left them gets a buffer
+  beside its net's driver (``buffer_beside_drivers``), so that a repair counted on a resize that was
+  undone is done again.
+- A later round whose input has no pin over 0.765 ns and no setup or hold miss in B's view keeps its
+  input unchanged; the rounds stay three, but one with nothing to do no longer routes.
+
+A's ECO is unchanged: G15's A passed every slew, and no run of A shows this cause.
