@@ -452,7 +452,13 @@ the cause and fix for each run that decided something.
      -
      - placement_walls.rst
 
-G8 is the run of record for both revisions: the first ``make signoff`` from a clean checkout, with B8 as its revision B (runs/fifth_full_pass.rst). Before it, G7E2 was the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
+Releases are named by commit, with their tags: release 1.0 is ``9416f5d`` (tag ``release-1.0``) and
+release 1.1 is ``7d078ef`` (tag ``release-1.1``). G15 is the run of record of release 1.1: revision A
+signed off (SIGNOFF PASS), with B15 and B16 as revision B, which missed its slew limit by one or two pins
+(runs/eighth_full_pass.rst). G15 is not one make from an empty folder: its A stages up to the first ECO
+round are G14's, a ``make -j3 signoff`` from a clean checkout of ``a882a59``. Before them, G8 was the run
+of record for both revisions: the first ``make signoff`` from a clean checkout, with B8 as its revision B,
+and the record of release 1.0 (runs/fifth_full_pass.rst). Before it, G7E2 was the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,
 equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rst). G3 was the run of
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,

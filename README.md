@@ -37,7 +37,7 @@ tree, and changes 0.39% of A's instances, but two pins stay just over its 0.9 ns
 A third round of B's ECO (B16, commit `785b664`) leaves one (0.917 ns). Excerpts are in
 runs/g15_signoff.txt and runs/b15_signoff.txt.
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
-released with open items, not signed off. Release 1.1 is the commit that records G15 (tag `release-1.1`): revision A signed off, revision B open on its slew limit.
+released with open items, not signed off. Release 1.1 is commit `7d078ef` (tag `release-1.1`), with G15 as its record: revision A signed off, revision B open on its slew limit.
 
 ## Targets and results
 
@@ -120,7 +120,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make bench-cases` | The bad inputs and mutant patches in `tests/cases/`, each of which must make its bench run fail |
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again, in two rounds (`6_eco_r1`, then `6_eco` from the first round's own routes, where registers on an upper clock net over the slew target also move to a leaf buffer) |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
-| `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in two rounds as A's ECO, then its finish, GDS and views, at 4 threads (`B_THREADS`) |
+| `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in three rounds (a later round with nothing to repair keeps its input), then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make handoff` | Both revisions' views, each beside a copy of its GDS and netlist, and B's ECO script (doc/integration.rst) |
 | `make -j3 signoff` | Every stage of A to GDS; then, side by side, `signoff run signoff/lanarkite_ra.toml` with A's own checks (log `build/lanarkite_ra/signoff_a.log`), and B's ECO on A's final database with `signoff run signoff/lanarkite_ra_b.toml` and B's own checks (log `build/lanarkite_ra_b/signoff_b.log`); the hand-off views of both. Fails if either revision fails. Hours |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, clock and ECO targets, the kit's DRC deck where coder SRAMs face each other (`make macro-edge-drc`, half an hour on 4 cores), and every net's pins inside its global-route guides (`make guide-check`) |
