@@ -96,3 +96,40 @@ The repair with margins
   input unchanged; the rounds stay three, but one with nothing to do no longer routes.
 
 A's ECO is unchanged: G15's A passed every slew, and no run of A shows this cause.
+
+B17: the margins on copies of G15's A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B17 ran ``cc773d4``'s three rounds of B (4 threads) on a copy of G15's final database of A, and the
+flow's extraction (``flow/extract_corners.tcl``) of its last round. Each round's first lines:
+
+.. code-block:: text
+
+   round 1: A, extracted: worst setup slack 0.181 ns, hold 0.030 ns; 544 pins over the slew, capacitance or fanout limits
+            slew limit 0.900 ns; routed nets repaired to 0.765 ns (margin 15%), estimated nets to 0.720 ns (margin 20%); 1387 pins over the routed nets' limit, capacitance or fanout
+            ECO share after the antenna rounds: 657 added, 0 removed, 104 resized, 761 of 98569 instances of A (0.77%, limit 4.0%)
+   round 2: A, extracted: worst setup slack 0.262 ns, hold 0.006 ns; 24 pins over the slew, capacitance or fanout limits
+            ... 106 pins over the routed nets' limit
+            ECO share after the antenna rounds: 80 added, 0 removed, 18 resized, 98 of 99226 instances (0.10%)
+   round 3: A, extracted: worst setup slack 0.253 ns, hold 0.030 ns; 9 pins over the slew, capacitance or fanout limits
+            ... 18 pins over the routed nets' limit
+            ECO share after the antenna rounds: 7 added, 0 removed, 2 resized, 9 of 99306 instances (0.01%)
+
+On the extraction of round 3's output, no data pin is over 0.85 ns; the worst is 0.75 ns (B16: 0.917 ns).
+The rounds' changed nets came out at most 0.767 ns (round 1, 1,219 changed nets) and none over 0.9 ns.
+
+Two weaknesses showed in B17's rounds, and the later rounds repaired both:
+
+- A repair that a later step undid. ``net29056`` (driven by ``place29056``, sg13g2_buf_1) was at 0.86 ns
+  at round 2's start. The round resized its driver, legalization sent the resize back, the electrical
+  repair resized it again on the net's estimate (which no longer sees the route's detour) and a later
+  legalization undid that too. The net kept its pins and wires, the router then took it up again, and it
+  ended at 1.03 ns (wire 0.129 to 0.156 pF). Round 3 buffered it.
+- A rise beyond the route margin. ``net26032`` (``place26032``, sg13g2_buf_2, about 470 um), which no
+  round changed, went from 0.753 to 0.927 ns in round 2 as its wire went from 0.212 to 0.263 pF (24%).
+
+Both are left to the next round. The last round changes the fewest nets (9 in B17, 4 in B16), and the
+rises that it causes were 3.6% at most in B16. A repair that stays counted once made (a resized cell
+locked from the legalization that kept it, and a buffer beside the driver of every net that the round
+found over the limit and left unchanged) is not in ``cc773d4``, since the release run builds that commit;
+it stands as an open item.
