@@ -431,6 +431,36 @@ the cause and fix for each run that decided something.
      - 0
      - 1 slew pin over 0.9 ns
      - eighth_full_pass.rst
+   * - B17
+     - ``cc773d4``, copies of G15's final database of A
+     - B's three ECO rounds and the flow's extraction (study, no sign-off)
+     - +0.253 at round 3's input
+     -
+     - +0.030 at round 3's input
+     -
+     -
+     - 761, 98 and 9 instances changed (0.77%, 0.10%, 0.01%); worst data slew 0.75 ns after round 3
+     - ninth_full_pass.rst
+   * - G16
+     - ``cc773d4``, clean checkout, empty build folder
+     - sign-off of A; ended by a machine stop during B18
+     - +0.181 extracted (sign-off)
+     -
+     - +0.050 fast (sign-off)
+     - 0
+     - 0
+     - as G15 (71,212 cells)
+     - ninth_full_pass.rst
+   * - B18
+     - as G16, revision B
+     - B's rounds 1 and 2 (as B17); stopped in round 3, no sign-off
+     -
+     -
+     -
+     -
+     -
+     - as B17
+     - ninth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
