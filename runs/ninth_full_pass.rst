@@ -141,7 +141,7 @@ G16 (revision A) and B18 (revision B) were one ``make -j3 signoff`` in a fresh c
 with an empty build folder. A's stages gave G15's figures to the last digit (synthesis 71,212 cells;
 placement +0.189 ns; tree +0.218 ns, hold +0.025 ns; first global route -2.637 ns; routed and extracted
 -0.495 ns, hold -0.031 ns), and A's sign-off gave SIGNOFF PASS lanarkite_ra, 30 items passed, with setup
-+0.181 ns (slow), hold +0.050 ns (fast), 113.8 mW, 64.3% utilization and G15's layout (runs/g16_layout.png).
++0.181 ns (slow), hold +0.050 ns (fast), 113.8 mW, 64.3% utilization and G15's layout (its picture was byte for byte runs/g17_layout.png).
 B18's first two rounds gave B17's counts (761 and 98 instances; 24 and 9 pins over 0.9 ns at their
 inputs). The machine was replaced during B18's third round: the build folder and the logs were lost,
 and B18's sign-off, the hand-off and A's own checks did not run. Nothing of G16 or B18 stands in the

@@ -1,18 +1,18 @@
 name,figure,value
 lanarkite_ra,bench_cycles_per_block,270
-lanarkite_ra,cell_area_um2,1.66553e+06
+lanarkite_ra,cell_area_um2,1.66588e+06
 lanarkite_ra,core_area_um2,4.10352e+06
 lanarkite_ra,die_area_um2,4.194e+06
 lanarkite_ra,excepted_endpoints,354
 lanarkite_ra,exceptions,13
-lanarkite_ra,hold_slack_ns,0.023992
+lanarkite_ra,hold_slack_ns,0.050457
 lanarkite_ra,max_delays_ns,8
 lanarkite_ra,period_ns,8.47
-lanarkite_ra,power_mw,113.806
-lanarkite_ra,setup_slack_ns,0.017581
+lanarkite_ra,power_mw,113.821
+lanarkite_ra,setup_slack_ns,0.181108
 lanarkite_ra,synth_cells,71200
 lanarkite_ra,timed_endpoints,62374
-lanarkite_ra,wire_length_um,5.55237e+06
+lanarkite_ra,wire_length_um,5.55203e+06
 lanarkite_ra_b,bench_cycles_per_block,270
 lanarkite_ra_b,cell_area_um2,1.67222e+06
 lanarkite_ra_b,core_area_um2,4.10352e+06
