@@ -14,16 +14,16 @@ lanarkite_ra,synth_cells,71200
 lanarkite_ra,timed_endpoints,62374
 lanarkite_ra,wire_length_um,5.55203e+06
 lanarkite_ra_b,bench_cycles_per_block,270
-lanarkite_ra_b,cell_area_um2,1.67222e+06
+lanarkite_ra_b,cell_area_um2,1.6824e+06
 lanarkite_ra_b,core_area_um2,4.10352e+06
 lanarkite_ra_b,die_area_um2,4.194e+06
 lanarkite_ra_b,excepted_endpoints,354
 lanarkite_ra_b,exceptions,13
-lanarkite_ra_b,hold_slack_ns,-0.005042
+lanarkite_ra_b,hold_slack_ns,0.03
 lanarkite_ra_b,max_delays_ns,8
 lanarkite_ra_b,period_ns,8.47
-lanarkite_ra_b,power_mw,113.88
-lanarkite_ra_b,setup_slack_ns,0.201563
+lanarkite_ra_b,power_mw,113.994
+lanarkite_ra_b,setup_slack_ns,0.256771
 lanarkite_ra_b,synth_cells,71200
 lanarkite_ra_b,timed_endpoints,62374
-lanarkite_ra_b,wire_length_um,5.55297e+06
+lanarkite_ra_b,wire_length_um,5.55785e+06
