@@ -74,27 +74,29 @@ Clocks and port timing
 Port budgets count from the mean clock arrival at the block's registers, because the wavelet block and
 the assembler build their trees to the same latency. The chip's tree should therefore deliver ``clk`` to
 this block's pin earlier than to a neighbour's registers by the block's own mean arrival. The figures
-below are the mean rising arrivals at the registers and SRAM clock pins of run G8, on its extracted
-wires with sign-off's capacitance by corner and without derates (``scripts/clock_targets.tcl``). The
-typical corner was not measured.
+below are the mean rising arrivals at the registers and SRAM clock pins of release 1.2 (run G18 for A and
+B20 for B, on G17's and B19's databases), on their extracted wires with sign-off's capacitance by corner
+and without derates (``scripts/clock_targets.tcl``). The typical corner was not measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Slow (1.08 V, 125 C)
-     - Fast (1.32 V, -40 C)
+     - Slow (1.08 V, 125 C), A and B
+     - Fast (1.32 V, -40 C), A and B
    * - ``clk``, mean arrival
-     - 2.028 ns
-     - 0.891 ns
+     - 1.923 ns and 1.931 ns
+     - 0.876 ns and 0.879 ns
    * - ``ring_clk``, mean arrival
-     - 1.142 ns
-     - 0.550 ns
+     - 1.136 ns and 1.168 ns
+     - 0.530 ns and 0.548 ns
 
-The insertion delay of ``clk`` spreads from 1.716 to 2.318 ns at the slow corner and from 0.752 to
-1.009 ns at the fast one (G8). That is within the specification's 3.0 ns, and 2 ps over its 0.6 ns of
-skew at the slow corner. Sign-off's port skew check, which holds the port registers within 0.5 ns of the
-mean, passes on G8. Revision B keeps A's tree.
+The insertion delay of ``clk`` spreads from 1.696 to 2.105 ns at the slow corner and from 0.771 to
+0.980 ns at the fast one in A (B: 1.704 to 2.109 and 0.774 to 0.983 ns), within the specification's 3.0 ns
+and, at 0.408 ns of skew at the slow corner (B: 0.405 ns), within its 0.6 ns. Sign-off's port skew check,
+which holds the port registers within 0.5 ns of the mean, passes on both. Revision B keeps A's tree and its
+cells and wires; its mean arrivals still differ from A's by up to 32 ps (``ring_clk`` at the slow
+corner), and where that comes from (B's wires beside the tree's, or its extraction) was not analysed.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +291,12 @@ dropped, takes 332 cycles a block; such content is outside the rate, and the spe
 What was signed off
 -------------------
 
-Revision A is signed off: the sign-off command gives SIGNOFF PASS for ``lanarkite_ra`` in run G15
-(runs/eighth_full_pass.rst), and release 1.1 is marked in the README at the commit that records it.
-Revision B is not signed off: its sign-off passes every item but electrical, where one or two pins
-stay just over B's 0.9 ns slew limit (``signoff/pending``).
+Both revisions are signed off at release 1.2 (commit ``196aa10``, tag ``release-1.2``): the sign-off
+command gives SIGNOFF PASS for ``lanarkite_ra`` in run G18 and for ``lanarkite_ra_b`` in run B20, and both
+revisions' own checks pass (runs/ninth_full_pass.rst). The layout is that of G17 and B19, one
+``make -j3 signoff`` of ``f5ebfdd`` from an empty build folder; ``196aa10`` changes no input of the flow.
+G18 is its ``make -j3 signoff`` in that folder, which ran no stage again; B20 is B's sign-off command run
+alone on the same database, since the kernel stopped G18's B sign-off for memory.
 
 .. list-table::
    :header-rows: 1
@@ -302,19 +306,18 @@ stay just over B's 0.9 ns slew limit (``signoff/pending``).
      - What passed
      - What is open
    * - A
-     - G15: the flow of ``942b0f4``, whose stages up to the first ECO round are those of G14, a
-       ``make -j3 signoff`` from a clean checkout of ``a882a59``
+     - G17 (``f5ebfdd``, clean), signed off in G18 (``196aa10``)
      - every item of the command (30 passed); setup +0.181 ns at slow, hold +0.050 ns at fast; scan shift,
        the four-state reset check, clock targets (clk skew 0.408 ns slow), the guide check and the kit's
        DRC deck between facing coder SRAMs (own checks)
      - nothing in the sign-off command; the throughput rows of ``signoff/pending``
    * - B
-     - B15: ``flow/eco_b.tcl`` in two rounds on G15's A, within G15's run (``942b0f4``); B16: a third
-       round (``785b664``)
-     - frozen, setup +0.225 ns with 0.25 ns uncertainty, hold +0.0275 ns with 60 ps in both modes, clock
-       slew, drc, lvs, routing and the other items of the command (30 of 31); ECO share 0.39%, hold cells
-       0.66%, clk skew 0.411 ns slow and scan shift (own checks)
-     - slew: 2 pins over 0.9 ns at slow in B15 (worst 0.911 ns), 1 in B16 (0.917 ns)
+     - B19: ``flow/eco_b.tcl`` in three rounds on G17's A, within G17's run; signed off in B20 (own
+       checks in G18)
+     - every item of the command (31 groups), frozen included; setup +0.257 ns with 0.25 ns uncertainty,
+       hold +0.030 ns with 60 ps in both modes, data slew within 0.9 ns (worst 0.75 ns on the flow's
+       extraction); ECO share 0.88%, hold cells 0.67%, clk skew 0.405 ns slow and scan shift (own checks)
+     - nothing in the sign-off command; as A
 
 B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkite_ra/7_final.odb``), so
 ``make signoff`` rebuilds A and then applies B's ECO to it.

@@ -461,6 +461,47 @@ the cause and fix for each run that decided something.
      -
      - as B17
      - ninth_full_pass.rst
+   * - G17
+     - ``f5ebfdd`` (flow of ``cc773d4``), clean checkout, empty build folder
+     - every stage of A, sign-off of A and own checks (one ``make -j3 signoff`` with B19)
+     - +0.181 extracted (sign-off)
+     -
+     - +0.050 fast (sign-off)
+     - 0
+     - 0
+     - as G15 (71,212 cells)
+     - ninth_full_pass.rst
+   * - B19
+     - as G17, revision B
+     - B's three ECO rounds, GDS, sign-off of B (failed only on the stale pending slew row) and own checks
+     - +0.257 extracted (sign-off, 0.25 ns uncertainty)
+     -
+     - +0.030 fast (sign-off, 60 ps)
+     -
+     - 0
+     - 868 of 98,569 instances changed (0.88%); worst data slew 0.75 ns
+     - ninth_full_pass.rst
+   * - G18
+     - ``196aa10`` (release 1.2) in G17's build folder
+     - ``make -j3 signoff``: no stage ran again; sign-off of A, own checks of A and B; B's sign-off killed
+       by the kernel for memory
+     - +0.181 extracted (sign-off)
+     -
+     - +0.050 fast (sign-off)
+     - 0
+     - 0
+     - as G17
+     - ninth_full_pass.rst
+   * - B20
+     - ``196aa10``, B19's database
+     - ``signoff run signoff/lanarkite_ra_b.toml`` alone
+     - +0.257 extracted (sign-off, 0.25 ns uncertainty)
+     -
+     - +0.030 fast (sign-off, 60 ps)
+     -
+     - 0
+     - as B19
+     - ninth_full_pass.rst
    * - GX6
      - ``c0b92cd``, clocks on Metal2 to Metal5
      - first global route from G6's tree (study)
@@ -482,10 +523,16 @@ the cause and fix for each run that decided something.
      -
      - placement_walls.rst
 
-Releases are named by commit, with their tags: release 1.0 is ``9416f5d`` (tag ``release-1.0``) and
-release 1.1 is ``7d078ef`` (tag ``release-1.1``). G15 is the run of record of release 1.1: revision A
-signed off (SIGNOFF PASS), with B15 and B16 as revision B, which missed its slew limit by one or two pins
-(runs/eighth_full_pass.rst). G15 is not one make from an empty folder: its A stages up to the first ECO
+Releases are named by commit, with their tags: release 1.0 is ``9416f5d`` (tag ``release-1.0``),
+release 1.1 is ``7d078ef`` (tag ``release-1.1``) and release 1.2 is ``196aa10`` (tag ``release-1.2``).
+G17 and B19 are the run of record of release 1.2, one ``make -j3 signoff`` of ``f5ebfdd`` from an empty
+build folder, and G18 and B20 its sign-off on ``196aa10``, which changes no input of the flow: G18 is the
+``make -j3 signoff`` of ``196aa10`` in the same folder, where no stage ran again (A's sign-off and both
+revisions' own checks), and B20 is B's sign-off command alone, since the kernel killed G18's for memory.
+Both revisions are signed off there (SIGNOFF PASS ``lanarkite_ra`` and ``lanarkite_ra_b``, own checks
+passing; runs/ninth_full_pass.rst).
+G15 was the run of record of release 1.1: revision A signed off (SIGNOFF PASS), with B15 and B16 as
+revision B, which missed its slew limit by one or two pins (runs/eighth_full_pass.rst). G15 was not one make from an empty folder: its A stages up to the first ECO
 round are G14's, a ``make -j3 signoff`` from a clean checkout of ``a882a59``. Before them, G8 was the run
 of record for both revisions: the first ``make signoff`` from a clean checkout, with B8 as its revision B,
 and the record of release 1.0 (runs/fifth_full_pass.rst). Before it, G7E2 was the run of record for revision A, with every sign-off check but drc, power and ir; G7E1, its first ECO round, ran the whole sign-off (runs/fourth_full_pass.rst). G6E was the run of record before it, with every sign-off check but drc; G6F, the same route before the ECO, passed drc. G6 was the run of record before them. G5 was the run of record before it; on its global-route database ``signoff`` passed gatesim, size,

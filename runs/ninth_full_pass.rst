@@ -147,3 +147,49 @@ inputs). The machine was replaced during B18's third round: the build folder and
 and B18's sign-off, the hand-off and A's own checks did not run. Nothing of G16 or B18 stands in the
 release; its figures above come from the run's console output as it was read during the run. G17 and
 B19 are the next clean run.
+
+G17 and B19: the clean run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G17 (revision A) and B19 (revision B) were one ``make -j3 signoff`` in a fresh clone of ``f5ebfdd``
+(whose flow is ``cc773d4``'s; the commits between change records only) with an empty build folder,
+from 10:52 to 14:00 on one machine, with no other flow run beside it (only the two record runs of
+the figures, below, each ``signoff run --only`` at 3 jobs, once A's and B's databases were final). A's stages gave G15's and G16's figures to the
+last digit, and A's sign-off (runs/g17_signoff.txt) SIGNOFF PASS lanarkite_ra, 30 items passed: setup
++0.181 ns at slow, hold +0.050 ns at fast, 113.8 mW, 64.3% utilization, clk skew 0.408 ns slow; A's own
+checks passed (scan shift on 8 chains, the four-state reset check, clock targets, the guide check and the
+kit's DRC deck between facing coder SRAMs).
+
+B19's three rounds gave B17's lines to the digit: 761 instances changed in round 1 (0.77%), 98 in round 2
+(0.10%, 24 pins over 0.9 ns at its input), 9 in round 3 (0.01%, 9 pins at its input; setup +0.253 ns and
+hold +0.030 ns in B's view). B's sign-off (runs/b19_signoff.txt) passed 30 of 31 groups: setup +0.257 ns
+with 0.25 ns uncertainty, hold +0.030 ns with 60 ps, 114.0 mW, frozen, drc, lvs, routing and the function
+checks. The electrical item failed on one item only, ``pending/slew/*``: nothing failed under the pending
+list's slew row of B any more, and the command fails a row that has nothing under it. B's slew limit was
+met: the flow's extraction of B19's final database (``flow/extract_corners.tcl`` and
+``scripts/slew_drift/pin_slews.tcl``) gives 0.75 ns as the worst pin at the slow corner and 186 pins over
+0.7 ns, none over 0.76 ns. B's own checks passed: ECO share 868 of 98,569 instances (0.88%; 744 added,
+124 resized), hold cells 0.67% of cell area, clk skew 0.405 ns slow on A's kept tree, scan shift.
+
+The row had been left in the list when the run started. ``0a084c6`` removes it, and ``196aa10`` renews
+runs/signoff.csv from G17 and B19 (``signoff run --only ... --record`` on their databases, in a clone of
+their commit).
+
+G18 and B20: the sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G18 is ``make -j3 signoff`` of ``196aa10`` in G17's build folder. The stamps are the content of each
+stage's inputs, which ``196aa10`` leaves as ``f5ebfdd`` had them, so the make ran no stage again and went
+straight to both sign-offs, the own checks and the hand-off. A's sign-off gave SIGNOFF PASS
+lanarkite_ra, 30 items passed, with G17's figures, the record item now against G17's own figures
+(runs/g18_signoff.txt), and A's own checks passed.
+
+With every stage already built, the make started both sign-offs at once (in G17 B's ECO had kept B's
+sign-off back past A's heavy items), and the kernel killed a process of B's sign-off for memory (a python3 of 9.5 GB resident, with A's
+sign-off beside it on a machine of 47 GiB) after its power item, 1,003 s in. B's own checks,
+which the make runs after the command, passed: ECO share 0.88%, hold cells 0.67%, clock targets and scan
+shift. B20 is ``signoff run signoff/lanarkite_ra_b.toml -j 6`` of ``196aa10`` alone on B19's database
+(runs/b20_signoff.txt): SIGNOFF PASS lanarkite_ra_b, 31 items passed, frozen and electrical
+included, setup +0.257 ns with 0.25 ns uncertainty, hold +0.030 ns with 60 ps, 114.0 mW, and the record
+item against B19's figures. The Makefile does not order the two sign-offs, which stands as an
+open item.

@@ -6,13 +6,13 @@ cleanup pass at three neighbouring bit-planes at once, keeps the candidate with 
 bit-planes that fits the block's share of the byte budget, and sends it with its precinct's packet header
 to the codestream assembler. It is built flat as one level, `lanarkite_ra`, with 12 SRAM macros.
 
-![Layout of run G15](runs/g15_layout.png)
+![Layout of run G17](runs/g17_layout.png)
 
-The picture is run G15, revision A's routed design, drawn by `scripts/layout_image.py`: SRAMs in blue,
-standard cells in tan, Metal5 wiring in green and the TopMetal1 straps in red. Column W on the left holds
-the header memories PS0, HB and PS1, the input halves IB0 and IB1 and MD; column C holds the three coder
-tiles, with 20 um between neighbouring coders' SRAMs; the output logic is in column E. The clock tree is
-drawn in runs/g7_clock_tree.png.
+The picture is run G17, revision A's routed design of release 1.2, drawn by `scripts/layout_image.py`:
+SRAMs in blue, standard cells in tan, Metal5 wiring in green and the TopMetal1 straps in red. Column W on
+the left holds the header memories PS0, HB and PS1, the input halves IB0 and IB1 and MD; column C holds the
+three coder tiles, with 20 um between neighbouring coders' SRAMs; the output logic is in column E. The clock
+tree is drawn in runs/g7_clock_tree.png.
 
 The RTL was frozen at commit `2bbb9f0` (doc/spec.rst, "Floorplan"). The changes since, each with its
 reason from a report or a review finding (doc/design_review.rst), are: registered counter increments
@@ -22,59 +22,77 @@ coders (C2 to C4, G8's worst path); the rate predictor's cost reads dropped by a
 run); the coders' running length sum and over-2048 test registered a cycle ahead (G12's placement); and
 the histograms' lane counts registered at capture (W4, after G13).
 
-**Status: revision A is signed off (SIGNOFF PASS in run G15); revision B is not (SIGNOFF FAIL in B15 and B16 on one item, electrical).** G15
-(runs/eighth_full_pass.rst) is the flow of commit `942b0f4`: G14, a `make -j3 signoff` in a clean checkout
-of `a882a59` with an empty build folder, gave A's stages through the first ECO round (their inputs are
-unchanged at `942b0f4`, whose first round differs only in file names), and G15's own `make -j3 signoff`
-ran the second ECO round, GDS, views and the sign-off of both revisions. In G14, A's sign-off missed only
-20 slew pins (worst 1.229 ns) and one clock pin (160.5 ps at typical), all on nets that the ECO had routed
-again; the second ECO round reads its first round's own routes and repairs them. In G15 setup is met by
-+0.181 ns at the slow corner and hold by +0.050 ns at the fast corner, and every item of the command passes,
-DRC, LVS, routing, IR drop and the function checks included, together with the own clock, scan, reset and
-guide checks. Revision B on G15's A passes every other item of its command (B15: 30 of 31 groups), setup with
-0.25 ns uncertainty (+0.225 ns), hold with 60 ps in both modes (+0.0275 ns), clock slew, frozen logic and
-tree, and changes 0.39% of A's instances, but two pins stay just over its 0.9 ns slew limit (0.911 ns).
-A third round of B's ECO (B16, commit `785b664`) leaves one (0.917 ns). Excerpts are in
-runs/g15_signoff.txt and runs/b15_signoff.txt.
+**Status: both revisions are signed off at release 1.2, commit `196aa10` (tag `release-1.2`): SIGNOFF PASS
+for `lanarkite_ra` in run G18 and for `lanarkite_ra_b` in run B20, with both revisions' own checks
+passing.** The layout of release 1.2 was built by one `make -j3 signoff` in a fresh clone of `f5ebfdd` with
+an empty build folder (runs G17 and B19; runs/ninth_full_pass.rst), and `196aa10` changes no input of the
+flow: it only removes a pending row and renews runs/signoff.csv. In that run A's sign-off passed (SIGNOFF
+PASS, 30 items) and B's failed on one item alone, the pending list's slew row of B, under which nothing
+failed any more (the command fails a row that has nothing under it). G18 is `make -j3 signoff` of `196aa10`
+in G17's build folder: every stage's inputs were unchanged by content, so no stage ran again, and A's
+sign-off and own checks and B's own checks ran in full. Its B sign-off ran beside A's, and the kernel
+killed it for memory after its power item; B20 is `signoff run signoff/lanarkite_ra_b.toml` of `196aa10`
+alone on B19's database. Release 1.2 is therefore not one `make` from an empty folder: a clean
+`make -j3 signoff` of `196aa10` itself has not been run (see "Open items"). Excerpts are in
+runs/g17_signoff.txt, runs/b19_signoff.txt, runs/g18_signoff.txt and runs/b20_signoff.txt.
+
 Release 1.0 is commit `9416f5d` (tag `release-1.0`), with G8 as its record (runs/fifth_full_pass.rst),
-released with open items, not signed off. Release 1.1 is commit `7d078ef` (tag `release-1.1`), with G15 as its record: revision A signed off, revision B open on its slew limit.
+released with open items, not signed off. Release 1.1 is commit `7d078ef` (tag `release-1.1`), with G15 as
+its record (runs/eighth_full_pass.rst): revision A signed off, revision B open on its slew limit (one pin at
+0.917 ns in B16). Release 1.2 is commit `196aa10` (tag `release-1.2`), with G17 and B19 as the run that built
+it and G18 and B20 as its sign-off.
 
 ## Targets and results
 
-### Release 1.1 (run G15)
+### Release 1.2 (runs G17 and B19, signed off in G18 and B20)
 
-The layout figures are G15's sign-off (build/lanarkite_ra/signoff_a.log and
-build/lanarkite_ra_b/signoff_b.log of that run, excerpts in runs/g15_signoff.txt and
-runs/b15_signoff.txt), at the slow corner with hold at the fast corner; the stage figures are G14's. The
-throughput cases come from the bench targets on `d99d761`, whose RTL G14 and G15 implement.
+The stage figures are G17's and B19's logs (the clean run of `f5ebfdd`); the sign-off figures are G18's
+(`make -j3 signoff` of `196aa10` on G17's databases, build/lanarkite_ra/signoff_a.log) and B20's (`signoff
+run` of B on `196aa10` and B19's database, with B's own checks from G18's make), excerpts in
+runs/g18_signoff.txt and runs/b20_signoff.txt, at the slow corner with hold at the fast corner. Each figure stands beside release 1.1's (G15 for A, B15 and B16
+for B). Every figure of A equals G15's to the last digit, on the same RTL and thread counts. The throughput cases come from the bench targets on `d99d761`, whose RTL both releases
+implement.
 
-| Target | Limit | Figure | Run |
-|---|---|---|---|
-| Throughput, sign-off bench (worse of workload and burst) | 272 cycles a block | 270 | `signoff` bench in G15 |
-| Throughput, three and four coders | 272 | 270 workload and burst | `make coders` on `d99d761` |
-| Throughput, two coders | 272 | 270 workload, 303 burst (miss, open in the specification) | `make coders` on `d99d761` |
-| Throughput, stall content | 272 | 332 (miss, open in the specification) | `make stall` on `d99d761` |
-| Selection loop | one cycle from the coders' lengths to the next block's base and budget | one cycle | doc/spec.rst, bench |
-| Bench, coverage, mutants, gate-level bench | pass | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24; the one mutant survivor (`read_pending` in the 256x32 wrapper) no input can kill under the kit's model (doc/verification.rst, Mutants) | `signoff` in G15 |
-| Four-state reset check, scan shift | pass | pass | own checks in G15 |
-| SDC, exceptions, constrained endpoints | pass | pass (13 exceptions, 354 excepted endpoints) | `signoff` in G15 |
-| Setup, placement and clock tree (estimates) | 0 | +0.189 and +0.218 ns | G14 |
-| Setup, first global route, and after repair there | 0 | -2.637 ns, then -0.083 ns (hold +0.029 ns) | G14 |
-| Setup and hold, routed and extracted (first ECO round's input) | 0 | -0.495 ns, hold -0.031 ns | G14 |
-| Setup, sign-off (extracted, both modes, every corner) | 0 | +0.181 ns at slow (`first_of_tile` to `budget[9]`) | `signoff` in G15 |
-| Hold, sign-off | 0 | +0.050 ns at fast | `signoff` in G15 |
-| Slew, capacitance, fanout | 1.2 ns, fanout 8 | pass (G14: 20 slew pins over, worst 1.229 ns) | `signoff` in G15 |
-| Clock slew, port skew (`clocks`) | 150 ps, 0.5 ns | pass (G14: one pin at 160.5 ps) | `signoff` in G15 |
-| Clock insertion and skew, clk | 3.0 and 0.6 ns | 1.696 to 2.105 ns slow (skew 0.408), 0.771 to 0.980 ns fast (0.209); ring_clk 0.119 and 0.082 | `scripts/clock_targets.tcl` in G15 |
-| Routing, LVS, DRC (kit deck), antenna | clean | pass | `signoff` in G15 |
-| Power, IR drop | 3% per rail | 113.8 mW; ir pass | `signoff` in G15 |
-| Equivalence, RTL netlist, crossings, structure, grid, macros | pass | pass | `signoff` in G15 |
-| Record (main figures within 2% of runs/signoff.csv) | pass | pass, against figures recorded from G14 | `signoff` in G15 |
-| Cells | 64,000 (planned size at the first synthesis) | 71,212 after synthesis (1.176 mm2), 64.3% utilization in the final layout | G14, `scripts/clock_targets.tcl` in G15 |
-| Revision B: setup with 0.25 ns uncertainty, hold with 60 ps | met | setup +0.225 ns at slow; hold +0.0275 ns at fast in both modes, shift-mode scan_en launch included | `signoff` in G15 |
-| Revision B: slew 0.9 ns, clock slew 0.6 ns | 0.9 ns | 2 pins over at slow (worst 0.911 ns; B14: 70, B13: 28), 1 in B16 (0.917 ns) (miss); clock slew passes | `signoff` in G15 |
-| Revision B: ECO size, frozen A | 4% of instances, A kept | 384 of 98,569 instances (0.39%), hold cells 0.66% of cell area; frozen passes; clk skew 0.411 ns slow on A's kept tree | `signoff` and own checks in G15 |
-| Revision B: verdict | SIGNOFF PASS | SIGNOFF FAIL, electrical only (B15; B16 the same) | `signoff` in G15 |
+| Target | Limit | Release 1.2 | Release 1.1 | Run (1.2) |
+|---|---|---|---|---|
+| Throughput, sign-off bench (worse of workload and burst) | 272 cycles a block | 270 | 270 | `signoff` bench in G18 and B20 |
+| Throughput, three and four coders | 272 | 270 workload and burst | same | `make coders` on `d99d761` |
+| Throughput, two coders | 272 | 270 workload, 303 burst (miss, open in the specification) | same | `make coders` on `d99d761` |
+| Throughput, stall content | 272 | 332 (miss, open in the specification; the content that keeps the rate is bounded in doc/integration.rst) | same | `make stall` on `d99d761` |
+| Selection loop | one cycle from the coders' lengths to the next block's base and budget | one cycle | same | doc/spec.rst, bench |
+| Bench, coverage, mutants, gate-level bench | pass | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (the one mutant survivor, `read_pending` in the 256x32 wrapper, no input can kill under the kit's model; doc/verification.rst, Mutants) | pass | `signoff` in G18 and B20 |
+| Four-state reset check, scan shift (8 chains) | pass | pass in A and B | pass | own checks of A and B in G18 |
+| SDC, exceptions, constrained endpoints | pass | pass (13 exceptions, 354 excepted endpoints, 62,374 timed endpoints) | same | `signoff` in G18 |
+| Setup, placement and clock tree (estimates) | 0 | +0.189 and +0.218 ns | same (G14) | G17 |
+| Setup, first global route, and after repair there | 0 | -2.637 ns, then -0.083 ns (hold +0.029 ns) | same (G14) | G17 |
+| Setup and hold, routed and extracted (A's first ECO round's input) | 0 | -0.495 ns, hold -0.031 ns | same (G14) | G17 |
+| Setup, sign-off (extracted, both modes, every corner) | 0 | +0.181 ns at slow | +0.181 ns | `signoff` in G18 |
+| Hold, sign-off | 0 | +0.050 ns at fast | +0.050 ns | `signoff` in G18 |
+| Slew, capacitance, fanout | 1.2 ns, fanout 8 | pass | pass | `signoff` in G18 |
+| Clock slew, port skew (`clocks`) | 150 ps, 0.5 ns | pass | pass | `signoff` in G18 |
+| Clock insertion and skew, clk | 3.0 and 0.6 ns | 1.696 to 2.105 ns slow (skew 0.408), 0.771 to 0.980 ns fast (0.209); ring_clk 0.119 and 0.082 | same | `scripts/clock_targets.tcl` in G18 |
+| Routing, LVS, DRC (kit deck), antenna | clean | pass | pass | `signoff` in G18 |
+| Power, IR drop | 3% per rail | 113.8 mW; ir pass | 113.8 mW; pass | `signoff` in G18 |
+| Equivalence, RTL netlist, crossings, structure, grid, macros | pass | pass | pass | `signoff` in G18 |
+| Record (main figures within 2% of runs/signoff.csv) | pass | pass, against the figures recorded from G17 and B19 | pass, against G14's | `signoff` in G18 and B20 |
+| Cells, area, wire | 64,000 (planned size at the first synthesis) | 71,212 after synthesis (1.176 mm2); 1.666 mm2 of cells, 64.3% utilization and 5.552 m of wire in the final layout | same | G17, `signoff` in G18 |
+| Revision B: setup with 0.25 ns uncertainty | 0 | +0.257 ns at slow | +0.225 ns (B15) | `signoff` in B20 |
+| Revision B: hold with 60 ps, both modes | 0 | +0.030 ns at fast in both modes, shift-mode scan_en launch included | +0.0275 ns (B15) | `signoff` in B20 |
+| Revision B: data slew | 0.9 ns | pass; worst pin 0.75 ns at slow on the flow's extraction, 186 pins over 0.7 ns | 1 pin over (0.917 ns, B16; 2 in B15, 0.911 ns) | `signoff` in B20; `scripts/slew_drift/pin_slews.tcl` on B19 |
+| Revision B: clock slew | 0.6 ns | pass | pass | `signoff` in B20 |
+| Revision B: ECO size, hold cells | 4% of instances; under 10% of cell area | 868 of 98,569 instances (0.88%: 744 added, 124 resized); hold cells 0.67% | 384 (0.39%); 0.66% (B15) | B's own checks in G18 |
+| Revision B: frozen A, clock | A's logic, pins, outline, placement and tree kept | frozen passes; clk skew 0.405 ns slow, 0.209 fast on A's tree | pass; 0.411 ns | `signoff` in B20; B's own checks in G18 |
+| Revision B: power, cells, wire | | 114.0 mW; 1.682 mm2 of cells, 64.7% utilization; 5.558 m of wire | 113.9 mW, 1.672 mm2, 5.553 m (B14's record) | `signoff` in B20 |
+| Revision B: verdict | SIGNOFF PASS | SIGNOFF PASS (B19 on `f5ebfdd`: SIGNOFF FAIL on the stale pending row alone) | SIGNOFF FAIL, electrical only | `signoff` in B20 |
+
+Four figures of B moved by more than 2% from release 1.1, all with B's slew margins (`cc773d4`,
+runs/ninth_full_pass.rst, "B's slew margins"). The ECO share rose from 0.39% to 0.88%, since round 1 now
+sizes and buffers every routed net over 0.765 ns and repairs estimated nets to 0.72 ns, where it worked to
+0.9 ns before (761 instances in B19's round 1, against 351 in B14's first round). The worst data slew fell
+from 0.917 to 0.75 ns for the same reason. Setup rose from +0.225 to +0.257 ns: in B19's round 1 the
+rebuffering of the routed nets took setup in B's view from +0.181 to +0.294 ns, and the later rounds kept
+most of it. Hold rose from +0.0275 to +0.030 ns, which is the hold repair's margin: each of B19's rounds
+ends at +0.030 ns in B's view, and sign-off reads the same.
 
 ### Release 1.0 (run G8)
 
@@ -147,19 +165,26 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
 
 - Throughput: with two coders the burst case gives 303 cycles a block, since four segment halves absorb
   runs of two 2 KB blocks and the case has runs of four (doc/spec.rst, "Throughput"); the stall run gives
-  332, on content that the specification lists as open. Three and four coders give 270.
-- Setup is still lost between placement and the first global route: 2.8 ns in G14 (+0.189 to -2.637 ns),
-  where the block start's fan-out and the coders' length paths cross the passage beside IB1
+  332, on content that the specification lists as open. Three and four coders give 270. The content that
+  keeps the rate (dense stretches and bursts) is bounded in doc/integration.rst, "Block rate and content".
+- Setup is still lost between placement and the first global route: 2.8 ns in G17, as in G14 (+0.189 to
+  -2.637 ns), where the block start's fan-out and the coders' length paths cross the passage beside IB1
   (runs/placement_walls.rst). Repair on global-route wires and the two ECO rounds recover it, at the cost
   of run time.
-- G15 is not one `make` from an empty folder: its stages up to A's first ECO round are G14's, whose inputs
-  `942b0f4` leaves unchanged. A clean `make -j3 signoff` of the present commit has not been run end to end.
-- B14's sign-off process was killed by the kernel for memory, with G15's runs beside it, after its
-  mutants item; its drc, rtl, goals and record items did not run.
-- A's ECO moves registers off an upper clock net only in its second round, and only G15 has run it. B's
-  third ECO round (`785b664`) has run only as B16, on copies of G15's A and of B15's first two rounds.
-- Revision B misses its 0.9 ns slew limit at one pin in B16 (0.917 ns) and two in B15 (0.911 ns), after
-  three attempts (signoff/pending).
+- Release 1.2 is not one `make` from an empty folder. Its layout is the clean run of `f5ebfdd` (G17 and
+  B19), which gives the flow the same inputs as `196aa10`; A's sign-off is G18, a `make -j3 signoff` of
+  `196aa10` in that folder that ran no stage again; B's is B20, a `signoff run` alone, since G18's B
+  sign-off was killed by the kernel for memory. A `make -j3 signoff` of `196aa10` from an empty folder has
+  not been run.
+- `make -j3 signoff` starts both sign-offs at once when every stage is already built (G18), and on this
+  machine of 47 GiB the two together ran out of memory. In a run from an empty folder B's ECO delays B's
+  sign-off past A's heavy items (G17 and B19 passed that way), but the Makefile does not order them.
+- B's ECO reaches its slew limit through its margins and its later rounds, not in one round. In B17 (and so
+  in B19, whose rounds gave the same lines) round 2 left two nets over 0.9 ns that round 3 repaired: a
+  driver's resize that legalization sent back twice, after which the router took the net up again and it
+  rose to 1.03 ns, and a net that no round changed whose wire grew by 24% (0.753 to 0.927 ns), beyond the
+  15% route margin. A repair that locks a kept resize and buffers the drivers of the nets that a round
+  leaves over its limit is not in the flow (runs/ninth_full_pass.rst, B17).
 - Shift-mode hold is repaired after the tree and after global routing, each in a session of its own, since
   the shift constraints cannot be read beside the functional ones. The ECOs have no shift-mode repair; B's
   ECO sees scan_en's shift-mode launch through a second min input delay (runs/eighth_full_pass.rst).
@@ -169,7 +194,7 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
   the kit's extra rules.
 - The cell count is the planned size corrected at the first synthesis (64,000 for three coders); the
   requirements' 32,000 was the estimate before it. The one-cycle loop and the prepare steps bring it to
-  71,212 (G14's synthesis).
+  71,212 (G14's and G17's synthesis).
 - The VLC codeword tables are the project's own (generated by `model/gen_vlc_tables.py`), not those of
   ITU-T T.814. Their conformance is open.
 - `pkt_ready` reaches the output register bank through one gate and a mux, not through a mux alone.
