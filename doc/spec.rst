@@ -626,7 +626,126 @@ the coders no longer than the worst kept one: with all 256 quads dense (2,855 by
 cycles, against 187 while a dropped candidate went on writing. A block can therefore take up to 139
 cycles more than its quads. A stall threshold above the 9-cycle latency, with a queue deep enough for
 it, would bring this near the port's own limit (about 70 cycles for the kept 2 KB case), but it costs
-about 800 flops a coder and is not built, so dense content stays an open item.
+about 800 flops a coder and is not built. In revisions A and B dense content therefore stays an open
+item. Revision C drops the candidates that fall behind instead, as below.
+
+Early drop in revision C
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revisions A and B drop a candidate only when it passes 2048 bytes, and stall as described above. Revision
+C (``lanarkite_ra_c``) also drops a candidate as soon as its write port falls behind, before its queue asks
+for a stall, so that only the coarsest coded candidate can stall the coders. The rule is the same for
+N = 2, 3 and 4, and the rest of this document holds for all three revisions.
+
+The coded planes are always the coarsest ones of the window (see `Halves and plane assignment`_), so the
+coarsest coded candidate is the one at the window's top plane, ``base + W - 1``, whatever K is. That
+candidate is never dropped early, and with one coded candidate (K = 1 or W = 1) nothing is. Every other
+coded candidate is judged on its own backlog. A finer plane gives at least the MagSgn bits of a coarser one
+in every quad, so the finest candidate normally falls behind first and the next one later, but the rule
+does not force that order. Since the coarsest coded candidate stays, a block is sent empty only when that
+candidate does not fit.
+
+The backlog is counted per quad in stuffed bytes. For a candidate at plane p, quad k (k = 0 .. nq - 1)
+counts as having completed
+
+- the MagSgn bytes that lie wholly within the first ``64 * floor(m_k / 64)`` bits of the unstuffed MagSgn
+  stream, where m_k is the number of MagSgn bits of quads 0 to k, because the packer hands the stream to
+  the stuffer in whole 64-bit words,
+- the VLC bytes and the MEL bytes that are complete once the bits of quads 0 to k are in. The MEL bit of
+  an unfinished run at the end of the block counts with the last quad.
+
+With a_k the sum of the three counts and a_(-1) = 0, the port is credited with 8 bytes a quad::
+
+    b_(-1) = 0
+    b_k    = max(0, b_(k-1) + a_k - a_(k-1) - 8)        for k = 0 .. nq - 1
+    b_end  = b_(nq-1) + (Lm + Le + Lv) - a_(nq-1)
+
+The candidate falls behind when b_k > 16 for some k, or when b_end > 16. The backlog depends on the
+block's samples and p alone, so a model predicts the drops, and with them the selection, without
+simulating cycles. A coded candidate is dropped when Lm + Le + Lv > 2048, or when it is not at the
+window's top plane and falls behind. Which planes are coded is decided as before.
+
+The coder compares at the counter stage, beside ``over_length``, in the cycle in which quad k's MagSgn bytes
+are counted. A quad's VLC and MEL bytes are counted one cycle before its MagSgn bytes, which pass the
+stuffer's second stage, so the running sum of the counter stage holds quad k's MagSgn bytes together with
+quad k + 1's VLC and MEL bytes when no stall falls between the two quads, and without them when one does.
+A backlog taken from that sum would depend on where the stalls fell. The coder's ``backlog`` register
+therefore adds a quad's VLC and MEL bytes, and takes its 8 bytes, in the cycle before the quad's MagSgn
+bytes arrive, and what it compares covers quads 0 to k of all three streams. Cycles without a quad add and
+take nothing, and the partial bytes after the last quad come without a credit, which gives b_end.
+
+The drop flag of the half being coded rises at the edge that ends the first cycle in which the backlog
+exceeds 16, the edge at which ``over_length`` would rise on the same counts. From the next cycle the drop
+acts as one at 2048 bytes does. The queue takes no further word of the half and discards at its output
+the words it holds, those pushed in the cycle of the crossing included. The counts run on to the end of
+the block.
+
+The limit of 16 bytes comes from the queue. It asks for a stall once 4 words wait, and a kept candidate
+must not reach that after its lengths, when it can no longer be dropped. Its queue can then still get the
+VLC tail word and a partly filled front word. The MEL drain adds up to 5 words, but at one a cycle, the
+port's own rate, and its bytes are already in the backlog. Two of the four words are therefore held in
+reserve, and a candidate may have two words (16 bytes) waiting. The testbench checks that no kept
+candidate other than the coarsest coded one asks for a stall.
+
+A block's last bytes are counted in the cycle before its ``lengths_ready``, and the backlog cannot grow
+after that. The drop of a half, the write queue's ``drop`` input (``drop_now`` in the coder), therefore
+rises at the latest at the edge at which that half's ``lengths_ready`` rises, and ``dropped``, loaded in
+the ``lengths_ready`` cycle, includes it. A half is never dropped once its lengths are in, and so never
+once it is held. The testbench asserts this for every half of every coder, from each start into the half
+to the next. The register ``drop_flag`` follows a drop at 2048 bytes one edge later, as in revisions A and
+B, so the assertion is made on ``drop``.
+
+In revision C a write queue asks for a stall only while some half that it holds words of, or can still
+get words for, is not dropped in the next cycle. Such a half is one whose coding has not ended or whose
+words are not all written (``drained`` low). A drop thus withdraws the request at the edge at which it
+takes effect, and the dropped half's words that wait to be discarded hold nothing. This applies to drops
+at 2048 bytes as well. In revisions A and B the request counts those words until they have been
+discarded, one a cycle, and each drop costs 1 to 3 stall cycles.
+
+``dropped`` is 1 for a candidate dropped for either reason, and the lengths are its full lengths in both
+cases. Nothing else tells the two apart, and Lm + Le + Lv gives the reason. The rule adds this state to
+each coder, and the selector forms ``coder_coarsest`` from the block's offsets and mb without a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register of ``gen_coder[k].u_coder``
+     - Bits
+     - Clock
+     - Contents
+   * - ``backlog``
+     - 7, signed
+     - the coder's own gate
+     - the backlog with the next quad's VLC and MEL bytes and its 8 bytes already taken (down to -8), cleared
+       at every start, reset and restart, held at 17 once past the limit
+   * - ``block_coarsest``
+     - 1
+     - the coder's own gate
+     - the coder holds the window's top plane, loaded with the plane at ``coder_start``
+
+With this limit a candidate other than the coarsest coded one is dropped before it stalls the coders,
+and a block stalls on its coarsest coded candidate alone. The bound of doc/integration.rst ("Block rate and
+content") then applies at that plane, and a block stalls for about::
+
+    (bytes of the dense stretches of its coarsest coded candidate) / 6.4 - (quads in them)
+
+cycles. A quad of 11 bytes costs about 0.72 cycles, and the rate holds while the stall cycles average
+under 3 a block less the header share, which is about 4 such quads a block at the coarsest coded plane
+(about 2 with 192-block precincts). With three coders and a full window that plane is p* + 1. Content
+whose coarsest coded candidate stays within 8 bytes a quad over every stretch does not stall.
+
+The residual miss is content that is dense at every plane of the window. Take 50 quads with all four lanes
+at 0x7FFF in every fourth block. At planes 0, 1 and 2 they give 11.3, 10.7 and 10.0 bytes a quad (566,
+535 and 501 bytes). Revisions A and B stall 36 cycles on plane 0 in each such block, 279 cycles a block.
+Revision C drops planes 0 and 1 within the first few quads and stalls on plane 2 for about
+501 / 6.4 - 50 = 28 cycles, an estimate of 276 cycles a block. This is open in revision C.
+
+An early drop of a candidate that revision A would have sent costs the block the planes between it and
+the finest kept candidate. Content like the testbench's stall run, whose finest candidate passes 2 KB in
+any case, loses no plane. A block whose dense stretch is at its finest candidate alone loses one plane,
+and the all-lanes blocks above lose two (0.5 planes a block). The same holds for every block on which
+revision A stalls for a finer candidate and then sends it, for example a candidate of exactly 2048 bytes
+below the window's top plane, which revision C sends at a coarser plane.
 
 Packet building
 ---------------
@@ -906,7 +1025,9 @@ is lost from the block rate. The limit holds while these losses average under 3 
 come from three places: stalls on dense blocks, starts that find no free half because the output is
 behind, and headers that hold the output. Stalls depend on how dense a block's candidates are, not on
 the length of the segment sent, so content with many dense blocks misses the rate even when the coded
-blocks average under 1 KB (36 cycles of stall for a 568-byte candidate, above). This is open.
+blocks average under 1 KB (36 cycles of stall for a 568-byte candidate, above). This is open in
+revisions A and B. Revision C stalls on its coarsest coded candidate alone, and its content condition is
+given in `Early drop in revision C`_.
 
 Output backlog
 ~~~~~~~~~~~~~~

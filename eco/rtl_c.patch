@@ -1,0 +1,205 @@
+--- a/rtl/lanarkite_ra.sv
++++ b/rtl/lanarkite_ra.sv
+@@ -126,6 +126,7 @@
+   logic [N-1:0]  coder_assigned;
+   logic [N*4-1:0] coder_plane;
+   logic [N-1:0]  coder_half;
++  logic [N-1:0]  coder_coarsest;
+   logic [4:0]    quads_per_row;
+   logic [8:0]    quad_count;
+   logic [N-1:0]  coder_queue_nearly_full;
+@@ -246,6 +247,7 @@
+       .assigned          (coder_assigned[k]),
+       .plane             (coder_plane[4*k +: 4]),
+       .half              (coder_half[k]),
++      .coarsest          (coder_coarsest[k]),
+       .quads_per_row     (quads_per_row),
+       .quad_count        (quad_count),
+       .quad_valid        (quad_valid),
+@@ -292,6 +294,7 @@
+     .coder_assigned      (coder_assigned),
+     .coder_plane         (coder_plane),
+     .coder_half          (coder_half),
++    .coder_coarsest      (coder_coarsest),
+     .quads_per_row       (quads_per_row),
+     .quad_count          (quad_count),
+     .ntb                 (ntb),
+--- a/rtl/ra_ht_coder.sv
++++ b/rtl/ra_ht_coder.sv
+@@ -5,7 +5,9 @@
+ // the block's segment half, MagSgn up from byte 0 and VLC down from byte 2047, while MEL bytes wait in a
+ // small buffer until the MagSgn length is known and then follow the last MagSgn byte. The lengths are
+ // final a few cycles after the last quad, and done reports them while the queue is still draining. They
+-// stay in registers until the next block's lengths, since the selection loop reads them directly.
++// stay in registers until the next block's lengths, since the selection loop reads them directly. A
++// candidate is dropped once it passes its 2 KB half or, unless it holds the block's coarsest plane, once
++// its write port falls more than 16 bytes behind.
+ 
+ // INDEX names the coder in the fixed interface; the logic does not use it.
+ /* verilator lint_off UNUSEDPARAM */
+@@ -21,6 +23,7 @@
+   input  logic        assigned,
+   input  logic [3:0]  plane,
+   input  logic        half,
++  input  logic        coarsest,
+   input  logic [4:0]  quads_per_row,
+   input  logic [8:0]  quad_count,
+   input  logic        quad_valid,
+@@ -49,6 +52,7 @@
+   // Block set-up
+   logic [3:0]  block_plane;
+   logic        block_half;
++  logic        block_coarsest;
+   logic [3:0]  last_column;
+   logic [7:0]  last_index;
+   logic        accepting;
+@@ -147,6 +151,14 @@
+   logic [1:0]  drop_flag;
+   logic [1:0]  drop_now;
+   logic [1:0]  drop_next;
++  logic [3:0]  magsgn_step;
++  logic [2:0]  narrow_step;
++  logic signed [6:0] backlog;
++  logic signed [6:0] backlog_now;
++  logic        behind;
++  logic        behind_drop;
++  logic [1:0]  drop_coming;
++  logic        all_dropped;
+   logic        lengths_ready;
+   logic        draining;
+   logic [2:0]  drain_word;
+@@ -216,6 +228,7 @@
+     if (block_start) begin
+       block_plane <= plane;
+       block_half <= half;
++      block_coarsest <= coarsest;
+       last_column <= 4'(quads_per_row - 5'd1);
+       last_index <= 8'(quad_count - 9'd1);
+     end
+@@ -478,11 +491,43 @@
+     end
+   end
+ 
++  // Early drop when the write port falls behind. The backlog is kept per quad at the stage where a quad's
++  // MagSgn bytes are counted, so that stalls do not change it. A quad's VLC and MEL bytes come a cycle
++  // before its MagSgn bytes, so they are added, and the port's 8 bytes taken, a cycle ahead, which can
++  // leave the register at -8 until the MagSgn bytes come. Past the limit it holds at the limit plus one,
++  // since only the first crossing matters.
++  localparam logic signed [6:0] BACKLOG_LIMIT = 7'sd16;
++
++  assign magsgn_step = magsgn_valid ? magsgn_count : 4'd0;
++  assign narrow_step = {2'd0, mel_valid && mel_count} + (vlc_valid ? {1'b0, vlc_count} : 3'd0);
++
++  always_comb begin
++    backlog_now = backlog + signed'({3'd0, magsgn_step});
++    if (backlog_now < 7'sd0) begin
++      backlog_now = 7'sd0;
++    end
++  end
++
++  assign behind = (backlog_now > BACKLOG_LIMIT);
++  assign behind_drop = behind && !block_coarsest && !block_start;
++
++  always_ff @(posedge coder_clk) begin
++    if (clear || block_start) begin
++      backlog <= 7'sd0;
++    end else if (behind) begin
++      backlog <= BACKLOG_LIMIT + 7'sd1;
++    end else begin
++      backlog <= backlog_now + signed'({4'd0, narrow_step}) - ((vlc_valid && !vlc_final) ? 7'sd8 : 7'sd0);
++    end
++  end
++
++  // Drops
+   assign drop_now[0] = drop_flag[0] || (over_length && !block_half);
+   assign drop_now[1] = drop_flag[1] || (over_length && block_half);
+ 
+   always_comb begin
+     drop_next = drop_now;
++    drop_next[block_half] = drop_now[block_half] || behind_drop;
+     if (block_start) begin
+       drop_next[half] = 1'b0;
+     end
+@@ -496,6 +541,17 @@
+     end
+   end
+ 
++  // The write queue withdraws its stall request when every half that holds or can still get words is
++  // dropped from the next cycle
++  always_comb begin
++    drop_coming = drop_next;
++    if (!block_start) begin
++      drop_coming[block_half] = drop_next[block_half] || (total_next > 12'd2048);
++    end
++  end
++
++  assign all_dropped = &(drop_coming | drained);
++
+   // Final lengths, then the MEL bytes after the last MagSgn byte
+   always_ff @(posedge coder_clk) begin
+     if (clear) begin
+@@ -515,7 +571,7 @@
+       length_vlc <= '0;
+       length_mel <= '0;
+     end else if (lengths_ready) begin
+-      dropped <= over_length;
++      dropped <= drop_now[block_half];
+       length_total <= total_length + 12'd2;
+       length_front <= magsgn_length + mel_length;
+       length_vlc <= vlc_length;
+@@ -625,6 +681,7 @@
+     .tail_releasing   (tail_release && tail_valid),
+     .tail_taken       (tail_taken),
+     .drop             (drop_now),
++    .all_dropped      (all_dropped),
+     .write_valid      (write_valid),
+     .write_half       (write_half),
+     .write_address    (write_address),
+--- a/rtl/ra_selector.sv
++++ b/rtl/ra_selector.sv
+@@ -35,6 +35,7 @@
+   output logic [NUM_CODERS-1:0]     coder_assigned,
+   output logic [NUM_CODERS*4-1:0]   coder_plane,
+   output logic [NUM_CODERS-1:0]     coder_half,
++  output logic [NUM_CODERS-1:0]     coder_coarsest,
+   output logic [4:0]                quads_per_row,
+   output logic [8:0]                quad_count,
+ 
+@@ -472,6 +473,18 @@
+ 
+   assign coder_plane = current_plane;
+ 
++  // The coder at the top of the window holds the coarsest coded plane, which is never dropped for falling
++  // behind. It reads this with coder_start, while the block's offsets and mb still stand.
++  logic [1:0] top_offset;
++
++  assign top_offset = (current_mb < 4'(N)) ? 2'(current_mb - 4'd1) : 2'(N - 1);
++
++  always_comb begin
++    for (int k = 0; k < N; k++) begin
++      coder_coarsest[k] = (current_offset[k] == top_offset);
++    end
++  end
++
+   // Half states
+   always_ff @(posedge clk) begin
+     if (rst || restart) begin
+--- a/rtl/ra_write_queue.sv
++++ b/rtl/ra_write_queue.sv
+@@ -30,6 +30,7 @@
+   input  logic        tail_releasing,
+   output logic        tail_taken,
+   input  logic [1:0]  drop,
++  input  logic        all_dropped,
+   output logic        write_valid,
+   output logic        write_half,
+   output logic [7:0]  write_address,
+@@ -225,7 +226,7 @@
+     if (clear) begin
+       nearly_full <= 1'b0;
+     end else begin
+-      nearly_full <= (int'(level) >= NEARLY_FULL);
++      nearly_full <= (int'(level) >= NEARLY_FULL) && !all_dropped;
+     end
+   end
+ 
