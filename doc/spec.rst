@@ -684,8 +684,16 @@ The limit of 16 bytes comes from the queue. It asks for a stall once 4 words wai
 must not reach that after its lengths, when it can no longer be dropped. Its queue can then still get the
 VLC tail word and a partly filled front word. The MEL drain adds up to 5 words, but at one a cycle, the
 port's own rate, and its bytes are already in the backlog. Two of the four words are therefore held in
-reserve, and a candidate may have two words (16 bytes) waiting. The testbench checks that no kept
-candidate other than the coarsest coded one asks for a stall.
+reserve, and a candidate may have two words (16 bytes) waiting.
+
+The backlog does not bound the queue's level exactly. The level also counts the VLC word being written and
+a front word in the cycle before the port can take it, and the port idles while bytes wait in the
+aligners' partly filled words, while the credit of 8 bytes a quad counts all of these as written. A kept
+candidate below the window's top plane can therefore still ask for a stall. In the single-coder simulation
+of the design review of revision C (doc/design_review.rst, row E1) of 2,000 random blocks this happened in
+3 blocks, for one cycle each (for example plane 1 with quads 65 to 101 at magnitudes 0x0400 to 0x1FFF,
+whose backlog peaks at exactly 16). A limit of 12 bytes removed them in that sample but dropped 135
+candidates of 300 where 16 drops 105, and no limit is proven. This is open in revision C.
 
 A block's last bytes are counted in the cycle before its ``lengths_ready``, and the backlog cannot grow
 after that. The drop of a half, the write queue's ``drop`` input (``drop_now`` in the coder), therefore
@@ -721,7 +729,9 @@ each coder, and the selector forms ``coder_coarsest`` from the block's offsets a
    * - ``block_coarsest``
      - 1
      - the coder's own gate
-     - the coder holds the window's top plane, loaded with the plane at ``coder_start``
+     - the coder holds the window's top plane, loaded at the coder's own block start (``coder_start``
+       while the coder is assigned). A coder that sits out keeps it, together with ``block_half``, so the
+       half that it holds is never judged again
 
 With this limit a candidate other than the coarsest coded one is dropped before it stalls the coders,
 and a block stalls on its coarsest coded candidate alone. The bound of doc/integration.rst ("Block rate and
@@ -746,6 +756,22 @@ any case, loses no plane. A block whose dense stretch is at its finest candidate
 and the all-lanes blocks above lose two (0.5 planes a block). The same holds for every block on which
 revision A stalls for a finer candidate and then sends it, for example a candidate of exactly 2048 bytes
 below the window's top plane, which revision C sends at a coarser plane.
+
+Revision C also drops some candidates on which revision A never stalls, since A's queue absorbs up to
+3 words where the rule allows 2. Below the window's top plane a candidate is lost when
+
+- a stretch of it runs more than 16 bytes over 8 bytes a quad, for example 24 quads with all lanes at
+  0x07FF at plane 0 (212 bytes, a backlog of 17 at quad 23, A's level at most 3), or
+- its last quads leave more than 16 bytes after the last credit, for example 252 zero quads and then 4
+  quads with all lanes at 0x3FFF at plane 0 (47 bytes, b_end = 18, A's level at most 2). The bytes that
+  follow the last quad get no credit, although the port writes a word a cycle until ``lengths_ready``.
+
+Such a block is sent at a coarser plane than in revision A. The testbench's runs whose content does not
+stall revision A have no early drop and give A's output exactly, but this does not hold for every such
+content. In the design review's single-coder simulation (rows E2 and E3) of 249 mixed synthetic blocks on
+which A did not stall, 40 were dropped in mid-block and 18 at the end (16 of 60 blocks whose last 12 quads
+are dense, none of 300 blocks of evenly random content). Crediting the cycles up to ``lengths_ready``
+would remove most of the second kind. Both are open in revision C.
 
 Packet building
 ---------------
@@ -1444,4 +1470,3 @@ A clock gate takes its clock from its band's tap, ahead of the registers that la
 depth of its region's tree, about 1 ns at the slow corner. The enable paths meet setup with this: on
 G7's global route the worst of them, from rst_n through the test-mode bypass, had 1.15 ns of slack, and
 no gate enable was among the five worst paths of clk (0.05 ns).
-
