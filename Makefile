@@ -342,3 +342,50 @@ signoff: signoff-a signoff-b handoff
 	@grep -h "^SIGNOFF " $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log
 	@grep -h "^\(PASS\|FAIL\)" $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log || true
 	@test "$$(cat $(BUILD_DIR)/signoff_a.status $(B_BUILD_DIR)/signoff_b.status)" = "$$(printf '0\n0')"
+
+# Revision C's bench: A's bench targets on the RTL and bench with eco/rtl_c.patch and eco/bench_c.patch
+# applied, in the copy of rtl/ and tb/ that scripts/run_bench.sh makes in each build folder. The runs
+# come from design_c.json, the goal from the same limits file.
+C_PATCHES := eco/rtl_c.patch eco/bench_c.patch
+c_bench    = BENCH_DESIGN=design_c.json BENCH_PATCH="$(C_PATCHES)"
+
+.PHONY: bench-c dense-c lanes-c coders-c bench-cases-c
+
+bench-c:
+	$(c_bench) BENCH_BUILD=$(BENCH_DIR)/bench_c scripts/run_bench.sh
+
+# Dense content alone: the stall, dense and tail cases, each judged against the goal
+dense-c:
+	$(c_bench) BENCH_BUILD=$(BENCH_DIR)/dense_c BENCH_RUNS="$$(printf '+test=stall\n+test=dense\n+test=tail')" \
+	  scripts/run_bench.sh
+
+# The all-lanes case, dense at every plane of the window, misses the goal in revision C too
+lanes-c:
+	$(c_bench) BENCH_BUILD=$(BENCH_DIR)/lanes_c BENCH_RUNS=+test=lanes scripts/run_bench.sh
+
+# The workload run (with its burst, stall, dense and tail parts) and the exact runs at each coder count
+coders-c:
+	@status=0; \
+	for count in 2 3 4; do \
+	  echo "NUM_CODERS=$$count"; \
+	  NUM_CODERS=$$count $(c_bench) BENCH_BUILD=$(BENCH_DIR)/coders_c$$count \
+	    BENCH_RUNS="$$(printf '+test=workload\n+test=edges\n+test=coders')" scripts/run_bench.sh || status=1; \
+	done; \
+	exit $$status
+
+# Each bad input, a patch on top of C's patches, must make revision C's bench report its own miss. An
+# entry names the patch, the run and the miss.
+C_BAD_PATCHES := early_drop_after_lengths:tail:dropped.after.its.lengths_ready \
+  early_drop_not_reported:dense:dropped.0,.but.the.queue.s.drop \
+  early_drop_coarsest:workload:segment.does.not.match:.block.80.*expected.plane.2 \
+  early_drop_limit_40:dense:stall.request.with.no.kept.half \
+  early_drop_request_kept:workload:stall.request.with.no.kept.half
+
+bench-cases-c:
+	@for entry in $(C_BAD_PATCHES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; \
+	  echo "tests/cases/$$name.patch"; \
+	  BENCH_DESIGN=design_c.json BENCH_PATCH="$(C_PATCHES) tests/cases/$$name.patch" BENCH_BUILD=$(BENCH_DIR)/$$name \
+	    BENCH_RUNS=+test=$${rest%%:*} scripts/run_bench.sh | grep "^MISS .*$${rest#*:}" | head -3 \
+	    | grep . || { echo "$$name: no such miss"; exit 1; }; \
+	done

@@ -552,6 +552,223 @@ run, so the list in ``design.json`` keeps its twelve runs.
      - pass (survives)
      - blocks 1 and 2 of the prepare case send plane 0 instead of 2 and 1
 
+Revision C
+----------
+
+Revision C (``lanarkite_ra_c``) adds the early drop of the specification ("Early drop in revision C").
+Its bench is this testbench with ``eco/bench_c.patch``, which make applies after ``eco/rtl_c.patch`` to a
+copy of ``rtl/`` and ``tb/`` in C's build folder, so ``tb/`` stays as released. ``design_c.json`` names
+that copy and keeps the twelve sign-off runs of ``design.json``.
+
+Expectation
+~~~~~~~~~~~
+
+The model takes the rule as an option, ``revision="C"`` of ``select()``, with A's behaviour the default.
+Each candidate keeps the stuffed bytes counted after every quad (MagSgn in whole 64-bit words), from
+which ``backlog`` gives b_k and b_end and ``behind`` says whether the candidate falls behind. The model
+needs no cycles for this. ``model/gen_cases.py`` writes C's expectation beside A's only where the early
+drop changes it, in a file with ``_c`` before the extension (``blocks_c.hex``, ``stream3_c.hex``,
+``meta_c.hex``), and bit 29 of a candidate's first record word marks a candidate that falls behind. The
+patched bench reads such a file where it exists and A's file otherwise, and ``+expect=a`` makes it read
+A's files throughout. The bench applies the top-plane rule itself, from its own window, and notes for
+each block the planes that the rule cost it (its finest fit with the rule less its finest fit without).
+A block sent empty by the rule is a miss.
+
+Nine cases have no ``_c`` file (burst, budget, ntb, reset_clk, reset_ring, framing, predictor, config and
+prepare), so in these runs C's bench expects exactly A's output. In order, gap, stall and top only bit 29
+differs, and the selections are A's. Three existing cases change their selections, each on content that
+stalls A. In the workload case the dense blocks of tile 5 (blocks 80 to 94, even) go from plane 0 to plane
+2, which is dense as well. In the edges case the 2048- and 2049-byte blocks (14 and 15) go to plane 2, and
+in the coders case blocks 0, 1, 7 and 8 go to plane 2, so coder 2 sends them.
+
+``make -C model check`` also decodes C's streams at 2 to 4 coders and checks the rule in every case: an
+early drop lies below the window's top plane and over 16 bytes, C never sends a finer plane than A at the
+same budget, and a block is sent empty only when its top plane does not fit. That check was seen to fail
+on a model rule that drops the top plane as well, in every case where a top plane that fits falls
+behind. The committed ``_c`` files are compared with the generator's, and a ``_c`` file that the
+generator does not write fails.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives in revision C's bench
+   * - ``test=workload``
+     - the workload and burst cases as before, then the stall, dense and tail cases, each after ``rst_n``
+       with its own configuration; ``FIGURE cycles_per_block`` is the worst of the five parts
+   * - ``test=coders``
+     - the coders case, then the top case
+   * - the other ten sign-off runs
+     - as in revision A
+   * - ``test=stall``, ``test=dense``, ``test=tail`` (``make dense-c``)
+     - one case each, judged against the goal
+   * - ``test=lanes`` (``make lanes-c``)
+     - the all-lanes case, the specification's residual miss
+   * - ``test=burst``
+     - as in revision A
+
+No run was merged. Sign-off takes ``bench_cycles_per_block`` from the workload run alone, so the dense
+content has to be played there, as the burst case already is, and the top case follows the coders case
+in the same way as the prepare case follows the predictor case. The list keeps its twelve runs, and no
+check of an existing run was removed. All twelve take about 3 s on the patched RTL.
+
+The new cases, in ``tests/cases/``, use weights of 0, so the window is planes 0 to 2 and the finest
+plane wins whenever it fits:
+
+- dense: three blocks in four hold a stretch of 70 to 100 quads at about 10 bytes a quad at plane 0
+  alone (one large sample and three of magnitude 1, as in the stall case), starting anywhere up to quad
+  144, over a background of about 1 byte a quad.
+- lanes: every fourth block starts with 50 quads whose four lanes are all 0x7FFF, the specification's
+  example, and the others are about 0.3 KB.
+- tail: the last 2 to 12 quads of three blocks in four are dense, some after 10 or 20 quads of about 8
+  bytes. Planes 0 or 1 fall behind on the bytes after the last quad, on the last quad, or on one of the
+  12 before it, and some plane 0 candidates end with a backlog of exactly 15 or 16 bytes and are kept.
+- top: classes with mb = 1 and mb = 2 put planes 0 and 1 at the window's top, in coders 0 and 1, with
+  2048-byte candidates whose front and VLC regions share a word, 2049-byte ones, the longest MEL streams
+  and 120 quads of 0x7FFF in all lanes. In revision C the coders case no longer sends such blocks from
+  coders 0 and 1. The 0x7FFF blocks fill front banks to four words, which no other run of C does.
+
+Assertions
+~~~~~~~~~~
+
+``eco/bench_c.patch`` adds three assertions to ``tb/lanarkite_ra_probes.sv``, bound into every
+``ra_ht_coder``, so they run in ``scripts/run_bench.sh`` builds and not in sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Bad input that it was seen to fail on
+   * - The write queue's ``drop`` input (``drop_now``) of a half does not rise after the edge that ends
+       that half's ``lengths_ready`` cycle, until the next start into the half
+     - ``tests/cases/early_drop_after_lengths.patch`` delays the early drop by three cycles, and the tail
+       run fails on coders 0 and 1
+   * - ``dropped``, loaded at that edge, equals the half's ``drop``
+     - ``tests/cases/early_drop_not_reported.patch`` loads ``dropped`` from ``over_length`` alone, and the
+       dense run fails on coder 0
+   * - A stall request (``queue_nearly_full``) comes only while a half that is coded or not yet written
+       is kept and holds the window's top plane (``block_coarsest`` at its start)
+     - ``tests/cases/early_drop_request_kept.patch`` (the request of revisions A and B) fails the workload
+       run, ``tests/cases/early_drop_limit_40.patch`` the dense run
+
+Bad inputs of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-cases-c`` applies C's two patches and then each bad input to the copy, plays its run and
+requires its miss. The table also gives what the ports alone show, which is what sign-off's bench sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run and miss
+     - At the ports alone
+   * - ``early_drop_after_lengths.patch``
+     - tail: half dropped after its lengths_ready
+     - tail and workload fail: segments whose last words were discarded do not match
+   * - ``early_drop_not_reported.patch``
+     - dense: ``dropped`` 0 while the drop is 1
+     - dense and workload fail: a dropped plane 0 is sent and does not match
+   * - ``early_drop_coarsest.patch`` (the top plane is dropped early as well)
+     - workload: the segment after block 79 does not match block 80 at plane 2
+     - workload, coders (the top case) and lanes fail
+   * - ``early_drop_limit_40.patch`` (a backlog limit of 40 bytes)
+     - dense: stall request with no kept half at the top plane
+     - workload fails in its tail part, and the dense run gives 274 cycles a block
+   * - ``early_drop_request_kept.patch``
+     - workload: stall request with no kept half at the top plane
+     - the workload, stall, dense, tail and lanes runs pass, at 270 cycles a block (lanes 275)
+
+The last row is a weakness. Without the withdrawal each drop costs 1 to 3 stall cycles, but the coding
+loop (266 cycles) has that much slack under the input loop (269), so no run shows it at the ports, and a
+sign-off mutant of ``all_dropped`` would survive. Revision A's RTL against C's expectation also fails,
+as it must: the dense, coders and workload runs report segments of planes that the model drops by the
+dense-content rule.
+
+Four hand-made mutants of the rule's logic were played through the twelve runs at the ports alone.
+Removing the clamp of the backlog at 0 fails eleven runs, taking the credit also on the VLC tail word
+and leaving out the MEL bytes each fail the workload run. Removing ``!block_start`` from the early drop
+passes every run, with the assertions as well. At a start the backlog is over 16 only when the previous
+block fell behind, and then its half is already dropped, or it held the top plane, which the term does
+not concern, so we take the term as redundant.
+
+Results
+~~~~~~~
+
+From ``scripts/run_bench.sh`` with ``design_c.json``, ``eco/rtl_c.patch`` of ``77407e6`` and this bench,
+in cycles a block, with planes lost per block where the rule costs any. The row for revision A is its
+RTL in the same bench with ``+expect=a`` and A's probe file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and coders
+     - Workload
+     - Burst
+     - Stall
+     - Dense
+     - Tail
+     - Lanes
+     - Other runs
+   * - C, 3
+     - 270
+     - 270
+     - 270, 0 planes
+     - 270, 0.75 planes
+     - 270, 1.14 planes
+     - 275, 0.50 planes
+     - pass
+   * - C, 2
+     - 270
+     - 303
+     - 270, 0 planes
+     - 269, 0.75 planes
+     - 270, 0.62 planes
+     - 278, 0.25 planes
+     - pass
+   * - C, 4
+     - 270
+     - 270
+     - 270, 0 planes
+     - 270, 0.75 planes
+     - 270, 1.44 planes
+     - 273, 0.75 planes
+     - budget fails as in A (no tile runs dry), the rest pass
+   * - A, 3
+     - 270
+     - 270
+     - 332
+     - 301
+     - 271
+     - 279
+     - not played
+
+Every run passes, the exact runs compare C's streams word for word at 2, 3 and 4 coders, and no block is
+sent empty by the rule, so the model predicted every selection. The lanes case gives 275 against the
+specification's estimate of 276 and stays C's residual miss. The burst figure at two coders is A's open
+item. Revision C's stall run sits out more (SITOUTS 39 against 19), since the output falls behind more
+often at the faster rate, with no fitting plane left out.
+
+``signoff run --only design,bench,coverage,mutants`` with a configuration that names ``design_c.json``
+passes all four: 16 of 16 bench items with ``bench_cycles_per_block`` at 270, lines 99.04% (2379 of 2402)
+and branches 98.36% (1139 of 1158) with every new line of the rule covered, and 29 of 30 mutants caught
+over all modules and 20 of 20 in control logic (two more proved equivalent). The survivor is A's
+``read_pending`` of the MD wrapper (see `Mutants`_). Before the top case held its 0x7FFF blocks, a
+second one survived: bit 48 of ``storage[i + 1]`` stuck at 0 in coder 0's first front bank. In revision
+C no bank of any run held more than three words, since the blocks that filled them in A (edges and lanes)
+now send a plane whose queue stays shorter. The top case's 0x7FFF blocks fill both of coder 0's banks
+and coder 1's first bank to four words, and the coders run now kills that mutant. No bank held five
+words in any run of A or C that we measured, so a mutant of the move from ``storage[4]`` would survive.
+
+None of the 52 mutants drawn (30 over all modules, 22 in control logic) fell in the rule's own logic, so
+the bad inputs and hand-made mutants above carry that part.
+The workload part of the workload run measures blocks 4 to 79, and tile 5's dense blocks fall outside
+it. The power activity of C's workload run also covers the stall, dense and tail parts, so it is not
+A's.
+
 Not covered
 -----------
 

@@ -163,15 +163,15 @@ class Case:
         self.results = results
         return results
 
-    def streams(self):
+    def streams(self, revision="A"):
         streams = {}
         for n in (2, 3, 4):
-            lm.select(self.results, self.config, n)
+            lm.select(self.results, self.config, n, revision=revision)
             streams[n] = lm.expected_stream(self.results, self.config)
-        lm.select(self.results, self.config, self.config.num_coders)
+        lm.select(self.results, self.config, self.config.num_coders, revision=revision)
         return streams
 
-    def record_words(self, result):
+    def record_words(self, result, revision="A"):
         desc = result.block.desc
         mb = result.config.mb_of(desc.klass)
         words = [0] * RECORD_WORDS
@@ -190,43 +190,41 @@ class Case:
                 continue
             base = 48 + 4 * p
             words[base] = candidate.length | int(candidate.dropped) << 31 | 1 << 30
+            if revision == "C":
+                words[base] |= int(candidate.behind) << 29
             words[base + 1] = candidate.crc
             words[base + 2] = candidate.lm | candidate.le << 16
             words[base + 3] = candidate.lv
         return words
 
-    def write(self, directory):
-        os.makedirs(directory, exist_ok=True)
+    def files(self, revision="A"):
+        """(name, hex digits, values, comment) of every file of the case, as the given revision expects."""
         # The model's own selection knows one configuration only, so records of blocks with their own
         # configuration carry no selection.
         if all(result.config is self.config for result in self.results):
-            lm.select(self.results, self.config, self.config.num_coders)
+            lm.select(self.results, self.config, self.config.num_coders, revision=revision)
         else:
             for result in self.results:
                 result.selected = None
                 result.charged = 0
 
-        def dump(name, width_digits, values, comment=""):
-            with open(os.path.join(directory, name), "w") as handle:
-                handle.write(GENERATED_LINE + "\n")
-                if comment:
-                    handle.write(f"// {comment}\n")
-                for value in values:
-                    handle.write(f"{value:0{width_digits}x}\n")
-
-        dump("beats.hex", 26, [beat.pack() for beat in self.beats],
-             "data[63:0] desc[87:64] last[88] reset_before[89] first_beat[90] follows[91]")
+        files = []
+        files.append(("beats.hex", 26, [beat.pack() for beat in self.beats],
+                      "data[63:0] desc[87:64] last[88] reset_before[89] first_beat[90] follows[91]"))
         records = []
         for result in self.results:
-            records.extend(self.record_words(result))
-        dump("blocks.hex", 8, records, f"{RECORD_WORDS} words per accepted block")
+            records.extend(self.record_words(result, revision))
+        comment = f"{RECORD_WORDS} words per accepted block"
+        if revision == "C":
+            comment += ", revision C (bit 29 of a candidate's first word: it falls behind)"
+        files.append(("blocks.hex", 8, records, comment))
         writes = self.config.ring_writes(self.ring_classes)
-        dump("ring.hex", 10, [addr << 32 | data for addr, data in writes], "address[39:32] data[31:0]")
+        files.append(("ring.hex", 10, [addr << 32 | data for addr, data in writes], "address[39:32] data[31:0]"))
         stream_lengths = [0, 0, 0]
         if self.exact:
-            for n, words in self.streams().items():
-                dump(f"stream{n}.hex", 10, [word.pack() for word in words],
-                     f"NUM_CODERS = {n}: data[31:0] last[32] header[33] bytes[35:34] restart[36]")
+            for n, words in self.streams(revision).items():
+                files.append((f"stream{n}.hex", 10, [word.pack() for word in words],
+                              f"NUM_CODERS = {n}: data[31:0] last[32] header[33] bytes[35:34] restart[36]"))
                 stream_lengths[n - 2] = len(words)
         meta = [0] * 64
         meta[0] = len(self.beats)
@@ -246,6 +244,32 @@ class Case:
         for i, start in enumerate(starts):
             meta[16 + i] = start
         meta[16 + len(starts)] = len(self.beats)
-        dump("meta.hex", 8, meta, "counts, parameters and phase starts")
-        for name, width_digits, values, comment in self.extra_files:
-            dump(name, width_digits, values, comment)
+        files.append(("meta.hex", 8, meta, "counts, parameters and phase starts"))
+        return files
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        for name, width_digits, values, comment in self.files() + self.extra_files:
+            dump(os.path.join(directory, name), width_digits, values, comment)
+
+    def write_revision_c(self, directory):
+        """Revision C's expectation beside A's: each file that the early drop changes, named with _c before
+        its extension. Returns the names written."""
+        expected_a = {name: values for name, _, values, _ in self.files()}
+        written = []
+        for name, width_digits, values, comment in self.files("C"):
+            if values != expected_a[name]:
+                name = name.replace(".hex", "_c.hex")
+                dump(os.path.join(directory, name), width_digits, values, comment)
+                written.append(name)
+        lm.select(self.results, self.config, self.config.num_coders)
+        return written
+
+
+def dump(path, width_digits, values, comment=""):
+    with open(path, "w") as handle:
+        handle.write(GENERATED_LINE + "\n")
+        if comment:
+            handle.write(f"// {comment}\n")
+        for value in values:
+            handle.write(f"{value:0{width_digits}x}\n")

@@ -232,8 +232,8 @@ def frames_of(words):
     return frames
 
 
-def check_stream(case, words, num_coders, vlc):
-    lm.select(case.results, case.config, num_coders)
+def check_stream(case, words, num_coders, vlc, revision="A"):
+    lm.select(case.results, case.config, num_coders, revision=revision)
     frames = frames_of(words)
     position = 0
     precinct = []
@@ -327,6 +327,73 @@ def check_units():
     assert header == bytes([0b11001001, 0b01000000]), header.hex()
 
 
+def check_early_drop_units(vlc):
+    # 50 quads with all four lanes at 0x7FFF: 566, 535 and 501 bytes at planes 0 to 2, all behind early
+    samples = gen_cases.all_lanes_samples(range(50))
+    block = lm.Block(lm.Descriptor(32, 32, 0), samples)
+    for plane, total in enumerate((566, 535, 501)):
+        candidate = lm.code_block(block, plane, vlc)
+        assert candidate.lm + candidate.le + candidate.lv == total, (plane, candidate.lm + candidate.le + candidate.lv)
+        assert candidate.behind_at is not None and candidate.behind_at < 8, (plane, candidate.behind_at)
+
+    # MagSgn bytes count only within whole 64-bit words: 0xFF 0x7F pairs end at bits 8, 15, 23, 30, ...
+    stuffed = bytes([0xFF, 0x7F] * 6)
+    assert lm.magsgn_words_bytes(stuffed, [63, 64, 127, 128]) == [0, 8, 8, 12], "MagSgn word boundary"
+
+    # the backlog: credit of 8 bytes a quad, never below 0, and the bytes after the last quad without one
+    candidate = lm.Candidate(0, bytes(30), b"", bytes(2), b"", False, [0, 30, 30])
+    assert candidate.backlog == [0, 22, 14, 16] and candidate.behind_at == 1, candidate.backlog
+    candidate = lm.Candidate(0, bytes(24), b"", bytes(10), b"", False, [8, 16, 24])
+    assert candidate.backlog == [0, 0, 0, 10] and not candidate.behind, candidate.backlog
+    candidate = lm.Candidate(0, bytes(24), b"", bytes(17), b"", False, [8, 16, 24])
+    assert candidate.backlog[-1] == 17 and candidate.behind_at == 3, candidate.backlog
+
+
+def check_early_drop(case):
+    """Revision C drops early only below the window's top plane, never sends a finer plane than A, and sends
+    a block empty only when its top plane does not fit."""
+    blocks = 0
+    for n in (2, 3, 4):
+        lm.select(case.results, case.config, n)
+        nominal = [r.selected for r in case.results]
+        budgets = [r.budget for r in case.results]
+        lm.select(case.results, case.config, n, revision="C")
+        for r, plane, budget in zip(case.results, nominal, budgets):
+            top = r.candidates[r.window[-1]]
+            for q in r.window:
+                candidate = r.candidates[q]
+                if lm.dropped_in(candidate, r.window, "C") and not candidate.dropped:
+                    if q == r.window[-1] or max(candidate.backlog) <= lm.BACKLOG_LIMIT:
+                        raise ValueError(f"{case.name} block {r.index} plane {q}: dropped early without cause")
+            if r.selected is None and not (top.dropped or top.length > min(r.share, r.budget)):
+                raise ValueError(f"{case.name} block {r.index}: sent empty while its top plane fits")
+            if r.budget == budget and r.selected is not None and plane is not None and r.selected < plane:
+                raise ValueError(f"{case.name} block {r.index}: revision C sends plane {r.selected}, finer than {plane}")
+            blocks += r.selected != plane
+    lm.select(case.results, case.config, case.config.num_coders)
+    return blocks
+
+
+def check_early_drop_rejects(case):
+    """check_early_drop must notice a rule that drops the window's top plane as well, in every case where
+    a top plane that fits falls behind."""
+    lm.select(case.results, case.config, 3, revision="C")
+    if not any(r.candidates[r.window[-1]].behind and r.selected == r.window[-1] for r in case.results):
+        return False
+    rule = lm.dropped_in
+    lm.dropped_in = lambda candidate, window, revision="A": (rule(candidate, window, revision)
+                                                             or (revision == "C" and candidate.behind))
+    try:
+        check_early_drop(case)
+        noticed = False
+    except ValueError:
+        noticed = True
+    finally:
+        lm.dropped_in = rule
+    assert noticed, f"{case.name}: a rule that drops the top plane passed"
+    return True
+
+
 def check_rejects_bad_input(case, vlc):
     """Every check above must notice a corrupted segment and a corrupted header."""
     result = next(r for r in case.results if r.selected is not None)
@@ -356,15 +423,22 @@ def read_hex(path):
 
 
 def check_committed(case, directory):
-    """The committed vectors match what the generator writes now."""
+    """The committed vectors match what the generator writes now, revision C's files included."""
     scratch = os.path.join(lm.MODEL_DIR, "..", "build", "model", "cases", case.name)
+    if os.path.isdir(scratch):
+        for name in os.listdir(scratch):
+            os.remove(os.path.join(scratch, name))
     case.write(scratch)
+    case.write_revision_c(scratch)
     for name in sorted(os.listdir(scratch)):
         committed = os.path.join(directory, name)
         if not os.path.exists(committed):
             raise ValueError(f"{committed} is missing")
         if read_hex(committed) != read_hex(os.path.join(scratch, name)):
             raise ValueError(f"{committed} differs from the generator's output")
+    for name in sorted(os.listdir(directory)):
+        if name.endswith("_c.hex") and not os.path.exists(os.path.join(scratch, name)):
+            raise ValueError(f"{os.path.join(directory, name)} is not written by the generator")
 
 
 def main():
@@ -375,7 +449,8 @@ def main():
     args = parser.parse_args()
     vlc = lm.load_vlc_table()
     check_units()
-    print("units: MEL, stuffing, tag tree and header vectors pass")
+    check_early_drop_units(vlc)
+    print("units: MEL, stuffing, tag tree, header and early drop vectors pass")
     for name in args.names:
         case = gen_cases.CASES[name](vlc)
         candidates = check_candidates(case, vlc)
@@ -383,10 +458,15 @@ def main():
         for n in (2, 3, 4):
             lm.select(case.results, case.config, n)
             frames += check_stream(case, lm.expected_stream(case.results, case.config), n, vlc)
+            lm.select(case.results, case.config, n, revision="C")
+            frames += check_stream(case, lm.expected_stream(case.results, case.config), n, vlc, "C")
+        changed = check_early_drop(case)
+        check_early_drop_rejects(case)
         check_rejects_bad_input(case, vlc)
         if not args.skip_committed:
             check_committed(case, os.path.join(args.cases, name))
-        print(f"{name}: {candidates} candidates decoded, {frames} frames checked")
+        print(f"{name}: {candidates} candidates decoded, {frames} frames checked, "
+              f"{changed} selections at 2 to 4 coders changed by revision C's early drop")
     print("MODEL CHECKS PASS")
     return 0
 

@@ -1095,6 +1095,183 @@ def case_stall(vlc):
     return case
 
 
+def with_quads(samples, source, quads):
+    """samples with the given quads taken from source."""
+    merged = [line[:] for line in samples]
+    for k in quads:
+        qr, qc = divmod(k, 16)
+        for r, c in ((2 * qr, 2 * qc), (2 * qr + 1, 2 * qc), (2 * qr, 2 * qc + 1), (2 * qr + 1, 2 * qc + 1)):
+            merged[r][c] = source[r][c]
+    return merged
+
+
+def all_lanes_samples(quads, value=0x7FFF):
+    samples = [[0] * 32 for _ in range(32)]
+    return with_quads(samples, [[value] * 32 for _ in range(32)], quads)
+
+
+def dense_groups_case(name, seed, vlc, dense_block):
+    """Ten precincts of eight full blocks, weights of 0 as in the stall case, so that the window is planes
+    0 to 2 and plane 0 wins whenever it fits. dense_block(rng, k) gives block k of a precinct, or None for
+    a block of about 0.3 KB."""
+    config = new_config(1, 4000000)
+    config.weights[CLASS_NORMAL] = 0
+    case = Case(name, config, seed=seed)
+    rng = case.rng
+    layout = precinct_layout([(2, 4)])
+    case.phase()
+    case.dummy()
+    for tile in range(10):
+        payloads = []
+        for k in range(8):
+            samples = dense_block(rng, k)
+            if samples is None:
+                samples = tuned_samples(rng, vlc, 32, 32, 0, 300, tolerance=0.05)
+            payloads.append((32, 32, CLASS_NORMAL, samples))
+        add_precinct(case, layout, payloads, first_of_tile_at=(0,) if tile == 0 else ())
+    case.phase()
+    case.parameters[11] = 8          # first block of the measured part
+    case.parameters[12] = 72         # block after it
+    case.parameters[13] = 8          # blocks in a group
+    return case
+
+
+def case_dense(vlc):
+    """Dense stretches at the finest candidate alone. Three blocks in four hold a stretch of 70 to 100
+    quads with one large sample and three of magnitude 1, as in the stall case, over a background of
+    about 1 byte a quad. Plane 0 gives about 10 bytes a quad in the stretch and stays under 2 KB, so A
+    sends it and stalls, while planes 1 and 2 stay under 8 bytes a quad throughout."""
+    starts = (0, 48, 96, 144, 24, 120)
+
+    def dense_block(rng, k):
+        if k % 4 == 3:
+            return None
+        length = rng.randint(70, 100)
+        start = starts[rng.randrange(len(starts))]
+        background = tuned_samples(rng, vlc, 32, 32, 0, 250, tolerance=0.1)
+        return with_quads(background, adversarial_samples(rng), range(start, start + length))
+
+    case = dense_groups_case("dense", 1515, vlc, dense_block)
+    results = case.build(vlc)
+    lm.select(results, case.config, 3)
+    dense = [r for r in results if r.index % 4 != 3]
+    assert all(r.window == [0, 1, 2] and r.selected == 0 for r in dense), \
+        [(r.window, r.candidates[0].length, r.selected) for r in dense]
+    mean = sum(r.charged for r in results) / len(results)
+    assert mean < 1024, mean
+    return case
+
+
+def case_lanes(vlc):
+    """Every fourth block starts with 50 quads whose four lanes are all 0x7FFF, which give about 10 bytes a
+    quad even at plane 2, and the other blocks are about 0.3 KB."""
+    case = dense_groups_case("lanes", 1616, vlc, lambda rng, k: all_lanes_samples(range(50)) if k % 4 == 0 else None)
+    results = case.build(vlc)
+    lm.select(results, case.config, 3)
+    assert all(r.selected == 0 for r in results if r.index % 4 == 0), [r.selected for r in results]
+    return case
+
+
+def tail_samples(rng, vlc, wanted):
+    """A block whose last 2 to 12 quads are dense, with up to 20 quads of about 8 bytes before them, and
+    whose candidates fall behind (or come within the limit) where wanted(candidates) says. None when a
+    few hundred draws find no such block."""
+    for _ in range(400):
+        tail = rng.randint(2, 12)
+        lead = rng.choice((0, 0, 10, 20))
+        kind = rng.randrange(3)
+        samples = tuned_samples(rng, vlc, 32, 32, 0, rng.choice((150, 250, 400)), tolerance=0.1)
+        if kind == 0:
+            source = adversarial_samples(rng)
+        elif kind == 1:
+            source = [[0x7FFF] * 32 for _ in range(32)]
+        else:
+            source = dense_samples(rng, 32, 32, 256, 15)
+        samples = with_quads(samples, source, range(256 - tail, 256))
+        if lead:
+            samples = with_quads(samples, dense_samples(rng, 32, 32, 256, 12), range(256 - tail - lead, 256 - tail))
+        block = lm.Block(lm.Descriptor(32, 32, 0), samples)
+        if wanted([lm.code_block(block, p, vlc) for p in range(3)]):
+            return samples
+    return None
+
+
+def case_tail(vlc):
+    """Blocks whose last quads are dense, so that a candidate falls behind on one of its last 12 quads or on
+    the bytes after the last quad, where the drop comes close to the lengths, or stays just within the
+    limit. The fourth block of every four is about 0.3 KB."""
+    def late(plane, first, last):
+        return lambda candidates: (candidates[plane].behind_at is not None
+                                   and first <= candidates[plane].behind_at <= last
+                                   and all(c.behind_at is None or c.behind_at >= 244 for c in candidates))
+
+    def within(candidates):
+        levels = candidates[0].backlog
+        return max(levels) in (15, 16) and candidates[0].behind_at is None
+
+    kinds = [late(0, 256, 256), late(0, 255, 255), late(0, 244, 254), late(1, 256, 256), late(1, 244, 255),
+             within]
+    order = []
+
+    def dense_block(rng, k):
+        if k % 4 == 3:
+            return None
+        kind = len(order) % len(kinds)
+        order.append(kind)
+        samples = tail_samples(rng, vlc, kinds[kind])
+        if samples is None:
+            raise RuntimeError(f"tail: no block of kind {kind}")
+        return samples
+
+    case = dense_groups_case("tail", 1717, vlc, dense_block)
+    results = case.build(vlc)
+    lm.select(results, case.config, 3)
+    assert all(r.selected == 0 for r in results if r.index % 4 != 3), [r.selected for r in results]
+    return case
+
+
+def case_top(vlc):
+    """Revision C drops early only below the window's top plane, so the coders run's 2048-byte and long MEL
+    blocks that win at planes 0 and 1 move to a coarser plane there. Here classes with mb = 1 and mb = 2
+    put plane 0 and plane 1 at the top of the window, coded by coders 0 and 1, with candidates of exactly
+    2048 bytes whose front and VLC regions share a word, ones of 2049 bytes, the longest MEL streams, and
+    120 quads whose lanes are all at 0x7FFF. Both revisions send the same planes."""
+    config = new_config(1, CODER_BUDGET)
+    case = Case("top", config, seed=1818, exact=True)
+    rng = case.rng
+    mel_rng = random.Random(919)
+    targets = []
+    for plane in (0, 1):
+        targets.append((plane, full_half_samples(rng, vlc, plane)))
+        targets.append((None, full_half_samples(rng, vlc, plane, 2049)))
+        targets.append((plane, long_mel_samples(mel_rng, vlc)))
+
+        # about 11 bytes a quad, which fills a front bank to four words
+        signed = [[rng.getrandbits(1) << 15 | 0x7FFF for _ in range(32)] for _ in range(32)]
+        targets.append((plane, with_quads([[0] * 32 for _ in range(32)], signed, range(120))))
+
+    # a class per block: mb puts the plane at the top, and the weight's share rejects plane 0 below it
+    case.phase()
+    case.dummy()
+    for klass, (plane, samples) in enumerate(targets):
+        top = 0 if plane is None and klass < 4 else 1 if plane is None else plane
+        config.mb[klass] = top + 1
+        config.weights[klass] = 16
+        if top == 1:
+            block = lm.Block(lm.Descriptor(32, 32, klass), samples)
+            finer, kept = (lm.code_block(block, p, vlc) for p in (0, 1))
+            if not finer.dropped:
+                config.weights[klass] = 16 * CODER_BUDGET // kept.length
+                assert 16 * CODER_BUDGET // config.weights[klass] < finer.length, klass
+        add_precinct(case, [(0, 0, 0)], [(32, 32, klass, samples)], first_of_tile_at=(0,))
+    case.phase()
+    results = case.build(vlc)
+    for revision in ("A", "C"):
+        for n in (2, 3, 4):
+            lm.select(results, config, n, revision=revision)
+            assert [r.selected for r in results] == [t[0] for t in targets], [r.selected for r in results]
+    return case
+
 def select_each(results, num_coders):
     """lm.select for blocks that each carry their own configuration, NTB included; gives (plane, length,
     zbp) or None for each block."""
@@ -1259,7 +1436,8 @@ def write_wrong_crc(case, directory, name, block):
 CASES = {"workload": case_workload, "burst": case_burst, "edges": case_edges, "order": case_order,
          "budget": case_budget, "ntb": case_ntb, "reset_clk": case_reset_clk, "reset_ring": case_reset_ring,
          "framing": case_framing, "coders": case_coders, "predictor": case_predictor, "gap": case_gap,
-         "stall": case_stall, "config": case_config, "prepare": case_prepare}
+         "stall": case_stall, "config": case_config, "prepare": case_prepare, "dense": case_dense,
+         "lanes": case_lanes, "tail": case_tail, "top": case_top}
 
 # records files that the bench must fail on, with the block whose CRCs are wrong
 WRONG_RECORDS = {"burst": ("blocks_wrong_crc.hex", 24)}
@@ -1279,7 +1457,9 @@ def main():
             write_wrong_crc(case, os.path.join(args.out, name), *WRONG_RECORDS[name])
         if name == "config":
             write_config_records(case, os.path.join(args.out, name))
-        print(f"{name}: {len(case.beats)} beats, {len(case.results)} blocks")
+        revision_c = case.write_revision_c(os.path.join(args.out, name))
+        print(f"{name}: {len(case.beats)} beats, {len(case.results)} blocks"
+              + (f", revision C: {' '.join(revision_c)}" if revision_c else ""))
 
 
 if __name__ == "__main__":

@@ -4,10 +4,13 @@ import json
 import os
 import zlib
 from dataclasses import dataclass, field
+from functools import cached_property
 
 MEL_EXPONENTS = [0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 4, 5]
 NUM_PLANES = 15
 SEGMENT_HALF_BYTES = 2048
+PORT_BYTES_PER_QUAD = 8
+BACKLOG_LIMIT = 16
 LENGTH_MAX = 4095
 MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 
@@ -228,6 +231,8 @@ class Candidate:
     vlc: bytes
     segment: bytes
     dropped: bool
+    # stuffed bytes counted after each quad, MagSgn in whole words, for revision C's backlog
+    completed: list = field(default_factory=list)
 
     @property
     def lm(self):
@@ -249,6 +254,47 @@ class Candidate:
     def crc(self):
         return zlib.crc32(self.segment) & 0xFFFFFFFF
 
+    @cached_property
+    def backlog(self):
+        """Revision C's backlog in bytes, b_k for every quad k and then b_end."""
+        levels = []
+        level = previous = 0
+        for count in self.completed:
+            level = max(0, level + count - previous - PORT_BYTES_PER_QUAD)
+            previous = count
+            levels.append(level)
+        levels.append(level + self.lm + self.le + self.lv - previous)
+        return levels
+
+    @property
+    def behind_at(self):
+        """The quad at which the candidate falls behind, nq for the bytes after the last quad, or None."""
+        return next((k for k, level in enumerate(self.backlog) if level > BACKLOG_LIMIT), None)
+
+    @property
+    def behind(self):
+        return self.behind_at is not None
+
+
+def magsgn_words_bytes(stuffed, bit_counts):
+    """For each count of unstuffed MagSgn bits, the stuffed bytes that lie wholly within its whole 64-bit
+    words."""
+    ends = []
+    end = 0
+    previous = 0
+    for byte in stuffed:
+        end += 7 if previous == 0xFF else 8
+        ends.append(end)
+        previous = byte
+    counts = []
+    done = 0
+    for bits in bit_counts:
+        boundary = 64 * (bits // 64)
+        while done < len(ends) and ends[done] <= boundary:
+            done += 1
+        counts.append(done)
+    return counts
+
 
 def code_block(block, plane, vlc):
     desc = block.desc
@@ -258,8 +304,12 @@ def code_block(block, plane, vlc):
     vlc_packer = LsbFirstPacker()
     mel = MelEncoder(mel_packer)
     significant = []
+    magsgn_bits = 0
+    progress = []
     all_lanes = [block.quad_lanes(k) for k in range(desc.quads)]
     for k in range(desc.quads):
+        if k:
+            progress.append((magsgn_bits, len(mel_packer.data) + len(vlc_packer.data)))
         qr, qc = divmod(k, qw)
         lanes = all_lanes[k]
         values = [(raw & 0x7FFF) >> plane for raw in lanes]
@@ -286,7 +336,12 @@ def code_block(block, plane, vlc):
             if values[i]:
                 magsgn.put(values[i], exponent)
                 magsgn.put(lanes[i] >> 15 & 1, 1)
+                magsgn_bits += exponent + 1
+
+    # the MEL bit of an unfinished run counts with the last quad
     mel.finish()
+    if desc.quads:
+        progress.append((magsgn_bits, len(mel_packer.data) + len(vlc_packer.data)))
     ms_bytes = magsgn.finish()
     mel_bytes = mel_packer.finish()
     vlc_bytes = vlc_packer.finish()
@@ -294,7 +349,9 @@ def code_block(block, plane, vlc):
     trailer = bytes([(plane & 15) << 4 | (scup >> 8 & 15), scup & 0xFF])
     segment = ms_bytes + mel_bytes + vlc_bytes[::-1] + trailer
     dropped = len(ms_bytes) + len(mel_bytes) + len(vlc_bytes) > SEGMENT_HALF_BYTES
-    return Candidate(plane, ms_bytes, mel_bytes, vlc_bytes, segment, dropped)
+    front = magsgn_words_bytes(ms_bytes, [bits for bits, _ in progress])
+    completed = [words + others for words, (_, others) in zip(front, progress)]
+    return Candidate(plane, ms_bytes, mel_bytes, vlc_bytes, segment, dropped, completed)
 
 
 # configuration
@@ -547,7 +604,14 @@ def code_candidates(block, config, vlc):
     return candidates
 
 
-def select(results, config, num_coders, ntb_of=None):
+def dropped_in(candidate, window, revision="A"):
+    """Revision C also drops a candidate that falls behind, unless it is at the window's top plane."""
+    if candidate.dropped:
+        return True
+    return revision == "C" and candidate.plane != window[-1] and candidate.behind
+
+
+def select(results, config, num_coders, ntb_of=None, revision="A"):
     """Selection and budget evolution with no sit-outs; ntb_of(result) gives the NTB in force at a tile start."""
     budget = 0
     for result in results:
@@ -563,7 +627,8 @@ def select(results, config, num_coders, ntb_of=None):
         result.charged = 0
         for plane in result.window:
             candidate = result.candidates[plane]
-            if not candidate.dropped and candidate.length <= result.share and candidate.length <= budget:
+            if (not dropped_in(candidate, result.window, revision) and candidate.length <= result.share
+                    and candidate.length <= budget):
                 result.selected = plane
                 result.charged = candidate.length
                 budget -= candidate.length

@@ -2,7 +2,9 @@
 # Builds the testbench with Verilator and runs it once per plusargs entry, as sign-off does.
 # BENCH_RUNS replaces the plusargs list (one entry a line), BENCH_BUILD the build folder,
 # NUM_CODERS sets the coder count of the design under test, BENCH_RTL names a folder that stands in
-# for rtl/, and BENCH_PATCH names a patch that is applied to a copy of the RTL in the build folder.
+# for rtl/, and BENCH_PATCH names patches that are applied in turn to a copy of rtl/ and tb/ in the
+# build folder. BENCH_DESIGN names the design file (design.json), and BENCH_SOURCE a folder whose rtl/
+# and tb/ stand in for the repository's, such as a revision's patched copy.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -12,9 +14,9 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
 
 # design.json once it carries the bench, else the bench's own fragment
-python3 - > $build/lists.sh <<'PY'
-import glob, json, os, shlex, tomllib
-design = json.load(open("design.json")) if os.path.exists("design.json") else {}
+python3 - "${BENCH_DESIGN:-design.json}" > $build/lists.sh <<'PY'
+import glob, json, os, shlex, sys, tomllib
+design = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}
 bench = design.get("bench") or json.load(open("tb/design_bench.json"))["bench"]
 rtl = design.get("files") or sorted(glob.glob("rtl/*.sv"))
 period = design["clocks"][0]["period_ns"] if design.get("clocks") else 8.47
@@ -29,18 +31,22 @@ PY
 . $build/lists.sh
 runs=${BENCH_RUNS:-$runs}
 
-if [ -n "${BENCH_RTL:-}${BENCH_PATCH:-}" ]; then
-  rm -rf $build/rtl
-  cp -r ${BENCH_RTL:-rtl} $build/rtl
-  if [ -n "${BENCH_PATCH:-}" ]; then
-    patch -s -p1 -d $build < "$BENCH_PATCH" || { echo "$BENCH_PATCH does not apply"; exit 1; }
-  fi
-  rtl=$(for file in $rtl; do echo $build/$file; done)
-fi
-
 # Sign-off runs the bench on netlists and on a flattened design, which have no instance paths, so the
-# assertions inside the design are built here alone.
-probes=tb/lanarkite_ra_probes.sv
+# assertions inside the design are built here alone. They sit beside the bench.
+probes=$(dirname $(echo $bench_files | cut -d' ' -f1))/lanarkite_ra_probes.sv
+
+if [ -n "${BENCH_RTL:-}${BENCH_PATCH:-}${BENCH_SOURCE:-}" ]; then
+  origin=${BENCH_SOURCE:-.}
+  rm -rf $build/rtl $build/tb
+  cp -r ${BENCH_RTL:-$origin/rtl} $build/rtl
+  cp -r $origin/tb $build/tb
+  for change in ${BENCH_PATCH:-}; do
+    patch -s -p1 -d $build < "$change" || { echo "$change does not apply"; exit 1; }
+  done
+  rtl=$(for file in $rtl; do echo $build/rtl/$(basename $file); done)
+  bench_files=$(for file in $bench_files; do echo $build/tb/$(basename $file); done)
+  probes=$build/tb/lanarkite_ra_probes.sv
+fi
 
 defines=
 if [ -n "${NUM_CODERS:-}" ]; then
