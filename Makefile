@@ -176,13 +176,100 @@ $(B_BUILD_DIR)/views/$(B_DESIGN).shift.sdc: $(B_BUILD_DIR)/final.gds $(B_STAMPS)
 	  $(revb_env) FLOW_OVERRIDE=flow/revb.tcl VIEW_REVISION=B VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl > $(B_LOGS)/8_views_$$corner.log 2>&1 || { tail -20 $(B_LOGS)/8_views_$$corner.log; exit 1; }; \
 	done
 
-# Hand-off of both revisions: each revision's views beside its GDS and netlist, and B's ECO script
-handoff: views views-b
-	@for revision in $(BUILD_DIR) $(B_BUILD_DIR); do \
+# Hand-off of the three revisions: each revision's views beside its GDS and netlist, B's ECO script, and C's
+# ECO script with the patches of its RTL and testbench
+handoff: views views-b views-c
+	@for revision in $(BUILD_DIR) $(B_BUILD_DIR) $(C_BUILD_DIR); do \
 	  cp $$revision/final.gds $$revision/views/$$(basename $$revision).gds; \
 	  cp $$revision/final.v $$revision/views/$$(basename $$revision).v; \
 	done
 	cp flow/eco_b.tcl $(B_BUILD_DIR)/views/
+	cp flow/eco_c.tcl eco/rtl_c.patch eco/bench_c.patch $(C_BUILD_DIR)/views/
+
+# Revision C: the functional ECO on B's final database, from RTL and testbench copies patched by eco/
+C_DESIGN    := $(DESIGN)_c
+C_BUILD_DIR ?= build/$(C_DESIGN)
+C_THREADS   ?= 4
+C_STAMPS    := $(C_BUILD_DIR)/stamps
+C_LOGS      := $(C_BUILD_DIR)/logs
+C_SRC       := $(C_BUILD_DIR)/src
+ECO_C_BASE  ?= $(B_BUILD_DIR)/7_final.odb
+revc_env    := BUILD_DIR=$(C_BUILD_DIR) FLOW_THREADS=$(C_THREADS)
+
+source_c_inputs  := $(sort $(wildcard rtl/*.sv tb/*)) eco/rtl_c.patch eco/bench_c.patch
+synth_c_inputs   := flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl NUM_CODERS=$(NUM_CODERS)
+patch_c_inputs   := scripts/eco_c_compare scripts/eco_c_netlist.py
+eco_c_inputs     := flow/eco_c.tcl flow/revb.tcl flow/clock_balance.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
+finish_c_inputs  := $(finish_b_inputs)
+eco_c2_inputs    := $(eco_b_inputs)
+views_c_inputs   := flow/views_c.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_c.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
+
+$(C_STAMPS)/%.hash: FORCE
+	@flow/stamp.sh $@ $($*_inputs)
+
+define revc_stage
+	@mkdir -p $(C_LOGS)
+	@echo "$(2)"
+	@$(revc_env) $(3) $(OPENROAD) -no_init -exit $(1) > $(C_LOGS)/$(2).log 2>&1 || { tail -20 $(C_LOGS)/$(2).log; exit 1; }
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(C_LOGS)/$(2).log || { echo "$(2): a constraint matches nothing"; exit 1; }
+endef
+
+.PHONY: src-c synth-c eco-c gds-c views-c
+
+src-c: $(C_SRC)/rtl.list
+synth-c: $(C_BUILD_DIR)/1_synth.v
+eco-c: $(C_BUILD_DIR)/6_eco.odb
+gds-c: $(C_BUILD_DIR)/final.gds
+views-c: $(C_BUILD_DIR)/views/$(C_DESIGN).shift.sdc
+
+# Copies of rtl/ and tb/ with the RTL patch and then the testbench patch applied
+$(C_SRC)/rtl.list: $(C_STAMPS)/source_c.hash
+	@echo src_c
+	@rm -rf $(C_SRC)
+	@mkdir -p $(C_SRC)
+	@cp -r rtl tb $(C_SRC)/
+	@patch -s -p1 -d $(C_SRC) < eco/rtl_c.patch
+	@patch -s -p1 -d $(C_SRC) < eco/bench_c.patch
+	@ls $(C_SRC)/rtl/*.sv > $@
+
+# Synthesis of the patched RTL with A's script and settings
+$(C_BUILD_DIR)/1_synth.v: $(C_SRC)/rtl.list $(C_STAMPS)/synth_c.hash
+	@mkdir -p $(C_LOGS) $(C_BUILD_DIR)/reports
+	@echo 1_synth_c
+	@BUILD_DIR=$(C_BUILD_DIR) RTL_FILES="$$(cat $(C_SRC)/rtl.list)" $(YOSYS) -q -l $(C_LOGS)/1_synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -20 $(C_LOGS)/1_synth.log; exit 1; }
+
+# Registers whose next state changed against A's netlist, which B keeps, and their cones in C's netlist
+$(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(C_STAMPS)/patch_c.hash
+	@mkdir -p $(C_LOGS)
+	@echo eco_c_compare
+	@scripts/eco_c_compare $(BUILD_DIR)/1_synth.v $(C_BUILD_DIR)/1_synth.v $(C_BUILD_DIR)/eco > $(C_LOGS)/eco_c_compare.log 2>&1 \
+	  || { tail -20 $(C_LOGS)/eco_c_compare.log; exit 1; }
+	@python3 scripts/eco_c_netlist.py cones $(C_BUILD_DIR)/1_synth.v $(C_BUILD_DIR)/eco/changed.txt $@.new \
+	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach master,256x64 256x32 512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(master)_c2_bm_bist_slow_1p08V_125C.lib) \
+	  >> $(C_LOGS)/eco_c_compare.log 2>&1 || { tail -20 $(C_LOGS)/eco_c_compare.log; exit 1; }
+	@mv $@.new $@
+
+# The patch on B's final database, then a repair round on the patch's own routes by B's ECO script, which
+# keeps its input when there is nothing to repair
+$(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
+	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1)
+
+$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c2_)
+
+$(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
+	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)
+	@echo 7_gds_c
+	@$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(C_BUILD_DIR) > $(C_LOGS)/7_gds.log 2>&1 || { tail -20 $(C_LOGS)/7_gds.log; exit 1; }
+
+$(C_BUILD_DIR)/views/$(C_DESIGN).shift.sdc: $(C_BUILD_DIR)/final.gds $(C_STAMPS)/views_c.hash
+	@mkdir -p $(C_LOGS)
+	@for corner in typ slow fast func shift; do \
+	  echo 8_views_c_$$corner; \
+	  $(revc_env) FLOW_OVERRIDE=flow/revb.tcl VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit flow/views_c.tcl > $(C_LOGS)/8_views_$$corner.log 2>&1 || { tail -20 $(C_LOGS)/8_views_$$corner.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets on the placed database
 floorplan-check: $(BUILD_DIR)/3_place.odb
@@ -297,6 +384,44 @@ eco-b-cases:
 	  grep "^FAIL" $(B_LOGS)/$$(basename $$case .tcl).log; \
 	done
 
+# Revision C's own checks: scan shift at the chains' new lengths, the four-state reset check on the patched
+# RTL, the ECO's size, hold cells and clock targets with the new sinks
+.PHONY: own-checks-c eco-c-checks scan-shift-c reset-x-c eco-c-cases
+
+own-checks-c: eco-c-checks scan-shift-c reset-x-c
+
+eco-c-checks:
+	TARGETS_ODB=$(C_BUILD_DIR)/7_final.odb TARGETS_BASE=$(ECO_C_BASE) $(OPENROAD) -no_init -exit scripts/eco_c_checks.tcl
+
+scan-shift-c:
+	scripts/scan_shift_sim --odb $(C_BUILD_DIR)/7_final.odb
+
+reset-x-c:
+	scripts/reset_x_sim --case eco/rtl_c.patch
+
+# Each bad input must make its check fail
+eco-c-cases:
+	@mkdir -p $(C_LOGS)
+	@for case in tests/cases/eco_c_over_size.tcl tests/cases/eco_b_hold_heavy.tcl tests/cases/clock_targets_late_sram.tcl; do \
+	  echo "$$case"; \
+	  if TARGETS_CASE=$$case TARGETS_ODB=$(C_BUILD_DIR)/7_final.odb TARGETS_BASE=$(ECO_C_BASE) \
+	    $(OPENROAD) -no_init -exit scripts/eco_c_checks.tcl > $(C_LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: the check passed on a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(C_LOGS)/$$(basename $$case .tcl).log; \
+	done
+	@echo "tests/cases/scan_chain_c_bypass.tcl"
+	@if scripts/scan_shift_sim --odb $(C_BUILD_DIR)/7_final.odb --case tests/cases/scan_chain_c_bypass.tcl > $(C_LOGS)/scan_chain_c_bypass.log 2>&1; then \
+	  echo "scan_chain_c_bypass.tcl: the shift passed on a bad input"; exit 1; \
+	fi
+	@grep "^FAIL" $(C_LOGS)/scan_chain_c_bypass.log
+	@echo "tests/cases/reset_x_pkt_valid.patch on the patched RTL"
+	@cat eco/rtl_c.patch tests/cases/reset_x_pkt_valid.patch > $(C_LOGS)/reset_x_c_pkt_valid.patch
+	@if scripts/reset_x_sim --case $(C_LOGS)/reset_x_c_pkt_valid.patch > $(C_LOGS)/reset_x_c_pkt_valid.log 2>&1; then \
+	  echo "reset_x_pkt_valid.patch: the reset check passed on a bad input"; exit 1; \
+	fi
+	@grep "^RESET X FAIL\|^X " $(C_LOGS)/reset_x_c_pkt_valid.log | head -5
+
 # Continuous integration: function checks beside the flow through global placement
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
@@ -316,13 +441,15 @@ ci-flow: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.odb
 
 # Whole sign-off from a clean checkout: every stage to GDS, the command and the own checks for revision A,
-# and beside them B's ECO on A's final database, B's command and B's own checks; then the hand-off views.
-# Run as `make -j3 signoff`: A's sign-off starts once A's GDS exists, while B's ECO runs. Each revision's
-# output goes to its own log; the target fails if either revision fails.
+# then for B's ECO on A's final database and for C's ECO on B's; then the hand-off views.
+# Run as `make -j3 signoff`. The sign-offs run one after another, A, B, then C, since two side by side ran
+# the machine's memory out; B's and C's stages still build beside A's sign-off. Each revision's output goes
+# to its own log; the target fails if any revision fails.
 CONFIG_B := signoff/$(B_DESIGN).toml
+CONFIG_C := signoff/$(C_DESIGN).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-a signoff-b
+.PHONY: signoff signoff-a signoff-b signoff-c
 
 signoff-a: $(BUILD_DIR)/final.gds
 	@echo "signoff-a (log: $(BUILD_DIR)/signoff_a.log)"
@@ -331,14 +458,21 @@ signoff-a: $(BUILD_DIR)/final.gds
 	  $(MAKE) --no-print-directory -k own-checks || status=1; } > $(BUILD_DIR)/signoff_a.log 2>&1; \
 	echo $$status > $(BUILD_DIR)/signoff_a.status
 
-signoff-b: $(B_BUILD_DIR)/final.gds
+signoff-b: $(B_BUILD_DIR)/final.gds | signoff-a
 	@echo "signoff-b (log: $(B_BUILD_DIR)/signoff_b.log)"
 	@status=0; \
 	{ $(SIGNOFF) run $(CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_B) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks-b || status=1; } > $(B_BUILD_DIR)/signoff_b.log 2>&1; \
 	echo $$status > $(B_BUILD_DIR)/signoff_b.status
 
-signoff: signoff-a signoff-b handoff
-	@grep -h "^SIGNOFF " $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log
-	@grep -h "^\(PASS\|FAIL\)" $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log || true
-	@test "$$(cat $(BUILD_DIR)/signoff_a.status $(B_BUILD_DIR)/signoff_b.status)" = "$$(printf '0\n0')"
+signoff-c: $(C_BUILD_DIR)/final.gds | signoff-b
+	@echo "signoff-c (log: $(C_BUILD_DIR)/signoff_c.log)"
+	@status=0; \
+	{ $(SIGNOFF) run $(CONFIG_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_C) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-c || status=1; } > $(C_BUILD_DIR)/signoff_c.log 2>&1; \
+	echo $$status > $(C_BUILD_DIR)/signoff_c.status
+
+signoff: signoff-a signoff-b signoff-c handoff
+	@grep -h "^SIGNOFF " $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log $(C_BUILD_DIR)/signoff_c.log
+	@grep -h "^\(PASS\|FAIL\)" $(BUILD_DIR)/signoff_a.log $(B_BUILD_DIR)/signoff_b.log $(C_BUILD_DIR)/signoff_c.log || true
+	@test "$$(cat $(BUILD_DIR)/signoff_a.status $(B_BUILD_DIR)/signoff_b.status $(C_BUILD_DIR)/signoff_c.status)" = "$$(printf '0\n0\n0')"

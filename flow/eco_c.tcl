@@ -1,0 +1,885 @@
+# Revision C: functional ECO on revision B's final routed database (ECO_C_BASE)
+
+source flow/common.tcl
+source flow/revb.tcl
+source flow/diode_fanout.tcl
+source flow/clock_balance.tcl
+set base_odb $::env(ECO_C_BASE)
+set patch_file $::env(ECO_C_PATCH)
+set eco_output [expr {[info exists ::env(ECO_C_OUTPUT)] && $::env(ECO_C_OUTPUT) ne "" ? $::env(ECO_C_OUTPUT) : "6_eco_r1"}]
+set eco_prefix eco_c_
+file mkdir $build_dir/logs
+
+# Share of B's instances up to which the change stays an ECO on the routed database
+set eco_c_max_changed_pct 2.0
+# A new cell legalized further than this from the place its connections ask for does not stand beside its
+# logic: that would take room that only moving B's cells gives
+set eco_c_max_displacement_um 100.0
+
+# Extracted parasitics of B's wires at both corners, from a session of its own
+exec env EXTRACT_ODB=$base_odb EXTRACT_PREFIX=$build_dir/${eco_output}_base \
+  openroad -no_init -exit flow/extract_corners.tcl > $build_dir/logs/${eco_output}_extract.log 2>@1
+
+diode_free_liberty
+read_liberty_corners
+read_db $base_odb
+set_corner_rc
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/${eco_output}_base_$corner.spef
+}
+est::set_parasitics_src placement
+
+# scan_en at ring_clk's launch, as in flow/eco_b.tcl
+lassign [at_mean_arrival clk] - - - clk_reference
+lassign [at_mean_arrival ring_clk] - - - ring_reference
+set shift_launch [expr {[get_property $ring_reference arrival_min_rise] - [get_property $clk_reference arrival_min_rise]}]
+set_input_delay -clock clk -reference_pin $clk_reference -min $shift_launch -add_delay [get_ports scan_en]
+
+proc timing_line {label step} {
+  set report $::build_dir/reports/${::eco_output}_drv_$step.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set file [open $report]
+  set violations [regexp -all {\(VIOLATED\)} [read $file]]
+  close $file
+  puts [format "%s: worst setup slack %.3f ns, hold %.3f ns; %d pins over the slew, capacitance or fanout limits" \
+    $label [sta::worst_slack -max] [sta::worst_slack -min] $violations]
+}
+timing_line "B, extracted" before
+report_tns > $build_dir/reports/${eco_output}_timing_before.rpt
+
+# B's cells, their masters, places and pins
+set before {}
+set base_count 0
+set base_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  incr base_count
+  if {[$master isBlock]} {
+    continue
+  }
+  set base_area [expr {$base_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets [$inst getOrient]]
+}
+puts [format "B: %d instances, %.0f um2 of standard cells" $base_count $base_area]
+
+# Registers by their RTL name, which synthesis gave each flop ahead of its cell type
+set register_inst {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [string first {$} [$inst getName]] > 0} {
+    set name [string map {\\ {}} [lindex [split [$inst getName] {$}] 0]]
+    dict set register_inst $name $inst
+  }
+}
+puts "B: [dict size $register_inst] registers"
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_register {name} {
+  if {![dict exists $::register_inst $name]} {
+    error "register $name is not in B's database"
+  }
+  return [dict get $::register_inst $name]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [eco_name net]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set name_count 0
+proc eco_name {kind} {
+  return $::eco_prefix${kind}_[incr ::name_count]
+}
+
+# The patch: boundary nets of the new netlist's cones in B's terms, new registers, cone cells and rewired pins
+set eco_net {}
+set eco_constant {}
+set new_cells {}
+set new_registers {}
+set new_ties {}
+set rewired {}
+set old_nets {}
+
+proc eco_source {name source} {
+  lassign $source kind object pin
+  switch $kind {
+    register {
+      dict set ::eco_net $name [pin_net [find_register $object] $pin]
+    }
+    instance {
+      set inst [$::block findInst [db_name $object]]
+      if {$inst eq "NULL"} {
+        error "instance $object is not in B's database"
+      }
+      dict set ::eco_net $name [pin_net $inst $pin]
+    }
+    port {
+      # Ports are buffered: the cone takes the input buffer's output
+      set bterm [$::block findBTerm [db_name $object]]
+      if {$bterm eq "NULL"} {
+        error "port $object is not in B's database"
+      }
+      set net [$bterm getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm X] ne "NULL"} {
+        set net [[[lindex $loads 0] getInst] findITerm X]
+        set net [$net getNet]
+      }
+      dict set ::eco_net $name $net
+    }
+    constant {
+      dict set ::eco_constant $name $object
+    }
+    new_register {
+    }
+    default {
+      error "unknown source $kind of $name"
+    }
+  }
+}
+
+proc eco_net_of {name} {
+  if {![dict exists $::eco_net $name]} {
+    dict set ::eco_net $name [odb::dbNet_create $::block [eco_name net]]
+  }
+  return [dict get $::eco_net $name]
+}
+
+# A constant input gets a tie cell of its own beside the pin, as the flow ties its cells
+proc eco_connect {inst pin name} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[[$inst getMaster] getName] has no pin $pin"
+  }
+  if {[dict exists $::eco_constant $name]} {
+    set value [dict get $::eco_constant $name]
+    set master [expr {$value ? [lindex $::tie_high 0] : [lindex $::tie_low 0]}]
+    set output [expr {$value ? [lindex $::tie_high 1] : [lindex $::tie_low 1]}]
+    set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [eco_name tie]]
+    set net [odb::dbNet_create $::block [eco_name net]]
+    [$tie findITerm $output] connect $net
+    $iterm connect $net
+    lappend ::new_ties [list $tie $inst]
+    return
+  }
+  $iterm connect [eco_net_of $name]
+}
+
+proc eco_register {register cell master pins} {
+  # The flow's flops are mux-D scan flops of the same drive
+  set scan_master [[ord::get_db] findMaster [string map {sg13g2_dfrbpq sg13g2_sdfrbpq} $master]]
+  if {$scan_master eq "NULL"} {
+    error "no scan flop for $master"
+  }
+  set inst [odb::dbInst_create $::block $scan_master [db_name $cell]]
+  set gate ""
+  foreach {pin name} $pins {
+    if {$pin eq "CLK"} {
+      set gate [string range $name 5 end]
+    } elseif {$pin eq "Q"} {
+      set net [odb::dbNet_create $::block [db_name $register]]
+      [$inst findITerm Q] connect $net
+      dict set ::eco_net $name $net
+    } else {
+      eco_connect $inst $pin $name
+    }
+  }
+  dict set ::register_inst $register $inst
+  lappend ::new_registers [list $inst $gate]
+}
+
+proc eco_cell {master pins} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [eco_name cell]]
+  foreach {pin name} $pins {
+    eco_connect $inst $pin $name
+  }
+  lappend ::new_cells $inst
+}
+
+proc eco_rewire {kind object pin name} {
+  if {$kind eq "register"} {
+    set insts [list [find_register $object]]
+  } else {
+    set insts [list [$::block findInst [db_name $object]]]
+    # A clock gate stands in every region that holds its registers, each copy on the same enable
+    foreach inst [$::block getInsts] {
+      if {[string match "[clean_name $object]_*" [$inst getName]] && [is_gate $inst]} {
+        lappend insts $inst
+      }
+    }
+  }
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $iterm disconnect
+      lappend ::old_nets $old
+    }
+    eco_connect $inst $pin $name
+    lappend ::rewired [list $inst $pin]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+puts "B's metal fill removed: [llength $fills] shapes"
+
+source $patch_file
+puts "patch: [llength $rewired] pins rewired, [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $new_ties] tie cells"
+
+# Gates that lost every load
+# An antenna diode is no load. Flops, clock gates, macros and the clock tree stay.
+proc live_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+      incr count
+    }
+  }
+  return $count
+}
+set removed_cells {}
+set pending [lmap net $old_nets {$net getName}]
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [live_loads $net]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]
+      || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+      lappend removed_cells [[$iterm getInst] getName]
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  lappend removed_cells [$driver getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+puts "dead logic: [llength $removed_cells] cells removed"
+set report [open $build_dir/reports/${eco_output}_removed.txt w]
+puts $report [join $removed_cells \n]
+close $report
+
+# Places
+# Each new cell goes to the median of its nets' other pins, B's cells fixed, over a few rounds so that a cone
+# settles between the registers it joins. The median keeps a block-wide signal (coder_start) from pulling a
+# coder's cone away from that coder. A place inside a macro or its halo, where no row stands, moves to the
+# nearest point outside.
+proc inst_point {inst} {
+  lassign [center_um $inst] x y
+  return [list $x $y]
+}
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo_x}] [expr {[$box yMin] / double($dbu) - $macro_halo_y}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo_x}] [expr {[$box yMax] / double($dbu) + $macro_halo_y}]]
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+proc in_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box llx lly urx ury
+    if {$x > $llx && $x < $urx && $y > $lly && $y < $ury} {
+      return 1
+    }
+  }
+  return 0
+}
+proc free_point {point} {
+  lassign $point x y
+  if {![in_macro $x $y]} {
+    return $point
+  }
+  lassign $::core_box core_llx core_lly core_urx core_ury
+  set best ""
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+    for {set step 1} {$step < 800} {incr step} {
+      set px [expr {$x + $dx * $step}]
+      set py [expr {$y + $dy * $step}]
+      if {$px < $core_llx || $px > $core_urx || $py < $core_lly || $py > $core_ury} {
+        break
+      }
+      if {![in_macro $px $py]} {
+        if {$best eq "" || $step < [lindex $best 0]} {
+          set best [list $step $px $py]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free point near $x $y"
+  }
+  return [lrange $best 1 2]
+}
+set moving [concat $new_cells [lmap item $new_registers {lindex $item 0}]]
+set target {}
+foreach inst $moving {
+  dict set target [$inst getName] ""
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $moving {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        set name [$other_inst getName]
+        if {[dict exists $target $name]} {
+          set point [dict get $target $name]
+        } else {
+          set point [inst_point $other_inst]
+        }
+        if {$point ne ""} {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+    }
+    if {[llength $xs]} {
+      dict set target [$inst getName] [list [median $xs] [median $ys]]
+    }
+  }
+}
+foreach inst $moving {
+  set point [dict get $target [$inst getName]]
+  if {$point eq ""} {
+    error "new cell [$inst getName] has no placed neighbour"
+  }
+  set point [free_point $point]
+  dict set target [$inst getName] $point
+  lassign $point x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+foreach item $new_ties {
+  lassign $item tie load
+  $tie setLocation {*}[$load getLocation]
+  $tie setPlacementStatus PLACED
+  dict set target [$tie getName] [inst_point $load]
+}
+
+global_connect
+
+# Frozen cells: flops, clock gates, macros and the clock tree keep their masters (flow/eco_b.tcl)
+set pinned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  set keep [expr {[$master isBlock] || [$master isSequential]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      set keep 1
+      $net setDoNotTouch 1
+    }
+  }
+  if {$keep} {
+    dict set pinned [$inst getName] [$master getName]
+  }
+}
+set register_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend register_masters [$master getName]
+    }
+  }
+}
+set dont_use_cells [concat $dont_use_cells $register_masters]
+set_dont_use $dont_use_cells
+
+proc restore_pinned {} {
+  set count 0
+  dict for {name master} $::pinned {
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+  }
+  if {$count} {
+    puts "restore: $count frozen cells given their old masters again"
+  }
+}
+
+# Legalization with every cell of B locked. A resized cell of B that no longer fits where it stood goes back
+# to its old master, place and orientation, so that no cell of B moves.
+proc legalize {} {
+  restore_pinned
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      continue
+    }
+    lassign [dict get $::before $name] master location nets orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus LOCKED
+      dict set ::pinned $name $master
+      lappend locked $inst
+      incr moved
+    }
+  }
+  if {$moved} {
+    detailed_placement
+    puts "legalize: $moved resized cells of B went back to their old master and place"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+legalize
+
+# New cells beside their logic
+set gaps {}
+set total 0.0
+dict for {name point} $target {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $point eq ""} {
+    continue
+  }
+  set gap [distance [inst_point $inst] $point]
+  set total [expr {$total + $gap}]
+  lappend gaps [list $gap $name $point [inst_point $inst]]
+}
+set gaps [lsort -real -decreasing -index 0 $gaps]
+lassign [lindex $gaps 0] worst worst_name
+puts [format "legalized: new cells %.1f um from their places on average, at most %.1f um" \
+  [expr {$total / max(1, [llength $gaps])}] $worst]
+foreach item [lrange $gaps 0 4] {
+  lassign $item gap name point place
+  puts [format "  %-24s %6.1f um: asked %7.1f %7.1f, placed %7.1f %7.1f" $name $gap {*}$point {*}$place]
+}
+if {$worst > $eco_c_max_displacement_um} {
+  error [format "%s stands %.1f um from its logic, over %.1f um: the new cells do not fit beside their logic" \
+    $worst_name $worst $eco_c_max_displacement_um]
+}
+# Clock leaves under a gate and its copies: the nets of the gate's tree that drive register clock pins
+proc gate_leaves {gate_name} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[is_gate $inst] && ([$inst getName] eq [db_name $gate_name] || [string match "[clean_name $gate_name]_*" [$inst getName]])} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    error "clock gate $gate_name is not in B's database"
+  }
+  set leaves {}
+  set pending [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        incr sinks
+      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# New flops: a leaf of their own coder's gate with room under the fanout limit, the nearest to their place.
+# Where the nearest leaf with room is further than a cluster's diameter, a leaf buffer is added under that
+# gate beside the flop, on the parent net of the nearest leaf.
+set fanout_limit 8
+set added_leaves {}
+foreach item $new_registers {
+  lassign $item flop gate
+  set place [inst_point $flop]
+  set best ""
+  set best_distance 1e9
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf [gate_leaves $gate] {
+    set driver [net_driver_inst $leaf]
+    set gap [distance [inst_point $driver] $place]
+    if {$gap < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $gap
+    }
+    if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
+      set best $leaf
+      set best_distance $gap
+    }
+  }
+  puts [format "clock: %s at %.1f %.1f, nearest leaf %.1f um away, nearest with room %.1f um" \
+    [$flop getName] {*}$place $nearest_distance $best_distance]
+  if {$best eq "" || $best_distance > $cts_cluster_diameter} {
+    set parent_driver [net_driver_inst $nearest]
+    set parent [[$parent_driver findITerm A] getNet]
+    if {[live_loads $parent] >= $fanout_limit} {
+      error "no leaf with room near [$flop getName], and the parent of its nearest leaf is full"
+    }
+    lassign $place x y
+    set buffer [new_buffer [[$parent_driver getMaster] getName] [eco_name clock_leaf] $x $y]
+    set best [new_net [eco_name clock_leaf_net]]
+    $parent setDoNotTouch 0
+    [$buffer findITerm A] connect $parent
+    $parent setDoNotTouch 1
+    [$buffer findITerm X] connect $best
+    lappend added_leaves $buffer
+    dict set pinned [$buffer getName] [[$buffer getMaster] getName]
+    $best setDoNotTouch 1
+    dict set target [$buffer getName] $place
+    set best_distance 0.0
+  }
+  $best setDoNotTouch 0
+  [$flop findITerm CLK] connect $best
+  $best setDoNotTouch 1
+  puts [format "clock: %s on %s, %d sinks, driver %.1f um away" [$flop getName] [$best getName] [live_loads $best] $best_distance]
+}
+
+# Scan: each new flop joins the chain after the nearest flop on its own leaf, so the chain stays on clk
+proc scan_sink {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[llength [$current getBTerms]]} {
+      return ""
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $iterm
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+foreach item $new_registers {
+  lassign $item flop gate
+  set leaf [[$flop findITerm CLK] getNet]
+  set place [inst_point $flop]
+  set previous ""
+  set previous_distance 1e9
+  set candidates [$leaf getITerms]
+  if {[llength $candidates] < 3} {
+    set parent [[[net_driver_inst $leaf] findITerm A] getNet]
+    foreach sibling [$parent getITerms] {
+      if {[$sibling isInputSignal] && [[$sibling getInst] findITerm X] ne "NULL"} {
+        set candidates [concat $candidates [[[[$sibling getInst] findITerm X] getNet] getITerms]]
+      }
+    }
+  }
+  foreach iterm $candidates {
+    set inst [$iterm getInst]
+    if {$inst eq $flop || [$inst findITerm SCD] eq "NULL" || [dict exists $target [$inst getName]]} {
+      continue
+    }
+    set sink [scan_sink [[$inst findITerm Q] getNet]]
+    if {$sink eq ""} {
+      continue
+    }
+    set gap [distance [inst_point $inst] $place]
+    if {$gap < $previous_distance} {
+      set previous $inst
+      set previous_distance $gap
+      set next_pin $sink
+    }
+  }
+  if {$previous eq ""} {
+    error "no scan flop on the leaf of [$flop getName] to follow"
+  }
+  set chain_net [$next_pin getNet]
+  $next_pin disconnect
+  $next_pin connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCD] connect $chain_net
+  lappend old_nets $chain_net
+  set enable [[$previous findITerm SCE] getNet]
+  if {[live_loads $enable] >= $fanout_limit} {
+    set enable [[[$next_pin getInst] findITerm SCE] getNet]
+  }
+  [$flop findITerm SCE] connect $enable
+  puts [format "scan: %s after %s (%.1f um), before %s" [$flop getName] [$previous getName] $previous_distance [[$next_pin getInst] getName]]
+}
+
+if {[llength $added_leaves]} {
+  legalize
+}
+
+set report [open $build_dir/reports/${eco_output}_clock_sinks.txt w]
+puts $report [join [concat [lmap item $new_registers {[lindex $item 0] getName}] [lmap buffer $added_leaves {$buffer getName}]] \n]
+close $report
+
+# Size against B's instances
+set added [expr {[llength $new_cells] + [llength $new_registers] + [llength $new_ties] + [llength $added_leaves]}]
+set changed_pct [expr {100.0 * ($added + [llength $removed_cells]) / $base_count}]
+puts [format "ECO size: %d cells added, %d removed, %.2f%% of B's %d instances (limit %.1f%%)" \
+  $added [llength $removed_cells] $changed_pct $base_count $eco_c_max_changed_pct]
+if {$changed_pct > $eco_c_max_changed_pct} {
+  error [format "the change takes %.2f%% of B's instances, over the %.1f%% of an ECO on the routed database" \
+    $changed_pct $eco_c_max_changed_pct]
+}
+timing_line "patched, estimates on the new nets" patched
+
+# Slew and capacitance against B's limit less the estimate margin (flow/revb.tcl)
+repair_design -slew_margin $eco_b_estimate_margin -cap_margin $eco_b_estimate_margin
+legalize
+timing_line "after electrical repair" electrical
+
+# Hold at both corners with B's 60 ps uncertainty
+repair_timing -hold -hold_margin $hold_margin
+legalize
+source flow/hold_mend.tcl
+set ::hold_mend_count 0
+set ::hold_mend_cell $hold_mend_cell
+set ::hold_mend_prefix ${eco_prefix}hold_mend_
+puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+timing_line "after hold repair" hold
+
+# Setup by sizing
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering
+legalize
+timing_line "after setup repair" setup
+
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
+}
+timing_line "after repair, estimates on the changed nets" repaired
+
+# Nets whose pins were added, removed, resized or moved lose their wires
+set dirty {}
+set removed $before
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  if {![dict exists $before $name]} {
+    foreach {pin net} $nets {
+      dict set dirty $net 1
+    }
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_nets old_orient
+  dict unset removed $name
+  if {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+    foreach {pin net} $nets {
+      dict set dirty $net 1
+    }
+    continue
+  }
+  set new_pins [dict create {*}$nets]
+  set old_pins [dict create {*}$old_nets]
+  foreach pin [lsort -unique [concat [dict keys $new_pins] [dict keys $old_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      foreach net [list $old_net $new_net] {
+        if {$net ne ""} {
+          dict set dirty $net 1
+        }
+      }
+    }
+  }
+}
+dict for {name record} $removed {
+  foreach {pin net} [lindex $record 2] {
+    dict set dirty $net 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
+# Cells added, removed and resized against B
+set added 0
+set resized 0
+set kept 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
+  if {![$master isBlock]} {
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    if {![$master isBlock]} {
+      incr added
+    }
+    continue
+  }
+  incr kept
+  if {[lindex [dict get $before $name] 0] ne [$master getName]} {
+    incr resized
+  }
+}
+set removed_count [expr {[dict size $before] - $kept}]
+puts [format "ECO against B: %d added, %d removed, %d resized (%.2f%% of %d instances); cell area %.0f um2, %+.0f um2" \
+  $added $removed_count $resized [expr {100.0 * ($added + $removed_count + $resized) / $base_count}] $base_count \
+  $area [expr {$area - $base_area}]]
+
+# Routes for the changed nets
+global_route -end_incremental -allow_congestion
+filler_placement $filler_cells
+global_connect
+check_supplies
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+save_stage ${eco_output}_1
+
+# Antenna rounds as in flow/eco_b.tcl
+set antenna_error [catch {
+  set pass 0
+  while {[check_antennas] && $pass < $antenna_passes} {
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -allow_congestion
+    legalize
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    incr pass
+  }
+} message]
+if {$antenna_error} {
+  puts "ECO antenna rounds stopped: $message"
+  puts "$eco_output keeps the route from before the antenna rounds"
+  file copy -force $build_dir/${eco_output}_1.odb $build_dir/$eco_output.odb
+} else {
+  if {[check_antennas -report_file $build_dir/reports/${eco_output}_antenna.rpt]} {
+    puts "antenna violations remain, see $build_dir/reports/${eco_output}_antenna.rpt"
+  }
+  report_fanout_counts "routed ECO"
+  save_stage $eco_output
+}
