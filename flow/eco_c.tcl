@@ -52,6 +52,8 @@ proc timing_line {label step} {
   close $file
   puts [format "%s: worst setup slack %.3f ns, hold %.3f ns; %d pins over the slew, capacitance or fanout limits" \
     $label [sta::worst_slack -max] [sta::worst_slack -min] $violations]
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $::build_dir/reports/${::eco_output}_setup_$step.rpt
+  report_checks -path_delay min -group_path_count 5 > $::build_dir/reports/${::eco_output}_hold_$step.rpt
 }
 timing_line "B, extracted" before
 report_tns > $build_dir/reports/${eco_output}_timing_before.rpt
@@ -79,6 +81,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets [$inst getOrient]]
 }
 puts [format "B: %d instances, %.0f um2 of standard cells" $base_count $base_area]
+set base_nets {}
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 
 # Registers by their RTL name, which synthesis gave each flop ahead of its cell type
 set register_inst {}
@@ -309,10 +315,10 @@ puts $report [join $removed_cells \n]
 close $report
 
 # Places
-# Each new cell goes to the median of its nets' other pins, B's cells fixed, over a few rounds so that a cone
-# settles between the registers it joins. The median keeps a block-wide signal (coder_start) from pulling a
-# coder's cone away from that coder. A place inside a macro or its halo, where no row stands, moves to the
-# nearest point outside.
+# Each new cell goes to the mean of the pins it connects to, over many rounds, which settles each cone at the
+# least squared wire length between the registers it joins. On a net of B's the cell connects to the driver
+# alone: the net's other loads would pull the cone away from its logic. A place inside a macro or its halo,
+# where no row stands, moves to the nearest point outside.
 proc inst_point {inst} {
   lassign [center_um $inst] x y
   return [list $x $y]
@@ -323,10 +329,6 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -374,42 +376,159 @@ proc free_point {point} {
   }
   return [lrange $best 1 2]
 }
-set moving [concat $new_cells [lmap item $new_registers {lindex $item 0}]]
+
+proc settle {moving rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $moving {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set base_net [dict exists $::base_nets [$net getName]]
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set name [$other_inst getName]
+          if {$other_inst eq $inst || ($base_net && ![$other isOutputSignal] && ![dict exists $::target $name])} {
+            continue
+          }
+          if {[dict exists $::target $name]} {
+            set point [dict get $::target $name]
+          } else {
+            set point [inst_point $other_inst]
+          }
+          if {$point ne ""} {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+          }
+        }
+      }
+      if {[llength $xs]} {
+        dict set ::target [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+}
+
+set flops [lmap item $new_registers {lindex $item 0}]
+set moving [concat $new_cells $flops]
 set target {}
 foreach inst $moving {
   dict set target [$inst getName] ""
 }
-for {set round 0} {$round < 40} {incr round} {
-  foreach inst $moving {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
-          continue
-        }
-        set name [$other_inst getName]
-        if {[dict exists $target $name]} {
-          set point [dict get $target $name]
-        } else {
-          set point [inst_point $other_inst]
-        }
-        if {$point ne ""} {
-          lappend xs [lindex $point 0]
-          lappend ys [lindex $point 1]
-        }
-      }
-    }
-    if {[llength $xs]} {
-      dict set target [$inst getName] [list [median $xs] [median $ys]]
+settle $moving 200
+
+# Clock leaves under a gate and its copies: the nets of the gate's tree that drive register clock pins
+proc gate_leaves {gate_name} {
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[is_gate $inst] && ([$inst getName] eq [db_name $gate_name] || [string match "[clean_name $gate_name]_*" [$inst getName]])} {
+      lappend gates $inst
     }
   }
+  if {![llength $gates]} {
+    error "clock gate $gate_name is not in B's database"
+  }
+  set leaves {}
+  set pending [lmap gate $gates {[$gate findITerm GCLK] getNet}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+        incr sinks
+      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
 }
+
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc sink_centroid {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_point [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# New flops: each joins the leaf of its own coder's gate, or of a copy of that gate, that has room under the
+# fanout limit and lies nearest to the place its logic asks for, and stands among that leaf's registers; the
+# cones then settle again round the flops. A flop on another coder's gate would miss edges while that coder
+# sits out. A flop stands at its leaf rather than its leaf reaching out to the flop, so that B's tree keeps
+# its cells and wire lengths. Only where no leaf of the gate has room is a leaf buffer added under the gate
+# beside the flop, on the parent net of the nearest leaf.
+set fanout_limit 8
+set added_leaves {}
+foreach item $new_registers {
+  lassign $item flop gate
+  set place [dict get $target [$flop getName]]
+  set best ""
+  set best_distance 1e9
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf [gate_leaves $gate] {
+    set centroid [sink_centroid $leaf]
+    set gap [distance $centroid $place]
+    if {$gap < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $gap
+    }
+    if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
+      set best $leaf
+      set best_distance $gap
+      set best_centroid $centroid
+    }
+  }
+  if {$best eq ""} {
+    set parent_driver [net_driver_inst $nearest]
+    set parent [[$parent_driver findITerm A] getNet]
+    if {[live_loads $parent] >= $fanout_limit} {
+      error "no leaf with room near [$flop getName], and the parent of its nearest leaf is full"
+    }
+    lassign [free_point $place] x y
+    set buffer [new_buffer [[$parent_driver getMaster] getName] [eco_name clock_leaf] $x $y]
+    set best [new_net [eco_name clock_leaf_net]]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $best
+    lappend added_leaves $buffer
+    set best_centroid [list $x $y]
+    puts [format "clock: leaf buffer %s added at %.1f %.1f on %s, whose nearest leaf is %.1f um away" \
+      [$buffer getName] $x $y [$parent getName] $nearest_distance]
+  }
+  [$flop findITerm CLK] connect $best
+  dict set target [$flop getName] $best_centroid
+  puts [format "clock: %s on %s (%d sinks), %.1f um from the place its logic asks for" \
+    [$flop getName] [$best getName] [live_loads $best] $best_distance]
+}
+set cone_cells $new_cells
+settle $cone_cells 200
+
 foreach inst $moving {
   set point [dict get $target [$inst getName]]
   if {$point eq ""} {
@@ -426,6 +545,9 @@ foreach item $new_ties {
   $tie setLocation {*}[$load getLocation]
   $tie setPlacementStatus PLACED
   dict set target [$tie getName] [inst_point $load]
+}
+foreach buffer $added_leaves {
+  dict set target [$buffer getName] [inst_point $buffer]
 }
 
 global_connect
@@ -540,101 +662,8 @@ if {$worst > $eco_c_max_displacement_um} {
   error [format "%s stands %.1f um from its logic, over %.1f um: the new cells do not fit beside their logic" \
     $worst_name $worst $eco_c_max_displacement_um]
 }
-# Clock leaves under a gate and its copies: the nets of the gate's tree that drive register clock pins
-proc gate_leaves {gate_name} {
-  set gates {}
-  foreach inst [$::block getInsts] {
-    if {[is_gate $inst] && ([$inst getName] eq [db_name $gate_name] || [string match "[clean_name $gate_name]_*" [$inst getName]])} {
-      lappend gates $inst
-    }
-  }
-  if {![llength $gates]} {
-    error "clock gate $gate_name is not in B's database"
-  }
-  set leaves {}
-  set pending [lmap gate $gates {[$gate findITerm GCLK] getNet}]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
-        incr sinks
-      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm X] getNet]
-      }
-    }
-    if {$sinks} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
 
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# New flops: a leaf of their own coder's gate with room under the fanout limit, the nearest to their place.
-# Where the nearest leaf with room is further than a cluster's diameter, a leaf buffer is added under that
-# gate beside the flop, on the parent net of the nearest leaf.
-set fanout_limit 8
-set added_leaves {}
-foreach item $new_registers {
-  lassign $item flop gate
-  set place [inst_point $flop]
-  set best ""
-  set best_distance 1e9
-  set nearest ""
-  set nearest_distance 1e9
-  foreach leaf [gate_leaves $gate] {
-    set driver [net_driver_inst $leaf]
-    set gap [distance [inst_point $driver] $place]
-    if {$gap < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $gap
-    }
-    if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
-      set best $leaf
-      set best_distance $gap
-    }
-  }
-  puts [format "clock: %s at %.1f %.1f, nearest leaf %.1f um away, nearest with room %.1f um" \
-    [$flop getName] {*}$place $nearest_distance $best_distance]
-  if {$best eq "" || $best_distance > $cts_cluster_diameter} {
-    set parent_driver [net_driver_inst $nearest]
-    set parent [[$parent_driver findITerm A] getNet]
-    if {[live_loads $parent] >= $fanout_limit} {
-      error "no leaf with room near [$flop getName], and the parent of its nearest leaf is full"
-    }
-    lassign $place x y
-    set buffer [new_buffer [[$parent_driver getMaster] getName] [eco_name clock_leaf] $x $y]
-    set best [new_net [eco_name clock_leaf_net]]
-    $parent setDoNotTouch 0
-    [$buffer findITerm A] connect $parent
-    $parent setDoNotTouch 1
-    [$buffer findITerm X] connect $best
-    lappend added_leaves $buffer
-    dict set pinned [$buffer getName] [[$buffer getMaster] getName]
-    $best setDoNotTouch 1
-    dict set target [$buffer getName] $place
-    set best_distance 0.0
-  }
-  $best setDoNotTouch 0
-  [$flop findITerm CLK] connect $best
-  $best setDoNotTouch 1
-  puts [format "clock: %s on %s, %d sinks, driver %.1f um away" [$flop getName] [$best getName] [live_loads $best] $best_distance]
-}
-
-# Scan: each new flop joins the chain after the nearest flop on its own leaf, so the chain stays on clk
+# Scan: each new flop joins the chain after the nearest flop under its own clock gate, so the chain stays on clk
 proc scan_sink {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -662,18 +691,12 @@ proc scan_sink {net} {
 }
 foreach item $new_registers {
   lassign $item flop gate
-  set leaf [[$flop findITerm CLK] getNet]
   set place [inst_point $flop]
   set previous ""
   set previous_distance 1e9
-  set candidates [$leaf getITerms]
-  if {[llength $candidates] < 3} {
-    set parent [[[net_driver_inst $leaf] findITerm A] getNet]
-    foreach sibling [$parent getITerms] {
-      if {[$sibling isInputSignal] && [[$sibling getInst] findITerm X] ne "NULL"} {
-        set candidates [concat $candidates [[[[$sibling getInst] findITerm X] getNet] getITerms]]
-      }
-    }
+  set candidates {}
+  foreach gate_leaf [gate_leaves $gate] {
+    set candidates [concat $candidates [$gate_leaf getITerms]]
   }
   foreach iterm $candidates {
     set inst [$iterm getInst]
@@ -692,7 +715,7 @@ foreach item $new_registers {
     }
   }
   if {$previous eq ""} {
-    error "no scan flop on the leaf of [$flop getName] to follow"
+    error "no scan flop under the clock gate of [$flop getName] to follow"
   }
   set chain_net [$next_pin getNet]
   $next_pin disconnect
@@ -705,10 +728,6 @@ foreach item $new_registers {
   }
   [$flop findITerm SCE] connect $enable
   puts [format "scan: %s after %s (%.1f um), before %s" [$flop getName] [$previous getName] $previous_distance [[$next_pin getInst] getName]]
-}
-
-if {[llength $added_leaves]} {
-  legalize
 }
 
 set report [open $build_dir/reports/${eco_output}_clock_sinks.txt w]
@@ -741,10 +760,17 @@ set ::hold_mend_prefix ${eco_prefix}hold_mend_
 puts "hold mend: [mend_hold $hold_margin $hold_mend_setup_floor $hold_mend_rounds] delay cells"
 timing_line "after hold repair" hold
 
-# Setup by sizing
+# Setup by sizing, then with buffers where sizing is not enough
+# The new logic's nets are still placement estimates, so buffering serves here, where on B's routed trees it
+# did not (flow/eco_b.tcl).
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 legalize
 timing_line "after setup repair" setup
+if {[sta::worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+  legalize
+  timing_line "after setup repair with buffers" setup_buffers
+}
 
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
