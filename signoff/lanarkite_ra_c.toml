@@ -33,6 +33,15 @@ keep = [
   "clock_tree",   # the tree's cells, places and sinks, but for the new flops
 ]
 except = [
+  # the new flops, on leaves of their own coders' clock gates
+  "*backlog*", "*block_coarsest*",
+  # B's gates that lost every load to the patch (flow/eco_c.tcl reports them as 6_eco_r1_removed.txt)
+  "_085171_", "_111414_", "_111406_", "place21512", "_089445_", "_107254_", "_107242_", "_106981_",
+  "_096984_", "_103420_", "_103415_", "_100021_", "_111405_", "_110473_", "_107241_", "_106978_",
+  "_106980_", "_103414_", "_100019_", "_100020_", "_110471_", "_110472_", "_106977_", "_106974_",
+  "_106979_", "_100012_", "_100018_", "_110464_", "_110470_", "_106976_", "_106973_", "_106975_",
+  "_100017_", "_100013_", "_100015_", "_110469_", "_110465_", "_110467_", "_106971_", "_106972_",
+  "_100016_", "_100014_", "_110468_", "_110466_",
 ]
 reason = "revision C changes the logic of the coders' drop decision, so only B's pins, outline, placement and clock tree are frozen; the cells that the patch removed and the new flops, each on a leaf of its own coder's clock gate, are listed under except"
 
