@@ -153,13 +153,16 @@ proc eco_source {name source} {
       if {$bterm eq "NULL"} {
         error "port $object is not in B's database"
       }
-      set net [$bterm getNet]
-      set loads [$net getITerms]
-      if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm X] ne "NULL"} {
-        set net [[[lindex $loads 0] getInst] findITerm X]
-        set net [$net getNet]
+      set buffer ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
       }
-      dict set ::eco_net $name $net
+      if {$buffer eq ""} {
+        error "port $object has no input buffer in B's database"
+      }
+      dict set ::eco_net $name [[$buffer findITerm X] getNet]
     }
     constant {
       dict set ::eco_constant $name $object
@@ -480,8 +483,9 @@ proc sink_centroid {net} {
 # New flops: each joins the leaf of its own coder's gate, or of a copy of that gate, that has room under the
 # fanout limit and lies nearest to the place its logic asks for, and stands among that leaf's registers; the
 # cones then settle again round the flops. A flop on another coder's gate would miss edges while that coder
-# sits out. A flop stands at its leaf rather than its leaf reaching out to the flop, so that B's tree keeps
-# its cells and wire lengths. Only where no leaf of the gate has room is a leaf buffer added under the gate
+# sits out. A flop stands beside its leaf's buffer rather than its leaf reaching out to the flop, so that B's
+# tree keeps its cells: in C1, a flop placed at the middle of a sparse leaf's registers saw 208 ps of clock
+# slew at the typical corner, against sign-off's 150 ps. Only where no leaf of the gate has room is a leaf buffer added under the gate
 # beside the flop, on the parent net of the nearest leaf.
 set fanout_limit 8
 set added_leaves {}
@@ -502,7 +506,7 @@ foreach item $new_registers {
     if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
       set best $leaf
       set best_distance $gap
-      set best_centroid $centroid
+      set best_centroid [inst_point [net_driver_inst $leaf]]
     }
   }
   if {$best eq ""} {
@@ -885,13 +889,30 @@ check_placement -verbose
 detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 save_stage ${eco_output}_1
 
-# Antenna rounds as in flow/eco_b.tcl
+# Antenna rounds as in flow/eco_b.tcl, with every routed cell locked so that only the new diodes move
+proc legalize_diodes {placed} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 set antenna_error [catch {
   set pass 0
   while {[check_antennas] && $pass < $antenna_passes} {
     remove_fillers
+    set placed {}
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] 1
+    }
     repair_antennas $antenna_cell -iterations 5 -allow_congestion
-    legalize
+    legalize_diodes $placed
     filler_placement $filler_cells
     global_connect
     detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
