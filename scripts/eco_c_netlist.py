@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Register-matched compare of two synthesized netlists, and the fan-in cones of revision C's changed
-registers, for the functional ECO on revision B's database (flow/eco_c.tcl).
+"""Register-matched compare of two synthesized netlists, and the cones of revision C's changed registers.
 
-  eco_c_netlist.py cut OLD.v NEW.v OUT_DIR --liberty LIB...
-      writes OUT_DIR/gold.v and OUT_DIR/gate.v, each netlist with its registers, clock gates and SRAMs
-      cut open, so that every next state, enable and macro input is a port of a combinational module
-  eco_c_netlist.py changes OUT_DIR EQUIV_STATUS
-      reads yosys's equiv_status report and writes OUT_DIR/changed.txt
-  eco_c_netlist.py cones NEW.v OUT_DIR/changed.txt OUT.tcl --liberty LIB...
-      writes the cells and nets that flow/eco_c.tcl creates in the database
+Usage: eco_c_netlist.py cut OLD.v NEW.v OUT_DIR --liberty LIB... | changes OUT_DIR STATUS | cones NEW.v CHANGED OUT.tcl --liberty LIB...
 """
 
 import argparse
