@@ -483,9 +483,10 @@ proc sink_centroid {net} {
 # New flops: each joins the leaf of its own coder's gate, or of a copy of that gate, that has room under the
 # fanout limit and lies nearest to the place its logic asks for, and stands among that leaf's registers; the
 # cones then settle again round the flops. A flop on another coder's gate would miss edges while that coder
-# sits out. A flop stands beside its leaf's buffer rather than its leaf reaching out to the flop, so that B's
-# tree keeps its cells: in C1, a flop placed at the middle of a sparse leaf's registers saw 208 ps of clock
-# slew at the typical corner, against sign-off's 150 ps. Only where no leaf of the gate has room is a leaf buffer added under the gate
+# sits out. A flop stands at its leaf rather than its leaf reaching out to the flop, so that B's tree keeps
+# its cells. In C1, one flop at the middle of a sparse leaf's registers saw 208 ps of clock slew at the
+# typical corner, against sign-off's 150 ps; C2 placed the flops beside their leaf buffers instead, and its
+# first route read 2.09 ns of setup miss against C1's 1.40. Only where no leaf of the gate has room is a leaf buffer added under the gate
 # beside the flop, on the parent net of the nearest leaf.
 set fanout_limit 8
 set added_leaves {}
@@ -506,7 +507,7 @@ foreach item $new_registers {
     if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
       set best $leaf
       set best_distance $gap
-      set best_centroid [inst_point [net_driver_inst $leaf]]
+      set best_centroid $centroid
     }
   }
   if {$best eq ""} {
