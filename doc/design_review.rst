@@ -307,3 +307,110 @@ against the requirements and the interface alone. Rows L1 to L12 are that readin
      - Nothing is selected or started in the restart cycle. Earlier edges are counted, and BUDGET keeps its
        value.
      - ``test=framing``
+
+Revision C
+----------
+
+The early drop of revision C (doc/spec.rst, "Early drop in revision C") changes how candidates are
+dropped and when the coders stall. It was read against the requirements and the specification by a
+reader who had no part in it, who worked the cases below through the specification and the RTL change,
+and ran the coder alone (A's and C's, with the broadcast's hold and with random extra stalls) on
+synthetic blocks. Rows E1 to E4 are that reading's findings. Rows E5 to E11 are the cases worked out
+before the rule was written, each with the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A kept candidate below the window's top plane still asks for a stall. At plane 1 with quads 65 to
+       101 at magnitudes 0x0400 to 0x1FFF the backlog peaks at exactly 16, the candidate is kept, and its
+       queue reaches 4 words 10 cycles later, since the level also counts the VLC word being written, a
+       front word a cycle before the port takes it, and port cycles lost to partial words. 3 of 2,000
+       random blocks, one stall cycle each.
+     - Moderate
+     - None in revision C. A limit of 12 bytes removed the three but dropped 30% more candidates, and no
+       limit is proven. Stated in the specification as open.
+     - The review's single-coder simulation only. Not in the project's testbench
+   * - E2
+     - A candidate on which revision A never stalls is dropped at the block's end. 252 zero quads, then 4
+       quads with all lanes at 0x3FFF at plane 0: 47 bytes, A's queue at most 2 words, b_end = 18, so the
+       block goes at plane 1. The bytes after the last quad get no credit.
+     - Moderate
+     - None in revision C (crediting the cycles up to ``lengths_ready`` would remove most). Stated in the
+       specification with its frequency.
+     - As E1
+   * - E3
+     - A candidate on which revision A never stalls is dropped in mid-block. 24 quads with all lanes at
+       0x07FF at plane 0: 212 bytes, A's queue at most 3 words, backlog 17 at quad 23, so the block goes at
+       plane 1. Stall-free blocks reached a backlog of 24, and blocks that stall A started at 18, so no
+       byte limit avoids both this and E1.
+     - Moderate
+     - None. The loss condition is stated in the specification. The testbench's runs that do not stall A
+       have no early drop.
+     - As E1, and every bench run of revision C that does not stall A (A's output exactly)
+   * - E4
+     - The specification said ``block_coarsest`` loads at ``coder_start``. A coder that sits out would then
+       clear it while the half that it just won still drains, and the half would be discarded.
+     - Minor
+     - Text: it loads at the coder's own block start, while the coder is assigned, as the RTL does.
+     - The bench's assertion that no half's drop rises after its ``lengths_ready``, in the burst run
+   * - E5
+     - No rule keeps 272 cycles on all content under 1 KB without sending blocks empty. 50 quads with all
+       four lanes at 0x7FFF in every fourth block stall every plane of the window.
+     - Serious
+     - The coarsest coded candidate is never dropped early, so no block is sent empty by the rule. The
+       case is revision C's residual miss, in ``signoff/pending``.
+     - ``tests/cases/lanes``
+   * - E6
+     - A drop from the queue's own request comes about 9 cycles after the quads that cause it, so a dense
+       stretch in a block's last quads would drop a half after its lengths are latched, and the held
+       segment would lose its last words.
+     - Serious
+     - The drop is decided from byte counts at the counter stage. It rises at the latest at the edge of
+       the half's ``lengths_ready``.
+     - ``tests/cases/tail`` with the bench's assertion, and the bad input
+       ``tests/cases/early_drop_after_lengths.patch``
+   * - E7
+     - A dropped half's words still count in the stall request until they are discarded, one a cycle, so
+       each drop costs 1 to 3 stall cycles (272.3 to 276.3 cycles a block with a dense stretch in every
+       block).
+     - Moderate
+     - The request is withdrawn at the edge at which the drop takes effect.
+     - The stall run (``tests/cases/stall``), and the bad input
+       ``tests/cases/early_drop_request_kept.patch``
+   * - E8
+     - The counter stage sums MagSgn bytes of quad k with VLC and MEL bytes of quad k + 1 only when no stall
+       falls between them, so a rule on that sum depends on where stalls fall and no model predicts it.
+     - Moderate
+     - The backlog register adds a quad's VLC and MEL bytes in the cycle before its MagSgn bytes, so it
+       covers the same quads in every stream.
+     - The model against every bench run of revision C, and the review's runs with random stalls
+   * - E9
+     - A new term in the queue's ``drop_now`` changes the next state of about 2,300 registers over the
+       three coders, about 5,000 cells as an ECO.
+     - Moderate
+     - The new term enters only the drop flags, the stall request and ``dropped``.
+     - The register compare of revision C's ECO (12 registers changed, 24 new)
+   * - E10
+     - The coarsest coded candidate with K = 2 and K = 1, with N = 2, 3 and 4, mb below the coder count and
+       W = 1: a coder on another coder's schedule must be neither dropped nor kept wrongly.
+     - Serious
+     - The coarsest coded candidate is the window's top plane whatever K is, and each coder keeps its flag
+       while it sits out.
+     - The review's enumeration of every free-half pattern and mb for N = 2, 3 and 4; the burst and coders
+       runs of revision C
+   * - E11
+     - A reset of either domain, or a restart, in mid-block while a half is dropped early, and the ring's
+       budget writes during a drop.
+     - Moderate
+     - A restart and a reset clear the backlog with the byte counts. The ring domain, NTB and the
+       registers are unchanged.
+     - The review's single-coder runs (restart and reset at five points, then a start in the first cycle
+       after). For the whole design the bench's reset_clk, reset_ring and ntb runs pass on revision C, but
+       hold no early drop
