@@ -1260,6 +1260,7 @@ of the selector's own endpoints on the same database).
      - ``coder_length_total[35]`` to ``select_length_front[2]`` (the selection record), with ``budget``
        at +0.32
      - -0.25
+
 In R1 the prepare steps themselves have at least +0.38 ns (``budget`` to ``prepared_fit_limit``), and
 their second and third steps +1.8 ns or more. R2 and R3 take the 12-bit subtract and then the borrow's
 select off the winner's path, which brings the paths into ``budget`` from -0.01 to +0.32 ns. The other

@@ -522,6 +522,39 @@ the cause and fix for each run that decided something.
      -
      -
      - placement_walls.rst
+   * - G19
+     - ``b7b5d4c`` (flow of ``196aa10``)
+     - A's final database (``make gds-b``, no sign-off)
+     - -0.495 routed, +0.189 placed
+     -
+     - -0.031 routed
+     - 0
+     -
+     - 1.176 after synthesis (71,212 cells), as G17
+     - revc_first_eco.rst
+   * - B21
+     - ``b7b5d4c``
+     - B's final database (no sign-off)
+     - +0.257 extracted
+     -
+     - +0.030
+     -
+     -
+     - 1.682 (99,313 instances)
+     - revc_first_eco.rst
+   * - C1
+     - ``eco/rtl_c.patch`` of ``77407e6``, flow of ``7225d59``
+     - sign-off (SIGNOFF FAIL, 24 groups passed)
+     - -0.769
+     - -1.532
+     - +0.018
+     -
+     - 0 (1 open net)
+     - 1.693 (874 added, 44 removed against B)
+     - revc_first_eco.rst
+
+Releases
+--------
 
 Releases are named by commit, with their tags: release 1.0 is ``9416f5d`` (tag ``release-1.0``),
 release 1.1 is ``7d078ef`` (tag ``release-1.1``) and release 1.2 is ``196aa10`` (tag ``release-1.2``).
@@ -540,3 +573,285 @@ equiv, structure, crossings, placement, macros and grid (runs/first_full_pass.rs
 record before it; G4 changed only the channel width. From G3's clock-tree database, ``signoff`` passed bench,
 gatesim (20 of 20 on the synthesized and the clock-tree netlists), equiv, size, structure, crossings,
 placement, grid and macros (commit ``c3ad34f``).
+
+Release 1.2 (runs G17 and B19, signed off in G18 and B20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage figures are G17's and B19's logs (the clean run of ``f5ebfdd``); the sign-off figures are G18's
+(``make -j3 signoff`` of ``196aa10`` on G17's databases, build/lanarkite_ra/signoff_a.log) and B20's (``signoff
+run`` of B on ``196aa10`` and B19's database, with B's own checks from G18's make), excerpts in
+runs/g18_signoff.txt and runs/b20_signoff.txt, at the slow corner with hold at the fast corner. Each figure stands beside release 1.1's (G15 for A, B15 and B16
+for B). Every figure of A equals G15's to the last digit, on the same RTL and thread counts. The throughput cases come from the bench targets on ``d99d761``, whose RTL both releases
+implement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Release 1.1
+     - Run (1.2)
+   * - Throughput, sign-off bench (worse of workload and burst)
+     - 272 cycles a block
+     - 270
+     - 270
+     - ``signoff`` bench in G18 and B20
+   * - Throughput, three and four coders
+     - 272
+     - 270 workload and burst
+     - same
+     - ``make coders`` on ``d99d761``
+   * - Throughput, two coders
+     - 272
+     - 270 workload, 303 burst (miss, open in the specification)
+     - same
+     - ``make coders`` on ``d99d761``
+   * - Throughput, stall content
+     - 272
+     - 332 (miss, open in the specification; the content that keeps the rate is bounded in doc/integration.rst)
+     - same
+     - ``make stall`` on ``d99d761``
+   * - Selection loop
+     - one cycle from the coders' lengths to the next block's base and budget
+     - one cycle
+     - same
+     - doc/spec.rst, bench
+   * - Bench, coverage, mutants, gate-level bench
+     - pass
+     - pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (the one mutant survivor, ``read_pending`` in the 256x32 wrapper, no input can kill under the kit's model; doc/verification.rst, Mutants)
+     - pass
+     - ``signoff`` in G18 and B20
+   * - Four-state reset check, scan shift (8 chains)
+     - pass
+     - pass in A and B
+     - pass
+     - own checks of A and B in G18
+   * - SDC, exceptions, constrained endpoints
+     - pass
+     - pass (13 exceptions, 354 excepted endpoints, 62,374 timed endpoints)
+     - same
+     - ``signoff`` in G18
+   * - Setup, placement and clock tree (estimates)
+     - 0
+     - +0.189 and +0.218 ns
+     - same (G14)
+     - G17
+   * - Setup, first global route, and after repair there
+     - 0
+     - -2.637 ns, then -0.083 ns (hold +0.029 ns)
+     - same (G14)
+     - G17
+   * - Setup and hold, routed and extracted (A's first ECO round's input)
+     - 0
+     - -0.495 ns, hold -0.031 ns
+     - same (G14)
+     - G17
+   * - Setup, sign-off (extracted, both modes, every corner)
+     - 0
+     - +0.181 ns at slow
+     - +0.181 ns
+     - ``signoff`` in G18
+   * - Hold, sign-off
+     - 0
+     - +0.050 ns at fast
+     - +0.050 ns
+     - ``signoff`` in G18
+   * - Slew, capacitance, fanout
+     - 1.2 ns, fanout 8
+     - pass
+     - pass
+     - ``signoff`` in G18
+   * - Clock slew, port skew (``clocks``)
+     - 150 ps, 0.5 ns
+     - pass
+     - pass
+     - ``signoff`` in G18
+   * - Clock insertion and skew, clk
+     - 3.0 and 0.6 ns
+     - 1.696 to 2.105 ns slow (skew 0.408), 0.771 to 0.980 ns fast (0.209); ring_clk 0.119 and 0.082
+     - same
+     - ``scripts/clock_targets.tcl`` in G18
+   * - Routing, LVS, DRC (kit deck), antenna
+     - clean
+     - pass
+     - pass
+     - ``signoff`` in G18
+   * - Power, IR drop
+     - 3% per rail
+     - 113.8 mW; ir pass
+     - 113.8 mW; pass
+     - ``signoff`` in G18
+   * - Equivalence, RTL netlist, crossings, structure, grid, macros
+     - pass
+     - pass
+     - pass
+     - ``signoff`` in G18
+   * - Record (main figures within 2% of runs/signoff.csv)
+     - pass
+     - pass, against the figures recorded from G17 and B19
+     - pass, against G14's
+     - ``signoff`` in G18 and B20
+   * - Cells, area, wire
+     - 64,000 (planned size at the first synthesis)
+     - 71,212 after synthesis (1.176 mm2); 1.666 mm2 of cells, 64.3% utilization and 5.552 m of wire in the final layout
+     - same
+     - G17, ``signoff`` in G18
+   * - Revision B: setup with 0.25 ns uncertainty
+     - 0
+     - +0.257 ns at slow
+     - +0.225 ns (B15)
+     - ``signoff`` in B20
+   * - Revision B: hold with 60 ps, both modes
+     - 0
+     - +0.030 ns at fast in both modes, shift-mode scan_en launch included
+     - +0.0275 ns (B15)
+     - ``signoff`` in B20
+   * - Revision B: data slew
+     - 0.9 ns
+     - pass; worst pin 0.75 ns at slow on the flow's extraction, 186 pins over 0.7 ns
+     - 1 pin over (0.917 ns, B16; 2 in B15, 0.911 ns)
+     - ``signoff`` in B20; ``scripts/slew_drift/pin_slews.tcl`` on B19
+   * - Revision B: clock slew
+     - 0.6 ns
+     - pass
+     - pass
+     - ``signoff`` in B20
+   * - Revision B: ECO size, hold cells
+     - 4% of instances; under 10% of cell area
+     - 868 of 98,569 instances (0.88%: 744 added, 124 resized); hold cells 0.67%
+     - 384 (0.39%); 0.66% (B15)
+     - B's own checks in G18
+   * - Revision B: frozen A, clock
+     - A's logic, pins, outline, placement and tree kept
+     - frozen passes; clk skew 0.405 ns slow, 0.209 fast on A's tree
+     - pass; 0.411 ns
+     - ``signoff`` in B20; B's own checks in G18
+   * - Revision B: power, cells, wire
+     - 
+     - 114.0 mW; 1.682 mm2 of cells, 64.7% utilization; 5.558 m of wire
+     - 113.9 mW, 1.672 mm2, 5.553 m (B14's record)
+     - ``signoff`` in B20
+   * - Revision B: verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (B19 on ``f5ebfdd``: SIGNOFF FAIL on the stale pending row alone)
+     - SIGNOFF FAIL, electrical only
+     - ``signoff`` in B20
+
+Four figures of B moved by more than 2% from release 1.1, all with B's slew margins (``cc773d4``,
+runs/ninth_full_pass.rst, "B's slew margins"). The ECO share rose from 0.39% to 0.88%, since round 1 now
+sizes and buffers every routed net over 0.765 ns and repairs estimated nets to 0.72 ns, where it worked to
+0.9 ns before (761 instances in B19's round 1, against 351 in B14's first round). The worst data slew fell
+from 0.917 to 0.75 ns for the same reason. Setup rose from +0.225 to +0.257 ns: in B19's round 1 the
+rebuffering of the routed nets took setup in B's view from +0.181 to +0.294 ns, and the later rounds kept
+most of it. Hold rose from +0.0275 to +0.030 ns, which is the hold repair's margin: each of B19's rounds
+ends at +0.030 ns in B's view, and sign-off reads the same.
+
+Release 1.0 (run G8)
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from run G8 (runs/fifth_full_pass.rst, ``build/lanarkite_ra/signoff_a.log``
+and ``build/lanarkite_ra_b/signoff_b.log`` of that run, excerpts in runs/g8_signoff.txt and
+runs/g8_b_signoff.txt), on the RTL of release 1.0. Outline 2330 by 1800 um (4,194,000 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Revision A
+     - Revision B
+     - Where
+   * - Throughput
+     - 272 cycles a block
+     - 269 on the workload run; 279 on bursts of 2 KB and 0.3 KB blocks; 290 with two coders
+     - as A (same RTL)
+     - bench ``test=workload`` in ``signoff``; ``make burst``, doc/verification.rst
+   * - Bench, coverage, mutants, gate-level bench
+     - pass
+     - pass
+     - pass
+     - ``signoff``
+   * - Equivalence, crossings, structure, netlist against RTL (``rtl``)
+     - pass
+     - pass (all 11,903 registers matched)
+     - pass
+     - ``signoff``
+   * - Frozen logic, tree, pins, outline, placement (B)
+     - kept
+     - 
+     - pass
+     - ``signoff`` frozen
+   * - Clock insertion delay
+     - 3.0 ns
+     - clk 1.716 to 2.318 ns slow, 0.752 to 1.009 ns fast; ring_clk under 1.18 ns
+     - clk 1.720 to 2.330 ns slow, 0.754 to 1.013 ns fast (A's tree kept)
+     - ``scripts/clock_targets.tcl``, ``scripts/eco_b_checks.tcl``
+   * - Clock skew
+     - 0.6 ns
+     - clk 0.602 ns slow (miss), 0.257 ns fast; ring_clk 0.059 and 0.079 ns
+     - clk 0.609 ns slow (miss), 0.259 ns fast; ring_clk 0.055 and 0.077 ns
+     - as above
+   * - Clocks at ports, clock slew (``clocks``)
+     - port skew 0.5 ns, slew 150 ps
+     - pass
+     - pass
+     - ``signoff``
+   * - Hold cells (revision B)
+     - under 10% of cell area
+     - 0.71%
+     - 0.73%
+     - own checks
+   * - ECO size (revision B)
+     - 4% of instances
+     - 
+     - 0.25% (234 of 95,200)
+     - ``flow/eco_b.tcl``, ``scripts/eco_b_checks.tcl``
+   * - Cells
+     - 64,000 (the planned size corrected at the first synthesis of three coders, about 12,400 cells each)
+     - 67,538 after synthesis
+     - as A, with B's buffers
+     - ``signoff`` size
+   * - Utilization at RTL freeze
+     - 54%
+     - 54% (63.2% in the final layout)
+     - 
+     - ``scripts/clock_targets.tcl``
+   * - Global route
+     - no overflow
+     - none
+     - 
+     - G8
+   * - Placement, grid, macros
+     - pass
+     - pass
+     - pass
+     - ``signoff``
+   * - Detailed routing, LVS, DRC
+     - clean
+     - pass
+     - pass
+     - ``signoff``
+   * - Antennas
+     - clean
+     - 0 nets over the ratio
+     - 0 nets
+     - ``signoff``
+   * - Timing, both modes and corners
+     - met
+     - setup -0.405 ns (4 endpoints, selection loop); hold met
+     - setup -0.680 ns (7 endpoints); hold met with 60 ps
+     - ``signoff`` slack
+   * - Slew, capacitance, fanout
+     - 1.2 ns (B: 0.9 ns)
+     - 87 slew misses at slow (worst 1.641 ns), 1 at typical, 1 at fast; capacitance and fanout pass
+     - 454 slew misses at slow (worst 1.719 ns), 15 at typical, 4 at fast
+     - ``signoff`` electrical
+   * - Power and static IR drop
+     - 3% per rail
+     - pass (112.1 mW)
+     - pass
+     - ``signoff``
+
+Figures from placement, the clock tree or global routing rest on estimated wires, and are estimates until
+the routed design is extracted. The SRAM timing comes from the kit's Liberty views of each corner.
