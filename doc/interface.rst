@@ -176,13 +176,15 @@ The input is a valid/ready stream. ``coef_ready`` comes from a register and a sk
 while ready is 1 is always taken. The data and descriptor layouts are in the specification. A block of W by
 H samples is exactly ``ceil(W/2) * ceil(H/2)`` beats, and ``coef_last`` marks the last one.
 
-``coef_ready`` is 0 while ``rst_n`` is asserted, for a few cycles after it, until the enable bit
-CTRL.enable is set, and while both input halves are full. It is never 0 for any other reason, so
+``coef_ready`` falls within three clk cycles after ``rst_n`` is asserted, and a beat taken before then is
+dropped with the blocks in flight. It stays 0 for a few cycles after the release and until the enable bit
+CTRL.enable is set, and it is 0 while both input halves are full. It is never 0 for any other reason, so
 back-pressure from the output reaches the input only through full halves.
 
-After a reset or a framing error the block takes beats again once enabled, and discards them up to the
-first block of a tile (STATUS.discarding is 1 meanwhile). Upstream needs no action, but every tile must
-start with a block that has ``first_of_tile`` set.
+After a reset or a framing error the block takes beats again once enabled, and discards them through the
+next beat with ``coef_last`` and then up to the first block of a tile, so a tile that starts at the first
+beat taken is discarded too (STATUS.discarding is 1 meanwhile). Upstream needs no action, but every tile
+must start with a block that has ``first_of_tile`` set.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +196,9 @@ start with a block that has ``first_of_tile`` set.
    * - beat nq - 1 without ``coef_last`` (late or missing)
      - framing error on that beat
    * - framing error
-     - FRAMING_ERRORS increments, CTRL.enable clears, ``coef_ready`` drops, the blocks in flight are dropped,
-       the next word on ``pkt_*`` carries ``pkt_restart``
+     - FRAMING_ERRORS increments, CTRL.enable clears, ``coef_ready`` drops and the blocks in flight are
+       dropped. After at most four more words of the old stream, the next word on ``pkt_*`` carries
+       ``pkt_restart``
    * - a beat offered in the cycle after a framing error
      - may be taken, and is discarded with the rest of the abandoned block
    * - a beat in the first cycle after ``rst_n`` ends
@@ -206,8 +209,9 @@ Packet output
 
 The output is a valid/ready stream of frames. ``pkt_valid`` stays 1 and the word stays unchanged until the
 word is taken, except when ``rst_n`` is asserted, which drops ``pkt_valid`` within three clk cycles. ``pkt_ready`` may stay
-low for any time. Nothing is lost meanwhile: the coders keep going until every segment half is held and
-both input halves are full, and then ``coef_ready`` drops.
+low for any time. Nothing is lost meanwhile. Selections stop once every segment half is held, once both
+precinct state memories wait for headers (HB holds up to four waiting headers), or once the record queue
+(2N + 2 records) is full, and then the input halves fill and ``coef_ready`` drops.
 
 A segment frame carries one code-block's coded data: MagSgn bytes, MEL bytes, VLC bytes and a two-byte
 trailer ``{p[3:0], scup[11:8]}``, ``scup[7:0]``, where p is the coded plane and scup the MEL and VLC byte
@@ -266,7 +270,12 @@ time.
        values it read until it is selected. For a block whose first beat is taken before the reply the
        order is free
    * - ``rst_n`` while a clk register access is open
-     - error reply, and the access has no effect
+     - error reply and no effect, or the normal reply of an access that the clk domain had already done
+       (the reset then undoes a write). MD keeps its words through ``rst_n``, and an MD_DATA write cut by
+       ``rst_n`` may have been done whatever its reply
+   * - a request whose header arrives while ``rst_n`` is asserted
+     - error reply and no effect, or, when its last word arrives within three ring_clk cycles of the
+       release, a normal reply after the reset
    * - ``ring_rst_n`` while an access is open
      - an access already handed to the clk domain completes there, and its reply is dropped. A request in
        the first ring_clk cycle after the reset ends is taken normally

@@ -887,7 +887,8 @@ gets an error reply and changes nothing.
      - CTRL
      - RW
      - 0
-     - bit 0 ``enable``. Cleared by a restart
+     - bit 0 ``enable``. Cleared by a restart. Clearing it from the ring only holds ``coef_ready`` at 0.
+       Framing and blocks in flight are kept, and setting it again resumes the input
    * - 0x02
      - STATUS
      - R
@@ -937,7 +938,8 @@ gets an error reply and changes nothing.
      - MD_DATA
      - RW
      - n/a
-     - a write stores MD[MD_ADDR], a read returns it, and both then increment MD_ADDR
+     - a write stores MD[MD_ADDR], a read returns it, and both then increment MD_ADDR. The reply carries
+       the word written or read
    * - 0x0C
      - RING_DROPS
      - R
@@ -954,9 +956,10 @@ gets an error reply and changes nothing.
      - 0xFFFF_FFFF
      - mb of class 8j + b in bits 4b + 3 : 4b of MBj
 
-Counters wrap. A write to a read-only register gets an error reply. An MD access waits for the predictor's
-reads of MD to finish, so its reply may come later, and its order against the predictor's reads is free
-in that the predictor always sees either the old or the new word.
+Bits outside a register's fields read as 0 and ignore writes. Counters wrap. A write to a read-only
+register gets an error reply. An MD access waits for the predictor's reads of MD to finish, so its reply
+may come later, and its order against the predictor's reads is free in that the predictor always sees
+either the old or the new word.
 
 When a ring write to NTB and the loading of NTB by the selection loop fall on one clk cycle, the loop takes
 the old value and ``ntb_taken`` ends cleared.
@@ -1006,23 +1009,25 @@ into the other domain to clear that domain's side of the handshakes.
    * - ``rst_n`` alone
      - Everything reset: registers to their reset values, blocks in flight dropped, ``coef_ready`` and
        ``pkt_valid`` low. After release, ``coef_ready`` stays low until CTRL.enable is set, then the input
-       discards to the first block of a tile
-     - An open access to a clk register completes with an error reply
+       discards through the next beat with ``coef_last`` and then to the first block of a tile
+     - An open access to a clk register completes with an error reply, or with its normal reply if the clk
+       domain had already done it (doc/interface.rst, "Register ring")
    * - ``ring_rst_n`` alone
      - Coding and registers untouched. An access already handed over completes and its reply is dropped
      - Ring node reset, ``ring_out_valid`` low, forwarded packets lost
    * - Framing error (restart)
      - As ``rst_n`` for the datapath (input, predictor, coders, selector, packet builder) except that
-       registers and counters keep their values and CTRL.enable is cleared. Words already in the ``pkt_*``
-       skid buffer still leave
+       registers and counters keep their values and CTRL.enable is cleared. Up to four words of the old
+       stream are still taken after the edge that takes the beat with the framing error
      - nothing
 
 No port accepts a transfer while the logic behind it is in reset. The first word after a reset or restart
 carries ``pkt_restart``.
 
-The restart takes effect in the cycle after the beat with the framing error, and nothing is selected or
-started in that cycle. A block selected at an earlier edge has been counted in BLOCKS_CODED or
-BLOCKS_EMPTY, and a start at an earlier edge in SITOUTS, even though the restart then drops the block.
+The restart takes effect at the third clk edge after the one that takes the beat with the framing error,
+and nothing is selected or started at that edge. A block selected at an earlier edge has been counted in
+BLOCKS_CODED or BLOCKS_EMPTY, and a start at an earlier edge in SITOUTS, even though the restart then
+drops the block.
 The budget register is a register in this sense and keeps its value, including a charge or an NTB taken
 at an earlier edge. The first block after the restart has ``first_of_tile``, so it replaces B with NTB.
 
@@ -1120,7 +1125,7 @@ with N = 4 and 273.1 with N = 2. Precincts of 64 blocks or fewer cost nothing at
 
 The state memory of a precinct is busy until its header is in HB, and the precinct after next needs it.
 Even one-block precincts leave two coding loops (532 cycles) for a header of at most 22 cycles, so
-selections never wait for it in practice.
+selections wait for it only while the output is held.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -31,7 +31,7 @@ runs/revc_first_eco.rst). There is no release 1.3 yet. The releases and their ta
 |---|---|---|---|---|
 | Throughput, sign-off bench | 272 cycles a block | 270 (G18) | 270 (B20) | 270, with dense content in the workload run (C1) |
 | Throughput, stall and dense content | 272 | 332 and 301 (miss; `make stall` on `d99d761`, and the dense case run on A's RTL) | as A | 270 and 270, no block sent empty by the rule (`make dense-c` on `a17153c`) |
-| Throughput, all lanes dense | 272 | 279 | as A | 275 (miss, C's residual; `make lanes-c` on `a17153c`) |
+| Throughput, all lanes dense | 272 | 279 with 3 coders (doc/verification.rst), 2 and 4 not run | as A | 278, 275 and 273 with 2, 3 and 4 coders (miss; `make lanes-c NUM_CODERS=N` on `bb74c1b`) |
 | Throughput, two coders, burst | 272 | 303 (miss, open in the specification; `make coders` on `d99d761`) | as A | 303 (`make coders-c`) |
 | Bench, coverage, mutants, gate-level bench | pass | pass (G18) | pass (B20) | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (C1) |
 | Setup, sign-off, slow corner | 0 | +0.181 ns (G18) | +0.257 ns with 0.25 ns uncertainty (B20) | -0.769 ns, 3 endpoints (C1) |
