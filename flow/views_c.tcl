@@ -1,8 +1,9 @@
 # Revision C: hand-off views of the final database at one corner (VIEW_CORNER), as flow/views.tcl writes A's
 # Each corner is written in a session of its own, because with several corners loaded the fast model takes
 # the slow corner's clock-to-output, which would hide hold misses at the chip level. The typical session
-# runs first and also writes the LEF abstract and the SPEF. Sessions named after a mode write that mode's
-# SDC alone, since constraints read into one session add up.
+# runs first and also writes the LEF abstract and the SPEF of each corner, which the slow and fast sessions
+# read. Sessions named after a mode write that mode's SDC alone, since constraints read into one session
+# add up.
 
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
@@ -64,5 +65,10 @@ close $view_sdc
 set ::clock_tree_built 1
 read_sdc $view_dir/func_model$sdc_suffix.sdc
 set_propagated_clock [all_clocks]
-read_spef $view_dir/$view_name.spef
+# Each corner's model is characterized on that corner's own extraction
+if {$corner eq "typ"} {
+  read_spef $view_dir/$view_name.spef
+} else {
+  read_spef $view_dir/${view_name}_$corner.spef
+}
 write_timing_model -library_name ${view_name}_$corner -cell_name $design_top $view_dir/${view_name}_$corner.lib
