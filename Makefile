@@ -196,7 +196,8 @@ C_SRC       := $(C_BUILD_DIR)/src
 ECO_C_BASE  ?= $(B_BUILD_DIR)/7_final.odb
 revc_env    := BUILD_DIR=$(C_BUILD_DIR) FLOW_THREADS=$(C_THREADS)
 
-source_c_inputs  := $(sort $(wildcard rtl/*.sv tb/*)) eco/rtl_c.patch eco/bench_c.patch
+source_c_inputs  := $(sort $(wildcard rtl/*.sv)) eco/rtl_c.patch
+bench_c_inputs   := $(sort $(wildcard tb/*)) eco/bench_c.patch
 synth_c_inputs   := flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl NUM_CODERS=$(NUM_CODERS)
 patch_c_inputs   := scripts/eco_c_compare scripts/eco_c_netlist.py
 eco_c_inputs     := flow/eco_c.tcl flow/revb.tcl flow/clock_balance.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
@@ -216,21 +217,29 @@ endef
 
 .PHONY: src-c synth-c eco-c gds-c views-c
 
-src-c: $(C_SRC)/rtl.list
+src-c: $(C_SRC)/rtl.list $(C_SRC)/tb.list
 synth-c: $(C_BUILD_DIR)/1_synth.v
 eco-c: $(C_BUILD_DIR)/6_eco.odb
 gds-c: $(C_BUILD_DIR)/final.gds
 views-c: $(C_BUILD_DIR)/views/$(C_DESIGN).shift.sdc
 
-# Copies of rtl/ and tb/ with the RTL patch and then the testbench patch applied
+# Copies of rtl/ with the RTL patch and of tb/ with the testbench patch. They are made apart, so that a
+# change to the bench alone does not synthesize C again and start its ECO over.
 $(C_SRC)/rtl.list: $(C_STAMPS)/source_c.hash
 	@echo src_c
-	@rm -rf $(C_SRC)
+	@rm -rf $(C_SRC)/rtl
 	@mkdir -p $(C_SRC)
-	@cp -r rtl tb $(C_SRC)/
+	@cp -r rtl $(C_SRC)/
 	@patch -s -p1 -d $(C_SRC) < eco/rtl_c.patch
-	@patch -s -p1 -d $(C_SRC) < eco/bench_c.patch
 	@ls $(C_SRC)/rtl/*.sv > $@
+
+$(C_SRC)/tb.list: $(C_STAMPS)/bench_c.hash
+	@echo bench_src_c
+	@rm -rf $(C_SRC)/tb
+	@mkdir -p $(C_SRC)
+	@cp -r tb $(C_SRC)/
+	@patch -s -p1 -d $(C_SRC) < eco/bench_c.patch
+	@ls $(C_SRC)/tb/* > $@
 
 # Synthesis of the patched RTL with A's script and settings
 $(C_BUILD_DIR)/1_synth.v: $(C_SRC)/rtl.list $(C_STAMPS)/synth_c.hash
@@ -259,10 +268,10 @@ $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.t
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1)
 
 $(C_BUILD_DIR)/6_eco_r2.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_)
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ ECO_SETUP_BUFFERING=1)
 
 $(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_)
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_ ECO_SETUP_BUFFERING=1)
 
 $(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
 	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)
@@ -470,7 +479,7 @@ signoff-b: $(B_BUILD_DIR)/final.gds | signoff-a
 	  $(MAKE) --no-print-directory -k own-checks-b || status=1; } > $(B_BUILD_DIR)/signoff_b.log 2>&1; \
 	echo $$status > $(B_BUILD_DIR)/signoff_b.status
 
-signoff-c: $(C_BUILD_DIR)/final.gds | signoff-b
+signoff-c: $(C_BUILD_DIR)/final.gds $(C_SRC)/tb.list | signoff-b
 	@echo "signoff-c (log: $(C_BUILD_DIR)/signoff_c.log)"
 	@status=0; \
 	{ $(SIGNOFF) run $(CONFIG_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_C) || status=1; \

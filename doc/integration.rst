@@ -248,9 +248,15 @@ floorplan need not change between the revisions.
 Each Liberty view is written in an OpenROAD session of its own, because with several corners loaded the
 fast view gets the slow corner's clock-to-output, which would hide hold misses at the chip level. The
 views are functional-mode models from the mode's SDC without its driving cells, since the chip's own
-drivers take their place. All three are timed on the nominal extraction, so the slow view is slightly
-optimistic and the fast view slightly pessimistic against the corner SPEFs, whose capacitance is 12% above
-and below nominal as in sign-off. The SPEF of each corner is there for a flat analysis of the chip.
+drivers take their place. Each view is characterized on its own corner's extraction: the typical view on
+the nominal SPEF, and the slow and fast views on the corner SPEFs, whose capacitance is 12% above and below
+nominal as in sign-off. The SPEF of each corner is also there for a flat analysis of the chip.
+
+The views handed off with release 1.2 were all characterized on the nominal SPEF. Their fast view gives a
+minimum clock-to-output at ``pkt_*``, ``coef_ready`` and ``ring_out_*`` that is longer than at the fast
+corner, so hold checks against it at the assembler and the ring neighbour are optimistic, and their slow
+view is optimistic for setup. ``make handoff`` at a later commit writes the views again from the same
+databases.
 
 Block rate and content
 ----------------------
@@ -296,6 +302,34 @@ Content that is dense at every plane of the window still misses (275 cycles a bl
 case). Revision C keeps B's pins, outline, placement and clock tree, but it is not signed off (run C1,
 ``signoff/pending``), so its views are not for integration yet. Until it is, use revision B and hold the
 content to the bounds above. Its clock arrivals and port timing will be given here once it is signed off.
+
+Known defects of revisions A and B
+----------------------------------
+
+Revisions A and B are frozen, so they keep two RTL defects that revision C mends. Neither shows in normal
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - When it shows
+     - What is seen
+     - Work-around in A and B
+   * - A framing error on a block's first beat is acted on only when an input half becomes free
+     - The beat is offered while both input halves are full, which needs the output held (``pkt_ready``
+       at 0) long enough for every segment half and both input halves to fill
+     - ``FRAMING_ERRORS`` and ``CTRL.enable`` do not change until a half frees. Meanwhile the blocks ahead
+       are coded and sent instead of dropped, and a ``CTRL`` write made after the beat is undone by the
+       late restart
+     - Upstream framing is correct by construction in the encoder. After a framing error, read
+       ``FRAMING_ERRORS`` only once the output has moved, and write ``CTRL`` after the restart
+   * - A ring reset during an ``MD_DATA`` access that waits on the clk side can hang the ring node
+     - ``ring_rst_n`` reaches the clk domain in the cycle in which that access completes
+     - The node answers no later request and counts each one in ``RING_DROPS``, until the next
+       ``ring_rst_n`` or ``rst_n``
+     - Do not assert ``ring_rst_n`` while an ``MD_DATA`` access is open, or assert it once more when a
+       request after it gets no reply
 
 What was signed off
 -------------------

@@ -76,7 +76,7 @@
        last_column <= 4'(quads_per_row - 5'd1);
        last_index <= 8'(quad_count - 9'd1);
      end
-@@ -478,11 +491,43 @@
+@@ -478,11 +491,58 @@
      end
    end
  
@@ -97,7 +97,22 @@
 +    end
 +  end
 +
-+  assign behind = (backlog_now > BACKLOG_LIMIT);
++  // behind is backlog_now > BACKLOG_LIMIT, taken apart so that the late MagSgn count meets only the low four
++  // bits' sum: the clamp at 0 cannot pass the limit, and the upper three bits with their carry decide the
++  // rest, a sum above 63 wrapping to a negative value as in the seven-bit sum
++  logic [4:0] backlog_low_next;
++
++  assign backlog_low_next = {1'b0, backlog[3:0]} + {1'b0, magsgn_step};
++
++  always_comb begin
++    if (backlog_low_next[4]) begin
++      behind = (backlog[6:4] == 3'd1) || (backlog[6:4] == 3'd2)
++               || (backlog[6:4] == 3'd0 && backlog_low_next[3:0] != 4'd0);
++    end else begin
++      behind = (backlog[6:4] == 3'd2) || (backlog[6:4] == 3'd3)
++               || (backlog[6:4] == 3'd1 && backlog_low_next[3:0] != 4'd0);
++    end
++  end
 +  assign behind_drop = behind && !block_coarsest && !block_start;
 +
 +  always_ff @(posedge coder_clk) begin
@@ -120,16 +135,33 @@
      if (block_start) begin
        drop_next[half] = 1'b0;
      end
-@@ -496,6 +541,17 @@
+@@ -496,6 +556,34 @@
      end
    end
  
++  // total_next > 2048, taken apart so that the late step meets only the low four bits' sum and the upper
++  // bits' compares come from the register alone
++  logic [4:0] total_low_next;
++  logic       over_coming;
++
++  assign total_low_next = {1'b0, total_length[3:0]} + {1'b0, total_step};
++
++  always_comb begin
++    if (total_low_next[4]) begin
++      over_coming = (total_length[11:4] >= 8'd128 && total_length[11:4] != 8'd255)
++                    || (total_length[11:4] == 8'd127 && total_low_next[3:0] != 4'd0);
++    end else begin
++      over_coming = (total_length[11:4] >= 8'd129)
++                    || (total_length[11:4] == 8'd128 && total_low_next[3:0] != 4'd0);
++    end
++  end
++
 +  // The write queue withdraws its stall request when every half that holds or can still get words is
 +  // dropped from the next cycle
 +  always_comb begin
 +    drop_coming = drop_next;
 +    if (!block_start) begin
-+      drop_coming[block_half] = drop_next[block_half] || (total_next > 12'd2048);
++      drop_coming[block_half] = drop_next[block_half] || over_coming;
 +    end
 +  end
 +
@@ -138,7 +170,7 @@
    // Final lengths, then the MEL bytes after the last MagSgn byte
    always_ff @(posedge coder_clk) begin
      if (clear) begin
-@@ -515,7 +571,7 @@
+@@ -515,7 +603,7 @@
        length_vlc <= '0;
        length_mel <= '0;
      end else if (lengths_ready) begin
@@ -147,7 +179,7 @@
        length_total <= total_length + 12'd2;
        length_front <= magsgn_length + mel_length;
        length_vlc <= vlc_length;
-@@ -625,6 +681,7 @@
+@@ -625,6 +713,7 @@
      .tail_releasing   (tail_release && tail_valid),
      .tail_taken       (tail_taken),
      .drop             (drop_now),
@@ -155,6 +187,59 @@
      .write_valid      (write_valid),
      .write_half       (write_half),
      .write_address    (write_address),
+--- a/rtl/ra_input_buffer.sv
++++ b/rtl/ra_input_buffer.sv
+@@ -1,7 +1,8 @@
+ // Input buffer with port registers, framing, two input halves, exponent histograms and the quad broadcast
+ //
+ // Every coef_* pin is captured by a plain register, and the captured beat is framed one cycle later against
+-// the quad count of its block. A first beat that finds no free half waits in a one-beat skid register.
++// the quad count of its block. A correctly framed first beat that finds no free half waits in a one-beat skid
++// register; a first beat with a framing error is framed as soon as it is taken.
+ // Taken blocks are written into a free half (IB0 or IB1) with lanes outside the block set to zero, while a
+ // 16-bin exponent histogram is kept per half, and the broadcast sends one quad per cycle from a short read
+ // queue once the selector starts the block.
+@@ -159,8 +160,11 @@
+   assign height_single = stage_desc[9:6] == 4'd0;
+   assign row_end = quad_column == width_m1[4:1];
+ 
+-  // Beats that follow a framing error are dropped here, and the restart flushes the rest
+-  assign stall = stage_valid && boundary && first_take && !half_free && !error_seen;
++  // Beats that follow a framing error are dropped here, and the restart flushes the rest. A first beat
++  // waits for a free half only if it is framed correctly: one with a framing error claims no half, so it
++  // is taken and framed at once.
++  assign stall = stage_valid && boundary && first_take && !half_free && !error_seen
++                 && (stage_last == (width_single && height_single));
+   assign accept = stage_valid && !stall && !error_seen;
+ 
+   always_comb begin
+@@ -214,7 +218,7 @@
+     end
+   end
+ 
+-  // Skid register for a first beat that finds no free half
++  // Skid register for a correctly framed first beat that finds no free half
+   logic held_load;
+ 
+   assign held_load = port_take && stall;
+--- a/rtl/ra_ring_node.sv
++++ b/rtl/ra_ring_node.sv
+@@ -383,10 +383,12 @@
+         access_busy <= 1'b0;
+       end
+ 
+-      if (access_busy && ring_reset_clk) begin
+-        reply_drop <= 1'b1;
+-      end else if (rsp_valid) begin
++      // The end of an access clears the flag first, so that a ring reset seen in its last cycle does not
++      // outlive it; that access's reply is dropped by ring_reset_clk below
++      if (rsp_valid) begin
+         reply_drop <= 1'b0;
++      end else if (access_busy && ring_reset_clk) begin
++        reply_drop <= 1'b1;
+       end
+ 
+       if (ring_reset_clk) begin
 --- a/rtl/ra_selector.sv
 +++ b/rtl/ra_selector.sv
 @@ -35,6 +35,7 @@

@@ -317,6 +317,14 @@ repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -
 legalize
 timing_line "after setup repair" setup
 
+# Revision C's rounds (ECO_SETUP_BUFFERING) also buffer where sizing leaves a setup miss, since C's misses lie
+# on the patch's new logic and not on A's routed trees
+if {[info exists ::env(ECO_SETUP_BUFFERING)] && $::env(ECO_SETUP_BUFFERING) && [sta::worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning
+  legalize
+  timing_line "after setup repair with buffers" setup_buffers
+}
+
 # Hold paths that the setup repair shortened
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin

@@ -467,6 +467,22 @@ proc net_driver_inst {net} {
   return ""
 }
 
+proc nearest_sink {net point} {
+  set best ""
+  set best_distance 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink [inst_point [$iterm getInst]]
+      set gap [distance $sink $point]
+      if {$gap < $best_distance} {
+        set best $sink
+        set best_distance $gap
+      }
+    }
+  }
+  return $best
+}
+
 proc sink_centroid {net} {
   set xs {}
   set ys {}
@@ -481,13 +497,12 @@ proc sink_centroid {net} {
 }
 
 # New flops: each joins the leaf of its own coder's gate, or of a copy of that gate, that has room under the
-# fanout limit and lies nearest to the place its logic asks for, and stands among that leaf's registers; the
-# cones then settle again round the flops. A flop on another coder's gate would miss edges while that coder
-# sits out. A flop stands at its leaf rather than its leaf reaching out to the flop, so that B's tree keeps
-# its cells. In C1, one flop at the middle of a sparse leaf's registers saw 208 ps of clock slew at the
-# typical corner, against sign-off's 150 ps; C2 placed the flops beside their leaf buffers instead, and its
-# first route read 2.09 ns of setup miss against C1's 1.40. Only where no leaf of the gate has room is a leaf buffer added under the gate
-# beside the flop, on the parent net of the nearest leaf.
+# fanout limit and lies nearest to the place its logic asks for, and stands beside that leaf's register
+# nearest to that place; the cones then settle again round the flops. A flop on another coder's gate would
+# miss edges while that coder sits out. A flop stands at its leaf rather than its leaf reaching out to the
+# flop, so that B's tree keeps its cells, and beside a sink rather than at the middle of the leaf, where a
+# sparse leaf's new branch alone would break the clock slew limit. Only where no leaf of the gate has room is
+# a leaf buffer added under the gate beside the flop, on the parent net of the nearest leaf.
 set fanout_limit 8
 set added_leaves {}
 foreach item $new_registers {
@@ -507,7 +522,7 @@ foreach item $new_registers {
     if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
       set best $leaf
       set best_distance $gap
-      set best_centroid $centroid
+      set best_centroid [nearest_sink $leaf $place]
     }
   }
   if {$best eq ""} {
