@@ -601,7 +601,20 @@ Runs
        with its own configuration; ``FIGURE cycles_per_block`` is the worst of the five parts
    * - ``test=coders``
      - the coders case, then the top case
-   * - the other ten sign-off runs
+   * - ``test=framing``
+     - as in revision A, then a framing error on a block's first beat while both input halves are full:
+       with ``pkt_ready`` held, 2N + 2 blocks of 8x8 fill every segment half and both input halves, and the
+       next beat taken is the first of an 11x3 block with ``coef_last`` (then, in a second pass, the only
+       beat of a 1x2 block without it). FRAMING_ERRORS must be one up and CTRL.enable 0 after 50 cycles and
+       still after 3000, at most four words of the old stream may leave before ``pkt_restart``, and the
+       tile is then sent again and checked against the model
+   * - ``test=reset_ring``
+     - as in revision A, then an MD_DATA write that waits for the predictor's reads of MD, with
+       ``ring_rst_n`` asserted 0.5 + 10t ns after the edge that takes its last word (t = 0 to 64) and held
+       4 to 8 cycles. Each attempt then reads MD_ADDR, MD and NTB: every read must be answered, MD must
+       hold the new word exactly when MD_ADDR is one up, and RING_DROPS must stay 0. A read with no reply
+       is a miss after 400 ring_clk cycles, and the run also misses if no reset met an open write
+   * - the other eight sign-off runs
      - as in revision A
    * - ``test=stall``, ``test=dense``, ``test=tail`` (``make dense-c``)
      - one case each, judged against the goal
@@ -610,10 +623,17 @@ Runs
    * - ``test=burst``
      - as in revision A
 
+The framing and reset_ring steps are the tests of the two RTL defects that revision C mends
+(doc/integration.rst, "Known defects of revisions A and B"). With the mends taken out of ``eco/rtl_c.patch``
+both runs fail at 2, 3 and 4 coders: FRAMING_ERRORS reads one less than expected and CTRL.enable 1 after 50
+and after 3000 cycles, and 50 words of the old stream leave before ``pkt_restart``; the reset sweep leaves
+MD_ADDR reads unanswered at 8 of 65 offsets with three coders. ``make bench-cases-c`` repeats both as the
+bad inputs ``framing_first_beat_held.patch`` and ``ring_reply_drop_kept.patch``.
+
 No run was merged. Sign-off takes ``bench_cycles_per_block`` from the workload run alone, so the dense
 content has to be played there, as the burst case already is, and the top case follows the coders case
 in the same way as the prepare case follows the predictor case. The list keeps its twelve runs, and no
-check of an existing run was removed. All twelve take about 3 s on the patched RTL.
+check of an existing run was removed. All twelve take about 5 s on the patched RTL.
 
 The new cases, in ``tests/cases/``, use weights of 0, so the window is planes 0 to 2 and the finest
 plane wins whenever it fits:

@@ -183,7 +183,15 @@
    int passovers;
    int left_out_planes;
    int most_left_out_planes;
-@@ -364,6 +397,10 @@
+@@ -308,6 +341,7 @@
+   int resume_taken;
+   int resumes_silent;
+   int words_seen;
++  int restart_word;
+   int frames_seen;
+   int stream_index;
+   int word_misses;
+@@ -364,6 +398,10 @@
        reason = $sformatf("plane %0d was dropped in the model (Lm+Le+Lv > 2048)", plane);
        return -1;
      end
@@ -194,7 +202,7 @@
      if (!fits(block, plane, start_budget)) begin
        reason = $sformatf("plane %0d len %0d does not fit S %0d B %0d", plane, length,
                           share_of(block, start_budget), start_budget);
-@@ -399,6 +436,8 @@
+@@ -399,6 +437,8 @@
      resolved_included[block] = 1'b0;
      resolved_plane[block] = -1;
      resolved_length[block] = 0;
@@ -203,7 +211,7 @@
      budget = start_budget;
      blocks_empty_seen++;
      most_left_out_planes += most_left_out(block, start_budget);
-@@ -450,6 +489,7 @@
+@@ -450,6 +490,7 @@
            resolved_included[next_block] = 1'b1;
            resolved_plane[next_block] = plane;
            resolved_length[next_block] = length;
@@ -211,7 +219,41 @@
            ntb_other_taken[next_block] = (best == 1);
            budget = budget_at(next_block, best == 1) - longint'(length);
            blocks_coded_seen++;
-@@ -1249,6 +1289,20 @@
+@@ -733,6 +774,7 @@
+     if (restart) begin
+       take_restart();
+       restart_due = 1'b0;
++      restart_word = words_seen;
+     end else if (words_seen == 0 || restart_due) begin
+       miss("first word after a reset without pkt_restart");
+       restart_due = 1'b0;
+@@ -1001,6 +1043,25 @@
+     coef_last = 1'b0;
+   endtask
+ 
++  // A block made by the bench, its beats back to back with random samples of up to 255. coef_valid stays
++  // 1 after the last beat, so the caller offers the next beat or drops it.
++  task automatic send_block(input logic [23:0] desc, input int quads);
++    int waited;
++    for (int k = 0; k < quads; k++) begin
++      @(negedge clk);
++      coef_valid = 1'b1;
++      coef_data = {next_random(), next_random()} & 64'h80FF_80FF_80FF_80FF;
++      coef_desc = (k == 0) ? desc : 24'(next_random());
++      coef_last = (k == quads - 1);
++      waited = 0;
++      do begin
++        @(posedge clk);
++        waited++;
++      end while (coef_ready !== 1'b1 && waited < STALL_LIMIT);
++      if (coef_ready !== 1'b1) abandon($sformatf("coef_ready low for %0d cycles in a block of the bench", waited));
++    end
++  endtask
++
+   // no sit-out can happen once every segment has left and the coders are idle
+   task automatic wait_quiet(input int quiet_cycles);
+     int quiet;
+@@ -1249,6 +1310,20 @@
        for (int k = first_block; k < stop_block; k++) bytes += resolved_length[k];
        $display("NOTE %s mean of %0d bytes a block over the measured blocks", part, bytes / (stop_block - first_block));
      end
@@ -232,7 +274,7 @@
      return per_block;
    endfunction
  
-@@ -1289,14 +1343,24 @@
+@@ -1289,14 +1364,24 @@
  
    // The figure of sign-off comes from this run alone, so it plays the burst case after the workload
    // and reports the worse of the two.
@@ -262,7 +304,7 @@
    endtask
  
    task automatic run_burst();
-@@ -1309,7 +1373,7 @@
+@@ -1309,7 +1394,7 @@
    // sign-off takes its figure from the workload run.
    task automatic run_stall();
      int stall_cycles;
@@ -271,7 +313,7 @@
    endtask
  
    // Each phase ends with a long input gap. By its end every block driven so far must have left, with the
-@@ -1406,6 +1470,15 @@
+@@ -1406,6 +1491,15 @@
      reg_expect(BUDGET, 32'(budget), "BUDGET at the end");
    endtask
  
@@ -287,7 +329,240 @@
    // The prepare case needs its own TILE_BLOCKS and NTB, so it follows the predictor case after a reset
    task automatic run_predictor();
      run_exact();
-@@ -1915,11 +1988,25 @@
+@@ -1727,6 +1821,143 @@
+     join
+     wait_output(block_count, 100000, "reset_ring");
+     check_counters(1'b1);
++
++    md_write_ring_resets();
++  endtask
++
++  // ring_rst_n swept a quarter ring_clk cycle at a time across an MD_DATA write that waits on the clk side
++  // for the predictor's reads of MD, which 8x8 blocks sent back to back keep busy. NTB is 0, so no
++  // candidate fits and each block, a precinct of its own, sends only the one-byte header 0x00. The write
++  // goes to a word of class 12, which the blocks do not use. After each reset the node must answer again,
++  // and MD_ADDR is one up exactly when MD holds the written word.
++  localparam int RING_RESET_STEPS = 65;
++
++  task automatic md_write_ring_resets();
++    logic [7:0] address;
++    logic [31:0] stored;
++    logic [31:0] written;
++    logic [15:0] head;
++    logic [15:0] reply_head;
++    logic [31:0] data;
++    longint at;
++    bit sending;
++    bit replied;
++    int open_resets;
++    int waited;
++    string outcomes;
++
++    address = 8'hC5;
++    reg_write(NTB, 32'h0);
++    reg_write(MD_ADDR, address, 32'hFF);
++    stored = 32'h5A5A_0000;
++    reg_write(MD_DATA, stored, 32'h0);
++    open_resets = 0;
++    outcomes = "";
++    sending = 1'b1;
++    fork
++      begin
++        while (sending) begin
++          if (exact_mode) begin
++            stream[stream_length] = {3'b0, 1'b0, 2'd1, 1'b1, 1'b1, 32'h0};
++            stream_length++;
++          end
++          send_block({1'b1, 1'b1, 3'd0, 3'd0, 2'd0, 4'd0, 5'd7, 5'd7}, 16);
++        end
++        @(negedge clk);
++        coef_valid = 1'b0;
++        coef_last = 1'b0;
++      end
++      begin
++        clocks(200);
++        for (int t = 0; t < RING_RESET_STEPS; t++) begin
++          real offset;
++          int after;
++          offset = 10.0 * t + 0.5;
++          after = 50 + (t * 47) % 251;
++          written = {16'hC0DE, 16'(t)};
++          reg_write(MD_ADDR, address, 32'hFF);
++
++          // the write, then ring_rst_n for 4 to 8 cycles
++          rx_head.delete();
++          rx_data.delete();
++          rx_cycle.delete();
++          @(negedge ring_clk);
++          ring_in_valid = 1'b1;
++          ring_in_data = {6'd0, 2'd1, ring_seq, MD_DATA};
++          @(negedge ring_clk);
++          ring_in_data = written[31:16];
++          @(negedge ring_clk);
++          ring_in_data = written[15:0];
++          @(posedge ring_clk);
++          fork
++            begin
++              @(negedge ring_clk);
++              ring_in_valid = 1'b0;
++              ring_in_data = 16'h0;
++            end
++            begin
++              #(offset);
++              ring_rst_n = 1'b0;
++              #(40.0 * (4 + t % 5));
++              ring_rst_n = 1'b1;
++            end
++          join
++          ring_seq = ~ring_seq;
++          clocks(after);
++          replied = rx_head.size() != 0;
++          if (!replied) open_resets++;
++
++          rx_head.delete();
++          rx_data.delete();
++          rx_cycle.delete();
++          ring_send({6'd0, 2'd0, ring_seq, MD_ADDR}, 32'h0);
++          ring_receive(head, data, at, 400);
++          reply_head = {6'd0, 2'd2, ring_seq, MD_ADDR};
++          ring_seq = ~ring_seq;
++          if (at < 0) begin
++            miss($sformatf("ring_rst_n %0.1f ns after an MD_DATA write: no reply to a read of MD_ADDR %0d cycles on",
++                           offset, after));
++            outcomes = {outcomes, "X"};
++
++            // A node that answers nothing is reset once more, and the word written again, so that every
++            // offset gets its own attempt
++            @(negedge ring_clk);
++            ring_rst_n = 1'b0;
++            ring_clocks(6);
++            @(negedge ring_clk);
++            ring_rst_n = 1'b1;
++            ring_clocks(10);
++            reg_write(MD_ADDR, address, 32'hFF);
++            reg_write(MD_DATA, stored, 32'h0);
++          end else if (head != reply_head || (data[7:0] != address && data[7:0] != address + 1)) begin
++            miss($sformatf("ring_rst_n %0.1f ns after an MD_DATA write: reply %04x %08x to a read of MD_ADDR", offset,
++                           head, data));
++          end else begin
++            if (data[7:0] == address + 1) stored = written;
++            outcomes = {outcomes, replied ? "r" : (data[7:0] == address + 1) ? "w" : "."};
++            reg_write(MD_ADDR, address, 32'hFF);
++            reg_expect(MD_DATA, stored, $sformatf("ring_rst_n %0.1f ns after an MD_DATA write, MD_ADDR %02x",
++                                                  offset, data[7:0]));
++            reg_expect(NTB, 32'h0, $sformatf("ring_rst_n %0.1f ns after an MD_DATA write", offset));
++            reg_expect(RING_DROPS, 32'h0, $sformatf("ring_rst_n %0.1f ns after an MD_DATA write", offset));
++          end
++        end
++        sending = 1'b0;
++      end
++    join
++
++    // r a reply came out, w none came and the write was done, . not done, X no reply to the next request
++    $display("NOTE ring_rst_n after an MD_DATA write, a quarter ring_clk cycle apart: %s", outcomes);
++    if (open_resets == 0) miss("no ring_rst_n came while an MD_DATA write was open");
++    if (exact_mode) begin
++      waited = 0;
++      while (stream_index < stream_length && waited < 20000) begin
++        @(posedge clk);
++        waited++;
++      end
++    end else begin
++      wait_quiet(600);
++    end
+   endtask
+ 
+   task automatic run_framing();
+@@ -1777,6 +2008,88 @@
+     end
+     reg_expect(FRAMING_ERRORS, errors, "FRAMING_ERRORS at the end");
+     check_counters(1'b0);
++
++    first_beat_error(1'b1, errors);
++    first_beat_error(1'b0, errors + 1);
++  endtask
++
++  // With pkt_ready held at 0, 2N + 2 blocks of 8x8 take every segment half and both input halves. In the
++  // cycle after them, with coef_ready still 1, the first beat of a faulty block is taken and has no half to
++  // go to. Its framing error must restart the block within a few cycles all the same, though no half frees
++  // while the output is held. The scoreboard then goes back to the restart point of the case's last tile,
++  // and that tile is sent again after the one-beat block before it, which ends the discard.
++  task automatic first_beat_error(input bit early, input int errors_before);
++    string what;
++    logic [31:0] value;
++    longint beat_cycle;
++    int tile;
++    int first;
++    int stop;
++    int waited;
++    int released;
++
++    what = early ? "coef_last on the first beat of an 11x3 block" : "a 1x2 block whose only beat lacks coef_last";
++    tile = resume_blocks[resume_count - 1];
++    first = int'(rec(tile, 5));
++    stop = int'(rec(block_count - 1, 5) + rec(block_count - 1, 3));
++    if (!first_of_tile(tile) || first == 0 || !beats[first - 1][90] || !beats[first - 1][88] || stop != beat_count)
++      abandon({what, ": the case does not end with a tile after a one-beat block"});
++
++    // every half taken
++    gap_percent = 0;
++    pkt_hold = 1'b1;
++    for (int b = 0; b < 2 * num_coders + 2; b++)
++      send_block({1'b0, b == 0, 3'(b % 8), 3'(b / 8), 2'd0, 4'd0, 5'd7, 5'd7}, 16);
++
++    @(negedge clk);
++    if (coef_ready !== 1'b1) abandon({what, ": coef_ready low in the cycle after the last 8x8 block"});
++    coef_data = {next_random(), next_random()};
++    coef_desc = early ? {10'd0, 4'd0, 5'd2, 5'd10} : {10'd0, 4'd0, 5'd1, 5'd0};
++    coef_last = early;
++    @(posedge clk);
++    beat_cycle = cycle;
++    @(negedge clk);
++    coef_valid = 1'b0;
++    coef_last = 1'b0;
++
++    // the restart with the output still held
++    clocks(50);
++    reg_expect(FRAMING_ERRORS, errors_before + 1, {"FRAMING_ERRORS 50 cycles after ", what});
++    reg_expect(CTRL, 0, {"CTRL 50 cycles after ", what}, 32'h1);
++    enable_requested = 1'b0;
++    watch_ready_low = 1'b1;
++    while (cycle - beat_cycle < 3000) @(posedge clk);
++    reg_expect(FRAMING_ERRORS, errors_before + 1, {"FRAMING_ERRORS 3000 cycles after ", what});
++    reg_expect(CTRL, 0, {"CTRL 3000 cycles after ", what}, 32'h1);
++
++    // the case's last tile again from its restart point
++    next_block = tile;
++    precinct_start = tile;
++    resume_taken = resume_count - 1;
++    restarts_seen = resume_count - 1;
++    released = words_seen;
++    pkt_hold = 1'b0;
++    waited = 0;
++    value = 32'h1;
++    while (value[0] && waited < 40) begin
++      reg_read(STATUS, value);
++      waited++;
++    end
++    if (value[0]) miss({what, ": CTRL.enable still set after the output was released"});
++    reg_expect(FRAMING_ERRORS, errors_before + 1, {"FRAMING_ERRORS once the output is released after ", what});
++    clocks(30);
++    watch_ready_low = 1'b0;
++    enable();
++    reg_read(STATUS, value);
++    if (value[2] != 1'b1 || value[0] != 1'b1)
++      miss($sformatf("%s: STATUS %08x after enable, expected enabled and discarding", what, value));
++    gap_percent = 10;
++    drive_beats(first - 1, stop);
++    wait_output(block_count, 100000, {what, ": the last tile after the restart"});
++    if (restart_word < released) miss({what, ": no pkt_restart after the output was released"});
++    else if (restart_word - released > 4)
++      miss($sformatf("%s: %0d words of the old stream before pkt_restart, at most 4 allowed", what,
++                     restart_word - released));
+   endtask
+ 
+   // The beats from first on are triples: a one-quad tile start A, a one-beat block without coef_last
+@@ -1915,11 +2228,25 @@
      $finish;
    end
  
@@ -314,7 +589,7 @@
      beat_count = int'(meta[0]);
      block_count = int'(meta[1]);
      phase_count = int'(meta[2]);
-@@ -1956,17 +2043,19 @@
+@@ -1956,17 +2283,19 @@
        resolved_included[b] = 1'b0;
        resolved_plane[b] = -1;
        resolved_length[b] = 0;
@@ -336,7 +611,7 @@
      end
    endtask
  
-@@ -1981,7 +2070,7 @@
+@@ -1981,7 +2310,7 @@
      clocks(2);
      @(negedge clk);
      rst_n = 1'b1;
@@ -345,7 +620,7 @@
      load_stream();
      ring_clocks(8);
      reg_expect(CTRL, 32'h0, "CTRL after rst_n", 32'h1);
-@@ -2030,7 +2119,11 @@
+@@ -2030,7 +2359,11 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
  
      // +records= names another records file of the case, such as one with a wrong CRC that must fail
@@ -358,7 +633,7 @@
  
      lfsr = 32'h1F2E_3D4C;
      for (int i = 0; i < test_name.len(); i++) lfsr = lfsr * 33 + 32'(test_name[i]);
-@@ -2056,7 +2149,8 @@
+@@ -2056,7 +2389,8 @@
      case (test_name)
        "workload": run_workload();
        "burst": run_burst();
@@ -368,7 +643,7 @@
        "predictor": run_predictor();
        "order": run_order();
        "budget": run_budget();
-@@ -2065,7 +2159,7 @@
+@@ -2065,7 +2399,7 @@
        "reset_ring": run_reset_ring();
        "framing": run_framing();
        "gap": run_gap();
