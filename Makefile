@@ -187,9 +187,10 @@ handoff: views views-b views-c
 	cp flow/eco_c.tcl eco/rtl_c.patch eco/bench_c.patch $(C_BUILD_DIR)/views/
 
 # Revision C: the functional ECO on B's final database, from RTL and testbench copies patched by eco/
+# C runs at 8 threads: its rounds are mostly detailed routing, and a run repeats exactly at a fixed count
 C_DESIGN    := $(DESIGN)_c
 C_BUILD_DIR ?= build/$(C_DESIGN)
-C_THREADS   ?= 4
+C_THREADS   ?= 8
 C_STAMPS    := $(C_BUILD_DIR)/stamps
 C_LOGS      := $(C_BUILD_DIR)/logs
 C_SRC       := $(C_BUILD_DIR)/src
