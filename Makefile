@@ -263,8 +263,7 @@ $(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(
 
 # The patch on B's final database, then two repair rounds on the previous round's own routes by B's ECO
 # script, which keeps its input when there is nothing to repair. The patch's new nets are routed from
-# placement estimates: in C1 its first route read 1.4 ns worse at the slow corner than the estimate, and the
-# second round left 0.29 ns on two queue_nearly_full paths.
+# placement estimates, and its first route reads worse at the slow corner than they do.
 $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1)
 

@@ -552,6 +552,66 @@ the cause and fix for each run that decided something.
      - 0 (1 open net)
      - 1.693 (874 added, 44 removed against B)
      - revc_first_eco.rst
+   * - G20
+     - flow of ``196aa10`` (``make gds-b`` at ``bb74c1b``)
+     - A's final database (no sign-off)
+     - -0.495 routed, +0.018 after A's ECO
+     -
+     - -0.031 routed
+     - 0
+     -
+     - 1.176 after synthesis (71,212 cells), as G17
+     - revc_second_eco.rst
+   * - B22
+     - as G20
+     - B's final database (no sign-off)
+     - +0.257 extracted
+     -
+     - +0.030
+     -
+     -
+     - 1.682 (99,313 instances), as B21
+     - revc_second_eco.rst
+   * - C3
+     - ``eco/rtl_c.patch`` of ``b371fa6``
+     - C's first round, stopped at its displacement guard (132.9 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     - revc_second_eco.rst
+   * - C4
+     - as C3, leaf buffers on parents (not committed)
+     - C's first round, stopped after placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - revc_second_eco.rst
+   * - C5
+     - as C3, flow of ``761bf32``
+     - C's first round, first route (end of run lost)
+     - -2.561 extracted, -0.039 estimated
+     - -32.55
+     - +0.023
+     -
+     -
+     - 1.692 (1,039 added, 267 removed against B)
+     - revc_second_eco.rst
+   * - C6
+     - as C5, a clock branch for each coder's new flops (not committed)
+     - C's first round, first route
+     - -3.032 extracted
+     - -82.32
+     - -0.069
+     -
+     -
+     -
+     - revc_second_eco.rst
 
 Releases
 --------

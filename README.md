@@ -23,9 +23,13 @@ block rate (doc/spec.rst, "Early drop"); its RTL and bench changes are the patch
 
 Revisions A and B are signed off at release 1.2, commit `196aa10` (tag `release-1.2`): SIGNOFF PASS for
 `lanarkite_ra` in run G18 and for `lanarkite_ra_b` in run B20, with both revisions' own checks passing.
-Revision C is not signed off: its first ECO, run C1, gives SIGNOFF FAIL on setup (-0.769 ns), one open net,
-one clock pin's slew, a port buffer and its missing record row (`signoff/pending`,
-runs/revc_first_eco.rst). There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
+Revision C is not signed off. Its only signed-off database, run C1, gives SIGNOFF FAIL on setup
+(-0.769 ns), one open net, one clock pin's slew, a port buffer and its missing record row (`signoff/pending`,
+runs/revc_first_eco.rst). C1 was built from an earlier `eco/rtl_c.patch` that has the early drop but not
+the two RTL mends of revision C (doc/integration.rst, "Known defects of revisions A and B"). The patch now
+carries them, and its bench shows both mended, but no layout of it reaches sign-off: runs C5 and C6 read
+-2.561 and -3.032 ns after their first route (runs/revc_second_eco.rst). The C column below is C1's.
+There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
 
 | Target | Limit | Revision A | Revision B | Revision C |
 |---|---|---|---|---|
@@ -67,7 +71,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in three rounds (a later round with nothing to repair keeps its input), then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make bench-c`, `make dense-c`, `make lanes-c`, `make coders-c`, `make bench-cases-c` | Revision C's bench (the RTL and bench with `eco/rtl_c.patch` and `eco/bench_c.patch`): the sign-off runs of `design_c.json`; the stall, dense and tail cases; the all-lanes case (C's residual miss); workload, edges and coders at 2 to 4 coders; and C's bad inputs |
-| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and two repair rounds into `build/lanarkite_ra_c/`, then finish, GDS and views |
+| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and two repair rounds into `build/lanarkite_ra_c/` at 8 threads (`C_THREADS`; the rounds may also buffer where sizing leaves a setup miss), then finish, GDS and views |
 | `make own-checks-c`, `make eco-c-cases` | C's scan shift, four-state reset check, ECO size, hold cells and clock targets, and their bad inputs |
 | `make handoff` | The three revisions' views, each beside a copy of its GDS and netlist, B's ECO script, and C's ECO script with the patches of `eco/` (doc/integration.rst) |
 | `make -j3 signoff` | Every stage of A to GDS, B's ECO on A's final database and C's on B's; the sign-off command and own checks of A, B and C in turn (logs `build/lanarkite_ra*/signoff_*.log`), never two at once; the hand-off views. Fails if any revision fails. Hours, and not yet run end to end with C |
@@ -93,10 +97,14 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every open item stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- Revision C (run C1): the stall request's new cone misses setup by 0.769 ns after routing, where it met on
-  estimates; the ECO's route left one net open without a router violation, and the flow has no
-  connectivity check after it. The port-buffer fix in `flow/eco_c.tcl` and the Makefile's third round have
-  not been run. `make gds-c` and `make signoff` have not run end to end with C.
+- Revision C: the stall request's cone spans the coder tile in one cycle, and its new flops stand up to
+  900 um from their logic, since no clock leaf near it has room. With the mends, the input buffer's
+  rewired skid registers also route long in column W. C5 missed by 2.561 ns after its first route. The
+  next run needs the mend of the skid register written so that its data keeps its load enable, a
+  register stage on the withdrawal of the stall request (a change of the rule's timing and its
+  specification), and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
+  net open without a router violation, and the flow has no connectivity check after it. `make gds-c` and
+  `make signoff` have not run end to end with C.
 - The early drop's rule (doc/spec.rst and doc/design_review.rst, rows E1 to E3): a kept candidate below the
   top plane can still ask for a one-cycle stall, and candidates on which A never stalls can be dropped in
   mid-block or at the block's end. The testbench's runs that do not stall A give A's output exactly, but
