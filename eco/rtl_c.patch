@@ -199,7 +199,15 @@
  // Taken blocks are written into a free half (IB0 or IB1) with lanes outside the block set to zero, while a
  // 16-bin exponent histogram is kept per half, and the broadcast sends one quad per cycle from a short read
  // queue once the selector starts the block.
-@@ -159,8 +160,11 @@
+@@ -138,6 +139,7 @@
+ 
+   // Framing of the captured beat
+   logic       half_free;
++  logic       no_half;
+   logic       stall;
+   logic       accept;
+   logic       first_take;
+@@ -159,8 +161,11 @@
    assign height_single = stage_desc[9:6] == 4'd0;
    assign row_end = quad_column == width_m1[4:1];
  
@@ -208,20 +216,42 @@
 +  // Beats that follow a framing error are dropped here, and the restart flushes the rest. A first beat
 +  // waits for a free half only if it is framed correctly: one with a framing error claims no half, so it
 +  // is taken and framed at once.
-+  assign stall = stage_valid && boundary && first_take && !half_free && !error_seen
-+                 && (stage_last == (width_single && height_single));
++  assign no_half = stage_valid && boundary && first_take && !half_free && !error_seen;
++  assign stall = no_half && (stage_last == (width_single && height_single));
    assign accept = stage_valid && !stall && !error_seen;
  
    always_comb begin
-@@ -214,7 +218,7 @@
+@@ -214,10 +219,13 @@
      end
    end
  
 -  // Skid register for a first beat that finds no free half
-+  // Skid register for a correctly framed first beat that finds no free half
++  // Skid register for a correctly framed first beat that finds no free half. Its data loads for any first
++  // beat that finds no half, since held_valid alone decides whether the beat waits there.
    logic held_load;
++  logic held_data_load;
  
    assign held_load = port_take && stall;
++  assign held_data_load = port_take && no_half;
+ 
+   always_ff @(posedge clk) begin
+     if (rst || restart) begin
+@@ -228,13 +236,13 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (held_load) begin
++    if (held_data_load) begin
+       held_last <= port_last;
+     end
+   end
+ 
+   always_ff @(posedge gated_clk) begin
+-    if (held_load) begin
++    if (held_data_load) begin
+       held_data <= port_data;
+       held_desc <= port_desc;
+     end
 --- a/rtl/ra_ring_node.sv
 +++ b/rtl/ra_ring_node.sv
 @@ -383,10 +383,12 @@

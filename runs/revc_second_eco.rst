@@ -99,8 +99,9 @@ What this decides
 Sizing and buffering do not close either path. The next run needs:
 
 - Mend 1 written so that the skid register's data keeps its load enable and only ``held_valid`` takes the
-  new condition, which removes 89 of the 142 changed registers and the cone in column W that routed
-  worst.
+  new condition. This is now in ``eco/rtl_c.patch``: the compare gives 53 changed and 24 new registers
+  with 755 cone cells (71,409 cells after synthesis), the twelve sign-off runs of C's bench pass
+  (workload 270 cycles a block) and the framing bad input still fails. Its layout is run C7.
 - A register stage on the withdrawal of the stall request (``queue_nearly_full`` from the registered drop
   flags), so that no single cycle spans the coder tile. This changes when the request is withdrawn, so the
   specification ("Early drop in revision C"), its bench probe and the model's note on stalls change with

@@ -99,10 +99,10 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
 
 - Revision C: the stall request's cone spans the coder tile in one cycle, and its new flops stand up to
   900 um from their logic, since no clock leaf near it has room. With the mends, the input buffer's
-  rewired skid registers also route long in column W. C5 missed by 2.561 ns after its first route. The
-  next run needs the mend of the skid register written so that its data keeps its load enable, a
-  register stage on the withdrawal of the stall request (a change of the rule's timing and its
-  specification), and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
+  rewired skid registers routed long in column W in C5, which missed by 2.561 ns after its first route.
+  The patch now leaves the skid register's data as it was (53 changed registers instead of 142). The
+  next run also needs a register stage on the withdrawal of the stall request (a change of the rule's
+  timing and its specification) and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
   net open without a router violation, and the flow has no connectivity check after it. `make gds-c` and
   `make signoff` have not run end to end with C.
 - The early drop's rule (doc/spec.rst and doc/design_review.rst, rows E1 to E3): a kept candidate below the
