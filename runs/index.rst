@@ -612,6 +612,16 @@ the cause and fix for each run that decided something.
      -
      -
      - revc_second_eco.rst
+   * - C7
+     - ``eco/rtl_c.patch`` of ``1c3b9f5``, flow of ``761bf32``
+     - C's first round, first route (stopped in its antenna rounds)
+     - -1.551 extracted, +0.002 estimated
+     - -66.96
+     - +0.016
+     -
+     -
+     -
+     - revc_second_eco.rst
 
 Releases
 --------

@@ -71,6 +71,13 @@ C3 to C6: the patch on B22
    * - C6
      - C5 with one clock branch for each coder's new flops (not committed)
      - routed. -3.032 ns extracted after its first route, TNS -82.32 ns. Rejected
+   * - C7
+     - C5 with ``eco/rtl_c.patch`` of ``1c3b9f5`` (53 changed registers)
+     - routed. New cells at most 73.6 um from their places, 803 added and 161 removed (0.97% of B),
+       +0.002 ns on estimates after repair. Extracted after its first route: -1.551 ns, TNS -66.96 ns, on
+       ``queue_nearly_full`` of coders 0 and 2 (-1.55, -1.52 ns), then coder 2's ``drop_flag[1]``
+       (-0.70 ns) and its write queue banks (-0.60 ns). The input buffer no longer shows. Stopped in its
+       antenna rounds
 
 C5's worst paths (runs/c5_timing.txt) end at the input buffer's skid registers and at
 ``queue_nearly_full``. On the first, a port register drives 0.43 pF and a new multiplexer 0.44 pF, with
@@ -92,6 +99,7 @@ C5 reached its first route and both antenna rounds, but its last lines failed wi
 "al_connect"``. OpenROAD reads a script as it runs it, and ``flow/eco_c.tcl`` was being edited for C6 at the
 time. The routed database before the antenna rounds (``6_eco_r1_1.odb``) survived and gave the figures
 above. No C run went on to the repair rounds, finish or sign-off, so C1 is still C's latest sign-off.
+C7 was timed the same way, on its first route.
 
 What this decides
 -----------------

@@ -27,8 +27,8 @@ Revision C is not signed off. Its only signed-off database, run C1, gives SIGNOF
 (-0.769 ns), one open net, one clock pin's slew, a port buffer and its missing record row (`signoff/pending`,
 runs/revc_first_eco.rst). C1 was built from an earlier `eco/rtl_c.patch` that has the early drop but not
 the two RTL mends of revision C (doc/integration.rst, "Known defects of revisions A and B"). The patch now
-carries them, and its bench shows both mended, but no layout of it reaches sign-off: runs C5 and C6 read
--2.561 and -3.032 ns after their first route (runs/revc_second_eco.rst). The C column below is C1's.
+carries them, and its bench shows both mended, but no layout of it reaches sign-off: runs C5, C6 and C7
+read -2.561, -3.032 and -1.551 ns after their first route (runs/revc_second_eco.rst). The C column below is C1's.
 There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
 
 | Target | Limit | Revision A | Revision B | Revision C |
@@ -100,7 +100,8 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
 - Revision C: the stall request's cone spans the coder tile in one cycle, and its new flops stand up to
   900 um from their logic, since no clock leaf near it has room. With the mends, the input buffer's
   rewired skid registers routed long in column W in C5, which missed by 2.561 ns after its first route.
-  The patch now leaves the skid register's data as it was (53 changed registers instead of 142). The
+  The patch now leaves the skid register's data as it was (53 changed registers instead of 142), and
+  C7 read -1.551 ns after its first route, all on the coders' stall request and drop flags. The
   next run also needs a register stage on the withdrawal of the stall request (a change of the rule's
   timing and its specification) and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
   net open without a router violation, and the flow has no connectivity check after it. `make gds-c` and
