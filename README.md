@@ -101,7 +101,7 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
   900 um from their logic, since no clock leaf near it has room. With the mends, the input buffer's
   rewired skid registers routed long in column W in C5, which missed by 2.561 ns after its first route.
   The patch now leaves the skid register's data as it was (53 changed registers instead of 142), and
-  C7 read -1.551 ns after its first route, all on the coders' stall request and drop flags. The
+  C7 read -1.551 ns after its first route, worst on the coders' stall request and drop flags. The
   next run also needs a register stage on the withdrawal of the stall request (a change of the rule's
   timing and its specification) and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
   net open without a router violation, and the flow has no connectivity check after it. `make gds-c` and
