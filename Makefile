@@ -529,7 +529,8 @@ C_BAD_PATCHES := early_drop_after_lengths:tail:dropped.after.its.lengths_ready \
   early_drop_limit_40:dense:stall.request.with.no.kept.half \
   early_drop_request_kept:workload:stall.request.with.no.kept.half \
   framing_first_beat_held:framing:FRAMING_ERRORS.50.cycles.after.coef_last.on.the.first.beat \
-  ring_reply_drop_kept:reset_ring:no.reply.to.a.read.of.MD_ADDR
+  ring_reply_drop_kept:reset_ring:no.reply.to.a.read.of.MD_ADDR \
+  stall_withdrawn_at_start:workload:stall.request.withdrawn.while.a.half.is.kept
 
 bench-cases-c:
 	@for entry in $(C_BAD_PATCHES); do \

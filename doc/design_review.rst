@@ -381,7 +381,8 @@ before the rule was written, each with the test that covers it.
        each drop costs 1 to 3 stall cycles (272.3 to 276.3 cycles a block with a dense stretch in every
        block).
      - Moderate
-     - The request is withdrawn at the edge at which the drop takes effect.
+     - The request is withdrawn one edge after the edge at which the drop takes effect, through the
+       register ``all_dropped_held``, which a start clears at once.
      - The stall run (``tests/cases/stall``), and the bad input
        ``tests/cases/early_drop_request_kept.patch``
    * - E8

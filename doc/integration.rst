@@ -295,8 +295,8 @@ run of the testbench (``make stall``), with six blocks in eight whose finest can
 dropped, takes 332 cycles a block; such content is outside the rate, and the specification leaves it open.
 
 Revision C (``lanarkite_ra_c``) is a functional ECO on B's final database that drops a finer candidate
-as soon as its write queue falls behind, so that only the coarsest coded candidate stalls the coders
-(doc/spec.rst, "Early drop in revision C"). On the stall and dense content above it keeps 270 cycles a
+as soon as its write queue falls behind, so that only the coarsest coded candidate stalls the coders, but
+for single cycles (doc/spec.rst, "Early drop in revision C"). On the stall and dense content above it keeps 270 cycles a
 block where A and B take 332 and 301, at the cost of up to one plane on blocks with a dense stretch.
 Content that is dense at every plane of the window still misses (275 cycles a block on the all-lanes
 case). Revision C keeps B's pins, outline, placement and clock tree, but it is not signed off (run C1,

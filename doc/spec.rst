@@ -634,8 +634,9 @@ Early drop in revision C
 
 Revisions A and B drop a candidate only when it passes 2048 bytes, and stall as described above. Revision
 C (``lanarkite_ra_c``) also drops a candidate as soon as its write port falls behind, before its queue asks
-for a stall, so that only the coarsest coded candidate can stall the coders. The rule is the same for
-N = 2, 3 and 4, and the rest of this document holds for all three revisions.
+for a stall, so that only the coarsest coded candidate can stall the coders, but for the single cycles
+described below. The rule is the same for N = 2, 3 and 4, and the rest of this document holds for all
+three revisions.
 
 The coded planes are always the coarsest ones of the window (see `Halves and plane assignment`_), so the
 coarsest coded candidate is the one at the window's top plane, ``base + W - 1``, whatever K is. That
@@ -704,10 +705,17 @@ to the next. The register ``drop_flag`` follows a drop at 2048 bytes one edge la
 B, so the assertion is made on ``drop``.
 
 In revision C a write queue asks for a stall only while some half that it holds words of, or can still
-get words for, is not dropped in the next cycle. Such a half is one whose coding has not ended or whose
-words are not all written (``drained`` low). A drop thus withdraws the request at the edge at which it
-takes effect, and the dropped half's words that wait to be discarded hold nothing. This applies to drops
-at 2048 bytes as well. In revisions A and B the request counts those words until they have been
+get words for, is kept. Such a half is one whose coding has not ended or whose words are not all written
+(``drained`` low). The coder finds in each cycle whether every such half is dropped from the next cycle
+(``all_dropped``), and that finding passes the register ``all_dropped_held`` on its way to the queue, since
+its cone spans the coder's counter stage and its queue. A drop thus withdraws the request one edge after
+the edge at which it takes effect, and the dropped half's words that wait to be discarded then hold
+nothing. This applies to drops at 2048 bytes as well. Only a start can end the all-dropped state, in the
+cycle after the start, so a start clears ``all_dropped_held`` at once, and the request returns at the edge
+at which it would without the register. The queue therefore asks for a stall in every cycle in which the
+rule without the register would, and in one more cycle after each withdrawal: where a candidate below the
+top plane reaches the queue's threshold in the cycle in which its drop is decided, it stalls the coders
+for that one cycle. In revisions A and B the request counts the dropped words until they have been
 discarded, one a cycle, and each drop costs 1 to 3 stall cycles.
 
 ``dropped`` is 1 for a candidate dropped for either reason, and the lengths are its full lengths in both
@@ -732,10 +740,16 @@ each coder, and the selector forms ``coder_coarsest`` from the block's offsets a
      - the coder holds the window's top plane, loaded at the coder's own block start (``coder_start``
        while the coder is assigned). A coder that sits out keeps it, together with ``block_half``, so the
        half that it holds is never judged again
+   * - ``all_dropped_held``
+     - 1
+     - the coder's own gate
+     - every half that the queue holds words of or can still get words for was dropped from this cycle,
+       as found in the cycle before; cleared at every start, reset and restart
 
 With this limit a candidate other than the coarsest coded one is dropped before it stalls the coders,
-and a block stalls on its coarsest coded candidate alone. The bound of doc/integration.rst ("Block rate and
-content") then applies at that plane, and a block stalls for about::
+but for the one cycle above, and a block stalls on its coarsest coded candidate alone. The bound of
+doc/integration.rst ("Block rate and content") then applies at that plane, and a block stalls for
+about::
 
     (bytes of the dense stretches of its coarsest coded candidate) / 6.4 - (quads in them)
 

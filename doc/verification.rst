@@ -654,7 +654,7 @@ plane wins whenever it fits:
 Assertions
 ~~~~~~~~~~
 
-``eco/bench_c.patch`` adds three assertions to ``tb/lanarkite_ra_probes.sv``, bound into every
+``eco/bench_c.patch`` adds four assertions to ``tb/lanarkite_ra_probes.sv``, bound into every
 ``ra_ht_coder``, so they run in ``scripts/run_bench.sh`` builds and not in sign-off's.
 
 .. list-table::
@@ -670,9 +670,15 @@ Assertions
      - ``tests/cases/early_drop_not_reported.patch`` loads ``dropped`` from ``over_length`` alone, and the
        dense run fails on coder 0
    * - A stall request (``queue_nearly_full``) comes only while a half that is coded or not yet written
-       is kept and holds the window's top plane (``block_coarsest`` at its start)
+       is kept and holds the window's top plane (``block_coarsest`` at its start), in the cycle after
+       one in which such a half was, or in the first cycle of the drop of a half that was kept: the
+       request falls one edge after the drop that ends it
      - ``tests/cases/early_drop_request_kept.patch`` (the request of revisions A and B) fails the workload
        run, ``tests/cases/early_drop_limit_40.patch`` the dense run
+   * - ``all_dropped_held``, which withdraws the request, is never 1 while a half that is coded or not
+       yet written is kept
+     - ``tests/cases/stall_withdrawn_at_start.patch`` lets a start leave the register set, and the
+       workload run fails
 
 Bad inputs of revision C
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,10 +707,15 @@ requires its miss. The table also gives what the ports alone show, which is what
    * - ``early_drop_request_kept.patch``
      - workload: stall request with no kept half at the top plane
      - the workload, stall, dense, tail and lanes runs pass, at 270 cycles a block (lanes 275)
+   * - ``stall_withdrawn_at_start.patch``
+     - workload: stall request withdrawn while a half is kept
+     - not played at the ports alone
 
-The last row is a weakness. Without the withdrawal each drop costs 1 to 3 stall cycles, but the coding
-loop (266 cycles) has that much slack under the input loop (269), so no run shows it at the ports, and a
-sign-off mutant of ``all_dropped`` would survive. Revision A's RTL against C's expectation also fails,
+The row of ``early_drop_request_kept.patch`` is a weakness. Without the withdrawal each drop costs 1 to
+3 stall cycles, but the coding loop (266 cycles) has that much slack under the input loop (269), so no
+run shows it at the ports, and a sign-off mutant of ``all_dropped`` would survive. The same holds for the
+one cycle by which ``all_dropped_held`` delays the withdrawal: the cycle counts below did not change with
+it. Revision A's RTL against C's expectation also fails,
 as it must: the dense, coders and workload runs report segments of planes that the model drops by the
 dense-content rule.
 
@@ -719,7 +730,10 @@ Results
 ~~~~~~~
 
 From ``scripts/run_bench.sh`` with ``design_c.json``, ``eco/rtl_c.patch`` of ``77407e6`` and this bench,
-in cycles a block, with planes lost per block where the rule costs any. The row for revision A is its
+in cycles a block, with planes lost per block where the rule costs any. With the patch that adds
+``all_dropped_held`` the cycle counts of revision C were played again (``make bench-c``, ``dense-c``,
+``lanes-c`` and ``coders-c``) and are the same; the planes lost were not read again, since the drops do not
+depend on where stalls fall. The row for revision A is its
 RTL in the same bench with ``+expect=a`` and A's probe file.
 
 .. list-table::

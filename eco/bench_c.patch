@@ -1,6 +1,6 @@
 --- a/tb/lanarkite_ra_probes.sv
 +++ b/tb/lanarkite_ra_probes.sv
-@@ -93,3 +93,93 @@
+@@ -93,3 +93,109 @@
    .read_enable     (read_enable),
    .macro_read_data (macro_read_data)
  );
@@ -9,7 +9,10 @@
 +// so a drop that came later would discard words of a segment whose leaf carries the full length. We hold
 +// the queue's drop input steady from the edge after lengths_ready until the next start into the half,
 +// and `dropped`, loaded at that edge, equal to it. A stall request must come from a kept half at the
-+// window's top plane.
++// window's top plane. Since the request falls one edge after the drop that ends it, it may also come in the
++// cycle after such a half, or in the first cycle of the drop of any half that was kept. The coder's
++// registered all-dropped state, which withdraws the request, must never stand while a half that is coded
++// or not yet written is kept.
 +module ra_ht_coder_probes (
 +  input logic       clk,
 +  input logic       clear,
@@ -22,7 +25,8 @@
 +  input logic       block_coarsest,
 +  input logic [1:0] coding,
 +  input logic [1:0] drained,
-+  input logic       stall_request
++  input logic       stall_request,
++  input logic       stall_withdrawn
 +);
 +
 +  logic [1:0] latched;
@@ -67,15 +71,26 @@
 +    end
 +
 +  // the first cycle after a start has no words yet, and top is loaded at its end
++  logic [1:0] open_kept;
 +  logic [1:0] open_top;
-+  assign open_top = (coding | ~drained) & ~drop & top;
++  assign open_kept = (coding | ~drained) & ~drop;
++  assign open_top = open_kept & top;
 +
-+  assert property (@(posedge clk) disable iff (clear) stall_request |-> open_top != 2'b00)
++  assert property (@(posedge clk) disable iff (clear)
++                   stall_request |-> open_top != 2'b00 || $past(open_top) != 2'b00 || ($past(open_kept) & drop) != 2'b00)
 +    else begin
 +      lanarkite_ra_tb.miss($sformatf(
 +          "%m: stall request with no kept half at the window's top plane (coding %b, drained %b, drop %b, top %b)",
 +          $sampled(coding), $sampled(drained), $sampled(drop), $sampled(top)));
 +      $error("stall request from a candidate below the top plane");
++    end
++
++  assert property (@(posedge clk) disable iff (clear) stall_withdrawn |-> open_kept == 2'b00)
++    else begin
++      lanarkite_ra_tb.miss($sformatf(
++          "%m: stall request withdrawn while a half is kept (coding %b, drained %b, drop %b)",
++          $sampled(coding), $sampled(drained), $sampled(drop)));
++      $error("stall request withdrawn for a kept half");
 +    end
 +
 +endmodule
@@ -92,7 +107,8 @@
 +  .block_coarsest (block_coarsest),
 +  .coding         (coding),
 +  .drained        (drained),
-+  .stall_request  (queue_nearly_full)
++  .stall_request  (queue_nearly_full),
++  .stall_withdrawn (all_dropped_held)
 +);
 --- a/tb/lanarkite_ra_tb.sv
 +++ b/tb/lanarkite_ra_tb.sv

@@ -53,7 +53,7 @@
    logic [3:0]  last_column;
    logic [7:0]  last_index;
    logic        accepting;
-@@ -147,6 +151,14 @@
+@@ -147,6 +151,15 @@
    logic [1:0]  drop_flag;
    logic [1:0]  drop_now;
    logic [1:0]  drop_next;
@@ -65,10 +65,11 @@
 +  logic        behind_drop;
 +  logic [1:0]  drop_coming;
 +  logic        all_dropped;
++  logic        all_dropped_held;
    logic        lengths_ready;
    logic        draining;
    logic [2:0]  drain_word;
-@@ -216,6 +228,7 @@
+@@ -216,6 +229,7 @@
      if (block_start) begin
        block_plane <= plane;
        block_half <= half;
@@ -76,7 +77,7 @@
        last_column <= 4'(quads_per_row - 5'd1);
        last_index <= 8'(quad_count - 9'd1);
      end
-@@ -478,11 +491,58 @@
+@@ -478,11 +492,58 @@
      end
    end
  
@@ -135,7 +136,7 @@
      if (block_start) begin
        drop_next[half] = 1'b0;
      end
-@@ -496,6 +556,34 @@
+@@ -496,6 +557,45 @@
      end
    end
  
@@ -156,8 +157,11 @@
 +    end
 +  end
 +
-+  // The write queue withdraws its stall request when every half that holds or can still get words is
-+  // dropped from the next cycle
++  // The write queue withdraws its stall request once every half that holds or can still get words is
++  // dropped. all_dropped says so for the next cycle, and it passes a register on its way to the queue, whose
++  // request therefore falls one edge after the drop takes effect. Only a start can end that state, in the
++  // cycle after the start, so a start clears the register at once and the request returns at the same edge
++  // as without the register.
 +  always_comb begin
 +    drop_coming = drop_next;
 +    if (!block_start) begin
@@ -167,10 +171,18 @@
 +
 +  assign all_dropped = &(drop_coming | drained);
 +
++  always_ff @(posedge coder_clk) begin
++    if (clear) begin
++      all_dropped_held <= 1'b0;
++    end else begin
++      all_dropped_held <= all_dropped && !block_start;
++    end
++  end
++
    // Final lengths, then the MEL bytes after the last MagSgn byte
    always_ff @(posedge coder_clk) begin
      if (clear) begin
-@@ -515,7 +603,7 @@
+@@ -515,7 +615,7 @@
        length_vlc <= '0;
        length_mel <= '0;
      end else if (lengths_ready) begin
@@ -179,11 +191,11 @@
        length_total <= total_length + 12'd2;
        length_front <= magsgn_length + mel_length;
        length_vlc <= vlc_length;
-@@ -625,6 +713,7 @@
+@@ -625,6 +725,7 @@
      .tail_releasing   (tail_release && tail_valid),
      .tail_taken       (tail_taken),
      .drop             (drop_now),
-+    .all_dropped      (all_dropped),
++    .all_dropped      (all_dropped_held),
      .write_valid      (write_valid),
      .write_half       (write_half),
      .write_address    (write_address),
