@@ -135,11 +135,19 @@ set new_ties {}
 set rewired {}
 set old_nets {}
 
+# Nets that take no part in the places below: those of sources that span the die, the ports (all of them
+# reset and test controls here: rst_n, test_mode) and the clk reset synchroniser, and the nets of the tie
+# cells, which stand at the origin until they go beside their loads (run C8: the new flops' RESET_B ties
+# pulled each coder's backlog flops and cones 400 to 900 um from their counters towards the origin).
+set spanning_nets {}
 proc eco_source {name source} {
   lassign $source kind object pin
   switch $kind {
     register {
       dict set ::eco_net $name [pin_net [find_register $object] $pin]
+      if {[string match "u_clk_reset.*" $object]} {
+        dict set ::spanning_nets [[dict get $::eco_net $name] getName] 1
+      }
     }
     instance {
       set inst [$::block findInst [db_name $object]]
@@ -164,6 +172,7 @@ proc eco_source {name source} {
         error "port $object has no input buffer in B's database"
       }
       dict set ::eco_net $name [[$buffer findITerm X] getNet]
+      dict set ::spanning_nets [[dict get $::eco_net $name] getName] 1
     }
     constant {
       dict set ::eco_constant $name $object
@@ -197,6 +206,7 @@ proc eco_connect {inst pin name} {
     set net [odb::dbNet_create $::block [eco_name net]]
     [$tie findITerm $output] connect $net
     $iterm connect $net
+    dict set ::spanning_nets [$net getName] 1
     lappend ::new_ties [list $tie $inst]
     return
   }
@@ -321,8 +331,7 @@ close $report
 # Places
 # Each new cell goes to the mean of the pins it connects to, over many rounds, which settles each cone at the
 # least squared wire length between the registers it joins. On a net of B's the cell connects to the driver
-# alone: the net's other loads would pull the cone away from its logic. A place inside a macro or its halo,
-# where no row stands, moves to the nearest point outside.
+# alone: the net's other loads would pull the cone away from its logic. The nets named above are left out. A place inside a macro or its halo, where no row stands, moves to the nearest point outside.
 proc inst_point {inst} {
   lassign [center_um $inst] x y
   return [list $x $y]
@@ -388,7 +397,7 @@ proc settle {moving rounds} {
       set ys {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $::spanning_nets [$net getName]]} {
           continue
         }
         set base_net [dict exists $::base_nets [$net getName]]
@@ -502,45 +511,90 @@ proc sink_centroid {net} {
 # nearest to that place; the cones then settle again round the flops. A flop on another coder's gate would
 # miss edges while that coder sits out. A flop stands at its leaf rather than its leaf reaching out to the
 # flop, so that B's tree keeps its cells, and beside a sink rather than at the middle of the leaf, where a
-# sparse leaf's new branch alone would break the clock slew limit. Only where no leaf of the gate has room is
-# a leaf buffer added under the gate beside the flop, on the parent net of the nearest leaf.
+# sparse leaf's new branch alone would break the clock slew limit.
+# The leaves beside the logic are mostly full (8 sinks), and a flop that stands at a far leaf stretches its
+# cone across the coder (run C7: backlog flops 100 to 940 um from their logic). Where the nearest leaf with
+# room is further than eco_c_leaf_reach_um, a new leaf buffer, of the master of its siblings, goes at the
+# logic's place on the leaf-parent net of the gate with room whose driver is nearest, at the same depth as
+# the other leaves of that parent; the flops of the same gate that come later join it while it has room.
 set fanout_limit 8
+set eco_c_leaf_reach_um 80.0
 set added_leaves {}
+set added_leaf_nets {}
+set added_leaf_list {}
+proc leaf_parents {gate_name} {
+  set parents {}
+  foreach leaf [gate_leaves $gate_name] {
+    set driver [net_driver_inst $leaf]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {$parent ne "NULL" && ![dict exists $parents [$parent getName]]} {
+      dict set parents [$parent getName] [list $parent [[$driver getMaster] getName]]
+    }
+  }
+  return [dict values $parents]
+}
 foreach item $new_registers {
   lassign $item flop gate
   set place [dict get $target [$flop getName]]
   set best ""
   set best_distance 1e9
-  set nearest ""
-  set nearest_distance 1e9
-  foreach leaf [gate_leaves $gate] {
-    set centroid [sink_centroid $leaf]
-    set gap [distance $centroid $place]
-    if {$gap < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $gap
+  set candidates [gate_leaves $gate]
+  if {[dict exists $added_leaf_nets $gate]} {
+    set candidates [concat $candidates [dict get $added_leaf_nets $gate]]
+  }
+  foreach leaf [lsort -unique $candidates] {
+    if {[live_loads $leaf] >= $fanout_limit} {
+      continue
     }
-    if {[live_loads $leaf] < $fanout_limit && $gap < $best_distance} {
+    if {[lsearch -exact $added_leaf_list $leaf] >= 0} {
+      # an added leaf's flops stand at its buffer, and their own places are not yet set
+      set gap [distance [inst_point [net_driver_inst $leaf]] $place]
+      set sink_point [inst_point [net_driver_inst $leaf]]
+    } else {
+      set gap [distance [sink_centroid $leaf] $place]
+      set sink_point [nearest_sink $leaf $place]
+    }
+    if {$gap < $best_distance} {
       set best $leaf
       set best_distance $gap
-      set best_centroid [nearest_sink $leaf $place]
+      set best_centroid $sink_point
     }
   }
-  if {$best eq ""} {
-    set parent_driver [net_driver_inst $nearest]
-    set parent [[$parent_driver findITerm A] getNet]
-    if {[live_loads $parent] >= $fanout_limit} {
-      error "no leaf with room near [$flop getName], and the parent of its nearest leaf is full"
+  if {$best_distance > $eco_c_leaf_reach_um} {
+    set parent ""
+    set parent_distance 1e9
+    foreach candidate [leaf_parents $gate] {
+      lassign $candidate net master
+      if {[live_loads $net] >= $fanout_limit} {
+        continue
+      }
+      set gap [distance [inst_point [net_driver_inst $net]] $place]
+      if {$gap < $parent_distance} {
+        set parent $net
+        set parent_distance $gap
+        set leaf_master $master
+      }
     }
-    lassign [free_point $place] x y
-    set buffer [new_buffer [[$parent_driver getMaster] getName] [eco_name clock_leaf] $x $y]
-    set best [new_net [eco_name clock_leaf_net]]
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $best
-    lappend added_leaves $buffer
-    set best_centroid [list $x $y]
-    puts [format "clock: leaf buffer %s added at %.1f %.1f on %s, whose nearest leaf is %.1f um away" \
-      [$buffer getName] $x $y [$parent getName] $nearest_distance]
+    if {$parent ne ""} {
+      lassign [free_point $place] x y
+      set buffer [new_buffer $leaf_master [eco_name clock_leaf] $x $y]
+      set leaf_net [new_net [eco_name clock_leaf_net]]
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $leaf_net
+      lappend added_leaves $buffer
+      dict lappend added_leaf_nets $gate $leaf_net
+      lappend added_leaf_list $leaf_net
+      puts [format "clock: leaf buffer %s (%s) added at %.1f %.1f on %s, whose driver is %.1f um away; the nearest leaf with room is %.1f um away" \
+        [$buffer getName] $leaf_master $x $y [$parent getName] $parent_distance $best_distance]
+      set best $leaf_net
+      set best_distance 0.0
+      set best_centroid [list $x $y]
+    } elseif {$best eq ""} {
+      error "no leaf with room under the gate of [$flop getName], and every leaf parent is full"
+    }
   }
   [$flop findITerm CLK] connect $best
   dict set target [$flop getName] $best_centroid
@@ -791,6 +845,48 @@ if {[sta::worst_slack -max] < 0.0} {
   repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
   legalize
   timing_line "after setup repair with buffers" setup_buffers
+}
+
+# The buffered repair can string new buffers in series, each driving only the next, and the chain then
+# stands on the path it was to mend (run C7: 20 rebuffer cells, 2.4 ns, on coder 0's stall request after the
+# first route). Such chains of new rebuffer cells are taken out and sizing repairs again. Only cells that this
+# session added are named, never B's, and remove_buffers is called only with names.
+proc is_rebuffer {inst} {
+  return [expr {![dict exists $::before [$inst getName]] && [string match "rebuffer*" [$inst getName]]
+                && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]}]
+}
+proc new_buffer_chains {} {
+  set chain {}
+  foreach inst [$::block getInsts] {
+    if {![is_rebuffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [is_rebuffer [lindex $loads 0]]} {
+      dict set chain [$inst getName] 1
+      dict set chain [[lindex $loads 0] getName] 1
+    }
+  }
+  return [dict keys $chain]
+}
+set chained [new_buffer_chains]
+puts "buffer chains: [llength $chained] new buffers in series"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  legalize
+  timing_line "after the buffer chains are removed" unchained
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  legalize
+  timing_line "after setup repair by sizing" resized
 }
 
 if {[sta::worst_slack -min] < $hold_margin} {

@@ -34,16 +34,34 @@ keep = [
 ]
 except = [
   # the new flops, on leaves of their own coders' clock gates
-  "*backlog*", "*block_coarsest*",
-  # B's gates that lost every load to the patch (flow/eco_c.tcl reports them as 6_eco_r1_removed.txt)
-  "_085171_", "_111414_", "_111406_", "place21512", "_089445_", "_107254_", "_107242_", "_106981_",
-  "_096984_", "_103420_", "_103415_", "_100021_", "_111405_", "_110473_", "_107241_", "_106978_",
-  "_106980_", "_103414_", "_100019_", "_100020_", "_110471_", "_110472_", "_106977_", "_106974_",
-  "_106979_", "_100012_", "_100018_", "_110464_", "_110470_", "_106976_", "_106973_", "_106975_",
-  "_100017_", "_100013_", "_100015_", "_110469_", "_110465_", "_110467_", "_106971_", "_106972_",
-  "_100016_", "_100014_", "_110468_", "_110466_",
+  "*backlog*", "*block_coarsest*", "*all_dropped_held*",
+  # leaf buffers that flow/eco_c.tcl adds beside the new logic, each on a leaf parent of its coder's gate
+  "eco_c_clock_leaf_*",
+  # B's gates that lost every load to the patch, written by scripts/frozen_except.py from
+  # flow/eco_c.tcl's 6_eco_r1_removed.txt
+  "eco_b_rebuffer_47162", "_085171_", "_111414_", "_111406_", "place21512", "_089445_", "_107254_",
+  "_107242_", "_106981_", "_096984_", "_103420_", "_103415_", "_100021_", "_113108_", "_113105_",
+  "_113100_", "_113092_", "_113077_", "_113072_", "_113059_", "_116252_", "_116269_", "_113311_",
+  "_113310_", "_113307_", "_113304_", "_113301_", "_113298_", "_113295_", "_116174_", "_113321_",
+  "_113319_", "_113314_", "_116171_", "_116180_", "_116177_", "_116179_", "_113326_", "_113325_",
+  "_113323_", "_116169_", "_116266_", "_116243_", "_107166_", "_086193_", "_086191_", "_116259_",
+  "_107161_", "_086203_", "_086200_", "_116255_", "_116268_", "_116291_", "eco_b_rebuffer_47163",
+  "_111405_", "_110473_", "_107241_", "_106978_", "_106980_", "_103414_", "_100019_", "_100020_",
+  "_113107_", "_113052_", "_113104_", "_113099_", "_113091_", "_113076_", "_113071_", "_113058_",
+  "_116251_", "_113309_", "_113308_", "place22443", "_113306_", "_113305_", "_113303_", "_113302_",
+  "_113300_", "_113299_", "_113297_", "_113296_", "_113294_", "_113290_", "_116173_", "_116172_",
+  "_113320_", "_113318_", "_113313_", "_113312_", "_116170_", "_116176_", "_116175_", "_113324_",
+  "_113322_", "_116168_", "_116167_", "_107162_", "_107165_", "_086192_", "_086190_", "_116256_",
+  "_116258_", "_107160_", "_086202_", "_086195_", "_086199_", "_116254_", "_116267_", "_116290_",
+  "_116197_", "_110471_", "_110472_", "_106977_", "_106974_", "_106979_", "_100012_", "_100018_",
+  "_113106_", "_116250_", "place27774", "place24923", "place24924", "_107164_", "_086196_", "_107159_",
+  "_086189_", "_086178_", "_116257_", "_107157_", "_086201_", "_086198_", "_116253_", "_110464_",
+  "_110470_", "_106976_", "_106973_", "_106975_", "_100017_", "_100013_", "_100015_", "_113057_",
+  "place22444", "place27775", "_086188_", "_086194_", "_110469_", "_110465_", "_110467_", "_106971_",
+  "_106972_", "_100016_", "_100014_", "_113056_", "place22442", "_086187_", "_110468_", "_110466_",
+  "_113055_", "_113054_", "_113053_",
 ]
-reason = "revision C changes the logic of the coders' drop decision, so only B's pins, outline, placement and clock tree are frozen; the cells that the patch removed and the new flops, each on a leaf of its own coder's clock gate, are listed under except"
+reason = "revision C changes the logic of the coders' drop decision, so only B's pins, outline, placement and clock tree are frozen; the cells that the patch removed, the new flops, each on a leaf of its own coder's clock gate, and the leaf buffers added for them beside their logic are listed under except"
 
 # memories
 [[macro]]
