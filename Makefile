@@ -262,16 +262,17 @@ $(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(
 	@mv $@.new $@
 
 # The patch on B's final database, then two repair rounds on the previous round's own routes by B's ECO
-# script, which keeps its input when there is nothing to repair. The patch's new nets are routed from
+# script, which keeps its input when there is nothing to repair. In C's rounds only B's own cells are held
+# in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a repair resizes them. The patch's new nets are routed from
 # placement estimates, and its first route reads worse at the slow corner than they do.
 $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1)
 
 $(C_BUILD_DIR)/6_eco_r2.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ ECO_SETUP_BUFFERING=1)
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1)
 
 $(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_ ECO_SETUP_BUFFERING=1)
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_ ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1)
 
 $(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
 	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)

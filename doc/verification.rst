@@ -731,8 +731,9 @@ Results
 
 From ``scripts/run_bench.sh`` with ``design_c.json``, ``eco/rtl_c.patch`` of ``77407e6`` and this bench,
 in cycles a block, with planes lost per block where the rule costs any. With the patch that adds
-``all_dropped_held`` the cycle counts of revision C were played again (``make bench-c``, ``dense-c``,
-``lanes-c`` and ``coders-c``) and are the same; the planes lost were not read again, since the drops do not
+``all_dropped_held``, and again with the one that takes the backlog's next state apart (an exact change,
+proved by a yosys SAT miter of the two forms), the cycle counts of revision C were played again (``make
+bench-c``, ``dense-c``, ``lanes-c`` and ``coders-c``) and are the same; the planes lost were not read again, since the drops do not
 depend on where stalls fall. The row for revision A is its
 RTL in the same bench with ``+expect=a`` and A's probe file.
 

@@ -53,14 +53,13 @@
    logic [3:0]  last_column;
    logic [7:0]  last_index;
    logic        accepting;
-@@ -147,6 +151,15 @@
+@@ -147,6 +151,14 @@
    logic [1:0]  drop_flag;
    logic [1:0]  drop_now;
    logic [1:0]  drop_next;
 +  logic [3:0]  magsgn_step;
 +  logic [2:0]  narrow_step;
 +  logic signed [6:0] backlog;
-+  logic signed [6:0] backlog_now;
 +  logic        behind;
 +  logic        behind_drop;
 +  logic [1:0]  drop_coming;
@@ -69,7 +68,7 @@
    logic        lengths_ready;
    logic        draining;
    logic [2:0]  drain_word;
-@@ -216,6 +229,7 @@
+@@ -216,6 +228,7 @@
      if (block_start) begin
        block_plane <= plane;
        block_half <= half;
@@ -77,7 +76,7 @@
        last_column <= 4'(quads_per_row - 5'd1);
        last_index <= 8'(quad_count - 9'd1);
      end
-@@ -478,11 +492,58 @@
+@@ -478,11 +491,64 @@
      end
    end
  
@@ -91,14 +90,7 @@
 +  assign magsgn_step = magsgn_valid ? magsgn_count : 4'd0;
 +  assign narrow_step = {2'd0, mel_valid && mel_count} + (vlc_valid ? {1'b0, vlc_count} : 3'd0);
 +
-+  always_comb begin
-+    backlog_now = backlog + signed'({3'd0, magsgn_step});
-+    if (backlog_now < 7'sd0) begin
-+      backlog_now = 7'sd0;
-+    end
-+  end
-+
-+  // behind is backlog_now > BACKLOG_LIMIT, taken apart so that the late MagSgn count meets only the low four
++  // behind is max(0, backlog + MagSgn step) > BACKLOG_LIMIT, taken apart so that the late MagSgn count meets only the low four
 +  // bits' sum: the clamp at 0 cannot pass the limit, and the upper three bits with their carry decide the
 +  // rest, a sum above 63 wrapping to a negative value as in the seven-bit sum
 +  logic [4:0] backlog_low_next;
@@ -116,13 +108,26 @@
 +  end
 +  assign behind_drop = behind && !block_coarsest && !block_start;
 +
++  // The next backlog is max(0, backlog + MagSgn step) + narrow step - credit, taken apart so that the late
++  // MagSgn count passes one three-input sum and not two sums in a row: the narrow step less the credit
++  // does not depend on the backlog, and where the clamp acts the sum is that term alone
++  logic signed [6:0] narrow_less_credit;
++  logic signed [6:0] backlog_sum;
++  logic signed [6:0] backlog_raw;
++
++  assign narrow_less_credit = signed'({4'd0, narrow_step}) - ((vlc_valid && !vlc_final) ? 7'sd8 : 7'sd0);
++  assign backlog_raw = backlog + signed'({3'd0, magsgn_step});
++  assign backlog_sum = backlog + signed'({3'd0, magsgn_step}) + narrow_less_credit;
++
 +  always_ff @(posedge coder_clk) begin
 +    if (clear || block_start) begin
 +      backlog <= 7'sd0;
 +    end else if (behind) begin
 +      backlog <= BACKLOG_LIMIT + 7'sd1;
++    end else if (backlog_raw < 7'sd0) begin
++      backlog <= narrow_less_credit;
 +    end else begin
-+      backlog <= backlog_now + signed'({4'd0, narrow_step}) - ((vlc_valid && !vlc_final) ? 7'sd8 : 7'sd0);
++      backlog <= backlog_sum;
 +    end
 +  end
 +
@@ -136,7 +141,7 @@
      if (block_start) begin
        drop_next[half] = 1'b0;
      end
-@@ -496,6 +557,45 @@
+@@ -496,6 +562,45 @@
      end
    end
  
@@ -182,7 +187,7 @@
    // Final lengths, then the MEL bytes after the last MagSgn byte
    always_ff @(posedge coder_clk) begin
      if (clear) begin
-@@ -515,7 +615,7 @@
+@@ -515,7 +620,7 @@
        length_vlc <= '0;
        length_mel <= '0;
      end else if (lengths_ready) begin
@@ -191,7 +196,7 @@
        length_total <= total_length + 12'd2;
        length_front <= magsgn_length + mel_length;
        length_vlc <= vlc_length;
-@@ -625,6 +725,7 @@
+@@ -625,6 +730,7 @@
      .tail_releasing   (tail_release && tail_valid),
      .tail_taken       (tail_taken),
      .drop             (drop_now),

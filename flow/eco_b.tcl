@@ -116,6 +116,24 @@ foreach inst [$block getInsts] {
 }
 puts "A: $base_count instances"
 
+# Revision C's rounds (ECO_B_BASE_FROZEN) hold only the cells of ECO_B_BASE, B's final database, in place.
+# The cells that C's patch and its earlier rounds added may move when a repair resizes them: held like B's,
+# legalization sent most such resizes back (run C8: 30 and 21 in its second and third rounds), and the
+# routed slack fell short of the estimate. Unset, every cell of the input is held, as in B's rounds.
+set held_only {}
+if {[info exists ::env(ECO_B_BASE_FROZEN)] && $::env(ECO_B_BASE_FROZEN)} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ECO_B_BASE)
+  foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    dict set held_only [$inst getName] 1
+  }
+  odb::dbDatabase_destroy $base_db
+  puts "held in place: the [dict size $held_only] cells of $::env(ECO_B_BASE); the others may move when resized"
+}
+proc held_cell {name} {
+  return [expr {![dict size $::held_only] || [dict exists $::held_only $name]}]
+}
+
 # Frozen cells: flops, clock gates, macros and the clock tree keep their masters. The repairs may not
 # mark them dont_touch, since a hold buffer before a dont_touch load pin (an SRAM's A_DIN) then fails with
 # RSZ-3009, so each repair step is followed by restoring their masters.
@@ -181,7 +199,8 @@ proc legalize {} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $::before $name] && [held_cell $name]
+        && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -192,7 +211,7 @@ proc legalize {} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::before $name]} {
+    if {![dict exists $::before $name] || ![held_cell $name]} {
       continue
     }
     lassign [dict get $::before $name] master location nets orient

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match eco_c_* $name]} {
     set kind cell
-  } elseif {[regexp {backlog|block_coarsest} $name]} {
+  } elseif {[regexp {backlog|block_coarsest|all_dropped_held} $name]} {
     set kind flop
   } elseif {[regexp {queue_nearly_full|u_vlc_aligner.in_valid|magsgn_count|held_data|port_data} $name] && [$master isSequential]} {
     set kind end
