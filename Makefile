@@ -498,7 +498,14 @@ signoff: signoff-a signoff-b signoff-c handoff
 C_PATCHES := eco/rtl_c.patch eco/bench_c.patch
 c_bench    = BENCH_DESIGN=design_c.json BENCH_PATCH="$(C_PATCHES)"
 
-.PHONY: bench-c dense-c lanes-c coders-c bench-cases-c
+.PHONY: bench-c dense-c lanes-c coders-c bench-cases-c backlog-miter
+
+# The backlog's next state of revision C in the patch's form against its first form, by a SAT proof; the
+# same miter with the select swapped must fail
+backlog-miter:
+	$(YOSYS) -q -p "read_slang tests/cases/backlog_next_miter.sv; prep -top backlog_next_miter; sat -prove same 1 -verify"
+	! $(YOSYS) -q -p "read_slang -D BAD_SELECT tests/cases/backlog_next_miter.sv; prep -top backlog_next_miter; sat -prove same 1 -verify" > /dev/null 2>&1
+	@echo "backlog-miter: the two forms are equal, and the swapped select is caught"
 
 bench-c:
 	$(c_bench) BENCH_BUILD=$(BENCH_DIR)/bench_c scripts/run_bench.sh
