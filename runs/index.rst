@@ -622,6 +622,26 @@ the cause and fix for each run that decided something.
      -
      -
      - revc_second_eco.rst
+   * - C8
+     - ``eco/rtl_c.patch`` of ``2a06ab6``, flow of ``4cc9754``
+     - sign-off (SIGNOFF FAIL, setup)
+     - -0.799 sign-off (first route -1.809)
+     - -2.59 sign-off
+     - +0.030
+     -
+     - 0
+     - 1.6935 (812 added, 161 removed against B)
+     - revc_third_eco.rst
+   * - C9
+     - ``eco/rtl_c.patch`` of ``5a3cfb4``, flow of ``5a3cfb4``
+     - sign-off (SIGNOFF FAIL, setup and data slew)
+     - -0.773 sign-off (first route -2.721)
+     - -1.764 sign-off
+     - +0.027
+     -
+     - 0
+     - 1.6938 (802 added, 161 removed against B)
+     - revc_third_eco.rst
 
 Releases
 --------

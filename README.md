@@ -23,32 +23,35 @@ block rate (doc/spec.rst, "Early drop"); its RTL and bench changes are the patch
 
 Revisions A and B are signed off at release 1.2, commit `196aa10` (tag `release-1.2`): SIGNOFF PASS for
 `lanarkite_ra` in run G18 and for `lanarkite_ra_b` in run B20, with both revisions' own checks passing.
-Revision C is not signed off. Its only signed-off database, run C1, gives SIGNOFF FAIL on setup
-(-0.769 ns), one open net, one clock pin's slew, a port buffer and its missing record row (`signoff/pending`,
-runs/revc_first_eco.rst). C1 was built from an earlier `eco/rtl_c.patch` that has the early drop but not
-the two RTL mends of revision C (doc/integration.rst, "Known defects of revisions A and B"). The patch now
-carries them, and its bench shows both mended, but no layout of it reaches sign-off: runs C5, C6 and C7
-read -2.561, -3.032 and -1.551 ns after their first route (runs/revc_second_eco.rst). The C column below is C1's.
+Revision C is not signed off. Its latest sign-off, run C9 on `eco/rtl_c.patch` of `5a3cfb4`, gives
+SIGNOFF FAIL on setup (-0.773 ns, 4 endpoints), on 7 pins over the data slew limit (0.963 ns) and on its
+missing record row (`signoff/pending`, runs/revc_third_eco.rst, runs/c9_signoff.txt). Routing, LVS,
+parasitics, clocks and the port-buffer item failed there only because they read C1's pending rows, under
+which nothing fails any more; those rows are now removed. The patch carries the early drop, the two RTL mends of
+revision C (doc/integration.rst, "Known defects of revisions A and B"), a register on the withdrawal of
+the stall request and the backlog in one sum; its bench passes and shows both mends. What misses is the
+places of each coder's withdrawal cone, which zigzag between the MagSgn counts and `total_length`. The C
+column below is C9's.
 There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
 
 | Target | Limit | Revision A | Revision B | Revision C |
 |---|---|---|---|---|
-| Throughput, sign-off bench | 272 cycles a block | 270 (G18) | 270 (B20) | 270, with dense content in the workload run (C1) |
-| Throughput, stall and dense content | 272 | 332 and 301 (miss; `make stall` on `d99d761`, and the dense case run on A's RTL) | as A | 270 and 270, no block sent empty by the rule (`make dense-c` on `a17153c`) |
+| Throughput, sign-off bench | 272 cycles a block | 270 (G18) | 270 (B20) | 270, with dense content in the workload run (C9) |
+| Throughput, stall and dense content | 272 | 332 and 301 (miss; `make stall` on `d99d761`, and the dense case run on A's RTL) | as A | 270 and 270, no block sent empty by the rule (`make dense-c` on `5a3cfb4`) |
 | Throughput, all lanes dense | 272 | 279 with 3 coders (doc/verification.rst), 2 and 4 not run | as A | 278, 275 and 273 with 2, 3 and 4 coders (miss; `make lanes-c NUM_CODERS=N` on `bb74c1b`) |
-| Throughput, two coders, burst | 272 | 303 (miss, open in the specification; `make coders` on `d99d761`) | as A | 303 (`make coders-c`) |
-| Bench, coverage, mutants, gate-level bench | pass | pass (G18) | pass (B20) | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (C1) |
-| Setup, sign-off, slow corner | 0 | +0.181 ns (G18) | +0.257 ns with 0.25 ns uncertainty (B20) | -0.769 ns, 3 endpoints (C1) |
-| Hold, sign-off, fast corner | 0 | +0.050 ns with 40 ps (G18) | +0.030 ns with 60 ps (B20) | +0.018 ns with 60 ps (C1) |
-| Data slew, capacitance, fanout | 1.2 ns (B, C: 0.9 ns) | pass (G18) | pass, worst 0.75 ns (B20, B19) | pass (C1) |
-| Clock slew | 150 ps at the pins; 0.6 ns | pass (G18) | pass (B20) | 1 pin at 207.5 ps (C1) |
-| Clock insertion and skew, clk | 3.0 and 0.6 ns | 2.105 ns, skew 0.408 ns slow (G18) | skew 0.405 ns slow (G18) | 2.125 ns, skew 0.400 ns slow (C1) |
-| Routing, LVS, DRC, antennas | clean | pass (G18) | pass (B20) | DRC and antennas pass; 1 open net fails routing and LVS (C1) |
-| Power, static IR drop | 3% per rail | 113.8 mW, pass (G18) | 114.0 mW, pass (B20) | 120.4 mW, pass (C1) |
-| Equivalence, frozen design | pass | pass (G18) | pass, frozen A (B20) | pass against the patched RTL, frozen B (C1) |
-| ECO size, hold cells | 4% of instances; under 10% of cell area | | 0.88%; 0.67% (G18) | 0.97% against B; 0.67% (C1) |
-| Scan shift, four-state reset | pass | pass (G18) | pass (G18) | pass (C1) |
-| Cells after synthesis | 64,000 | 71,212 (G17, G19) | as A | 71,385 (C1's synthesis) |
+| Throughput, two coders, burst | 272 | 303 (miss, open in the specification; `make coders` on `d99d761`) | as A | 303 (`make coders-c` on `5a3cfb4`) |
+| Bench, coverage, mutants, gate-level bench | pass | pass (G18) | pass (B20) | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (C9) |
+| Setup, sign-off, slow corner | 0 | +0.181 ns (G18) | +0.257 ns with 0.25 ns uncertainty (B20) | -0.773 ns, 4 endpoints (C9) |
+| Hold, sign-off, fast corner | 0 | +0.050 ns with 40 ps (G18) | +0.030 ns with 60 ps (B20) | +0.027 ns with 60 ps (C9) |
+| Data slew, capacitance, fanout | 1.2 ns (B, C: 0.9 ns) | pass (G18) | pass, worst 0.75 ns (B20, B19) | 7 pins over 0.9 ns, worst 0.963 ns (C9) |
+| Clock slew | 150 ps at the pins; 0.6 ns | pass (G18) | pass (B20) | pass (C9) |
+| Clock insertion and skew, clk | 3.0 and 0.6 ns | 2.105 ns, skew 0.408 ns slow (G18) | skew 0.405 ns slow (G18) | 2.244 ns, skew 0.536 ns slow (C9) |
+| Routing, LVS, DRC, antennas | clean | pass (G18) | pass (B20) | pass (C9) |
+| Power, static IR drop | 3% per rail | 113.8 mW, pass (G18) | 114.0 mW, pass (B20) | 120.5 mW, pass (C9) |
+| Equivalence, frozen design | pass | pass (G18) | pass, frozen A (B20) | pass against the patched RTL, frozen B (C9) |
+| ECO size, hold cells | 4% of instances; under 10% of cell area | | 0.88%; 0.67% (G18) | 1.20% against B; 0.68% (C9) |
+| Scan shift, four-state reset | pass | pass (G18) | pass (G18) | pass (C9) |
+| Cells after synthesis | 64,000 | 71,212 (G17, G19) | as A | 71,784 (C9's synthesis) |
 
 A's and B's stage figures were rebuilt on a new machine in G19 and B21 and equal release 1.2's. Figures
 from placement or global routing rest on estimated wires. The SRAM timing comes from the kit's Liberty
@@ -98,15 +101,11 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every open item stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- Revision C: the stall request's cone spans the coder tile in one cycle, and its new flops stand up to
-  900 um from their logic, since no clock leaf near it has room. With the mends, the input buffer's
-  rewired skid registers routed long in column W in C5, which missed by 2.561 ns after its first route.
-  The patch now leaves the skid register's data as it was (53 changed registers instead of 142), and
-  C7 read -1.551 ns after its first route, worst on the coders' stall request and drop flags. The
-  next run also needs a register stage on the withdrawal of the stall request (a change of the rule's
-  timing and its specification) and leaves for the new flops (runs/revc_second_eco.rst). In C1 the ECO's route left one
-  net open without a router violation, and the flow has no connectivity check after it. `make gds-c` and
-  `make signoff` have not run end to end with C.
+- Revision C misses setup by 0.773 ns and its data slew limit on 7 pins (C9). Its first ECO round places each new cell at the mean of its
+  connections, so the withdrawal cone's cells zigzag between sources 480 um apart, and each repair round
+  reads estimates on the nets it touches and ends 0.5 to 1 ns short of its route (runs/revc_third_eco.rst).
+  `make gds-c` ran end to end in C8 and C9, but `make signoff` has not run end to end with C, nor has
+  `make views-c` on C9.
 - The early drop's rule (doc/spec.rst and doc/design_review.rst, rows E1 to E3): a kept candidate below the
   top plane can still ask for a one-cycle stall, and candidates on which A never stalls can be dropped in
   mid-block or at the block's end. The testbench's runs that do not stall A give A's output exactly, but
