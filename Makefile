@@ -131,7 +131,7 @@ ECO_B_BASE  ?= $(BUILD_DIR)/7_final.odb
 revb_env    := BUILD_DIR=$(B_BUILD_DIR) FLOW_THREADS=$(B_THREADS)
 
 sdc_b        := constraints/func_b.sdc constraints/shift_b.sdc constraints/implementation_b.sdc
-eco_b_inputs := flow/eco_b.tcl flow/revb.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc) $(sdc_b)
+eco_b_inputs := flow/eco_b.tcl flow/setup_guard.tcl flow/revb.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl flow/rebuffer.tcl $(settings) $(sdc) $(sdc_b)
 finish_b_inputs := flow/finish.tcl flow/gds.py flow/revb.tcl $(settings) $(sdc) $(sdc_b)
 views_b_inputs  := flow/views.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_b.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
 
@@ -196,12 +196,14 @@ C_LOGS      := $(C_BUILD_DIR)/logs
 C_SRC       := $(C_BUILD_DIR)/src
 ECO_C_BASE  ?= $(B_BUILD_DIR)/7_final.odb
 revc_env    := BUILD_DIR=$(C_BUILD_DIR) FLOW_THREADS=$(C_THREADS)
+# C's repair rounds: buffering for setup, only B's cells held in place, and the setup guard on the patch's endpoints
+revc_round_env := ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1 ECO_SETUP_GUARD=1
 
 source_c_inputs  := $(sort $(wildcard rtl/*.sv)) eco/rtl_c.patch
 bench_c_inputs   := $(sort $(wildcard tb/*)) eco/bench_c.patch
 synth_c_inputs   := flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl NUM_CODERS=$(NUM_CODERS)
 patch_c_inputs   := scripts/eco_c_compare scripts/eco_c_netlist.py
-eco_c_inputs     := flow/eco_c.tcl flow/revb.tcl flow/clock_balance.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
+eco_c_inputs     := flow/eco_c.tcl flow/setup_guard.tcl flow/revb.tcl flow/clock_balance.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
 finish_c_inputs  := $(finish_b_inputs)
 eco_c2_inputs    := $(eco_b_inputs)
 views_c_inputs   := flow/views_c.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_c.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
@@ -261,18 +263,24 @@ $(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(
 	  >> $(C_LOGS)/eco_c_compare.log 2>&1 || { tail -20 $(C_LOGS)/eco_c_compare.log; exit 1; }
 	@mv $@.new $@
 
-# The patch on B's final database, then two repair rounds on the previous round's own routes by B's ECO
+# The patch on B's final database, then three repair rounds on the previous round's own routes by B's ECO
 # script, which keeps its input when there is nothing to repair. In C's rounds only B's own cells are held
-# in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a repair resizes them. The patch's new nets are routed from
-# placement estimates, and its first route reads worse at the slow corner than they do.
+# in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a repair resizes them, and the
+# patch's endpoints are repaired to a setup guard band (ECO_SETUP_GUARD, flow/setup_guard.tcl), since the
+# nets that a round changes are timed from placement estimates and route slower than they read.
 $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1)
 
 $(C_BUILD_DIR)/6_eco_r2.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1)
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ $(revc_round_env))
 
-$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_ ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1)
+$(C_BUILD_DIR)/6_eco_r3.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/eco_c2.hash
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco_r3 ECO_B_PREFIX=eco_c3_ $(revc_round_env))
+
+# A fourth round judges the third round's own routes, which no round read before (run C9: 7 pins over the
+# slew limit on nets routed with five times their estimated wire), and keeps its input if nothing fails there
+$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r3.odb $(C_STAMPS)/eco_c2.hash
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r4,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r3.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c4_ $(revc_round_env))
 
 $(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
 	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)

@@ -134,6 +134,23 @@ proc held_cell {name} {
   return [expr {![dict size $::held_only] || [dict exists $::held_only $name]}]
 }
 
+# Revision C's rounds (ECO_SETUP_GUARD) leave the endpoints behind the cells that ECO_B_BASE lacks a guard
+# band of setup slack on estimates (flow/setup_guard.tcl). It is set only after the input has been judged.
+if {[info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD)} {
+  if {![dict size $held_only]} {
+    error "ECO_SETUP_GUARD needs ECO_B_BASE_FROZEN, which names the cells of ECO_B_BASE"
+  }
+  source flow/setup_guard.tcl
+  set patch_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $held_only [$inst getName]] && ![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
+      lappend patch_cells $inst
+    }
+  }
+  guard_patch_endpoints $patch_cells $eco_c_setup_guard_ns
+  timing_line "A, with the setup guard" guarded
+}
+
 # Frozen cells: flops, clock gates, macros and the clock tree keep their masters. The repairs may not
 # mark them dont_touch, since a hold buffer before a dont_touch load pin (an SRAM's A_DIN) then fails with
 # RSZ-3009, so each repair step is followed by restoring their masters.

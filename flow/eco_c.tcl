@@ -332,6 +332,11 @@ close $report
 # Each new cell goes to the mean of the pins it connects to, over many rounds, which settles each cone at the
 # least squared wire length between the registers it joins. On a net of B's the cell connects to the driver
 # alone: the net's other loads would pull the cone away from its logic. The nets named above are left out. A place inside a macro or its halo, where no row stands, moves to the nearest point outside.
+# A pin on a new net between two new cells counts eco_c_new_net_weight times. With equal weights each cell of
+# a chain between two groups of sources went to the mean of its own sources, and the chain crossed between
+# them at every stage (run C9: coder 0's withdrawal cone went five times between the MagSgn counts and
+# total_length, 350 to 480 um apart); the weight holds a chain together, so that it crosses once.
+set eco_c_new_net_weight 4
 proc inst_point {inst} {
   lassign [center_um $inst] x y
   return [list $x $y]
@@ -413,8 +418,11 @@ proc settle {moving rounds} {
             set point [inst_point $other_inst]
           }
           if {$point ne ""} {
-            lappend xs [lindex $point 0]
-            lappend ys [lindex $point 1]
+            set weight [expr {(!$base_net && [dict exists $::target $name]) ? $::eco_c_new_net_weight : 1}]
+            for {set k 0} {$k < $weight} {incr k} {
+              lappend xs [lindex $point 0]
+              lappend ys [lindex $point 1]
+            }
           }
         }
       }
@@ -538,7 +546,9 @@ proc leaf_parents {gate_name} {
 }
 foreach item $new_registers {
   lassign $item flop gate
-  set place [dict get $target [$flop getName]]
+  # the legal place nearest to the one the logic asks for, where a leaf buffer added here would stand, so
+  # that the flops after it measure their distance to that buffer from the same point
+  set place [free_point [dict get $target [$flop getName]]]
   set best ""
   set best_distance 1e9
   set candidates [gate_leaves $gate]
@@ -819,6 +829,17 @@ if {$changed_pct > $eco_c_max_changed_pct} {
     $changed_pct $eco_c_max_changed_pct]
 }
 timing_line "patched, estimates on the new nets" patched
+
+# The repairs leave the patch's endpoints eco_c_setup_guard_ns of setup slack on estimates (flow/setup_guard.tcl)
+source flow/setup_guard.tcl
+set patch_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
+    lappend patch_cells $inst
+  }
+}
+guard_patch_endpoints $patch_cells $eco_c_setup_guard_ns
+timing_line "patched, with the setup guard" guarded
 
 # Slew and capacitance against B's limit less the estimate margin (flow/revb.tcl)
 repair_design -slew_margin $eco_b_estimate_margin -cap_margin $eco_b_estimate_margin
