@@ -22,7 +22,16 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
+# ECO_ROUTE_ADJUSTMENT as in flow/eco_c.tcl: that share of each layer's capacity is kept back in the round's
+# incremental route, in place of the full flow's layer_adjustments
+set eco_layer_adjustments $layer_adjustments
+if {[info exists ::env(ECO_ROUTE_ADJUSTMENT)] && $::env(ECO_ROUTE_ADJUSTMENT) ne ""} {
+  dict for {layer adjustment} $layer_adjustments {
+    dict set eco_layer_adjustments $layer $::env(ECO_ROUTE_ADJUSTMENT)
+  }
+  puts "ECO route: layer adjustments $eco_layer_adjustments"
+}
+dict for {layer adjustment} $eco_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]

@@ -29,7 +29,19 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
+# With ECO_ROUTE_ADJUSTMENT, every layer keeps back that share of its global-route capacity in the ECO's
+# incremental route in place of the full flow's layer_adjustments. B's wires already fill each gcell up to
+# the full flow's reduced capacity, and held back again the ECO's nets found none beside the patch's cells:
+# run C10's second round routed coder 0's backlog nets at 3 to 5 times their span (eco_c_net_775: 72 um
+# between its pins, 428 um of wire, a global route 130 um out and back round full gcells).
+set eco_layer_adjustments $layer_adjustments
+if {[info exists ::env(ECO_ROUTE_ADJUSTMENT)] && $::env(ECO_ROUTE_ADJUSTMENT) ne ""} {
+  dict for {layer adjustment} $layer_adjustments {
+    dict set eco_layer_adjustments $layer $::env(ECO_ROUTE_ADJUSTMENT)
+  }
+  puts "ECO route: layer adjustments $eco_layer_adjustments"
+}
+dict for {layer adjustment} $eco_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
@@ -332,11 +344,14 @@ close $report
 # Each new cell goes to the mean of the pins it connects to, over many rounds, which settles each cone at the
 # least squared wire length between the registers it joins. On a net of B's the cell connects to the driver
 # alone: the net's other loads would pull the cone away from its logic. The nets named above are left out. A place inside a macro or its halo, where no row stands, moves to the nearest point outside.
-# A pin on a new net between two new cells counts eco_c_new_net_weight times. With equal weights each cell of
-# a chain between two groups of sources went to the mean of its own sources, and the chain crossed between
-# them at every stage (run C9: coder 0's withdrawal cone went five times between the MagSgn counts and
-# total_length, 350 to 480 um apart); the weight holds a chain together, so that it crosses once.
-set eco_c_new_net_weight 4
+# With ECO_C_COMPACT, a pin on a new net between two new cells counts eco_c_new_net_weight times. With equal
+# weights each cell of a chain between two groups of sources goes to the mean of its own sources, and the
+# chain crosses between them at every stage (run C9: coder 0's withdrawal cone went five times between the
+# MagSgn counts and total_length, 350 to 480 um apart); the weight holds a chain together, so that it
+# crosses once. Off by default: in runs C10 and C11 the compact cones stood in strips beside the SRAMs, or
+# on both sides of one, and their routes ran 3 to 5 times their length (runs/revc_fourth_eco.rst).
+set eco_c_compact [expr {[info exists ::env(ECO_C_COMPACT)] && $::env(ECO_C_COMPACT)}]
+set eco_c_new_net_weight [expr {$eco_c_compact ? 4 : 1}]
 proc inst_point {inst} {
   lassign [center_um $inst] x y
   return [list $x $y]
@@ -546,9 +561,13 @@ proc leaf_parents {gate_name} {
 }
 foreach item $new_registers {
   lassign $item flop gate
-  # the legal place nearest to the one the logic asks for, where a leaf buffer added here would stand, so
-  # that the flops after it measure their distance to that buffer from the same point
-  set place [free_point [dict get $target [$flop getName]]]
+  # With ECO_C_COMPACT, the legal place nearest to the one the logic asks for, where a leaf buffer added here
+  # would stand, so that the flops after it measure their distance to that buffer from the same point (a
+  # compact cone's flops ask for places inside an SRAM, and each got a leaf buffer of its own)
+  set place [dict get $target [$flop getName]]
+  if {$eco_c_compact} {
+    set place [free_point $place]
+  }
   set best ""
   set best_distance 1e9
   set candidates [gate_leaves $gate]
@@ -819,8 +838,142 @@ set report [open $build_dir/reports/${eco_output}_clock_sinks.txt w]
 puts $report [join [concat [lmap item $new_registers {[lindex $item 0] getName}] [lmap buffer $added_leaves {$buffer getName}]] \n]
 close $report
 
+# Routes round the SRAMs (ECO_C_DETOUR=1)
+# No vertical routing layer crosses an SRAM, so a net from one side of an SRAM to the other goes round it,
+# further than the straight distance that the estimates see (run C10: coder 2's eco_c_net_341, 300 um between
+# its pins across the SRAMs u_sb0 and u_sb1, routed in 1,279 um at 0.26 pF, unbuffered). Where a net that the
+# patch made or gave a load has loads on the far side of an SRAM from its driver, those loads move behind two
+# buffers at the SRAMs' nearer side, one level with the driver and one level with the loads, so that each
+# part of the net is as long as its route and the repairs size and buffer it for that length. Only loads of
+# new cells move when the driver is one of B's cells.
+set eco_c_detour_master sg13g2_buf_4
+set detour_buffers {}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+proc blocking_boxes {x0 y0 x1 y1} {
+  set boxes {}
+  foreach box $::sram_boxes {
+    lassign $box llx lly urx ury
+    if {$x0 > $llx && $x0 < $urx && $x1 > $llx && $x1 < $urx
+        && (($y0 < $lly && $y1 > $ury) || ($y1 < $lly && $y0 > $ury))} {
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+proc detour_net {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set new_driver [expr {![dict exists $::before [[$driver getInst] getName]]}]
+  lassign [inst_point [$driver getInst]] dx dy
+  set far {above {} below {}}
+  set far_boxes {above {} below {}}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+      continue
+    }
+    if {!$new_driver && [dict exists $::before [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [inst_point [$iterm getInst]] lx ly
+    set boxes [blocking_boxes $dx $dy $lx $ly]
+    if {[llength $boxes]} {
+      set side [expr {$ly > $dy ? "above" : "below"}]
+      dict lappend far $side $iterm
+      dict set far_boxes $side [lsort -unique [concat [dict get $far_boxes $side] $boxes]]
+    }
+  }
+  set made 0
+  foreach side {above below} {
+    set loads [dict get $far $side]
+    if {![llength $loads]} {
+      continue
+    }
+    set boxes [dict get $far_boxes $side]
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set xs [lmap iterm $loads {lindex [inst_point [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [inst_point [$iterm getInst]] 1}]
+    set lx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set ly [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set via_left [expr {abs($dx - $left) + abs($lx - $left)}]
+    set via_right [expr {abs($dx - $right) + abs($lx - $right)}]
+    # a side with no room between the SRAMs and the core's edge is not taken
+    lassign $::core_box core_llx - core_urx -
+    set left_edge [expr {$left - $::macro_halo_x - 2.0}]
+    set right_edge [expr {$right + $::macro_halo_x + 2.0}]
+    if {$left_edge < $core_llx + 5.0} {
+      set via_left 1e9
+    }
+    if {$right_edge > $core_urx - 5.0} {
+      set via_right 1e9
+    }
+    if {$via_left >= 1e9 && $via_right >= 1e9} {
+      continue
+    }
+    set edge [expr {$via_left <= $via_right ? $left_edge : $right_edge}]
+    set near_point [free_point [list $edge $dy]]
+    set far_point [free_point [list $edge $ly]]
+    set near [new_buffer $::eco_c_detour_master [eco_name detour] {*}$near_point]
+    set far_buffer [new_buffer $::eco_c_detour_master [eco_name detour] {*}$far_point]
+    set middle [odb::dbNet_create $::block [eco_name detour_net]]
+    set tail [odb::dbNet_create $::block [eco_name detour_net]]
+    [$near findITerm A] connect $net
+    [$near findITerm X] connect $middle
+    [$far_buffer findITerm A] connect $middle
+    [$far_buffer findITerm X] connect $tail
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    lappend ::detour_buffers $near $far_buffer
+    dict set ::target [$near getName] $near_point
+    dict set ::target [$far_buffer getName] $far_point
+    puts [format "detour: %s, %d loads %s the SRAMs from x %.0f to %.0f: buffers at %.0f %.0f and %.0f %.0f, %.0f um round against %.0f straight" \
+      [$net getName] [llength $loads] $side [lindex $boxes 0 0] [lindex $boxes 0 2] {*}$near_point {*}$far_point \
+      [expr {min($via_left, $via_right) + abs($ly - $dy)}] [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+    incr made
+  }
+  return $made
+}
+if {[info exists ::env(ECO_C_DETOUR)] && $::env(ECO_C_DETOUR)} {
+  set detoured 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $spanning_nets [$net getName]]} {
+      continue
+    }
+    set touches_patch 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        set touches_patch 1
+        break
+      }
+    }
+    if {$touches_patch} {
+      incr detoured [detour_net $net]
+    }
+  }
+  puts "detour: $detoured nets buffered round the SRAMs, [llength $detour_buffers] buffers"
+  if {$detoured} {
+    legalize
+  }
+}
+
 # Size against B's instances
-set added [expr {[llength $new_cells] + [llength $new_registers] + [llength $new_ties] + [llength $added_leaves]}]
+set added [expr {[llength $new_cells] + [llength $new_registers] + [llength $new_ties] + [llength $added_leaves] + [llength $detour_buffers]}]
 set changed_pct [expr {100.0 * ($added + [llength $removed_cells]) / $base_count}]
 puts [format "ECO size: %d cells added, %d removed, %.2f%% of B's %d instances (limit %.1f%%)" \
   $added [llength $removed_cells] $changed_pct $base_count $eco_c_max_changed_pct]
@@ -828,18 +981,108 @@ if {$changed_pct > $eco_c_max_changed_pct} {
   error [format "the change takes %.2f%% of B's instances, over the %.1f%% of an ECO on the routed database" \
     $changed_pct $eco_c_max_changed_pct]
 }
+# Nets whose pins were added, removed, resized or moved against B
+proc touched_nets {} {
+  set dirty {}
+  set removed $::before
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+    if {![dict exists $::before $name]} {
+      foreach {pin net} $nets {
+        dict set dirty $net 1
+      }
+      continue
+    }
+    lassign [dict get $::before $name] old_master old_location old_nets old_orient
+    dict unset removed $name
+    if {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+      foreach {pin net} $nets {
+        dict set dirty $net 1
+      }
+      continue
+    }
+    set new_pins [dict create {*}$nets]
+    set old_pins [dict create {*}$old_nets]
+    foreach pin [lsort -unique [concat [dict keys $new_pins] [dict keys $old_pins]]] {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$old_net ne $new_net} {
+        foreach net [list $old_net $new_net] {
+          if {$net ne ""} {
+            dict set dirty $net 1
+          }
+        }
+      }
+    }
+  }
+  dict for {name record} $removed {
+    foreach {pin net} [lindex $record 2] {
+      dict set dirty $net 1
+    }
+  }
+  return $dirty
+}
+
+# B's signal nets that the patch gave or took pins keep B's extracted parasitics in the timer, which neither a
+# new pin nor repair_design's estimates replace: a load 400 um away is timed with no wire to it (a probe on
+# C10's first round: a load added 700 um from a net's driver read no wire after repair_design; B's
+# u_input_buffer.port_desc[22] routed at 2.4 ns of slew, which no estimate had shown). With ECO_C_RENEW_NETS
+# each such net is made again under its own name, so that its extracted parasitics go with the old net and
+# the repairs estimate it from placement like the patch's new nets; until repair_design estimates them, these
+# nets and the new ones read without wire. Clock nets keep theirs: a new flop on a leaf of B's tree adds one
+# pin. Off by default: in run C11 the first route read -2.003 ns against C10's -1.432 without it, the
+# routes' detours being larger than what the estimates mend (runs/revc_fourth_eco.rst).
+proc renew_net {net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $::block ${name}_eco_renew]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+}
+set renewed 0
+dict for {name -} [expr {[info exists ::env(ECO_C_RENEW_NETS)] && $::env(ECO_C_RENEW_NETS) ? [touched_nets] : {}}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $base_nets $name] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+      || [dict exists $spanning_nets $name]} {
+    continue
+  }
+  renew_net $net
+  incr renewed
+}
+if {$renewed} {
+  puts "parasitics: $renewed signal nets of B with changed pins timed from placement estimates"
+}
 timing_line "patched, estimates on the new nets" patched
 
-# The repairs leave the patch's endpoints eco_c_setup_guard_ns of setup slack on estimates (flow/setup_guard.tcl)
-source flow/setup_guard.tcl
-set patch_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
-    lappend patch_cells $inst
+# With ECO_SETUP_GUARD the repairs leave the patch's endpoints eco_c_setup_guard_ns of setup slack on
+# estimates (flow/setup_guard.tcl)
+if {[info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD)} {
+  source flow/setup_guard.tcl
+  set patch_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller] && ![[$inst getMaster] isBlock]} {
+      lappend patch_cells $inst
+    }
   }
+  guard_patch_endpoints $patch_cells $eco_c_setup_guard_ns
+  timing_line "patched, with the setup guard" guarded
 }
-guard_patch_endpoints $patch_cells $eco_c_setup_guard_ns
-timing_line "patched, with the setup guard" guarded
 
 # Slew and capacitance against B's limit less the estimate margin (flow/revb.tcl)
 repair_design -slew_margin $eco_b_estimate_margin -cap_margin $eco_b_estimate_margin
@@ -918,53 +1161,7 @@ if {[sta::worst_slack -min] < $hold_margin} {
 timing_line "after repair, estimates on the changed nets" repaired
 
 # Nets whose pins were added, removed, resized or moved lose their wires
-set dirty {}
-set removed $before
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [$master isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
-    }
-  }
-  if {![dict exists $before $name]} {
-    foreach {pin net} $nets {
-      dict set dirty $net 1
-    }
-    continue
-  }
-  lassign [dict get $before $name] old_master old_location old_nets old_orient
-  dict unset removed $name
-  if {$old_master ne [$master getName] || $old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
-    foreach {pin net} $nets {
-      dict set dirty $net 1
-    }
-    continue
-  }
-  set new_pins [dict create {*}$nets]
-  set old_pins [dict create {*}$old_nets]
-  foreach pin [lsort -unique [concat [dict keys $new_pins] [dict keys $old_pins]]] {
-    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
-    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
-    if {$old_net ne $new_net} {
-      foreach net [list $old_net $new_net] {
-        if {$net ne ""} {
-          dict set dirty $net 1
-        }
-      }
-    }
-  }
-}
-dict for {name record} $removed {
-  foreach {pin net} [lindex $record 2] {
-    dict set dirty $net 1
-  }
-}
+set dirty [touched_nets]
 set destroyed 0
 foreach name [dict keys $dirty] {
   set net [$block findNet $name]

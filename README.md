@@ -75,7 +75,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in three rounds (a later round with nothing to repair keeps its input), then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make bench-c`, `make dense-c`, `make lanes-c`, `make coders-c`, `make bench-cases-c` | Revision C's bench (the RTL and bench with `eco/rtl_c.patch` and `eco/bench_c.patch`): the sign-off runs of `design_c.json`; the stall, dense and tail cases; the all-lanes case (C's residual miss); workload, edges and coders at 2 to 4 coders; and C's bad inputs |
 | `make backlog-miter` | SAT proof that revision C's backlog next state in the patch's form equals its first form (the expressions copied into `tests/cases/backlog_next_miter.sv`, not read from the RTL), and that a swapped select fails it |
-| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and three repair rounds into `build/lanarkite_ra_c/` at 8 threads (`C_THREADS`; the rounds may also buffer where sizing leaves a setup miss, repair the patch's endpoints to a 0.4 ns setup guard band, `flow/setup_guard.tcl`, and a round with nothing to repair keeps its input), then finish, GDS and views |
+| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and two repair rounds into `build/lanarkite_ra_c/` at 8 threads (`C_THREADS`; the rounds may also buffer where sizing leaves a setup miss, and a round with nothing to repair keeps its input; `C_ECO_OPTIONS` turns on the options tried in runs C10 to C17, off by default (runs/revc_fourth_eco.rst)), then finish, GDS and views |
 | `make own-checks-c`, `make eco-c-cases` | C's scan shift, four-state reset check, ECO size, hold cells and clock targets, and their bad inputs |
 | `make handoff` | The three revisions' views, each beside a copy of its GDS and netlist, B's ECO script, and C's ECO script with the patches of `eco/` (doc/integration.rst) |
 | `make -j3 signoff` | Every stage of A to GDS, B's ECO on A's final database and C's on B's; the sign-off command and own checks of A, B and C in turn (logs `build/lanarkite_ra*/signoff_*.log`), never two at once; the hand-off views. Fails if any revision fails. Hours, and not yet run end to end with C |
