@@ -196,12 +196,13 @@ C_LOGS      := $(C_BUILD_DIR)/logs
 C_SRC       := $(C_BUILD_DIR)/src
 ECO_C_BASE  ?= $(B_BUILD_DIR)/7_final.odb
 revc_env    := BUILD_DIR=$(C_BUILD_DIR) FLOW_THREADS=$(C_THREADS)
-# Options of C's ECO, all off by default, that runs C10 to C17 tried (runs/revc_fourth_eco.rst): ECO_C_COMPACT=1
-# (cones held together in the settle), ECO_C_RENEW_NETS=1 (B's nets with changed pins timed from estimates),
-# ECO_C_DETOUR=1 (nets across an SRAM buffered round it), ECO_SETUP_GUARD=1 (a setup guard band on the
-# patch's endpoints, flow/setup_guard.tcl) and ECO_ROUTE_ADJUSTMENT=share (one capacity share kept back on
-# every layer in the ECOs' incremental routes), as in make gds-c C_ECO_OPTIONS="ECO_C_COMPACT=1 ECO_C_DETOUR=1"
-C_ECO_OPTIONS ?=
+# Options of C's ECO that runs C10 to C17 tried (runs/revc_fourth_eco.rst): ECO_C_COMPACT=1 (cones held
+# together in the settle), ECO_C_DETOUR=1 (nets across an SRAM buffered round it), ECO_SETUP_GUARD=1 (a setup
+# guard band on the patch's endpoints, flow/setup_guard.tcl), ECO_C_RENEW_NETS=1 (B's nets with changed pins
+# timed from estimates) and ECO_ROUTE_ADJUSTMENT=share (one capacity share kept back on every layer in the
+# ECOs' incremental routes). C's layout is run C16's, with the first three. With C_ECO_OPTIONS empty the
+# scripts take the code paths of C9's flow (5a3cfb4), which had a second repair round; that was not run again.
+C_ECO_OPTIONS ?= ECO_C_COMPACT=1 ECO_SETUP_GUARD=1 ECO_C_DETOUR=1
 # C's repair rounds: buffering for setup, and only B's cells held in place
 revc_round_env := ECO_SETUP_BUFFERING=1 ECO_B_BASE_FROZEN=1 $(C_ECO_OPTIONS)
 
@@ -269,21 +270,17 @@ $(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(
 	  >> $(C_LOGS)/eco_c_compare.log 2>&1 || { tail -20 $(C_LOGS)/eco_c_compare.log; exit 1; }
 	@mv $@.new $@
 
-# The patch on B's final database, then two repair rounds on the previous round's own routes by B's ECO
-# script, which keeps its input when there is nothing to repair. In C's rounds only B's own cells are held
-# in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a repair resizes them. The nets that
-# a round changes are timed from placement estimates and route slower than they read.
+# The patch on B's final database, then one repair round on the patch's own routes by B's ECO script, in
+# which only B's own cells are held in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a
+# repair resizes them. The nets that a round changes are timed from placement estimates and route slower
+# than they read, and a further round ended worse than its input each time it ran on C16's options or
+# after C9's third round: C16's second round read -0.114 ns routed and its third -0.687 ns (2 and 9 pins
+# over the slew limit), and a round on C9's third read -4.084 ns from -0.773 (runs/revc_fourth_eco.rst).
 $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1 $(C_ECO_OPTIONS))
 
-$(C_BUILD_DIR)/6_eco_r2.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ $(revc_round_env))
-
-# No fourth round: on C9's third-round database one read -0.773 ns on the routes, repaired to +0.005 ns on
-# estimates, and routed at -4.084 ns (run C14; -2.837 ns with ECO_ROUTE_ADJUSTMENT=0.15, run C15), since
-# the nets that it routed again went 3 to 5 times their length round full gcells (runs/revc_fourth_eco.rst)
-$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r3,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r2.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c3_ $(revc_round_env))
+$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c2_ $(revc_round_env))
 
 $(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
 	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)

@@ -299,7 +299,7 @@ as soon as its write queue falls behind, so that only the coarsest coded candida
 for single cycles (doc/spec.rst, "Early drop in revision C"). On the stall and dense content above it keeps 270 cycles a
 block where A and B take 332 and 301, at the cost of up to one plane on blocks with a dense stretch.
 Content that is dense at every plane of the window still misses (275 cycles a block on the all-lanes
-case). Revision C keeps B's pins, outline, placement and clock tree, but it is not signed off (run C9,
+case). Revision C keeps B's pins, outline, placement and clock tree, but it is not signed off (run C16,
 ``signoff/pending``), so its views are not for integration yet. Until it is, use revision B and hold the
 content to the bounds above. Its clock arrivals and port timing will be given here once it is signed off.
 

@@ -348,8 +348,9 @@ close $report
 # weights each cell of a chain between two groups of sources goes to the mean of its own sources, and the
 # chain crosses between them at every stage (run C9: coder 0's withdrawal cone went five times between the
 # MagSgn counts and total_length, 350 to 480 um apart); the weight holds a chain together, so that it
-# crosses once. Off by default: in runs C10 and C11 the compact cones stood in strips beside the SRAMs, or
-# on both sides of one, and their routes ran 3 to 5 times their length (runs/revc_fourth_eco.rst).
+# crosses once. Alone (runs C10, C11, C13) the compact cones stood in strips beside the SRAMs, or on both
+# sides of one, and some routes ran 3 to 5 times their length; with ECO_C_DETOUR (run C16) their first
+# route read -0.491 ns against C9's -2.721 (runs/revc_fourth_eco.rst). The Makefile sets it for C.
 set eco_c_compact [expr {[info exists ::env(ECO_C_COMPACT)] && $::env(ECO_C_COMPACT)}]
 set eco_c_new_net_weight [expr {$eco_c_compact ? 4 : 1}]
 proc inst_point {inst} {
@@ -838,7 +839,7 @@ set report [open $build_dir/reports/${eco_output}_clock_sinks.txt w]
 puts $report [join [concat [lmap item $new_registers {[lindex $item 0] getName}] [lmap buffer $added_leaves {$buffer getName}]] \n]
 close $report
 
-# Routes round the SRAMs (ECO_C_DETOUR=1)
+# Routes round the SRAMs (ECO_C_DETOUR=1, which the Makefile sets for C)
 # No vertical routing layer crosses an SRAM, so a net from one side of an SRAM to the other goes round it,
 # further than the straight distance that the estimates see (run C10: coder 2's eco_c_net_341, 300 um between
 # its pins across the SRAMs u_sb0 and u_sb1, routed in 1,279 um at 0.26 pF, unbuffered). Where a net that the
@@ -1040,7 +1041,7 @@ proc touched_nets {} {
 # each such net is made again under its own name, so that its extracted parasitics go with the old net and
 # the repairs estimate it from placement like the patch's new nets; until repair_design estimates them, these
 # nets and the new ones read without wire. Clock nets keep theirs: a new flop on a leaf of B's tree adds one
-# pin. Off by default: in run C11 the first route read -2.003 ns against C10's -1.432 without it, the
+# pin. Off in C's flow: in run C11 the first route read -2.003 ns against C10's -1.432 without it, the
 # routes' detours being larger than what the estimates mend (runs/revc_fourth_eco.rst).
 proc renew_net {net} {
   set name [$net getName]
@@ -1070,8 +1071,8 @@ if {$renewed} {
 }
 timing_line "patched, estimates on the new nets" patched
 
-# With ECO_SETUP_GUARD the repairs leave the patch's endpoints eco_c_setup_guard_ns of setup slack on
-# estimates (flow/setup_guard.tcl)
+# With ECO_SETUP_GUARD, which the Makefile sets for C, the repairs leave the patch's endpoints
+# eco_c_setup_guard_ns of setup slack on estimates (flow/setup_guard.tcl)
 if {[info exists ::env(ECO_SETUP_GUARD)] && $::env(ECO_SETUP_GUARD)} {
   source flow/setup_guard.tcl
   set patch_cells {}

@@ -1,5 +1,5 @@
 # Setup guard band of revision C's repairs on the endpoints behind the patch's cells (ECO_SETUP_GUARD=1 in
-# flow/eco_c.tcl and in C's rounds of flow/eco_b.tcl; off by default)
+# flow/eco_c.tcl and in C's rounds of flow/eco_b.tcl, which the Makefile sets for C)
 #
 # A repair round times the nets that it changes by placement estimates, and the router then makes them
 # slower: in run C9 the second round ended at +0.023 ns on estimates and its route read -1.285 ns, the third
@@ -8,9 +8,9 @@
 # database does not hold gets the functional setup uncertainty plus eco_c_setup_guard_ns at its clock pin,
 # so that the repairs leave those paths that much slack on estimates. B's own paths keep B's uncertainty,
 # and the guard is never part of what a round reads before it repairs or of sign-off. A clock pin's
-# uncertainty holds for the clock network after it, so only registers' own clock pins get it. Run C10 (with
-# ECO_C_COMPACT) ended its second round at +0.007 ns with the guard and routed at -3.640 ns: the guard does
-# not reach routes that run 3 to 5 times their length (runs/revc_fourth_eco.rst).
+# uncertainty holds for the clock network after it, so only registers' own clock pins get it. The guard does
+# not reach routes that run 3 to 5 times their length: run C10 (with ECO_C_COMPACT) ended its second round
+# at +0.007 ns with it and routed at -3.640 ns (runs/revc_fourth_eco.rst).
 
 set eco_c_setup_guard_ns 0.4
 

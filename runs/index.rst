@@ -642,6 +642,67 @@ the cause and fix for each run that decided something.
      - 0
      - 1.6938 (802 added, 161 removed against B)
      - revc_third_eco.rst
+   * - C10
+     - ``eco/rtl_c.patch`` of ``5a3cfb4``, flow of ``d7e3e64``
+     - C's second round, routed (stopped in its third)
+     - -3.640 extracted (first route -1.432)
+     - -14.43
+     - +0.013
+     -
+     -
+     -
+     - revc_fourth_eco.rst
+   * - C11, C12, C13
+     - as C10, flow of ``d7e3e64`` with options (renewed nets; no compact cones; route adjustment 0.15)
+     - C's first round, first route
+     - -2.003, -2.586, -1.587 extracted
+     - -50.38, -8.18, -38.35
+     - +0.020, +0.021, +0.022
+     -
+     -
+     -
+     - revc_fourth_eco.rst
+   * - C14, C15
+     - C9's third-round database, a fourth round (C15: route adjustment 0.15)
+     - the fourth round, routed
+     - -4.084, -2.837 extracted
+     - -27.27, -14.58
+     - +0.027, +0.027
+     -
+     -
+     -
+     - revc_fourth_eco.rst
+   * - C16
+     - ``eco/rtl_c.patch`` of ``5a3cfb4``, flow of ``d91d95c`` with compact cones, detour buffers and the
+       setup guard, one repair round
+     - sign-off (SIGNOFF OPEN: setup, data slew, record)
+     - -0.114 sign-off (first route -0.491)
+     - -0.114 sign-off
+     - +0.029
+     -
+     - 0
+     - 1.6944 (1,085 added, 161 removed against B)
+     - revc_fourth_eco.rst
+   * - C17
+     - as C16 with detour buffers alone
+     - C's first round, first route
+     - -1.454 extracted
+     - -4.22
+     - -0.029
+     -
+     -
+     -
+     - revc_fourth_eco.rst
+   * - C18
+     - C16's database, a round on the misses alone
+     - that round, routed
+     - -0.537 extracted
+     - -1.29
+     - +0.031
+     -
+     -
+     -
+     - revc_fourth_eco.rst
 
 Releases
 --------
