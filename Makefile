@@ -213,6 +213,7 @@ patch_c_inputs   := scripts/eco_c_compare scripts/eco_c_netlist.py
 eco_c_inputs     := flow/eco_c.tcl flow/setup_guard.tcl flow/revb.tcl C_ECO_OPTIONS=$(C_ECO_OPTIONS) flow/clock_balance.tcl flow/extract_corners.tcl flow/hold_mend.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
 finish_c_inputs  := $(finish_b_inputs)
 eco_c2_inputs    := $(eco_b_inputs) C_ECO_OPTIONS=$(C_ECO_OPTIONS)
+route_mend_inputs := flow/route_mend.tcl flow/rebuffer.tcl flow/revb.tcl flow/extract_corners.tcl flow/diode_fanout.tcl $(settings) $(sdc) $(sdc_b)
 views_c_inputs   := flow/views_c.tcl flow/revb.tcl flow/extract_corners.tcl flow/eco_c.tcl $(settings) $(sdc) $(sdc_b) constraints/shift.sdc
 
 $(C_STAMPS)/%.hash: FORCE
@@ -273,14 +274,35 @@ $(C_BUILD_DIR)/eco/patch.tcl: $(C_BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v $(
 # The patch on B's final database, then one repair round on the patch's own routes by B's ECO script, in
 # which only B's own cells are held in place (ECO_B_BASE_FROZEN), so that the patch's cells may move when a
 # repair resizes them. The nets that a round changes are timed from placement estimates and route slower
-# than they read, and a further round ended worse than its input each time it ran on C16's options or
-# after C9's third round: C16's second round read -0.114 ns routed and its third -0.687 ns (2 and 9 pins
-# over the slew limit), and a round on C9's third read -4.084 ns from -0.773 (runs/revc_fourth_eco.rst).
+# than they read, and a further round ended worse than its input each time it ran (runs/revc_fourth_eco.rst),
+# so the round is followed by the route mend.
 $(C_BUILD_DIR)/6_eco_r1.odb: $(B_BUILD_DIR)/final.gds $(C_BUILD_DIR)/eco/patch.tcl $(C_STAMPS)/eco_c.hash
 	$(call revc_stage,flow/eco_c.tcl,6_eco_c_r1,ECO_C_BASE=$(ECO_C_BASE) ECO_C_PATCH=$(C_BUILD_DIR)/eco/patch.tcl ECO_C_OUTPUT=6_eco_r1 $(C_ECO_OPTIONS))
 
-$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
-	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco ECO_B_PREFIX=eco_c2_ $(revc_round_env))
+$(C_BUILD_DIR)/6_eco_r2.odb: $(C_BUILD_DIR)/6_eco_r1.odb $(C_STAMPS)/eco_c2.hash
+	$(call revc_stage,flow/eco_b.tcl,6_eco_c_r2,ECO_B_BASE=$(ECO_C_BASE) ECO_B_INPUT=$(C_BUILD_DIR)/6_eco_r1.odb ECO_B_OUTPUT=6_eco_r2 ECO_B_PREFIX=eco_c2_ $(revc_round_env))
+
+# The route mend (flow/route_mend.tcl) on the round's routed result, judged on its own extracted wires: a
+# pass mends what its input's routes leave over the data slew, capacitance or fanout limits or short of
+# setup, and routes again only the nets of the cells that it changes. Passes run until one finds nothing
+# to mend; the last of at most MEND_PASSES only judges, so that the stage's result has always been judged.
+MEND_PASSES ?= 5
+$(C_BUILD_DIR)/6_eco.odb: $(C_BUILD_DIR)/6_eco_r2.odb $(C_STAMPS)/route_mend.hash
+	@mkdir -p $(C_LOGS)
+	@rm -f $(C_BUILD_DIR)/6_mend_*.clean
+	@input=$(C_BUILD_DIR)/6_eco_r2.odb; \
+	for pass in $$(seq 1 $(MEND_PASSES)); do \
+	  echo 6_mend_$$pass; \
+	  judge_only=$$([ $$pass = $(MEND_PASSES) ] && echo 1 || echo 0); \
+	  $(revc_env) ECO_B_BASE=$(ECO_C_BASE) MEND_INPUT=$$input MEND_OUTPUT=6_mend_$$pass MEND_PREFIX=eco_c_mend$${pass}_ \
+	    MEND_JUDGE_ONLY=$$judge_only $(OPENROAD) -no_init -exit flow/route_mend.tcl > $(C_LOGS)/6_mend_$$pass.log 2>&1 \
+	    || { tail -20 $(C_LOGS)/6_mend_$$pass.log; exit 1; }; \
+	  ! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(C_LOGS)/6_mend_$$pass.log || { echo "6_mend_$$pass: a constraint matches nothing"; exit 1; }; \
+	  grep -E "^(input, extracted|mend:|nothing to mend|left over)" $(C_LOGS)/6_mend_$$pass.log; \
+	  input=$(C_BUILD_DIR)/6_mend_$$pass.odb; \
+	  if [ -f $(C_BUILD_DIR)/6_mend_$$pass.clean ]; then break; fi; \
+	done; \
+	cp $$input $@
 
 $(C_BUILD_DIR)/final.gds: $(C_BUILD_DIR)/6_eco.odb $(C_STAMPS)/finish_c.hash
 	$(call revc_stage,flow/finish.tcl,7_finish,FLOW_OVERRIDE=flow/revb.tcl)
