@@ -200,7 +200,7 @@ revc_env    := BUILD_DIR=$(C_BUILD_DIR) FLOW_THREADS=$(C_THREADS)
 # together in the settle), ECO_C_DETOUR=1 (nets across an SRAM buffered round it), ECO_SETUP_GUARD=1 (a setup
 # guard band on the patch's endpoints, flow/setup_guard.tcl), ECO_C_RENEW_NETS=1 (B's nets with changed pins
 # timed from estimates) and ECO_ROUTE_ADJUSTMENT=share (one capacity share kept back on every layer in the
-# ECOs' incremental routes). C's layout is run C16's, with the first three. With C_ECO_OPTIONS empty the
+# ECOs' incremental routes). C's layout is run C20's, with the first three. With C_ECO_OPTIONS empty the
 # scripts take the code paths of C9's flow (5a3cfb4), which had a second repair round; that was not run again.
 C_ECO_OPTIONS ?= ECO_C_COMPACT=1 ECO_SETUP_GUARD=1 ECO_C_DETOUR=1
 # C's repair rounds: buffering for setup, and only B's cells held in place

@@ -299,9 +299,12 @@ as soon as its write queue falls behind, so that only the coarsest coded candida
 for single cycles (doc/spec.rst, "Early drop in revision C"). On the stall and dense content above it keeps 270 cycles a
 block where A and B take 332 and 301, at the cost of up to one plane on blocks with a dense stretch.
 Content that is dense at every plane of the window still misses (275 cycles a block on the all-lanes
-case). Revision C keeps B's pins, outline, placement and clock tree, but it is not signed off (run C16,
-``signoff/pending``), so its views are not for integration yet. Until it is, use revision B and hold the
-content to the bounds above. Its clock arrivals and port timing will be given here once it is signed off.
+case). Revision C keeps B's pins, outline, placement and clock tree, and B's constraints, so its port
+budgets are the table's above. It is signed off in run C20 (SIGNOFF PASS), not yet in a release. Its mean
+rising arrivals at the registers and SRAM clock pins, measured as above on C20's database, are 1.935 ns
+(slow) and 0.882 ns (fast) for ``clk`` and 1.170 and 0.549 ns for ``ring_clk``; the insertion delay of
+``clk`` spreads from 1.728 to 2.122 ns at the slow corner (0.393 ns of skew) and from 0.775 to 0.984 ns at
+the fast one (runs/c20_own_checks.txt).
 
 Known defects of revisions A and B
 ----------------------------------
@@ -364,3 +367,10 @@ alone on the same database, since the kernel stopped G18's B sign-off for memory
 
 B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkite_ra/7_final.odb``), so
 ``make signoff`` rebuilds A and then applies B's ECO to it.
+
+Revision C is signed off outside a release, in run C20: ``make gds-c`` of ``b153643`` from an empty C
+folder on B's final database, ``make views-c``, and C's sign-off command, which gives SIGNOFF PASS for
+``lanarkite_ra_c`` (30 groups passed; setup +0.166 ns at slow with 0.25 ns uncertainty, hold +0.029 ns at
+fast with 60 ps, no pin over the 0.9 ns data slew limit), with C's own checks passing (ECO share 1.26% of
+B's instances, hold cells 0.67%, clk skew 0.393 ns slow, scan shift, four-state reset;
+runs/revc_route_mend.rst).

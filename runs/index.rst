@@ -703,6 +703,37 @@ the cause and fix for each run that decided something.
      -
      -
      - revc_fourth_eco.rst
+   * - C19
+     - C16's round-2 database, the route mend as it stood before ``b153643`` (setup target 0.05 ns; its first pass sized nothing for setup), 4 threads
+     - the mend's fourth pass, which judged the third's route and found nothing to mend
+     - +0.116 extracted (input -0.114)
+     - 0
+     - +0.029
+     -
+     -
+     -
+     - revc_route_mend.rst
+   * - B23
+     - flow of ``b153643`` on G20's final database (``make gds-b`` in a folder of its own)
+     - B's final database (no sign-off); every database byte for byte B22's
+     - as B22
+     -
+     - as B22
+     -
+     -
+     - as B22
+     - revc_route_mend.rst
+   * - C20
+     - ``eco/rtl_c.patch`` of ``5a3cfb4``, ``make gds-c`` of ``b153643`` from an empty folder (round 1, one
+       repair round, the route mend), then ``make views-c``
+     - sign-off (SIGNOFF PASS, 30 groups passed)
+     - +0.166 sign-off (round 2 routed -0.114)
+     - 0
+     - +0.029
+     -
+     - 0
+     - 1.6945 (1,086 added, 161 removed against B)
+     - revc_route_mend.rst
 
 Releases
 --------

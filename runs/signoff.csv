@@ -27,3 +27,17 @@ lanarkite_ra_b,setup_slack_ns,0.256771
 lanarkite_ra_b,synth_cells,71200
 lanarkite_ra_b,timed_endpoints,62374
 lanarkite_ra_b,wire_length_um,5.55785e+06
+lanarkite_ra_c,bench_cycles_per_block,270
+lanarkite_ra_c,cell_area_um2,1.69449e+06
+lanarkite_ra_c,core_area_um2,4.10352e+06
+lanarkite_ra_c,die_area_um2,4.194e+06
+lanarkite_ra_c,excepted_endpoints,356
+lanarkite_ra_c,exceptions,13
+lanarkite_ra_c,hold_slack_ns,0.029242
+lanarkite_ra_c,max_delays_ns,8
+lanarkite_ra_c,period_ns,8.47
+lanarkite_ra_c,power_mw,120.537
+lanarkite_ra_c,setup_slack_ns,0.165686
+lanarkite_ra_c,synth_cells,71784
+lanarkite_ra_c,timed_endpoints,62510
+lanarkite_ra_c,wire_length_um,5.72679e+06

@@ -23,42 +23,40 @@ block rate (doc/spec.rst, "Early drop"); its RTL and bench changes are the patch
 
 Revisions A and B are signed off at release 1.2, commit `196aa10` (tag `release-1.2`): SIGNOFF PASS for
 `lanarkite_ra` in run G18 and for `lanarkite_ra_b` in run B20, with both revisions' own checks passing.
-Revision C is not signed off. Its latest sign-off, run C16 on `eco/rtl_c.patch` of `5a3cfb4`, gives
-SIGNOFF OPEN, open on setup (-0.114 ns on 1 endpoint, coder 2's `all_dropped_held`), on 2 pins over the
-data slew limit (1.462 ns, one net of 25 um routed in 241 um) and on its missing record row, each under
-its row of `signoff/pending` (runs/revc_fourth_eco.rst, runs/c16_signoff.txt); the other 28 checks pass. The patch
-carries the early drop, the two RTL mends of revision C (doc/integration.rst, "Known defects of revisions
-A and B"), a register on the withdrawal of the stall request and the backlog in one sum; its bench passes
-and shows both mends. C16's flow holds each coder's new cones together, buffers the patch's nets that
-cross an SRAM at the SRAM's end, and repairs the patch's endpoints to a 0.4 ns setup guard band, in one
-repair round. What misses is the routing of the ECO's changed nets in the coders' crowded strips, where
-some run several times their span, so that each further round ended worse than its input. The C column
-below is C16's. The layout before it, C9 (-0.773 ns, 7 slew pins), was made by the flow of `5a3cfb4`.
+Revision C is signed off in run C20, on `eco/rtl_c.patch` of `5a3cfb4` and the flow of `b153643`: SIGNOFF
+PASS for `lanarkite_ra_c`, 30 groups passed, and C's own checks pass (runs/revc_route_mend.rst,
+runs/c20_signoff.txt). C20 is `make gds-c` from an empty folder, then `make views-c` and C's sign-off. The
+patch carries the early drop, the two RTL mends of revision C (doc/integration.rst, "Known defects of
+revisions A and B"), a register on the withdrawal of the stall request and the backlog in one sum; its
+bench passes and shows both mends. C's flow holds each coder's new cones together, buffers the patch's
+nets that cross an SRAM at the SRAM's end, repairs the patch's endpoints to a 0.4 ns setup guard band in
+one round, and then mends what that round's routes leave, judged on their own extraction, routing again
+only the nets of the cells that it changes. The C column below is C20's.
 There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
 
 | Target | Limit | Revision A | Revision B | Revision C |
 |---|---|---|---|---|
-| Throughput, sign-off bench | 272 cycles a block | 270 (G18) | 270 (B20) | 270, with dense content in the workload run (C16) |
+| Throughput, sign-off bench | 272 cycles a block | 270 (G18) | 270 (B20) | 270, with dense content in the workload run (C20) |
 | Throughput, stall and dense content | 272 | 332 and 301 (miss; `make stall` on `d99d761`, and the dense case run on A's RTL) | as A | 270 and 270, no block sent empty by the rule (`make dense-c` on `5a3cfb4`) |
 | Throughput, all lanes dense | 272 | 279 with 3 coders (doc/verification.rst), 2 and 4 not run | as A | 278, 275 and 273 with 2, 3 and 4 coders (miss; `make lanes-c NUM_CODERS=N` on `bb74c1b`) |
 | Throughput, two coders, burst | 272 | 303 (miss, open in the specification; `make coders` on `d99d761`) | as A | 303 (`make coders-c` on `5a3cfb4`) |
-| Bench, coverage, mutants, gate-level bench | pass | pass (G18) | pass (B20) | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (C16) |
-| Setup, sign-off, slow corner | 0 | +0.181 ns (G18) | +0.257 ns with 0.25 ns uncertainty (B20) | -0.114 ns, 1 endpoint (C16) |
-| Hold, sign-off, fast corner | 0 | +0.050 ns with 40 ps (G18) | +0.030 ns with 60 ps (B20) | +0.029 ns with 60 ps (C16) |
-| Data slew, capacitance, fanout | 1.2 ns (B, C: 0.9 ns) | pass (G18) | pass, worst 0.75 ns (B20, B19) | 2 pins over 0.9 ns, worst 1.462 ns (C16) |
-| Clock slew | 150 ps at the pins; 0.6 ns | pass (G18) | pass (B20) | pass (C16) |
-| Clock insertion and skew, clk | 3.0 and 0.6 ns | 2.105 ns, skew 0.408 ns slow (G18) | skew 0.405 ns slow (G18) | 2.122 ns, skew 0.394 ns slow (C16) |
-| Routing, LVS, DRC, antennas | clean | pass (G18) | pass (B20) | pass (C16) |
-| Power, static IR drop | 3% per rail | 113.8 mW, pass (G18) | 114.0 mW, pass (B20) | 120.5 mW, pass (C16) |
-| Equivalence, frozen design | pass | pass (G18) | pass, frozen A (B20) | pass against the patched RTL, frozen B (C16) |
-| ECO size, hold cells | 4% of instances; under 10% of cell area | | 0.88%; 0.67% (G18) | 1.26% against B; 0.67% (C16) |
-| Scan shift, four-state reset | pass | pass (G18) | pass (G18) | pass (C16) |
-| Cells after synthesis | 64,000 | 71,212 (G17, G19) | as A | 71,784 (the synthesis of C9 and C16) |
+| Bench, coverage, mutants, gate-level bench | pass | pass (G18) | pass (B20) | pass: 16 of 16, 3 of 3, 2 of 2, 24 of 24 (C20) |
+| Setup, sign-off, slow corner | 0 | +0.181 ns (G18) | +0.257 ns with 0.25 ns uncertainty (B20) | +0.166 ns with 0.25 ns uncertainty (C20) |
+| Hold, sign-off, fast corner | 0 | +0.050 ns with 40 ps (G18) | +0.030 ns with 60 ps (B20) | +0.029 ns with 60 ps (C20) |
+| Data slew, capacitance, fanout | 1.2 ns (B, C: 0.9 ns) | pass (G18) | pass, worst 0.75 ns (B20, B19) | pass, no pin over 0.765 ns on the flow's extraction (C20) |
+| Clock slew | 150 ps at the pins; 0.6 ns | pass (G18) | pass (B20) | pass (C20) |
+| Clock insertion and skew, clk | 3.0 and 0.6 ns | 2.105 ns, skew 0.408 ns slow (G18) | skew 0.405 ns slow (G18) | 2.122 ns, skew 0.393 ns slow (C20) |
+| Routing, LVS, DRC, antennas | clean | pass (G18) | pass (B20) | pass (C20) |
+| Power, static IR drop | 3% per rail | 113.8 mW, pass (G18) | 114.0 mW, pass (B20) | 120.5 mW, pass (C20) |
+| Equivalence, frozen design | pass | pass (G18) | pass, frozen A (B20) | pass against the patched RTL, frozen B (C20) |
+| ECO size, hold cells | 4% of instances; under 10% of cell area | | 0.88%; 0.67% (G18) | 1.26% against B; 0.67% (C20) |
+| Scan shift, four-state reset | pass | pass (G18) | pass (G18) | pass (C20) |
+| Cells after synthesis | 64,000 | 71,212 (G17, G19) | as A | 71,784 (the synthesis of C9, C16 and C20) |
 
 A's and B's stage figures were rebuilt on a new machine in G19 and B21 and equal release 1.2's. Figures
 from placement or global routing rest on estimated wires. The SRAM timing comes from the kit's Liberty
 views of each corner. Use revision B where the content stays within doc/integration.rst's bounds, and C
-once it is signed off where the content is dense (doc/spec.rst, "Early drop in revision C").
+where the content is dense (doc/spec.rst, "Early drop in revision C"); C is not yet in a release.
 
 ## Using the repository
 
@@ -77,7 +75,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in three rounds (a later round with nothing to repair keeps its input), then its finish, GDS and views, at 4 threads (`B_THREADS`) |
 | `make bench-c`, `make dense-c`, `make lanes-c`, `make coders-c`, `make bench-cases-c` | Revision C's bench (the RTL and bench with `eco/rtl_c.patch` and `eco/bench_c.patch`): the sign-off runs of `design_c.json`; the stall, dense and tail cases; the all-lanes case (C's residual miss); workload, edges and coders at 2 to 4 coders; and C's bad inputs |
 | `make backlog-miter` | SAT proof that revision C's backlog next state in the patch's form equals its first form (the expressions copied into `tests/cases/backlog_next_miter.sv`, not read from the RTL), and that a swapped select fails it |
-| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and one repair round into `build/lanarkite_ra_c/` at 8 threads (`C_THREADS`; the rounds may also buffer where sizing leaves a setup miss, and a round with nothing to repair keeps its input; `C_ECO_OPTIONS` names the options of runs C10 to C17, by default those of C16: compact cones, nets buffered round the SRAMs and a 0.4 ns setup guard band, runs/revc_fourth_eco.rst), then finish, GDS and views |
+| `make src-c`, `make synth-c`, `make eco-c`, `make gds-c`, `make views-c` | Revision C: the patched copies of rtl/ and tb/, their synthesis with A's settings, `flow/eco_c.tcl` on B's final database and one repair round into `build/lanarkite_ra_c/` at 8 threads (`C_THREADS`; the round may also buffer where sizing leaves a setup miss; `C_ECO_OPTIONS` names the options of runs C10 to C17, by default compact cones, nets buffered round the SRAMs and a 0.4 ns setup guard band, runs/revc_fourth_eco.rst), then the route mend (`flow/route_mend.tcl`: passes that judge the round's routed result on its own extraction, size cells and buffer nets along their routes where it misses setup or the slew limit, and route again only the changed cells' nets, until a pass finds nothing to mend; runs/revc_route_mend.rst), finish, GDS and views. `make src-c` makes the bench copy that C's sign-off reads |
 | `make own-checks-c`, `make eco-c-cases` | C's scan shift, four-state reset check, ECO size, hold cells and clock targets, and their bad inputs |
 | `make handoff` | The three revisions' views, each beside a copy of its GDS and netlist, B's ECO script, and C's ECO script with the patches of `eco/` (doc/integration.rst) |
 | `make -j3 signoff` | Every stage of A to GDS, B's ECO on A's final database and C's on B's; the sign-off command and own checks of A, B and C in turn (logs `build/lanarkite_ra*/signoff_*.log`), never two at once; the hand-off views. Fails if any revision fails. Hours, and not yet run end to end with C |
@@ -103,20 +101,20 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 
 Every open item stands in `signoff/pending` with its figure and cause. Beyond them:
 
-- Revision C misses setup by 0.114 ns on one endpoint and its data slew limit on one net (C16). Coder 2's
-  withdrawal cone joins registers on both sides of an SRAM pair, and the ECO's changed nets in the
-  coders' crowded strips beside the SRAMs route at up to 3 to 10 times their span: a further repair round
-  ended worse than its input each time (C16's third round -0.687 ns, a round on the two misses alone
-  -0.537 ns; runs/revc_fourth_eco.rst). An ECO that reroutes only the nets it changes is not in the flow.
-  C16 ran its stages in folders of its own with the flow of `d91d95c` and the options that the Makefile
-  now sets; `make gds-c` has not run end to end with them, `make signoff` has not run end to end with C,
-  and `make views-c` has not run on C16.
+- Revision C's route mend judges a round on its routes and mends what they leave; the round itself still
+  repairs on placement estimates, and its changed nets still run at up to 3 to 10 times their span in the
+  coders' crowded strips beside the SRAMs (runs/revc_fourth_eco.rst). In C20 the round read -0.114 ns and 2
+  pins over the slew limit once routed, and one pass of the mend (11 cells) closed both
+  (runs/revc_route_mend.rst). C's options that its layout does not use, `ECO_C_RENEW_NETS` and
+  `ECO_ROUTE_ADJUSTMENT`, stay in `flow/eco_c.tcl` and `flow/eco_b.tcl` and run at `b153643` through
+  `C_ECO_OPTIONS`; they are not run by CI.
 - The early drop's rule (doc/spec.rst and doc/design_review.rst, rows E1 to E3): a kept candidate below the
   top plane can still ask for a one-cycle stall, and candidates on which A never stalls can be dropped in
   mid-block or at the block's end. The testbench's runs that do not stall A give A's output exactly, but
   not every such content does.
 - No `make -j3 signoff` from an empty folder of the three revisions. A and B's clean make of release 1.2
-  was G17 and B19 (of `f5ebfdd`), and their sign-off G18 and B20.
+  was G17 and B19 (of `f5ebfdd`), and their sign-off G18 and B20; C's is C20's `make gds-c` from an empty
+  C folder on B's database, which the committed flow gives again byte for byte (B23). No release holds C.
 - Setup is still lost between placement and the first global route: 2.8 ns in G17, as in G14 (+0.189 to
   -2.637 ns), where the block start's fan-out and the coders' length paths cross the passage beside IB1
   (runs/placement_walls.rst). Repair on global-route wires and the two ECO rounds recover it, at the cost
