@@ -370,7 +370,7 @@ B is a script on A's final database (``ECO_B_BASE``, by default ``build/lanarkit
 
 Revision C is signed off outside a release, in run C20: ``make gds-c`` of ``b153643`` from an empty C
 folder on B's final database, ``make views-c``, and C's sign-off command, which gives SIGNOFF PASS for
-``lanarkite_ra_c`` (30 groups passed; setup +0.166 ns at slow with 0.25 ns uncertainty, hold +0.029 ns at
+``lanarkite_ra_c`` (31 groups passed; setup +0.166 ns at slow with 0.25 ns uncertainty, hold +0.029 ns at
 fast with 60 ps, no pin over the 0.9 ns data slew limit), with C's own checks passing (ECO share 1.26% of
 B's instances, hold cells 0.67%, clk skew 0.393 ns slow, scan shift, four-state reset;
 runs/revc_route_mend.rst).

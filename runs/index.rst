@@ -726,7 +726,7 @@ the cause and fix for each run that decided something.
    * - C20
      - ``eco/rtl_c.patch`` of ``5a3cfb4``, ``make gds-c`` of ``b153643`` from an empty folder (round 1, one
        repair round, the route mend), then ``make views-c``
-     - sign-off (SIGNOFF PASS, 30 groups passed)
+     - sign-off (SIGNOFF PASS, 31 groups passed)
      - +0.166 sign-off (round 2 routed -0.114)
      - 0
      - +0.029

@@ -135,7 +135,9 @@ C's rows of runs/signoff.csv: setup +0.166 ns (+0.16569) at the slow corner, hol
 corner, no pin over the 0.9 ns data slew limit in either mode, power 120.54 mW, cell area 1.6945 mm2,
 wire 5.727 m, 71,784 cells after synthesis, 270 cycles a block on the bench; frozen, equivalence against
 the patched RTL, LVS, DRC, antennas, IR drop, the bench (16 of 16), the gate-level bench (24 of 24),
-coverage and mutants pass. The record group was not applicable in that run, since it wrote the figures.
+coverage and mutants pass. The record group was not applicable in that run, since it wrote the figures; a second run of the command
+(without ``--record``, on ``f928af8``) gives SIGNOFF PASS with 31 groups passed, the record group's 16 figures
+within 2% of those rows.
 The flow's extraction of ``6_eco.odb`` read the same setup and hold (runs/c20_timing.txt).
 
 ``make own-checks-c`` passes (runs/c20_own_checks.txt): ECO share 1.26% of B's instances (1,086 added,

@@ -24,7 +24,7 @@ block rate (doc/spec.rst, "Early drop"); its RTL and bench changes are the patch
 Revisions A and B are signed off at release 1.2, commit `196aa10` (tag `release-1.2`): SIGNOFF PASS for
 `lanarkite_ra` in run G18 and for `lanarkite_ra_b` in run B20, with both revisions' own checks passing.
 Revision C is signed off in run C20, on `eco/rtl_c.patch` of `5a3cfb4` and the flow of `b153643`: SIGNOFF
-PASS for `lanarkite_ra_c`, 30 groups passed, and C's own checks pass (runs/revc_route_mend.rst,
+PASS for `lanarkite_ra_c`, 31 groups passed with the record's figures, and C's own checks pass (runs/revc_route_mend.rst,
 runs/c20_signoff.txt). C20 is `make gds-c` from an empty folder, then `make views-c` and C's sign-off. The
 patch carries the early drop, the two RTL mends of revision C (doc/integration.rst, "Known defects of
 revisions A and B"), a register on the withdrawal of the stall request and the backlog in one sum; its
