@@ -337,7 +337,7 @@ bench:
 	BENCH_BUILD=$(BENCH_DIR)/bench scripts/run_bench.sh
 
 # The burst case alone, which the workload run also plays after its own blocks
-.PHONY: burst stall coders bench-cases
+.PHONY: burst stall coders bench-cases header-counts
 burst:
 	BENCH_BUILD=$(BENCH_DIR)/burst BENCH_RUNS=+test=burst scripts/run_bench.sh
 
@@ -367,7 +367,16 @@ BAD_PATCHES := probe_share_valid:workload:share_valid.high \
   selector_high_one:predictor:segment.does.not.match:.block.1.*plane.1.outside \
   selector_upper_less:predictor:segment.does.not.match:.block.1.*plane.0.outside \
   histogram_late:predictor:segment.does.not.match:.block.1.*plane.1.outside \
-  sram_write_through:predictor:u_md.read_probes:.macro.read.data.changed
+  sram_write_through:predictor:u_md.read_probes:.macro.read.data.changed \
+  header_used_kept:framing:header.of.precinct.22..22: \
+  header_used_kept:reset_clk:header.of.precinct.16..16:
+
+# The count of headers waiting in HB at each rst_n and restart of the framing and reset_clk runs, read
+# inside the design by a build of the bench that only this target makes
+header-counts:
+	BENCH_PATCH=tests/cases/header_count_note.patch BENCH_BUILD=$(BENCH_DIR)/header_counts \
+	  BENCH_RUNS="$$(printf '+test=framing\n+test=reset_clk')" scripts/run_bench.sh
+	@grep -h "^HEADERS" $(BENCH_DIR)/header_counts/test=framing.log $(BENCH_DIR)/header_counts/test=reset_clk.log
 
 bench-cases:
 	@for entry in $(BAD_PATCHES); do \
@@ -568,7 +577,9 @@ C_BAD_PATCHES := early_drop_after_lengths:tail:dropped.after.its.lengths_ready \
   early_drop_request_kept:workload:stall.request.with.no.kept.half \
   framing_first_beat_held:framing:FRAMING_ERRORS.50.cycles.after.coef_last.on.the.first.beat \
   ring_reply_drop_kept:reset_ring:no.reply.to.a.read.of.MD_ADDR \
-  stall_withdrawn_at_start:workload:stall.request.withdrawn.while.a.half.is.kept
+  stall_withdrawn_at_start:workload:stall.request.withdrawn.while.a.half.is.kept \
+  header_used_kept:framing:header.of.precinct.22..22: \
+  header_used_kept:reset_clk:header.of.precinct.16..16:
 
 bench-cases-c:
 	@for entry in $(C_BAD_PATCHES); do \

@@ -35,13 +35,15 @@ Bench runs
      - ring writes to NTB swept cycle by cycle around the start of a tile, with BUDGET read after each
        block, a tile boundary with a nearly empty budget
    * - ``test=reset_clk``
-     - ``rst_n`` alone in mid-traffic and short pulses around an MD_DATA access, then a transfer and a ring
-       access in the first cycle after the reset
+     - ``rst_n`` alone in mid-traffic, while the held output keeps four headers waiting in HB, and short
+       pulses around an MD_DATA access, then a transfer and a ring access in the first cycle after the
+       reset
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone in mid-reply, then a request in the first ring cycle after it
    * - ``test=framing``
-     - ``coef_last`` early, late and missing, discard to the first block of a tile, ``pkt_restart``, then
-       restarts swept one cycle at a time across the start and selection of a one-quad tile start
+     - ``coef_last`` early, late and missing, discard to the first block of a tile, ``pkt_restart``, a
+       restart while headers wait in HB behind a long segment, then restarts swept one cycle at a time
+       across the start and selection of a one-quad tile start
    * - ``test=coders``
      - 2048-byte candidates whose front and VLC regions share a word in every coder, long VLC words with
        0xFF bytes, MEL states 9 to 12, stuffer flushes, 32-byte MEL streams won by each coder, and blocks
@@ -119,6 +121,48 @@ In the restart sweep the tile start is dropped whenever the error comes before i
 for some cycles after it, when the block is counted but the restart comes before its first word reaches
 the skid buffer. The run prints the number of resume points that sent nothing (45 on the RTL at
 ``da752d3``).
+
+Headers waiting in HB
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset or restart must also empty the queue of headers that wait in HB for their precinct's segments to
+leave. The first precinct after it then has to wait for its own header, which it does only when the
+queue's count is clear. Two steps of the records put headers in HB at a reset and at a restart. The bench
+has no step of its own for this, since the records set the timing.
+
+- In the reset_clk run the bench holds ``pkt_ready`` at 0 from cycle 400 to cycle 700 of the phase that
+  carries the reset. A one-block 32x32 precinct is selected inside that window, three one-quad precincts
+  follow it, and ``rst_n`` comes at beat 70 of the next block.
+- In the framing run a fourth framing error comes in a tile of one-block precincts. Its third block has
+  the tile's whole budget and a 1977-byte segment, so the output is busy for about 500 cycles after its
+  selection. The 32x32 block without ``coef_last`` enters the input half that this block frees, and the
+  restart comes about 260 cycles later, in the middle of that segment.
+
+Both resets are followed by a tile of four one-quad precincts. Each needs its header within a few cycles
+of its selection, so a count left over from before the reset sends a header that is not its own.
+``make header-counts`` builds the bench with a print of the packet builder's count (the patch
+``tests/cases/header_count_note.patch``, applied to the build's copy only) and gives, on the records of
+this step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Event
+     - Headers waiting
+     - Timing
+   * - ``test=reset_clk``
+     - ``rst_n`` at cycle 668 of the phase
+     - 4
+     - headers finished at cycles 594, 613, 632 and 653, output released at 700
+   * - ``test=framing``
+     - the fourth restart
+     - 2
+     - the segment was cut after 1124 of its 1977 bytes
+
+No other restart of the framing run finds a header waiting. In a trial build of the records with the reset
+at beat 10 of the cut block, one header waited at ``rst_n`` and the bad input below was still caught at the
+first one-quad precinct.
 
 Prepare case
 ------------
@@ -266,6 +310,11 @@ the wrong expectation instead.
        predictor reads a block's top bins before its last beat is in)
      - predictor
      - block 1 of the prepare case sends plane 1, outside its window
+   * - ``tests/cases/header_used_kept.patch`` (a reset or restart clears the header queue's pointers but
+       not its count)
+     - framing, reset_clk
+     - the header of block 22's precinct after the restart (5 bytes instead of 3), and of block 16's
+       after ``rst_n`` (its first byte wrong)
 
 The patches are written against the RTL with the three-step prepare (``da752d3`` of the RTL branch), so
 ``make bench-cases`` needs ``BENCH_RTL`` at that RTL until it is merged, and the gap and NTB-probe
@@ -458,7 +507,8 @@ kit's model and not the macro itself. The capture enable keeps ``read_data`` rig
 A_DOUT moved on a write or an idle cycle.
 
 The whole of ``make bench-cases`` on ``b4a8f57`` (the thirteen patches and three records files) gives each
-entry's expected miss. The sign-off draws of G14 and G15 report the same single survivor.
+entry's expected miss, and so does the whole of it with the records of `Headers waiting in HB`_, where
+``header_used_kept.patch`` has an entry for each of its two runs. The sign-off draws of G14 and G15 report the same single survivor.
 
 Two mutants of the RTL survived the sign-off bench. Both are now caught by the coders run, which sign-off
 already plays, so the list in ``design.json`` keeps its twelve runs.
@@ -710,6 +760,10 @@ requires its miss. The table also gives what the ports alone show, which is what
    * - ``stall_withdrawn_at_start.patch``
      - workload: stall request withdrawn while a half is kept
      - not played at the ports alone
+   * - ``header_used_kept.patch`` (revision A's bad input, on top of C's patches)
+     - framing and reset_clk: the header of the first precinct after the restart or ``rst_n`` is wrong, as
+       in revision A
+     - the same, since the misses are at the ports
 
 The row of ``early_drop_request_kept.patch`` is a weakness. Without the withdrawal each drop costs 1 to
 3 stall cycles, but the coding loop (266 cycles) has that much slack under the input loop (269), so no

@@ -643,14 +643,24 @@ def case_reset_clk(vlc):
     for tile in range(2):
         payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
         add_precinct(case, layout, payloads, first_of_tile_at=(0,))
-    # rst_n in the middle of a block of the third tile
+    # rst_n in the middle of a block, with four headers in HB that the held output has kept back: a
+    # one-block precinct of 32x32 that is selected after the bench holds pkt_ready low at cycle 400 of
+    # the phase, three one-quad precincts right behind it, then a block cut by the reset. The timing
+    # rests on these blocks' sizes, so they draw from a generator that earlier blocks do not move.
     case.phase()
-    payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
-    start = len(case.items)
-    add_precinct(case, layout, payloads, first_of_tile_at=(0,))
-    case.items[start + 3].reset_at = 99
+    single = precinct_layout([(1, 1)])
+    held = random.Random(607)
+    add_precinct(case, single, [(32, 32, CLASS_NORMAL, normal_blocks(held, vlc, 1, (200, 900))[0])],
+                 first_of_tile_at=(0,))
+    for _ in range(3):
+        add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))])
+    cut = case.add(lm.Block(lm.Descriptor(32, 32, CLASS_NORMAL, 0, 0, 1), random_samples(held, 32, 32, 40)))
+    case.items[cut].reset_at = 70
     # a block that is not the first of a tile is discarded after the reset
     case.add(lm.Block(lm.Descriptor(16, 16, CLASS_NORMAL, 0, 1, 1), random_samples(rng, 16, 16, 40)))
+    for k in range(4):
+        add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))],
+                     first_of_tile_at=(0,) if k == 0 else ())
     for tile in range(2):
         payloads = [(32, 32, CLASS_NORMAL, s) for s in normal_blocks(rng, vlc, 6, (200, 900))]
         add_precinct(case, layout, payloads, first_of_tile_at=(0,))
@@ -718,6 +728,27 @@ def case_framing(vlc):
     tile()
     tile()
 
+    # A restart with headers in HB. The third one-block precinct has the tile's whole budget, and its
+    # segment keeps the output busy for some 500 cycles after its selection. The 32x32 block without
+    # coef_last enters the input half that the third block frees, so the restart comes about 260 cycles
+    # after that selection, while its header and the one-quad precinct's wait behind the segment. The
+    # timing rests on these blocks' sizes, so they draw from a generator that earlier blocks do not move.
+    case.phase()
+    held = random.Random(809)
+    single = precinct_layout([(1, 1)])
+    add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))], first_of_tile_at=(0,))
+    add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))])
+    add_precinct(case, single, [(32, 32, CLASS_NORMAL, tuned_samples(held, vlc, 32, 32, 0, 2000))])
+    add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))])
+    case.add(lm.Block(lm.Descriptor(32, 32, CLASS_NORMAL, 0, 0, 1), random_samples(held, 32, 32, 30)),
+             framing="missing")
+    case.phase()
+    case.add(lm.Block(lm.Descriptor(1, 1, CLASS_NORMAL, 0, 0, 1), [[held.getrandbits(16)]]))
+    for k in range(4):
+        add_precinct(case, single, [(2, 2, CLASS_NORMAL, random_samples(held, 2, 2, 40))],
+                     first_of_tile_at=(0,) if k == 0 else ())
+    tile()
+
     # one-beat blocks that start a tile but lack coef_last, each after a one-beat block that is discarded
     case.phase()
     sweep = 96
@@ -731,6 +762,7 @@ def case_framing(vlc):
     # restarts swept across the selection of a one-quad tile start: the tile start, a block whose only
     # beat lacks coef_last, then a one-beat block that the discard swallows
     case.phase()
+    loop_first = len(case.items)
     loop_trials = 72
     for _ in range(loop_trials):
         case.add(lm.Block(lm.Descriptor(2, 2, CLASS_NORMAL, first_of_tile=True),
@@ -740,12 +772,12 @@ def case_framing(vlc):
     case.phase()
     tile()
     case.phase()
-    case.parameters[11] = 3
+    case.parameters[11] = 4
     case.parameters[12] = sweep
     case.parameters[14] = loop_trials
     results = case.build(vlc)
     lm.select(results, config, 3)
-    starts = [r for r in results if r.block.desc.quads == 1]
+    starts = [r for r in results if r.block.desc.quads == 1 and r.item >= loop_first]
     assert len(starts) == loop_trials and all(r.selected is not None for r in starts)
     return case
 

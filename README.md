@@ -70,6 +70,7 @@ OpenROAD flow scripts' platform files in `$FLOW_HOME`.
 | `make bench`, `make model` | The testbench with Verilator, and the reference model's own checks |
 | `make burst`, `make coders`, `make stall` | The testbench's burst run alone (groups of 2 KB and 0.3 KB blocks, also played by the sign-off bench's workload run); workload and burst at NUM_CODERS = 2, 3 and 4, each in its own build; the stall run, content that stalls the coders (open in the specification) |
 | `make bench-cases` | The bad inputs and mutant patches in `tests/cases/`, each of which must make its bench run fail |
+| `make header-counts` | The framing and reset_clk runs with a print of the count of headers waiting in HB at each reset and restart, which the bench cannot see at the ports (doc/verification.rst, "Headers waiting in HB") |
 | `make place`, `make cts`, `make grt`, `make global-route`, `make route`, `make eco`, `make gds` | The flow up to a stage, into `build/lanarkite_ra/` (each stage reruns when the content of its inputs changes). `make eco` repairs the routed database on its extracted wires and routes the changed nets again, in two rounds (`6_eco_r1`, then `6_eco` from the first round's own routes, where registers on an upper clock net over the slew target also move to a leaf buffer) |
 | `make views` | Hand-off views of the final database: LEF abstract, Liberty at the slow, typical and fast corners, SPEF of each corner, and the SDC of each mode |
 | `make eco-b`, `make gds-b`, `make views-b` | Revision B: `flow/eco_b.tcl` on A's final database (`ECO_B_BASE`, by default `build/lanarkite_ra/7_final.odb`) into `build/lanarkite_ra_b/`, in three rounds (a later round with nothing to repair keeps its input), then its finish, GDS and views, at 4 threads (`B_THREADS`) |
