@@ -734,6 +734,36 @@ the cause and fix for each run that decided something.
      - 0
      - 1.6945 (1,086 added, 161 removed against B)
      - revc_route_mend.rst
+   * - G21
+     - flow and RTL of ``e8c9b17`` (``make gds`` from an empty folder), bench records of ``d217f6a``
+     - sign-off (SIGNOFF PASS, 30 groups passed)
+     - +0.181 sign-off, as G18
+     -
+     - +0.050, as G18
+     - 0
+     - 0
+     - 1.666, as G18
+     - headers_in_hb.rst
+   * - B24
+     - as G21 (``make gds-b`` on G21)
+     - sign-off (SIGNOFF PASS, 31 groups passed)
+     - +0.257 sign-off, as B20
+     -
+     - +0.030, as B20
+     - 0
+     - 0
+     - 1.682, as B20
+     - headers_in_hb.rst
+   * - C21
+     - as G21 (``make gds-c`` on B24, route mend as C20)
+     - sign-off (SIGNOFF PASS, 31 groups passed)
+     - +0.166 sign-off, as C20
+     -
+     - +0.029, as C20
+     - 0
+     - 0
+     - 1.6945, as C20
+     - headers_in_hb.rst
 
 Releases
 --------

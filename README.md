@@ -32,7 +32,10 @@ bench passes and shows both mends. C's flow holds each coder's new cones togethe
 nets that cross an SRAM at the SRAM's end, repairs the patch's endpoints to a 0.4 ns setup guard band in
 one round, and then mends what that round's routes leave, judged on their own extraction, routing again
 only the nets of the cells that it changes. The C column below is C20's.
-There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
+The bench's framing and reset_clk records put a restart and a reset where headers wait in HB
+(doc/verification.rst, "Headers waiting in HB"). With them, each revision's layout made again from an empty
+folder passes its sign-off command with the figures above: SIGNOFF PASS in runs G21 (A), B24 (B) and C21 (C),
+runs/headers_in_hb.rst. There is no release 1.3 yet. The releases and their tables are in runs/index.rst.
 
 | Target | Limit | Revision A | Revision B | Revision C |
 |---|---|---|---|---|
