@@ -139,7 +139,8 @@ has no step of its own for this, since the records set the timing.
   restart comes about 260 cycles later, in the middle of that segment.
 
 Both resets are followed by a tile of four one-quad precincts. Each needs its header within a few cycles
-of its selection, so a count left over from before the reset sends a header that is not its own.
+of its selection, so a count left over from before the reset makes the output send a header that is not
+its own.
 ``make header-counts`` builds the bench with a print of the packet builder's count (the patch
 ``tests/cases/header_count_note.patch``, applied to the build's copy only) and gives, on the records of
 this step:
@@ -150,15 +151,15 @@ this step:
    * - Run
      - Event
      - Headers waiting
-     - Timing
+     - Note
    * - ``test=reset_clk``
-     - ``rst_n`` at cycle 668 of the phase
+     - ``rst_n`` at cycle 14,700
      - 4
-     - headers finished at cycles 594, 613, 632 and 653, output released at 700
+     - as many as HB holds, none of which could leave while ``pkt_ready`` was held
    * - ``test=framing``
-     - the fourth restart
+     - the fourth restart, at cycle 7,339
      - 2
-     - the segment was cut after 1124 of its 1977 bytes
+     - the run's note ``frame of 1124 bytes cut by a restart`` shows the 1977-byte segment cut
 
 No other restart of the framing run finds a header waiting. In a trial build of the records with the reset
 at beat 10 of the cut block, one header waited at ``rst_n`` and the bad input below was still caught at the
