@@ -6,8 +6,8 @@ or restart must clear that count together with the queue's pointers. A version o
 ``rtl/ra_packet_builder.sv`` that clears only the pointers (``tests/cases/header_used_kept.patch``) passed
 all twelve bench runs on ``e8c9b17``. A header waits in HB only from its encoding until its precinct's
 last segment has left, and on ``e8c9b17``'s records no reset or restart fell in such a window. The build
-of ``make header-counts``, run on those records, found no header waiting at any of the framing run's 172
-restarts nor at the reset_clk run's ``rst_n``.
+of ``make header-counts``, run on those records, found no header waiting at any restart of the framing
+run nor at the reset_clk run's ``rst_n``.
 
 Fix
 ---

@@ -118,7 +118,10 @@ Every open item stands in `signoff/pending` with its figure and cause. Beyond th
   not every such content does.
 - No `make -j3 signoff` from an empty folder of the three revisions. A and B's clean make of release 1.2
   was G17 and B19 (of `f5ebfdd`), and their sign-off G18 and B20; C's is C20's `make gds-c` from an empty
-  C folder on B's database, which the committed flow gives again byte for byte (B23). No release holds C.
+  C folder on B's database, which the committed flow gives again byte for byte (B23). G21, B24 and C21 made
+  all three layouts from empty folders with `make gds`, `make gds-b` and `make gds-c` and ran each sign-off
+  command, with G18's, B20's and C20's figures, but the own checks and hand-off views were not run with them.
+  No release holds C.
 - Setup is still lost between placement and the first global route: 2.8 ns in G17, as in G14 (+0.189 to
   -2.637 ns), where the block start's fan-out and the coders' length paths cross the passage beside IB1
   (runs/placement_walls.rst). Repair on global-route wires and the two ECO rounds recover it, at the cost
